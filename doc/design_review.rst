@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it and recomputing its budgets. Every finding
+below has a failing case. The plan and the Interface specification now carry
+each fix, and the last column names the testbench run or the record in runs/
+that shows it holds. Bench runs are named by their +test argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Forwarding covered only the sum register. A beat compared at I+3
+       missed the sums written in I to I+2, so when pair k1 ends with
+       nonzeros in rows 14 and 15 and pair k2 starts in row 14, the products
+       of the beat four cycles earlier were lost. A one to three beat bubble
+       between same-row nonzeros did the same.
+     - serious
+     - The addend is selected from the sum register and three history
+       registers, youngest first, then the macro data, then +0. The compares
+       are made at issue and only the select falls in I+3.
+     - revisit case in +test=directed and +test=backpressure (bubbles give
+       the odd distances), with the bench assertion that no addend comes
+       from a stale read
+   * - R2
+     - The accumulators were never cleared, so the first tile in each slot
+       added onto the macros' power-up contents, and after a reset in
+       mid-tile a reused slot returned old plus new sums.
+     - serious
+     - A written bit per {slot, row, bank}, cleared by reset and when the
+       drain takes a slot. A clear bit selects +0 and makes the drain send
+       zeros.
+     - every case in +test=directed starts after power-up with untouched
+       rows and macro models that start unknown, +test=core_reset replays a
+       case after a mid-tile reset
+   * - R3
+     - At 7, 9 or 10 lanes nearly every beat reads both dense B macros, so B
+       expansion only runs in stalls. At 10 lanes a pair takes 41 + 32 cycles
+       and the engine reaches at most 5.6 products per cycle.
+     - serious
+     - LANES is 8. Six would need a window that crosses nonzeros, and any
+       other count is an architecture change with its own review. The size is
+       corrected to what synthesis gives, not padded.
+     - first synthesis run record in runs/, with the cell count at LANES = 8
+   * - R4
+     - An A row and a B column with no common k wrote nothing, so their C
+       tile was never sent and the row never retired. An empty last pair lost
+       the end of the job, and J = 0 never retired.
+     - serious
+     - The scheduler queues an end-of-column token behind every B column,
+       and it passes through issue in order. An empty pair passes only the
+       token, and J = 0 retires at the header.
+     - empty case in +test=directed (no common k, last pair empty, J = 0,
+       empty B and A occupancy, empty tile bitmaps)
+   * - R5
+     - At power-up a gate enable reset to 0 kept the gate shut through
+       reset, so the group behind it kept unknown state and m_axis_c_tvalid
+       was unknown after release.
+     - serious
+     - The synchronized reset is ORed into the enable of every gate on
+       resetting registers, and the gate latency is counted in the minimum
+       reset length.
+     - four-state run, +test=both_resets from a random start state
+   * - R6
+     - The reduction bus was reset with the engine, so a core reset in
+       mid-traffic corrupted other engines' data on the bus.
+     - serious
+     - The 1,024 bus flops take no reset and no other logic. They stay in the
+       scan chains.
+     - +test=core_reset with random bus data every cycle and the two-cycle
+       latency checked throughout, +test=workload
+   * - R7
+     - A configuration write followed by a core reset left the core at its
+       reset value while the ring read back the written one. Two writes
+       during a core reset overwrote the held data, and a snapshot cut by a
+       reset was captured as zeros or mid-change.
+     - serious
+     - The master copy lives on the ring side with a dirty bit that resends.
+       The core asks for the whole set on leaving reset and keeps both tready
+       outputs low until it lands. The handshake data registers take no reset
+       and change only while their request is low.
+     - +test=config_cut, +test=ring_reset, +test=both_resets, each with a
+       readback and a job
+   * - R8
+     - The kit models of two fakeram types OR new data into old. A reused
+       dense B slot holding 1.0 that receives 2.0 reads back as infinity, and
+       absent elements keep stale values.
+     - serious
+     - The project has its own model of each of the four macro types, with
+       overwrite, unknown contents at start and a stated read-during-write.
+     - slot_reuse case in +test=directed (20 matching B tiles in one column
+       wrap the 16 dense B slots), +test=workload
+   * - R9
+     - With a purely registered m_axis_c_tready the drain saw a stall a cycle
+       late and overwrote beat 5 with beat 6.
+     - serious
+     - m_axis_c_tready drives the load enables of the output register and
+       the skid buffer, with 633 ps inside the block. The tready outputs
+       still come straight from registers.
+     - +test=backpressure, random C backpressure with single-cycle drops and
+       every element compared
+   * - R10
+     - The single-port A memories had no arbitration, so ingest writes for
+       the next row collided with issue reads about twice a row.
+     - serious
+     - Issue reads go first. Ingest holds its beat and drops
+       s_axis_a_tready for one cycle.
+     - +test=workload and +test=backpressure with back-to-back A rows,
+       revisit case with three A rows
+   * - R11
+     - The stage budget left out clock to Q, skew, clock derate and the SS
+       slow-down of typical-only macros. About 800 ps of logic remain per
+       stage, not 950, and a macro access may be nearer 330 ps than 218.
+     - serious
+     - The budget is restated in the plan. Macro outputs go straight into
+       registers and macro inputs come from registers.
+     - placement trial record in runs/, with placed timing of a lane and its
+       accumulator macros at SS
+   * - R12
+     - A BF16 product is not always exact in FP32. 2^100 x 2^100 overflows
+       and a product near 2^-140 is subnormal.
+     - minor
+     - Each product is rounded to FP32 before its add. Overflow gives a
+       signed infinity and a result below 2^-126 a signed zero.
+     - fp_special case in +test=directed, model checks
+   * - R13
+     - The drain's clear write met the datapath's write on the same bank.
+     - minor
+     - Removed by the R2 fix, because the drain no longer writes.
+     - covered by the R2 and R9 runs
+   * - R14
+     - About 1,500 to 2,000 flop-driven macro inputs need a hold buffer at
+       FF, and these were outside the cell and area budgets.
+     - minor
+     - About 2,000 buffers are added to the layout budget.
+     - first routed run record in runs/, with the hold buffer count
+   * - R15
+     - 48,000 cells at 0.15 um2 is 7,200 um2, and the reduction bus is 1,024
+       flops with no other logic.
+     - minor
+     - Figures corrected in the plan.
+     - none needed
+   * - N1
+     - A reset asserted asynchronously forced tready and tvalid low at an
+       arbitrary time, so a running neighbour saw the change inside its setup
+       window and could take or lose a beat.
+     - serious
+     - Reset assertion is synchronized as well as release. The handshake
+       output registers are cleared one edge before the logic behind them
+       enters reset, with no asynchronous gating, and these cycles are in
+       the minimum reset length.
+     - +test=core_reset and +test=ring_reset (no beat taken or lost around
+       the reset edges), four-state run
+   * - N2
+     - After a core reset in mid-packet the engine took a beat from the
+       middle of the source's packet as a header, and B columns left from the
+       abandoned row paired with the next A row.
+     - serious
+     - tuser on both inputs carries a restart marker. After a core reset each
+       stream discards beats up to a header with tuser = 1, which the source
+       sets on its first A and B packets.
+     - +test=core_reset (replay after a mid-packet reset), restart case in
+       +test=directed
+   * - N3
+     - The ring input could not refuse a byte while the node was in reset,
+       and a message cut by a reset misframed the ring from then on.
+     - serious
+     - Ready in both directions (ring_out_ready, ring_in_ready) and a
+       first-byte marker (ring_in_first, ring_out_first). Store-and-forward
+       nodes drop a truncated message and resume at the next marker.
+     - +test=ring_reset (reset in mid-message), +test=ring (framing errors)
+   * - N4
+     - A core reset opened the clock gate of the snapshot data register while
+       the ring was still sampling it, so the ring could capture counters in
+       the middle of being cleared.
+     - serious
+     - Reset is left out of the gate enables of both handshake data
+       registers. Their data holds through a reset until the receiver's
+       synchronized request must have fallen, and that time is in the minimum
+       reset length.
+     - +test=core_reset and +test=both_resets in each cycle of the snapshot
+       handshake, with every counter read checked against a whole snapshot

@@ -1,0 +1,461 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import os
+import random
+import struct
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import spgemm_model as model  # noqa: E402
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+POS_INF = 0x7F80
+NEG_INF = 0xFF80
+QUIET_NAN = 0x7FC0
+NEGATIVE_NAN = 0xFF81
+POS_ZERO = 0x0000
+NEG_ZERO = 0x8000
+SUBNORMAL = 0x0001
+NEG_SUBNORMAL = 0x8040
+BF16_MAX = 0x7F7F
+
+
+# Values
+
+def bf16(number):
+    bits = struct.unpack("<I", struct.pack("<f", number))[0]
+    if bits & 0xFFFF:
+        raise ValueError("%r is not a BF16 value" % number)
+    return bits >> 16
+
+
+def random_normal(rng, spread=8):
+    exponent = 127 + rng.randint(-spread, spread)
+    return (rng.getrandbits(1) << 15) | (exponent << 7) | rng.getrandbits(7)
+
+
+def random_tile(rng, density, spread=8, at_least_one=True):
+    while True:
+        tile = model.empty_tile()
+        for index in range(model.TILE * model.TILE):
+            if rng.random() < density:
+                tile[index] = random_normal(rng, spread)
+        if not at_least_one or any(value is not None for value in tile):
+            return tile
+
+
+def dense_tile(rng, spread=8):
+    return [random_normal(rng, spread) for _ in range(model.TILE * model.TILE)]
+
+
+def tile_from(entries):
+    tile = model.empty_tile()
+    for (row, column), value in entries.items():
+        tile[row * model.TILE + column] = value
+    return tile
+
+
+def random_bitmap(rng, probability, tiles=64):
+    return [k for k in range(tiles) if rng.random() < probability]
+
+
+def mark_restart(beats):
+    beats[0].user = 1
+    return beats
+
+
+# Workload
+
+def case_workload(seed):
+    rng = random.Random(seed)
+    a_beats = []
+    b_beats = []
+    rows = 5
+    columns = 8
+    for i in range(rows):
+        a_tiles = {k: random_tile(rng, 0.10) for k in random_bitmap(rng, 0.40)}
+        a_beats += model.build_a_packet(i, columns, a_tiles)
+        for j in range(columns):
+            b_tiles = {k: random_tile(rng, 0.10) for k in random_bitmap(rng, 0.40)}
+            b_beats += model.build_b_packet(i * columns + j, b_tiles)
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
+# Dense tiles
+
+def case_dense(seed):
+    rng = random.Random(seed)
+    a_tiles = {k: dense_tile(rng) for k in (0, 5, 9)}
+    a_beats = mark_restart(model.build_a_packet(2, 2, a_tiles))
+    b_beats = mark_restart(model.build_b_packet(0, {k: dense_tile(rng) for k in (0, 5)}))
+    b_beats += model.build_b_packet(1, {k: dense_tile(rng) for k in (5, 9, 12)})
+    return a_beats, b_beats
+
+
+# Empty work
+
+def case_empty(seed):
+    rng = random.Random(seed)
+    a_beats = []
+    b_beats = []
+
+    # Row 0: no common k, an empty B occupancy, an empty A occupancy, one normal pair
+    a_tiles = {1: random_tile(rng, 0.2), 2: random_tile(rng, 0.2), 6: model.empty_tile()}
+    a_beats += model.build_a_packet(0, 4, a_tiles)
+    b_beats += model.build_b_packet(10, {3: random_tile(rng, 0.2), 4: random_tile(rng, 0.2)})
+    b_beats += model.build_b_packet(11, {2: model.empty_tile(), 5: random_tile(rng, 0.2)})
+    b_beats += model.build_b_packet(12, {6: random_tile(rng, 0.3)})
+    b_beats += model.build_b_packet(13, {1: random_tile(rng, 0.2), 2: random_tile(rng, 0.2)})
+
+    # Rows 1 and 2: J = 0, with and without tiles
+    a_beats += model.build_a_packet(1, 0, {0: random_tile(rng, 0.2), 40: random_tile(rng, 0.2)})
+    a_beats += model.build_a_packet(2, 0, {})
+
+    # Row 3: empty tile bitmap against two columns
+    a_beats += model.build_a_packet(3, 2, {})
+    b_beats += model.build_b_packet(30, {0: random_tile(rng, 0.2)})
+    b_beats += model.build_b_packet(31, {})
+
+    # Row 4: the last pair has no common k and the last column is header only
+    a_beats += model.build_a_packet(4, 2, {63: random_tile(rng, 0.2)})
+    b_beats += model.build_b_packet(40, {63: random_tile(rng, 0.2)})
+    b_beats += model.build_b_packet(41, {})
+
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
+# Special values
+
+def case_fp_special(seed):
+    rng = random.Random(seed)
+    big = bf16(2.0 ** 100)
+    tiny = bf16(2.0 ** -70)
+    one = bf16(1.0)
+
+    # A tile k = 0, one scenario per row
+    a_entries = {
+        (0, 0): POS_INF,
+        (1, 1): QUIET_NAN,
+        (2, 2): big, (2, 3): big | 0x8000,
+        (3, 4): tiny, (3, 5): tiny | 0x8000,
+        (4, 6): SUBNORMAL, (4, 7): one,
+        (5, 8): bf16(1.5), (5, 9): bf16(-1.5),
+        (6, 10): bf16(1.5 * 2.0 ** -63), (6, 11): bf16(-(2.0 ** -62)), (6, 12): NEG_ZERO,
+        (7, 13): BF16_MAX, (7, 14): BF16_MAX,
+        (9, 15): NEGATIVE_NAN,
+        (10, 0): POS_ZERO, (10, 9): NEG_INF,
+    }
+    b_entries = {}
+
+    # Infinity against every kind of B element
+    row_zero = [None, None, None, None, one, bf16(-2.0), POS_ZERO, NEG_ZERO, SUBNORMAL, QUIET_NAN,
+                POS_INF, NEG_INF, bf16(3.0), bf16(-0.5), None, bf16(2.0 ** -100)]
+    for column, value in enumerate(row_zero):
+        if value is not None:
+            b_entries[(0, column)] = value
+
+    # NaN row
+    for column in range(0, 16, 3):
+        b_entries[(1, column)] = random_normal(rng)
+
+    # Product overflow and infinity cancellation
+    for column, value in enumerate([big, big | 0x8000, bf16(2.0 ** -100), bf16(2.0 ** 27), bf16(2.0 ** 28)]):
+        b_entries[(2, column)] = value
+    for column, value in enumerate([big, one, bf16(2.0 ** -100)]):
+        b_entries[(3, column)] = value
+
+    # Product underflow to signed zeros
+    for column in range(16):
+        b_entries[(4, column)] = tiny if column < 8 else tiny | 0x8000
+        b_entries[(5, column)] = tiny
+
+    # Subnormal inputs flushed
+    for column in range(16):
+        b_entries[(6, column)] = big
+        b_entries[(7, column)] = [SUBNORMAL, NEG_SUBNORMAL, bf16(3.0), None][column % 4] or POS_ZERO
+    b_entries[(7, 3)] = bf16(3.0)
+
+    # Exact cancellation to +0
+    for column in range(15):
+        value = random_normal(rng)
+        b_entries[(8, column)] = value
+        b_entries[(9, column)] = value
+
+    # Sum below 2**-126 flushed with its sign, then -0 kept by (-0) + (-0)
+    for column in range(16):
+        b_entries[(10, column)] = bf16(2.0 ** -63)
+        b_entries[(11, column)] = bf16(2.0 ** -63) if column < 8 else bf16(2.0 ** -64)
+        if column % 3 == 0:
+            b_entries[(12, column)] = one
+        elif column % 3 == 1:
+            b_entries[(12, column)] = bf16(-1.0)
+
+    # Sum overflow
+    for column in range(16):
+        b_entries[(13, column)] = one
+        b_entries[(14, column)] = [one, bf16(-1.0), bf16(2.0 ** -8), bf16(0.5)][column % 4]
+
+    # NaN forms and zero times infinity
+    for column in range(16):
+        b_entries[(15, column)] = random_normal(rng)
+
+    # A tile k = 1: ties in the sum, rounded to even
+    tie_a = {(8, 0): one, (8, 1): bf16(2.0 ** -12), (8, 2): bf16(2.0 ** -12)}
+    for row in range(11, 16):
+        tie_a[(row, rng.randrange(16))] = random_normal(rng, 30)
+    tie_b = {}
+    for column in range(16):
+        tie_b[(0, column)] = one
+    for column, value in enumerate([2.0 ** -11, None, None, -(2.0 ** -12), -(2.0 ** -13), 1.5 * 2.0 ** -12]):
+        if value is not None:
+            tie_b[(1, column)] = bf16(value)
+    for column, value in enumerate([2.0 ** -12, 2.0 ** -12, (1 + 2.0 ** -6) * 2.0 ** -12]):
+        tie_b[(2, column)] = bf16(value)
+    for row in range(3, 16):
+        for column in range(16):
+            if rng.random() < 0.3:
+                tie_b[(row, column)] = random_normal(rng, 30)
+
+    a_tiles = {0: tile_from(a_entries), 1: tile_from(tie_a)}
+    a_beats = mark_restart(model.build_a_packet(7, 2, a_tiles))
+    b_beats = mark_restart(model.build_b_packet(0, {0: tile_from(b_entries), 1: tile_from(tie_b)}))
+
+    # Second column: special values scattered among normal ones
+    pool = [POS_INF, NEG_INF, QUIET_NAN, POS_ZERO, NEG_ZERO, SUBNORMAL, NEG_SUBNORMAL, big, tiny, BF16_MAX]
+    scattered = {}
+    for k in (0, 1):
+        tile = model.empty_tile()
+        for index in range(model.TILE * model.TILE):
+            if rng.random() < 0.4:
+                tile[index] = rng.choice(pool) if rng.random() < 0.1 else random_normal(rng, 20)
+        scattered[k] = tile
+    b_beats += model.build_b_packet(1, scattered)
+    return a_beats, b_beats
+
+
+# Accumulator revisits
+
+def case_revisit(seed):
+    rng = random.Random(seed)
+
+    def pattern_tile(positions):
+        return tile_from({position: random_normal(rng, 24) for position in positions})
+
+    # Same-row nonzeros back to back, and pairs that end and start in one row
+    first_row = {
+        1: [(0, kk) for kk in range(16)] + [(14, 3), (15, 9)],
+        2: [(14, 4), (15, 1), (15, 2)],
+        3: [(15, 0), (13, 5), (14, 6), (15, 7)],
+        4: [(13, 8)] + [(row, row) for row in range(16)],
+        5: [(15, 3), (15, 4)],
+        6: [(0, 0), (15, 15)],
+        7: [(14, 2), (15, 0), (15, 1)],
+        8: [(14, 7)],
+        9: [(15, 5), (14, 9)],
+    }
+    second_row = {
+        0: [(row, kk) for row in (3, 4) for kk in range(0, 16, 2)],
+        2: [(4, 1), (3, 3), (4, 5)],
+        3: [(4, 6)] + [(3, kk) for kk in range(8)],
+        5: [(3, 9), (4, 10), (3, 11), (4, 12)],
+    }
+    a_beats = model.build_a_packet(0, 3, {k: pattern_tile(p) for k, p in first_row.items()})
+    a_beats += model.build_a_packet(1, 2, {k: pattern_tile(p) for k, p in second_row.items()})
+    a_beats += model.build_a_packet(2, 1, {k: pattern_tile([(row, row ^ 1) for row in range(16)])
+                                           for k in (10, 11)})
+
+    b_beats = []
+    for j, ks in enumerate([list(range(1, 10)), [1, 3, 5, 7, 9], [2, 4, 6, 8]]):
+        b_beats += model.build_b_packet(j, {k: dense_tile(rng, 24) for k in ks})
+    b_beats += model.build_b_packet(3, {k: dense_tile(rng, 24) for k in (0, 2, 3, 5)})
+    b_beats += model.build_b_packet(4, {k: random_tile(rng, 0.5, 24) for k in (2, 3)})
+    b_beats += model.build_b_packet(5, {k: dense_tile(rng, 24) for k in (10, 11)})
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
+# Dense B and C slot reuse
+
+def case_slot_reuse(seed):
+    rng = random.Random(seed)
+    a_tiles = {k: random_tile(rng, 0.012) for k in range(24)}
+    a_beats = model.build_a_packet(0, 10, a_tiles)
+    b_beats = []
+
+    # Column 0 matches 20 tiles, so the 16 dense B slots wrap
+    b_beats += model.build_b_packet(0, {k: random_tile(rng, 0.5) for k in range(2, 22)})
+    for j in range(1, 10):
+        b_beats += model.build_b_packet(j, {k: random_tile(rng, 0.3) for k in random_bitmap(rng, 0.35, 24)})
+
+    # A second row takes C slots after the first row has used all eight
+    a_beats += model.build_a_packet(1, 3, {k: random_tile(rng, 0.05) for k in (0, 1, 30)})
+    for j in range(10, 13):
+        b_beats += model.build_b_packet(j, {k: random_tile(rng, 0.6) for k in (0, 1, 30)})
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
+# A value capacity
+
+def tile_with_count(rng, count):
+    tile = model.empty_tile()
+    for index in rng.sample(range(model.TILE * model.TILE), count):
+        tile[index] = random_normal(rng)
+    return tile
+
+
+def case_capacity(seed):
+    rng = random.Random(seed)
+    a_beats = []
+    b_beats = []
+
+    # Row 0 needs exactly 256 value lines and fits
+    a_beats += model.build_a_packet(0, 1, {k: tile_with_count(rng, 241 + k) for k in range(16)})
+    b_beats += model.build_b_packet(0, {15: random_tile(rng, 0.3), 20: random_tile(rng, 0.3)})
+
+    # Row 1 needs 258 lines, so tiles 16 and 17 are dropped
+    row = {k: tile_with_count(rng, 241) for k in range(16)}
+    row[16] = tile_with_count(rng, 5)
+    row[17] = tile_with_count(rng, 3)
+    a_beats += model.build_a_packet(1, 2, row)
+    b_beats += model.build_b_packet(1, {k: random_tile(rng, 0.3) for k in (16, 17, 20)})
+    b_beats += model.build_b_packet(2, {k: random_tile(rng, 0.3) for k in (3, 17)})
+
+    # Row 2 is normal again
+    a_beats += model.build_a_packet(2, 1, {k: random_tile(rng, 0.1) for k in (4, 16)})
+    b_beats += model.build_b_packet(3, {k: random_tile(rng, 0.3) for k in (4, 16)})
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
+# Malformed packets
+
+def case_malformed(seed):
+    rng = random.Random(seed)
+    a_beats = []
+    b_beats = []
+
+    def a_row(i, columns, ks, density=0.12):
+        return model.build_a_packet(i, columns, {k: random_tile(rng, density) for k in ks})
+
+    def b_column(j, ks, density=0.3):
+        return model.build_b_packet(j, {k: random_tile(rng, density) for k in ks})
+
+    # A row with tlast on the first value beat of its second tile
+    tiles = {k: random_tile(rng, 0.12) for k in (2, 5, 9)}
+    first_tile = 1 + model.value_lines(len(model.tile_nonzeros(tiles[2])))
+    a_beats += model.cut_packet(model.build_a_packet(0, 2, tiles), 1 + first_tile + 2)
+    b_beats += b_column(0, (2, 5, 9))
+    b_beats += b_column(1, (5,))
+
+    # A row without tlast, two extra beats end with tlast
+    a_beats += model.drop_last(a_row(1, 1, (0, 3)), [rng.getrandbits(256), rng.getrandbits(256)])
+    b_beats += b_column(2, (0, 3))
+
+    # B column with tlast inside a matching tile
+    a_beats += a_row(2, 3, (1, 4, 6))
+    b_beats += model.cut_packet(b_column(3, (1, 4, 6), 0.5), 6)
+
+    # B column without tlast, one extra beat with tlast
+    b_beats += model.drop_last(b_column(4, (1, 6)), [rng.getrandbits(256)])
+
+    # B header with tlast though its bitmap is not empty
+    b_beats += model.cut_packet(b_column(5, (4, 6)), 1)
+
+    # A row whose header carries tlast
+    a_beats += model.cut_packet(a_row(3, 1, (8, 9)), 1)
+    b_beats += b_column(6, (8, 9))
+
+    # Clean row afterwards
+    a_beats += a_row(4, 1, (0, 1))
+    b_beats += b_column(7, (0, 1))
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
+# Restart marker
+
+def case_restart(seed):
+    rng = random.Random(seed)
+    a_beats = [model.Beat(rng.getrandbits(256)) for _ in range(3)]
+    a_beats[1].last = 1
+    b_beats = [model.Beat(rng.getrandbits(256), last=1), model.Beat(rng.getrandbits(256))]
+
+    # First packets after power-up carry the marker, a later one is ignored
+    a_beats += mark_restart(model.build_a_packet(0, 2, {k: random_tile(rng, 0.15) for k in (1, 2)}))
+    a_beats += mark_restart(model.build_a_packet(1, 1, {k: random_tile(rng, 0.15) for k in (2, 3)}))
+    b_beats += mark_restart(model.build_b_packet(0, {k: random_tile(rng, 0.3) for k in (1, 2)}))
+    b_beats += mark_restart(model.build_b_packet(1, {k: random_tile(rng, 0.3) for k in (2,)}))
+    b_beats += model.build_b_packet(2, {k: random_tile(rng, 0.3) for k in (2, 3)})
+    return a_beats, b_beats
+
+
+CASES = [
+    ("workload", 1, case_workload),
+    ("dense", 2, case_dense),
+    ("empty", 3, case_empty),
+    ("fp_special", 4, case_fp_special),
+    ("revisit", 5, case_revisit),
+    ("slot_reuse", 6, case_slot_reuse),
+    ("capacity", 7, case_capacity),
+    ("malformed", 8, case_malformed),
+    ("restart", 9, case_restart),
+]
+
+
+# Case files
+
+def input_line(beat):
+    return "%065x" % ((beat.user << 257) | (beat.last << 256) | beat.data)
+
+
+def output_line(beat):
+    return "%074x" % ((beat.user << 257) | (beat.last << 256) | beat.data)
+
+
+def write_lines(path, seed, lines):
+    with open(path, "w") as handle:
+        handle.write("// Generated by model/gen_cases.py from seed %d; do not edit\n" % seed)
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def write_case(name, seed, a_beats, b_beats, result):
+    folder = os.path.join(CASES_DIR, name)
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "a.hex"), seed, [input_line(beat) for beat in a_beats])
+    write_lines(os.path.join(folder, "b.hex"), seed, [input_line(beat) for beat in b_beats])
+    write_lines(os.path.join(folder, "c.hex"), seed, [output_line(beat) for beat in result.c_beats])
+    counts = [len(a_beats), len(b_beats), len(result.c_beats), result.products & 0xFFFFFFFF]
+    write_lines(os.path.join(folder, "meta.hex"), seed, ["%08x" % count for count in counts])
+
+
+def main():
+    selected = sys.argv[1:]
+    print("%-11s %7s %7s %7s %9s %8s %6s %6s %6s" % (
+        "case", "A", "B", "C", "products", "cycles", "rows", "tiles", "errors"))
+    for name, seed, build in CASES:
+        if selected and name not in selected:
+            continue
+        a_beats, b_beats = build(seed)
+        result = model.run_engine(a_beats, b_beats)
+        write_case(name, seed, a_beats, b_beats, result)
+        print("%-11s %7d %7d %7d %9d %8d %6d %6d %6d" % (
+            name, len(a_beats), len(b_beats), len(result.c_beats), result.products,
+            result.compute_beats, result.a_rows, result.c_tiles, result.errors))
+    print("cases written to %s" % os.path.relpath(CASES_DIR))
+
+
+if __name__ == "__main__":
+    main()

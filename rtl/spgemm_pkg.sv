@@ -1,0 +1,29 @@
+// SpGEMM engine package
+package spgemm_pkg;
+
+  // Datapath size
+  localparam int LANES = 8;
+
+  // Ring message operations
+  localparam logic [1:0] RING_OP_WRITE = 2'd0;
+  localparam logic [1:0] RING_OP_WRITE_DONE = 2'd2;
+  localparam logic [1:0] RING_OP_READ_DONE = 2'd3;
+
+  // Register addresses
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_SCRATCH = 8'h02;
+  localparam logic [7:0] REG_CONFIG_ACTIVE = 8'h03;
+  localparam logic [7:0] REG_PRODUCTS = 8'h10;
+  localparam logic [7:0] REG_C_TILES = 8'h11;
+  localparam logic [7:0] REG_A_ROWS = 8'h12;
+  localparam logic [7:0] REG_ERRORS = 8'h13;
+
+  // Register values
+  localparam logic [31:0] ID_VALUE = 32'h5347_0108;
+  localparam int CONTROL_BITS = 2;
+  localparam logic [CONTROL_BITS-1:0] CONTROL_RESET = 2'b11;
+  localparam int CONTROL_STREAM_EN = 0;
+  localparam int CONTROL_COUNT_EN = 1;
+
+endpackage

@@ -1,0 +1,44 @@
+// A value memory
+module sram_aval (
+  input   logic           clk,
+  input   logic           rst,
+  input   logic           rd_en,
+  input   logic [7:0]     rd_addr,
+  input   logic           wr_en,
+  input   logic [7:0]     wr_addr,
+  input   logic [127:0]   wr_data,
+  output  logic [127:0]   rd_data
+);
+
+  logic           ce_q;
+  logic           we_q;
+  logic [7:0]     addr_q;
+  logic [127:0]   wd_q;
+
+  // Register the request, reads first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ce_q <= 1'b0;
+      we_q <= 1'b0;
+    end else begin
+      ce_q <= rd_en | wr_en;
+      we_q <= wr_en & ~rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q <= rd_en ? rd_addr : wr_addr;
+    wd_q <= wr_data;
+  end
+
+  // Macro
+  fakeram_256x128 u_macro (
+    .clk(clk),
+    .ce_in(ce_q),
+    .we_in(we_q),
+    .addr_in(addr_q),
+    .wd_in(wd_q),
+    .rd_out(rd_data)
+  );
+
+endmodule

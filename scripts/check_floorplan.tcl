@@ -1,0 +1,489 @@
+# Floorplan and scan check
+
+source [file join [file dirname [info script]] .. flow config.tcl]
+
+set placed_def $build_dir/place.def
+if {[info exists ::env(CHECK_DEF)]} {
+  set placed_def $::env(CHECK_DEF)
+}
+set start_def $build_dir/floorplan.def
+if {[info exists ::env(CHECK_START_DEF)]} {
+  set start_def $::env(CHECK_START_DEF)
+}
+
+set passed 0
+set failed 0
+proc verdict {name ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc finish {} {
+  global passed failed
+  puts "check_floorplan: $passed passed, $failed failed"
+  if {$failed > 0} {
+    exit 1
+  }
+  exit 0
+}
+
+# Read the placed design
+foreach path [list $placed_def $start_def] {
+  if {![file exists $path]} {
+    verdict inputs 0 "$path is missing"
+    finish
+  }
+}
+read_flow_lefs
+read_def $placed_def
+puts "check_floorplan: reading $placed_def"
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+# Classify the instances
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master getType] eq "CORE"} {
+    lappend cells $inst
+  }
+}
+proc area_of {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
+}
+
+# Check the starting utilization
+set start_file [open $start_def r]
+set start_names [dict create]
+set in_components 0
+while {[gets $start_file line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set in_components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+    dict set start_names $name 1
+  }
+}
+close $start_file
+set macro_area 0.0
+foreach inst $macros {
+  set macro_area [expr {$macro_area + [area_of $inst]}]
+}
+set start_cell_area 0.0
+set placed_cell_area 0.0
+foreach inst $cells {
+  set area [area_of $inst]
+  set placed_cell_area [expr {$placed_cell_area + $area}]
+  if {[dict exists $start_names [string map {\\ {}} [$inst getName]]] || [dict exists $start_names [$inst getName]]} {
+    set start_cell_area [expr {$start_cell_area + $area}]
+  }
+}
+set start_utilization [expr {($start_cell_area + $macro_area) / $core_area}]
+set placed_utilization [expr {($placed_cell_area + $macro_area) / $core_area}]
+verdict utilization [expr {abs($start_utilization - $core_utilization) <= 0.02}] \
+  [format "%.1f%% at the start with scan flops (target %.0f%%), %.1f%% after repair" \
+  [expr {100 * $start_utilization}] [expr {100 * $core_utilization}] [expr {100 * $placed_utilization}]]
+
+# Check the outline
+set aspect [expr {$die_width / $die_height}]
+verdict aspect_ratio [expr {abs($aspect - $die_aspect_ratio) <= 0.01 && $die_width > $die_height}] \
+  [format "die %.3f x %.3f um, %.3f:1" $die_width $die_height $aspect]
+
+# Check that every macro keeps its halo clear
+set halo [expr {round($macro_halo * $dbu)}]
+set intruders 0
+foreach inst $cells {
+  set cell_box [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$cell_box xMax] > [$box xMin] - $halo && [$cell_box xMin] < [$box xMax] + $halo &&
+        [$cell_box yMax] > [$box yMin] - $halo && [$cell_box yMin] < [$box yMax] + $halo} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "  [$inst getName] lies within the halo of [$macro getName]"
+      }
+    }
+  }
+}
+set overlaps 0
+foreach first $macros {
+  foreach second $macros {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {$first ne $second && [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      incr overlaps
+    }
+  }
+}
+verdict macro_halos [expr {[llength $macros] == 14 && $intruders == 0 && $overlaps == 0}] \
+  "[llength $macros] macros, $intruders cells inside a $macro_halo um halo, $overlaps overlaps"
+
+# Find a macro by its instance name
+proc macro_named {name} {
+  global macros
+  foreach inst $macros {
+    if {[regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Check that each macro turns its pins to the channel it shares with its partner
+# The pins lie on the left edge of every macro master, so R0 faces west and MY faces east.
+set partners {
+  u_aval_ram_0 u_aval_ram_1 u_abmp_ram u_tptr_ram u_bden_ram_0 u_bden_ram_1
+  u_acc_rf_0_0 u_acc_rf_1_0 u_acc_rf_0_1 u_acc_rf_1_1 u_acc_rf_0_2 u_acc_rf_1_2 u_acc_rf_0_3 u_acc_rf_1_3
+}
+set facing_misses {}
+foreach {west_name east_name} $partners {
+  set west [macro_named $west_name]
+  set east [macro_named $east_name]
+  if {$west eq "" || $east eq ""} {
+    lappend facing_misses "$west_name or $east_name missing"
+    continue
+  }
+  if {[[$west getBBox] xMax] > [[$east getBBox] xMin]} {
+    lappend facing_misses "$west_name is not west of $east_name"
+  }
+  if {[$west getOrient] ne "MY"} {
+    lappend facing_misses "$west_name is [$west getOrient], pins not east"
+  }
+  if {[$east getOrient] ne "R0"} {
+    lappend facing_misses "$east_name is [$east getOrient], pins not west"
+  }
+}
+verdict macro_orientation [expr {[llength $facing_misses] == 0}] \
+  [expr {[llength $facing_misses] ? [join $facing_misses "; "] : "every pair faces its channel"}]
+
+# Pin position of a port
+proc pin_place {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return ""
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      return [list $x $y [[$box getTechLayer] getName]]
+    }
+  }
+  return ""
+}
+
+proc edge_of {x y} {
+  set die [[ord::get_db_block] getDieArea]
+  if {$y >= [$die yMax] - 1000} {
+    return north
+  } elseif {$y <= [$die yMin] + 1000} {
+    return south
+  } elseif {$x <= [$die xMin] + 1000} {
+    return west
+  } elseif {$x >= [$die xMax] - 1000} {
+    return east
+  }
+  return inside
+}
+
+# Check the pin sides by interface
+set width_dbu [$die dx]
+set interfaces [list \
+  a_stream {s_axis_a_*} north 0.0 0.5 \
+  b_stream {s_axis_b_*} north 0.5 1.0 \
+  c_stream {m_axis_c_*} south [expr {1.0 / 3}] [expr {2.0 / 3}] \
+  ring {ring_*} south 0.0 1.0 \
+  test {scan_* test_mode} south 0.0 1.0 \
+  resets {rst_n ring_rst_n} south 0.0 1.0 \
+  clocks {clk ring_clk} south 0.0 1.0 \
+  rbus_in {rbus_in*} west 0.0 1.0 \
+  rbus_out {rbus_out*} east 0.0 1.0]
+foreach {interface patterns edge low high} $interfaces {
+  set count 0
+  set misses {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    incr count
+    set place [pin_place $name]
+    if {$place eq ""} {
+      lappend misses "$name unplaced"
+      continue
+    }
+    lassign $place x y layer
+    set side [edge_of $x $y]
+    set fraction [expr {double($x) / $width_dbu}]
+    if {$side ne $edge || (($edge eq "north" || $edge eq "south") && ($fraction < $low || $fraction > $high))} {
+      lappend misses "$name on $side at x [format %.2f [expr {$x / double($dbu)}]]"
+    }
+  }
+  verdict pins_$interface [expr {$count > 0 && [llength $misses] == 0}] \
+    [expr {[llength $misses] ? "[llength $misses] of $count misplaced: [join [lrange $misses 0 4] {, }]" : "$count pins on the $edge edge"}]
+}
+
+# Check that clk sits at the centre of the south edge
+set clock_place [pin_place clk]
+set clock_offset [expr {abs([lindex $clock_place 0] - [$die xMax] / 2.0) / $dbu}]
+verdict clock_pin [expr {$clock_offset <= 1.0}] [format "clk %.2f um from the centre" $clock_offset]
+
+# Check the reduction-bus bit order
+set m6 [$tech findLayer M6]
+set m6_grid [$block findTrackGrid $m6]
+set m6_origin [lindex [$m6_grid getGridY] 0]
+set order_misses {}
+set previous -1
+for {set bit 0} {$bit < 512} {incr bit} {
+  set in_place [pin_place "rbus_in\[$bit\]"]
+  set out_place [pin_place "rbus_out\[$bit\]"]
+  if {$in_place eq "" || $out_place eq ""} {
+    lappend order_misses "bit $bit missing"
+    continue
+  }
+  set y [lindex $in_place 1]
+  if {$y != [lindex $out_place 1]} {
+    lappend order_misses "bit $bit at y $y and [lindex $out_place 1]"
+  }
+  if {$y <= $previous} {
+    lappend order_misses "bit $bit below bit [expr {$bit - 1}]"
+  }
+  if {[lindex $in_place 2] ne $pin_layer_horizontal || [lindex $out_place 2] ne $pin_layer_horizontal} {
+    lappend order_misses "bit $bit not on $pin_layer_horizontal"
+  }
+  if {(($y - $m6_origin) / [$m6 getPitch]) % $reserved_track_period == 0} {
+    lappend order_misses "bit $bit on a reserved track"
+  }
+  set previous $y
+}
+verdict rbus_order [expr {[llength $order_misses] == 0}] \
+  [expr {[llength $order_misses] ? [join [lrange $order_misses 0 4] ", "] : "512 bits rise from south to north, same height on both edges, off reserved tracks"}]
+
+# Check the reduction-bus stage strips
+set strip_misses {}
+set stage_count 0
+foreach inst $cells {
+  if {![regexp {rbus_stage([12])_q[^\[]*\[([0-9]+)} [$inst getName] -> stage bit]} {
+    continue
+  }
+  incr stage_count
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set target [expr {$stage * $die_width / 3.0}]
+  set pin_y [lindex [pin_place "rbus_in\[$bit\]"] 1]
+  if {abs($centre - $target) > 3.0} {
+    lappend strip_misses "[$inst getName] at x [format %.2f $centre]"
+  }
+  if {$pin_y < [$box yMin] || $pin_y > [$box yMax]} {
+    lappend strip_misses "[$inst getName] not in the row of its bit"
+  }
+  if {[$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
+    lappend strip_misses "[$inst getName] not fixed"
+  }
+}
+verdict rbus_strips [expr {$stage_count == 1024 && [llength $strip_misses] == 0}] \
+  [expr {[llength $strip_misses] ? [join [lrange $strip_misses 0 4] ", "] : "1024 stage flops fixed at one and two thirds of the width"}]
+
+# Check the scan flops
+set scan_flops {}
+set plain_flops {}
+foreach inst $cells {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^SDF[HL]x} $master_name]} {
+    lappend scan_flops $inst
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+    lappend plain_flops $inst
+  }
+}
+verdict scan_flops [expr {[llength $scan_flops] > 0 && [llength $plain_flops] == 0}] \
+  "[llength $scan_flops] scan flops, [llength $plain_flops] flops without scan"
+
+# Check the chains once they are stitched
+set stitched 0
+foreach bterm [$block getBTerms] {
+  if {[string match "scan_in*" [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set stitched 1
+      }
+    }
+  }
+}
+if {$stitched} {
+  set visited 0
+  set chain_misses {}
+  for {set chain 0} {$chain < 17} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set guard 0
+    while {$net ne "NULL" && $guard < 5000} {
+      incr guard
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          incr length
+          set next [[$inst findITerm QN] getNet]
+        } elseif {![[$inst getMaster] isSequential] && [llength [[$inst getMaster] getMTerms]] <= 4} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              set next [$output getNet]
+            }
+          }
+        }
+      }
+      set net $next
+    }
+    incr visited $length
+    if {$length == 0 || $length > 800} {
+      lappend chain_misses "chain $chain holds $length flops"
+    }
+  }
+  verdict scan_chains [expr {[llength $chain_misses] == 0 && $visited == [llength $scan_flops]}] \
+    "$visited of [llength $scan_flops] flops on 17 chains [join $chain_misses {, }]"
+} else {
+  set loose 0
+  foreach inst $scan_flops {
+    if {[[$inst findITerm SI] getNet] eq "NULL" || [[$inst findITerm SE] getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+  verdict scan_chains [expr {$loose == 0}] "not stitched yet, $loose scan flops with SI or SE open"
+}
+
+# Check the routing layers
+proc layer_number {name} {
+  return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
+}
+lassign [split $signal_layers -] signal_low signal_high
+lassign [split $clock_layers -] clock_low clock_high
+set layer_misses {}
+if {[layer_number $signal_high] > [layer_number M7] || [layer_number $clock_high] > [layer_number M7]} {
+  lappend layer_misses "signal layers $signal_layers, clock layers $clock_layers"
+}
+foreach layer $power_pin_layers {
+  if {[lsearch {M8 M9} $layer] < 0} {
+    lappend layer_misses "power pins on $layer"
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {[$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
+        if {$level < [layer_number M8]} {
+          lappend layer_misses "[$bterm getName] pin on [[$box getTechLayer] getName]"
+        }
+      } elseif {$level > [layer_number M7]} {
+        lappend layer_misses "[$bterm getName] pin on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  foreach {layer_name} [lsort -unique [regexp -all -inline {M[0-9]} [$wire getShapes]]] {
+    if {[layer_number $layer_name] > [layer_number M7]} {
+      lappend layer_misses "[$net getName] routed on $layer_name"
+    }
+  }
+}
+verdict routing_layers [expr {[llength $layer_misses] == 0}] \
+  [expr {[llength $layer_misses] ? [join [lrange $layer_misses 0 4] ", "] : "signals $signal_layers, clock $clock_layers, supply pins on [join $power_pin_layers { and }], $routed_nets routed signal nets checked"}]
+
+# Check the reserved tracks
+set obstruction_count [dict create M6 0 M7 0]
+foreach obstruction [$block getObstructions] {
+  set layer_name [[[$obstruction getBBox] getTechLayer] getName]
+  if {[dict exists $obstruction_count $layer_name]} {
+    dict incr obstruction_count $layer_name
+  }
+}
+set track_misses {}
+foreach layer_name $reserved_layers {
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set track_count [llength [$grid getGridY]]
+  } else {
+    set track_count [llength [$grid getGridX]]
+  }
+  set expected [expr {($track_count + $reserved_track_period - 1) / $reserved_track_period}]
+  if {[dict get $obstruction_count $layer_name] != $expected} {
+    lappend track_misses "$layer_name has [dict get $obstruction_count $layer_name] blocked of $expected"
+  }
+}
+verdict reserved_tracks [expr {[llength $track_misses] == 0}] \
+  [expr {[llength $track_misses] ? [join $track_misses ", "] : "every fourth track of [join $reserved_layers { and }] blocked across the die"}]
+
+# Check the padding of cells with five or more signal pins
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set by_row [dict create]
+foreach inst $cells {
+  set box [$inst getBBox]
+  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [signal_pin_count [$inst getMaster]] [$inst getName]]
+}
+set tight 0
+dict for {row_y members} $by_row {
+  set previous ""
+  foreach member [lsort -integer -index 0 $members] {
+    if {$previous ne ""} {
+      lassign $previous left right pins
+      lassign $member next_left next_right next_pins
+      set needed 0
+      if {$pins >= $padding_min_signal_pins} {
+        incr needed $padding_sites
+      }
+      if {$next_pins >= $padding_min_signal_pins} {
+        incr needed $padding_sites
+      }
+      set needed [expr {min($needed, $padding_sites)}]
+      if {$next_left - $right < $needed * $site_width} {
+        incr tight
+        if {$tight <= 3} {
+          puts "  [lindex $member 3] abuts [lindex $previous 3]"
+        }
+      }
+    }
+    set previous $member
+  }
+}
+verdict cell_padding [expr {$tight == 0}] "$tight pairs of neighbours closer than $padding_sites site beside a cell with $padding_min_signal_pins or more signal pins"
+
+finish

@@ -75,6 +75,9 @@ apply_cell_padding
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan.tcl]
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -133,3 +136,4 @@ global_route -allow_congestion -congestion_iterations 30 -verbose \
 
 # Save
 save_stage place
+write_verilog $build_dir/place.v

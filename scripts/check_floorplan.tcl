@@ -321,62 +321,161 @@ foreach inst $cells {
 verdict scan_flops [expr {[llength $scan_flops] > 0 && [llength $plain_flops] == 0}] \
   "[llength $scan_flops] scan flops, [llength $plain_flops] flops without scan"
 
-# Check the chains once they are stitched
-set stitched 0
-foreach bterm [$block getBTerms] {
-  if {[string match "scan_in*" [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set stitched 1
-      }
+# Check the scan chains against the chain table
+set scan_table $build_dir/scan_chains.tsv
+if {[info exists ::env(CHECK_SCAN_TABLE)]} {
+  set scan_table $::env(CHECK_SCAN_TABLE)
+}
+set chain_flops [dict create]
+set chain_domain [dict create]
+set table_misses {}
+if {![file exists $scan_table]} {
+  lappend table_misses "$scan_table is missing"
+} else {
+  set table_file [open $scan_table r]
+  gets $table_file
+  while {[gets $table_file line] >= 0} {
+    lassign [split $line "\t"] chain position name domain
+    if {$position != [llength [expr {[dict exists $chain_flops $chain] ? [dict get $chain_flops $chain] : {}}]]} {
+      lappend table_misses "chain $chain position $position out of order"
+    }
+    dict lappend chain_flops $chain $name
+    dict lappend chain_domain $chain $domain
+  }
+  close $table_file
+}
+set scan_names [dict create]
+foreach inst $scan_flops {
+  dict set scan_names [string map {\\ {}} [$inst getName]] $inst
+}
+set listed [dict create]
+set lengths {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  set members [expr {[dict exists $chain_flops $chain] ? [dict get $chain_flops $chain] : {}}]
+  lappend lengths [llength $members]
+  if {[llength $members] == 0 || [llength $members] >= 800} {
+    lappend table_misses "chain $chain holds [llength $members] flops"
+  }
+  foreach name $members {
+    if {[dict exists $listed $name]} {
+      lappend table_misses "$name on chains [dict get $listed $name] and $chain"
+    } elseif {![dict exists $scan_names $name]} {
+      lappend table_misses "$name of chain $chain is no scan flop"
+    }
+    dict set listed $name $chain
+  }
+}
+if {[dict size $chain_flops] != 17} {
+  lappend table_misses "[dict size $chain_flops] chains in the table"
+}
+if {[dict size $listed] != [llength $scan_flops]} {
+  lappend table_misses "[dict size $listed] of [llength $scan_flops] scan flops listed"
+}
+verdict scan_table [expr {[llength $table_misses] == 0}] \
+  [expr {[llength $table_misses] ? [join [lrange $table_misses 0 4] ", "] : "17 chains of [join $lengths { }] flops hold all [llength $scan_flops] scan flops"}]
+
+# Find the clock port behind a clock pin
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Check that no chain mixes clock domains
+set domain_misses {}
+dict for {chain members} $chain_flops {
+  set expected [expr {$chain == 16 ? "ring_clk" : "clk"}]
+  foreach name $members domain [dict get $chain_domain $chain] {
+    set found [expr {[dict exists $scan_names $name] ? [clock_port_of [[dict get $scan_names $name] findITerm CLK]] : "none"}]
+    if {$found ne $expected || $domain ne $expected} {
+      lappend domain_misses "$name of chain $chain on $found"
     }
   }
 }
-if {$stitched} {
-  set visited 0
-  set chain_misses {}
-  for {set chain 0} {$chain < 17} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set guard 0
-    while {$net ne "NULL" && $guard < 5000} {
-      incr guard
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI"} {
-          incr length
-          set next [[$inst findITerm QN] getNet]
-        } elseif {![[$inst getMaster] isSequential] && [llength [[$inst getMaster] getMTerms]] <= 4} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} {
-              set next [$output getNet]
-            }
+set table_whole [expr {[dict size $chain_flops] == 17}]
+verdict scan_domains [expr {[llength $domain_misses] == 0 && $table_whole}] \
+  [expr {!$table_whole ? "no table of 17 chains" : [llength $domain_misses] ? "[llength $domain_misses] flops off their chain's clock: [join [lrange $domain_misses 0 2] {, }]" : "chains 0 to 15 on clk, chain 16 on ring_clk"}]
+
+# Follow a net through buffers and inverters to the next SI pin or scan port
+proc chain_successors {net} {
+  set found {}
+  set queue [list $net]
+  for {set step 0} {[llength $queue] && $step < 256} {incr step} {
+    set queue [lassign $queue net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
           }
         }
       }
-      set net $next
-    }
-    incr visited $length
-    if {$length == 0 || $length > 800} {
-      lappend chain_misses "chain $chain holds $length flops"
     }
   }
-  verdict scan_chains [expr {[llength $chain_misses] == 0 && $visited == [llength $scan_flops]}] \
-    "$visited of [llength $scan_flops] flops on 17 chains [join $chain_misses {, }]"
-} else {
-  set loose 0
-  foreach inst $scan_flops {
-    if {[[$inst findITerm SI] getNet] eq "NULL" || [[$inst findITerm SE] getNet] eq "NULL"} {
-      incr loose
-    }
-  }
-  verdict scan_chains [expr {$loose == 0}] "not stitched yet, $loose scan flops with SI or SE open"
+  return $found
 }
+
+# Check that the netlist follows the table from scan_in to scan_out
+set stitch_misses {}
+for {set chain 0} {$chain < 17 && [dict exists $chain_flops $chain]} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set expected [concat [dict get $chain_flops $chain] [list "scan_out\[$chain\]"]]
+  set position 0
+  foreach name $expected {
+    set next [expr {$net eq "NULL" ? {} : [chain_successors $net]}]
+    set next_names [lmap item $next {expr {[string match scan_out* $item] ? $item : [string map {\\ {}} [$item getName]]}}]
+    if {$next_names ne [list $name]} {
+      lappend stitch_misses "chain $chain position $position: [expr {[llength $next_names] ? [join $next_names { and }] : {nothing}}] where the table has $name"
+      break
+    }
+    if {![string match scan_out* $name]} {
+      set net [[[lindex $next 0] findITerm QN] getNet]
+    }
+    incr position
+  }
+}
+verdict scan_stitching [expr {[llength $stitch_misses] == 0 && $table_whole}] \
+  [expr {!$table_whole ? "no table of 17 chains" : [llength $stitch_misses] ? [join [lrange $stitch_misses 0 2] ", "] : "every chain runs from scan_in through the table's flops to scan_out"}]
+
+# Check that no chain ends on the first stage of a synchronizer
+set end_misses {}
+dict for {chain members} $chain_flops {
+  if {[string match *sync_meta_q* [lindex $members end]]} {
+    lappend end_misses "chain $chain ends on [lindex $members end]"
+  }
+}
+verdict scan_ends [expr {[llength $end_misses] == 0 && $table_whole}] \
+  [expr {!$table_whole ? "no table of 17 chains" : [llength $end_misses] ? [join $end_misses ", "] : "no chain ends on a synchronizer's first stage"}]
 
 # Check the routing layers
 proc layer_number {name} {

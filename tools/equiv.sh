@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# Netlist against RTL equivalence
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=$(realpath "${1:-$root/build/synth/spgemm_engine.v}")
+name=${2:-$(basename "$netlist" .v)}
+stages=$(realpath -m "${EQUIV_STAGES:-$root/build/synth/stages}")
+top=spgemm_engine
+
+# Work in the real folder, since the checker refuses a path through a link
+build=$(realpath "$root/build")
+work=$build/equiv/$name
+rm -rf "$work"
+mkdir -p "$work/in"
+echo "equiv: $netlist in $work"
+
+# Collect the libraries at SS, standard cells first
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+libs=()
+for vt in LVT RVT SLVT; do
+    libs+=("$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz")
+    libs+=("$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
+    libs+=("$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
+    libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+    libs+=("$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz")
+done
+for macro in fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeregfile_128x64; do
+    libs+=("$lib_dir/$macro.lib")
+done
+lib_flags=()
+for lib in "${libs[@]}"; do
+    lib_flags+=(--lib "$lib")
+done
+
+# Take the scan outputs off both sides once the chains are stitched
+# The RTL ties scan_out low and the chains exist only in the layout netlist, so its scan outputs cannot match.
+remove=()
+if grep -q 'SDFH' "$netlist"; then
+    echo "equiv: scan flops found, scan_out is left out and scan_en is held low"
+    remove=(--remove-port scan_out)
+    python3 - "$netlist" "$work/in/netlist.v" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+head, body = text.split(";", 1)
+head = re.sub(r"\s*,\s*scan_out\b|\bscan_out\s*,\s*", "", head, count=1)
+body = re.sub(r"\boutput(\s*\[16:0\]\s*scan_out\s*;)", r"wire\1", body, count=1)
+open(sys.argv[2], "w").write(head + ";" + body)
+EOF
+else
+    cp "$netlist" "$work/in/netlist.v"
+fi
+
+# Write the reference from the RTL, package first
+sources=("$root/rtl/spgemm_pkg.sv")
+for file in "$root"/rtl/*.sv; do
+    [ "$file" = "$root/rtl/spgemm_pkg.sv" ] || sources+=("$file")
+done
+echo "equiv: reference from ${#sources[@]} RTL files"
+gatesyn ref --top "$top" "${lib_flags[@]}" "${remove[@]}" --findings "$work/in/reference.findings" \
+    -o "$work/in/reference.v" "${sources[@]}"
+
+# Let an unknown of the RTL take any value where the reference has one
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings"; then
+    golden_x=dont_care
+    echo "equiv: the RTL leaves values unknown, so golden_x is dont_care:"
+    grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings" | sed 's/^/equiv:   /'
+fi
+
+# Bring the synthesis stages as hints
+hints=""
+if [ -d "$stages" ]; then
+    cp -r "$stages" "$work/in/stages"
+    hints="hints: ['in/stages']"
+fi
+
+# Drop the layout's cells that carry no logic
+physical=$(grep -oE '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' "$work/in/netlist.v" | sort -u | tr -d ' ' | paste -sd, - || true)
+
+# Write the job
+# Two clocks need control_rule off, so glitches and the crossings are left to the crossing checks of sign-off.
+{
+    echo "input_paths:"
+    echo "  - ['in/reference.v', 'in/reference.v.boxes']"
+    echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
+    echo "mode: replace"
+    echo "golden_x: $golden_x"
+    echo "coarse_cells: true"
+    echo "clock: [clk, ring_clk]"
+    echo "control_rule: off"
+    if [ ${#remove[@]} -gt 0 ]; then
+        echo "constants: {scan_en: 0}"
+    fi
+    if [ -n "$physical" ]; then
+        echo "ignored_cells: [$physical]"
+    fi
+    [ -z "$hints" ] || echo "$hints"
+    echo "threads: 4"
+    echo "budget_wall_s: ${EQUIV_WALL_S:-1800}"
+    echo "report_json: report.json"
+    echo "log_file: equiv.log"
+} > "$work/job.yaml"
+
+# Run the check, where only exit 0 is a proof
+cd "$work"
+set +e
+eqcheck --config job.yaml
+status=$?
+set -e
+case $status in
+    0) echo "equiv: PASS, $name equals the RTL" ;;
+    1) echo "equiv: FAIL, $name differs from the RTL (see $work/equiv.log)" ;;
+    *) echo "equiv: FAIL, no proof for $name (exit $status, see $work/equiv.log)" ;;
+esac
+exit $status

@@ -1,0 +1,134 @@
+# SpGEMM engine build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+export TMPDIR := /tmp
+
+TOP := spgemm_engine
+CONFIG := signoff/$(TOP).toml
+PACKAGE := rtl/spgemm_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS := $(sort $(wildcard macros/*.sv))
+STAMPS := build/stamps
+
+SYNTH_NETLIST := build/synth/$(TOP).v
+FLOORPLAN_DB := build/flow/floorplan.odb
+GRID_DB := build/flow/pdn.odb
+PLACE_DB := build/flow/place.odb
+PLACE_DEF := build/flow/place.def
+PLACE_NETLIST := build/flow/place.v
+CTS_DB := build/flow/cts.odb
+FINAL_DEF := build/flow/final.def
+FINAL_NETLIST := build/flow/final.v
+FLOW_ENV := FLOW_THREADS=$(THREADS)
+
+# Content stamps
+# A stamp holds the hash of a stage's source inputs and is rewritten only when that hash changes. The build folder
+# outlives the checkout, whose files all get new dates, so stages follow content and not dates. Built inputs are
+# ordinary prerequisites, since only a rebuild changes them.
+stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum | cut -c1-64) && \
+	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
+	echo $(STAMPS)/$(1))
+
+.PHONY: cases lint bench synth floorplan place route check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff versions clean
+
+# Test cases
+cases:
+	python3 model/gen_cases.py
+
+# RTL lint
+# The clock gate is a kit cell, so its model from the platform is read too, with its own warnings turned off.
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+lint:
+	mkdir -p build
+	printf '`verilator_config\nlint_off -file "%s"\n' $(KIT_CELLS) > build/lint.vlt
+	verilator --lint-only -Wno-SPECIFYIGN --top-module $(TOP) build/lint.vlt $(KIT_CELLS) $(MACRO_MODELS) $(RTL)
+
+# Testbench on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(call stamp,synth,$(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk) | $(RTL)
+	mkdir -p build/synth
+	$(SYNTH_RUN) 2>&1 | tee build/synth/synth.log
+	test -s $@ && touch $@
+
+# Floorplan
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(call stamp,floorplan,flow/config.tcl flow/floorplan.tcl tools/tools.mk)
+	mkdir -p build/flow
+	$(FLOW_ENV) $(PNR_RUN) flow/floorplan.tcl > build/flow/floorplan.log 2>&1 || (tail -20 build/flow/floorplan.log; exit 1)
+
+# Power grid
+$(GRID_DB): $(FLOORPLAN_DB) $(call stamp,grid,flow/config.tcl flow/pdn.tcl tools/tools.mk)
+	$(FLOW_ENV) $(PNR_RUN) flow/pdn.tcl > build/flow/pdn.log 2>&1 || (tail -20 build/flow/pdn.log; exit 1)
+
+# Placement through global placement and scan
+place: $(PLACE_DEF) build/flow/place.png
+
+$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(GRID_DB) $(call stamp,place,flow/config.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk)
+	$(FLOW_ENV) $(PNR_RUN) flow/place.tcl > build/flow/place.log 2>&1 || (tail -20 build/flow/place.log; exit 1)
+
+# Layout picture
+# The picture is drawn by OpenROAD from the DEF, because place-and-route draws none.
+build/flow/place.png: $(PLACE_DEF) $(call stamp,picture,flow/config.tcl flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > build/flow/picture.log 2>&1 || (tail -20 build/flow/picture.log; exit 1)
+
+# Clock tree
+$(CTS_DB): $(PLACE_DB) $(call stamp,cts,flow/config.tcl flow/cts.tcl constraints/func.sdc tools/tools.mk)
+	$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl > build/flow/cts.log 2>&1 || (tail -20 build/flow/cts.log; exit 1)
+
+# Routing
+route: $(FINAL_DEF)
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(CTS_DB) $(call stamp,route,flow/config.tcl flow/route.tcl tools/tools.mk)
+	$(FLOW_ENV) $(PNR_RUN) flow/route.tcl > build/flow/route.log 2>&1 || (tail -20 build/flow/route.log; exit 1)
+
+# Floorplan and scan targets
+check-floorplan: $(PLACE_DEF)
+	$(PNR_RUN) scripts/check_floorplan.tcl
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(PLACE_NETLIST)
+	$(EQUIV_RUN) $(PLACE_NETLIST) place
+
+equiv-synth: $(SYNTH_NETLIST)
+	$(EQUIV_RUN) $(SYNTH_NETLIST) synth
+
+# Constraints and taps on the placed design
+early: $(PLACE_DEF)
+	signoff run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/early
+
+# Continuous integration
+ci: bench place equiv early check-floorplan
+
+# Equivalence of the routed netlist
+equiv-final: $(FINAL_NETLIST)
+	$(EQUIV_RUN) $(FINAL_NETLIST) final
+
+# Four-state reset check on the RTL
+four-state:
+	$(FOUR_STATE_RUN)
+
+# Shift through every scan chain of the placed netlist
+scan-shift: $(PLACE_NETLIST)
+	$(SCAN_SHIFT_RUN) $(PLACE_NETLIST)
+
+# Full sign-off
+signoff: ci equiv-final four-state scan-shift
+	signoff run $(CONFIG)
+
+# Tool versions
+versions:
+	$(TOOL_VERSIONS)
+
+clean:
+	rm -rf build/synth build/flow build/equiv build/signoff build/sdc $(STAMPS)

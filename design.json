@@ -1,0 +1,101 @@
+{
+  "top": "spgemm_engine",
+  "files": [
+    "rtl/spgemm_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/rbus_pipe.sv",
+    "rtl/config_crossing.sv",
+    "rtl/snapshot_crossing.sv",
+    "rtl/ring_node.sv",
+    "rtl/event_counters.sv",
+    "rtl/sram_aval.sv",
+    "rtl/sram_abmp.sv",
+    "rtl/sram_bden.sv",
+    "rtl/sram_tptr.sv",
+    "rtl/rf_acc.sv",
+    "rtl/ingest_a.sv",
+    "rtl/ingest_b.sv",
+    "rtl/isect_sched.sv",
+    "rtl/nz_issue.sv",
+    "rtl/bf16_mul.sv",
+    "rtl/fp32_add.sv",
+    "rtl/lane.sv",
+    "rtl/window_dp.sv",
+    "rtl/acc_ctrl.sv",
+    "rtl/drain.sv",
+    "rtl/spgemm_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "spgemm_tb",
+    "files": [
+      "tb/spgemm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 3,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2 +case=revisit +a_gap=0 +b_gap=60 +c_drop=10",
+      "+test=backpressure +seed=9 +case=slot_reuse +c_drop=45 +c_stall=300",
+      "+test=directed",
+      "+test=directed +seed=3 +backpressure",
+      "+test=core_reset +seed=4",
+      "+test=core_reset +seed=10",
+      "+test=ring_reset +seed=5",
+      "+test=both_resets +seed=6",
+      "+test=ring +seed=7",
+      "+test=config_cut +seed=8"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/spgemm_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -8,7 +8,7 @@ cd "$root"
 # RTL_DIR points the check at another copy of the RTL, which is how a planted fault is shown to fail.
 rtl_dir=${RTL_DIR:-rtl}
 out=${OUT_DIR:-build/four_state}
-kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+kit_cells=${FLOW_HOME:?FLOW_HOME must name the flow scripts folder}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$out"
 
 # List the sources in the order of design.json

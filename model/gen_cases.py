@@ -401,6 +401,133 @@ def case_restart(seed):
     return a_beats, b_beats
 
 
+# Sums of chosen addends
+
+def addend_tiles(grid, scales):
+    """Turn a 16 x 16 grid of addend lists into A and B tiles.
+
+    Each A tile is diagonal, so C[r][c] takes addend t from B tile t in k order.
+    The diagonal of tile t is 2**scales[t] and the B value is scaled down to match.
+    """
+    a_tiles = {}
+    b_tiles = {}
+    for k, scale in enumerate(scales):
+        a_tiles[k] = tile_from({(row, row): bf16(2.0 ** scale) for row in range(model.TILE)})
+        entries = {}
+        for row in range(model.TILE):
+            for column in range(model.TILE):
+                addends = grid[row][column]
+                if k < len(addends) and addends[k] is not None:
+                    entries[(row, column)] = bf16(addends[k] / 2.0 ** scale)
+        b_tiles[k] = tile_from(entries)
+    return a_tiles, b_tiles
+
+
+def split_significand(significand, exponent):
+    """Split a 24-bit significand with weight 2**exponent on its top bit into three BF16 addends."""
+    parts = [significand >> 16, (significand >> 8) & 0xFF, significand & 0xFF]
+    return [part * 2.0 ** (exponent - 7 - 8 * n) if part else None for n, part in enumerate(parts)]
+
+
+# Alignment of far smaller addends
+
+ALIGN_LARGE = [1 << 23, (1 << 24) - 1, (1 << 23) | 1, (1 << 23) | 2]
+
+
+def align_scenarios():
+    scenarios = []
+    for distance in range(23, 32):
+        for opposite in (False, True):
+            for large in ALIGN_LARGE:
+                for exact in (True, False):
+                    scenarios.append((distance, opposite, large, exact))
+    return scenarios
+
+
+def case_fp_align(seed):
+    rng = random.Random(seed)
+    scenarios = align_scenarios()
+    columns = len(scenarios) // model.TILE
+    a_beats = []
+    b_beats = []
+
+    # Every column meets every scenario once over the C tiles of the row
+    for j in range(columns):
+        grid = [[None] * model.TILE for _ in range(model.TILE)]
+        for row in range(model.TILE):
+            for column in range(model.TILE):
+                distance, opposite, large, exact = scenarios[j * model.TILE + (row + column) % model.TILE]
+                exponent = rng.randint(-20, 20)
+                sign = -1.0 if rng.getrandbits(1) else 1.0
+                small = 128 if exact else rng.randint(129, 255)
+                small_value = small * 2.0 ** (exponent - distance - 7)
+                addends = [sign * part if part else None for part in split_significand(large, exponent)]
+                addends.append(-sign * small_value if opposite else sign * small_value)
+                grid[row][column] = addends
+        a_tiles, b_tiles = addend_tiles(grid, [0, 3, -5, 2])
+        if j == 0:
+            a_beats += model.build_a_packet(0, columns, a_tiles)
+        b_beats += model.build_b_packet(j, b_tiles)
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
+# Rounding at the top of the exponent range
+
+def overflow_scenarios():
+    top = (1 << 24) - 1
+    scenarios = []
+    for exponent in (126, 127):
+        half = 2.0 ** (exponent - 24)
+        scenarios += [
+            (top, exponent, [half]),
+            (top, exponent, [1.5 * half]),
+            (top - 1, exponent, [half]),
+            (top, exponent, [255 * 2.0 ** (exponent - 32)]),
+            (top, exponent, [2 * half]),
+            (3 << 22, exponent, [2.0 ** exponent]),
+            (top, exponent, [-half]),
+            (top - 1, exponent, [3 * half, half]),
+        ]
+    return scenarios
+
+
+def case_fp_round_overflow(seed):
+    rng = random.Random(seed)
+    scenarios = overflow_scenarios()
+    grid = [[None] * model.TILE for _ in range(model.TILE)]
+
+    # Every column meets every scenario once, with either sign
+    for row in range(model.TILE):
+        for column in range(model.TILE):
+            large, exponent, smalls = scenarios[(row + column) % len(scenarios)]
+            sign = -1.0 if rng.getrandbits(1) else 1.0
+            addends = [sign * part if part else None for part in split_significand(large, exponent)]
+            addends += [sign * small for small in smalls]
+            grid[row][column] = addends
+    a_tiles, b_tiles = addend_tiles(grid, [64, 0, 10, 90, 100])
+    a_beats = mark_restart(model.build_a_packet(3, 1, a_tiles))
+    b_beats = mark_restart(model.build_b_packet(5, b_tiles))
+    return a_beats, b_beats
+
+
+# Dense B far ahead of compute
+
+def case_b_ahead(seed):
+    rng = random.Random(seed)
+
+    # Twelve dense A tiles then ten of 96 nonzeros, 252 value lines in all
+    a_tiles = {k: dense_tile(rng) for k in range(12)}
+    a_tiles.update({k: tile_with_count(rng, 96) for k in range(12, 22)})
+    a_beats = mark_restart(model.build_a_packet(4, 2, a_tiles))
+
+    # The first column matches all 22 tiles, the second only a few
+    b_beats = mark_restart(model.build_b_packet(0, {k: dense_tile(rng) for k in range(22)}))
+    b_beats += model.build_b_packet(1, {k: random_tile(rng, 0.4) for k in (3, 17, 40)})
+    return a_beats, b_beats
+
+
 CASES = [
     ("workload", 1, case_workload),
     ("dense", 2, case_dense),
@@ -411,6 +538,9 @@ CASES = [
     ("capacity", 7, case_capacity),
     ("malformed", 8, case_malformed),
     ("restart", 9, case_restart),
+    ("fp_align", 10, case_fp_align),
+    ("fp_round_overflow", 11, case_fp_round_overflow),
+    ("b_ahead", 12, case_b_ahead),
 ]
 
 
@@ -443,7 +573,7 @@ def write_case(name, seed, a_beats, b_beats, result):
 
 def main():
     selected = sys.argv[1:]
-    print("%-11s %7s %7s %7s %9s %8s %6s %6s %6s" % (
+    print("%-17s %7s %7s %7s %9s %8s %6s %6s %6s" % (
         "case", "A", "B", "C", "products", "cycles", "rows", "tiles", "errors"))
     for name, seed, build in CASES:
         if selected and name not in selected:
@@ -451,7 +581,7 @@ def main():
         a_beats, b_beats = build(seed)
         result = model.run_engine(a_beats, b_beats)
         write_case(name, seed, a_beats, b_beats, result)
-        print("%-11s %7d %7d %7d %9d %8d %6d %6d %6d" % (
+        print("%-17s %7d %7d %7d %9d %8d %6d %6d %6d" % (
             name, len(a_beats), len(b_beats), len(result.c_beats), result.products,
             result.compute_beats, result.a_rows, result.c_tiles, result.errors))
     print("cases written to %s" % os.path.relpath(CASES_DIR))

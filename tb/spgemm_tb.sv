@@ -1074,8 +1074,8 @@ module spgemm_tb;
   endtask
 
   task automatic test_directed();
-    string names [8];
-    int index [8];
+    string names [11];
+    int index [11];
     logic [31:0] products;
     int tiles;
     int rows;
@@ -1084,7 +1084,8 @@ module spgemm_tb;
     tiles = 0;
     rows = 0;
     malformed = 0;
-    names = '{"restart", "dense", "empty", "fp_special", "revisit", "slot_reuse", "capacity", "malformed"};
+    names = '{"restart", "dense", "empty", "fp_special", "revisit", "slot_reuse", "capacity", "malformed", "fp_align",
+              "fp_round_overflow", "b_ahead"};
     foreach (names[n])
       load_case(names[n], index[n]);
     if (errors != 0)

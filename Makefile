@@ -33,11 +33,15 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: cases lint bench synth floorplan place route check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff versions clean
+.PHONY: model-test cases lint bench synth floorplan place route check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff versions clean
 
 # Test cases
 cases:
 	python3 model/gen_cases.py
+
+# Reference model checks
+model-test:
+	python3 -m pytest -q model/test_model.py
 
 # RTL lint
 # The clock gate is a kit cell, so its model from the platform is read too, with its own warnings turned off.
@@ -50,7 +54,7 @@ lint:
 
 # Testbench on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -108,7 +112,7 @@ early: $(PLACE_DEF)
 	signoff run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/early
 
 # Continuous integration
-ci: bench place equiv early check-floorplan
+ci: model-test bench four-state place check-floorplan scan-shift equiv early
 
 # Equivalence of the routed netlist
 equiv-final: $(FINAL_NETLIST)

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and recomputing its budgets. Every finding
 below has a failing case. The plan and the Interface specification now carry
-each fix, and the last column names the testbench run or the record in runs/
-that shows it holds. Bench runs are named by their +test argument.
+each fix, and the last column names the testbench run or the flow run that
+shows it holds. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -23,12 +23,15 @@ that shows it holds. Bench runs are named by their +test argument.
        of the beat four cycles earlier were lost. A one to three beat bubble
        between same-row nonzeros did the same.
      - serious
-     - The addend is selected from the sum register and three history
-       registers, youngest first, then the macro data, then +0. The compares
-       are made at issue and only the select falls in I+3.
-     - revisit case in +test=directed and +test=backpressure (bubbles give
-       the odd distances), with the bench assertion that no addend comes
-       from a stale read
+     - Each lane loads an addend register at I+2, youngest first, from the
+       adder output of the beat two cycles earlier as it enters the sum
+       register, the sum register, two history registers, the bank data when
+       its written bit is set, or +0. The compares are made at I-1, so I+3
+       starts from two registers with no select.
+     - revisit case in +test=directed and +test=directed +seed=3
+       +backpressure, +test=backpressure +seed=2 +case=revisit +a_gap=0
+       +b_gap=60 +c_drop=10 (the B gaps give the odd distances), every C
+       element compared bit for bit
    * - R2
      - The accumulators were never cleared, so the first tile in each slot
        added onto the macros' power-up contents, and after a reset in
@@ -38,8 +41,8 @@ that shows it holds. Bench runs are named by their +test argument.
        drain takes a slot. A clear bit selects +0 and makes the drain send
        zeros.
      - every case in +test=directed starts after power-up with untouched
-       rows and macro models that start unknown, +test=core_reset replays a
-       case after a mid-tile reset
+       rows and macro models that start unknown, +test=core_reset +seed=4
+       and +test=core_reset +seed=10 replay a case after a mid-tile reset
    * - R3
      - At 7, 9 or 10 lanes nearly every beat reads both dense B macros, so B
        expansion only runs in stalls. At 10 lanes a pair takes 41 + 32 cycles
@@ -48,7 +51,7 @@ that shows it holds. Bench runs are named by their +test argument.
      - LANES is 8. Six would need a window that crosses nonzeros, and any
        other count is an architecture change with its own review. The size is
        corrected to what synthesis gives, not padded.
-     - first synthesis run record in runs/, with the cell count at LANES = 8
+     - first synthesis, 40,709 cells at LANES = 8 (Plan, Size)
    * - R4
      - An A row and a B column with no common k wrote nothing, so their C
        tile was never sent and the row never retired. An empty last pair lost
@@ -67,15 +70,16 @@ that shows it holds. Bench runs are named by their +test argument.
      - The synchronized reset is ORed into the enable of every gate on
        resetting registers, and the gate latency is counted in the minimum
        reset length.
-     - four-state run, +test=both_resets from a random start state
+     - four-state run, +test=both_resets +seed=6 from a random start state
    * - R6
      - The reduction bus was reset with the engine, so a core reset in
        mid-traffic corrupted other engines' data on the bus.
      - serious
      - The 1,024 bus flops take no reset and no other logic. They stay in the
        scan chains.
-     - +test=core_reset with random bus data every cycle and the two-cycle
-       latency checked throughout, +test=workload
+     - +test=core_reset +seed=4 and +test=core_reset +seed=10 with random
+       bus data every cycle and the two-cycle latency checked throughout,
+       +test=workload
    * - R7
      - A configuration write followed by a core reset left the core at its
        reset value while the ring read back the written one. Two writes
@@ -83,11 +87,12 @@ that shows it holds. Bench runs are named by their +test argument.
        reset was captured as zeros or mid-change.
      - serious
      - The master copy lives on the ring side with a dirty bit that resends.
-       The core asks for the whole set on leaving reset and keeps both tready
-       outputs low until it lands. The handshake data registers take no reset
-       and change only while their request is low.
-     - +test=config_cut, +test=ring_reset, +test=both_resets, each with a
-       readback and a job
+       The core asks for the whole set after it leaves reset, lands only a
+       value loaded in answer, and keeps both tready outputs low until then.
+       The handshake data registers take no reset and change only while
+       their request is low.
+     - +test=config_cut +seed=8, +test=ring_reset +seed=5,
+       +test=both_resets +seed=6, each with a readback and a job
    * - R8
      - The kit models of two fakeram types OR new data into old. A reused
        dense B slot holding 1.0 that receives 2.0 reads back as infinity, and
@@ -96,24 +101,29 @@ that shows it holds. Bench runs are named by their +test argument.
      - The project has its own model of each of the four macro types, with
        overwrite, unknown contents at start and a stated read-during-write.
      - slot_reuse case in +test=directed (20 matching B tiles in one column
-       wrap the 16 dense B slots), +test=workload
+       wrap the 16 dense B slots), +test=backpressure +seed=9
+       +case=slot_reuse +c_drop=45 +c_stall=300, +test=workload
    * - R9
      - With a purely registered m_axis_c_tready the drain saw a stall a cycle
        late and overwrote beat 5 with beat 6.
      - serious
-     - m_axis_c_tready drives the load enables of the output register and
-       the skid buffer, with 633 ps inside the block. The tready outputs
-       still come straight from registers.
-     - +test=backpressure, random C backpressure with single-cycle drops and
-       every element compared
+     - m_axis_c_tready drives the load of the output register and the read
+       of the four-entry beat buffer in front of it, which serves as the
+       skid buffer, with 633 ps inside the block. A read is granted only
+       while the buffer has room for every read in flight. The tready
+       outputs still come straight from registers.
+     - +test=backpressure +seed=1 and +test=backpressure +seed=9
+       +case=slot_reuse +c_drop=45 +c_stall=300, random C backpressure with
+       single-cycle drops and every element compared
    * - R10
      - The single-port A memories had no arbitration, so ingest writes for
        the next row collided with issue reads about twice a row.
      - serious
-     - Issue reads go first. Ingest holds its beat and drops
+     - Issue reads go first. Ingest holds its beat for a cycle, which drops
        s_axis_a_tready for one cycle.
-     - +test=workload and +test=backpressure with back-to-back A rows,
-       revisit case with three A rows
+     - +test=workload with back-to-back A rows, +test=backpressure +seed=2
+       +case=revisit +a_gap=0 +b_gap=60 +c_drop=10 (three A rows with no
+       gaps)
    * - R11
      - The stage budget left out clock to Q, skew, clock derate and the SS
        slow-down of typical-only macros. About 800 ps of logic remain per
@@ -121,8 +131,8 @@ that shows it holds. Bench runs are named by their +test argument.
      - serious
      - The budget is restated in the plan. Macro outputs go straight into
        registers and macro inputs come from registers.
-     - placement trial record in runs/, with placed timing of a lane and its
-       accumulator macros at SS
+     - first placement, setup closed at SS after repair with a worst slack of
+       +43.1 ps (ideal clocks)
    * - R12
      - A BF16 product is not always exact in FP32. 2^100 x 2^100 overflows
        and a product near 2^-140 is subnormal.
@@ -140,12 +150,13 @@ that shows it holds. Bench runs are named by their +test argument.
        FF, and these were outside the cell and area budgets.
      - minor
      - About 2,000 buffers are added to the layout budget.
-     - first routed run record in runs/, with the hold buffer count
+     - first routed run, with the hold buffer count
    * - R15
      - 48,000 cells at 0.15 um2 is 7,200 um2, and the reduction bus is 1,024
        flops with no other logic.
      - minor
-     - Figures corrected in the plan.
+     - Figures corrected in the plan, and the outline is now derived from
+       the synthesized area.
      - none needed
    * - N1
      - A reset asserted asynchronously forced tready and tvalid low at an
@@ -156,8 +167,9 @@ that shows it holds. Bench runs are named by their +test argument.
        output registers are cleared one edge before the logic behind them
        enters reset, with no asynchronous gating, and these cycles are in
        the minimum reset length.
-     - +test=core_reset and +test=ring_reset (no beat taken or lost around
-       the reset edges), four-state run
+     - +test=core_reset +seed=4, +test=core_reset +seed=10 and
+       +test=ring_reset +seed=5 (no beat taken or lost around the reset
+       edges), four-state run
    * - N2
      - After a core reset in mid-packet the engine took a beat from the
        middle of the source's packet as a header, and B columns left from the
@@ -166,8 +178,8 @@ that shows it holds. Bench runs are named by their +test argument.
      - tuser on both inputs carries a restart marker. After a core reset each
        stream discards beats up to a header with tuser = 1, which the source
        sets on its first A and B packets.
-     - +test=core_reset (replay after a mid-packet reset), restart case in
-       +test=directed
+     - +test=core_reset +seed=4 and +test=core_reset +seed=10 (replay after
+       a mid-packet reset), restart case in +test=directed
    * - N3
      - The ring input could not refuse a byte while the node was in reset,
        and a message cut by a reset misframed the ring from then on.
@@ -175,7 +187,8 @@ that shows it holds. Bench runs are named by their +test argument.
      - Ready in both directions (ring_out_ready, ring_in_ready) and a
        first-byte marker (ring_in_first, ring_out_first). Store-and-forward
        nodes drop a truncated message and resume at the next marker.
-     - +test=ring_reset (reset in mid-message), +test=ring (framing errors)
+     - +test=ring_reset +seed=5 (reset in mid-message), +test=ring +seed=7
+       (cut messages and stray bytes)
    * - N4
      - A core reset opened the clock gate of the snapshot data register while
        the ring was still sampling it, so the ring could capture counters in
@@ -185,5 +198,6 @@ that shows it holds. Bench runs are named by their +test argument.
        registers. Their data holds through a reset until the receiver's
        synchronized request must have fallen, and that time is in the minimum
        reset length.
-     - +test=core_reset and +test=both_resets in each cycle of the snapshot
-       handshake, with every counter read checked against a whole snapshot
+     - +test=both_resets +seed=6, with core resets in steps across counter
+       snapshot transfers and every counter read checked against a whole
+       snapshot

@@ -107,7 +107,8 @@ signal on ring_clk is sampled and launched on the rising edge of ring_clk.
      - out
      - 33
      - clk
-     - {error, i[15:0], j[15:0]} of the C tile, on every beat
+     - {error, i[15:0], j[15:0]} of the C tile, on every beat, driven by a
+       register
    * - m_axis_c_tvalid
      - out
      - 1
@@ -117,7 +118,7 @@ signal on ring_clk is sampled and launched on the rising edge of ring_clk.
      - out
      - 1
      - clk
-     - Beat 31 of a C tile
+     - Beat 31 of a C tile, driven by a register
    * - m_axis_c_tready
      - in
      - 1
@@ -190,15 +191,16 @@ and tready are both high. The engine never makes its tready depend on tvalid
 in the same cycle, and s_axis_a_tready, s_axis_b_tready, m_axis_c_tvalid,
 m_axis_c_tdata, m_axis_c_tuser and m_axis_c_tlast all come straight from
 registers. The input data, valid, last and user ports go straight into
-registers. m_axis_c_tready is the only input that reaches logic in the same
-cycle, because it drives the load enables of the C output register and of its
-skid buffer.
+registers. Of the stream ports, m_axis_c_tready is the only input that reaches
+logic in the same cycle, because it drives the load of the C output register
+and the read of the beat buffer in front of it.
 
 Once m_axis_c_tvalid is high, the C beat stays unchanged until it is
 accepted. The only exception is a core reset, which drops m_axis_c_tvalid
-without a transfer. The engine accepts input beats whether or not the source
-holds tvalid, but a source must keep to AXI4-Stream because the engine may
-take a beat in any cycle where tready is high.
+without a transfer and clears m_axis_c_tlast and m_axis_c_tuser with it. The
+engine accepts input beats whether or not the source holds tvalid, but a
+source must keep to AXI4-Stream because the engine may take a beat in any cycle
+where tready is high.
 
 s_axis_a_tready and s_axis_b_tready are high only while all of these hold:
 
@@ -207,10 +209,21 @@ s_axis_a_tready and s_axis_b_tready are high only while all of these hold:
 * STREAM_EN is 1 in the configuration in force,
 * the engine has room for the beat.
 
-s_axis_a_tready also falls for exactly one cycle whenever an A memory write
-of the held beat meets an issue read (see `Arbitration and order`_). The engine
-never needs a B beat to accept an A beat, or the reverse, so you can drive the
-two inputs independently and with any gaps.
+Each input has an input register and one skid entry, and its tready is
+computed as if a beat arrived in every cycle where tready was high. Whenever
+the engine holds the beat at the head of an input for n cycles while a second
+beat has arrived behind it, tready is low for n cycles, starting one cycle
+after the hold begins. A hold of one cycle, for example an A memory write that
+meets an issue read (see `Arbitration and order`_), therefore drops tready for
+exactly one cycle. An occupancy beat is always held for a few cycles, so tready
+falls behind it whenever the next beat follows at once.
+
+The engine takes the header of a B column only once the whole A row that the
+column pairs with has arrived, and it takes the header of an A row with J > 0
+only while fewer than four such rows are resident. Rows retire as their B
+columns are processed. You must therefore drive the two inputs independently,
+because a source that waits for one input to accept a beat before it offers
+beats on the other can stop both. Any gaps are allowed.
 
 A packet
 ~~~~~~~~
@@ -448,21 +461,27 @@ Configuration and counters
 --------------------------
 
 The master copy of CONTROL lives on the ring side. The core uses its own copy,
-which a four-phase request and acknowledge handshake brings over. Both
-handshake signals cross through two-flop synchronizers and the data is held
-in a register that takes no reset.
+which a four-phase request and acknowledge handshake brings over. The
+handshake signals and the core's request for the configuration cross through
+two-flop synchronizers, and the data is held in a register that takes no
+reset.
 
 * A write to CONTROL marks the master copy dirty. A dirty copy is sent as soon
   as the previous handshake has completed, so the core always ends with the
   last value written, although it may skip intermediate ones.
-* On leaving a core reset the core asks for the whole configuration, and its
-  stream inputs stay closed until it has landed.
+* The core asks for the whole configuration only after it has left a core
+  reset, and it lands only a value that the ring side loaded in answer to that
+  request. A value held in the handshake through the core reset is
+  acknowledged and dropped. The stream inputs stay closed until the
+  configuration has landed, which takes 3 to 6 ring_clk periods after the core
+  leaves reset, or about 10 if a handshake was open through the reset.
 * A write takes effect in the core within 10 ring_clk periods after the node
   executes it. CONFIG_ACTIVE shows it once a snapshot has followed.
 
 The counters and the core's configuration travel the other way as one
-160-bit snapshot {CONFIG_ACTIVE, PRODUCTS, C_TILES, A_ROWS, ERRORS}, refreshed
-continuously by the same kind of handshake. The core loads the snapshot
+130-bit snapshot {CONFIG_ACTIVE[1:0], PRODUCTS, C_TILES, A_ROWS, ERRORS},
+refreshed continuously by the same kind of handshake. CONFIG_ACTIVE crosses as
+its two defined bits, and its other bits read 0. The core loads the snapshot
 register only while its request and the synchronized acknowledge are both low,
 and never during a core reset. All five values of one snapshot come from the
 same clk cycle. A ring read returns values that the core held at most 12
@@ -492,11 +511,12 @@ counted in the minimum lengths below.
 Domain      Outputs cleared by rst_early                Logic reset by rst
 =========== ========================================== ====================================
 clk         s_axis_a_tready, s_axis_b_tready,           ingest, scheduler, issue, datapath
-            m_axis_c_tvalid                             control, accumulator written bits,
-                                                        drain, counters, core side of both
+            m_axis_c_tvalid, m_axis_c_tlast,            control, accumulator written bits,
+            m_axis_c_tuser                              drain, counters, core side of both
                                                         crossings
-ring_clk    ring_out_ready, ring_out_valid              ring node, CONTROL, SCRATCH, ring
-                                                        side of both crossings
+ring_clk    ring_out_ready, ring_out_valid              ring node (ring_out_first included),
+                                                        CONTROL, SCRATCH, ring side of both
+                                                        crossings
 =========== ========================================== ====================================
 
 Minimum lengths
@@ -535,7 +555,8 @@ Core reset alone
 
 * s_axis_a_tready, s_axis_b_tready and m_axis_c_tvalid fall on the third clk
   edge after rst_n falls (fourth with a metastable first stage), and the logic
-  enters reset at the next edge.
+  enters reset at the next edge. m_axis_c_tlast and m_axis_c_tuser are
+  cleared at the same edge.
 * All A rows, B columns and C tiles in the engine are dropped. A C tile cut in
   mid-transfer never gets its tlast, and the next C beat after the reset is
   beat 0 of a new tile.
@@ -546,8 +567,8 @@ Core reset alone
   reset pairs with the first B column after it. At any other time tuser on a
   header is ignored. The engine after power-up is in the same state, so the
   first packets after power-up carry the marker too.
-* The core asks for the configuration. The tready outputs stay low until it
-  has landed, which takes a few ring_clk periods.
+* The core asks for the configuration once it has left reset, and the tready
+  outputs stay low until it has landed (see `Configuration and counters`_).
 * The counters restart from 0, and CONFIG_ACTIVE reads 0 until the
   configuration has landed and a snapshot has followed.
 * The ring side keeps running. CONTROL and SCRATCH keep their values and
@@ -566,9 +587,9 @@ Ring reset alone
   reset arrives. They then show the core's counters, which a ring reset does
   not clear.
 * The core keeps working on its streams.
-* After ring_rst_n rises, ring_out_ready rises after the third ring_clk edge
-  (fourth with a metastable first stage), and the node takes a byte at the
-  next edge.
+* After ring_rst_n rises, the node leaves reset at the third ring_clk edge and
+  ring_out_ready rises one edge later, at the fourth ring_clk edge (fifth with
+  a metastable first stage). The node can take a byte at the next edge.
 
 Both resets
 ~~~~~~~~~~~
@@ -611,9 +632,9 @@ them is visible at the ports beyond a gap in tready.
      - Outcome
    * - A value memories (u_aval_ram_0 and u_aval_ram_1, single port), A
        bitmap memory and tile pointer memory
-     - An issue or scheduler read and an ingest write in one cycle
-     - The read goes first. Ingest holds its beat and s_axis_a_tready is low
-       for one cycle.
+     - An issue read and an ingest write in one cycle
+     - The read goes first. Ingest holds its beat, or its tile pointer write,
+       for the cycle, and s_axis_a_tready falls as `Handshake`_ states.
    * - Dense B memories (u_bden_ram_0 and u_bden_ram_1)
      - A compute beat of half h and a B expansion write
      - The beat reads macro h, and expansion writes only macro 1 - h in that
@@ -628,9 +649,10 @@ them is visible at the ports beyond a gap in tready.
    * - Accumulator half-row in flight
      - A beat that reads a half-row written by a beat issued two to five
        cycles earlier
-     - The sum is forwarded, youngest first, from the sum register or three
-       history registers. A read never takes a stale value from the macro, and
-       no result relies on the macro's read-during-write behaviour.
+     - The sum is forwarded, youngest first, from the adder output, the sum
+       register or two history registers. A read never takes a stale value
+       from the macro, and no result relies on the macro's read-during-write
+       behaviour.
    * - C slots
      - A new C tile and a slot not yet drained
      - The scheduler waits until the drain has read the whole slot. There are

@@ -4,7 +4,7 @@ SpGEMM engine plan
 The SpGEMM engine is one of the 64 matrix-multiply engines of a sparse-tensor
 accelerator. It multiplies tile-sparse BF16 matrices with FP32 accumulation,
 C = A x B, on 16x16 tiles, and it sends every C tile dense. It is one flat block
-on ASAP7 with 14 SRAM macros and about 48,000 standard cells, timed at 900 MHz
+on ASAP7 with 14 SRAM macros and 40,709 cells (first synthesis), timed at 900 MHz
 (1,111 ps) at SS, 0.63 V, 100 C. A 512-bit reduction bus of the mesh passes
 through it from west to east, and a register ring on a 100 MHz clock of its own
 carries its configuration and counters.
@@ -23,25 +23,58 @@ bitmap over k, followed by each present tile's occupancy bitmap and its packed
 nonzeros.
 
 Ingest A writes the occupancy bitmaps, the packed values and a tile pointer
-for each present tile into the A memories. Up to four A tile-rows are resident,
-so the next rows load while the current one is in use. Ingest B parses each B
-column, expands only the tiles that match the current A row into dense rows in
-the dense B memories, and skips the others.
+for each stored tile into the A memories. Up to four A tile-rows with J > 0 are
+resident, so the next rows load while the current one is in use. When a row is
+complete, ingest A hands the scheduler its i, J, error flag and a bitmap of the
+tiles stored with at least one nonzero. Empty tiles, tiles cut by an early tlast
+and tiles dropped for capacity are left out of that bitmap, because they cannot
+give a product.
 
-For each B column the intersection scheduler ANDs the two tile bitmaps and
-queues the matching k in ascending order, one pair per cycle, each with its A
-tile pointer, its dense B slot and the C slot of the tile. Behind the last pair
-of every B column it queues an end-of-column token. Nonzero issue scans the A
-occupancy bitmap of each pair and sends every nonzero as two compute beats,
-columns 0 to 7 and then 8 to 15 of dense B row kk, where kk is the column of the
-nonzero. There is no bubble between pairs.
+Ingest B takes the header of a B column only when the whole A row that it
+pairs with is resident. The scheduler then gives it the AND of the row's bitmap
+and the column's tile bitmap. Ingest B expands each matching tile into a free
+dense B slot, skips the other tiles, and posts each expanded tile to the
+scheduler as a pair and the end of the column as a token. Pairs therefore come
+in ascending k. The scheduler takes one pair or token per cycle into a
+two-entry queue, opens a C slot at the first event of each column and attaches
+{error, i, j} to the token.
+
+Nonzero issue keeps four queue entries. For each pair it reads the tile
+pointer, fetches the occupancy bitmap and the value lines into one of two
+buffers each, and sends every nonzero as two compute beats, columns 0 to 7 and
+then 8 to 15 of dense B row kk, where kk is the column of the nonzero. Pairs of
+one column follow each other without a bubble once their bitmaps are fetched.
+A token passes issue in a cycle of its own, and the next pair is prepared only
+when it leads the queue, one cycle after the token, so each column boundary
+costs two cycles without a compute beat.
 
 Each beat reads the accumulator half-row C[r][8h .. 8h+7] of its C slot, adds
 eight products (one per lane) and writes the half-row back. When the token of a
 column reaches the write stage, the drain reads the C slot and sends 32 beats
-of FP32, untouched half-rows as zeros. A column with no matching pair, or with
-pairs whose A tile has no nonzero, passes only its token, so its C tile is still
-sent. A row with J = 0 retires at its header.
+of FP32, untouched half-rows as zeros. A column with no matching pair passes only
+its token, so its C tile is still sent. A row retires when its last token has
+passed issue, and a row with J = 0 retires at its header.
+
+Front timing
+~~~~~~~~~~~~
+
+Four behaviours of the front set the throughput on sparse data. They change
+no result.
+
+* Each stream input has an input register and one skid entry. tready is
+  registered and computed as if a beat arrived in every cycle where it was
+  high, so it never looks at tvalid. Each cycle for which the head beat is held
+  with a beat behind it costs one cycle of tready, one cycle later.
+* Ingest counts the set bits of an occupancy beat in two cycles, and ingest A
+  checks the room for the tile in a third. An A occupancy beat therefore
+  takes four cycles at the head of its stream and a B occupancy beat three.
+* Ingest B has one event register towards the scheduler, so a B column with
+  no matching tile can post its token only every second cycle.
+* Issue prepares the next pair only when it leads the queue, one cycle after
+  each token.
+
+On the workload case the engine reaches 7.865 products per cycle
+(+test=workload), against the 6.4 required.
 
 Arithmetic
 ----------
@@ -72,16 +105,19 @@ Units
        pointers, handles the restart marker, malformed packets and capacity
    * - Ingest B
      - ingest_b
-     - Parses the B stream and writes matching tiles as dense half-rows, one
-       per cycle, into the macro that no beat reads in that cycle
+     - Parses the B stream, allocates dense B slots and writes matching tiles
+       as dense half-rows, one per cycle, into the macro that no beat reads in
+       that cycle
    * - Intersection scheduler
      - isect_sched
-     - ANDs the tile bitmaps, queues one pair per cycle and the end-of-column
-       tokens, allocates dense B and C slots
+     - Holds the resident rows, hands ingest B the matching tiles of each
+       column, queues pairs and tokens one per cycle, allocates C slots and
+       retires rows
    * - Nonzero issue
      - nz_issue
-     - Pairs occupancy positions with packed values, one nonzero every two
-       beats, and presents the beat stream at stage I-1
+     - Fetches each pair's tile pointer, bitmap and value lines, pairs
+       occupancy positions with packed values, one nonzero every two beats,
+       presents the beat stream at stage I-1 and frees dense B slots
    * - Window datapath
      - window_dp, lane, bf16_mul, fp32_add
      - Eight lanes, each a BF16 multiply and a two-stage FP32 add
@@ -91,13 +127,13 @@ Units
        bits, drain reads
    * - Drain
      - drain
-     - Reads finished C slots and sends them, with an output register and a
-       skid buffer for backpressure
+     - Queues the tokens, reads finished C slots and sends them through a
+       four-entry beat buffer and the output register
    * - Reduction bus
      - rbus_pipe
      - Two register stages on clk, no other logic
    * - Register ring
-     - ring_node, event_counters
+     - ring_node, config_crossing, snapshot_crossing, event_counters
      - Ring node, CONTROL and SCRATCH, counters, configuration and snapshot
        crossings
    * - Wrappers
@@ -125,8 +161,7 @@ only fit into stalls. At 10 lanes that gives 41 + 32 cycles per pair and at
 most 5.6 products per cycle, below the 6.4 required. Six lanes would need a
 window that crosses nonzeros, which is a different issue unit. Any lane count
 other than 8 is therefore an architecture change with its own review. The
-first synthesis states the cell count at LANES = 8, and the planned size is
-corrected to it rather than padded.
+size that follows from LANES = 8 is given in `Size`_.
 
 Accumulator loop
 ----------------
@@ -140,39 +175,68 @@ covers every such distance by forwarding and never stalls.
 ========= ===================================================================
 Cycle     Work
 ========= ===================================================================
-I-1       Beat registered at the front's output (half, row, C slot, A value)
+I-1       Beat in the front's output registers (half, row, C slot, A value).
+          Compare {half, slot, row} with the beats issued 2 to 5 cycles
+          earlier, look up the written bit, register the read port inputs
 I         Read dense B half-row h and accumulator bank h at {C slot, row},
-          compare {bank, slot, row} with the beats issued 2 to 5 cycles
-          earlier, read the written bit
-I+1       Register the macro outputs
-I+2       BF16 multiply in every lane
-I+3       Forwarding select of the addend, FP32 add first stage
-I+4       FP32 add second stage, sum registered
-I+5       Write the sum to bank h, keep it in the first history register
+          register the forwarding select
+I+1       Register the macro outputs, pass the select to the lanes
+I+2       BF16 multiply in every lane, load the addend register
+I+3       FP32 add first stage, from the product and addend registers
+I+4       FP32 add second stage into the sum register, set the written bit,
+          register the write port inputs
+I+5       Write the sum to bank h, load the first history register
+I+6       Load the second history register from the first
 ========= ===================================================================
 
 Read to write is five cycles, inside the limit of seven. A beat read at I
-misses the writes that land in cycles I to I+3, which are those of the beats
-issued two to five cycles earlier. The addend select at I+3 takes, youngest
-first:
+misses the writes of the beats issued two to five cycles earlier, since the
+write of the beat five cycles earlier lands in the same cycle as the read.
+Each lane loads its addend register at the end of I+2 from the first of these
+that applies, youngest first:
 
-#. the sum register, which holds the sum of the beat issued two cycles earlier,
-#. three history registers, holding the sums written one, two and three cycles
-   earlier (beats issued three, four and five cycles earlier),
-#. the macro data read at I, when the written bit is set,
+#. the second adder stage output, which holds the sum of the beat issued two
+   cycles earlier as it enters the sum register,
+#. the sum register (three cycles earlier),
+#. the first history register (four cycles earlier),
+#. the second history register (five cycles earlier),
+#. the bank data read at I, when the written bit is set,
 #. +0.0 otherwise.
 
-The compares are made at issue against the addresses that the pipeline
-carries, and only the select falls in I+3, so the compare and the select each
-stay within one cycle. The loop from the sum register through the select and
-the adder back to the sum register closes in two cycles. A beat six or more
-cycles later reads the macro after the write has landed, and no result relies
-on a read and a write of one address in the same cycle.
+The compares are made at I-1 against the keys that the pipeline carries, and
+the one-hot select is registered at I and again at I+1 and copied into every
+lane at I+2, so the select fans out from registers. Stage I+3 starts from two
+registers with no select in front of the adder. The loop from the addend
+register through both adder stages and the select back into the addend
+register closes in two cycles. A beat six or more cycles later reads the
+macro after the write has landed, and no result relies on a read and a write
+of one address in the same cycle.
 
 A written bit for each {slot, row, bank} (256 flops) is cleared by reset and
-when the drain takes a slot, and set by each write. It replaces clearing the
-macros, so the drain reads a slot without writing it, sends zeros for
+when the drain frees a slot, and set at I+4, one cycle ahead of the macro
+write, so that a lookup at I-1 six cycles later sees it. It replaces clearing
+the macros, so the drain reads a slot without writing it, sends zeros for
 untouched half-rows, and the macros' power-up contents never reach a result.
+
+Drain
+-----
+
+The drain queues each token with its C slot and {error, i, j} as it leaves
+issue, in an eight-entry queue, and starts on a slot when its token reaches
+I+5. It reads the 32 half-rows in beat order through the read port of their
+bank, in cycles where no compute beat owns that bank. The data arrives three
+cycles after a read is granted, as +0.0 where the half-row was never written,
+and goes into a four-entry beat buffer. A read is granted only while the
+buffer has room for it and for every read in flight, so a stall at the output
+never loses a beat.
+
+The output register loads from the buffer when it is empty or when
+m_axis_c_tready is high. m_axis_c_tready drives that load directly, through
+the enables of tvalid, tlast and tuser, the enable of the clock gate of the
+tdata register and the read pointer of the buffer, so the beat buffer is also
+the skid buffer. One cycle after the last read of a slot is granted, the drain
+pulses slot_free, which clears the slot's written bits and returns the C slot
+to the scheduler.
 
 Memories
 --------
@@ -211,8 +275,9 @@ Memories
    * - Tile pointers
      - fakeram7_256x34
      - 1
-     - Indexed by {A row buffer, k}, holding valid, bitmap slot, first value
-       line and nonzero count
+     - Indexed by {A row buffer, k}. Bits 8:0 hold the nonzero count, 16:9
+       the first value line, 22:17 the bitmap slot and 23 the valid bit, and
+       bits 33:24 are 0.
      - u_tptr_ram
 
 The wrapper instance may sit between the unit and the macro (for example
@@ -258,7 +323,8 @@ reset and their gate enable leaves reset out, so their data stays stable
 through a reset of either side.
 
 The only crossings are the configuration handshake into the core, the
-snapshot handshake out of it and the two reset synchronizers. The reset
+snapshot handshake out of it and the two reset synchronizers. CONTROL crosses
+as its two defined bits, so the snapshot register is 130 bits wide. The reset
 lengths, what a reset of one domain does to the other, and the restart marker
 on the streams are given in the Interface specification, Resets. In test mode
 the synchronizers pass the pins through.
@@ -266,21 +332,28 @@ the synchronizers pass the pins through.
 Scan
 ----
 
-Scan is full scan with mux-D flops (SDFH, which has only a QN output, so every
-chain inverts between flops and the shift simulation expects that). Clock
+Scan is full scan with mux-D flops (SDFH). SDFH has only a QN output, so every
+flop inverts and a chain of odd length inverts from scan_in to scan_out. Clock
 gates are ICGx1_ASAP7_75t_R cells inside clock_gate, with the test enable on
 scan_en. No chain crosses a clock domain.
 
-========= ======== ====================== =====================
-Chains    Clock    Flops                  Flops per chain
-========= ======== ====================== =====================
-16        clk      about 10,750           about 670, under 800
-1         ring_clk about 250              about 250
-========= ======== ====================== =====================
+The chains are stitched in layout right after global placement, so scan_out is
+tied to 0 in the RTL. The clk flops are split into a 4 x 4 grid of regions with
+equal flop counts, one chain per region, and each region is ordered as a
+serpentine so that both ends of its chain lie at its south side, towards the
+scan pins. Each synchronizer stays together, first stage then second, so no
+chain ends on a first stage. The figures below are from the first placement.
+
+====== ======== ========= ==================
+Chain  Clock    Flops     End-to-end inverts
+====== ======== ========= ==================
+0      clk      723       yes
+1-15   clk      722 each  no
+16     ring_clk 248       no
+====== ======== ========= ==================
 
 The scan ports are scan_in[15:0] and scan_out[15:0] on clk and bit 16 on
-ring_clk. The chains are stitched in layout, so scan_out is tied to 0 in the
-RTL.
+ring_clk.
 
 Floorplan
 ---------
@@ -290,56 +363,68 @@ Outline
 
 The outline is a rectangle of 1.3:1, wider than tall, sized at a starting
 utilization of 52%, counted as standard-cell plus macro area over core area.
+The scan flops replace the plain ones before placement, so their extra area
+counts from the start. The areas are those that the first placement measured
+on its netlist.
 
 ================================================ ==========
 Item                                             Area (um2)
 ================================================ ==========
-4 x fakeram_256x128 (16.72 x 84.0 um)            5,618
-1 x fakeram7_64x256 (33.25 x 46.8 um)            1,556
-8 x fakeregfile_128x64 (8.36 x 33.6 um)          2,247
-1 x fakeram7_256x34 (8.93 x 42.0 um)             375
-Macros                                           9,796
-48,000 cells at about 0.15 um2 with scan and     7,200
-padding
-Hold buffers, repeaters and clock tree           300
-Placed area                                      17,296
-Core at 52%                                      33,262
+Standard cells as synthesized                    6,285.1
+Extra area of the scan flops                     860.3
+4 x fakeram_256x128 (16.72 x 84.0 um)            5,617.9
+1 x fakeram7_64x256 (33.25 x 46.8 um)            1,556.1
+8 x fakeregfile_128x64 (8.36 x 33.6 um)          2,247.2
+1 x fakeram7_256x34 (8.93 x 42.0 um)             375.1
+Macros                                           9,796.2
+Start area                                       16,941.6
+Core at 52%                                      32,580
 ================================================ ==========
 
-The core is therefore about 208 x 160 um. The cell area is an estimate. The
-synthesized area replaces it when the first synthesis run is recorded, and
-the outline is fixed at RTL freeze.
+The die height follows from 1.3:1 with a core margin of 2.16 um on each side,
+and it is rounded to 2.16 um (eight rows) and the width to 0.432 um (eight
+sites). The die is therefore 210.816 x 162.000 um (1.301:1) and the core
+206.496 x 157.680 um (32,560 um2), which puts the start area at 52.0%. After
+placement and repair the utilization is 52.6% (first placement). The netlist of
+the first synthesis has 6,072.6 um2 of standard cells, slightly less than the
+netlist measured here, so the outline holds it below 52%.
 
 Zones
 ~~~~~
 
 The two reduction-bus stages stand in vertical strips at one third and two
-thirds of the width (x of about 69 and 139 um), each flop in the placement row
-of its bit. The three bus segments are then about 69 um long. The strips
-divide the core into three zones that follow the data flow.
+thirds of the die width (x = 70.3 and 140.5 um), each flop in the placement
+row of its bit, so the three bus segments are about 70 um long. The strips
+divide the core into three zones that follow the data flow. The channel widths
+are from the first placement.
 
 ========= ===================================================================
 Zone      Contents
 ========= ===================================================================
 West      A values north-west, the two macros facing a channel of ingest
-          logic, A bitmaps and tile pointers south-west, ingest_a,
-          isect_sched, nz_issue
+          logic (30.4 um), A bitmaps and tile pointers south-west around a
+          channel of 21.6 um, ingest_a, isect_sched, nz_issue
 Middle    The eight accumulator macros in two columns, bank 0 west and bank 1
-          east, pins facing inward, the lanes in the channel between with lane
-          pair m beside macro m of each bank, drain and C pins at the south
-East      Dense B macros north-east, facing a channel of expansion logic,
-          ingest_b
+          east, pins facing inward, the lanes in the 44.9 um channel between,
+          13.0 um of drain space below the columns, C pins at the south
+East      Dense B macros north-east, facing a channel of expansion logic
+          (30.4 um), ingest_b
 ========= ===================================================================
 
 Macro pins are on one edge on M4 and face the logic that uses them, with room
 for the hold buffers on their inputs. Macros block M1 to M4 only, so the bus
 and other M5 to M7 wires pass over them. Each bank of accumulators is 4 x 33.6
-= 134.4 um tall, which fits the 160 um height with space for halos. The
-placement script finds macros and flops by query of their masters and names,
-and the first placement trial decides the exact positions.
+= 134.4 um tall, which fits the 157.68 um core height with halos of 2.16 um.
+The placement script finds macros and flops by query of their masters and
+names. The lanes are placed freely in the middle zone. A region per lane pair
+beside its accumulator macros was tried in the first placement and dropped,
+because it stretched the operand wires from the dense B macros and crowded
+the pins of bank 1.
 
 Pins
 ~~~~
+
+Pitches are from the first placement.
 
 .. list-table::
    :header-rows: 1
@@ -352,35 +437,38 @@ Pins
    * - North, west half
      - s_axis_a_* (260 pins)
      - M5
-     - 0.4 um over 104 um
+     - about 0.39 um over 102 um
    * - North, east half
      - s_axis_b_* (260 pins)
      - M5
-     - 0.4 um over 104 um
+     - about 0.39 um over 102 um
    * - South, middle third
-     - m_axis_c_* (292 pins), clk at the centre
+     - m_axis_c_* (292 pins) in two halves, clk at the centre
      - M5
-     - 0.192 um (4 tracks), 56 um used
+     - about 0.23 um over 68 um
    * - South, west third
-     - test_mode, scan_en, scan_in, scan_out
+     - test_mode, scan_en, rst_n, scan_in, scan_out, within 18 um west of
+       the stage 1 strip
      - M5
      -
    * - South, east third
-     - ring_in_*, ring_out_*, ring_clk, ring_rst_n, rst_n
+     - ring_clk, ring_rst_n, ring_in_*, ring_out_*, within 18 um east of the
+       stage 2 strip
      - M5
      -
    * - West
      - rbus_in[511:0]
      - M6
-     - 0.256 um (4 tracks), 131 um used
+     - one placement row per bit, 157.4 um used
    * - East
      - rbus_out[511:0], bit n at the height of rbus_in[n]
      - M6
      - as west
 
-M6 has 2,500 tracks over the 160 um height, and 1,875 remain after every
-fourth track is reserved. The bus pins sit every fourth track on tracks outside
-the reserved set, so each bit runs straight across on M6.
+Every fourth M6 track is reserved, which leaves 1,898 of the 2,531 M6 tracks
+free. Bus bit n has its own placement row, bit 0 at y = 2.256 um and bit 511 at
+y = 159.696 um, and its pins sit on the free M6 track nearest the centre of
+that row, so each bit runs straight across on M6.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,20 +490,39 @@ and M7 obstructions.
 Power grid
 ~~~~~~~~~~
 
-The grid uses M1 and M2 rails, M5 straps that also cross the macros' M4
-supply pins, and M8 and M9 straps as the block's supply pins. Signals use M1 to
-M7 only. Via stacks and straps keep off the reserved M6 and M7 tracks. The
-strap pitch and width come from IR runs against the 3% limit per rail, with
-the macros' power as the requirements state (33 mW in all) and about 30 mW
-estimated for logic and clock. 3% of 0.7 V is 21 mV at TT. The limit is this
-level's share, and the chip's share is budgeted separately.
+The grid uses M1 and M2 rails on the rows, a pair of VDD and VSS straps on M5
+every 2.56 um that also joins the macros' M4 supply pins, bundles of 0.12 um
+straps on M8 every 10.24 um and 1.6 um straps on M9 every 10.24 um. M8 and M9
+are the block's supply pins. The grid has no M6 or M7 straps. Each M5 to M8
+riser is a single default via on each level, centred between two reserved
+tracks, so that every M6 and M7 shape keeps the wide-metal spacing (72 nm) to
+the reserved tracks. Signals are routed on M2 to M7.
+
+The M5 pitch comes from the IR estimate against the 3% limit per rail, which
+is this level's share, with the chip's share budgeted separately. With M5
+straps every 5.12 um only one VDD strap crossed each bank 1 register file and
+the drop there was 46.2 mV (7.3%). At 2.56 um every register file is crossed at
+least twice. About 270 M2 to M5 vias could not be placed where an M5 strap
+leaves a sliver of 44 nm beside a macro halo, and the neighbouring straps feed
+those rails.
+
+================================== ====================================
+Item                               First placement (estimate)
+================================== ====================================
+Worst IR drop at SS                15.4 mV (2.44%)
+Average IR drop at SS              1.7 mV
+Macro power used                   55 mW, from the typical-only views
+================================== ====================================
+
+The figures are estimates, because the macro power comes from the
+typical-only Liberty views (55 mW, where the requirements give 33 mW in all),
+the activity is the default one, and the sign-off IR check has not been run.
 
 Clock
 ~~~~~
 
 clk enters at the south centre. Its trunk is routed on M6 and M7 with a
-non-default rule of double width and spacing, and the leaf nets use the lower
-layers. The targets are 80 ps of skew and 350 ps of insertion delay at SS, the
+non-default rule of double spacing, and the leaf nets use the lower layers. The targets are 80 ps of skew and 350 ps of insertion delay at SS, the
 latter to balance with the neighbours' bus flops. Macro clock pins hang on the
 register tree. ring_clk has a small tree of its own in the south-east corner.
 
@@ -425,21 +532,102 @@ Budgets
 Size
 ~~~~
 
+The planned size of about 48,000 cells is corrected to the 40,709 cells of the
+first synthesis at LANES = 8 (40,695 standard cells and 14 macros), and
+nothing is added to reach 48,000. Eight is the only lane count that the
+architecture supports without a window that crosses nonzeros, and six lanes
+would be further from 48,000 (see `Lane count`_).
+
 ===================== ===================================================
-Item                  Plan
+Item                  Value
 ===================== ===================================================
-Cells at synthesis    about 48,000: lanes 20,000, ingest with B expansion
-                      6,000, scheduler and issue 4,000, accumulator control,
-                      forwarding history and written bits 5,000, drain 1,500,
-                      reduction bus 1,024 flops, ring and counters 2,500,
-                      pipeline registers the rest
-Cells in layout       about 2,000 hold buffers on macro inputs, plus
-                      repeaters and the clock tree
-Flops                 about 11,000, of which 1,024 are the reduction bus and
-                      about 800 the forwarding history
-SLVT                  at most 28% of cells, LVT and RVT elsewhere
+Cells at synthesis    40,709 (first synthesis)
+Flops                 11,801 (first synthesis), of which 1,024 are the
+                      reduction bus, 256 the written bits and 512 the two
+                      history registers of the lanes
+Clock gates           79 ICGx1_ASAP7_75t_R (first synthesis)
+Cells in layout       44,077 logic cells after placement and repair (first
+                      placement), plus about 2,000 hold buffers on macro
+                      inputs and the clock tree to come
+SLVT                  7.0% at synthesis, 5.6% after placement, limit 28%
 Power                 macros 33 mW, logic and clock about 30 mW
 ===================== ===================================================
+
+Synthesis keeps every register as written, with its own polarity, and the
+kit's flop has only a QN output, so about 9,500 of the cells (9,510 at the
+first synthesis) are inverters behind flops. The first synthesis gives these
+figures by unit. Cells of submodules count with their unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 12 34
+
+   * - Unit
+     - Cells
+     - Flops
+     - Plan
+   * - Window datapath (u_window_dp, 8 lanes)
+     - 13,068
+     - 1,913
+     - lanes 20,000
+   * - Nonzero issue (u_nz_issue)
+     - 4,317
+     - 1,662
+     - scheduler and issue 4,000
+   * - Intersection scheduler (u_isect_sched)
+     - 1,536
+     - 557
+     - with issue
+   * - Drain (u_drain)
+     - 4,123
+     - 1,907
+     - 1,500
+   * - Ingest B (u_ingest_b)
+     - 3,622
+     - 1,262
+     - ingest with B expansion 6,000
+   * - Ingest A (u_ingest_a)
+     - 3,316
+     - 1,229
+     - with ingest B
+   * - Accumulators (u_acc_ctrl with the 8 rf_acc wrappers)
+     - 1,934
+     - 867
+     - 5,000
+   * - Reduction bus (u_rbus_pipe)
+     - 1,536
+     - 1,024
+     - 1,024 flops
+   * - Ring node and crossings (u_ring_node)
+     - 928
+     - 386
+     - ring and counters 2,500
+   * - Counters (u_event_counters)
+     - 565
+     - 128
+     - with the ring
+   * - Memory wrappers (6 wrappers, with their macros)
+     - 1,804
+     - 860
+     -
+   * - Reset synchronizers
+     - 11
+     - 6
+     -
+   * - Top level (port buffers, logic moved across module borders)
+     - 3,949
+     - 0
+     -
+   * - Total
+     - 40,709
+     - 11,801
+     - about 48,000
+
+The lanes came out smaller than planned. The drain is larger, because the
+beat buffer, the output register and the token queue hold about 1,900 flops.
+The front holds more registers than planned, chiefly the input register and
+skid entry of each stream, the B occupancy shift register and the two bitmap
+and two value-line buffers of issue.
 
 Timing
 ~~~~~~
@@ -465,7 +653,9 @@ two-cycle accumulator loop gets about 1,600 ps. The fakeram Liberty files are
 typical only, so their figures are estimates and their instances carry a 10%
 derate. Kit cells slow by 1.4 to 1.5 times from TT to SS, so the modelled
 218 ps macro access may be nearer 330 ps at SS, which still fits one stage
-because every macro output goes straight into a register.
+because every macro output goes straight into a register. In the first
+placement setup closes at SS with ideal clocks after repair, with a worst slack
+of +43.1 ps on the 32-bit C_TILES counter.
 
 The port budgets count from the mean clock arrival at the block's registers.
 
@@ -474,8 +664,9 @@ Interface           Outside Inside
 =================== ======= ====================================================
 A and B inputs      500 ps  578 ps of wire and buffering to the first register
 C output            445 ps  633 ps from the output register to the pin
-m_axis_c_tready     445 ps  1,111 - 445 - 33 = 633 ps to the load enables of the
-                            output register and the skid buffer
+m_axis_c_tready     445 ps  1,111 - 445 - 33 = 633 ps to the load enables and
+                            clock gate of the output register and the read
+                            pointer of the beat buffer
 Reduction bus       610 ps  468 ps for the 69 um segment at each edge
 Ring ports          5 ns    5 ns
 Scan ports (shift)  5 ns    5 ns
@@ -506,40 +697,54 @@ files, so a reseeded run checks the same answers. All runs together stay under
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 34 66
 
    * - Run
      - What it covers
    * - +test=workload
      - The workload case (5 A rows x 8 B columns, 64 k-tiles, about 20,000
-       compute cycles). It prints FIGURE lanes, FIGURE products_per_cycle and
-       FIGURE rbus_latency_cycles, drives random reduction-bus data every
-       cycle, and gives the activity for power.
-   * - +test=backpressure
-     - The workload and revisit cases with random gaps on both inputs and
-       random m_axis_c_tready, single-cycle drops included.
+       compute cycles) with no gaps. It prints FIGURE lanes, FIGURE
+       products_per_cycle and FIGURE rbus_latency_cycles, drives random
+       reduction-bus data every cycle, and gives the activity for power.
+   * - +test=backpressure +seed=1
+     - The workload case with random gaps on both inputs, random
+       m_axis_c_tready with single-cycle drops included, and random
+       ring_in_ready.
+   * - +test=backpressure +seed=2 +case=revisit +a_gap=0 +b_gap=60
+       +c_drop=10
+     - The revisit case with back-to-back A rows and long B gaps, which
+       leave bubbles between beats of the same half-row.
+   * - +test=backpressure +seed=9 +case=slot_reuse +c_drop=45 +c_stall=300
+     - The slot_reuse case with heavy C backpressure and long C stalls.
    * - +test=directed
-     - The cases dense, empty, fp_special, revisit, slot_reuse, capacity,
-       malformed and restart.
-   * - +test=core_reset
-     - A core reset at its minimum length in mid-traffic, with random bus
-       data running through it, an access in the first cycle after it, and
-       the case replayed from its start.
-   * - +test=ring_reset
-     - A ring reset in mid-message and in each cycle of both handshakes, a
-       byte offered in the first cycle after it, then readback.
-   * - +test=both_resets
-     - Both resets together at their minimum lengths from a random start
-       state and in each cycle of both crossing handshakes, then a readback
-       and a job.
-   * - +test=ring
-     - Reads and writes of every register, hop counts, framing errors,
-       unmapped addresses, and the counters after a case against the model.
-   * - +test=config_cut
-     - CONTROL writes cut by a core reset in each cycle of the configuration
-       handshake, and writes during a handshake.
+     - The cases restart, dense, empty, fp_special, revisit, slot_reuse,
+       capacity, malformed, fp_align, fp_round_overflow and b_ahead in one
+       job with no gaps, with the counters checked after every case.
+   * - +test=directed +seed=3 +backpressure
+     - The same cases with random gaps on both inputs and random C drops.
+   * - +test=core_reset +seed=4, +test=core_reset +seed=10
+     - Core resets at the minimum length in mid-packet during the workload,
+       with random bus data running through them, a beat offered in the first
+       cycle after each, and a case replayed from its start.
+   * - +test=ring_reset +seed=5
+     - Ring resets in mid-request, in mid-reply and while STREAM_EN = 0 holds
+       the streams, then readback and a job.
+   * - +test=both_resets +seed=6
+     - Both resets at their minimum lengths from a random start state, in
+       each half ring cycle of a configuration transfer and across counter
+       snapshot transfers, then readback and a job.
+   * - +test=ring +seed=7
+     - Reads and writes of every register, pass-through of other nodes'
+       messages, back-to-back requests, cut messages and stray bytes,
+       COUNT_EN and STREAM_EN, the counters after a case, and both resets in
+       test mode.
+   * - +test=config_cut +seed=8
+     - CONTROL writes cut by a core reset in each half ring cycle of the
+       configuration handshake, and writes during a handshake.
 
 A four-state run of the simulator checks that no control output is unknown
-after reset. A scan shift simulation passes a pattern through every chain.
+after reset, m_axis_c_tlast and m_axis_c_tuser included. A scan shift
+simulation of the placed netlist shifts a walking one, zeros and random bits
+through every chain and checks each chain's length and inversion.
 The first synthesis run, the first placement trial and the first routed run
 each have a record in runs/.

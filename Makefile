@@ -23,6 +23,7 @@ PLACE_NETLIST := build/flow/place.v
 CTS_DB := build/flow/cts.odb
 FINAL_DEF := build/flow/final.def
 FINAL_NETLIST := build/flow/final.v
+FINAL_GDS := build/flow/final.gds
 FLOW_ENV := FLOW_THREADS=$(THREADS)
 
 # Content stamps
@@ -33,7 +34,7 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: model-test cases lint bench synth floorplan place route check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff versions clean
+.PHONY: gds check-rules check-targets scan-shift-final model-test cases lint bench synth floorplan place route check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff versions clean
 
 # Test cases
 cases:
@@ -87,14 +88,31 @@ build/flow/place.png: $(PLACE_DEF) $(call stamp,picture,flow/config.tcl flow/pic
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > build/flow/picture.log 2>&1 || (tail -20 build/flow/picture.log; exit 1)
 
 # Clock tree
-$(CTS_DB): $(PLACE_DB) $(call stamp,cts,flow/config.tcl flow/cts.tcl constraints/func.sdc tools/tools.mk)
+$(CTS_DB): $(PLACE_DB) $(call stamp,cts,flow/config.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
 	$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl > build/flow/cts.log 2>&1 || (tail -20 build/flow/cts.log; exit 1)
 
 # Routing
 route: $(FINAL_DEF)
 
-$(FINAL_DEF) $(FINAL_NETLIST) &: $(CTS_DB) $(call stamp,route,flow/config.tcl flow/route.tcl tools/tools.mk)
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(CTS_DB) $(call stamp,route,flow/config.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
 	$(FLOW_ENV) $(PNR_RUN) flow/route.tcl > build/flow/route.log 2>&1 || (tail -20 build/flow/route.log; exit 1)
+
+# Layout merged with the cells' GDS
+gds: $(FINAL_GDS) build/flow/final.png
+
+$(FINAL_GDS): $(FINAL_DEF) $(call stamp,gds,flow/gds.py)
+	klayout -zz -r flow/gds.py > build/flow/gds.log 2>&1 || (tail -20 build/flow/gds.log; exit 1)
+
+build/flow/final.png: $(FINAL_DEF) $(call stamp,picture_final,flow/config.tcl flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=final openroad -gui -exit flow/picture.tcl > build/flow/picture_final.log 2>&1 || (tail -20 build/flow/picture_final.log; exit 1)
+
+# Manufacturability rule reports on the routed layout
+check-rules: $(FINAL_DEF)
+	$(PNR_RUN) scripts/check_rules.tcl
+
+# Targets that sign-off does not measure
+check-targets: $(FINAL_DEF)
+	$(PNR_RUN) scripts/check_targets.tcl
 
 # Floorplan and scan targets
 check-floorplan: $(PLACE_DEF)
@@ -126,8 +144,12 @@ four-state:
 scan-shift: $(PLACE_NETLIST)
 	$(SCAN_SHIFT_RUN) $(PLACE_NETLIST)
 
+# Shift through every scan chain of the routed netlist
+scan-shift-final: $(FINAL_NETLIST)
+	$(SCAN_SHIFT_RUN) $(FINAL_NETLIST)
+
 # Full sign-off
-signoff: ci equiv-final four-state scan-shift
+signoff: ci gds check-rules check-targets equiv-final scan-shift-final
 	signoff run $(CONFIG)
 
 # Tool versions

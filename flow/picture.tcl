@@ -18,7 +18,15 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
-save_image -area $die_area -width 460 $build_dir/$stage.png
+gui::set_display_controls "Blockages/*" visible false
+
+# Draw a routed stage narrower
+# Every wire is drawn there, and at the placement width the file grows past 300 KB.
+set image_width 460
+if {$stage in {route final}} {
+  set image_width 420
+}
+save_image -area $die_area -width $image_width $build_dir/$stage.png
 puts "picture: $build_dir/$stage.png"
 
 # Draw the congestion map

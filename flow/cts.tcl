@@ -1,0 +1,355 @@
+# Clock tree
+
+source [file join [file dirname [info script]] config.tcl]
+
+# Read the placed design in both modes at both corners
+# Each mode has a scene at the slow and one at the fast corner, so that repair also sees the scan paths, which
+# the functional constraints hold still.
+read_db $build_dir/place.odb
+set libraries {}
+foreach corner {slow fast} {
+  foreach lib [corner_liberty $corner] {
+    if {[lsearch $libraries $lib] < 0} {
+      lappend libraries $lib
+      read_liberty $lib
+    }
+  }
+}
+set shift_sdc_file $project_dir/constraints/shift.sdc
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    define_scene ${corner}_$mode -mode $mode -liberty [corner_liberty $corner]
+  }
+}
+set block [ord::get_db_block]
+set_flow_rc
+set_dont_use $dont_use_cells
+apply_cell_padding
+
+# Estimate clock wires as M5
+# The platform prices clock wires at about 51 ohm/um, while the trunk layers have 12 and M5 has 19, so the
+# default makes the tree builder add levels that the routed tree does not need.
+set_wire_rc -clock -layer M5
+
+# Route trunks on M6 and M7
+# The clock layer range binds only the nets that reach no register or macro clock pin, so leaf nets stay on the
+# signal layers.
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+
+# Detach the macro clock pins
+# The tree builder would put the 22 macro clock pins on a tree of their own, clocked well before the flops that
+# feed them. They join the register tree once it stands.
+set macro_clock_names {clk wclk rclk}
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $macro_clock_names && [$iterm getNet] ne "NULL"} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins detached"
+
+# Build the trees
+# The clock pins must see at most 60 ps of slew at the typical corner. The tree is built at the slow corner on
+# estimated wires, and clusters of 65 flops left 100 ps at the typical corner after routing, so the clusters
+# are kept small and the slew aim well below the limit.
+set clock_buffers {}
+foreach size {4 8 12 16f 24} {
+  lappend clock_buffers BUFx${size}_ASAP7_75t_L
+}
+set clock_max_skew 50
+set clock_max_slew 40
+set cluster_size 24
+set cluster_diameter 25
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -apply_ndr none
+
+# Walk a clock network from its port
+# Returns the nets of the tree with the kind of each: trunk (only tree cells load it), leaf, or gated (behind a
+# clock gate).
+proc clock_network {port_name} {
+  set block [ord::get_db_block]
+  set start [[$block findBTerm $port_name] getNet]
+  set queue [list $start plain]
+  set found {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net branch]
+    set kind trunk
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[string match BUF* $name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet] $branch
+          }
+        }
+      } elseif {[string match ICG* $name]} {
+        set kind leaf
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+          lappend queue $gated gated
+        }
+      } else {
+        set kind leaf
+      }
+    }
+    if {$branch eq "gated" && $kind eq "leaf"} {
+      set kind gated
+    }
+    dict set found [$net getName] $kind
+  }
+  return $found
+}
+
+# Find the ungated leaf nets that clock flops
+set core_tree [clock_network clk]
+set plain_leaves {}
+dict for {name kind} $core_tree {
+  if {$kind ne "leaf"} {
+    continue
+  }
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend plain_leaves $net
+      break
+    }
+  }
+}
+puts "cts: clk tree has [dict size $core_tree] nets, [llength $plain_leaves] ungated leaf nets on flops"
+if {![llength $plain_leaves]} {
+  error "cts: no ungated leaf net on clk for the macros"
+}
+
+# Flop that launches a net, through buffers and inverters
+proc launching_flop {net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      return $inst
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Distance between two points in database units
+proc manhattan {x1 y1 x2 y2} {
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Give each macro a leaf buffer of its own
+# The macro's buffer hangs on the net that feeds the leaf buffer clocking most of the registers at the macro's
+# inputs, among the leaves within reach, so the macro and its launching flops see the same depth of tree. A
+# macro whose input registers sit only on gated leaves takes the nearest leaf. Hung on the leaf net itself, the
+# 14 to 25 um branch to the pins left up to 138 ps of slew at the typical corner.
+set macro_clock_reach 25.0
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_buffer_offset 3.0
+set macro_clock_insts {}
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $macro_clock_insts $inst] < 0} {
+    lappend macro_clock_insts $inst
+  }
+}
+set report [open $report_dir/cts_macro_clocks.rpt w]
+foreach inst $macro_clock_insts {
+  set pins {}
+  foreach iterm $macro_clock_pins {
+    if {[$iterm getInst] eq $inst} {
+      lappend pins $iterm
+    }
+  }
+  lassign [[lindex $pins 0] getAvgXY] ok pin_x pin_y
+  set votes [dict create]
+  foreach input [$inst getITerms] {
+    set net [$input getNet]
+    if {$net eq "NULL" || [$input getIoType] ne "INPUT"} {
+      continue
+    }
+    set flop [launching_flop $net]
+    if {$flop eq ""} {
+      continue
+    }
+    set clock_net [[$flop findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && [lsearch -exact $plain_leaves $clock_net] >= 0} {
+      dict incr votes [$clock_net getName]
+    }
+  }
+  set best ""
+  foreach net $plain_leaves {
+    lassign [[$net getFirstOutput] getAvgXY] ok driver_x driver_y
+    set distance [expr {[manhattan $pin_x $pin_y $driver_x $driver_y] / 1e3}]
+    set count 0
+    if {$distance <= $macro_clock_reach && [dict exists $votes [$net getName]]} {
+      set count [dict get $votes [$net getName]]
+    }
+    if {$best eq "" || $count > $best_count || ($count == $best_count && $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+      set best_count $count
+    }
+  }
+
+  # Join the pins to the leaf buffer's input net and buffer them beside the macro
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set load_pins {}
+  foreach iterm $pins {
+    $iterm connect $parent
+    lappend load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+  set macro_box [$inst getBBox]
+  set side [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 1 : -1}]
+  set buffer_x [expr {$pin_x / 1e3 + $side * $macro_buffer_offset}]
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins -location [list $buffer_x [expr {$pin_y / 1e3}]] \
+    -buffer_name macro_clock_buffer -net_name macro_clock_net
+  set line [format "%-36s %-11s beside %-40s %3d input registers on that leaf, leaf buffer %.1f um away" \
+    [$inst getName] [join [lmap iterm $pins {[$iterm getMTerm] getName}] ,] [$best getName] $best_count $best_distance]
+  puts $report $line
+  puts "cts: $line"
+}
+close $report
+
+# Give the trunks their rule
+set trunk_count 0
+foreach port {clk ring_clk} {
+  dict for {name kind} [clock_network $port] {
+    if {$kind eq "trunk"} {
+      assign_ndr -ndr $clock_trunk_ndr -net $name
+      incr trunk_count
+    }
+  }
+}
+puts "cts: $trunk_count trunk nets on rule $clock_trunk_ndr"
+
+# Check that ring_clk has a tree
+# The tree builder may leave a small clock unbuffered, and sign-off fails a clock without a tree.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_tree 1
+foreach iterm [$ring_net getITerms] {
+  if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set ring_tree 0
+  }
+}
+if {!$ring_tree} {
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net ring_clk -buffer_name ring_clk_root -net_name ring_clk_root
+  puts "cts: ring_clk had no tree, root buffer inserted"
+}
+
+# Buffer the bare ports
+# Sign-off wants a buffer between every switching port and its logic, so each port that meets anything but a
+# buffer gets one. Ports held by tie cells do not switch and stay as they are. The new buffers are kept from
+# repair, which took out ten of them where they did not gain time.
+set port_buffer BUFx4_ASAP7_75t_R
+set buffered_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      set bare 0
+      break
+    }
+    if {![string match BUF* $master_name]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer \
+      -net_name port_net]
+    set_dont_touch [get_cells [$buffer getName]]
+    incr buffered_ports
+  }
+}
+puts "cts: $buffered_ports ports buffered"
+
+# Legalize the tree and port cells
+detailed_placement
+
+# Read the constraints again behind the tree
+# The port budgets count from the mean clock arrival at the registers, which the SDC finds once the tree is built.
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+estimate_parasitics -placement
+
+# Print setup and hold slack of a scene
+proc timing_summary {scene} {
+  return [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold worst %.1f ps, TNS %.1f ps" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+
+# Report the tree
+report_clock_latency -scenes slow_func
+report_cts -out_file $report_dir/cts_tree.rpt
+foreach scene {slow_func fast_func slow_shift fast_shift} {
+  puts "cts: before repair, [timing_summary $scene]"
+}
+
+# Repair setup and hold in both modes at both corners
+# Hold is aimed 15 ps past zero, because sign-off's extraction read up to 5 ps less hold slack than the flow, and
+# the typical corner is not repaired here. The macros' own 50 ps hold on their inputs is in their Liberty views.
+set hold_margin 15
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report timing
+estimate_parasitics -placement
+set timing_report $report_dir/cts_timing.rpt
+set channel [open $timing_report w]
+foreach scene {slow_func fast_func slow_shift fast_shift} {
+  puts "cts: after repair, [timing_summary $scene]"
+  puts $channel [timing_summary $scene]
+}
+close $channel
+report_checks -path_delay max -scene slow_func -group_path_count 5 -format full_clock_expanded -digits 1 >> $timing_report
+report_checks -path_delay min -scene fast_func -group_path_count 5 -format full_clock_expanded -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+set channel [open $report_dir/cts_clock.rpt w]
+close $channel
+foreach scene {slow_func fast_func} {
+  report_clock_skew -scenes $scene >> $report_dir/cts_clock.rpt
+  report_clock_latency -scenes $scene >> $report_dir/cts_clock.rpt
+}
+report_design_area
+
+# Save
+save_stage cts

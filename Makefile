@@ -114,6 +114,28 @@ check-rules: $(FINAL_DEF)
 check-targets: $(FINAL_DEF)
 	$(PNR_RUN) scripts/check_targets.tcl
 
+# Hand-off views
+# Each corner's timing model is written in a session of its own, because a session with several corners gives every
+# model the slow clock-to-output.
+VIEW_DIR := build/views
+VIEW_ABSTRACT := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).sdc $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef \
+	$(VIEW_DIR)/pin_order.csv
+VIEW_MODELS := $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_tt.lib $(VIEW_DIR)/$(TOP)_ff.lib
+view_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
+
+.PHONY: views
+views: $(VIEW_ABSTRACT) $(VIEW_MODELS)
+	VIEW_STEP=check $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/check.log 2>&1 || (tail -20 $(VIEW_DIR)/check.log; exit 1)
+	grep 'views:' $(VIEW_DIR)/check.log
+
+$(VIEW_ABSTRACT) &: $(FINAL_DEF) $(call stamp,views,flow/config.tcl flow/views.tcl constraints/func.sdc tools/tools.mk)
+	mkdir -p $(VIEW_DIR)
+	VIEW_STEP=abstract $(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 || (tail -20 $(VIEW_DIR)/abstract.log; exit 1)
+
+$(VIEW_MODELS): $(VIEW_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(call stamp,views,flow/config.tcl flow/views.tcl constraints/func.sdc tools/tools.mk)
+	mkdir -p $(VIEW_DIR)
+	VIEW_STEP=model VIEW_CORNER=$(call view_corner,$*) $(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/model_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/model_$*.log; exit 1)
+
 # Floorplan and scan targets
 check-floorplan: $(PLACE_DEF)
 	$(PNR_RUN) scripts/check_floorplan.tcl
@@ -149,7 +171,7 @@ scan-shift-final: $(FINAL_NETLIST)
 	$(SCAN_SHIFT_RUN) $(FINAL_NETLIST)
 
 # Full sign-off
-signoff: ci gds check-rules check-targets equiv-final scan-shift-final
+signoff: ci gds views check-rules check-targets equiv-final scan-shift-final
 	signoff run $(CONFIG)
 
 # Tool versions

@@ -61,6 +61,15 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Keep the test-mode reset gates as instantiated
+set reset_gates [get_cells -hierarchical *u_bypass]
+puts "synth: [llength $reset_gates] reset bypass gates kept"
+if {[llength $reset_gates] != 2} {
+    puts "synth: expected 2 reset bypass gates"
+    exit 1
+}
+set_dont_touch $reset_gates
+
 # Synthesize
 file delete -force $out_dir/stages
 synthesize -stages $out_dir/stages

@@ -45,8 +45,10 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 
 # RTL lint
-# The clock gate is a kit cell, so its model from the platform is read too, with its own warnings turned off.
-KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock gate and the reset bypass gate are kit cells, so their models from the platform are read too, with
+# their own warnings turned off.
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 lint:
 	mkdir -p build

@@ -37,3 +37,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+# Reset pins into their synchronizers
+# In shift mode the pins pass straight through to the registers, so these entries hold in func only.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.sync_meta_q"]
+modes = ["func"]
+reason = "asynchronous core reset pin, synchronized for assertion and release on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.sync_meta_q"]
+modes = ["func"]
+reason = "asynchronous ring reset pin, synchronized for assertion and release on ring_clk"
+
+# Handshake requests and acknowledges between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_config_crossing.core_acknowledge_q", "u_ring_node.u_config_crossing.core_need_q", "u_ring_node.u_config_crossing.ring_request_q", "u_ring_node.u_snapshot_crossing.core_request_q", "u_ring_node.u_snapshot_crossing.ring_acknowledge_q"]
+reason = "four-phase request and acknowledge of the configuration and snapshot handshakes, each through a two-flop synchronizer"
+
+# Handshake data held stable while the request is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_snapshot_crossing.core_data_q"]
+to = ["u_ring_node.u_snapshot_crossing.ring_data_q"]
+reason = "counter snapshot, loaded only while request and synchronized acknowledge are low and captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_config_crossing.ring_data_q", "u_ring_node.u_config_crossing.ring_answer_q"]
+reason = "configuration word and its answer bit, held while the request is up and taken on the synchronized request"

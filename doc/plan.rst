@@ -364,30 +364,38 @@ Outline
 The outline is a rectangle of 1.3:1, wider than tall, sized at a starting
 utilization of 52%, counted as standard-cell plus macro area over core area.
 The scan flops replace the plain ones before placement, so their extra area
-counts from the start. The areas are those that the first placement measured
-on its netlist.
+counts from the start. The areas below are those of the frozen RTL (commit
+286aaee), as the floorplan stage measured them on its synthesized netlist.
 
 ================================================ ==========
 Item                                             Area (um2)
 ================================================ ==========
-Standard cells as synthesized                    6,285.1
+Standard cells as synthesized                    6,216.6
 Extra area of the scan flops                     860.3
 4 x fakeram_256x128 (16.72 x 84.0 um)            5,617.9
 1 x fakeram7_64x256 (33.25 x 46.8 um)            1,556.1
 8 x fakeregfile_128x64 (8.36 x 33.6 um)          2,247.2
 1 x fakeram7_256x34 (8.93 x 42.0 um)             375.1
 Macros                                           9,796.2
-Start area                                       16,941.6
-Core at 52%                                      32,580
+Start area                                       16,873.1
+Core at 52%                                      32,448
 ================================================ ==========
 
-The die height follows from 1.3:1 with a core margin of 2.16 um on each side,
-and it is rounded to 2.16 um (eight rows) and the width to 0.432 um (eight
-sites). The die is therefore 210.816 x 162.000 um (1.301:1) and the core
-206.496 x 157.680 um (32,560 um2), which puts the start area at 52.0%. After
-placement and repair the utilization is 52.6% (first placement). The netlist of
-the first synthesis has 6,072.6 um2 of standard cells, slightly less than the
-netlist measured here, so the outline holds it below 52%.
+With a core margin of 2.16 um on each side, the die height h solves
+(1.3 h - 4.32)(h - 4.32) = 32,448, which gives h = 161.8 um. The height is
+rounded to 2.16 um (eight rows) and the width to 0.432 um (eight sites), so the
+outline is fixed as follows.
+
+============ ==================== ============
+Outline      Width x height (um)  Area (um2)
+============ ==================== ============
+Die          210.816 x 162.000    34,152
+Core         206.496 x 157.680    32,560
+============ ==================== ============
+
+The die is 1.301:1, and the start area fills 51.8% of the core. After
+placement and repair the utilization is 52.5%, and 56.2% once the clock tree,
+hold buffers and port buffers are in (rebuild of commit 5c7a7aa).
 
 Zones
 ~~~~~
@@ -746,5 +754,14 @@ A four-state run of the simulator checks that no control output is unknown
 after reset, m_axis_c_tlast and m_axis_c_tuser included. A scan shift
 simulation of the placed netlist shifts a walking one, zeros and random bits
 through every chain and checks each chain's length and inversion.
-The first synthesis run, the first placement trial and the first routed run
-each have a record in runs/.
+The first synthesis run, the placement trials, the clock-tree and routing
+bring-up and the sign-off runs each have a record in runs/.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 286aaee, which gated the reset pins with test_mode
+in a cell of their own after the first sign-off run's crossing check. The
+frozen RTL synthesizes to 40,070 cells. Every later change to rtl/ needs a
+reason from a report, a review finding or a failing test, and a change that
+alters the architecture gets the same review as the plan.

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is a run that decided something. Setup and hold are the worst slacks, setup at SS and hold at FF,
+from the flow's own timing unless the row says sign-off. Area is the standard-cell area without taps,
+fill and macros, or the design area where the row says so. runs/signoff.csv holds the figures that the
+sign-off command's record check compares, written by `signoff run --record`.
+
+==========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
+Run         Commit     Stage reached         WNS (ps)    TNS (ps)  Hold (ps)  Overflow      DRC    Area (um2)        Record
+==========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
+synth-1     working    synthesis             +3.6        0         n/a        n/a           n/a    6,070             synth-first.rst
+place-1     working    placement             -67.7       -89.1     n/a        none          n/a    n/a               place-trials.rst
+place-2     working    placement             -78.9       -6,072    n/a        none          n/a    n/a               place-trials.rst
+place-3     working    placement             +35.6       0         n/a        none          n/a    n/a               place-trials.rst
+place-4     working    placement             -48.4       -62.1     n/a        none          n/a    n/a               place-trials.rst
+place-5     working    placement             +35.1       0         n/a        none          n/a    n/a               place-trials.rst
+place-6     working    placement             +43.1       0         +5.1 (SS)  none          n/a    17,331 (design)   place-trials.rst
+ci-1        542f3be    global placement      0 (met)     0         n/a        none          n/a    17,341 (design)   this table
+route-1     working    detailed route        +48.1       0         +8.5       none          0      18,370 (design)   route-first.rst
+signoff-1   d494369    sign-off, FAIL        +85.5 (so)  0         +8.7 (so)  none          0      8,436             signoff-first.rst
+signoff-2   5c7a7aa    sign-off, FAIL        +72.2 (so)  0         +6.5 (so)  none          0      8,354             signoff-first.rst
+==========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
+
+"working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
+"(so)" marks sign-off's figures, with its own extraction at every corner. ci-1 is the CI target run on a
+fresh clone (12 minutes 22 seconds); its placement met setup at SS with no negative slack.

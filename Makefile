@@ -21,6 +21,8 @@ PLACE_DB := build/flow/place.odb
 PLACE_DEF := build/flow/place.def
 PLACE_NETLIST := build/flow/place.v
 CTS_DB := build/flow/cts.odb
+ROUTE_DB := build/flow/route.odb
+ROUTE_OUTPUTS := $(ROUTE_DB) build/flow/route.def build/flow/route.v build/flow/route.spef
 FINAL_DEF := build/flow/final.def
 FINAL_NETLIST := build/flow/final.v
 FINAL_GDS := build/flow/final.gds
@@ -34,7 +36,7 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: gds check-rules check-targets scan-shift-final model-test cases lint bench synth floorplan place route check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff versions clean
+.PHONY: gds check-rules check-targets scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff versions clean
 
 # Test cases
 cases:
@@ -94,10 +96,18 @@ $(CTS_DB): $(PLACE_DB) $(call stamp,cts,flow/config.tcl flow/cts.tcl constraints
 	$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl > build/flow/cts.log 2>&1 || (tail -20 build/flow/cts.log; exit 1)
 
 # Routing
-route: $(FINAL_DEF)
+route: $(ROUTE_DB)
 
-$(FINAL_DEF) $(FINAL_NETLIST) &: $(CTS_DB) $(call stamp,route,flow/config.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
+$(ROUTE_OUTPUTS) &: $(CTS_DB) $(call stamp,route,flow/config.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
 	$(FLOW_ENV) $(PNR_RUN) flow/route.tcl > build/flow/route.log 2>&1 || (tail -20 build/flow/route.log; exit 1)
+
+# Limit repair on the routed design and the final hand-off
+# The repair and the routing of its cells run in two sessions, because the router did not close in the first.
+eco: $(FINAL_DEF)
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTE_OUTPUTS) $(call stamp,eco,flow/config.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
+	ECO_STEP=repair $(FLOW_ENV) $(PNR_RUN) flow/eco.tcl > build/flow/eco_repair.log 2>&1 || (tail -20 build/flow/eco_repair.log; exit 1)
+	ECO_STEP=route $(FLOW_ENV) $(PNR_RUN) flow/eco.tcl > build/flow/eco_route.log 2>&1 || (tail -20 build/flow/eco_route.log; exit 1)
 
 # Layout merged with the cells' GDS
 gds: $(FINAL_GDS) build/flow/final.png

@@ -47,6 +47,21 @@ proc report_corners {stage file_name} {
   close $channel
 }
 
+# Free or hold the test ports in both modes
+# Both modes hold scan_en and test_mode by case analysis, and the timer then gives their buffer trees no slew, so
+# repair passed over an inverter of the scan_en tree that sign-off read at 391 ps against 320 ps at SS. The
+# ports are freed for the limit repair and the limit report, and held again for timing.
+proc set_test_ports {state} {
+  foreach {scene value} {slow_func 0 slow_shift 1} {
+    set_scene $scene
+    if {$state eq "free"} {
+      unset_case_analysis [get_ports {scan_en test_mode}]
+    } else {
+      set_case_analysis $value [get_ports {scan_en test_mode}]
+    }
+  }
+}
+
 # Limit the layers
 # Signals stay on M1 to M7 and the clock trunks on M6 and M7, so M8 and M9 carry only the grid.
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
@@ -69,7 +84,9 @@ report_corners "global route" $report_dir/route_grt_timing.rpt
 set hold_margin 15
 set start [clock seconds]
 global_route -start_incremental
+set_test_ports free
 repair_design
+set_test_ports held
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -260,20 +277,21 @@ check_placement -verbose
 # Save the routed design and the netlist
 # The DEF is written before the last extraction, which drops the router's patches.
 save_stage route
-write_def $build_dir/final.def
-write_verilog -remove_cells $filler_masters $build_dir/final.v
-puts "route: wrote $build_dir/final.def and final.v"
+write_verilog -remove_cells $filler_masters $build_dir/route.v
+puts "route: wrote $build_dir/route.v"
 
 # Time the extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
 report_corners "extracted" $report_dir/route_timing.rpt
 report_checks -path_delay max -scene slow_func -group_path_count 5 -format full_clock_expanded -digits 1 \
   >> $report_dir/route_timing.rpt
 report_checks -path_delay min -scene fast_func -group_path_count 5 -format full_clock_expanded -digits 1 \
   >> $report_dir/route_timing.rpt
+set_test_ports free
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/route_timing.rpt
+set_test_ports held
 set channel [open $report_dir/route_clock.rpt w]
 close $channel
 foreach scene {slow_func fast_func} {

@@ -21,9 +21,9 @@ set final_spef $build_dir/final.spef
 set lef_file $view_dir/$design_name.lef
 
 # Read the routed design
-# The routed database is the one that final.def was written from. The DEF stands in if the database does not load.
-if {[catch {read_db $build_dir/route.odb} message]} {
-  puts "views: route.odb did not load ($message), reading final.def"
+# The ECO database is the one that final.def was written from. The DEF stands in if the database does not load.
+if {[catch {read_db $build_dir/eco.odb} message]} {
+  puts "views: eco.odb did not load ($message), reading final.def"
   read_flow_lefs
   read_def $final_def
 }

@@ -1,0 +1,321 @@
+# Limit repair on the routed design
+
+source [file join [file dirname [info script]] config.tcl]
+
+# Pick the step
+# The router gave up after three rounds with over 4,000 violations when it ran in the session of the repair, and
+# closed to none from the saved database, so the repaired design is saved and routed in a session of its own.
+set eco_step repair
+if {[info exists ::env(ECO_STEP)]} {
+  set eco_step $::env(ECO_STEP)
+}
+if {$eco_step ni {repair route}} {
+  puts "eco: ECO_STEP must be repair or route, not $eco_step"
+  exit 1
+}
+set repaired_db $build_dir/eco_repair.odb
+
+# Read the design in both modes at both corners
+if {$eco_step eq "repair"} {
+  read_db $build_dir/route.odb
+} else {
+  read_db $repaired_db
+}
+set libraries {}
+foreach corner {slow fast} {
+  foreach lib [corner_liberty $corner] {
+    if {[lsearch $libraries $lib] < 0} {
+      lappend libraries $lib
+      read_liberty $lib
+    }
+  }
+}
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $project_dir/constraints/shift.sdc
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    define_scene ${corner}_$mode -mode $mode -liberty [corner_liberty $corner]
+  }
+}
+set block [ord::get_db_block]
+set_flow_rc
+set_dont_use $dont_use_cells
+apply_cell_padding
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# Free or hold the test ports in both modes
+# Both modes hold scan_en and test_mode by case analysis, and the timer then gives their buffer trees no slew at
+# all. Sign-off checks the limits on those trees all the same, so they are freed for the repair and the checks.
+proc set_test_ports {state} {
+  foreach {scene value} {slow_func 0 slow_shift 1} {
+    set_scene $scene
+    if {$state eq "free"} {
+      unset_case_analysis [get_ports {scan_en test_mode}]
+    } else {
+      set_case_analysis $value [get_ports {scan_en test_mode}]
+    }
+  }
+}
+
+# Print slack and limit checks of every scene
+proc report_eco {stage} {
+  foreach scene {slow_func fast_func slow_shift fast_shift} {
+    puts [format "eco: %s, %s: setup WNS %.1f ps, TNS %.1f ps, hold worst %.1f ps, TNS %.1f ps" $stage $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  set_test_ports free
+  puts "eco: $stage, test ports free, [sta::max_slew_violation_count] slew and\
+    [sta::max_capacitance_violation_count] capacitance violations"
+  report_check_types -max_slew -max_capacitance -digits 1
+  set_test_ports held
+}
+
+# Repair the limits and save the placed cells
+if {$eco_step eq "repair"} {
+  read_spef $build_dir/route.spef
+  report_eco "routed"
+
+  # Record the cells before repair
+  remove_fillers
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Repair slew and load with the test ports free
+  # The margin keeps 10% of each limit in hand, because sign-off's extraction differs from the flow's by a few
+  # percent on single nets.
+  set limit_margin 10
+  global_route -start_incremental
+  set_test_ports free
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  set_test_ports held
+
+  # Find the new and resized cells
+  set changed {}
+  set changed_names [dict create]
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      lappend changed $inst
+      dict set changed_names $name 1
+      incr added
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      dict set changed_names $name 1
+      incr resized
+    }
+  }
+  puts "eco: $added cells added, $resized resized"
+
+  # Legalize only the changed cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take up the wires of the touched nets
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+
+  # Route the touched nets globally
+  set congestion_report $report_dir/eco_congestion.rpt
+  if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
+    puts "eco: global route failed: $message"
+    exit 1
+  }
+  write_db $repaired_db
+  puts "eco: saved $repaired_db"
+  exit 0
+}
+
+# Keep M5 off the macro pin columns
+# As in the routing stage, a via dropped onto a macro pin on an M5 track shorts its M4 landing to the macro's
+# supply rail. The blockages are taken out again once the nets are routed.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set pin_column_blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin_edges {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      lappend pin_edges [$box xMin] [$box xMax]
+    }
+  }
+  set macro_box [$inst getBBox]
+  set margin [$m5 getSpacing]
+  lappend pin_column_blockages [odb::dbObstruction_create $block $m5 \
+    [expr {[tcl::mathfunc::min {*}$pin_edges] - $margin}] [$macro_box yMin] \
+    [expr {[tcl::mathfunc::max {*}$pin_edges] + $margin}] [$macro_box yMax]]
+}
+
+# Route the touched nets in detail
+# The routing stage's trunk pass leaves M6 as the lowest layer in the design, so M1 is given again.
+set start [clock seconds]
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+
+# Find the trunk wires below M6 that are longer than a jog, as {net x y}
+proc trunk_detours {trunk_nets} {
+  set jog_limit 1000
+  set detours {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net $trunk_nets {
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] in {M6 M7}} {
+        continue
+      }
+      if {max([$shape getDX], [$shape getDY]) > $jog_limit} {
+        lappend detours [list $net [expr {([$shape xMin] + [$shape xMax]) / 2}] \
+          [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      }
+    }
+  }
+  return $detours
+}
+
+# Find the nets with M6 wire in a box, trunks included
+proc m6_nets_in {box_x0 box_y0 box_x1 box_y1} {
+  set found {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set bbox [$wire getBBox]
+    if {[$bbox xMax] < $box_x0 || [$bbox xMin] > $box_x1 || [$bbox yMax] < $box_y0 || [$bbox yMin] > $box_y1} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6" && [$shape xMax] >= $box_x0 &&
+          [$shape xMin] <= $box_x1 && [$shape yMax] >= $box_y0 && [$shape yMin] <= $box_y1} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Bring the clock trunks back up to M6 and M7
+# The routing stage clears the way into trunk pins in three rounds, and a layout can still leave a trunk on M4.
+# One such detour ran under another trunk that held the same M6 track, which that stage never takes up. Each
+# detour is taken up here with every net on M6 above its nearest pin and above the detour itself, and they are
+# routed again with M6 as the lowest layer.
+set trunk_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq $clock_trunk_ndr && [$net getWire] ne "NULL"} {
+    lappend trunk_nets $net
+  }
+}
+set clear_reach 600
+for {set round 1} {$round <= 5} {incr round} {
+  set detours [trunk_detours $trunk_nets]
+  if {![llength $detours]} {
+    break
+  }
+  set cleared {}
+  foreach detour $detours {
+    lassign $detour net x y
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set near_x $pin_x
+        set near_y $pin_y
+      }
+    }
+    set blockers [concat \
+      [m6_nets_in [expr {$near_x - $clear_reach}] [expr {$near_y - $clear_reach}] \
+        [expr {$near_x + $clear_reach}] [expr {$near_y + $clear_reach}]] \
+      [m6_nets_in [expr {$x - $clear_reach}] [expr {$y - $clear_reach}] [expr {$x + $clear_reach}] \
+        [expr {$y + $clear_reach}]]]
+    foreach ripped [concat [list $net] $blockers] {
+      if {[lsearch -exact $cleared $ripped] < 0 && [$ripped getWire] ne "NULL"} {
+        lappend cleared $ripped
+        odb::dbWire_destroy [$ripped getWire]
+      }
+    }
+  }
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M6 -top_routing_layer M7 -verbose 1
+  puts "eco: round $round, [llength $detours] trunk wires below M6, [llength $cleared] nets routed again"
+}
+puts "eco: [llength [trunk_detours $trunk_nets]] trunk wires below M6 left"
+foreach blockage $pin_column_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+# Fill every row
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+# Save the design and the hand-off
+# The DEF is written before the extraction, which drops the router's patches.
+save_stage eco
+write_def $build_dir/final.def
+write_verilog -remove_cells $filler_masters $build_dir/final.v
+puts "eco: wrote $build_dir/final.def and final.v"
+
+# Time the extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_eco "extracted"
+set channel [open $report_dir/eco_timing.rpt w]
+close $channel
+report_checks -path_delay max -scene slow_func -group_path_count 5 -format full_clock_expanded -digits 1 \
+  >> $report_dir/eco_timing.rpt
+report_checks -path_delay min -scene fast_func -group_path_count 5 -format full_clock_expanded -digits 1 \
+  >> $report_dir/eco_timing.rpt
+set_test_ports free
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/eco_timing.rpt
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+set_test_ports held
+report_design_area
+
+# Fail on a limit still broken
+if {$slew_violations || $capacitance_violations} {
+  puts "eco: FAIL $slew_violations slew and $capacitance_violations capacitance violations left"
+  file delete $build_dir/final.def $build_dir/eco.odb
+  exit 1
+}
+puts "eco: every slew and capacitance limit met"

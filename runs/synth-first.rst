@@ -21,6 +21,26 @@ Setup at SS, ideal clocks          +3.6 ps worst, no negative slack
 Equivalence with the RTL           proved
 =================================  ==========================
 
+Cells by unit, from the synthesis report with the module paths kept in the cell names:
+
+==============================================  ======  =====  ====
+Instance                                        Cells   Flops  SLVT
+==============================================  ======  =====  ====
+u_window_dp (eight lanes)                       13,068  1,913  2,070
+u_nz_issue                                      4,317   1,662  29
+u_drain                                         4,123   1,907  23
+u_ingest_b                                      3,622   1,262  50
+u_ingest_a                                      3,316   1,229  43
+u_acc_ctrl with the eight accumulator wrappers  1,934   867    0
+memory wrappers of the six other macros         1,804   860    0
+u_isect_sched                                   1,536   557    8
+u_rbus_pipe                                     1,536   1,024  0
+u_ring_node with its crossings                  928     386    0
+u_event_counters                                565     128    49
+reset synchronizers                             11      6      0
+top level (port buffers, glue across borders)   3,949   0      561
+==============================================  ======  =====  ====
+
 The planned size was about 48,000 cells. Eight lanes is the only lane count that the architecture supports
 without a window that crosses nonzeros, so the planned size was corrected to the measured one in the plan
 and nothing was added to reach 48,000. About 9,500 of the cells are the inverters that keep each register's

@@ -20,6 +20,8 @@ ci-1        542f3be    global placement      0 (met)     0         n/a        no
 route-1     working    detailed route        +48.1       0         +8.5       none          0      18,370 (design)   route-first.rst
 signoff-1   d494369    sign-off, FAIL        +85.5 (so)  0         +8.7 (so)  none          0      8,436             signoff-first.rst
 signoff-2   5c7a7aa    sign-off, FAIL        +72.2 (so)  0         +6.5 (so)  none          0      8,354             signoff-first.rst
+eco-1       c578cce    ECO after routing     +28.1       0         +12.6      none          0      n/a               eco-first.rst
+signoff-3   c578cce    sign-off, PASS        +36.2 (so)  0         +7.9 (so)  none          0      8,345             eco-first.rst
 ==========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.

@@ -1,0 +1,102 @@
+# SpGEMM engine
+
+The SpGEMM engine multiplies tile-sparse BF16 matrices with FP32 accumulation, C = A x B, on 16x16 tiles. It
+is one of the 64 engines of a sparse-tensor accelerator: A and B arrive on two 256-bit AXI4-Stream inputs, an
+intersection scheduler pairs the matching tiles, eight BF16 lanes multiply each A nonzero against its dense B
+row, and the C tiles leave as FP32 rows on a 256-bit AXI4-Stream output. A 512-bit reduction bus of the mesh
+passes through the block in exactly two register stages, and a register ring on its own 100 MHz clock
+carries the configuration and counters. The block is flat on ASAP7, with 14 SRAM macros, timed at 900 MHz at
+SS 0.63 V 100 C.
+
+![Routed layout](doc/images/routed.png)
+
+**Status.** Signed off. `signoff run signoff/spgemm_engine.toml` gave SIGNOFF PASS (28 checks passed, 6 not
+applicable) on the layout built from commit c578cce in a cleaned build folder, run `signoff-3` in
+`runs/index.rst`. The figures below come from that run and from the project's own checks on the same layout.
+The RTL is frozen at commit 286aaee. The block has one level, so sign-off's own timing is the flat timing.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup at SS, core clock 1,111 ps, 33 ps uncertainty, 5% OCV | no negative slack | +36.2 ps | signoff-3 |
+| Hold at FF, 8 ps uncertainty, func / shift | no negative slack | +7.9 / +10.6 ps | signoff-3 |
+| Setup at SS, shift mode at 10 ns | no negative slack | +763.9 ps | signoff-3 |
+| Port budgets, drivers, loads, derates | as the locked limits | sdc, constrained, exceptions pass | signoff-3 |
+| Core-clock skew, SS / FF | 80 ps | 40.1 / 40.1 ps | check-targets on signoff-3's layout |
+| Insertion delay, SS / FF | 350 ps | 275.6 / 174.4 ps | check-targets |
+| Clock-pin slew at TT | 60 ps | 27.8 ps | signoff-3 |
+| Sustained throughput on the workload | 0.8 x 8 = 6.4 products per cycle | 7.865 (0.983 of peak) | bench `+test=workload`, signoff-3 |
+| Reduction-bus latency | exactly 2 cycles | 2 cycles, every cycle of every run | bench, signoff-3 |
+| SLVT share | at most 28% of cells | 2.9% | check-targets |
+| Static IR drop | 3% per rail | 2.98% (20.9 mV), an estimate | signoff-3 |
+| Starting utilization, outline | 52%, 1.3:1 | 52.0%, die 210.816 x 162.000 um (1.301:1) | check-targets |
+| Reserved M6/M7 tracks, clock trunk layers, cell padding | no violation | 0 / 0 / 0 | check-rules |
+| Signal and supply layers | M1 to M7, M8 and M9 | as specified | check-targets, signoff-3 routing |
+| DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | signoff-3 |
+| Equivalence, gate simulation, crossings | proved, pass, listed | pass | signoff-3 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 27 of 30, 20 of 20 | signoff-3 |
+| Size | about 48,000 cells planned | 40,056 at synthesis, 54,062 placed | signoff-3 |
+
+The IR and power figures rest on the typical-only Liberty of the memory macros plus the power that the
+specification gives for IR analysis, so they are estimates, and so is every timing figure on a macro path.
+
+## What is closed and what is open
+
+Closed: the full RTL of every unit with the project's own macro models, the reference model and its
+cases, the self-checking bench (12 runs, 2.8 s of simulation), the four-state reset check, the constraints of
+both modes, synthesis, floorplan, grid, placement with 17 stitched scan chains, clock tree, routing, the
+scripted ECO stage, the GDS, the hand-off views, the three rule reports, the own target checks, the scan
+shift simulation of the routed netlist, and the whole sign-off. signoff/pending is empty.
+
+Open, with what was seen:
+
+- `make signoff` as one command from a fresh clone was started at commit 1c3cf06 and is recorded in
+  `runs/index.rst` with its result. The passing run above was made from the same stages, called one by one.
+- The equivalence script runs with unknown values in the RTL reference taken as free (golden_x dont_care),
+  because synthesis reports an index and a constant that can read x. Sign-off's own equivalence and RTL
+  checks pass without this.
+- Three mutants survive. Two are unreachable from the ports (the FP32 add's second rounding carry at
+  exponent 253, and the dense B slot count, which never passes 9 of 16), and the third (a C slot's free bit
+  cleared again inside an open column) changes no output. The reasons are in `runs/mutants.rst`.
+- The IR drop is 0.02 points inside its limit, and setup has 36 ps at SS.
+- The bench checks forwarding only through the results, since it may not reach inside the design.
+- The bank 1 accumulator macros have their pins on M5 tracks. The router is kept off M5 over the pin columns
+  instead of moving the macros by half a track.
+- About 8,000 hold buffers serve the macros' 50 ps hold and the zero minimum input delay of the streams.
+- The hand-off LEF was checked by geometry only, not in a top-level route, and the timing models cover the
+  functional mode only.
+- No ATPG was run, so fault coverage of the scan chains is not known.
+- The DRC deck runs on 75 of the die's 374 windows, as sign-off draws them, and the memory macros are black
+  boxes in DRC and LVS because the kit has no layout for them.
+
+## Using the repository
+
+You need the tools of the ASAP7 flow installed as `tools/README.rst` lists them (synthesis, place-and-route,
+simulation and equivalence, each reached only through `tools/tools.mk`), OpenROAD and KLayout for the
+pictures and the GDS merge, Verilator, Python 3 with pytest, and the `signoff` command, which is the
+project's sign-off and is required. The kit and the flow scripts are read where they are installed
+(`$FLOW_HOME/platforms/asap7`); nothing of them is copied here.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model tests, bench with coverage and mutants, four-state check, synthesis, floorplan, grid and placement, floorplan check, scan shift, equivalence, early sign-off |
+| `make route gds` | clock tree, routing, scripted ECO and the merged GDS |
+| `make views` | the hand-off LEF, timing models at SS, TT and FF, SDC, netlist, SPEF and pin order |
+| `make check-rules check-targets` | the three manufacturability rule reports and the targets that sign-off does not measure |
+| `make signoff` | everything from a clean checkout to GDS, the project's own checks, then `signoff run signoff/spgemm_engine.toml` |
+
+Results go to `build/`, which starts empty. `build/flow/` holds the layout stages' databases, DEFs, reports
+and pictures, `build/views/` the hand-off views, and `build/signoff/spgemm_engine/` the sign-off report.
+
+| Folder | Contents |
+|---|---|
+| `rtl/`, `macros/` | the RTL, one module per file, and the project's own models of the four macro types |
+| `tb/`, `tests/cases/` | the self-checking testbench, and the cases that `model/gen_cases.py` writes |
+| `model/` | the bit-exact reference model and its tests |
+| `constraints/` | the SDC of each mode |
+| `flow/`, `scripts/` | the layout stages and the project's own checks |
+| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `doc/` | the plan, the interface specification, the design review and the integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | everything that names the four tools |

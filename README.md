@@ -11,9 +11,9 @@ SS 0.63 V 100 C.
 ![Routed layout](doc/images/routed.png)
 
 **Status.** Signed off. `signoff run signoff/spgemm_engine.toml` gave SIGNOFF PASS (28 checks passed, 6 not
-applicable) on the layout built from commit c578cce in a cleaned build folder, run `signoff-3` in
-`runs/index.rst`. The figures below come from that run and from the project's own checks on the same layout.
-The RTL is frozen at commit 286aaee. The block has one level, so sign-off's own timing is the flat timing.
+applicable) on the layout that make built for commit c578cce, run `signoff-3` in `runs/index.rst`. The figures
+below come from that run and from the project's own checks on the same layout. The RTL is frozen at commit
+286aaee. The block has one level, so sign-off's own timing is the flat timing.
 
 ## Targets and results
 

@@ -22,8 +22,14 @@ signoff-1   d494369    sign-off, FAIL        +85.5 (so)  0         +8.7 (so)  no
 signoff-2   5c7a7aa    sign-off, FAIL        +72.2 (so)  0         +6.5 (so)  none          0      8,354             signoff-first.rst
 eco-1       c578cce    ECO after routing     +28.1       0         +12.6      none          0      n/a               eco-first.rst
 signoff-3   c578cce    sign-off, PASS        +36.2 (so)  0         +7.9 (so)  none          0      8,345             eco-first.rst
+signoff-4   1c3cf06    make signoff, PASS    +36.2 (so)  0         +7.9 (so)  none          0      8,345             this table
 ==========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
 "(so)" marks sign-off's figures, with its own extraction at every corner. ci-1 is the CI target run on a
 fresh clone (12 minutes 22 seconds); its placement met setup at SS with no negative slack.
+
+signoff-4 is `make signoff` on a fresh clone of 1c3cf06 (28 minutes at 8 threads): CI's checks, the layout
+from the RTL to GDS, the views, the rule and target checks, equivalence and scan shift of the routed
+netlist, then the whole sign-off with its record compared against runs/signoff.csv. Its DEF and netlist equal
+signoff-3's line for line, because every stage runs at a pinned thread count.

@@ -10,10 +10,12 @@ SS 0.63 V 100 C.
 
 ![Routed layout](doc/images/routed.png)
 
-**Status.** Signed off. `signoff run signoff/spgemm_engine.toml` gave SIGNOFF PASS (28 checks passed, 6 not
-applicable) on the layout that make built for commit c578cce, run `signoff-3` in `runs/index.rst`. The figures
-below come from that run and from the project's own checks on the same layout. The RTL is frozen at commit
-286aaee. The block has one level, so sign-off's own timing is the flat timing.
+**Status.** Signed off. `make signoff` on a fresh clone of commit 1c3cf06 rebuilt everything from the RTL to
+GDS and the hand-off views, ran the project's own checks and gave SIGNOFF PASS (29 checks passed, record
+included, 5 not applicable) in 28 minutes, run `signoff-4` in `runs/index.rst`. The figures below come from
+that run's layout, which is the same as that of `signoff-3` on commit c578cce, and from the project's own
+checks on it. Later commits change only documents and records. The RTL is frozen at commit 286aaee. The block
+has one level, so sign-off's own timing is the flat timing.
 
 ## Targets and results
 
@@ -51,8 +53,6 @@ shift simulation of the routed netlist, and the whole sign-off. signoff/pending 
 
 Open, with what was seen:
 
-- `make signoff` as one command from a fresh clone was started at commit 1c3cf06 and is recorded in
-  `runs/index.rst` with its result. The passing run above was made from the same stages, called one by one.
 - The equivalence script runs with unknown values in the RTL reference taken as free (golden_x dont_care),
   because synthesis reports an index and a constant that can read x. Sign-off's own equivalence and RTL
   checks pass without this.

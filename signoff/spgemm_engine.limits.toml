@@ -105,3 +105,9 @@ min = 0.8
 figure = "bench_rbus_latency_cycles"
 min = 2
 max = 2
+
+# Outline fixed at RTL freeze: 52% starting utilization at 1.3:1 gives a die of 210.816 x 162.000 um
+[[goal]]
+figure = "die_area_um2"
+min = 34151
+max = 34153

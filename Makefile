@@ -98,14 +98,14 @@ $(CTS_DB): $(PLACE_DB) $(call stamp,cts,flow/config.tcl flow/cts.tcl constraints
 # Routing
 route: $(ROUTE_DB)
 
-$(ROUTE_OUTPUTS) &: $(CTS_DB) $(call stamp,route,flow/config.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
+$(ROUTE_OUTPUTS) &: $(CTS_DB) $(call stamp,route,flow/config.tcl flow/stage_procs.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
 	$(FLOW_ENV) $(PNR_RUN) flow/route.tcl > build/flow/route.log 2>&1 || (tail -20 build/flow/route.log; exit 1)
 
 # Limit repair on the routed design and the final hand-off
 # The repair and the routing of its cells run in two sessions, because the router did not close in the first.
 eco: $(FINAL_DEF)
 
-$(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTE_OUTPUTS) $(call stamp,eco,flow/config.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTE_OUTPUTS) $(call stamp,eco,flow/config.tcl flow/stage_procs.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
 	ECO_STEP=repair $(FLOW_ENV) $(PNR_RUN) flow/eco.tcl > build/flow/eco_repair.log 2>&1 || (tail -20 build/flow/eco_repair.log; exit 1)
 	ECO_STEP=route $(FLOW_ENV) $(PNR_RUN) flow/eco.tcl > build/flow/eco_route.log 2>&1 || (tail -20 build/flow/eco_route.log; exit 1)
 

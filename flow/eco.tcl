@@ -1,6 +1,7 @@
 # Limit repair on the routed design
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] stage_procs.tcl]
 
 # Pick the step
 # The router gave up after three rounds with over 4,000 violations when it ran in the session of the repair, and
@@ -17,26 +18,9 @@ set repaired_db $build_dir/eco_repair.odb
 
 # Read the design in both modes at both corners
 if {$eco_step eq "repair"} {
-  read_db $build_dir/route.odb
+  read_stage_scenes $build_dir/route.odb
 } else {
-  read_db $repaired_db
-}
-set libraries {}
-foreach corner {slow fast} {
-  foreach lib [corner_liberty $corner] {
-    if {[lsearch $libraries $lib] < 0} {
-      lappend libraries $lib
-      read_liberty $lib
-    }
-  }
-}
-set ::clock_tree_built 1
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $project_dir/constraints/shift.sdc
-foreach mode {func shift} {
-  foreach corner {slow fast} {
-    define_scene ${corner}_$mode -mode $mode -liberty [corner_liberty $corner]
-  }
+  read_stage_scenes $repaired_db
 }
 set block [ord::get_db_block]
 set_flow_rc
@@ -44,20 +28,6 @@ set_dont_use $dont_use_cells
 apply_cell_padding
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
-
-# Free or hold the test ports in both modes
-# Both modes hold scan_en and test_mode by case analysis, and the timer then gives their buffer trees no slew at
-# all. Sign-off checks the limits on those trees all the same, so they are freed for the repair and the checks.
-proc set_test_ports {state} {
-  foreach {scene value} {slow_func 0 slow_shift 1} {
-    set_scene $scene
-    if {$state eq "free"} {
-      unset_case_analysis [get_ports {scan_en test_mode}]
-    } else {
-      set_case_analysis $value [get_ports {scan_en test_mode}]
-    }
-  }
-}
 
 # Print slack and limit checks of every scene
 proc report_eco {stage} {
@@ -184,100 +154,16 @@ set start [clock seconds]
 detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
 
-# Find the trunk wires below M6 that are longer than a jog, as {net x y}
-proc trunk_detours {trunk_nets} {
-  set jog_limit 1000
-  set detours {}
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  foreach net $trunk_nets {
-    $iterator begin [$net getWire]
-    while {[$iterator next $shape]} {
-      if {[$shape isVia] || [[$shape getTechLayer] getName] in {M6 M7}} {
-        continue
-      }
-      if {max([$shape getDX], [$shape getDY]) > $jog_limit} {
-        lappend detours [list $net [expr {([$shape xMin] + [$shape xMax]) / 2}] \
-          [expr {([$shape yMin] + [$shape yMax]) / 2}]]
-      }
-    }
-  }
-  return $detours
-}
-
-# Find the nets with M6 wire in a box, trunks included
-proc m6_nets_in {box_x0 box_y0 box_x1 box_y1} {
-  set found {}
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set bbox [$wire getBBox]
-    if {[$bbox xMax] < $box_x0 || [$bbox xMin] > $box_x1 || [$bbox yMax] < $box_y0 || [$bbox yMin] > $box_y1} {
-      continue
-    }
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6" && [$shape xMax] >= $box_x0 &&
-          [$shape xMin] <= $box_x1 && [$shape yMax] >= $box_y0 && [$shape yMin] <= $box_y1} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
-
 # Bring the clock trunks back up to M6 and M7
-# The routing stage clears the way into trunk pins in three rounds, and a layout can still leave a trunk on M4.
-# One such detour ran under another trunk that held the same M6 track, which that stage never takes up. Each
-# detour is taken up here with every net on M6 above its nearest pin and above the detour itself, and they are
-# routed again with M6 as the lowest layer.
+# The routing stage clears the way into trunk pins in three rounds, and the routing of the touched nets can
+# leave a trunk on M4 again.
 set trunk_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq $clock_trunk_ndr && [$net getWire] ne "NULL"} {
+foreach net [clock_trunk_nets] {
+  if {[$net getWire] ne "NULL"} {
     lappend trunk_nets $net
   }
 }
-set clear_reach 600
-for {set round 1} {$round <= 5} {incr round} {
-  set detours [trunk_detours $trunk_nets]
-  if {![llength $detours]} {
-    break
-  }
-  set cleared {}
-  foreach detour $detours {
-    lassign $detour net x y
-    set nearest ""
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok pin_x pin_y
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-        set near_x $pin_x
-        set near_y $pin_y
-      }
-    }
-    set blockers [concat \
-      [m6_nets_in [expr {$near_x - $clear_reach}] [expr {$near_y - $clear_reach}] \
-        [expr {$near_x + $clear_reach}] [expr {$near_y + $clear_reach}]] \
-      [m6_nets_in [expr {$x - $clear_reach}] [expr {$y - $clear_reach}] [expr {$x + $clear_reach}] \
-        [expr {$y + $clear_reach}]]]
-    foreach ripped [concat [list $net] $blockers] {
-      if {[lsearch -exact $cleared $ripped] < 0 && [$ripped getWire] ne "NULL"} {
-        lappend cleared $ripped
-        odb::dbWire_destroy [$ripped getWire]
-      }
-    }
-  }
-  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M6 -top_routing_layer M7 -verbose 1
-  puts "eco: round $round, [llength $detours] trunk wires below M6, [llength $cleared] nets routed again"
-}
-puts "eco: [llength [trunk_detours $trunk_nets]] trunk wires below M6 left"
+clear_trunk_detours $trunk_nets 5 $report_dir/eco_drc.rpt eco
 foreach blockage $pin_column_blockages {
   odb::dbObstruction_destroy $blockage
 }

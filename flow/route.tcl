@@ -1,40 +1,14 @@
 # Routing
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] stage_procs.tcl]
 
 # Read the clock-tree stage in both modes at both corners
-# Each mode has a scene at the slow and one at the fast corner, so that repair also sees the scan paths, which
-# the functional constraints hold still.
-read_db $build_dir/cts.odb
-set libraries {}
-foreach corner {slow fast} {
-  foreach lib [corner_liberty $corner] {
-    if {[lsearch $libraries $lib] < 0} {
-      lappend libraries $lib
-      read_liberty $lib
-    }
-  }
-}
-set shift_sdc_file $project_dir/constraints/shift.sdc
-set ::clock_tree_built 1
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc_file
-foreach mode {func shift} {
-  foreach corner {slow fast} {
-    define_scene ${corner}_$mode -mode $mode -liberty [corner_liberty $corner]
-  }
-}
+read_stage_scenes $build_dir/cts.odb
 set block [ord::get_db_block]
 set_flow_rc
 set_dont_use $dont_use_cells
 apply_cell_padding
-
-# Print setup and hold slack of a scene
-proc timing_summary {scene} {
-  return [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold worst %.1f ps, TNS %.1f ps" $scene \
-    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
-}
 
 # Write the slack of every scene to a report
 proc report_corners {stage file_name} {
@@ -45,21 +19,6 @@ proc report_corners {stage file_name} {
     puts $channel $line
   }
   close $channel
-}
-
-# Free or hold the test ports in both modes
-# Both modes hold scan_en and test_mode by case analysis, and the timer then gives their buffer trees no slew, so
-# repair passed over an inverter of the scan_en tree that sign-off read at 391 ps against 320 ps at SS. The
-# ports are freed for the limit repair and the limit report, and held again for timing.
-proc set_test_ports {state} {
-  foreach {scene value} {slow_func 0 slow_shift 1} {
-    set_scene $scene
-    if {$state eq "free"} {
-      unset_case_analysis [get_ports {scan_en test_mode}]
-    } else {
-      set_case_analysis $value [get_ports {scan_en test_mode}]
-    }
-  }
 }
 
 # Limit the layers
@@ -169,101 +128,18 @@ puts "route: hold repair and routing of its cells took [expr {[clock seconds] - 
 # trunks onto them again when it routes the hold cells. The trunk nets are routed once more at the end with M6 as
 # the lowest layer, and their pins are still reached from below. Note that the lowest layer stays set in the
 # design for any later routing call.
-set trunk_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq $clock_trunk_ndr} {
-    lappend trunk_nets $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+set trunk_nets [clock_trunk_nets]
+foreach net $trunk_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 set start [clock seconds]
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M6 -top_routing_layer M7 -verbose 1
 puts "route: [llength $trunk_nets] trunk nets routed again in [expr {[clock seconds] - $start}] s"
 
-# Find the trunk wires below M6 that are longer than a jog, as {net x y}
-proc trunk_detours {trunk_nets} {
-  set jog_limit 1000
-  set detours {}
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  foreach net $trunk_nets {
-    $iterator begin [$net getWire]
-    while {[$iterator next $shape]} {
-      if {[$shape isVia] || [[$shape getTechLayer] getName] in {M6 M7}} {
-        continue
-      }
-      if {max([$shape getDX], [$shape getDY]) > $jog_limit} {
-        lappend detours [list $net [expr {([$shape xMin] + [$shape xMax]) / 2}] \
-          [expr {([$shape yMin] + [$shape yMax]) / 2}]]
-      }
-    }
-  }
-  return $detours
-}
-
-# Find the signal nets with M6 wire in a box
-proc m6_nets_in {box_x0 box_y0 box_x1 box_y1} {
-  set found {}
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
-      continue
-    }
-    set bbox [$wire getBBox]
-    if {[$bbox xMax] < $box_x0 || [$bbox xMin] > $box_x1 || [$bbox yMax] < $box_y0 || [$bbox yMin] > $box_y1} {
-      continue
-    }
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6" && [$shape xMax] >= $box_x0 &&
-          [$shape xMin] <= $box_x1 && [$shape yMax] >= $box_y0 && [$shape yMin] <= $box_y1} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
-
 # Clear the way into trunk pins that the router reached from below
-# Where M6 is full above a tree buffer, mostly under the reduction-bus wires, the router reaches its pin along
-# M4. The signal nets on M6 right above that pin are taken up and routed again with the trunk, which then comes
-# down onto the pin first.
-set clear_reach 600
-for {set round 1} {$round <= 3} {incr round} {
-  set detours [trunk_detours $trunk_nets]
-  if {![llength $detours]} {
-    break
-  }
-  set cleared {}
-  foreach detour $detours {
-    lassign $detour net x y
-    set nearest ""
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok pin_x pin_y
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-        set near_x $pin_x
-        set near_y $pin_y
-      }
-    }
-    foreach ripped [concat [list $net] [m6_nets_in [expr {$near_x - $clear_reach}] [expr {$near_y - $clear_reach}] \
-                                        [expr {$near_x + $clear_reach}] [expr {$near_y + $clear_reach}]]] {
-      if {[lsearch -exact $cleared $ripped] < 0 && [$ripped getWire] ne "NULL"} {
-        lappend cleared $ripped
-        odb::dbWire_destroy [$ripped getWire]
-      }
-    }
-  }
-  detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M6 -top_routing_layer M7 -verbose 1
-  puts "route: round $round, [llength $detours] trunk wires below M6, [llength $cleared] nets routed again"
-}
+clear_trunk_detours $trunk_nets 3 $report_dir/route_drc.rpt route
 foreach blockage $pin_column_blockages {
   odb::dbObstruction_destroy $blockage
 }

@@ -36,7 +36,7 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: gds check-rules check-targets scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff versions clean
+.PHONY: gds check-rules check-targets scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff release versions clean
 
 # Test cases
 cases:
@@ -128,25 +128,60 @@ check-targets: $(FINAL_DEF)
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own, because a session with several corners gives every
-# model the slow clock-to-output.
+# model the slow clock-to-output. Shift mode gets models at SS and FF only, the corners of its setup and hold.
 VIEW_DIR := build/views
-VIEW_ABSTRACT := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).sdc $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef \
-	$(VIEW_DIR)/pin_order.csv
-VIEW_MODELS := $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_tt.lib $(VIEW_DIR)/$(TOP)_ff.lib
+VIEW_WORK := $(VIEW_DIR)/work
+VIEW_CORNERS := ss tt ff
+VIEW_MODEL_NAMES := func_ss func_tt func_ff shift_ss shift_ff
+VIEW_ABSTRACT := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/pin_order.csv \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_CONSTRAINTS := $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
+VIEW_MODELS := $(foreach model,$(VIEW_MODEL_NAMES),$(VIEW_DIR)/$(TOP)_$(model).lib)
+VIEW_RULES := $(foreach rule,reserved_tracks clock_trunks cell_padding,$(VIEW_DIR)/rule_$(rule).rpt)
+VIEW_GDS := $(VIEW_DIR)/$(TOP).gds
+VIEW_FILES := $(VIEW_GDS) $(VIEW_ABSTRACT) $(VIEW_CONSTRAINTS) $(VIEW_MODELS) $(VIEW_RULES)
+VIEW_INPUTS := flow/config.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk
 view_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
 
-.PHONY: views
-views: $(VIEW_ABSTRACT) $(VIEW_MODELS)
-	VIEW_STEP=check $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/check.log 2>&1 || (tail -20 $(VIEW_DIR)/check.log; exit 1)
-	grep 'views:' $(VIEW_DIR)/check.log
+.PHONY: views check-views check-abstract
+views: check-views check-abstract
 
-$(VIEW_ABSTRACT) &: $(FINAL_DEF) $(call stamp,views,flow/config.tcl flow/views.tcl constraints/func.sdc tools/tools.mk)
-	mkdir -p $(VIEW_DIR)
-	VIEW_STEP=abstract $(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 || (tail -20 $(VIEW_DIR)/abstract.log; exit 1)
+check-views: $(VIEW_FILES)
+	mkdir -p $(VIEW_WORK)
+	VIEW_STEP=check VIEW_MODELS="$(VIEW_MODEL_NAMES)" $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/check.log 2>&1 || \
+		(tail -20 $(VIEW_WORK)/check.log; exit 1)
+	grep 'views:' $(VIEW_WORK)/check.log
 
-$(VIEW_MODELS): $(VIEW_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(call stamp,views,flow/config.tcl flow/views.tcl constraints/func.sdc tools/tools.mk)
+$(VIEW_ABSTRACT) &: $(FINAL_DEF) $(call stamp,views,$(VIEW_INPUTS))
+	mkdir -p $(VIEW_WORK)
+	VIEW_STEP=abstract $(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/abstract.log 2>&1 || \
+		(tail -20 $(VIEW_WORK)/abstract.log; exit 1)
+
+$(VIEW_CONSTRAINTS): $(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_DEF) $(call stamp,views,$(VIEW_INPUTS))
+	mkdir -p $(VIEW_WORK)
+	VIEW_STEP=constraints VIEW_MODE=$* $(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/constraints_$*.log 2>&1 || \
+		(tail -20 $(VIEW_WORK)/constraints_$*.log; exit 1)
+
+$(VIEW_MODELS): $(VIEW_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(call stamp,views,$(VIEW_INPUTS))
+	mkdir -p $(VIEW_WORK)
+	VIEW_STEP=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(call view_corner,$(word 2,$(subst _, ,$*))) \
+		$(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/model_$*.log 2>&1 || (tail -20 $(VIEW_WORK)/model_$*.log; exit 1)
+
+$(VIEW_RULES) &: $(FINAL_DEF) $(call stamp,view_rules,flow/config.tcl scripts/check_rules.tcl tools/tools.mk)
+	mkdir -p $(VIEW_WORK)
+	CHECK_REPORT_DIR=$(VIEW_DIR) $(PNR_RUN) scripts/check_rules.tcl > $(VIEW_WORK)/check_rules.log 2>&1 || \
+		(tail -20 $(VIEW_WORK)/check_rules.log; exit 1)
+
+$(VIEW_GDS): $(FINAL_GDS)
 	mkdir -p $(VIEW_DIR)
-	VIEW_STEP=model VIEW_CORNER=$(call view_corner,$*) $(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/model_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/model_$*.log; exit 1)
+	cp $< $@
+
+# Abstract read back against the pin order and the routed pins
+check-abstract: $(VIEW_ABSTRACT)
+	mkdir -p $(VIEW_WORK)
+	$(PNR_RUN) scripts/check_abstract.tcl > $(VIEW_WORK)/check_abstract.log 2>&1 || \
+		(grep 'check_abstract:' $(VIEW_WORK)/check_abstract.log || tail -20 $(VIEW_WORK)/check_abstract.log; exit 1)
+	grep 'check_abstract:' $(VIEW_WORK)/check_abstract.log
 
 # Floorplan and scan targets
 check-floorplan: $(PLACE_DEF)
@@ -183,12 +218,24 @@ scan-shift-final: $(FINAL_NETLIST)
 	$(SCAN_SHIFT_RUN) $(FINAL_NETLIST)
 
 # Full sign-off
-signoff: ci gds views check-rules check-targets equiv-final scan-shift-final
+SIGNOFF_PREREQUISITES := ci gds views check-rules check-targets equiv-final scan-shift-final
+
+signoff: $(SIGNOFF_PREREQUISITES)
 	signoff run $(CONFIG)
+
+# Release
+# The release bars run every check of a sign-off and fail on any open item, so no plain run is needed first. The
+# manifest is written only from a passed release run whose layout is the one that the views were made from.
+RELEASE_OUT := build/signoff/release
+RELEASE_REPORT := $(RELEASE_OUT)/report.json
+
+release: $(SIGNOFF_PREREQUISITES)
+	signoff run $(CONFIG) --release --out $(RELEASE_OUT)
+	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest.csv $(VIEW_FILES) $(RELEASE_REPORT)
 
 # Tool versions
 versions:
 	$(TOOL_VERSIONS)
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/signoff build/sdc $(STAMPS)
+	rm -rf build/synth build/flow build/equiv build/signoff build/sdc build/views build/release $(STAMPS)

@@ -1,65 +1,206 @@
 Integration notes
 =================
 
-The SpGEMM engine is delivered as a hard block of 210.816 x 162.000 um for the 64 engine sites of the
-sparse-tensor accelerator. This page tells you what the top level must provide and what it gets. The ports,
-packet formats, register map and reset rules are in the Interface specification.
+The SpGEMM engine is a flat hard block of 210.816 x 162.000 um on ASAP7, placed at each of the 64 engine sites
+of the sparse-tensor accelerator. It holds 14 memory macros and about 54,000 placed cells. The core clock clk runs
+at 1,111 ps in functional mode (func) and 10 ns in scan shift mode (shift), and the ring clock ring_clk runs at
+10 ns in both. This page tells you what the top level must provide and what it receives. The ports, packet
+formats, register map and reset rules are in the Interface specification.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/`` from the routed database of the same run that gives
-``build/flow/final.gds``.
+Release 1.0 is the set of views below, all made from the routed database of one run. ``make views`` writes them
+into ``build/views/`` and checks them. ``make release`` builds everything from a clean checkout, runs the
+project's checks and the sign-off with its release bars, and then writes ``build/release/manifest.csv``. The
+manifest gives the size and SHA-256 of every file with the commit it was built from and whether the tree had
+local changes. It is written only when the release run has passed and the DEF and netlist that it judged are
+still those of the build.
 
-======================================  ===================================================================
-File                                    Use
-======================================  ===================================================================
-``spgemm_engine.lef``                   abstract for placement and routing at the top
-``spgemm_engine_ss.lib``, ``_tt``,      timing models at SS, TT and FF, each written in a session of its
-``_ff``                                 own
-``spgemm_engine.sdc``                   the functional constraints as timed at SS
-``spgemm_engine.v``                     the routed netlist without fill cells
-``spgemm_engine.spef``                  the extracted parasitics
-``pin_order.csv``                       every signal port with its edge, layer and position
-``build/flow/final.gds``                the layout, with the 14 memory macros as empty cells of their names
-``build/flow/reports/rule_*.rpt``       the three manufacturability rule reports
-======================================  ===================================================================
+==================================  =====================================================================
+File                                Contents and how it is made
+==================================  =====================================================================
+``spgemm_engine.gds``               the layout merged with the cells' GDS, copied from the GDS stage
+``spgemm_engine.lef``               the abstract, written from the routed database by the views script
+``spgemm_engine_func_ss.lib``,      timing models of functional mode at SS, TT and FF, one session a
+``_func_tt.lib``, ``_func_ff.lib``  corner
+``spgemm_engine_shift_ss.lib``,     timing models of shift mode at SS and FF
+``_shift_ff.lib``
+``spgemm_engine_func.sdc``,         the constraints of each mode as read at SS after the clock tree, with
+``spgemm_engine_shift.sdc``         every port budget written against a register clock pin
+``spgemm_engine.v``                 the routed netlist without fill and decap cells
+``spgemm_engine_ss.spef``,          the parasitics of the final extraction, one file a corner
+``_tt.spef``, ``_ff.spef``
+``pin_order.csv``                   every signal port with its direction, edge, layer and centre
+``rule_reserved_tracks.rpt``,       the manufacturability rule reports on the routed DEF, each with zero
+``rule_clock_trunks.rpt``,          violations
+``rule_cell_padding.rpt``
+==================================  =====================================================================
 
-The memory macros have no drawn layout in this kit. The top level must merge their layout, when one exists,
-under the same cell names.
+The kit has one set of extraction rules, so the three SPEF files hold the same values. They are given under
+corner names so that your corner setup can read one file each.
 
-Floorplan at the top
---------------------
+Each timing model is written in a session with one corner loaded, because a session with several corners gives
+every model the slow clock-to-output. The models are written from the mode's constraints without the
+``set_driving_cell`` line, since the model would otherwise count the driver of the clock port into every arc
+and show hold as better than it is. Your own drivers apply through the models' slew tables.
 
-The block is wider than tall (1.3:1). A and B enter on the north edge (A in the west half, B in the east
-half). C, the ring, the test ports, the resets and both clocks leave or enter on the south edge, with clk at
-the centre of that edge. rbus_in enters on the west edge and rbus_out leaves on the east edge, with bit n at
-the same height on both edges and on M6, so neighbouring engines abut bit for bit.
+Shift mode has models at SS and FF only. Its setup is closest at SS and its hold at FF, and at 10 ns a typical
+model would add nothing that you must close.
 
-Signals use M1 to M7, and VDD and VSS are M8 and M9 straps over the whole block. Every fourth track of M6 and
-M7 is kept free across the block for chip-level routing. The LEF leaves these tracks open in its M6 and M7
-obstructions, and its M5 to M7 obstructions are marked as minimum-width metal, so that the router at the top
-can use the open tracks with minimum spacing.
+``make views`` checks what it writes in two steps. The first reads the abstract and the models back. The LEF
+must have the die size and every port with its direction, every reserved track must be open, and no pin may lie
+closer than the minimum spacing to an obstruction. Every model must load with every signal port. The second
+reads the LEF into an empty database with the technology LEF alone. It compares every pin's name, direction,
+shape, layer, edge and centre with ``pin_order.csv`` and with the pins of the routed DEF, checks the order of
+``pin_order.csv`` along each edge, and checks that VDD and VSS lie on M8 and M9 and cover every supply pin of the
+DEF. A mismatch or a missing pin fails either step.
+
+Placing the block
+-----------------
+
+The block is wider than tall (1.3:1). Every signal pin is a 0.5 um stub at the die edge. Engines abut east to
+west on the reduction bus, which enters on the west edge and leaves on the east edge with bit n at the same
+height on both edges, so neighbouring engines connect bit for bit without routing.
+
+==================  ==================================================  =====  ==========================
+Edge                Ports                                               Layer  Extent (um)
+==================  ==================================================  =====  ==========================
+North, west half    s_axis_a_* (260)                                    M5     x 2.364 to 104.220
+North, east half    s_axis_b_* (260)                                    M5     x 106.620 to 208.476
+South               test_mode, scan_en, rst_n, scan_in, scan_out        M5     x 50.508 to 68.028
+South               m_axis_c_* (292), with clk at x 105.420             M5     x 70.380 to 140.412
+South               ring_clk, ring_rst_n, ring_in_*, ring_out_*         M5     x 142.908 to 160.188
+West                rbus_in[511:0], one placement row per bit           M6     y 2.256 to 159.696
+East                rbus_out[511:0], at the height of rbus_in           M6     y 2.256 to 159.696
+==================  ==================================================  =====  ==========================
+
+The block routes its signals on M2 to M7. Every fourth track of M6 and M7 is kept free across the whole block
+for your routing, which is 633 tracks of M6 and 824 of M7. The LEF leaves these tracks open in its M6 and M7
+obstructions and covers M1 to M4 completely. Its M5 to M7 obstructions are marked as minimum-width metal, so
+your router can use the open tracks at minimum spacing.
+
+VDD and VSS are the block's M8 and M9 straps, which the LEF gives as pin shapes: bundles of two 0.12 um straps on
+M8 and 1.6 um straps on M9, each every 10.24 um. Your grid must join the M9 straps. The block has no supply pins
+below M8.
+
+The 14 memory macros have no drawn layout in this kit, so the GDS holds them as empty cells of their own names
+(4 fakeram_256x128, 1 fakeram7_64x256, 8 fakeregfile_128x64 and 1 fakeram7_256x34). They were black boxes in the
+block's DRC and LVS. You must merge their layout at the top under the same cell names, once it exists, and run
+DRC and LVS over them there.
 
 Clocks and timing
 -----------------
 
-The core clock (clk, 1,111 ps) must reach the block with the insertion delay the block's tree was built for
-(275 ps at SS, 169 ps at FF in the first routed run), so that the reduction-bus flops of neighbouring engines
-stay balanced. The ring clock (ring_clk, 10 ns) is asynchronous to clk.
+clk enters at the centre of the south edge. The block's tree was built for an insertion delay of 275.6 ps at SS
+and 174.4 ps at FF from the clk pin to the registers (run signoff-3, limit 350 ps), with 40.1 ps of skew at
+both corners. The timing models carry this delay as the clock tree path of clk. Your clock tree must treat the
+clk pin as a sink with that delay, so that the block's registers are clocked together with your flops that
+talk to them.
 
-The port budgets count from the mean clock arrival at the block's registers: 500 ps outside the block on the
-A and B streams, 445 ps on the C stream, 610 ps on the reduction bus, and half the ring period on the ring
-ports. Inputs are driven by BUFx4_ASAP7_75t_R and each output is loaded with 5 fF.
+The reduction bus passes through exactly two register stages, and each bus segment between two engines is
+timed as 610 ps outside each of them. Give every engine's clk pin the same arrival, within your own skew
+budget. The engines are identical, so their bus flops are then clocked together and each segment keeps the
+budget that the block was closed against. The bus flops have no reset.
 
-The reduction bus passes through exactly two register stages on clk and never resets, so the far neighbours
-hold the other flops of each 610 ps segment.
+ring_clk enters at the south-east and has a small tree of its own. It is asynchronous to clk, and the block
+synchronizes everything that crosses between them.
 
-Resets and test
----------------
+Port budgets
+~~~~~~~~~~~~
 
-Both resets must stay low for their minimum lengths with both clocks running (Interface specification,
-Resets). After a core reset the A and B sources must set tuser on the first header they send. In scan mode
-(test_mode = 1) the reset pins reach the registers directly. The 17 scan chains run from scan_in[n] to
-scan_out[n]: chains 0 to 15 on clk and chain 16 on ring_clk, with the lengths and polarities listed in
-``build/flow/scan_chains.tsv``.
+Every budget counts from the mean clock arrival at the block's registers and gives the time outside the block.
+The written SDC files name one register clock pin as the reference of each budget, so you can read them without
+the helper that the source constraints use.
+
+==============================  ==========  ============  ============  ==============
+Ports                           Clock       Outside, max  Outside, min  Mode
+==============================  ==========  ============  ============  ==============
+s_axis_a_*, s_axis_b_*          clk         500 ps        0             func
+m_axis_c_*                      clk         445 ps        0             func
+rbus_in, rbus_out               clk         610 ps        0             func
+ring_in_*, ring_out_*           ring_clk    5,000 ps      0             func and shift
+scan_in[15:0], scan_out[15:0]   clk         5,000 ps      0             shift
+scan_in[16], scan_out[16]       ring_clk    5,000 ps      0             shift
+==============================  ==========  ============  ============  ==============
+
+Inputs were timed with a BUFx4_ASAP7_75t_R driver and every port with a 5 fF load. Clock uncertainty is 33 ps
+for setup and 8 ps for hold, with 5% derates on cells and wires and 10% on the memory macros.
+
+Hold was closed with a minimum delay of 0 at every input and output. Data that you send may therefore change no
+earlier than the mean clock arrival at the block's registers, and a flop of yours that captures a block output
+must need no hold time after that arrival. The tightest hold paths in the flow's timing at FF run from rbus_in
+into the first bus stage.
+
+Resets
+~~~~~~
+
+Both resets are asynchronous and active low, and each passes a two-flop synchronizer. They must stay low for
+their minimum lengths with both clocks running at their functional rates.
+
+=============  ==================================================
+Pin            Minimum time low
+=============  ==================================================
+rst_n          64 clk periods and 5 ring_clk periods
+ring_rst_n     8 ring_clk periods
+=============  ==================================================
+
+After a core reset, and after power-up, each input stream discards beats until one with tuser = 1, which it takes
+as a header. Your A and B sources must set tuser on the first packet that each sends after the reset, and restart
+at a row boundary, because the first A row after the reset pairs with the first B column after it. The stream
+inputs stay closed until the configuration has come over from the ring side, which takes 3 to 6 ring_clk periods
+after the core leaves reset. The Interface specification, Resets, gives the full behaviour of each reset.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+The engines form a chain on ring_clk. Connect ring_out_valid, ring_out_first and ring_out_data of each engine to
+ring_in_valid, ring_in_first and ring_in_data of the next, and that engine's ring_out_ready back to
+ring_in_ready. A byte moves on a ring_clk edge where valid and ready are both high. A message is exactly six
+bytes, and the first flag is high on its first byte only. A node stores a whole message before it sends it on,
+so its ring_out_ready stays low from the edge that takes the last byte until the edge that sends the last byte.
+A first byte that arrives inside a message drops the part already taken, and a byte without the first flag is
+dropped while no message is open.
+
+Test
+----
+
+In shift mode you hold test_mode and scan_en at 1. test_mode passes both reset pins straight to the registers,
+and scan_en forces every clock gate open and links every flop into a chain. In functional mode you hold
+test_mode, scan_en and every scan_in low, because the functional constraints assume these values.
+
+The 17 chains run from scan_in[n] to scan_out[n]. Every scan flop has only an inverting output, so a chain of
+odd length inverts from end to end. The lengths below are those of the routed netlist, which the scan shift
+simulation of ``make release`` checks by shifting a single one through each chain.
+
+=======  ==========  =====  ============
+Chain    Clock       Flops  Inverts
+=======  ==========  =====  ============
+0        clk         723    yes
+1 to 15  clk         722    no
+16       ring_clk    248    no
+=======  ==========  =====  ============
+
+No ATPG has been run, so the fault coverage of the chains is not known.
+
+Power
+-----
+
+The block's static IR drop is 2.98% (20.9 mV) at SS against its limit of 3% of the supply (run signoff-3). The
+3% is the block's share of the chip's budget, and your grid and bumps have their own share on top of it. The
+figure is an estimate, because the macro power comes from the typical-only views plus the power that the
+specification gives for IR analysis.
+
+Estimates and limits
+--------------------
+
+The memory macros have typical Liberty views only. Their delays carry a 10% derate at every corner, so every
+timing figure on a macro path is an estimate, at SS and FF and in the models.
+
+The timing models leave out path exceptions with -through or -to. The scan outputs in functional mode and the
+stream and bus outputs in shift mode therefore appear in the models as timed paths, although the block's
+constraints cut them, which makes the models stricter than the block's own timing there.
+
+The abstract has not been used in a top-level route, and the models have not been compared with flat timing of
+the block inside a top. The block's hold margin at FF is small (+7.9 ps in run signoff-3), so time the paths
+between neighbouring engines flat where you can.

@@ -2,18 +2,28 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
-# Pick the step and the output folder
+# Pick the step, the mode and the output folders
 set view_dir $project_dir/build/views
 if {[info exists ::env(VIEW_DIR)]} {
   set view_dir [file normalize $::env(VIEW_DIR)]
 }
-file mkdir $view_dir
+set work_dir $view_dir/work
+file mkdir $view_dir $work_dir
 set view_step abstract
 if {[info exists ::env(VIEW_STEP)]} {
   set view_step $::env(VIEW_STEP)
 }
-if {$view_step ni {abstract model check}} {
-  puts "views: VIEW_STEP must be abstract, model or check, not $view_step"
+if {$view_step ni {abstract constraints model check}} {
+  puts "views: VIEW_STEP must be abstract, constraints, model or check, not $view_step"
+  exit 1
+}
+set view_mode func
+if {[info exists ::env(VIEW_MODE)]} {
+  set view_mode $::env(VIEW_MODE)
+}
+set mode_sdc $project_dir/constraints/$view_mode.sdc
+if {![file exists $mode_sdc]} {
+  puts "views: no constraints for mode $view_mode ($mode_sdc)"
   exit 1
 }
 set final_def $build_dir/final.def
@@ -139,7 +149,19 @@ proc check_reserved_tracks {file_name} {
   return $failed
 }
 
-# Write the timing model of one corner
+# Write the constraints of one mode as timed at SS
+if {$view_step eq "constraints"} {
+  read_flow_liberty slow
+  read_spef $final_spef
+  set ::clock_tree_built 1
+  read_sdc $mode_sdc
+  set mode_file $view_dir/${design_name}_$view_mode.sdc
+  write_sdc $mode_file
+  puts "views: [file tail $mode_file] written from [file tail $mode_sdc]"
+  exit 0
+}
+
+# Write the timing model of one mode and corner
 if {$view_step eq "model"} {
   if {![info exists ::env(VIEW_CORNER)] || ![info exists corner_code($::env(VIEW_CORNER))]} {
     puts "views: VIEW_CORNER must be one of [lsort [array names corner_code]]"
@@ -152,8 +174,8 @@ if {$view_step eq "model"} {
 
   # Derive the constraints without the port driving cell
   # The model can count the driver of the clock port into every arc, so that line is left out for the views.
-  set model_sdc $view_dir/func_model_$code.sdc
-  set source_channel [open $sdc_file r]
+  set model_sdc $work_dir/${view_mode}_model_$code.sdc
+  set source_channel [open $mode_sdc r]
   set model_channel [open $model_sdc w]
   set dropped 0
   while {[gets $source_channel line] >= 0} {
@@ -170,12 +192,14 @@ if {$view_step eq "model"} {
   # Time the corner
   set ::clock_tree_built 1
   read_sdc $model_sdc
-  puts [format "views: %s, setup worst %.1f ps, hold worst %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+  puts [format "views: %s %s, setup worst %.1f ps, hold worst %.1f ps" $view_mode $corner [worst_slack -max] \
+    [worst_slack -min]]
 
   # Write the model
-  set model_file $view_dir/${design_name}_$code.lib
+  set model_name ${design_name}_${view_mode}_$code
+  set model_file $view_dir/$model_name.lib
   set start [clock seconds]
-  write_timing_model -library_name ${design_name}_$code -cell_name $design_name $model_file
+  write_timing_model -library_name $model_name -cell_name $design_name $model_file
   puts "views: $model_file written in [expr {[clock seconds] - $start}] s"
   exit 0
 }
@@ -266,8 +290,13 @@ if {$view_step eq "check"} {
   }
 
   # Read each timing model back
-  foreach code {ss tt ff} {
-    set model_file $view_dir/${design_name}_$code.lib
+  if {![info exists ::env(VIEW_MODELS)] || ![llength $::env(VIEW_MODELS)]} {
+    puts "views: FAIL VIEW_MODELS does not name the models to check"
+    exit 1
+  }
+  foreach model $::env(VIEW_MODELS) {
+    set model_name ${design_name}_$model
+    set model_file $view_dir/$model_name.lib
     if {![file exists $model_file]} {
       puts "views: FAIL $model_file is missing"
       set failed 1
@@ -278,14 +307,14 @@ if {$view_step eq "check"} {
       set failed 1
       continue
     }
-    set cell [get_lib_cells -quiet ${design_name}_$code/$design_name]
+    set cell [get_lib_cells -quiet $model_name/$design_name]
     if {![llength $cell]} {
-      puts "views: FAIL no cell $design_name in library ${design_name}_$code"
+      puts "views: FAIL no cell $design_name in library $model_name"
       set failed 1
       continue
     }
     set model_ports {}
-    foreach pin [get_lib_pins -quiet ${design_name}_$code/$design_name/*] {
+    foreach pin [get_lib_pins -quiet $model_name/$design_name/*] {
       dict set model_ports [get_property $pin name] [get_property $pin direction]
     }
     set missing {}
@@ -310,16 +339,22 @@ if {$view_step eq "check"} {
   exit 0
 }
 
-# Write the constraints, netlist and parasitics
+# Write the netlist
 read_flow_liberty slow
 read_spef $final_spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
-write_sdc $view_dir/$design_name.sdc
 write_verilog -remove_cells $filler_masters $view_dir/$design_name.v
-file copy -force $final_spef $view_dir/$design_name.spef
-file mtime $view_dir/$design_name.spef [clock seconds]
-puts "views: $design_name.sdc, $design_name.v and $design_name.spef written"
+puts "views: $design_name.v written"
+
+# Copy the parasitics for each corner
+# The kit has one set of extraction rules, so every corner gets the same extracted values under its own name.
+foreach corner {slow typical fast} {
+  set spef_file $view_dir/${design_name}_[string tolower $corner_code($corner)].spef
+  file copy -force $final_spef $spef_file
+  file mtime $spef_file [clock seconds]
+  puts "views: [file tail $spef_file] copied from [file tail $final_spef]"
+}
 
 # Find the clock ports
 set clock_ports {}

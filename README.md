@@ -64,8 +64,8 @@ Open, with what was seen:
 - The bank 1 accumulator macros have their pins on M5 tracks. The router is kept off M5 over the pin columns
   instead of moving the macros by half a track.
 - About 8,000 hold buffers serve the macros' 50 ps hold and the zero minimum input delay of the streams.
-- The hand-off LEF was checked by geometry only, not in a top-level route, and the timing models cover the
-  functional mode only.
+- The hand-off LEF was checked by geometry and read back against the routed pins, not used in a top-level
+  route.
 - No ATPG was run, so fault coverage of the scan chains is not known.
 - Some code repeats itself: ingest_a and ingest_b share their input skid and header logic, sram_aval and
   sram_bden are the same wrapper, and flow/eco.tcl repeats the clock-trunk procedures of flow/route.tcl.
@@ -86,12 +86,14 @@ project's sign-off and is required. The kit and the flow scripts are read where 
 |---|---|
 | `make ci` | the test command: model tests, bench with coverage and mutants, four-state check, synthesis, floorplan, grid and placement, floorplan check, scan shift, equivalence, early sign-off |
 | `make route gds` | clock tree, routing, scripted ECO and the merged GDS |
-| `make views` | the hand-off LEF, timing models at SS, TT and FF, SDC, netlist, SPEF and pin order |
+| `make views` | the hand-off set: GDS, LEF, timing models of both modes, SDC of each mode, netlist, SPEF of each corner, pin order and rule reports, with the checks that read them back |
 | `make check-rules check-targets` | the three manufacturability rule reports and the targets that sign-off does not measure |
 | `make signoff` | everything from a clean checkout to GDS, the project's own checks, then `signoff run signoff/spgemm_engine.toml` |
+| `make release` | the same prerequisites, then `signoff run signoff/spgemm_engine.toml --release` and the manifest of the hand-off set |
 
 Results go to `build/`, which starts empty. `build/flow/` holds the layout stages' databases, DEFs, reports
-and pictures, `build/views/` the hand-off views, and `build/signoff/spgemm_engine/` the sign-off report.
+and pictures, `build/views/` the hand-off views, `build/signoff/spgemm_engine/` the sign-off report,
+`build/signoff/release/` the release run's report and `build/release/manifest.csv` the manifest.
 
 | Folder | Contents |
 |---|---|

@@ -155,29 +155,6 @@ if {$eco_step eq "repair"} {
   exit 0
 }
 
-# Keep M5 off the macro pin columns
-# As in the routing stage, a via dropped onto a macro pin on an M5 track shorts its M4 landing to the macro's
-# supply rail. The blockages are taken out again once the nets are routed.
-set m5 [[[ord::get_db] getTech] findLayer M5]
-set pin_column_blockages {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin_edges {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      set box [$iterm getBBox]
-      lappend pin_edges [$box xMin] [$box xMax]
-    }
-  }
-  set macro_box [$inst getBBox]
-  set margin [$m5 getSpacing]
-  lappend pin_column_blockages [odb::dbObstruction_create $block $m5 \
-    [expr {[tcl::mathfunc::min {*}$pin_edges] - $margin}] [$macro_box yMin] \
-    [expr {[tcl::mathfunc::max {*}$pin_edges] + $margin}] [$macro_box yMax]]
-}
-
 # Route the touched nets in detail
 # The routing stage's trunk pass leaves M6 as the lowest layer in the design, so M1 is given again.
 set start [clock seconds]
@@ -278,9 +255,6 @@ for {set round 1} {$round <= 5} {incr round} {
   puts "eco: round $round, [llength $detours] trunk wires below M6, [llength $cleared] nets routed again"
 }
 puts "eco: [llength [trunk_detours $trunk_nets]] trunk wires below M6 left"
-foreach blockage $pin_column_blockages {
-  odb::dbObstruction_destroy $blockage
-}
 
 # Fill every row
 filler_placement $filler_masters

@@ -113,14 +113,67 @@ proc find_macro {instance_name} {
   return [lindex $found 0]
 }
 
-# Place a macro with its lower left corner on the macro grid
+# First track and pitch of a layer's grid in one direction, in database units
+proc track_origin_pitch {layer_name axis} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  set positions [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  return [list [lindex $positions 0] [expr {[lindex $positions 1] - [lindex $positions 0]}]]
+}
+
+# Distance from a coordinate to the nearest grid point, between minus and plus half a pitch
+proc grid_shift {coordinate origin pitch} {
+  set remainder [expr {($coordinate - $origin) % $pitch}]
+  return [expr {$remainder * 2 > $pitch ? $pitch - $remainder : -$remainder}]
+}
+
+# Place a macro near the macro grid with its signal pins on the routing grid
+# Each M4 pin is centred on an M4 track and halfway between two M5 tracks. A pin under an M5 track gets a
+# via whose M4 landing comes within 13 nm of the macro's own supply rail beside the pin, where the rule is 24 nm.
+# Off the tracks, the pin is reached along M4 from the first M5 track outside the macro.
 proc place_macro_at {instance_name x y orientation} {
   global macro_x_grid macro_y_grid
   set inst [find_macro $instance_name]
   set x [expr {round($x / $macro_x_grid) * $macro_x_grid}]
   set y [expr {floor($y / $macro_y_grid + 1e-6) * $macro_y_grid}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+  # Measure the first signal pin against the tracks
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  lassign [track_origin_pitch M4 y] m4_origin m4_pitch
+  lassign [track_origin_pitch M5 x] m5_origin m5_pitch
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set shift_x [grid_shift $pin_x [expr {$m5_origin + $m5_pitch / 2}] $m5_pitch]
+  set shift_y [grid_shift $pin_y $m4_origin $m4_pitch]
+
+  # Turn a shift that would leave the core the other way
+  set box [$inst getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  if {[$box xMin] + $shift_x < [$core xMin]} {
+    incr shift_x $m5_pitch
+  } elseif {[$box xMax] + $shift_x > [$core xMax]} {
+    incr shift_x -$m5_pitch
+  }
+  if {[$box yMin] + $shift_y < [$core yMin]} {
+    incr shift_y $m4_pitch
+  } elseif {[$box yMax] + $shift_y > [$core yMax]} {
+    incr shift_y -$m4_pitch
+  }
+
+  # Move the macro by the shift
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set origin [$inst getOrigin]
+  $inst setPlacementStatus PLACED
+  $inst setOrigin [expr {[lindex $origin 0] + $shift_x}] [expr {[lindex $origin 1] + $shift_y}]
   $inst setPlacementStatus FIRM
+  puts [format "floorplan: %-14s pins moved %+d nm in x and %+d nm in y onto the routing grid" $instance_name \
+    [expr {round($shift_x * 1000.0 / $dbu)}] [expr {round($shift_y * 1000.0 / $dbu)}]]
   set box [$inst getBBox]
   puts [format "floorplan: %-14s %-20s %s at %.3f %.3f to %.3f %.3f" $instance_name \
     [[$inst getMaster] getName] $orientation [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}] \

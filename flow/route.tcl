@@ -116,32 +116,6 @@ if {$setup_slack < $setup_allowance || $hold_slack < $hold_allowance} {
   exit 1
 }
 
-# Keep M5 off the macro pin columns
-# The macro pins are 24 nm squares on M4 beside the macros' M4 supply rails. Where a pin sits on an M5 track the
-# router drops a via onto it, whose M4 landing shorts to the rail, and it left over 1,300 violations at the
-# accumulator macros of bank 1. With M5 blocked over the pin column every pin is reached along M4. The blockages
-# are taken out again before the design is saved.
-set m5 [[[ord::get_db] getTech] findLayer M5]
-set pin_column_blockages {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin_edges {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      set box [$iterm getBBox]
-      lappend pin_edges [$box xMin] [$box xMax]
-    }
-  }
-  set macro_box [$inst getBBox]
-  set margin [$m5 getSpacing]
-  lappend pin_column_blockages [odb::dbObstruction_create $block $m5 \
-    [expr {[tcl::mathfunc::min {*}$pin_edges] - $margin}] [$macro_box yMin] \
-    [expr {[tcl::mathfunc::max {*}$pin_edges] + $margin}] [$macro_box yMax]]
-}
-puts "route: M5 blocked over the pin columns of [llength $pin_column_blockages] macros"
-
 # Route in detail
 set start [clock seconds]
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
@@ -263,9 +237,6 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M6 -top_routing_layer M7 -verbose 1
   puts "route: round $round, [llength $detours] trunk wires below M6, [llength $cleared] nets routed again"
-}
-foreach blockage $pin_column_blockages {
-  odb::dbObstruction_destroy $blockage
 }
 
 # Fill every row

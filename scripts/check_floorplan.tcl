@@ -173,6 +173,49 @@ foreach {west_name east_name} $partners {
 verdict macro_orientation [expr {[llength $facing_misses] == 0}] \
   [expr {[llength $facing_misses] ? [join $facing_misses "; "] : "every pair faces its channel"}]
 
+# Check that every macro pin sits on the routing grid
+# A signal pin must be centred on an M4 track and halfway between two M5 tracks, so that no M5 track crosses it.
+set m4_ys [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m5_xs [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m4_origin [lindex $m4_ys 0]
+set m4_pitch [expr {[lindex $m4_ys 1] - $m4_origin}]
+set m5_origin [lindex $m5_xs 0]
+set m5_pitch [expr {[lindex $m5_xs 1] - $m5_origin}]
+set grid_misses {}
+set grid_pins 0
+foreach macro $macros {
+  set off_pins 0
+  set example ""
+  foreach iterm [$macro getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    incr grid_pins
+    set layers {}
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        lappend layers [[$geometry getTechLayer] getName]
+      }
+    }
+    set box [$iterm getBBox]
+    set x_offset [expr {(([$box xMin] + [$box xMax]) / 2 - $m5_origin) % $m5_pitch}]
+    set y_offset [expr {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_pitch}]
+    if {[lsort -unique $layers] ne "M4" || $x_offset * 2 != $m5_pitch || $y_offset != 0} {
+      incr off_pins
+      if {$example eq ""} {
+        set example [format "%s %.1f nm past an M5 track and %.1f nm past an M4 track" [$mterm getName] \
+          [expr {$x_offset * 1000.0 / $dbu}] [expr {$y_offset * 1000.0 / $dbu}]]
+      }
+    }
+  }
+  if {$off_pins > 0} {
+    lappend grid_misses "[$macro getName] has $off_pins pins off the grid ($example)"
+  }
+}
+verdict macro_pin_grid [expr {[llength $macros] == 14 && $grid_pins > 0 && [llength $grid_misses] == 0}] \
+  [expr {[llength $grid_misses] ? "[llength $grid_misses] macros off the grid: [join [lrange $grid_misses 0 3] {; }]" : "$grid_pins signal pins of [llength $macros] macros centred on M4 tracks and halfway between M5 tracks"}]
+
 # Pin position of a port
 proc pin_place {name} {
   set bterm [[ord::get_db_block] findBTerm $name]

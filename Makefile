@@ -36,7 +36,7 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: gds check-rules check-targets scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff versions clean
+.PHONY: gds check-rules check-targets ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff versions clean
 
 # Test cases
 cases:
@@ -125,6 +125,12 @@ check-rules: $(FINAL_DEF)
 # Targets that sign-off does not measure
 check-targets: $(FINAL_DEF)
 	$(PNR_RUN) scripts/check_targets.tcl
+
+# Drop map of a sign-off IR run
+IR_DIR ?= build/signoff/$(TOP)/ir
+ir-map:
+	python3 scripts/ir_map.py --def $(FINAL_DEF) --voltage $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv \
+		--out doc/images/ir_drop.png
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own, because a session with several corners gives every

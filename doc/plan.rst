@@ -420,14 +420,20 @@ East      Dense B macros north-east, facing a channel of expansion logic
 ========= ===================================================================
 
 Macro pins are on one edge on M4 and face the logic that uses them, with room
-for the hold buffers on their inputs. Macros block M1 to M4 only, so the bus
-and other M5 to M7 wires pass over them. Each bank of accumulators is 4 x 33.6
-= 134.4 um tall, which fits the 157.68 um core height with halos of 2.16 um.
-The placement script finds macros and flops by query of their masters and
-names. The lanes are placed freely in the middle zone. A region per lane pair
-beside its accumulator macros was tried in the first placement and dropped,
-because it stretched the operand wires from the dense B macros and crowded
-the pins of bank 1.
+for the hold buffers on their inputs. Each pin is centred on an M4 track and
+halfway between two M5 tracks, so the router reaches it along M4 from the
+first M5 track outside the macro. A pin under an M5 track draws a via whose
+M4 landing comes within 13 nm of the macro's supply rail beside the pin, where
+the rule is 24 nm. The floorplan rounds each macro's origin to 0.432 um in x
+and 2.16 um in y and then moves it onto this grid by less than one M5 pitch,
+reading the track grids from the design. Macros block M1 to M4 only, so the
+bus and other M5 to M7 wires pass over them. Each bank of accumulators is
+4 x 33.6 = 134.4 um tall, which fits the 157.68 um core height with halos of
+2.16 um. The placement script finds macros and flops by query of their
+masters and names. The lanes are placed freely in the middle zone. A region
+per lane pair beside its accumulator macros was tried in the first placement
+and dropped, because it stretched the operand wires from the dense B macros
+and crowded the pins of bank 1.
 
 Pins
 ~~~~
@@ -500,7 +506,7 @@ Power grid
 
 The grid uses M1 and M2 rails on the rows, a pair of VDD and VSS straps on M5
 every 2.56 um that also joins the macros' M4 supply pins, bundles of 0.12 um
-straps on M8 every 10.24 um and 1.6 um straps on M9 every 10.24 um. M8 and M9
+straps on M8 every 5.12 um and 1.6 um straps on M9 every 10.24 um. M8 and M9
 are the block's supply pins. The grid has no M6 or M7 straps. Each M5 to M8
 riser is a single default via on each level, centred between two reserved
 tracks, so that every M6 and M7 shape keeps the wide-metal spacing (72 nm) to
@@ -513,6 +519,16 @@ the drop there was 46.2 mV (7.3%). At 2.56 um every register file is crossed at
 least twice. About 270 M2 to M5 vias could not be placed where an M5 strap
 leaves a sliver of 44 nm beside a macro halo, and the neighbouring straps feed
 those rails.
+
+The M8 pitch comes from the risers. A riser is three single cuts in series
+(V5, V6 and V7, 28.2 ohm in the sign-off model), and a register file draws
+its whole current through the few risers around it. With M8 bundles every
+10.24 um each riser at a bank 1 register file carried 0.45 mA, so the risers
+alone took 12.8 mV and the M8 straps to the nearest M9 strap 4.8 mV of the
+20.9 mV there. Bundles every 5.12 um double the risers and halve the drop to
+10.7 mV (1.53%) on VSS and 9.3 mV (1.33%) on VDD, both at bank 1. Each M8
+strap costs one of the three free M6 tracks between two reserved ones, where
+its risers stand.
 
 ================================== ====================================
 Item                               First placement (estimate)

@@ -115,7 +115,7 @@ set m5_strap_width 0.12
 set m5_strap_pitch 2.56
 set m8_strap_width 0.12
 set m8_bundle_size 2
-set m8_bundle_pitch 10.24
+set m8_bundle_pitch 5.12
 set m9_strap_width 1.6
 set m9_strap_pitch 10.24
 set riser_vias {VIA56 VIA67 VIA78}

@@ -23,6 +23,7 @@ signoff-2   5c7a7aa    sign-off, FAIL        +72.2 (so)  0         +6.5 (so)  no
 eco-1       c578cce    ECO after routing     +28.1       0         +12.6      none          0      n/a               eco-first.rst
 signoff-3   c578cce    sign-off, PASS        +36.2 (so)  0         +7.9 (so)  none          0      8,345             eco-first.rst
 signoff-4   1c3cf06    make signoff, PASS    +36.2 (so)  0         +7.9 (so)  none          0      8,345             this table
+grid-1      working    ECO after routing     +33.3       0         +10.0      none          0      18,282 (design)   pin-grid-ir.rst
 ==========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.

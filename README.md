@@ -88,6 +88,7 @@ project's sign-off and is required. The kit and the flow scripts are read where 
 | `make route gds` | clock tree, routing, scripted ECO and the merged GDS |
 | `make views` | the hand-off LEF, timing models at SS, TT and FF, SDC, netlist, SPEF and pin order |
 | `make check-rules check-targets` | the three manufacturability rule reports and the targets that sign-off does not measure |
+| `make ir-map IR_DIR=DIR` | the drop map of a sign-off IR run in DIR (default `build/signoff/spgemm_engine/ir`), as `doc/images/ir_drop.png`; needs matplotlib |
 | `make signoff` | everything from a clean checkout to GDS, the project's own checks, then `signoff run signoff/spgemm_engine.toml` |
 
 Results go to `build/`, which starts empty. `build/flow/` holds the layout stages' databases, DEFs, reports

@@ -10,11 +10,11 @@
     "rtl/snapshot_crossing.sv",
     "rtl/ring_node.sv",
     "rtl/event_counters.sv",
-    "rtl/sram_aval.sv",
+    "rtl/sram_256x128.sv",
     "rtl/sram_abmp.sv",
-    "rtl/sram_bden.sv",
     "rtl/sram_tptr.sv",
     "rtl/rf_acc.sv",
+    "rtl/stream_input.sv",
     "rtl/ingest_a.sv",
     "rtl/ingest_b.sv",
     "rtl/isect_sched.sv",

@@ -100,11 +100,11 @@ Units
      - Modules
      - Function
    * - Ingest A
-     - ingest_a
+     - ingest_a, stream_input
      - Parses the A stream, writes occupancy bitmaps, values and tile
        pointers, handles the restart marker, malformed packets and capacity
    * - Ingest B
-     - ingest_b
+     - ingest_b, stream_input
      - Parses the B stream, allocates dense B slots and writes matching tiles
        as dense half-rows, one per cycle, into the macro that no beat reads in
        that cycle
@@ -137,8 +137,8 @@ Units
      - Ring node, CONTROL and SCRATCH, counters, configuration and snapshot
        crossings
    * - Wrappers
-     - sram_aval, sram_abmp, sram_bden, sram_tptr, rf_acc, clock_gate,
-       sync_2ff, reset_sync
+     - sram_256x128, sram_abmp, sram_tptr, rf_acc, clock_gate, sync_2ff,
+       reset_sync
      - Every macro, clock gate and synchronizer is instantiated only through
        these
 

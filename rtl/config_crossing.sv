@@ -101,16 +101,8 @@ module config_crossing #(
       core_config <= '0;
     end else begin
       core_need_q <= ~core_landed & ~core_land;
-      if (core_land) begin
-        core_armed_q <= 1'b0;
-      end else if (core_need_q & ~core_request_sync) begin
-        core_armed_q <= 1'b1;
-      end
-      if (core_take) begin
-        core_acknowledge_q <= 1'b1;
-      end else if (~core_request_sync) begin
-        core_acknowledge_q <= 1'b0;
-      end
+      core_armed_q <= ~core_land & (core_armed_q | (core_need_q & ~core_request_sync));
+      core_acknowledge_q <= core_take | (core_acknowledge_q & core_request_sync);
       if (core_land) begin
         core_landed <= 1'b1;
       end

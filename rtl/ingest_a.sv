@@ -34,6 +34,8 @@ module ingest_a (
   output logic         a_error
 );
 
+  import spgemm_pkg::*;
+
   typedef enum logic [2:0] {
     WAIT_MARKER,
     HEADER,
@@ -42,64 +44,13 @@ module ingest_a (
     DISCARD
   } parse_state_t;
 
-  function automatic logic [4:0] count_ones16(input logic [15:0] bits);
-    logic [4:0] total;
-    total = 5'd0;
-    for (int b = 0; b < 16; b++) begin
-      total = total + {4'd0, bits[b]};
-    end
-    return total;
-  endfunction
-
-  function automatic logic [63:0] any_below64(input logic [63:0] bits);
-    logic [63:0] below;
-    below = {bits[62:0], 1'b0};
-    for (int step = 1; step < 64; step = step * 2) begin
-      below = below | (below << step);
-    end
-    return below;
-  endfunction
-
-  function automatic logic [5:0] encode64(input logic [63:0] onehot);
-    logic [5:0] index;
-    index = 6'd0;
-    for (int b = 0; b < 64; b++) begin
-      if (onehot[b]) begin
-        index = index | b[5:0];
-      end
-    end
-    return index;
-  endfunction
-
-  // Input register and skid entry
-  logic         ready_q;
-  logic         in_clk;
-  logic [257:0] in_beat_q;
-  logic         in_tvalid_q;
-  logic         in_taken_q;
-  logic         in_hold_q;
-  logic         in_item;
-  logic         skid_clk;
-  logic         skid_load;
-  logic [257:0] skid_beat_q;
-  logic         skid_valid_q;
-  logic [3:0]   skid_select_q;
-  logic         skid_valid_next;
-  logic         in_hold_next;
-  logic         ready_next;
+  // Head beat
   logic         head_valid;
-  logic [257:0] head;
   logic [255:0] head_data;
   logic         head_last;
   logic         head_marker;
   logic         pop;
-
-  // Occupancy count of the head beat
-  logic [1:0]   head_age_q;
-  logic [4:0]   in_ones_q [16];
-  logic [4:0]   skid_ones_q [16];
-  logic [4:0]   head_ones [16];
-  logic [8:0]   nonzeros_q;
+  logic [8:0]   nonzeros;
   logic         count_ready;
 
   // Parser
@@ -177,125 +128,33 @@ module ingest_a (
   logic         tptr_post;
   logic         tptr_clk;
 
-  // Capture the port while ready, with no logic in front of the registers
-  clock_gate u_in_gate (
+  // Input register, skid entry and count of the head beat's ones
+  // The count waits a third cycle, in which the room for the tile is checked.
+  stream_input #(
+    .READY_AGE(3)
+  ) u_input (
     .clk(clk),
-    .enable(ready_q),
-    .test_enable(scan_en),
-    .gated_clk(in_clk)
+    .rst(rst),
+    .rst_early(rst_early),
+    .scan_en(scan_en),
+    .cfg_stream_en(cfg_stream_en),
+    .cfg_landed(cfg_landed),
+    .tdata(s_axis_a_tdata),
+    .tvalid(s_axis_a_tvalid),
+    .tlast(s_axis_a_tlast),
+    .tuser(s_axis_a_tuser),
+    .tready(s_axis_a_tready),
+    .pop(pop),
+    .head_valid(head_valid),
+    .head_data(head_data),
+    .head_last(head_last),
+    .head_marker(head_marker),
+    .skid_valid(),
+    .input_valid(),
+    .input_data(),
+    .nonzeros(nonzeros),
+    .count_ready(count_ready)
   );
-
-  always_ff @(posedge in_clk) begin
-    in_beat_q <= {s_axis_a_tuser, s_axis_a_tlast, s_axis_a_tdata};
-  end
-
-  // Sample valid raw, it is qualified by the registered ready
-  always_ff @(posedge clk) begin
-    in_tvalid_q <= s_axis_a_tvalid;
-  end
-
-  assign in_item = (in_tvalid_q & in_taken_q) | in_hold_q;
-  assign head_valid = skid_valid_q | in_item;
-
-  // Select the head beat from four copies of the skid valid flag, each for a quarter of the bits
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      head[64*q +: 64] = skid_select_q[q] ? skid_beat_q[64*q +: 64] : in_beat_q[64*q +: 64];
-    end
-    head[257:256] = skid_valid_q ? skid_beat_q[257:256] : in_beat_q[257:256];
-  end
-
-  assign head_data = head[255:0];
-  assign head_last = head[256];
-  assign head_marker = head[257];
-
-  // Move the input beat to the skid entry when it is not taken
-  always_comb begin
-    if (skid_valid_q) begin
-      skid_load = pop & in_item;
-      skid_valid_next = ~pop | in_item;
-      in_hold_next = ~pop & in_item;
-    end else begin
-      skid_load = ~pop & in_item;
-      skid_valid_next = ~pop & in_item;
-      in_hold_next = 1'b0;
-    end
-  end
-
-  clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load),
-    .test_enable(scan_en),
-    .gated_clk(skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_beat_q <= in_beat_q;
-  end
-
-  // Assume a beat arrives whenever ready was high, so ready never depends on tvalid
-  assign ready_next = cfg_stream_en & cfg_landed & ~(skid_valid_next & (in_hold_next | ready_q));
-
-  always_ff @(posedge clk) begin
-    if (rst_early | rst) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= ready_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_taken_q <= 1'b0;
-      in_hold_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-      skid_select_q <= 4'd0;
-    end else begin
-      in_taken_q <= ready_q;
-      in_hold_q <= in_hold_next;
-      skid_valid_q <= skid_valid_next;
-      skid_select_q <= {4{skid_valid_next}};
-    end
-  end
-
-  assign s_axis_a_tready = ready_q;
-
-  // Count the head beat's ones in two cycles, and check room in a third
-  always_ff @(posedge clk) begin
-    if (rst | pop | ~head_valid) begin
-      head_age_q <= 2'd0;
-    end else if (head_age_q != 2'd3) begin
-      head_age_q <= head_age_q + 2'd1;
-    end
-  end
-
-  // Count the input beat's rows, and keep the counts with the beat when it moves to the skid entry
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 16; r++) begin
-      in_ones_q[r] <= count_ones16(in_beat_q[16*r +: 16]);
-    end
-  end
-
-  always_ff @(posedge skid_clk) begin
-    for (int r = 0; r < 16; r++) begin
-      skid_ones_q[r] <= count_ones16(in_beat_q[16*r +: 16]);
-    end
-  end
-
-  always_comb begin
-    for (int r = 0; r < 16; r++) begin
-      head_ones[r] = skid_valid_q ? skid_ones_q[r] : in_ones_q[r];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    nonzeros_q <= {4'd0, head_ones[0]} + {4'd0, head_ones[1]} + {4'd0, head_ones[2]} + {4'd0, head_ones[3]}
-                + {4'd0, head_ones[4]} + {4'd0, head_ones[5]} + {4'd0, head_ones[6]} + {4'd0, head_ones[7]}
-                + {4'd0, head_ones[8]} + {4'd0, head_ones[9]} + {4'd0, head_ones[10]} + {4'd0, head_ones[11]}
-                + {4'd0, head_ones[12]} + {4'd0, head_ones[13]} + {4'd0, head_ones[14]} + {4'd0, head_ones[15]};
-  end
-
-  assign count_ready = head_age_q == 2'd3;
 
   // Select the lowest remaining tile a cycle ahead, the search over 64 bits is too slow next to the parser
   assign tile_above = tiles_q & any_below64(tiles_q);
@@ -316,8 +175,8 @@ module ingest_a (
   end
 
   // Check room for the tile
-  assign lines_needed = 5'((nonzeros_q + 9'd15) >> 4);
-  assign tile_empty = nonzeros_q == 9'd0;
+  assign lines_needed = 5'((nonzeros + 9'd15) >> 4);
+  assign tile_empty = nonzeros == 9'd0;
   assign row_lines_sum = {1'b0, row_lines_q} + {5'd0, lines_needed};
   assign tile_fits_row = ~row_full_q & (row_lines_sum <= 10'd256);
   assign line_used = line_head_q - line_tail_q;
@@ -505,7 +364,7 @@ module ingest_a (
 
   always_ff @(posedge tptr_clk) begin
     tptr_addr_q <= {row_write_q, tile_k_q_ahead};
-    tptr_data_q <= {10'd0, 1'b1, bmp_head_q[5:0], line_head_q[7:0], nonzeros_q};
+    tptr_data_q <= {10'd0, 1'b1, bmp_head_q[5:0], line_head_q[7:0], nonzeros};
   end
 
   // Parser state

@@ -34,6 +34,8 @@ module ingest_b (
   output logic         b_error
 );
 
+  import spgemm_pkg::*;
+
   typedef enum logic [2:0] {
     WAIT_MARKER,
     HEADER,
@@ -42,15 +44,6 @@ module ingest_b (
     EXPAND,
     DISCARD
   } parse_state_t;
-
-  function automatic logic [4:0] count_ones16(input logic [15:0] bits);
-    logic [4:0] total;
-    total = 5'd0;
-    for (int b = 0; b < 16; b++) begin
-      total = total + {4'd0, bits[b]};
-    end
-    return total;
-  endfunction
 
   function automatic logic [3:0] count_ones8(input logic [7:0] bits);
     logic [3:0] total;
@@ -61,55 +54,16 @@ module ingest_b (
     return total;
   endfunction
 
-  function automatic logic [63:0] any_below64(input logic [63:0] bits);
-    logic [63:0] below;
-    below = {bits[62:0], 1'b0};
-    for (int step = 1; step < 64; step = step * 2) begin
-      below = below | (below << step);
-    end
-    return below;
-  endfunction
-
-  function automatic logic [5:0] encode64(input logic [63:0] onehot);
-    logic [5:0] index;
-    index = 6'd0;
-    for (int b = 0; b < 64; b++) begin
-      if (onehot[b]) begin
-        index = index | b[5:0];
-      end
-    end
-    return index;
-  endfunction
-
-  // Input register and skid entry
-  logic         ready_q;
-  logic         in_clk;
-  logic [257:0] in_beat_q;
-  logic         in_tvalid_q;
-  logic         in_taken_q;
-  logic         in_hold_q;
-  logic         in_item;
-  logic         skid_clk;
-  logic         skid_load;
-  logic [257:0] skid_beat_q;
-  logic         skid_valid_q;
-  logic [3:0]   skid_select_q;
-  logic         skid_valid_next;
-  logic         in_hold_next;
-  logic         ready_next;
+  // Head beat
   logic         head_valid;
-  logic [257:0] head;
   logic [255:0] head_data;
   logic         head_last;
   logic         head_marker;
+  logic         skid_valid;
+  logic         input_valid;
+  logic [255:0] input_data;
   logic         pop;
-
-  // Occupancy count of the head beat
-  logic [1:0]   head_age_q;
-  logic [4:0]   in_ones_q [16];
-  logic [4:0]   skid_ones_q [16];
-  logic [4:0]   head_ones [16];
-  logic [8:0]   nonzeros_q;
+  logic [8:0]   nonzeros;
   logic         count_ready;
   logic [4:0]   head_beats;
 
@@ -180,7 +134,8 @@ module ingest_b (
   logic         cut_pop;
   logic         beat_is_last;
   logic [511:0] window;
-  logic [511:0] shifted;
+  logic [127:0] shifted;
+  logic [3:0]   value_rank;
   logic [127:0] half_row_data;
 
   // Dense B slots
@@ -196,126 +151,34 @@ module ingest_b (
   logic         post_pair;
   logic         post_token;
 
-  // Capture the port while ready, with no logic in front of the registers
-  clock_gate u_in_gate (
+  // Input register, skid entry and count of the head beat's ones
+  stream_input #(
+    .READY_AGE(2)
+  ) u_input (
     .clk(clk),
-    .enable(ready_q),
-    .test_enable(scan_en),
-    .gated_clk(in_clk)
+    .rst(rst),
+    .rst_early(rst_early),
+    .scan_en(scan_en),
+    .cfg_stream_en(cfg_stream_en),
+    .cfg_landed(cfg_landed),
+    .tdata(s_axis_b_tdata),
+    .tvalid(s_axis_b_tvalid),
+    .tlast(s_axis_b_tlast),
+    .tuser(s_axis_b_tuser),
+    .tready(s_axis_b_tready),
+    .pop(pop),
+    .head_valid(head_valid),
+    .head_data(head_data),
+    .head_last(head_last),
+    .head_marker(head_marker),
+    .skid_valid(skid_valid),
+    .input_valid(input_valid),
+    .input_data(input_data),
+    .nonzeros(nonzeros),
+    .count_ready(count_ready)
   );
 
-  always_ff @(posedge in_clk) begin
-    in_beat_q <= {s_axis_b_tuser, s_axis_b_tlast, s_axis_b_tdata};
-  end
-
-  // Sample valid raw, it is qualified by the registered ready
-  always_ff @(posedge clk) begin
-    in_tvalid_q <= s_axis_b_tvalid;
-  end
-
-  assign in_item = (in_tvalid_q & in_taken_q) | in_hold_q;
-  assign head_valid = skid_valid_q | in_item;
-
-  // Select the head beat from four copies of the skid valid flag, each for a quarter of the bits
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      head[64*q +: 64] = skid_select_q[q] ? skid_beat_q[64*q +: 64] : in_beat_q[64*q +: 64];
-    end
-    head[257:256] = skid_valid_q ? skid_beat_q[257:256] : in_beat_q[257:256];
-  end
-
-  assign head_data = head[255:0];
-  assign head_last = head[256];
-  assign head_marker = head[257];
-
-  // Move the input beat to the skid entry when it is not taken
-  always_comb begin
-    if (skid_valid_q) begin
-      skid_load = pop & in_item;
-      skid_valid_next = ~pop | in_item;
-      in_hold_next = ~pop & in_item;
-    end else begin
-      skid_load = ~pop & in_item;
-      skid_valid_next = ~pop & in_item;
-      in_hold_next = 1'b0;
-    end
-  end
-
-  clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load),
-    .test_enable(scan_en),
-    .gated_clk(skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_beat_q <= in_beat_q;
-  end
-
-  // Assume a beat arrives whenever ready was high, so ready never depends on tvalid
-  assign ready_next = cfg_stream_en & cfg_landed & ~(skid_valid_next & (in_hold_next | ready_q));
-
-  always_ff @(posedge clk) begin
-    if (rst_early | rst) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= ready_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_taken_q <= 1'b0;
-      in_hold_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-      skid_select_q <= 4'd0;
-    end else begin
-      in_taken_q <= ready_q;
-      in_hold_q <= in_hold_next;
-      skid_valid_q <= skid_valid_next;
-      skid_select_q <= {4{skid_valid_next}};
-    end
-  end
-
-  assign s_axis_b_tready = ready_q;
-
-  // Count the head beat's ones in two cycles
-  always_ff @(posedge clk) begin
-    if (rst | pop | ~head_valid) begin
-      head_age_q <= 2'd0;
-    end else if (head_age_q != 2'd2) begin
-      head_age_q <= head_age_q + 2'd1;
-    end
-  end
-
-  // Count the input beat's rows, and keep the counts with the beat when it moves to the skid entry
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 16; r++) begin
-      in_ones_q[r] <= count_ones16(in_beat_q[16*r +: 16]);
-    end
-  end
-
-  always_ff @(posedge skid_clk) begin
-    for (int r = 0; r < 16; r++) begin
-      skid_ones_q[r] <= count_ones16(in_beat_q[16*r +: 16]);
-    end
-  end
-
-  always_comb begin
-    for (int r = 0; r < 16; r++) begin
-      head_ones[r] = skid_valid_q ? skid_ones_q[r] : in_ones_q[r];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    nonzeros_q <= {4'd0, head_ones[0]} + {4'd0, head_ones[1]} + {4'd0, head_ones[2]} + {4'd0, head_ones[3]}
-                + {4'd0, head_ones[4]} + {4'd0, head_ones[5]} + {4'd0, head_ones[6]} + {4'd0, head_ones[7]}
-                + {4'd0, head_ones[8]} + {4'd0, head_ones[9]} + {4'd0, head_ones[10]} + {4'd0, head_ones[11]}
-                + {4'd0, head_ones[12]} + {4'd0, head_ones[13]} + {4'd0, head_ones[14]} + {4'd0, head_ones[15]};
-  end
-
-  assign count_ready = head_age_q == 2'd2;
-  assign head_beats = 5'((nonzeros_q + 9'd15) >> 4);
+  assign head_beats = 5'((nonzeros + 9'd15) >> 4);
 
   // Select the lowest remaining tile, after the end of the packet only among the matching ones
   assign tiles_live = ended_q ? (tiles_q & match_q) : tiles_q;
@@ -350,7 +213,7 @@ module ingest_b (
   assign window_end = {1'b0, low_index_q} + {1'b0, mask_ones};
   assign crossing = window_end >= 5'd16;
   assign straddle = window_end > 5'd16;
-  assign have_values = ((mask_ones == 4'd0) | head_valid) & (~straddle | (skid_valid_q & in_item & ~head_last));
+  assign have_values = ((mask_ones == 4'd0) | head_valid) & (~straddle | (skid_valid & input_valid & ~head_last));
   assign macro_free = half_row_q[0] ? ~bden_rd_busy_1 : ~bden_rd_busy_0;
   assign write = (state_q == EXPAND) & ~rows_done_q & have_values & macro_free;
   assign value_pop = write & (mask_ones != 4'd0) & crossing;
@@ -365,12 +228,16 @@ module ingest_b (
   assign beat_is_last = (popped_q + 5'd1) == tile_beats_q;
 
   // Align the values of this half-row, the head beat first
-  assign window = {in_beat_q[255:0], head_data};
-  assign shifted = window >> {low_index_q, 4'd0};
+  assign window = {input_data, head_data};
+  assign shifted = 128'(window >> {low_index_q, 4'd0});
 
+  // Place the value of each set mask bit
+  // The value is shifted down by its rank rather than selected by index, so no select can reach past the eight
+  // values and read unknown.
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      half_row_data[16*e +: 16] = mask[e] ? shifted[16*count_ones8(mask & ((8'd1 << e) - 8'd1)) +: 16] : 16'h0000;
+      value_rank = count_ones8(mask & ((8'd1 << e) - 8'd1));
+      half_row_data[16*e +: 16] = mask[e] ? 16'(shifted >> {value_rank, 4'd0}) : 16'h0000;
     end
   end
 
@@ -459,7 +326,7 @@ module ingest_b (
           popped_next = 5'd0;
           half_row_next = 5'd0;
           rows_done_next = 1'b0;
-          values_left_next = nonzeros_q;
+          values_left_next = nonzeros;
           low_index_next = 4'd0;
           if (tile_matched_q) begin
             slot_take = 1'b1;

@@ -488,11 +488,9 @@ module nz_issue (
         line_use_q <= ~line_use_q;
       end
       if (emit_first & pair_end) begin
-        active_q <= 1'b0;
         scan_buffer_q <= ~scan_buffer_q;
-      end else if (prepare) begin
-        active_q <= 1'b1;
       end
+      active_q <= ~(emit_first & pair_end) & (active_q | prepare);
       if (prepare) begin
         next_valid_q <= 1'b1;
       end else if (refill) begin
@@ -511,11 +509,17 @@ module nz_issue (
       pair_last_q <= buffer_last_q[scan_buffer_q];
       pair_bslot_q <= buffer_bslot_q[scan_buffer_q];
       pair_cslot_q <= buffer_cslot_q[scan_buffer_q];
-      pair_end_q <= buffer_last_q[scan_buffer_q] == 8'd0;
-      line_end_q <= buffer_last_q[scan_buffer_q] == 8'd0;
-    end else if (emit_first) begin
-      pair_end_q <= value_index_inc == pair_last_q;
-      line_end_q <= (value_index_inc[3:0] == 4'd15) | (value_index_inc == pair_last_q);
+    end
+    // Enable first and choose second, because an if chain with exclusive arms leaves the equivalence reference an
+    // unknown default
+    if (prepare | emit_first) begin
+      if (prepare) begin
+        pair_end_q <= buffer_last_q[scan_buffer_q] == 8'd0;
+        line_end_q <= buffer_last_q[scan_buffer_q] == 8'd0;
+      end else begin
+        pair_end_q <= value_index_inc == pair_last_q;
+        line_end_q <= (value_index_inc[3:0] == 4'd15) | (value_index_inc == pair_last_q);
+      end
     end
   end
 
@@ -570,10 +574,12 @@ module nz_issue (
     if (emit_token) begin
       beat_info <= entry_info_q[head];
     end
-    if (skip_empty) begin
-      bslot_free_id <= entry_bslot_q[head];
-    end else if (emit_second & last_beat_q) begin
-      bslot_free_id <= beat_bslot_q;
+    if (skip_empty | (emit_second & last_beat_q)) begin
+      if (skip_empty) begin
+        bslot_free_id <= entry_bslot_q[head];
+      end else begin
+        bslot_free_id <= beat_bslot_q;
+      end
     end
   end
 

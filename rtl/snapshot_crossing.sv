@@ -84,11 +84,9 @@ module snapshot_crossing #(
     if (ring_rst) begin
       ring_acknowledge_q <= 1'b0;
       ring_snapshot_valid <= 1'b0;
-    end else if (ring_take) begin
-      ring_acknowledge_q <= 1'b1;
-      ring_snapshot_valid <= 1'b1;
-    end else if (~ring_request_sync) begin
-      ring_acknowledge_q <= 1'b0;
+    end else begin
+      ring_acknowledge_q <= ring_take | (ring_acknowledge_q & ring_request_sync);
+      ring_snapshot_valid <= ring_snapshot_valid | ring_take;
     end
   end
 

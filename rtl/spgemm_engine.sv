@@ -373,7 +373,7 @@ module spgemm_engine (
   );
 
   // Front memories
-  sram_aval u_aval_ram_0 (
+  sram_256x128 u_aval_ram_0 (
     .clk(clk),
     .rst(rst),
     .rd_en(aval_rd_en),
@@ -384,7 +384,7 @@ module spgemm_engine (
     .rd_data(aval_rd_data[127:0])
   );
 
-  sram_aval u_aval_ram_1 (
+  sram_256x128 u_aval_ram_1 (
     .clk(clk),
     .rst(rst),
     .rd_en(aval_rd_en),
@@ -417,7 +417,7 @@ module spgemm_engine (
     .rd_data(tptr_rd_data)
   );
 
-  sram_bden u_bden_ram_0 (
+  sram_256x128 u_bden_ram_0 (
     .clk(clk),
     .rst(rst),
     .rd_en(bden_rd_en_0),
@@ -428,7 +428,7 @@ module spgemm_engine (
     .rd_data(bden_rdata_0)
   );
 
-  sram_bden u_bden_ram_1 (
+  sram_256x128 u_bden_ram_1 (
     .clk(clk),
     .rst(rst),
     .rd_en(bden_rd_en_1),

@@ -26,4 +26,25 @@ package spgemm_pkg;
   localparam int CONTROL_STREAM_EN = 0;
   localparam int CONTROL_COUNT_EN = 1;
 
+  // Tile selection
+  function automatic logic [63:0] any_below64(input logic [63:0] bits);
+    logic [63:0] below;
+    below = {bits[62:0], 1'b0};
+    for (int step = 1; step < 64; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return below;
+  endfunction
+
+  function automatic logic [5:0] encode64(input logic [63:0] onehot);
+    logic [5:0] index;
+    index = 6'd0;
+    for (int b = 0; b < 64; b++) begin
+      if (onehot[b]) begin
+        index = index | b[5:0];
+      end
+    end
+    return index;
+  endfunction
+
 endpackage

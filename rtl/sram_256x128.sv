@@ -1,5 +1,5 @@
-// Dense B memory
-module sram_bden (
+// Memory of 256 words by 128 bits
+module sram_256x128 (
   input   logic           clk,
   input   logic           rst,
   input   logic           rd_en,

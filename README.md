@@ -67,10 +67,8 @@ Open, with what was seen:
 - The hand-off LEF was checked by geometry only, not in a top-level route, and the timing models cover the
   functional mode only.
 - No ATPG was run, so fault coverage of the scan chains is not known.
-- Some code repeats itself: ingest_a and ingest_b share their input skid and header logic, sram_aval and
-  sram_bden are the same wrapper, and flow/eco.tcl repeats the clock-trunk procedures of flow/route.tcl.
-  Merging them changes the frozen RTL or the layout scripts, so it waits for the next change that needs a
-  new sign-off run.
+- flow/eco.tcl repeats the clock-trunk procedures of flow/route.tcl. Merging them changes the layout scripts,
+  so it waits for the next change that needs a new sign-off run.
 - The DRC deck runs on 75 of the die's 374 windows, as sign-off draws them, and the memory macros are black
   boxes in DRC and LVS because the kit has no layout for them.
 

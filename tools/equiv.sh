@@ -62,13 +62,22 @@ echo "equiv: reference from ${#sources[@]} RTL files"
 gatesyn ref --top "$top" "${lib_flags[@]}" "${remove[@]}" --findings "$work/in/reference.findings" \
     -o "$work/in/reference.v" "${sources[@]}"
 
-# Let an unknown of the RTL take any value where the reference has one
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings"; then
-    golden_x=dont_care
-    echo "equiv: the RTL leaves values unknown, so golden_x is dont_care:"
-    grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings" | sed 's/^/equiv:   /'
+# Stop where the reference holds an unknown
+# The job keeps golden_x free, under which the netlist must match every value that an unknown could take, while
+# dont_care would let any value pass. Every value is defined in the RTL instead, and a finding of x, z, undriven,
+# full_case or parallel_case ends the run with exit 3.
+findings=$work/in/reference.findings
+if [ ! -s "$findings" ]; then
+    echo "equiv: FAIL, no findings from the reference writer"
+    exit 3
 fi
+unknowns=$(grep -E '^(x|z|undriven|full_case|parallel_case) ' "$findings" || true)
+if [ -n "$unknowns" ]; then
+    echo "equiv: FAIL, the RTL leaves values unknown:"
+    echo "$unknowns" | sed 's/^/equiv:   /'
+    exit 3
+fi
+echo "equiv: the reference holds no unknown"
 
 # Bring the synthesis stages as hints
 hints=""
@@ -90,7 +99,7 @@ physical=$(grep -oE '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' "$work/in/netlist.
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
     echo "mode: replace"
-    echo "golden_x: $golden_x"
+    echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: [clk, ring_clk]"
     echo "control_rule: off"

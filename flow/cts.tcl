@@ -166,11 +166,10 @@ proc manhattan {x1 y1 x2 y2} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-# Give each macro a leaf buffer of its own
-# The macro's buffer hangs on the net that feeds the leaf buffer clocking most of the registers at the macro's
-# inputs, among the leaves within reach, so the macro and its launching flops see the same depth of tree. A
-# macro whose input registers sit only on gated leaves takes the nearest leaf. Hung on the leaf net itself, the
-# 14 to 25 um branch to the pins left up to 138 ps of slew at the typical corner.
+# Give each macro a clock buffer of its own
+# The leaf is the one clocking most of the registers at the macro's inputs, among the leaves within reach, or the
+# nearest leaf where those registers sit only on gated leaves. Hung on the leaf net itself, the 14 to 25 um branch
+# to the pins left up to 138 ps of slew at the typical corner.
 set macro_clock_reach 25.0
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_buffer_offset 3.0
@@ -220,9 +219,21 @@ foreach inst $macro_clock_insts {
     }
   }
 
-  # Join the pins to the leaf buffer's input net and buffer them beside the macro
+  # Join the pins two levels above the leaf and buffer them beside the macro
+  # The macros hold their inputs 50 ps and have over 700 ps of setup slack on both sides at the slow corner. Hung
+  # on the leaf buffer's input net, with their own buffer and its wire, they were clocked 22 to 50 ps after the
+  # registers that feed them at the fast corner, and their inputs took 3,300 hold buffers. One level further up
+  # leaves 1 to 32 ps. Going up until every macro met hold, two levels for half of them, cost 17 ps of setup at
+  # the slow corner through the wire added to the upper nets, against 4 ps for one level.
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
+  set upper_driver [$parent getFirstOutput]
+  if {$upper_driver ne "NULL" && [string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
+    set upper [[[$upper_driver getInst] findITerm A] getNet]
+    if {![llength [$upper getBTerms]]} {
+      set parent $upper
+    }
+  }
   set load_pins {}
   foreach iterm $pins {
     $iterm connect $parent
@@ -233,8 +244,9 @@ foreach inst $macro_clock_insts {
   set buffer_x [expr {$pin_x / 1e3 + $side * $macro_buffer_offset}]
   insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins -location [list $buffer_x [expr {$pin_y / 1e3}]] \
     -buffer_name macro_clock_buffer -net_name macro_clock_net
-  set line [format "%-36s %-11s beside %-40s %3d input registers on that leaf, leaf buffer %.1f um away" \
-    [$inst getName] [join [lmap iterm $pins {[$iterm getMTerm] getName}] ,] [$best getName] $best_count $best_distance]
+  set line [format "%-36s %-11s on %-26s above %-24s %3d input registers on that leaf, leaf buffer %.1f um away" \
+    [$inst getName] [join [lmap iterm $pins {[$iterm getMTerm] getName}] ,] [$parent getName] [$best getName] \
+    $best_count $best_distance]
   puts $report $line
   puts "cts: $line"
 }
@@ -271,6 +283,14 @@ if {!$ring_tree} {
 # buffer gets one. Ports held by tie cells do not switch and stay as they are. The new buffers are kept from
 # repair, which took out ten of them where they did not gain time.
 set port_buffer BUFx4_ASAP7_75t_R
+
+# Give the stream and reduction-bus inputs a delay cell as their buffer
+# Their minimum input delay of 0 counts from the mean clock arrival, while their registers are clocked up to
+# 28 ps after it with the late derate. The inputs missed hold by up to 24 ps at the fast corner and took 2,180
+# delay cells in front of their registers, most of which the delay cell at the port replaces. Their setup slack
+# is over 230 ps at the slow corner.
+set delayed_inputs {s_axis_a_* s_axis_b_* rbus_in*}
+set input_delay_buffer HB4xp67_ASAP7_75t_R
 set buffered_ports 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -289,8 +309,13 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$bare} {
-    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer \
-      -net_name port_net]
+    set cell $port_buffer
+    foreach pattern $delayed_inputs {
+      if {[$bterm getIoType] eq "INPUT" && [string match $pattern [$bterm getName]]} {
+        set cell $input_delay_buffer
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net]
     set_dont_touch [get_cells [$buffer getName]]
     incr buffered_ports
   }
@@ -322,12 +347,17 @@ foreach scene {slow_func fast_func slow_shift fast_shift} {
 }
 
 # Repair setup and hold in both modes at both corners
-# Hold is aimed 15 ps past zero, because sign-off's extraction read up to 5 ps less hold slack than the flow, and
-# the typical corner is not repaired here. The macros' own 50 ps hold on their inputs is in their Liberty views.
-set hold_margin 15
+# Only ends that miss hold by more than 10 ps are repaired here, and the routing stage repairs the rest on its own
+# wires. Each stage's estimate moved hold slack by a few ps, so an end repaired to the same aim at every stage
+# took a delay cell at each. With aims of 15, 15 and 5 ps at the tree, the global and the detailed routes the
+# stages left 7,250 cells, and with -10, -5 and 5 ps they left 4,500. The delay cells serve hold repair alone,
+# because they are slow and weak. The macros' own 50 ps hold on their inputs is in their Liberty views.
+set hold_margin -10
 repair_design
 repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

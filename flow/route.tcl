@@ -40,14 +40,17 @@ estimate_parasitics -global_routing
 report_corners "global route" $report_dir/route_grt_timing.rpt
 
 # Repair on the global routes
-set hold_margin 15
+# Only hold misses beyond 5 ps are repaired, and the margin is left to the repair on the detailed routes.
+set hold_margin -5
 set start [clock seconds]
 global_route -start_incremental
 set_test_ports free
 repair_design
 set_test_ports held
 repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
   puts "route: global route after repair failed: $message"
@@ -91,7 +94,9 @@ read_spef $build_dir/route_eco.spef
 report_corners "detailed route" $report_dir/route_eco_timing.rpt
 set start [clock seconds]
 global_route -start_incremental
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $routed_hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1

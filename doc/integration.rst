@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The SpGEMM engine is a flat hard block of 210.816 x 162.000 um on ASAP7, placed at each of the 64 engine sites
-of the sparse-tensor accelerator. It holds 14 memory macros and about 54,000 placed cells. The core clock clk runs
+of the sparse-tensor accelerator. It holds 14 memory macros and about 49,000 placed cells. The core clock clk runs
 at 1,111 ps in functional mode (func) and 10 ns in scan shift mode (shift), and the ring clock ring_clk runs at
 10 ns in both. This page tells you what the top level must provide and what it receives. The ports, packet
 formats, register map and reset rules are in the Interface specification.
@@ -92,9 +92,10 @@ DRC and LVS over them there.
 Clocks and timing
 -----------------
 
-clk enters at the centre of the south edge. The block's tree was built for an insertion delay of 275.6 ps at SS
-and 174.4 ps at FF from the clk pin to the registers (run signoff-3, limit 350 ps), with 40.1 ps of skew at
-both corners. The timing models carry this delay as the clock tree path of clk. Your clock tree must treat the
+clk enters at the centre of the south edge. The block's tree gives an insertion delay of 271.1 ps at SS and
+169.5 ps at FF from the clk pin to the latest register, with a mean arrival of 239.3 ps at SS and 139.0 ps at
+FF and 35.8 ps (SS) and 30.6 ps (FF) of skew (run signoff-5, limit 350 ps for the insertion and 80 ps for the
+skew). The timing models carry this delay as the clock tree path of clk. Your clock tree must treat the
 clk pin as a sink with that delay, so that the block's registers are clocked together with your flops that
 talk to them.
 
@@ -129,8 +130,8 @@ for setup and 8 ps for hold, with 5% derates on cells and wires and 10% on the m
 
 Hold was closed with a minimum delay of 0 at every input and output. Data that you send may therefore change no
 earlier than the mean clock arrival at the block's registers, and a flop of yours that captures a block output
-must need no hold time after that arrival. The tightest hold paths in the flow's timing at FF run from rbus_in
-into the first bus stage.
+must need no hold time after that arrival. The stream and reduction-bus inputs pass a delay cell
+(HB4xp67_ASAP7_75t_R) at the port, which takes up the spread of the registers' clock arrival behind the mean.
 
 Resets
 ~~~~~~
@@ -186,7 +187,8 @@ No ATPG has been run, so the fault coverage of the chains is not known.
 Power
 -----
 
-The block's static IR drop is 2.98% (20.9 mV) at SS against its limit of 3% of the supply (run signoff-3). The
+The block's static IR drop is 1.53% (10.7 mV, VSS) and 1.33% (9.3 mV, VDD) against its limit of 3% of the
+supply, from the workload's power at TT (run signoff-5). The
 3% is the block's share of the chip's budget, and your grid and bumps have their own share on top of it. The
 figure is an estimate, because the macro power comes from the typical-only views plus the power that the
 specification gives for IR analysis.
@@ -202,5 +204,5 @@ stream and bus outputs in shift mode therefore appear in the models as timed pat
 constraints cut them, which makes the models stricter than the block's own timing there.
 
 The abstract has not been used in a top-level route, and the models have not been compared with flat timing of
-the block inside a top. The block's hold margin at FF is small (+7.9 ps in run signoff-3), so time the paths
+the block inside a top. The block's hold margin at FF is small (+6.2 ps in run signoff-5), so time the paths
 between neighbouring engines flat where you can.

@@ -781,3 +781,10 @@ in a cell of their own after the first sign-off run's crossing check. The
 frozen RTL synthesizes to 40,070 cells. Every later change to rtl/ needs a
 reason from a report, a review finding or a failing test, and a change that
 alters the architecture gets the same review as the plan.
+
+One such change followed. The equivalence report found an unknown index and an
+unknown constant in the RTL, so seven registers and selects now have a defined
+value in every case, and a review of the repository merged the input skid and
+head logic of the two ingest units into stream_input and the two 256x128 SRAM
+wrappers into sram_256x128. Neither alters the architecture, and the RTL now
+synthesizes to 40,004 cells (see the closure record in runs/).

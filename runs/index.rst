@@ -24,6 +24,11 @@ eco-1       c578cce    ECO after routing     +28.1       0         +12.6      no
 signoff-3   c578cce    sign-off, PASS        +36.2 (so)  0         +7.9 (so)  none          0      8,345             eco-first.rst
 signoff-4   1c3cf06    make signoff, PASS    +36.2 (so)  0         +7.9 (so)  none          0      8,345             this table
 grid-1      working    ECO after routing     +33.3       0         +10.0      none          0      18,282 (design)   pin-grid-ir.rst
+synth-2     c9c1541    synthesis             +6.8        0         n/a        n/a           n/a    n/a               closure.rst
+route-3     c173c4e    ECO route, stopped    +19.9       0         +10.2      none          22702  n/a               closure.rst
+route-4     working    detailed route        +19.9       0         +11.1      none          0      n/a               closure.rst
+eco-2       9c5e22b    ECO after routing     +31.0       0         +7.0       none          0      n/a               closure.rst
+signoff-5   9c5e22b    sign-off, PASS        +52.2 (so)  0         +6.2 (so)  none          0      7,812             closure.rst
 ==========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -34,3 +39,6 @@ signoff-4 is `make signoff` on a fresh clone of 1c3cf06 (28 minutes at 8 threads
 from the RTL to GDS, the views, the rule and target checks, equivalence and scan shift of the routed
 netlist, then the whole sign-off with its record compared against runs/signoff.csv. Its DEF and netlist equal
 signoff-3's line for line, because every stage runs at a pinned thread count.
+
+route-3 and route-4 left clock-trunk detours below M6 (26 and 20), and route-3's ECO route was stopped at
+22,702 violations. signoff-5 wrote runs/signoff.csv with `--record`.

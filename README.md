@@ -10,67 +10,69 @@ SS 0.63 V 100 C.
 
 ![Routed layout](doc/images/routed.png)
 
-**Status.** Signed off. `make signoff` on a fresh clone of commit 1c3cf06 rebuilt everything from the RTL to
-GDS and the hand-off views, ran the project's own checks and gave SIGNOFF PASS (29 checks passed, record
-included, 5 not applicable) in 28 minutes, run `signoff-4` in `runs/index.rst`. The figures below come from
-that run's layout, which is the same as that of `signoff-3` on commit c578cce, and from the project's own
-checks on it. Later commits change only documents and records. The RTL is frozen at commit 286aaee. The block
-has one level, so sign-off's own timing is the flat timing.
+**Status.** Signed off. `signoff run signoff/spgemm_engine.toml --record` on commit 9c5e22b gave SIGNOFF PASS
+(28 checks passed, 6 not applicable), run `signoff-5` in `runs/index.rst`, and wrote the figures in
+`runs/signoff.csv`. The figures below come from that run and from the project's own checks on its layout.
+`make signoff` on a fresh clone of the commit that records them is run `signoff-6`. The RTL was frozen at
+commit 286aaee and changed once after it, with its reasons in `runs/closure.rst`. The block has one level, so
+sign-off's own timing is the flat timing.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, core clock 1,111 ps, 33 ps uncertainty, 5% OCV | no negative slack | +36.2 ps | signoff-3 |
-| Hold at FF, 8 ps uncertainty, func / shift | no negative slack | +7.9 / +10.6 ps | signoff-3 |
-| Setup at SS, shift mode at 10 ns | no negative slack | +763.9 ps | signoff-3 |
-| Port budgets, drivers, loads, derates | as the locked limits | sdc, constrained, exceptions pass | signoff-3 |
-| Core-clock skew, SS / FF | 80 ps | 40.1 / 40.1 ps | check-targets on signoff-3's layout |
-| Insertion delay, SS / FF | 350 ps | 275.6 / 174.4 ps | check-targets |
-| Clock-pin slew at TT | 60 ps | 27.8 ps | signoff-3 |
-| Sustained throughput on the workload | 0.8 x 8 = 6.4 products per cycle | 7.865 (0.983 of peak) | bench `+test=workload`, signoff-3 |
-| Reduction-bus latency | exactly 2 cycles | 2 cycles, every cycle of every run | bench, signoff-3 |
-| SLVT share | at most 28% of cells | 2.9% | check-targets |
-| Static IR drop | 3% per rail | 2.98% (20.9 mV), an estimate | signoff-3 |
-| Starting utilization, outline | 52%, 1.3:1 | 52.0%, die 210.816 x 162.000 um (1.301:1) | check-targets |
+| Setup at SS, core clock 1,111 ps, 33 ps uncertainty, 5% OCV | no negative slack | +52.2 ps | signoff-5 |
+| Hold at FF, 8 ps uncertainty, func / shift | no negative slack | +6.2 / +6.2 ps | signoff-5 |
+| Setup at SS, shift mode at 10 ns | no negative slack | +761.1 ps | signoff-5 |
+| Port budgets, drivers, loads, derates | as the locked limits | sdc, constrained, exceptions pass | signoff-5 |
+| Core-clock skew, SS / FF | 80 ps | 35.8 / 30.6 ps | check-targets on signoff-5's layout |
+| Insertion delay, SS / FF | 350 ps | 271.1 / 169.5 ps | check-targets |
+| Clock-pin slew at TT | 60 ps | 28.2 ps | signoff-5 |
+| Sustained throughput on the workload | 0.8 x 8 = 6.4 products per cycle | 7.865 (0.983 of peak) | bench `+test=workload`, signoff-5 |
+| Reduction-bus latency | exactly 2 cycles | 2 cycles, every cycle of every run | bench, signoff-5 |
+| SLVT share | at most 28% of cells | 5.6% | check-targets |
+| Static IR drop | 3% per rail | 1.53% VSS, 1.33% VDD (10.7 and 9.3 mV), an estimate | signoff-5 |
+| Starting utilization, outline | 52%, 1.3:1, die area fixed at freeze | 51.9%, die 210.816 x 162.000 um (1.301:1, 34,152 um2) | check-targets, signoff-5 goals |
 | Reserved M6/M7 tracks, clock trunk layers, cell padding | no violation | 0 / 0 / 0 | check-rules |
-| Signal and supply layers | M1 to M7, M8 and M9 | as specified | check-targets, signoff-3 routing |
-| DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | signoff-3 |
-| Equivalence, gate simulation, crossings | proved, pass, listed | pass | signoff-3 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 27 of 30, 20 of 20 | signoff-3 |
-| Size | about 48,000 cells planned | 40,056 at synthesis, 54,062 placed | signoff-3 |
+| Signal and supply layers | M1 to M7, M8 and M9 | as specified | check-targets, signoff-5 routing |
+| DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | signoff-5 |
+| Equivalence, gate simulation, crossings | proved, pass, listed | pass; own equivalence with unknowns strict, pass | signoff-5, equiv-final |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 96.8%, 94.0%; 27 of 30, 19 of 20 | signoff-5 |
+| Size | about 48,000 cells planned | 40,004 at synthesis, 49,264 placed | signoff-5 |
+| Hold cells | | 2,957 (8,150 in signoff-3) | closure record |
 
 The IR and power figures rest on the typical-only Liberty of the memory macros plus the power that the
 specification gives for IR analysis, so they are estimates, and so is every timing figure on a macro path.
 
+![Static drop](doc/images/ir_drop.png)
+
 ## What is closed and what is open
 
 Closed: the full RTL of every unit with the project's own macro models, the reference model and its
-cases, the self-checking bench (12 runs, 2.8 s of simulation), the four-state reset check, the constraints of
-both modes, synthesis, floorplan, grid, placement with 17 stitched scan chains, clock tree, routing, the
-scripted ECO stage, the GDS, the hand-off views, the three rule reports, the own target checks, the scan
-shift simulation of the routed netlist, and the whole sign-off. signoff/pending is empty.
+cases, the self-checking bench (12 runs), the four-state reset check, the constraints of both modes,
+synthesis, floorplan with every macro's pins on the routing grid, the power grid, placement with 17 stitched
+scan chains, clock tree, routing without blockages, the scripted ECO stage, the GDS, the hand-off views with
+the abstract read back, the three rule reports, the own target checks, the scan shift simulation of the routed
+netlist, equivalence of the routed netlist with no unknown in the RTL, and the whole sign-off.
+signoff/pending is empty.
 
 Open, with what was seen:
 
-- The equivalence script runs with unknown values in the RTL reference taken as free (golden_x dont_care),
-  because synthesis reports an index and a constant that can read x. Sign-off's own equivalence and RTL
-  checks pass without this.
-- Three mutants survive. Two are unreachable from the ports (the FP32 add's second rounding carry at
-  exponent 253, and the dense B slot count, which never passes 9 of 16), and the third (a C slot's free bit
-  cleared again inside an open column) changes no output. The reasons are in `runs/mutants.rst`.
-- The IR drop is 0.02 points inside its limit, and setup has 36 ps at SS.
+- Three mutants of the first draw survive. Two are unreachable from the ports (the FP32 add's second
+  rounding carry at exponent 253, and the dense B slot count, which never passes 9 of 16), and the third (a
+  C slot's free bit cleared again inside an open column) changes no output. One control mutant survives
+  because sign-off's equivalence proof ran out of time on it, and a separate proof found it equal. The
+  reasons are in `runs/mutants.rst`.
+- Hold at FF has 6.2 ps. The hold cells that remain serve mostly the scan inputs of neighbouring flops on
+  different clock leaves (1,729 of 2,957), because the chains are stitched by location and not by leaf.
 - The bench checks forwarding only through the results, since it may not reach inside the design.
-- The bank 1 accumulator macros have their pins on M5 tracks. The router is kept off M5 over the pin columns
-  instead of moving the macros by half a track.
-- About 8,000 hold buffers serve the macros' 50 ps hold and the zero minimum input delay of the streams.
 - The hand-off LEF was checked by geometry and read back against the routed pins, not used in a top-level
-  route.
+  route. The timing models leave out exceptions with -through or -to, and the three SPEF files are one
+  extraction, since the kit has one set of rules.
 - No ATPG was run, so fault coverage of the scan chains is not known.
-- flow/eco.tcl repeats the clock-trunk procedures of flow/route.tcl. Merging them changes the layout scripts,
-  so it waits for the next change that needs a new sign-off run.
 - The DRC deck runs on 75 of the die's 374 windows, as sign-off draws them, and the memory macros are black
   boxes in DRC and LVS because the kit has no layout for them.
+- The static drop was analysed with sign-off's sources on the block's M9 pins, not with the chip's bumps.
 
 ## Using the repository
 

@@ -130,9 +130,11 @@ fakeram7_256x34 inputs                     1       0.1        1        4.6
 Total                                      2,957   174.5
 =========================================  ======  =========  =======  ================
 
-The largest class left is the scan input of flops in functional mode: the chains are stitched by location,
-so neighbours on different leaf buffers pass data from an early leaf to a late one. Stitching within leaf
-clusters would remove most of it and was not done.
+The largest class left is the scan input of flops in functional mode. The chains are stitched by location,
+and on the layout of the hold trials 1,649 of the 1,698 chain links that still needed a hold cell ran between
+registers behind different clock gates, or between gated and ungated registers, while only 49 of the 7,536
+links inside one group did. Stitching each chain within its clock-gate group would remove most of them and
+was not done.
 
 ============================  ====================  ====================
 Figure                        signoff-3             signoff-5
@@ -178,6 +180,9 @@ frozen, antenna, rebuilt, levels, faults and record not applicable (the record w
   figures: synth_cells=40004 die_area_um2=34152 cell_area_um2=7811.8 power_mw=108.27
            setup_slack_ns=0.052228 hold_slack_ns=0.00617 sustained_fraction_of_peak=0.98313
   SIGNOFF PASS spgemm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+signoff-6, `make signoff` on a fresh clone of b49acb9, passed the same way with the record compared, and its
+final DEF and netlist equal signoff-5's.
 
 Not checked: the memory timing and power remain estimates on typical-only views, and the drop at a top with
 the chip's bumps was not analysed.

@@ -29,6 +29,7 @@ route-3     c173c4e    ECO route, stopped    +19.9       0         +10.2      no
 route-4     working    detailed route        +19.9       0         +11.1      none          0      n/a               closure.rst
 eco-2       9c5e22b    ECO after routing     +31.0       0         +7.0       none          0      n/a               closure.rst
 signoff-5   9c5e22b    sign-off, PASS        +52.2 (so)  0         +6.2 (so)  none          0      7,812             closure.rst
+signoff-6   b49acb9    make signoff, PASS    +52.2 (so)  0         +6.2 (so)  none          0      7,812             this table
 ==========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -41,4 +42,7 @@ netlist, then the whole sign-off with its record compared against runs/signoff.c
 signoff-3's line for line, because every stage runs at a pinned thread count.
 
 route-3 and route-4 left clock-trunk detours below M6 (26 and 20), and route-3's ECO route was stopped at
-22,702 violations. signoff-5 wrote runs/signoff.csv with `--record`.
+22,702 violations. signoff-5 wrote runs/signoff.csv with `--record`. signoff-6 is `make signoff` on a fresh
+clone of b49acb9 (25 minutes at 8 threads), SIGNOFF PASS with 29 checks passed, the record compared within
+its 2%, and frozen, antenna, rebuilt, levels and faults not applicable. Its final DEF and netlist equal
+signoff-5's byte for byte.

@@ -13,7 +13,9 @@ SS 0.63 V 100 C.
 **Status.** Signed off. `signoff run signoff/spgemm_engine.toml --record` on commit 9c5e22b gave SIGNOFF PASS
 (28 checks passed, 6 not applicable), run `signoff-5` in `runs/index.rst`, and wrote the figures in
 `runs/signoff.csv`. The figures below come from that run and from the project's own checks on its layout.
-`make signoff` on a fresh clone of the commit that records them is run `signoff-6`. The RTL was frozen at
+`make signoff` on a fresh clone of commit b49acb9, which holds those figures, rebuilt everything from the
+RTL and gave SIGNOFF PASS with the record compared (29 passed, 5 not applicable) in 25 minutes, run
+`signoff-6`, with the same final DEF and netlist. The RTL was frozen at
 commit 286aaee and changed once after it, with its reasons in `runs/closure.rst`. The block has one level, so
 sign-off's own timing is the flat timing.
 
@@ -63,8 +65,9 @@ Open, with what was seen:
   C slot's free bit cleared again inside an open column) changes no output. One control mutant survives
   because sign-off's equivalence proof ran out of time on it, and a separate proof found it equal. The
   reasons are in `runs/mutants.rst`.
-- Hold at FF has 6.2 ps. The hold cells that remain serve mostly the scan inputs of neighbouring flops on
-  different clock leaves (1,729 of 2,957), because the chains are stitched by location and not by leaf.
+- Hold at FF has 6.2 ps. The hold cells that remain serve mostly scan inputs (1,729 of 2,957), where a
+  chain link, stitched by location, runs between registers behind different clock gates or between gated
+  and ungated registers. Stitching within clock-gate groups was not done.
 - The bench checks forwarding only through the results, since it may not reach inside the design.
 - The hand-off LEF was checked by geometry and read back against the routed pins, not used in a top-level
   route. The timing models leave out exceptions with -through or -to, and the three SPEF files are one

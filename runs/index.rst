@@ -6,31 +6,32 @@ from the flow's own timing unless the row says sign-off. Area is the standard-ce
 fill and macros, or the design area where the row says so. runs/signoff.csv holds the figures that the
 sign-off command's record check compares, written by `signoff run --record`.
 
-==========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
-Run         Commit     Stage reached         WNS (ps)    TNS (ps)  Hold (ps)  Overflow      DRC    Area (um2)        Record
-==========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
-synth-1     working    synthesis             +3.6        0         n/a        n/a           n/a    6,070             synth-first.rst
-place-1     working    placement             -67.7       -89.1     n/a        none          n/a    n/a               place-trials.rst
-place-2     working    placement             -78.9       -6,072    n/a        none          n/a    n/a               place-trials.rst
-place-3     working    placement             +35.6       0         n/a        none          n/a    n/a               place-trials.rst
-place-4     working    placement             -48.4       -62.1     n/a        none          n/a    n/a               place-trials.rst
-place-5     working    placement             +35.1       0         n/a        none          n/a    n/a               place-trials.rst
-place-6     working    placement             +43.1       0         +5.1 (SS)  none          n/a    17,331 (design)   place-trials.rst
-ci-1        542f3be    global placement      0 (met)     0         n/a        none          n/a    17,341 (design)   this table
-route-1     working    detailed route        +48.1       0         +8.5       none          0      18,370 (design)   route-first.rst
-signoff-1   d494369    sign-off, FAIL        +85.5 (so)  0         +8.7 (so)  none          0      8,436             signoff-first.rst
-signoff-2   5c7a7aa    sign-off, FAIL        +72.2 (so)  0         +6.5 (so)  none          0      8,354             signoff-first.rst
-eco-1       c578cce    ECO after routing     +28.1       0         +12.6      none          0      n/a               eco-first.rst
-signoff-3   c578cce    sign-off, PASS        +36.2 (so)  0         +7.9 (so)  none          0      8,345             eco-first.rst
-signoff-4   1c3cf06    make signoff, PASS    +36.2 (so)  0         +7.9 (so)  none          0      8,345             this table
-grid-1      working    ECO after routing     +33.3       0         +10.0      none          0      18,282 (design)   pin-grid-ir.rst
-synth-2     c9c1541    synthesis             +6.8        0         n/a        n/a           n/a    n/a               closure.rst
-route-3     c173c4e    ECO route, stopped    +19.9       0         +10.2      none          22702  n/a               closure.rst
-route-4     working    detailed route        +19.9       0         +11.1      none          0      n/a               closure.rst
-eco-2       9c5e22b    ECO after routing     +31.0       0         +7.0       none          0      n/a               closure.rst
-signoff-5   9c5e22b    sign-off, PASS        +52.2 (so)  0         +6.2 (so)  none          0      7,812             closure.rst
-signoff-6   b49acb9    make signoff, PASS    +52.2 (so)  0         +6.2 (so)  none          0      7,812             this table
-==========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
+===========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
+Run          Commit     Stage reached         WNS (ps)    TNS (ps)  Hold (ps)  Overflow      DRC    Area (um2)        Record
+===========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
+synth-1      working    synthesis             +3.6        0         n/a        n/a           n/a    6,070             synth-first.rst
+place-1      working    placement             -67.7       -89.1     n/a        none          n/a    n/a               place-trials.rst
+place-2      working    placement             -78.9       -6,072    n/a        none          n/a    n/a               place-trials.rst
+place-3      working    placement             +35.6       0         n/a        none          n/a    n/a               place-trials.rst
+place-4      working    placement             -48.4       -62.1     n/a        none          n/a    n/a               place-trials.rst
+place-5      working    placement             +35.1       0         n/a        none          n/a    n/a               place-trials.rst
+place-6      working    placement             +43.1       0         +5.1 (SS)  none          n/a    17,331 (design)   place-trials.rst
+ci-1         542f3be    global placement      0 (met)     0         n/a        none          n/a    17,341 (design)   this table
+route-1      working    detailed route        +48.1       0         +8.5       none          0      18,370 (design)   route-first.rst
+signoff-1    d494369    sign-off, FAIL        +85.5 (so)  0         +8.7 (so)  none          0      8,436             signoff-first.rst
+signoff-2    5c7a7aa    sign-off, FAIL        +72.2 (so)  0         +6.5 (so)  none          0      8,354             signoff-first.rst
+eco-1        c578cce    ECO after routing     +28.1       0         +12.6      none          0      n/a               eco-first.rst
+signoff-3    c578cce    sign-off, PASS        +36.2 (so)  0         +7.9 (so)  none          0      8,345             eco-first.rst
+signoff-4    1c3cf06    make signoff, PASS    +36.2 (so)  0         +7.9 (so)  none          0      8,345             this table
+grid-1       working    ECO after routing     +33.3       0         +10.0      none          0      18,282 (design)   pin-grid-ir.rst
+synth-2      c9c1541    synthesis             +6.8        0         n/a        n/a           n/a    n/a               closure.rst
+route-3      c173c4e    ECO route, stopped    +19.9       0         +10.2      none          22702  n/a               closure.rst
+route-4      working    detailed route        +19.9       0         +11.1      none          0      n/a               closure.rst
+eco-2        9c5e22b    ECO after routing     +31.0       0         +7.0       none          0      n/a               closure.rst
+signoff-5    9c5e22b    sign-off, PASS        +52.2 (so)  0         +6.2 (so)  none          0      7,812             closure.rst
+signoff-6    b49acb9    make signoff, PASS    +52.2 (so)  0         +6.2 (so)  none          0      7,812             this table
+release-1.0  39a6fc4    make release, PASS    +52.2 (so)  0         +6.2 (so)  none          0      7,812             release-1.0.rst
+===========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
 "(so)" marks sign-off's figures, with its own extraction at every corner. ci-1 is the CI target run on a

@@ -10,7 +10,12 @@ SS 0.63 V 100 C.
 
 ![Routed layout](doc/images/routed.png)
 
-**Status.** Signed off. `signoff run signoff/spgemm_engine.toml --record` on commit 9c5e22b gave SIGNOFF PASS
+**Status.** Release 1.0. `make release` on a fresh clone of commit 39a6fc4 rebuilt everything from the RTL,
+wrote the hand-off views and their manifest, and gave SIGNOFF PASS under the release bars (29 checks passed, 5
+not applicable) in 25 minutes, run `release-1.0`, recorded in `runs/release-1.0.rst` with the manifest's
+hashes. Its layout is that of the runs below, and later commits change only documents and records.
+
+Signed off. `signoff run signoff/spgemm_engine.toml --record` on commit 9c5e22b gave SIGNOFF PASS
 (28 checks passed, 6 not applicable), run `signoff-5` in `runs/index.rst`, and wrote the figures in
 `runs/signoff.csv`. The figures below come from that run and from the project's own checks on its layout.
 `make signoff` on a fresh clone of commit b49acb9, which holds those figures, rebuilt everything from the

@@ -36,7 +36,7 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: gds check-rules check-targets ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff release versions clean
+.PHONY: gds check-rules check-targets hold-report ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff release versions clean
 
 # Test cases
 cases:
@@ -125,6 +125,12 @@ check-rules: $(FINAL_DEF)
 # Targets that sign-off does not measure
 check-targets: $(FINAL_DEF)
 	$(PNR_RUN) scripts/check_targets.tcl
+
+# Hold cells by endpoint class
+hold-report: $(FINAL_DEF)
+	$(PNR_RUN) scripts/hold_cells.tcl > build/flow/hold_cells.log 2>&1 || (tail -20 build/flow/hold_cells.log; exit 1)
+	grep 'hold_cells:' build/flow/hold_cells.log
+	python3 scripts/hold_classes.py build/flow/reports/hold_cells.tsv | tee build/flow/reports/hold_classes.rpt
 
 # Drop map of a sign-off IR run
 IR_DIR ?= build/signoff/$(TOP)/ir

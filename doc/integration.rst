@@ -76,13 +76,13 @@ East                rbus_out[511:0], at the height of rbus_in           M6     y
 ==================  ==================================================  =====  ==========================
 
 The block routes its signals on M2 to M7. Every fourth track of M6 and M7 is kept free across the whole block
-for your routing, which is 633 tracks of M6 and 824 of M7. The LEF leaves these tracks open in its M6 and M7
-obstructions and covers M1 to M4 completely. Its M5 to M7 obstructions are marked as minimum-width metal, so
-your router can use the open tracks at minimum spacing.
+for your routing, which is 633 tracks of M6 and 824 of M7 (read back from the LEF in run release-1.0). The LEF
+leaves these tracks open in its M6 and M7 obstructions and covers M1 to M4 completely. Its M5 to M7 obstructions
+are marked as minimum-width metal, so your router can use the open tracks at minimum spacing.
 
-VDD and VSS are the block's M8 and M9 straps, which the LEF gives as pin shapes: bundles of two 0.12 um straps on
-M8 and 1.6 um straps on M9, each every 10.24 um. Your grid must join the M9 straps. The block has no supply pins
-below M8.
+VDD and VSS are the block's M8 and M9 straps, which the LEF gives as pin shapes: bundles of two 0.12 um straps
+on M8 every 5.12 um, and 1.6 um straps on M9 every 10.24 um. Your grid must join the M9 straps. The block has no
+supply pins below M8.
 
 The 14 memory macros have no drawn layout in this kit, so the GDS holds them as empty cells of their own names
 (4 fakeram_256x128, 1 fakeram7_64x256, 8 fakeregfile_128x64 and 1 fakeram7_256x34). They were black boxes in the
@@ -172,7 +172,7 @@ test_mode, scan_en and every scan_in low, because the functional constraints ass
 
 The 17 chains run from scan_in[n] to scan_out[n]. Every scan flop has only an inverting output, so a chain of
 odd length inverts from end to end. The lengths below are those of the routed netlist, which the scan shift
-simulation of ``make release`` checks by shifting a single one through each chain.
+simulation of ``make release`` checks by shifting a single one through each chain (run release-1.0).
 
 =======  ==========  =====  ============
 Chain    Clock       Flops  Inverts

@@ -787,4 +787,4 @@ unknown constant in the RTL, so seven registers and selects now have a defined
 value in every case, and a review of the repository merged the input skid and
 head logic of the two ingest units into stream_input and the two 256x128 SRAM
 wrappers into sram_256x128. Neither alters the architecture, and the RTL now
-synthesizes to 40,004 cells (see the closure record in runs/).
+synthesizes to 40,004 cells (run synth-2, in the closure record of runs/).

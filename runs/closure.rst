@@ -77,12 +77,12 @@ VSS         2.98%, 20.9 mV at u_acc_rf_1_1              1.53%, 10.7 mV at u_acc_
 Hold repair
 -----------
 
-The hold cells (named hold*) were traced to the timing ends they serve and classed by the end's kind and the
-worst hold path's start. The skew column is the capture clock arrival less the launch arrival at FF in the
+`make hold-report` traces the hold cells (named hold*) to the timing ends they serve and classes them by the
+end's kind and the worst hold path's start (scripts/hold_cells.tcl and scripts/hold_classes.py). The skew column is the capture clock arrival less the launch arrival at FF in the
 flow's timing, on the extracted wires of the final database. For a port the launch has no clock latency, so
 the figure is the capture arrival itself.
 
-Before, on the final database of bde0548:
+Before, on the final database of bde0548 (run hold-1, `make hold-report` on a rebuild of that commit):
 
 =========================================  ======  =========  =======  ================
 Class                                      Cells   Area um2   Ends     Skew, median ps
@@ -113,7 +113,27 @@ its own estimate, so an end moved by a few ps between stages took a cell at each
 - The HB delay cells are freed for hold repair only, since the platform's dont-use list bars every xp cell.
 - Hold is repaired to -10 ps after the tree and -5 ps at global route, and to +5 ps on the detailed routes.
 
-After, on the final database of 9c5e22b (signoff-5):
+The margins were chosen from trial layouts of the bde0548 netlist with the macro clock change and the HB
+cells freed (runs cts-1 to cts-6, files still being edited). Cells are those in the routed netlist, and slack
+is the flow's own on the extracted routes. cts-6 adds the delay cells at the input ports, and its figures
+are sign-off's `--only slack,clocks,electrical` on its final layout.
+
+=======  =================================  ==========  ===========  ============
+Run      Hold aims, tree/GRT/route          Hold cells  Setup at SS  Hold at FF
+=======  =================================  ==========  ===========  ============
+cts-1    15 / 15 / 5 ps                     7,248       +26.3 ps     +13.2 ps
+cts-2    5 / 5 / 5 ps                       6,558       +32.0 ps     +9.7 ps
+cts-3    0 / 0 / 5 ps                       6,373       +47.6 ps     +8.0 ps
+cts-4    10 / 5 / 5 ps                      6,577       n/a          n/a
+cts-5    -10 / -5 / 5 ps                    4,523       +22.6 ps     +5.4 ps
+cts-6    -10 / -5 / 5 ps, port delay cells  3,055       +46.4 ps     +3.5 ps
+=======  =================================  ==========  ===========  ============
+
+The routed figures of cts-4 were not kept. At a 5 ps aim after the tree, freeing the HB cells gave 3,221 cells and 225 um2 of hold cells against 4,854
+cells and 398 um2 with BUFx2 and BUFx4, at the same slack. Hanging the macro clocks one more level up, until
+every macro met hold, cost 17 ps of setup at the tree against 4 ps for the level that was kept.
+
+After, on the final database of 9c5e22b (run hold-2, `make hold-report` on signoff-5's layout):
 
 =========================================  ======  =========  =======  ================
 Class                                      Cells   Area um2   Ends     Skew, median ps
@@ -127,7 +147,8 @@ s_axis_a inputs                            36      2.1        36       158.8
 scan_in                                    17      1.0        10       154.9
 m_axis_c                                   1       0.1        1        156.1
 fakeram7_256x34 inputs                     1       0.1        1        4.6
-Total                                      2,957   174.5
+Untimed, into a port buffer                1       0.1        1        n/a
+Total                                      2,958   174.5
 =========================================  ======  =========  =======  ================
 
 The largest class left is the scan input of flops in functional mode. The chains are stitched by location,
@@ -139,7 +160,7 @@ was not done.
 ============================  ====================  ====================
 Figure                        signoff-3             signoff-5
 ============================  ====================  ====================
-Hold cells                    8,150                 2,957
+Hold cells                    8,150                 2,958
 Hold cell area                689.6 um2             174.5 um2
 Placed cells                  54,062                49,264
 Cell area                     8,345 um2             7,812 um2
@@ -159,7 +180,9 @@ because the detailed-route repair now aims at +5 ps everywhere.
 Routing trouble on the way
 --------------------------
 
-The first layout of the new RTL with the old hold settings (route-3) failed. Its trunk clean-up grew from 5
+The grid and pin changes with the shared stage procedures, on the old netlist (route-2), routed with 0
+violations, 2 trunk detours after the first clean-up round and none after it. The first layout of the new
+RTL with the old hold settings (route-3) failed. Its trunk clean-up grew from 5
 detours to 26 over three rounds, and the ECO stage's detailed route stood at 22,702 violations, most of them
 M6 and M7 shorts, when it was stopped. A narrower clean-up in the routing stage (route-4) grew the same way,
 to 20 detours, so it was not kept. With the new clock settings the routing stage left 3 detours after the
@@ -167,6 +190,9 @@ first clean-up and 0 after one round, and the ECO stage found none.
 
 Sign-off
 --------
+
+Before the whole run, `--only slack,clocks,electrical` on the same layout (timing-1) read setup +52.2 ps
+and hold +6.2 ps, which signoff-5 then confirmed.
 
 signoff-5 is `make ci gds views check-rules check-targets equiv-final scan-shift-final` followed by
 `signoff run signoff/spgemm_engine.toml --record` on commit 9c5e22b: SIGNOFF PASS, 28 checks passed, with

@@ -24,12 +24,23 @@ eco-1        c578cce    ECO after routing     +28.1       0         +12.6      n
 signoff-3    c578cce    sign-off, PASS        +36.2 (so)  0         +7.9 (so)  none          0      8,345             eco-first.rst
 signoff-4    1c3cf06    make signoff, PASS    +36.2 (so)  0         +7.9 (so)  none          0      8,345             this table
 grid-1       working    ECO after routing     +33.3       0         +10.0      none          0      18,282 (design)   pin-grid-ir.rst
+bench-2      working    bench and mutants     n/a         n/a       n/a        n/a           n/a    n/a               closure.rst
+cts-1        working    ECO after routing     +26.3       0         +13.2      none          n/a    n/a               closure.rst
+cts-2        working    ECO after routing     +32.0       0         +9.7       none          n/a    n/a               closure.rst
+cts-3        working    ECO after routing     +47.6       0         +8.0       none          n/a    n/a               closure.rst
+cts-4        working    clock tree            n/a         n/a       n/a        n/a           n/a    n/a               closure.rst
+cts-5        working    ECO after routing     +22.6       0         +5.4       none          n/a    n/a               closure.rst
+cts-6        working    timing checks, PASS   +46.4 (so)  0         +3.5 (so)  none          0      7,853             closure.rst
+route-2      2e57864    ECO after routing     +33.3       0         +10.0      none          0      n/a               closure.rst
 synth-2      c9c1541    synthesis             +6.8        0         n/a        n/a           n/a    n/a               closure.rst
 route-3      c173c4e    ECO route, stopped    +19.9       0         +10.2      none          22702  n/a               closure.rst
 route-4      working    detailed route        +19.9       0         +11.1      none          0      n/a               closure.rst
 eco-2        9c5e22b    ECO after routing     +31.0       0         +7.0       none          0      n/a               closure.rst
+timing-1     9c5e22b    timing checks, PASS   +52.2 (so)  0         +6.2 (so)  none          n/a    n/a               closure.rst
 signoff-5    9c5e22b    sign-off, PASS        +52.2 (so)  0         +6.2 (so)  none          0      7,812             closure.rst
 signoff-6    b49acb9    make signoff, PASS    +52.2 (so)  0         +6.2 (so)  none          0      7,812             this table
+hold-1       bde0548    hold report           n/a         n/a       +12.6      n/a           n/a    n/a               closure.rst
+hold-2       9c5e22b    hold report           n/a         n/a       +7.0       n/a           n/a    n/a               closure.rst
 release-1.0  39a6fc4    make release, PASS    +52.2 (so)  0         +6.2 (so)  none          0      7,812             release-1.0.rst
 ===========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
@@ -47,3 +58,10 @@ route-3 and route-4 left clock-trunk detours below M6 (26 and 20), and route-3's
 clone of b49acb9 (25 minutes at 8 threads), SIGNOFF PASS with 29 checks passed, the record compared within
 its 2%, and frozen, antenna, rebuilt, levels and faults not applicable. Its final DEF and netlist equal
 signoff-5's byte for byte.
+
+bench-2 is the bench, coverage and mutant run on the RTL without unknowns (12 runs, 96.8% lines, 94.0%
+branches, 27 of 30 and 19 of 20 mutants). cts-1 to cts-6 are the hold trials on the bde0548 netlist, and
+route-2 is the grid and pin changes with the shared stage procedures on that netlist, which left no trunk
+detour. timing-1 is `--only slack,clocks,electrical` on the layout that signoff-5 then judged. hold-1 and
+hold-2 are `make hold-report` on a rebuild of bde0548 and on signoff-5's layout (8,150 and 2,958 hold cells),
+with the flow's own hold at FF.

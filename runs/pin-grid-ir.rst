@@ -93,6 +93,10 @@ ir/VSS.voltage.csv), on a scale that ends at the 3% limit. Each macro is filled 
 Not checked here
 ----------------
 
-No whole sign-off was run on the new layout. `--only macros,grid,routing,drc` passed on it, and so did
+The pitch of 5.12 um was preferred to four straps a bundle at 10.24 um, and a 0.2 um M8 strap was
+rejected, from trial solves of the drop outside the project's flow; only the chosen grid was judged by
+sign-off here, so those trials carry no figure. The whole sign-off came later, on the merged layout of the
+closure record (signoff-5), and passed. At the time of this record no whole sign-off was run on the new
+layout. `--only macros,grid,routing,drc` passed on it, and so did
 `make check-targets`, but LVS, antenna, equivalence and sign-off's timing are still to come. The timing
 figures above are the flow's own.

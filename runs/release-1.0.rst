@@ -35,6 +35,29 @@ The release bars fail any open item, count only the design's own bench for mutan
 marked for a release. signoff/pending is empty, the project has no other bench, and no fault entry, so the
 release run judged the same checks as the plain run. Mutants: 27 of 30 and 19 of 20 caught.
 
+Report excerpts
+---------------
+
+The three rule reports of the hand-off set, the target check and the abstract check, from the same run:
+
+::
+
+  rule reserved_tracks: 52629 nets and 1900 pins checked against every fourth track of M6 and M7
+  violations: 0
+  rule clock_trunks: 106 trunk nets with 6739.0 um on M6-M7, 231.5 um below it in jogs up to 1.0 um
+  or within 3.0 um of their pins
+  violations: 0
+  rule cell_padding: 24142 cells with 5 or more signal pins need 1 free site on each side
+  violations: 0
+  PASS clock_skew_slow: 35.8 ps over 11553 registers (at most 80 ps), latency 216.6 to 252.3 ps
+  PASS insertion_delay_slow: 271.1 ps at the latest register (at most 350 ps)
+  PASS clock_skew_fast: 30.6 ps over 11553 registers (at most 80 ps), latency 125.1 to 155.7 ps
+  PASS insertion_delay_fast: 169.5 ps at the latest register (at most 350 ps)
+  PASS slvt_share: 2728 of 48737 cells SLVT, 5.6% (at most 28%)
+  views: M6 633 of 633 reserved tracks open, 0 blocked in spgemm_engine.lef
+  views: M7 824 of 824 reserved tracks open, 0 blocked in spgemm_engine.lef
+  scan_shift: all 17 chains passed
+
 Manifest
 --------
 

@@ -8,12 +8,13 @@ passes through the block in exactly two register stages, and a register ring on 
 carries the configuration and counters. The block is flat on ASAP7, with 14 SRAM macros, timed at 900 MHz at
 SS 0.63 V 100 C.
 
-![Routed layout](doc/images/routed.png)
+![Routed layout of run signoff-5, equal to that of release-1.0](doc/images/routed.png)
 
 **Status.** Release 1.0. `make release` on a fresh clone of commit 39a6fc4 rebuilt everything from the RTL,
 wrote the hand-off views and their manifest, and gave SIGNOFF PASS under the release bars (29 checks passed, 5
 not applicable) in 25 minutes, run `release-1.0`, recorded in `runs/release-1.0.rst` with the manifest's
-hashes. Its layout is that of the runs below, and later commits change only documents and records.
+hashes. Its layout is that of the runs below. Later commits change only documents and records and add the
+hold-cell report (`make hold-report`), which reads the final database and changes no built file.
 
 Signed off. `signoff run signoff/spgemm_engine.toml --record` on commit 9c5e22b gave SIGNOFF PASS
 (28 checks passed, 6 not applicable), run `signoff-5` in `runs/index.rst`, and wrote the figures in
@@ -46,7 +47,7 @@ sign-off's own timing is the flat timing.
 | Equivalence, gate simulation, crossings | proved, pass, listed | pass; own equivalence with unknowns strict, pass | signoff-5, equiv-final |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 96.8%, 94.0%; 27 of 30, 19 of 20 | signoff-5 |
 | Size | about 48,000 cells planned | 40,004 at synthesis, 49,264 placed | signoff-5 |
-| Hold cells | | 2,957 (8,150 in signoff-3) | closure record |
+| Hold cells | as few as hold needs | 2,958, 174.5 um2 (8,150 on the layout before the closure) | hold-2 and hold-1, `make hold-report` |
 
 The IR and power figures rest on the typical-only Liberty of the memory macros plus the power that the
 specification gives for IR analysis, so they are estimates, and so is every timing figure on a macro path.
@@ -70,17 +71,22 @@ Open, with what was seen:
   C slot's free bit cleared again inside an open column) changes no output. One control mutant survives
   because sign-off's equivalence proof ran out of time on it, and a separate proof found it equal. The
   reasons are in `runs/mutants.rst`.
-- Hold at FF has 6.2 ps. The hold cells that remain serve mostly scan inputs (1,729 of 2,957), where a
-  chain link, stitched by location, runs between registers behind different clock gates or between gated
-  and ungated registers. Stitching within clock-gate groups was not done.
+- Hold at FF has 6.2 ps, because the repair on the detailed routes aims at +5 ps and sign-off's extraction
+  reads about 1 ps less. The hold cells that remain serve mostly scan inputs (1,729 of 2,958), where a chain
+  link, stitched by location, runs between registers behind different clock gates or between gated and
+  ungated registers. Stitching within clock-gate groups changes the scan netlist, and it was left for a
+  later change with its own shift simulation and equivalence runs.
 - The bench checks forwarding only through the results, since it may not reach inside the design.
-- The hand-off LEF was checked by geometry and read back against the routed pins, not used in a top-level
-  route. The timing models leave out exceptions with -through or -to, and the three SPEF files are one
-  extraction, since the kit has one set of rules.
-- No ATPG was run, so fault coverage of the scan chains is not known.
+- The hand-off LEF was checked by geometry and read back against the routed pins, but not used in a
+  top-level route, since this repository holds no top. The timing models leave out exceptions with -through
+  or -to, because the model writer does not carry them, and the three SPEF files are one extraction, since
+  the kit has one set of rules.
+- No ATPG was run, since the flow has no ATPG step, so fault coverage of the scan chains is not known. The
+  chains are checked by shift simulation only.
 - The DRC deck runs on 75 of the die's 374 windows, as sign-off draws them, and the memory macros are black
   boxes in DRC and LVS because the kit has no layout for them.
-- The static drop was analysed with sign-off's sources on the block's M9 pins, not with the chip's bumps.
+- The static drop was analysed with sign-off's sources on the block's M9 pins, not with the chip's bumps,
+  which the block does not know. Memory timing and power come from typical-only views and are estimates.
 
 ## Using the repository
 
@@ -96,6 +102,7 @@ project's sign-off and is required. The kit and the flow scripts are read where 
 | `make route gds` | clock tree, routing, scripted ECO and the merged GDS |
 | `make views` | the hand-off set: GDS, LEF, timing models of both modes, SDC of each mode, netlist, SPEF of each corner, pin order and rule reports, with the checks that read them back |
 | `make check-rules check-targets` | the three manufacturability rule reports and the targets that sign-off does not measure |
+| `make hold-report` | the hold cells of the final database by endpoint class, with the clock skew of each class |
 | `make ir-map IR_DIR=DIR` | the drop map of a sign-off IR run in DIR (default `build/signoff/spgemm_engine/ir`), as `doc/images/ir_drop.png`; needs matplotlib |
 | `make signoff` | everything from a clean checkout to GDS, the project's own checks, then `signoff run signoff/spgemm_engine.toml` |
 | `make release` | the same prerequisites, then `signoff run signoff/spgemm_engine.toml --release` and the manifest of the hand-off set |

@@ -206,7 +206,8 @@ s_axis_a_tready and s_axis_b_tready are high only while all of these hold:
 
 * the core is out of reset and the configuration has landed since the
   reset (see `Configuration and counters`_),
-* STREAM_EN is 1 in the configuration in force,
+* STREAM_EN is 1 in the configuration in force, or the input is finishing a
+  packet after STREAM_EN = 0 (see `Stopping the inputs`_),
 * the engine has room for the beat.
 
 Each input has an input register and one skid entry, and its tready is
@@ -359,6 +360,94 @@ ERRORS counts at most one per packet. The A bitmap memory holds 64 occupancy
 bitmaps, which is a whole A row, so it never overflows. Rows that fit are only
 held back by tready until room is free.
 
+Stopping the inputs
+-------------------
+
+STREAM_EN = 0 stops each input at its own next packet boundary, so that no
+half-received packet is left in the engine and the sender can be stopped and
+restarted cleanly. Each input counts every beat that it accepts at the port.
+After an accepted beat with tlast = 0 the input is inside a packet, and after
+an accepted beat with tlast = 1 it is between packets. A core reset leaves it
+between packets. The landing cycle is the first clk cycle in which the core's
+copy of CONTROL holds the new value.
+
+* tready in the landing cycle is still decided by the old value, so a beat
+  accepted in that cycle counts like any other and may start a packet.
+* From the cycle after landing, tready in a cycle is high only when tready was
+  low in the cycle before, the input is inside a packet and the engine has
+  room for a beat as `Handshake`_ states. The rest of the packet therefore
+  arrives at no more than every other cycle, because the engine sees tlast
+  only in the cycle after it accepted the beat.
+* An input is closed while STREAM_EN = 0 is in force, tready is low and the
+  input is between packets. It stays closed until STREAM_EN = 1 lands, and
+  tready can rise again in the cycle after that, as for any opening. An input
+  that is between packets when STREAM_EN = 0 lands closes in the cycle after
+  landing, or at once if its tready is already low.
+* Work already taken in goes on and C tiles keep leaving. COUNT_EN is not
+  involved.
+
+The STATUS register shows A_CLOSED and B_CLOSED, and both inputs are stopped
+when it reads 0x3. It comes from the latest snapshot (see `Configuration and
+counters`_), so wait 22 ring_clk periods after the write done of CONTROL
+before you trust a read of STATUS: 10 for the value to land and 12 for a
+snapshot to follow. An input that is closed stays closed until STREAM_EN = 1
+lands, so a later read cannot show a stop that has not happened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - STREAM_EN = 0 lands in the cycle of an accepted tlast beat
+     - The beat ends the packet. tready is low in the next cycle and the input
+       is closed from then on. No beat of the next packet is taken.
+   * - STREAM_EN = 0 lands in the cycle of the next packet's first beat
+     - tready in that cycle was set by STREAM_EN = 1, so the beat is accepted
+       and starts a packet, which runs to its tlast beat before the input
+       closes. A source that must not start a packet after the write has to
+       hold its header back until STATUS shows the input closed.
+   * - The skid entry is full when STREAM_EN = 0 lands
+     - tready stays low until the engine has room, exactly as without the
+       stop. The input then takes the rest of its packet as above and closes
+       after the tlast beat.
+   * - STREAM_EN = 0 during the restart after a core reset
+     - Beats that the input discards while it waits for tuser = 1 still
+       count, so if the first beat accepted after the reset had tlast = 0, the
+       input takes beats up to the next tlast beat and then closes. The
+       discard goes on after STREAM_EN = 1 lands, and the next header with
+       tuser = 1 is still needed. A configuration that lands with STREAM_EN = 0
+       after a core reset keeps both inputs closed from the start.
+   * - A malformed packet
+     - The boundary is the accepted beat with tlast = 1, whatever the header
+       says. A packet with tlast early closes the input at that beat, and one
+       with tlast missing keeps the input open until a beat with tlast = 1
+       arrives (see `Malformed packets and capacity`_).
+   * - STREAM_EN toggled before the boundary
+     - If STREAM_EN = 1 lands before the tlast beat, the input works as if no
+       stop had been asked for, from the cycle after landing. If STREAM_EN = 0
+       lands again later, a new stop starts under the same rules. Values that
+       the configuration handshake skips (see `Configuration and counters`_)
+       never land and have no effect.
+   * - One input inside a packet that the engine holds back for data of the
+       other input, which is already closed
+     - The engine takes a B header only once the whole A row that it pairs
+       with has arrived, and an A header with J > 0 only while fewer than four
+       such rows are resident. An input whose packet waits so cannot reach its
+       tlast beat, and the stop does not complete. STATUS then stays at 0x1 or
+       0x2. Write STREAM_EN = 1, let the sources send the missing data and
+       stop again at a point where every open packet can complete, or apply a
+       core reset.
+   * - Core reset during a stop
+     - The reset drops the stop with everything else in the core, and both
+       inputs are between packets. After the reset the core receives CONTROL
+       from the ring side, so with STREAM_EN = 0 there the inputs stay closed
+       and STATUS reads 0x3 once a snapshot has followed.
+   * - Ring reset during a stop
+     - CONTROL returns to 0x3 and reaches the core again, so the stop is
+       abandoned and the inputs reopen as in `Ring reset alone`_. STATUS reads
+       0 until the first snapshot after the reset.
+
 Registers
 ---------
 
@@ -413,8 +502,11 @@ done.
    * - 0x00
      - ID
      - RO
-     - 0x53470108
-     - Identification
+     - 0x53470208
+     - Identification. Bits 31:16 are 0x5347, bits 15:8 the revision and
+       bits 7:0 the number of lanes (8). Revision 0x01 is release 1.0, which
+       closes the inputs at once, and revision 0x02 is release 1.1, which
+       stops them at packet boundaries.
    * - 0x01
      - CONTROL
      - RW
@@ -431,6 +523,13 @@ done.
      - RO
      - 0
      - CONTROL as in force in the core, from the latest snapshot
+   * - 0x04
+     - STATUS
+     - RO
+     - 0
+     - Bit 0 A_CLOSED and bit 1 B_CLOSED are set while the input is closed
+       (see `Stopping the inputs`_). Other bits read 0. From the latest
+       snapshot
    * - 0x10
      - PRODUCTS
      - RO
@@ -454,7 +553,7 @@ done.
      - Malformed or oversized packets, one per packet
 
 The counters start at 0 on a core reset and wrap. CONFIG_ACTIVE and the four
-counters come from the latest snapshot, so they read 0 after a ring reset
+counters come from the latest snapshot, as does STATUS, so they read 0 after a ring reset
 until the first snapshot has arrived.
 
 Configuration and counters
@@ -479,19 +578,19 @@ reset.
   executes it. CONFIG_ACTIVE shows it once a snapshot has followed.
 
 The counters and the core's configuration travel the other way as one
-130-bit snapshot {CONFIG_ACTIVE[1:0], PRODUCTS, C_TILES, A_ROWS, ERRORS},
+132-bit snapshot {STATUS[1:0], CONFIG_ACTIVE[1:0], PRODUCTS, C_TILES, A_ROWS,
+ERRORS},
 refreshed continuously by the same kind of handshake. CONFIG_ACTIVE crosses as
-its two defined bits, and its other bits read 0. The core loads the snapshot
+its two defined bits, as does STATUS, and their other bits read 0. The core loads the snapshot
 register only while its request and the synchronized acknowledge are both low,
-and never during a core reset. All five values of one snapshot come from the
+and never during a core reset. All six values of one snapshot come from the
 same clk cycle. A ring read returns values that the core held at most 12
 ring_clk periods earlier, so you should wait that long after the last event
 before you read the final counts. Two reads can return values from different
 snapshots.
 
-STREAM_EN = 0 closes both stream inputs as soon as it lands, also inside a
-packet, which then simply pauses. Work already taken in goes on, and C tiles keep
-leaving. COUNT_EN = 0 freezes the four counters.
+STREAM_EN = 0 stops each stream input at its next packet boundary, as
+`Stopping the inputs`_ gives. COUNT_EN = 0 freezes the four counters.
 
 Resets
 ------
@@ -570,7 +669,9 @@ Core reset alone
 * The core asks for the configuration once it has left reset, and the tready
   outputs stay low until it has landed (see `Configuration and counters`_).
 * The counters restart from 0, and CONFIG_ACTIVE reads 0 until the
-  configuration has landed and a snapshot has followed.
+  configuration has landed and a snapshot has followed. Snapshots taken
+  before the configuration has landed show STATUS = 0x3, because the core's
+  copy of CONTROL is 0 while it waits.
 * The ring side keeps running. CONTROL and SCRATCH keep their values and
   messages pass as usual.
 * The reduction bus is not touched.
@@ -583,7 +684,7 @@ Ring reset alone
 * CONTROL and SCRATCH return to their reset values. The master copy is dirty
   after the reset, so the core receives CONTROL = 0x3 again and takes it
   without a core reset. A stream closed by STREAM_EN = 0 therefore reopens.
-* CONFIG_ACTIVE and the counters read 0 until the first snapshot after the
+* CONFIG_ACTIVE, STATUS and the counters read 0 until the first snapshot after the
   reset arrives. They then show the core's counters, which a ring reset does
   not clear.
 * The core keeps working on its streams.

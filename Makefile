@@ -1,6 +1,7 @@
 # SpGEMM engine build
 
 include tools/tools.mk
+include tools/eco.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -244,6 +245,163 @@ RELEASE_REPORT := $(RELEASE_OUT)/report.json
 release: $(SIGNOFF_PREREQUISITES)
 	signoff run $(CONFIG) --release --out $(RELEASE_OUT)
 	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest.csv $(VIEW_FILES) $(RELEASE_REPORT)
+
+# Release 1.1 as an ECO on the 1.0 layout
+# The patches in eco/ are applied to a copy of the sources, so that rtl/ and tb/ keep building release 1.0. The copy
+# also holds the layout, check and ECO scripts, which then find the patched netlist and write the ECO layout in the
+# copy's own build folder. The ECO starts from the release 1.0 database that the stages above build.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_BUILD := $(ECO_SRC)/build
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl))
+ECO_SOURCES := $(ECO_SRC)/applied
+ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
+ECO_PLAN := $(ECO_DIR)/plan.tsv
+ECO_DB := $(ECO_FLOW)/eco.odb
+ECO_DEF := $(ECO_FLOW)/final.def
+ECO_NETLIST := $(ECO_FLOW)/final.v
+ECO_SPEF := $(ECO_FLOW)/final.spef
+ECO_GDS := $(ECO_FLOW)/final.gds
+ECO_ENV := ECO_START_DB=$(abspath build/flow/eco.odb) ECO_START_SCAN=$(abspath build/flow/scan_chains.tsv) \
+	ECO_PLAN=$(abspath $(ECO_PLAN)) $(FLOW_ENV)
+ECO_RUN = $(ECO_ENV) $(PNR_RUN) $(ECO_SRC)/eco/$(1).tcl > $(ECO_FLOW)/eco_$(1).log 2>&1 || \
+	(tail -20 $(ECO_FLOW)/eco_$(1).log; exit 1)
+eco_copy_scripts = mkdir -p $(ECO_SRC) $(ECO_FLOW) && rm -rf $(ECO_SRC)/flow $(ECO_SRC)/scripts $(ECO_SRC)/eco \
+	$(ECO_SRC)/tools && mkdir -p $(ECO_SRC)/tools && cp -r flow scripts eco $(ECO_SRC)/ && cp tools/*.sh tools/synth.tcl $(ECO_SRC)/tools/
+
+.PHONY: eco-sources eco-synth eco-plan eco eco-gds eco-check-rules eco-check-targets eco-equiv eco-scan-shift \
+	eco-four-state eco-views eco-check-abstract eco-bench eco-signoff eco-release
+eco-sources: $(ECO_SOURCES)
+
+$(ECO_SOURCES): $(call stamp,eco_sources,$(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv) design.json \
+		constraints/func.sdc constraints/shift.sdc tools/synth.tcl scripts/eco_design.py)
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/macros $(ECO_SRC)/constraints
+	mkdir -p $(ECO_SRC)/tools
+	cp -r rtl tb macros constraints $(ECO_SRC)/
+	cp tools/synth.tcl $(ECO_SRC)/tools/
+	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $(ECO_DIR)/design.json
+	touch $@
+
+# Synthesis of the patched RTL
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SOURCES)
+	mkdir -p $(ECO_BUILD)/synth
+	($(call SYNTH_RUN_IN,$(ECO_SRC))) 2>&1 | tee $(ECO_BUILD)/synth/synth.log
+	test -s $@ && touch $@
+
+# Changed registers and their logic cones
+eco-plan: $(ECO_PLAN)
+
+$(ECO_PLAN): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(call stamp,eco_plan,tools/eco_diff.sh scripts/eco_cones.py)
+	$(ECO_DIFF_RUN) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DIR)/diff
+	python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --diff $(ECO_DIR)/diff/report.json \
+		--lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' '$(FLOW_HOME)/platforms/asap7/lef/fake*.lef' \
+		--out $@
+
+# ECO stages on the release 1.0 database: import of the cones, repair, routing and fill
+eco: $(ECO_DEF)
+
+$(ECO_FLOW)/eco_import.odb: $(ECO_PLAN) $(FINAL_DEF) $(call stamp,eco_import,eco/config.tcl eco/import.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
+	$(eco_copy_scripts)
+	$(call ECO_RUN,import)
+
+$(ECO_FLOW)/eco_repair.odb: $(ECO_FLOW)/eco_import.odb $(call stamp,eco_repair,eco/config.tcl eco/repair.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
+	$(eco_copy_scripts)
+	$(call ECO_RUN,repair)
+
+$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) &: $(ECO_FLOW)/eco_repair.odb $(call stamp,eco_route,eco/config.tcl eco/route.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
+	$(eco_copy_scripts)
+	$(call ECO_RUN,route)
+
+# GDS and picture of the ECO layout
+eco-gds: $(ECO_GDS)
+
+$(ECO_GDS): $(ECO_DEF) $(call stamp,eco_gds,flow/gds.py)
+	GDS_DEF=$(ECO_DEF) GDS_OUT=$@ klayout -zz -r flow/gds.py > $(ECO_FLOW)/gds.log 2>&1 || (tail -20 $(ECO_FLOW)/gds.log; exit 1)
+
+# Checks of the ECO layout, as for release 1.0
+eco-check-rules: $(ECO_DEF)
+	CHECK_DEF=$(ECO_DEF) CHECK_REPORT_DIR=$(ECO_FLOW)/reports $(PNR_RUN) scripts/check_rules.tcl
+
+eco-check-targets: $(ECO_DEF)
+	CHECK_DEF=$(ECO_DEF) CHECK_SPEF=$(ECO_SPEF) $(PNR_RUN) scripts/check_targets.tcl
+
+eco-equiv: $(ECO_NETLIST)
+	$(ECO_SRC)/$(EQUIV_RUN) $(ECO_NETLIST) final
+
+eco-scan-shift: $(ECO_NETLIST)
+	SCAN_SIM_DIR=$(ECO_DIR)/scan $(SCAN_SHIFT_RUN) $(ECO_NETLIST) $(ECO_FLOW)/scan_chains.tsv
+
+eco-four-state: $(ECO_SOURCES)
+	RTL_DIR=$(ECO_SRC)/rtl OUT_DIR=$(ECO_DIR)/four_state $(FOUR_STATE_RUN)
+
+# Bench of the patched RTL
+eco-bench: $(ECO_SOURCES)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco_bench
+
+# Hand-off views of the ECO layout
+# The views come from the copy's view script, which reads the ECO database. The abstract is checked against the
+# pin order of release 1.0 and its routed pins, since the ECO must leave every pin as it was.
+ECO_VIEW_DIR := $(ECO_DIR)/views
+ECO_VIEW_ABSTRACT := $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP).v $(ECO_VIEW_DIR)/pin_order.csv \
+	$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_$(corner).spef)
+ECO_VIEW_CONSTRAINTS := $(ECO_VIEW_DIR)/$(TOP)_func.sdc $(ECO_VIEW_DIR)/$(TOP)_shift.sdc
+ECO_VIEW_MODELS := $(foreach model,$(VIEW_MODEL_NAMES),$(ECO_VIEW_DIR)/$(TOP)_$(model).lib)
+ECO_VIEW_RULES := $(foreach rule,reserved_tracks clock_trunks cell_padding,$(ECO_VIEW_DIR)/rule_$(rule).rpt)
+ECO_VIEW_GDS := $(ECO_VIEW_DIR)/$(TOP).gds
+ECO_VIEW_FILES := $(ECO_VIEW_GDS) $(ECO_VIEW_ABSTRACT) $(ECO_VIEW_CONSTRAINTS) $(ECO_VIEW_MODELS) $(ECO_VIEW_RULES)
+ECO_VIEW_RUN = VIEW_DIR=$(abspath $(ECO_VIEW_DIR)) $(FLOW_ENV) $(PNR_RUN) $(ECO_SRC)/flow/views.tcl
+
+eco-views: $(ECO_VIEW_FILES) eco-check-abstract
+	mkdir -p $(ECO_VIEW_DIR)/work
+	VIEW_STEP=check VIEW_MODELS="$(VIEW_MODEL_NAMES)" $(ECO_VIEW_RUN) > $(ECO_VIEW_DIR)/work/check.log 2>&1 || \
+		(tail -20 $(ECO_VIEW_DIR)/work/check.log; exit 1)
+	grep 'views:' $(ECO_VIEW_DIR)/work/check.log
+
+$(ECO_VIEW_ABSTRACT) &: $(ECO_DEF) $(call stamp,eco_views,$(VIEW_INPUTS))
+	mkdir -p $(ECO_VIEW_DIR)/work
+	$(eco_copy_scripts)
+	VIEW_STEP=abstract $(ECO_VIEW_RUN) > $(ECO_VIEW_DIR)/work/abstract.log 2>&1 || \
+		(tail -20 $(ECO_VIEW_DIR)/work/abstract.log; exit 1)
+
+$(ECO_VIEW_CONSTRAINTS): $(ECO_VIEW_DIR)/$(TOP)_%.sdc: $(ECO_DEF) $(call stamp,eco_views,$(VIEW_INPUTS))
+	mkdir -p $(ECO_VIEW_DIR)/work
+	VIEW_STEP=constraints VIEW_MODE=$* $(ECO_VIEW_RUN) > $(ECO_VIEW_DIR)/work/constraints_$*.log 2>&1 || \
+		(tail -20 $(ECO_VIEW_DIR)/work/constraints_$*.log; exit 1)
+
+$(ECO_VIEW_MODELS): $(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_DEF) $(call stamp,eco_views,$(VIEW_INPUTS))
+	mkdir -p $(ECO_VIEW_DIR)/work
+	VIEW_STEP=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(call view_corner,$(word 2,$(subst _, ,$*))) \
+		$(ECO_VIEW_RUN) > $(ECO_VIEW_DIR)/work/model_$*.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/work/model_$*.log; exit 1)
+
+$(ECO_VIEW_RULES) &: $(ECO_DEF) $(call stamp,eco_view_rules,flow/config.tcl scripts/check_rules.tcl tools/tools.mk)
+	mkdir -p $(ECO_VIEW_DIR)/work
+	CHECK_DEF=$(ECO_DEF) CHECK_REPORT_DIR=$(ECO_VIEW_DIR) $(PNR_RUN) scripts/check_rules.tcl > $(ECO_VIEW_DIR)/work/check_rules.log 2>&1 || \
+		(tail -20 $(ECO_VIEW_DIR)/work/check_rules.log; exit 1)
+
+$(ECO_VIEW_GDS): $(ECO_GDS)
+	mkdir -p $(ECO_VIEW_DIR)
+	cp $< $@
+
+eco-check-abstract: $(ECO_VIEW_ABSTRACT) $(VIEW_ABSTRACT)
+	mkdir -p $(ECO_VIEW_DIR)/work
+	cmp $(VIEW_DIR)/pin_order.csv $(ECO_VIEW_DIR)/pin_order.csv
+	echo "eco: pin order equal to release 1.0"
+	CHECK_LEF=$(ECO_VIEW_DIR)/$(TOP).lef CHECK_PIN_ORDER=$(VIEW_DIR)/pin_order.csv CHECK_DEF=$(FINAL_DEF) \
+		$(PNR_RUN) scripts/check_abstract.tcl > $(ECO_VIEW_DIR)/work/check_abstract.log 2>&1 || \
+		(grep 'check_abstract:' $(ECO_VIEW_DIR)/work/check_abstract.log || tail -20 $(ECO_VIEW_DIR)/work/check_abstract.log; exit 1)
+	grep 'check_abstract:' $(ECO_VIEW_DIR)/work/check_abstract.log
+
+# Sign-off of the ECO
+ECO_SIGNOFF_PREREQUISITES := eco-gds eco-views eco-check-rules eco-check-targets eco-equiv eco-scan-shift eco-four-state
+
+eco-signoff: $(ECO_SIGNOFF_PREREQUISITES)
+	signoff run $(ECO_CONFIG) --out build/signoff/$(TOP)_eco
 
 # Tool versions
 versions:

@@ -191,7 +191,9 @@ and tready are both high. The engine never makes its tready depend on tvalid
 in the same cycle, and s_axis_a_tready, s_axis_b_tready, m_axis_c_tvalid,
 m_axis_c_tdata, m_axis_c_tuser and m_axis_c_tlast all come straight from
 registers. The input data, valid, last and user ports go straight into
-registers. Of the stream ports, m_axis_c_tready is the only input that reaches
+registers. tvalid and tlast also reach, through a few gates, the register
+behind tready and the register that follows whether the input is inside a
+packet (see `Stopping the inputs`_). Of the stream ports, m_axis_c_tready is the only input that reaches
 logic in the same cycle, because it drives the load of the C output register
 and the read of the beat buffer in front of it.
 
@@ -206,8 +208,8 @@ s_axis_a_tready and s_axis_b_tready are high only while all of these hold:
 
 * the core is out of reset and the configuration has landed since the
   reset (see `Configuration and counters`_),
-* STREAM_EN is 1 in the configuration in force, or the input is finishing a
-  packet after STREAM_EN = 0 (see `Stopping the inputs`_),
+* STREAM_EN is 1 in the configuration in force in the cycle before, or the
+  input is inside a packet (see `Stopping the inputs`_),
 * the engine has room for the beat.
 
 Each input has an input register and one skid entry, and its tready is
@@ -369,29 +371,50 @@ restarted cleanly. Each input counts every beat that it accepts at the port.
 After an accepted beat with tlast = 0 the input is inside a packet, and after
 an accepted beat with tlast = 1 it is between packets. A core reset leaves it
 between packets. The landing cycle is the first clk cycle in which the core's
-copy of CONTROL holds the new value.
+copy of CONTROL holds the new value. It comes at least two ring_clk periods
+after the node executes the write, and at most as late as `Configuration and
+counters`_ gives.
 
 * tready in the landing cycle is still decided by the old value, so a beat
   accepted in that cycle counts like any other and may start a packet.
-* From the cycle after landing, tready in a cycle is high only when tready was
-  low in the cycle before, the input is inside a packet and the engine has
-  room for a beat as `Handshake`_ states. The rest of the packet therefore
-  arrives at no more than every other cycle, because the engine sees tlast
-  only in the cycle after it accepted the beat.
+* From the cycle after landing, tready in a cycle is high exactly when the
+  input is inside a packet, counting every beat accepted before that cycle,
+  and the engine has room for a beat as `Handshake`_ states. The packet
+  therefore goes on at full rate, and tready falls in the cycle after the
+  edge that accepts its tlast beat.
 * An input is closed while STREAM_EN = 0 is in force, tready is low and the
   input is between packets. It stays closed until STREAM_EN = 1 lands, and
   tready can rise again in the cycle after that, as for any opening. An input
-  that is between packets when STREAM_EN = 0 lands closes in the cycle after
-  landing, or at once if its tready is already low.
+  that is between packets when STREAM_EN = 0 lands, and accepts no beat in the
+  landing cycle, is closed from the cycle after landing, or from the landing
+  cycle if its tready is already low there.
 * Work already taken in goes on and C tiles keep leaving. COUNT_EN is not
   involved.
 
 The STATUS register shows A_CLOSED and B_CLOSED, and both inputs are stopped
 when it reads 0x3. It comes from the latest snapshot (see `Configuration and
-counters`_), so wait 22 ring_clk periods after the write done of CONTROL
-before you trust a read of STATUS: 10 for the value to land and 12 for a
-snapshot to follow. An input that is closed stays closed until STREAM_EN = 1
-lands, so a later read cannot show a stop that has not happened.
+counters`_), so count 22 ring_clk periods from the edge that sends the first
+byte of the write done of CONTROL before you trust a read of STATUS: 10 for
+the value to land and 12 for a snapshot to follow. The node sends that byte at
+least six ring_clk edges after it executed the write, which covers the edges
+that metastable synchronizer stages add. An input that is closed stays closed
+until STREAM_EN = 1 lands, so a later read cannot show a stop that has not
+happened.
+
+A stop completes only if every packet that has started can be taken in full
+without more data on the other input. The engine holds an input inside a
+packet in these cases, and each of them ends only when the other input brings
+more data:
+
+* a B header waits until the whole A row that the column pairs with has
+  arrived,
+* an A header with J > 0 waits while four such rows are resident,
+* A occupancy and value beats wait for free A bitmap entries or A value lines,
+  which the resident rows hold until their B columns have been processed.
+
+A B packet also waits for room in the dense B memories, which frees as compute
+beats issue, and so in the end for the C output. A stop therefore needs a C
+sink that keeps taking C beats.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +425,10 @@ lands, so a later read cannot show a stop that has not happened.
    * - STREAM_EN = 0 lands in the cycle of an accepted tlast beat
      - The beat ends the packet. tready is low in the next cycle and the input
        is closed from then on. No beat of the next packet is taken.
+   * - The tlast beat is accepted before the landing cycle
+     - The input is between packets when the value lands. tready in the
+       landing cycle was set by STREAM_EN = 1, so the next packet's first beat
+       may still be accepted there (the next row of this table).
    * - STREAM_EN = 0 lands in the cycle of the next packet's first beat
      - tready in that cycle was set by STREAM_EN = 1, so the beat is accepted
        and starts a packet, which runs to its tlast beat before the input
@@ -433,16 +460,21 @@ lands, so a later read cannot show a stop that has not happened.
        other input, which is already closed
      - The engine takes a B header only once the whole A row that it pairs
        with has arrived, and an A header with J > 0 only while fewer than four
-       such rows are resident. An input whose packet waits so cannot reach its
-       tlast beat, and the stop does not complete. STATUS then stays at 0x1 or
-       0x2. Write STREAM_EN = 1, let the sources send the missing data and
-       stop again at a point where every open packet can complete, or apply a
-       core reset.
+       such rows are resident, and A beats wait for bitmap entries and value
+       lines that resident rows hold. An input whose packet waits so cannot
+       reach its tlast beat, and the stop does not complete. STATUS then stays
+       at 0x1 or 0x2, which you cannot tell from a slow source by STATUS
+       alone. If it has not reached 0x3 when the sources have sent all they
+       hold back for the stop, write STREAM_EN = 1, let the closed input's
+       source send the data that the open packet waits for, and stop again at
+       a row boundary of both streams, where every open packet can complete.
+       A core reset also ends the wait.
    * - Core reset during a stop
      - The reset drops the stop with everything else in the core, and both
        inputs are between packets. After the reset the core receives CONTROL
        from the ring side, so with STREAM_EN = 0 there the inputs stay closed
-       and STATUS reads 0x3 once a snapshot has followed.
+       and STATUS reads 0x3 once a snapshot has followed. Until the first
+       snapshot after the reset, reads return the snapshot from before it.
    * - Ring reset during a stop
      - CONTROL returns to 0x3 and reaches the core again, so the stop is
        abandoned and the inputs reopen as in `Ring reset alone`_. STATUS reads
@@ -669,9 +701,10 @@ Core reset alone
 * The core asks for the configuration once it has left reset, and the tready
   outputs stay low until it has landed (see `Configuration and counters`_).
 * The counters restart from 0, and CONFIG_ACTIVE reads 0 until the
-  configuration has landed and a snapshot has followed. Snapshots taken
-  before the configuration has landed show STATUS = 0x3, because the core's
-  copy of CONTROL is 0 while it waits.
+  configuration has landed and a snapshot has followed. Reads return the
+  snapshot from before the reset until the first snapshot after it. Snapshots
+  taken before the configuration has landed show STATUS = 0x3, because the
+  core's copy of CONTROL is 0 while it waits.
 * The ring side keeps running. CONTROL and SCRATCH keep their values and
   messages pass as usual.
 * The reduction bus is not touched.

@@ -134,7 +134,7 @@ index 823c6e2..9ac12ab 100644
      .col_valid(col_valid),
      .col_rowbuf(col_rowbuf),
 diff --git a/rtl/spgemm_pkg.sv b/rtl/spgemm_pkg.sv
-index c6763a9..77f1610 100644
+index c6763a9..69ebfa3 100644
 --- a/rtl/spgemm_pkg.sv
 +++ b/rtl/spgemm_pkg.sv
 @@ -14,17 +14,19 @@ package spgemm_pkg;
@@ -149,7 +149,7 @@ index c6763a9..77f1610 100644
  
    // Register values
 -  localparam logic [31:0] ID_VALUE = 32'h5347_0108;
-+  localparam logic [31:0] ID_VALUE = 32'h5347_0208;
++  localparam logic [31:0] ID_VALUE = {16'h5347, 8'h02, 8'(LANES)};
    localparam int CONTROL_BITS = 2;
    localparam logic [CONTROL_BITS-1:0] CONTROL_RESET = 2'b11;
    localparam int CONTROL_STREAM_EN = 0;
@@ -159,7 +159,7 @@ index c6763a9..77f1610 100644
    // Tile selection
    function automatic logic [63:0] any_below64(input logic [63:0] bits);
 diff --git a/rtl/stream_input.sv b/rtl/stream_input.sv
-index 1c2dcd5..df61393 100644
+index 1c2dcd5..5779459 100644
 --- a/rtl/stream_input.sv
 +++ b/rtl/stream_input.sv
 @@ -13,6 +13,7 @@ module stream_input #(
@@ -183,8 +183,12 @@ index 1c2dcd5..df61393 100644
      skid_beat_q <= in_beat_q;
    end
  
+-  // Assume a beat arrives whenever ready was high, so ready never depends on tvalid
+-  assign ready_next = cfg_stream_en & cfg_landed & ~(skid_valid_next & (in_hold_next | ready_q));
 +  // Follow the packets taken at the port
-+  assign packet_open = (in_tvalid_q & in_taken_q) ? ~in_beat_q[256] : packet_open_q;
++  // The port's valid and last reach this register and, through it, ready, so that a stop keeps ready up until the
++  // edge that takes the last beat of the packet.
++  assign packet_open = (ready_q & tvalid) ? ~tlast : packet_open_q;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -194,13 +198,10 @@ index 1c2dcd5..df61393 100644
 +    end
 +  end
 +
-   // Assume a beat arrives whenever ready was high, so ready never depends on tvalid
--  assign ready_next = cfg_stream_en & cfg_landed & ~(skid_valid_next & (in_hold_next | ready_q));
-+  // With STREAM_EN low, ready stays up only inside a packet and only every other cycle, because the last beat of
-+  // the packet is seen a cycle after it is taken.
-+  assign ready_next = cfg_landed & ~(skid_valid_next & (in_hold_next | ready_q))
-+                    & (cfg_stream_en | (packet_open & ~ready_q));
-+  assign closed = ~cfg_stream_en & ~packet_open & ~ready_q;
++  // Assume a beat arrives whenever ready was high
++  // Only a stop reads the port's valid, and only for the ready of the next cycle.
++  assign ready_next = cfg_landed & ~(skid_valid_next & (in_hold_next | ready_q)) & (cfg_stream_en | packet_open);
++  assign closed = ~cfg_stream_en & ~packet_open_q & ~ready_q;
  
    always_ff @(posedge clk) begin
      if (rst_early | rst) begin

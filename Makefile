@@ -37,7 +37,7 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: gds check-rules check-targets hold-report ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff release versions clean
+.PHONY: gds layout-picture supply-picture check-rules check-targets hold-report ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff release versions clean
 
 # Test cases
 cases:
@@ -118,6 +118,19 @@ $(FINAL_GDS): $(FINAL_DEF) $(call stamp,gds,flow/gds.py)
 
 build/flow/final.png: $(FINAL_DEF) $(call stamp,picture_final,flow/config.tcl flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=final openroad -gui -exit flow/picture.tcl > build/flow/picture_final.log 2>&1 || (tail -20 build/flow/picture_final.log; exit 1)
+
+# README pictures
+# doc/images/layout.png and doc/images/supply_grid.png are committed files that only these targets write. Both are
+# drawn by flow/picture.tcl from the final DEF, with the palette cut by ImageMagick.
+layout-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=layout FLOW_PICTURE_FILE=doc/images/layout.png \
+		openroad -gui -exit flow/picture.tcl > build/flow/picture_layout.log 2>&1 || (tail -20 build/flow/picture_layout.log; exit 1)
+	grep 'picture:' build/flow/picture_layout.log
+
+supply-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=supply FLOW_PICTURE_FILE=doc/images/supply_grid.png \
+		openroad -gui -exit flow/picture.tcl > build/flow/picture_supply.log 2>&1 || (tail -20 build/flow/picture_supply.log; exit 1)
+	grep 'picture:' build/flow/picture_supply.log
 
 # Manufacturability rule reports on the routed layout
 check-rules: $(FINAL_DEF)

@@ -8,7 +8,11 @@ passes through the block in exactly two register stages, and a register ring on 
 carries the configuration and counters. The block is flat on ASAP7, with 14 SRAM macros, timed at 900 MHz at
 SS 0.63 V 100 C.
 
-![Routed layout of run signoff-5, equal to that of release-1.0](doc/images/routed.png)
+![Final layout of run signoff-5 with the 14 macros labelled by role](doc/images/layout.png)
+
+*The final layout of run `signoff-5`, which is also that of `release-1.0`, drawn from its final DEF by
+`make layout-picture`. The signal wires on M2 to M7 are shown, horizontal layers in blue and vertical ones in
+brown, and the supply is left out. The standard cells fill the rows between the macros.*
 
 **Status.** Release 1.0. `make release` on a fresh clone of commit 39a6fc4 rebuilt everything from the RTL,
 wrote the hand-off views and their manifest, and gave SIGNOFF PASS under the release bars (29 checks passed, 5
@@ -54,6 +58,20 @@ specification gives for IR analysis, so they are estimates, and so is every timi
 
 ![Static drop](doc/images/ir_drop.png)
 
+## Power grid
+
+The grid has M1 and M2 rails on the rows, a VDD and VSS strap pair on M5 every 2.56 um that also joins the macros'
+M4 supply pins, bundles of two 0.12 um straps on M8 every 5.12 um, and 1.6 um straps on M9 every 10.24 um. Each M5
+to M8 riser is a single via on each level, centred between two reserved tracks, and the grid has no M6 or M7
+straps. M8 and M9 are the block's supply pins, and your grid must join the M9 straps. The plan derives the pitches
+from the drop at the bank 1 accumulators (SpGEMM engine plan, section Power grid), and the Integration notes give
+the pins as the LEF shows them.
+
+![M8 and M9 supply straps of run signoff-5](doc/images/supply_grid.png)
+
+*The M8 (horizontal) and M9 (vertical) straps of VDD and VSS on the final layout of run `signoff-5`, drawn by
+`make supply-picture`. The M5 straps and the rails are too fine to show at this scale.*
+
 ## What is closed and what is open
 
 Closed: the full RTL of every unit with the project's own macro models, the reference model and its
@@ -92,9 +110,10 @@ Open, with what was seen:
 
 You need the tools of the ASAP7 flow installed as `tools/README.rst` lists them (synthesis, place-and-route,
 simulation and equivalence, each reached only through `tools/tools.mk`), OpenROAD and KLayout for the
-pictures and the GDS merge, Verilator, Python 3 with pytest, and the `signoff` command, which is the
-project's sign-off and is required. The kit and the flow scripts are read where they are installed
-(`$FLOW_HOME/platforms/asap7`); nothing of them is copied here.
+pictures and the GDS merge, ImageMagick (`magick`) for the palette of the layout pictures on this page,
+Verilator, Python 3 with pytest, and the `signoff` command, which is the project's sign-off and is required.
+The kit and the flow scripts are read where they are installed (`$FLOW_HOME/platforms/asap7`); nothing of them is
+copied here.
 
 | Command | What it does |
 |---|---|
@@ -103,6 +122,7 @@ project's sign-off and is required. The kit and the flow scripts are read where 
 | `make views` | the hand-off set: GDS, LEF, timing models of both modes, SDC of each mode, netlist, SPEF of each corner, pin order and rule reports, with the checks that read them back |
 | `make check-rules check-targets` | the three manufacturability rule reports and the targets that sign-off does not measure |
 | `make hold-report` | the hold cells of the final database by endpoint class, with the clock skew of each class |
+| `make layout-picture supply-picture` | the two layout pictures of this page, `doc/images/layout.png` and `doc/images/supply_grid.png`, redrawn from the final DEF |
 | `make ir-map IR_DIR=DIR` | the drop map of a sign-off IR run in DIR (default `build/signoff/spgemm_engine/ir`), as `doc/images/ir_drop.png`; needs matplotlib |
 | `make signoff` | everything from a clean checkout to GDS, the project's own checks, then `signoff run signoff/spgemm_engine.toml` |
 | `make release` | the same prerequisites, then `signoff run signoff/spgemm_engine.toml --release` and the manifest of the hand-off set |

@@ -225,7 +225,7 @@ early: $(PLACE_DEF)
 	signoff run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/early
 
 # Continuous integration
-ci: model-test bench four-state place check-floorplan scan-shift equiv early
+ci: model-test bench four-state place check-floorplan scan-shift equiv early eco-ci
 
 # Equivalence of the routed netlist
 equiv-final: $(FINAL_NETLIST)
@@ -244,10 +244,13 @@ scan-shift-final: $(FINAL_NETLIST)
 	$(SCAN_SHIFT_RUN) $(FINAL_NETLIST)
 
 # Full sign-off
+# Release 1.0 and the release 1.1 ECO on its database are signed off in turn, each with its own configuration.
 SIGNOFF_PREREQUISITES := ci gds views check-rules check-targets equiv-final scan-shift-final
+ECO_SIGNOFF_PREREQUISITES := eco-gds eco-views eco-check-rules eco-check-targets eco-equiv eco-scan-shift eco-four-state
 
-signoff: $(SIGNOFF_PREREQUISITES)
+signoff: $(SIGNOFF_PREREQUISITES) $(ECO_SIGNOFF_PREREQUISITES)
 	signoff run $(CONFIG)
+	signoff run $(ECO_CONFIG) --out build/signoff/$(TOP)_eco
 
 # Release
 # The release bars run every check of a sign-off and fail on any open item, so no plain run is needed first. The
@@ -255,9 +258,15 @@ signoff: $(SIGNOFF_PREREQUISITES)
 RELEASE_OUT := build/signoff/release
 RELEASE_REPORT := $(RELEASE_OUT)/report.json
 
-release: $(SIGNOFF_PREREQUISITES)
+ECO_RELEASE_OUT := build/signoff/release_eco
+ECO_RELEASE_REPORT := $(ECO_RELEASE_OUT)/report.json
+
+release: $(SIGNOFF_PREREQUISITES) $(ECO_SIGNOFF_PREREQUISITES)
 	signoff run $(CONFIG) --release --out $(RELEASE_OUT)
-	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest.csv $(VIEW_FILES) $(RELEASE_REPORT)
+	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest-1.0.csv $(VIEW_FILES) $(RELEASE_REPORT)
+	signoff run $(ECO_CONFIG) --release --out $(ECO_RELEASE_OUT)
+	python3 scripts/manifest.py --report $(ECO_RELEASE_REPORT) --out build/release/manifest.csv $(ECO_VIEW_FILES) \
+		$(ECO_RELEASE_REPORT)
 
 # Release 1.1 as an ECO on the 1.0 layout
 # The patches in eco/ are applied to a copy of the sources, so that rtl/ and tb/ keep building release 1.0. The copy
@@ -286,7 +295,7 @@ eco_copy_scripts = mkdir -p $(ECO_SRC) $(ECO_FLOW) && rm -rf $(ECO_SRC)/flow $(E
 	$(ECO_SRC)/tools && mkdir -p $(ECO_SRC)/tools && cp -r flow scripts eco $(ECO_SRC)/ && cp tools/*.sh tools/synth.tcl $(ECO_SRC)/tools/
 
 .PHONY: eco-sources eco-synth eco-plan eco eco-gds eco-check-rules eco-check-targets eco-equiv eco-scan-shift \
-	eco-four-state eco-views eco-check-abstract eco-bench eco-signoff eco-release
+	eco-four-state eco-views eco-check-abstract eco-bench eco-signoff eco-ci eco-layout-picture
 eco-sources: $(ECO_SOURCES)
 
 $(ECO_SOURCES): $(call stamp,eco_sources,$(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv) design.json \
@@ -410,11 +419,18 @@ eco-check-abstract: $(ECO_VIEW_ABSTRACT) $(VIEW_ABSTRACT)
 		(grep 'check_abstract:' $(ECO_VIEW_DIR)/work/check_abstract.log || tail -20 $(ECO_VIEW_DIR)/work/check_abstract.log; exit 1)
 	grep 'check_abstract:' $(ECO_VIEW_DIR)/work/check_abstract.log
 
-# Sign-off of the ECO
-ECO_SIGNOFF_PREREQUISITES := eco-gds eco-views eco-check-rules eco-check-targets eco-equiv eco-scan-shift eco-four-state
+# README picture of the ECO layout
+eco-layout-picture: $(ECO_DEF)
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=layout FLOW_PICTURE_DEF=$(ECO_DEF) FLOW_PICTURE_FILE=doc/images/layout.png \
+		openroad -gui -exit flow/picture.tcl > $(ECO_FLOW)/picture_layout.log 2>&1 || (tail -20 $(ECO_FLOW)/picture_layout.log; exit 1)
+	grep 'picture:' $(ECO_FLOW)/picture_layout.log
 
+# Sign-off of the ECO alone, and its bench check in CI
 eco-signoff: $(ECO_SIGNOFF_PREREQUISITES)
 	signoff run $(ECO_CONFIG) --out build/signoff/$(TOP)_eco
+
+eco-ci: $(ECO_SOURCES)
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/eco_ci
 
 # Tool versions
 versions:

@@ -56,6 +56,13 @@ proc find_master {name} {
   return $master
 }
 
+# Write a netlist name as the database holds it
+# The database keeps the escape of brackets that are part of a flattened name, so that no reader of the DEF takes
+# them for a bus index.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -84,7 +91,7 @@ foreach entry $plan_registers {
     exit 1
   }
   set sibling [find_inst $sibling_name]
-  set inst [odb::dbInst_create $block [find_master $master_name] $name]
+  set inst [odb::dbInst_create $block [find_master $master_name] [db_name $name]]
   lappend new_cells $inst
   foreach pin {CLK SE} {
     set net [[$sibling findITerm $pin] getNet]
@@ -123,10 +130,33 @@ proc plan_net {kind name pin} {
         puts "eco: no port $name"
         exit 1
       }
-      return [$bterm getNet]
+      return [port_buffer_net [$bterm getNet]]
     }
   }
   puts "eco: unknown net kind $kind"
+  exit 1
+}
+
+# Take an input port behind its port buffer
+# Every input port drives one buffer in the start layout, and new logic joins the buffer's output like the rest.
+proc port_buffer_net {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    puts "eco: port net [$net getName] has [llength $loads] loads, not one port buffer"
+    exit 1
+  }
+  set buffer [[lindex $loads 0] getInst]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  puts "eco: [$buffer getName] on port net [$net getName] has no output"
   exit 1
 }
 

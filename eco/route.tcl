@@ -22,23 +22,10 @@ proc report_scenes {stage file_name} {
   close $channel
 }
 
-# Route the open nets in detail
-# The release 1.0 routing stage leaves M6 as the lowest layer in the design, so M1 is given again.
-set start [clock seconds]
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
-puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
-
-# Bring the clock trunks back up to M6 and M7
-set trunk_nets {}
-foreach net [clock_trunk_nets] {
-  if {[$net getWire] ne "NULL"} {
-    lappend trunk_nets $net
-  }
-}
-clear_trunk_detours $trunk_nets 5 $report_dir/eco_drc.rpt eco
-
 # Put back the release 1.0 fill that the change leaves free
-# A filler goes back under its own name where no new cell covers its sites, and new fill takes the rest.
+# A filler goes back under its own name where no new cell covers its sites, before the router runs, since the
+# decap cells among them hold M1 shapes that a wire laid in their empty sites would short. New fill takes the
+# rest, the sites of the swept cells included.
 set new_boxes [dict create]
 foreach file_name [list $changes_file $repair_changes_file] {
   set channel [open $file_name]
@@ -80,6 +67,22 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "eco: $restored fillers put back, $dropped covered by the change"
 filler_placement -prefix $eco_filler_prefix $filler_masters
+
+# Route the open nets in detail
+# The release 1.0 routing stage leaves M6 as the lowest layer in the design, so M1 is given again.
+set start [clock seconds]
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+
+# Bring the clock trunks back up to M6 and M7
+set trunk_nets {}
+foreach net [clock_trunk_nets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend trunk_nets $net
+  }
+}
+clear_trunk_detours $trunk_nets 5 $report_dir/eco_drc.rpt eco
+
 global_connect
 check_placement -verbose
 

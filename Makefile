@@ -302,10 +302,10 @@ $(ECO_SOURCES): $(call stamp,eco_sources,$(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $
 		constraints/func.sdc constraints/shift.sdc tools/synth.tcl scripts/eco_design.py)
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/macros $(ECO_SRC)/constraints
 	mkdir -p $(ECO_SRC)/tools
-	cp -r rtl tb macros constraints $(ECO_SRC)/
+	cp -r rtl tb macros constraints design.json $(ECO_SRC)/
 	cp tools/synth.tcl $(ECO_SRC)/tools/
 	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
-	python3 scripts/eco_design.py design.json $(ECO_SRC) > $(ECO_DIR)/design.json
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json
 	touch $@
 
 # Synthesis of the patched RTL

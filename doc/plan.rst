@@ -324,7 +324,8 @@ through a reset of either side.
 
 The only crossings are the configuration handshake into the core, the
 snapshot handshake out of it and the two reset synchronizers. CONTROL crosses
-as its two defined bits, so the snapshot register is 130 bits wide. The reset
+as its two defined bits, so the snapshot register is 130 bits wide in release
+1.0 and 132 bits in release 1.1, which adds the two bits of STATUS. The reset
 lengths, what a reset of one domain does to the other, and the restart marker
 on the streams are given in the Interface specification, Resets. In test mode
 the synchronizers pass the pins through.
@@ -788,3 +789,44 @@ value in every case, and a review of the repository merged the input skid and
 head logic of the two ingest units into stream_input and the two 256x128 SRAM
 wrappers into sram_256x128. Neither alters the architecture, and the RTL now
 synthesizes to 40,004 cells (run synth-2, in the closure record of runs/).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 stops each stream input at its next packet boundary when
+STREAM_EN = 0 lands, and adds the STATUS register and ID revision 0x02
+(Interface specification, Stopping the inputs). The change was asked for after
+release 1.0, so it is built as an ECO on the release 1.0 database. rtl/, tb/
+and the layout scripts stay as they are, and ``make`` still rebuilds release
+1.0 from them.
+
+The RTL change and the bench change are patches in eco/, which ``make
+eco-sources`` applies to a copy of the sources under build/eco/src. The copy
+is synthesized with the same script, and an equivalence run of the two
+synthesized netlists, register by register, names the registers whose logic
+changed. The changed registers are the tready registers of both inputs and
+four bits of the ring node's message register, and six registers are new: the
+packet register of each input and the two STATUS bits on each side of the
+snapshot crossing. The ECO stages in eco/ then work on the release 1.0
+database, with every 1.0 cell held in place.
+
+* import copies the logic cone of each changed or new register input from the
+  patched netlist, back to registers, macros and port buffers, creates the new
+  registers as scan flops on the clock leaf net of a register with the same
+  clock, moves each changed input onto its new cone, sweeps the old logic
+  that then drives nothing, stitches each new register into the chain of its
+  clock neighbour right after it, and legalizes the new cells alone.
+* repair fixes slew, setup and hold with the 1.0 cells locked and held, so
+  that it can only add cells and size its own.
+* route puts back the 1.0 fill where no new cell stands, fills the rest,
+  routes the open nets and brings the clock trunks back to M6 and M7.
+
+The ECO's sign-off configuration has the same limits, a frozen table that
+keeps the ports, pins, pin order, outline, clock tree and placement of the
+1.0 final layout, and the ECO's own goals: no 1.0 cell moved and at most 400
+cells added. The new registers are the only added clock sinks and the swept
+cells the only removed ones, and both are listed under the frozen table's
+exceptions. The chains that take new registers are chain 2, 12 and 14 on clk
+(724 flops in chain 12, 723 in chains 2 and 14) and chain 16 on ring_clk (250
+flops). The record of the ECO is in runs/.
+

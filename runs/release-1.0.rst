@@ -96,7 +96,9 @@ Not run or not complete
   netlists.
 - No top-level route of the abstract, and no comparison of the timing models with flat timing inside a top.
 - Sign-off's RTL check proved 38,253 compare points less 254 in the ingest units' ones counters, which rest
-  on 20,000 random cycles. The project's own equivalence of the routed netlist with the RTL is a full proof
-  with unknowns strict.
+  on 20,000 random cycles. The count moves from run to run with the proof's time limits: a make signoff of
+  commit ff2a5af from a clean checkout on another machine left 426 points to the random cycles, among them
+  u_acc_ctrl.drain_written_stage[0] and the ingest ones counters. Both runs passed the check. The project's
+  own equivalence of the routed netlist with the RTL is a full proof with unknowns strict.
 - The DRC deck ran on 75 of the die's 374 windows, and the memory macros are black boxes in DRC and LVS.
 - Memory timing and power come from typical-only views, so macro paths, power and drop are estimates.

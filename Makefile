@@ -246,7 +246,8 @@ scan-shift-final: $(FINAL_NETLIST)
 # Full sign-off
 # Release 1.0 and the release 1.1 ECO on its database are signed off in turn, each with its own configuration.
 SIGNOFF_PREREQUISITES := ci gds views check-rules check-targets equiv-final scan-shift-final
-ECO_SIGNOFF_PREREQUISITES := eco-gds eco-views eco-check-rules eco-check-targets eco-equiv eco-scan-shift eco-four-state
+ECO_SIGNOFF_PREREQUISITES := eco-gds eco-views eco-check-rules eco-check-targets eco-equiv eco-scan-shift eco-four-state \
+	eco-report
 
 signoff: $(SIGNOFF_PREREQUISITES) $(ECO_SIGNOFF_PREREQUISITES)
 	signoff run $(CONFIG)
@@ -295,7 +296,7 @@ eco_copy_scripts = mkdir -p $(ECO_SRC) $(ECO_FLOW) && rm -rf $(ECO_SRC)/flow $(E
 	$(ECO_SRC)/tools && mkdir -p $(ECO_SRC)/tools && cp -r flow scripts eco $(ECO_SRC)/ && cp tools/*.sh tools/synth.tcl $(ECO_SRC)/tools/
 
 .PHONY: eco-sources eco-synth eco-plan eco eco-gds eco-check-rules eco-check-targets eco-equiv eco-scan-shift \
-	eco-four-state eco-views eco-check-abstract eco-bench eco-signoff eco-ci eco-layout-picture
+	eco-four-state eco-views eco-check-abstract eco-bench eco-signoff eco-ci eco-layout-picture eco-report
 eco-sources: $(ECO_SOURCES)
 
 $(ECO_SOURCES): $(call stamp,eco_sources,$(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv) design.json \
@@ -339,6 +340,12 @@ $(ECO_FLOW)/eco_repair.odb: $(ECO_FLOW)/eco_import.odb $(call stamp,eco_repair,e
 $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) &: $(ECO_FLOW)/eco_repair.odb $(call stamp,eco_route,eco/config.tcl eco/route.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
 	$(eco_copy_scripts)
 	$(call ECO_RUN,route)
+
+# Timing at the register inputs that the ECO rebuilt
+eco-report: $(ECO_DB)
+	$(eco_copy_scripts)
+	$(call ECO_RUN,report)
+	grep '^eco_report:' $(ECO_FLOW)/eco_report.log
 
 # GDS and picture of the ECO layout
 eco-gds: $(ECO_GDS)

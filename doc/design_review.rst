@@ -201,3 +201,117 @@ shows it holds. Bench runs are named by their plusargs.
      - +test=both_resets +seed=6, with core resets in steps across counter
        snapshot transfers and every counter read checked against a whole
        snapshot
+
+Review of the stream stop
+-------------------------
+
+Release 1.1 changes the interface: STREAM_EN = 0 stops each stream input at its
+next packet boundary (Interface specification, Stopping the inputs). The
+change was reviewed like the plan, against the requirements, the
+specification and the RTL change, by working the cases of the table in
+Stopping the inputs through both, with a unit testbench of stream_input
+(200,000 random cycles in three pop rates) and the project bench with one
+added stop scenario. The fixes are in the specification and in the RTL and
+bench patches of eco/, and the last column names the run of the patched bench
+or the flow run that shows each. Eight runs of the patched bench go on, after
+their own test and both resets, with one stop scenario each (+stop=NAME).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A stop hung for good while one input waited inside a packet for data
+       of the other, closed input. Beyond the two header waits that the
+       specification listed, A occupancy and value beats wait for bitmap
+       entries and value lines that resident rows hold until their B columns
+       arrive (workload with B paused after column 1: STATUS stayed 0x2).
+     - serious
+     - The specification lists every hold, says that the stop then does not
+       complete, that STATUS stays at 0x1 or 0x2, and how software resumes.
+       A stop that needs no data from the other input completes. The engine
+       keeps one STREAM_EN for both inputs, as the change asks.
+     - +test=core_reset +seed=4 +stop=held (STATUS 0x1, then 0x2, and
+       STREAM_EN = 1 completes the work)
+   * - S2
+     - With tready pulsed every other cycle while a stop waited for tlast,
+       tready fell inside the packet, which the change forbids.
+     - serious
+     - tvalid and tlast reach the packet register and the tready register
+       through a few gates, so tready stays up to the edge that takes the
+       tlast beat. tready itself is still a register, and the port budget of
+       the stream inputs holds (sign-off timing of the ECO layout).
+     - +test=backpressure +seed=1 +stop=boundary (tready every cycle inside
+       the packet, tlast taken as offered), port monitor in every run,
+       sign-off timing of run signoff-eco-3
+   * - S3
+     - The bench still checked release 1.0: ID 0x53470108 and no beat
+       while STREAM_EN = 0, so four runs failed on the patched RTL, and no run
+       covered STATUS or a stop case.
+     - serious
+     - The bench patch in eco/ checks the new ID and STATUS, and adds a run
+       for each case of the table with a port monitor in every run.
+     - the 12 runs of the patched bench, run signoff-eco-3
+   * - S4
+     - The ECO clause of the requirements was not met: no patch applied to a
+       copy, no ECO configuration and no script on the routed database.
+     - serious
+     - make eco applies the patches to a copy, and the ECO stages and their
+       sign-off configuration with a frozen table follow.
+     - runs stop-2 and signoff-eco-3
+   * - S5
+     - The Handshake conditions and the closing rule contradicted the
+       landing-cycle rule when the input accepts a first beat in the landing
+       cycle.
+     - minor
+     - Both now name the cycle before the landing and the beat accepted in
+       the landing cycle.
+     - +test=backpressure +seed=1 +stop=boundary (header in the landing
+       cycle, tlast before it)
+   * - S6
+     - The landing cycle is inside the design, and the specification gave
+       only its latest time, so a bench could not decide which packet is the
+       last one taken.
+     - minor
+     - The specification gives the earliest landing (two ring_clk periods
+       after the node executes the write) and the latest, and the bench
+       accepts a close at any tlast in that window.
+     - +test=backpressure +seed=1 +stop=boundary (landing 2 to 10 ring_clk
+       periods after the write executes)
+   * - S7
+     - "tready is high only when" read as a bound, not as the exact rule.
+     - minor
+     - The rule now says "exactly when" with the room of Handshake.
+     - +stop=boundary, +stop=skid and +stop=toggle runs (full rate after
+       the landing)
+   * - S8
+     - After a core reset, reads return the snapshot from before it until a
+       new snapshot arrives, and STATUS reads 0x3 while the core waits for its
+       configuration. The specification said neither.
+     - minor
+     - Both are in Core reset alone and in the table.
+     - +test=core_reset +seed=10 +stop=core_reset, +test=config_cut +seed=8
+       (STATUS 0x3 while the core waits)
+   * - S9
+     - The 22-period wait for STATUS named no reference point and left out
+       the edges that metastable synchronizer stages add.
+     - minor
+     - It counts from the edge that sends the first byte of the write done,
+       at least six ring_clk edges after the write executes.
+     - every stop run, which reads STATUS 22 ring_clk periods after the
+       write done
+   * - S10
+     - The ID's lane field was a literal rather than LANES, and a driver
+       that compares the whole ID rejects release 1.1. A stop also needs a C
+       sink that keeps taking beats, and a ring reset abandons a stop.
+     - note
+     - ID_VALUE takes LANES. The specification and the integration notes
+       say to compare bits 31:16, that a stop needs the C sink and that a
+       ring reset reopens the inputs.
+     - ID read in every run, +test=ring_reset +seed=5 +stop=ring_reset (a
+       ring reset abandons the stop)

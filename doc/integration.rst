@@ -7,6 +7,28 @@ at 1,111 ps in functional mode (func) and 10 ns in scan shift mode (shift), and 
 10 ns in both. This page tells you what the top level must provide and what it receives. The ports, packet
 formats, register map and reset rules are in the Interface specification.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is an ECO on the release 1.0 layout, which adds a stop of the stream inputs at packet boundaries
+(Interface specification, Stopping the inputs). For the top level it changes the following, and nothing else.
+
+* The outline, every pin (name, layer, shape, position and order), the supply pins and the reserved tracks
+  are those of release 1.0. ``make eco-check-abstract`` compares the release 1.1 abstract with the 1.0 pin
+  order and the 1.0 routed pins, so a top built on the 1.0 LEF needs no change of floorplan or routing.
+* The timing models change only where the new logic reaches a port. s_axis_a_tvalid, s_axis_a_tlast,
+  s_axis_b_tvalid and s_axis_b_tlast now also feed the tready registers, through the port buffers that they
+  had before, and the port budgets are unchanged. Take the 1.1 models (run signoff-eco-3).
+* The ID register reads 0x53470208 (revision 0x02), and a STATUS register at 0x04 shows which inputs are
+  closed. Identify the engine by bits 31:16, because a driver that compares the whole ID rejects 1.1.
+* A stop completes only while the C output keeps taking beats and when no packet waits for data of the
+  other input. A ring reset sets CONTROL back to 0x3 and so abandons a stop.
+* Chains 2 and 14 are one flop longer (723) and chain 12 two flops longer (724), and chain 16 on ring_clk
+  now has 250 flops. Shift patterns for the chains must use the new lengths.
+
+``make release`` writes the 1.1 set into ``build/eco/views/`` with ``build/release/manifest.csv``, and the 1.0 set
+into ``build/views/`` with ``build/release/manifest-1.0.csv``. ``make views`` still builds the 1.0 set alone.
+
 Hand-off views
 --------------
 
@@ -174,13 +196,16 @@ The 17 chains run from scan_in[n] to scan_out[n]. Every scan flop has only an in
 odd length inverts from end to end. The lengths below are those of the routed netlist, which the scan shift
 simulation of ``make release`` checks by shifting a single one through each chain (run release-1.0).
 
-=======  ==========  =====  ============
-Chain    Clock       Flops  Inverts
-=======  ==========  =====  ============
-0        clk         723    yes
-1 to 15  clk         722    no
-16       ring_clk    248    no
-=======  ==========  =====  ============
+=============  ==========  ===========  ===========  ============
+Chain          Clock       Flops, 1.0   Flops, 1.1   Inverts
+=============  ==========  ===========  ===========  ============
+0              clk         723          723          yes
+2              clk         722          723          1.0 no, 1.1 yes
+12             clk         722          724          no
+14             clk         722          723          1.0 no, 1.1 yes
+other 1 to 15  clk         722          722          no
+16             ring_clk    248          250          no
+=============  ==========  ===========  ===========  ============
 
 No ATPG has been run, so the fault coverage of the chains is not known.
 

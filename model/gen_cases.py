@@ -528,6 +528,52 @@ def case_b_ahead(seed):
     return a_beats, b_beats
 
 
+# Short packets for stopping the inputs at packet boundaries
+
+def case_stream_stop(seed):
+    rng = random.Random(seed)
+    a_beats = []
+    b_beats = []
+
+    def tiles():
+        return {k: tile_with_count(rng, rng.randint(17, 40)) for k in rng.sample(range(6), 3)}
+
+    # Row 0 pairs with twelve columns, rows 1 to 12 take none, rows 13 to 18 take one each
+    a_beats += model.build_a_packet(0, 12, tiles())
+    for j in range(12):
+        b_beats += model.build_b_packet(j, tiles())
+    for i in range(1, 13):
+        a_beats += model.build_a_packet(i, 0, tiles())
+    for i in range(13, 19):
+        a_beats += model.build_a_packet(i, 1, tiles())
+        b_beats += model.build_b_packet(i - 1, tiles())
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
+# Tile pointer writes while the issue reads pointers
+
+def case_pointer_race(seed):
+    rng = random.Random(seed)
+    a_beats = []
+    b_beats = []
+
+    # Rows 0 to 3 keep the issue reading a pointer for every one of their twelve matching tiles
+    for i in range(4):
+        a_beats += model.build_a_packet(i, 1, {k: tile_with_count(rng, 4) for k in range(12)})
+        b_beats += model.build_b_packet(i, {k: tile_with_count(rng, 8) for k in range(12)})
+
+    # Rows 4 to 7 arrive as rows retire, with a pointer write every two beats, and every tile matches
+    for i in range(4, 8):
+        ks = sorted(rng.sample(range(64), 48))
+        a_beats += model.build_a_packet(i, 1, {k: tile_with_count(rng, rng.randint(1, 3)) for k in ks})
+        b_beats += model.build_b_packet(i, {k: tile_with_count(rng, 4) for k in ks})
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
 CASES = [
     ("workload", 1, case_workload),
     ("dense", 2, case_dense),
@@ -541,6 +587,8 @@ CASES = [
     ("fp_align", 10, case_fp_align),
     ("fp_round_overflow", 11, case_fp_round_overflow),
     ("b_ahead", 12, case_b_ahead),
+    ("stream_stop", 13, case_stream_stop),
+    ("pointer_race", 14, case_pointer_race),
 ]
 
 

@@ -6,43 +6,48 @@ from the flow's own timing unless the row says sign-off. Area is the standard-ce
 fill and macros, or the design area where the row says so. runs/signoff.csv holds the figures that the
 sign-off command's record check compares, written by `signoff run --record`.
 
-===========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
-Run          Commit     Stage reached         WNS (ps)    TNS (ps)  Hold (ps)  Overflow      DRC    Area (um2)        Record
-===========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
-synth-1      working    synthesis             +3.6        0         n/a        n/a           n/a    6,070             synth-first.rst
-place-1      working    placement             -67.7       -89.1     n/a        none          n/a    n/a               place-trials.rst
-place-2      working    placement             -78.9       -6,072    n/a        none          n/a    n/a               place-trials.rst
-place-3      working    placement             +35.6       0         n/a        none          n/a    n/a               place-trials.rst
-place-4      working    placement             -48.4       -62.1     n/a        none          n/a    n/a               place-trials.rst
-place-5      working    placement             +35.1       0         n/a        none          n/a    n/a               place-trials.rst
-place-6      working    placement             +43.1       0         +5.1 (SS)  none          n/a    17,331 (design)   place-trials.rst
-ci-1         542f3be    global placement      0 (met)     0         n/a        none          n/a    17,341 (design)   this table
-route-1      working    detailed route        +48.1       0         +8.5       none          0      18,370 (design)   route-first.rst
-signoff-1    d494369    sign-off, FAIL        +85.5 (so)  0         +8.7 (so)  none          0      8,436             signoff-first.rst
-signoff-2    5c7a7aa    sign-off, FAIL        +72.2 (so)  0         +6.5 (so)  none          0      8,354             signoff-first.rst
-eco-1        c578cce    ECO after routing     +28.1       0         +12.6      none          0      n/a               eco-first.rst
-signoff-3    c578cce    sign-off, PASS        +36.2 (so)  0         +7.9 (so)  none          0      8,345             eco-first.rst
-signoff-4    1c3cf06    make signoff, PASS    +36.2 (so)  0         +7.9 (so)  none          0      8,345             this table
-grid-1       working    ECO after routing     +33.3       0         +10.0      none          0      18,282 (design)   pin-grid-ir.rst
-bench-2      working    bench and mutants     n/a         n/a       n/a        n/a           n/a    n/a               closure.rst
-cts-1        working    ECO after routing     +26.3       0         +13.2      none          n/a    n/a               closure.rst
-cts-2        working    ECO after routing     +32.0       0         +9.7       none          n/a    n/a               closure.rst
-cts-3        working    ECO after routing     +47.6       0         +8.0       none          n/a    n/a               closure.rst
-cts-4        working    clock tree            n/a         n/a       n/a        n/a           n/a    n/a               closure.rst
-cts-5        working    ECO after routing     +22.6       0         +5.4       none          n/a    n/a               closure.rst
-cts-6        working    timing checks, PASS   +46.4 (so)  0         +3.5 (so)  none          0      7,853             closure.rst
-route-2      2e57864    ECO after routing     +33.3       0         +10.0      none          0      n/a               closure.rst
-synth-2      c9c1541    synthesis             +6.8        0         n/a        n/a           n/a    n/a               closure.rst
-route-3      c173c4e    ECO route, stopped    +19.9       0         +10.2      none          22702  n/a               closure.rst
-route-4      working    detailed route        +19.9       0         +11.1      none          0      n/a               closure.rst
-eco-2        9c5e22b    ECO after routing     +31.0       0         +7.0       none          0      n/a               closure.rst
-timing-1     9c5e22b    timing checks, PASS   +52.2 (so)  0         +6.2 (so)  none          n/a    n/a               closure.rst
-signoff-5    9c5e22b    sign-off, PASS        +52.2 (so)  0         +6.2 (so)  none          0      7,812             closure.rst
-signoff-6    b49acb9    make signoff, PASS    +52.2 (so)  0         +6.2 (so)  none          0      7,812             this table
-hold-1       bde0548    hold report           n/a         n/a       +12.6      n/a           n/a    n/a               closure.rst
-hold-2       9c5e22b    hold report           n/a         n/a       +7.0       n/a           n/a    n/a               closure.rst
-release-1.0  39a6fc4    make release, PASS    +52.2 (so)  0         +6.2 (so)  none          0      7,812             release-1.0.rst
-===========  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
+=============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
+Run            Commit     Stage reached         WNS (ps)    TNS (ps)  Hold (ps)  Overflow      DRC    Area (um2)        Record
+=============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
+synth-1        working    synthesis             +3.6        0         n/a        n/a           n/a    6,070             synth-first.rst
+place-1        working    placement             -67.7       -89.1     n/a        none          n/a    n/a               place-trials.rst
+place-2        working    placement             -78.9       -6,072    n/a        none          n/a    n/a               place-trials.rst
+place-3        working    placement             +35.6       0         n/a        none          n/a    n/a               place-trials.rst
+place-4        working    placement             -48.4       -62.1     n/a        none          n/a    n/a               place-trials.rst
+place-5        working    placement             +35.1       0         n/a        none          n/a    n/a               place-trials.rst
+place-6        working    placement             +43.1       0         +5.1 (SS)  none          n/a    17,331 (design)   place-trials.rst
+ci-1           542f3be    global placement      0 (met)     0         n/a        none          n/a    17,341 (design)   this table
+route-1        working    detailed route        +48.1       0         +8.5       none          0      18,370 (design)   route-first.rst
+signoff-1      d494369    sign-off, FAIL        +85.5 (so)  0         +8.7 (so)  none          0      8,436             signoff-first.rst
+signoff-2      5c7a7aa    sign-off, FAIL        +72.2 (so)  0         +6.5 (so)  none          0      8,354             signoff-first.rst
+eco-1          c578cce    ECO after routing     +28.1       0         +12.6      none          0      n/a               eco-first.rst
+signoff-3      c578cce    sign-off, PASS        +36.2 (so)  0         +7.9 (so)  none          0      8,345             eco-first.rst
+signoff-4      1c3cf06    make signoff, PASS    +36.2 (so)  0         +7.9 (so)  none          0      8,345             this table
+grid-1         working    ECO after routing     +33.3       0         +10.0      none          0      18,282 (design)   pin-grid-ir.rst
+bench-2        working    bench and mutants     n/a         n/a       n/a        n/a           n/a    n/a               closure.rst
+cts-1          working    ECO after routing     +26.3       0         +13.2      none          n/a    n/a               closure.rst
+cts-2          working    ECO after routing     +32.0       0         +9.7       none          n/a    n/a               closure.rst
+cts-3          working    ECO after routing     +47.6       0         +8.0       none          n/a    n/a               closure.rst
+cts-4          working    clock tree            n/a         n/a       n/a        n/a           n/a    n/a               closure.rst
+cts-5          working    ECO after routing     +22.6       0         +5.4       none          n/a    n/a               closure.rst
+cts-6          working    timing checks, PASS   +46.4 (so)  0         +3.5 (so)  none          0      7,853             closure.rst
+route-2        2e57864    ECO after routing     +33.3       0         +10.0      none          0      n/a               closure.rst
+synth-2        c9c1541    synthesis             +6.8        0         n/a        n/a           n/a    n/a               closure.rst
+route-3        c173c4e    ECO route, stopped    +19.9       0         +10.2      none          22702  n/a               closure.rst
+route-4        working    detailed route        +19.9       0         +11.1      none          0      n/a               closure.rst
+eco-2          9c5e22b    ECO after routing     +31.0       0         +7.0       none          0      n/a               closure.rst
+timing-1       9c5e22b    timing checks, PASS   +52.2 (so)  0         +6.2 (so)  none          n/a    n/a               closure.rst
+signoff-5      9c5e22b    sign-off, PASS        +52.2 (so)  0         +6.2 (so)  none          0      7,812             closure.rst
+signoff-6      b49acb9    make signoff, PASS    +52.2 (so)  0         +6.2 (so)  none          0      7,812             this table
+hold-1         bde0548    hold report           n/a         n/a       +12.6      n/a           n/a    n/a               closure.rst
+hold-2         9c5e22b    hold report           n/a         n/a       +7.0       n/a           n/a    n/a               closure.rst
+release-1.0    39a6fc4    make release, PASS    +52.2 (so)  0         +6.2 (so)  none          0      7,812             release-1.0.rst
+stop-1         c8ab9fa    ECO, first layout     +31.0       0         +7.0       none          0      n/a               eco-stream-stop.rst
+signoff-eco-1  c8ab9fa    sign-off part, FAIL   n/a         n/a       n/a        none          n/a    n/a               eco-stream-stop.rst
+stop-2         441101f    ECO after fixes       +31.0       0         +7.0       none          0      7,836             eco-stream-stop.rst
+signoff-eco-2  441101f    sign-off part, PASS   +52.0 (so)  0         +6.2 (so)  none          0      7,836             eco-stream-stop.rst
+signoff-eco-3  9ab12cc    ECO sign-off, PASS    +52.0 (so)  0         +6.2 (so)  none          0      7,836             eco-stream-stop.rst
+=============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
 "(so)" marks sign-off's figures, with its own extraction at every corner. ci-1 is the CI target run on a
@@ -65,3 +70,10 @@ route-2 is the grid and pin changes with the shared stage procedures on that net
 detour. timing-1 is `--only slack,clocks,electrical` on the layout that signoff-5 then judged. hold-1 and
 hold-2 are `make hold-report` on a rebuild of bde0548 and on signoff-5's layout (8,150 and 2,958 hold cells),
 with the flow's own hold at FF.
+
+stop-1 and stop-2 are the ECO stages of release 1.1 on the release 1.0 database (``make eco``), with the
+flow's own timing of the extracted ECO layout. signoff-eco-1 and signoff-eco-2 are sign-off runs of the ECO
+configuration with every check but the bench, coverage, mutants, gate simulation and goals: the first was
+stopped after its parasitics, electrical, LVS and routing checks had failed, and the second passed all 24
+checks that it ran. signoff-eco-3 is the whole ECO sign-off with ``--record``, which wrote the ECO's rows of
+runs/signoff.csv.

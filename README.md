@@ -8,49 +8,57 @@ passes through the block in exactly two register stages, and a register ring on 
 carries the configuration and counters. The block is flat on ASAP7, with 14 SRAM macros, timed at 900 MHz at
 SS 0.63 V 100 C.
 
-![Final layout of run signoff-5 with the 14 macros labelled by role](doc/images/layout.png)
+![Final layout of release 1.1 with the 14 macros labelled by role](doc/images/layout.png)
 
-*The final layout of run `signoff-5`, which is also that of `release-1.0`, drawn from its final DEF by
-`make layout-picture`. The signal wires on M2 to M7 are shown, horizontal layers in blue and vertical ones in
-brown, and the supply is left out. The standard cells fill the rows between the macros.*
+*The final layout of release 1.1 (run `signoff-eco-3`), drawn from its final DEF by `make eco-layout-picture`.
+The signal wires on M2 to M7 are shown, horizontal layers in blue and vertical ones in brown, and the supply is
+left out. The standard cells fill the rows between the macros. Every cell of release 1.0 stands where it stood.*
 
-**Status.** Release 1.0. `make release` on a fresh clone of commit 39a6fc4 rebuilt everything from the RTL,
-wrote the hand-off views and their manifest, and gave SIGNOFF PASS under the release bars (29 checks passed, 5
-not applicable) in 25 minutes, run `release-1.0`, recorded in `runs/release-1.0.rst` with the manifest's
-hashes. Its layout is that of the runs below. Later commits change only documents and records and add the
-hold-cell report (`make hold-report`), which reads the final database and changes no built file.
+**Status.** Release 1.1, signed off by run `signoff-eco-3` as the next paragraph gives.
 
-Signed off. `signoff run signoff/spgemm_engine.toml --record` on commit 9c5e22b gave SIGNOFF PASS
-(28 checks passed, 6 not applicable), run `signoff-5` in `runs/index.rst`, and wrote the figures in
-`runs/signoff.csv`. The figures below come from that run and from the project's own checks on its layout.
-`make signoff` on a fresh clone of commit b49acb9, which holds those figures, rebuilt everything from the
-RTL and gave SIGNOFF PASS with the record compared (29 passed, 5 not applicable) in 25 minutes, run
-`signoff-6`, with the same final DEF and netlist. The RTL was frozen at
-commit 286aaee and changed once after it, with its reasons in `runs/closure.rst`. The block has one level, so
+Release 1.1 stops each stream input at its next packet boundary when STREAM_EN = 0 lands, and adds the STATUS
+register and ID revision 0x02 (Interface specification, Stopping the inputs). It is an ECO on the release 1.0
+database: the RTL and bench changes are patches in `eco/`, which `make` applies to a copy, so `rtl/`, `tb/`
+and the layout scripts still build release 1.0, and the ECO stages in `eco/` carry the changed logic into
+the 1.0 layout. `signoff run signoff/spgemm_engine_eco.toml --record` on commit 9ab12cc gave SIGNOFF PASS
+(29 checks passed; antenna, rebuilt, levels, faults and record not applicable, the record written), run `signoff-eco-3`, with the frozen check showing 306 cells added, 26 removed, none resized
+and no release 1.0 cell moved. `runs/eco-stream-stop.rst` records the ECO.
+
+Release 1.0 stays signed off: `signoff run signoff/spgemm_engine.toml --record` on commit 9c5e22b gave
+SIGNOFF PASS, run `signoff-5`, and `make release` on a fresh clone of commit 39a6fc4 gave SIGNOFF PASS under
+the release bars, run `release-1.0` (`runs/release-1.0.rst`). The RTL of release 1.0 was frozen at commit
+286aaee and changed once after it, with its reasons in `runs/closure.rst`. The block has one level, so
 sign-off's own timing is the flat timing.
 
 ## Targets and results
 
+Where release 1.1 gives another figure than release 1.0, the row shows both, 1.1 first, from run
+`signoff-eco-3` (1.1) and `signoff-5` (1.0). A row with one figure holds for both releases, from the run that
+it names and the same check on the other release.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, core clock 1,111 ps, 33 ps uncertainty, 5% OCV | no negative slack | +52.2 ps | signoff-5 |
-| Hold at FF, 8 ps uncertainty, func / shift | no negative slack | +6.2 / +6.2 ps | signoff-5 |
-| Setup at SS, shift mode at 10 ns | no negative slack | +761.1 ps | signoff-5 |
+| Setup at SS, core clock 1,111 ps, 33 ps uncertainty, 5% OCV | no negative slack | 1.1: +52.0 ps; 1.0: +52.2 ps | signoff-eco-3, signoff-5 |
+| Hold at FF, 8 ps uncertainty, func / shift | no negative slack | +6.2 / +6.2 ps | signoff-eco-3, signoff-5 |
+| Setup at SS, shift mode at 10 ns | no negative slack | 1.1: +761.0 ps; 1.0: +761.1 ps | signoff-eco-3, signoff-5 |
+| ECO: release 1.0 cells moved, cells added | none moved; at most 400 added | 0 moved, 306 added, 26 removed, 0 resized | signoff-eco-3 frozen and goals |
+| ECO: ports, pins, pin order, outline, clock tree | as release 1.0 | unchanged (6 new clock sinks listed) | signoff-eco-3 frozen, eco-check-abstract |
 | Port budgets, drivers, loads, derates | as the locked limits | sdc, constrained, exceptions pass | signoff-5 |
-| Core-clock skew, SS / FF | 80 ps | 35.8 / 30.6 ps | check-targets on signoff-5's layout |
-| Insertion delay, SS / FF | 350 ps | 271.1 / 169.5 ps | check-targets |
+| Core-clock skew, SS / FF | 80 ps | 1.1: 36.0 / 30.6 ps; 1.0: 35.8 / 30.6 ps | check-targets on each layout |
+| Insertion delay, SS / FF | 350 ps | 1.1: 271.4 / 169.5 ps; 1.0: 271.1 / 169.5 ps | check-targets |
 | Clock-pin slew at TT | 60 ps | 28.2 ps | signoff-5 |
 | Sustained throughput on the workload | 0.8 x 8 = 6.4 products per cycle | 7.865 (0.983 of peak) | bench `+test=workload`, signoff-5 |
 | Reduction-bus latency | exactly 2 cycles | 2 cycles, every cycle of every run | bench, signoff-5 |
 | SLVT share | at most 28% of cells | 5.6% | check-targets |
-| Static IR drop | 3% per rail | 1.53% VSS, 1.33% VDD (10.7 and 9.3 mV), an estimate | signoff-5 |
+| Static IR drop | 3% per rail | 1.53% VSS, 1.33% VDD (10.7 and 9.3 mV), an estimate | signoff-eco-3, signoff-5 |
+| Power on the workload at TT | none given | 1.1: 108.29 mW; 1.0: 108.27 mW | signoff-eco-3, signoff-5 |
 | Starting utilization, outline | 52%, 1.3:1, die area fixed at freeze | 51.9%, die 210.816 x 162.000 um (1.301:1, 34,152 um2) | check-targets, signoff-5 goals |
 | Reserved M6/M7 tracks, clock trunk layers, cell padding | no violation | 0 / 0 / 0 | check-rules |
 | Signal and supply layers | M1 to M7, M8 and M9 | as specified | check-targets, signoff-5 routing |
 | DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | signoff-5 |
 | Equivalence, gate simulation, crossings | proved, pass, listed | pass; own equivalence with unknowns strict, pass | signoff-5, equiv-final |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 96.8%, 94.0%; 27 of 30, 19 of 20 | signoff-5 |
-| Size | about 48,000 cells planned | 40,004 at synthesis, 49,264 placed | signoff-5 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 1.1: 96.8%, 93.9%; 27 of 30, 19 of 20; 1.0: 96.8%, 94.0%; 27 of 30, 19 of 20 | signoff-eco-3, signoff-5 |
+| Size | about 48,000 cells planned | 1.1: 40,755 at synthesis, 49,544 placed; 1.0: 40,004 and 49,264 | signoff-eco-3, signoff-5 |
 | Hold cells | as few as hold needs | 2,958, 174.5 um2 (8,150 on the layout before the closure) | hold-2 and hold-1, `make hold-report` |
 
 The IR and power figures rest on the typical-only Liberty of the memory macros plus the power that the
@@ -80,7 +88,10 @@ synthesis, floorplan with every macro's pins on the routing grid, the power grid
 scan chains, clock tree, routing without blockages, the scripted ECO stage, the GDS, the hand-off views with
 the abstract read back, the three rule reports, the own target checks, the scan shift simulation of the routed
 netlist, equivalence of the routed netlist with no unknown in the RTL, and the whole sign-off.
-signoff/pending is empty.
+Release 1.1: the stop at packet boundaries, specified and reviewed (Design review, S1 to S10), its RTL and
+bench patches, the ECO stages on the 1.0 database with no 1.0 cell moved, the ECO's own equivalence,
+four-state, scan shift, rule and target checks, its views with the abstract and pin order compared with
+1.0's, and its whole sign-off. signoff/pending is empty.
 
 Open, with what was seen:
 
@@ -88,13 +99,22 @@ Open, with what was seen:
   rounding carry at exponent 253, and the dense B slot count, which never passes 9 of 16), and the third (a
   C slot's free bit cleared again inside an open column) changes no output. One control mutant survives
   because sign-off's equivalence proof ran out of time on it, and a separate proof found it equal. The
-  reasons are in `runs/mutants.rst`.
+  reasons are in `runs/mutants.rst`. In the ECO's run (signoff-eco-3) the same three survive, and control
+  mutant 111 (ingest_a.sv line 227) survives, which looks equivalent by reading but was not proved
+  (`runs/eco-stream-stop.rst`).
 - Hold at FF has 6.2 ps, because the repair on the detailed routes aims at +5 ps and sign-off's extraction
   reads about 1 ps less. The hold cells that remain serve mostly scan inputs (1,729 of 2,958), where a chain
   link, stitched by location, runs between registers behind different clock gates or between gated and
   ungated registers. Stitching within clock-gate groups changes the scan netlist, and it was left for a
   later change with its own shift simulation and equivalence runs.
 - The bench checks forwarding only through the results, since it may not reach inside the design.
+- A stop of the inputs completes only when no started packet waits for data of the other input, and in
+  ordinary traffic the A input usually runs ahead into such a wait. STATUS then stays at 0x1 or 0x2, which
+  software cannot tell from a slow source (Interface specification, Stopping the inputs).
+- The stop bench checks full rate inside a packet after the landing exactly only while the source waits,
+  because room is not visible at the ports. Two of its checks (the landing window of 2 to 10 ring_clk periods,
+  and the probe input staying closed after the landing) have not been seen to fail on a bad input, and the
+  landing fell at the same point, 30 clk cycles after the write, in every run (`runs/eco-stream-stop.rst`).
 - The hand-off LEF was checked by geometry and read back against the routed pins, but not used in a
   top-level route, since this repository holds no top. The timing models leave out exceptions with -through
   or -to, because the model writer does not carry them, and the three SPEF files are one extraction, since
@@ -109,7 +129,7 @@ Open, with what was seen:
 ## Using the repository
 
 You need the tools of the ASAP7 flow installed as `tools/README.rst` lists them (synthesis, place-and-route,
-simulation and equivalence, each reached only through `tools/tools.mk`), OpenROAD and KLayout for the
+simulation and equivalence, each reached only through `tools/tools.mk` and `tools/eco.mk`), OpenROAD and KLayout for the
 pictures and the GDS merge, ImageMagick (`magick`) for the palette of the layout pictures on this page,
 Verilator, Python 3 with pytest, and the `signoff` command, which is the project's sign-off and is required.
 The kit and the flow scripts are read where they are installed (`$FLOW_HOME/platforms/asap7`); nothing of them is
@@ -124,12 +144,18 @@ copied here.
 | `make hold-report` | the hold cells of the final database by endpoint class, with the clock skew of each class |
 | `make layout-picture supply-picture` | the two layout pictures of this page, `doc/images/layout.png` and `doc/images/supply_grid.png`, redrawn from the final DEF |
 | `make ir-map IR_DIR=DIR` | the drop map of a sign-off IR run in DIR (default `build/signoff/spgemm_engine/ir`), as `doc/images/ir_drop.png`; needs matplotlib |
-| `make signoff` | everything from a clean checkout to GDS, the project's own checks, then `signoff run signoff/spgemm_engine.toml` |
-| `make release` | the same prerequisites, then `signoff run signoff/spgemm_engine.toml --release` and the manifest of the hand-off set |
+| `make eco` | release 1.1: the patches of `eco/` applied to a copy in `build/eco/src`, its synthesis, the changed cones, and the ECO stages on the 1.0 database |
+| `make eco-views eco-check-rules eco-check-targets eco-equiv eco-scan-shift eco-four-state eco-report` | the hand-off set and the project's checks of the ECO layout, and the timing at the rebuilt register inputs |
+| `make eco-layout-picture` | the layout picture of this page, from the ECO's final DEF |
+| `make signoff` | everything from a clean checkout to GDS for release 1.0 and then the ECO, the project's own checks, then `signoff run` on `signoff/spgemm_engine.toml` and on `signoff/spgemm_engine_eco.toml` |
+| `make release` | the same prerequisites, then both configurations under `--release`, with the manifest of each hand-off set |
 
-Results go to `build/`, which starts empty. `build/flow/` holds the layout stages' databases, DEFs, reports
-and pictures, `build/views/` the hand-off views, `build/signoff/spgemm_engine/` the sign-off report,
-`build/signoff/release/` the release run's report and `build/release/manifest.csv` the manifest.
+Results go to `build/`, which starts empty. `build/flow/` holds the release 1.0 layout stages' databases, DEFs,
+reports and pictures, `build/views/` its hand-off views, `build/signoff/spgemm_engine/` its sign-off report and
+`build/signoff/release/` its release run's report. `build/eco/src/build/flow/` holds the ECO layout,
+`build/eco/views/` the release 1.1 hand-off views, `build/signoff/spgemm_engine_eco/` and
+`build/signoff/release_eco/` its reports, and `build/release/manifest.csv` and `manifest-1.0.csv` the manifests
+of release 1.1 and 1.0.
 
 | Folder | Contents |
 |---|---|
@@ -138,7 +164,8 @@ and pictures, `build/views/` the hand-off views, `build/signoff/spgemm_engine/` 
 | `model/` | the bit-exact reference model and its tests |
 | `constraints/` | the SDC of each mode |
 | `flow/`, `scripts/` | the layout stages and the project's own checks |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `eco/` | the RTL and bench patches of release 1.1 and the ECO stages on the 1.0 database |
+| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, and the specification's locked limits |
 | `doc/` | the plan, the interface specification, the design review and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the four tools |

@@ -194,7 +194,8 @@ test_mode, scan_en and every scan_in low, because the functional constraints ass
 
 The 17 chains run from scan_in[n] to scan_out[n]. Every scan flop has only an inverting output, so a chain of
 odd length inverts from end to end. The lengths below are those of the routed netlist, which the scan shift
-simulation of ``make release`` checks by shifting a single one through each chain (run release-1.0).
+simulation of ``make release`` checks by shifting a single one through each chain (runs release-1.0 and
+release-1.1).
 
 =============  ==========  ===========  ===========  ============
 Chain          Clock       Flops, 1.0   Flops, 1.1   Inverts

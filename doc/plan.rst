@@ -830,3 +830,41 @@ exceptions. The chains that take new registers are chain 2, 12 and 14 on clk
 (724 flops in chain 12, 723 in chains 2 and 14) and chain 16 on ring_clk (250
 flops). The record of the ECO is in runs/.
 
+The patched bench keeps the 12 runs, checks ID revision 0x02 and STATUS, and
+adds a port monitor to every run: once STREAM_EN = 0 has surely landed, an
+input between packets must have tready low and take no beat. The directed
+runs gain the pointer_race case, whose tile-pointer writes meet issue reads.
+Eight runs go on, after their own test and both resets at their minimum
+lengths, with one stop scenario each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run of the patched bench
+     - Stop scenario
+   * - +test=backpressure +seed=1 +stop=boundary
+     - A sweep of the write against a packet, until the next header and the
+       tlast beat have fallen before, in and after the landing cycle on both
+       inputs, with the landing cycle found from a probe input between
+       packets.
+   * - +test=backpressure +seed=2 ... +stop=skid
+     - Each input held by the engine with its skid entry full while the
+       value lands.
+   * - +test=backpressure +seed=9 ... +stop=restart
+     - The stop during the tuser restart after a core reset.
+   * - +test=directed +stop=malformed
+     - Packets with tlast early and with tlast missing on both inputs.
+   * - +test=directed +seed=3 +backpressure +stop=toggle
+     - STREAM_EN = 0 then 1 before the boundary, a second stop, and values
+       written back to back.
+   * - +test=core_reset +seed=4 +stop=held
+     - A stop that cannot complete, with STATUS 0x1 and then 0x2, ended by
+       STREAM_EN = 1.
+   * - +test=core_reset +seed=10 +stop=core_reset
+     - A core reset during a stop, with a beat offered in the first cycle
+       after it.
+   * - +test=ring_reset +seed=5 +stop=ring_reset
+     - A ring reset during a stop, with reads of ID and STATUS waiting at
+       the first edge after it.
+

@@ -47,6 +47,7 @@ signoff-eco-1  c8ab9fa    sign-off part, FAIL   n/a         n/a       n/a       
 stop-2         441101f    ECO after fixes       +31.0       0         +7.0       none          0      7,836             eco-stream-stop.rst
 signoff-eco-2  441101f    sign-off part, PASS   +52.0 (so)  0         +6.2 (so)  none          0      7,836             eco-stream-stop.rst
 signoff-eco-3  9ab12cc    ECO sign-off, PASS    +52.0 (so)  0         +6.2 (so)  none          0      7,836             eco-stream-stop.rst
+release-1.1    e00c638    make release, PASS    +52.0 (so)  0         +6.2 (so)  none          0      7,836             release-1.1.rst
 =============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.

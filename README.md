@@ -14,7 +14,11 @@ SS 0.63 V 100 C.
 The signal wires on M2 to M7 are shown, horizontal layers in blue and vertical ones in brown, and the supply is
 left out. The standard cells fill the rows between the macros. Every cell of release 1.0 stands where it stood.*
 
-**Status.** Release 1.1, signed off by run `signoff-eco-3` as the next paragraph gives.
+**Status.** Release 1.1. `make release` on a fresh clone of commit e00c638 rebuilt release 1.0 and then the
+ECO from the RTL, wrote both hand-off sets with their manifests, and gave SIGNOFF PASS under the release bars
+for both configurations (1.0: 29 passed; 1.1: 30 passed with the record compared) in 54 minutes at 8 threads,
+run `release-1.1`, recorded in `runs/release-1.1.rst`. The 1.1 LEF and pin order are byte-identical to 1.0's.
+Later commits change only documents and records.
 
 Release 1.1 stops each stream input at its next packet boundary when STREAM_EN = 0 lands, and adds the STATUS
 register and ID revision 0x02 (Interface specification, Stopping the inputs). It is an ECO on the release 1.0
@@ -28,7 +32,8 @@ Release 1.0 stays signed off: `signoff run signoff/spgemm_engine.toml --record` 
 SIGNOFF PASS, run `signoff-5`, and `make release` on a fresh clone of commit 39a6fc4 gave SIGNOFF PASS under
 the release bars, run `release-1.0` (`runs/release-1.0.rst`). The RTL of release 1.0 was frozen at commit
 286aaee and changed once after it, with its reasons in `runs/closure.rst`. The block has one level, so
-sign-off's own timing is the flat timing.
+sign-off's own timing is the flat timing. Run times in this page are those of one machine at 8 threads: a
+make signoff of commit ff2a5af from a clean checkout on another machine took 56 minutes with the same figures.
 
 ## Targets and results
 

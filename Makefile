@@ -377,6 +377,7 @@ eco-bench: $(ECO_SOURCES)
 # The views come from the copy's view script, which reads the ECO database. The abstract is checked against the
 # pin order of release 1.0 and its routed pins, since the ECO must leave every pin as it was.
 ECO_VIEW_DIR := $(ECO_DIR)/views
+ECO_VIEW_LOGS := $(ECO_VIEW_DIR)/logs
 ECO_VIEW_ABSTRACT := $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP).v $(ECO_VIEW_DIR)/pin_order.csv \
 	$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_$(corner).spef)
 ECO_VIEW_CONSTRAINTS := $(ECO_VIEW_DIR)/$(TOP)_func.sdc $(ECO_VIEW_DIR)/$(TOP)_shift.sdc
@@ -387,44 +388,44 @@ ECO_VIEW_FILES := $(ECO_VIEW_GDS) $(ECO_VIEW_ABSTRACT) $(ECO_VIEW_CONSTRAINTS) $
 ECO_VIEW_RUN = VIEW_DIR=$(abspath $(ECO_VIEW_DIR)) $(FLOW_ENV) $(PNR_RUN) $(ECO_SRC)/flow/views.tcl
 
 eco-views: $(ECO_VIEW_FILES) eco-check-abstract
-	mkdir -p $(ECO_VIEW_DIR)/work
-	VIEW_STEP=check VIEW_MODELS="$(VIEW_MODEL_NAMES)" $(ECO_VIEW_RUN) > $(ECO_VIEW_DIR)/work/check.log 2>&1 || \
-		(tail -20 $(ECO_VIEW_DIR)/work/check.log; exit 1)
-	grep 'views:' $(ECO_VIEW_DIR)/work/check.log
+	mkdir -p $(ECO_VIEW_LOGS)
+	VIEW_STEP=check VIEW_MODELS="$(VIEW_MODEL_NAMES)" $(ECO_VIEW_RUN) > $(ECO_VIEW_LOGS)/check.log 2>&1 || \
+		(tail -20 $(ECO_VIEW_LOGS)/check.log; exit 1)
+	grep 'views:' $(ECO_VIEW_LOGS)/check.log
 
 $(ECO_VIEW_ABSTRACT) &: $(ECO_DEF) $(call stamp,eco_views,$(VIEW_INPUTS))
-	mkdir -p $(ECO_VIEW_DIR)/work
+	mkdir -p $(ECO_VIEW_LOGS)
 	$(eco_copy_scripts)
-	VIEW_STEP=abstract $(ECO_VIEW_RUN) > $(ECO_VIEW_DIR)/work/abstract.log 2>&1 || \
-		(tail -20 $(ECO_VIEW_DIR)/work/abstract.log; exit 1)
+	VIEW_STEP=abstract $(ECO_VIEW_RUN) > $(ECO_VIEW_LOGS)/abstract.log 2>&1 || \
+		(tail -20 $(ECO_VIEW_LOGS)/abstract.log; exit 1)
 
 $(ECO_VIEW_CONSTRAINTS): $(ECO_VIEW_DIR)/$(TOP)_%.sdc: $(ECO_DEF) $(call stamp,eco_views,$(VIEW_INPUTS))
-	mkdir -p $(ECO_VIEW_DIR)/work
-	VIEW_STEP=constraints VIEW_MODE=$* $(ECO_VIEW_RUN) > $(ECO_VIEW_DIR)/work/constraints_$*.log 2>&1 || \
-		(tail -20 $(ECO_VIEW_DIR)/work/constraints_$*.log; exit 1)
+	mkdir -p $(ECO_VIEW_LOGS)
+	VIEW_STEP=constraints VIEW_MODE=$* $(ECO_VIEW_RUN) > $(ECO_VIEW_LOGS)/constraints_$*.log 2>&1 || \
+		(tail -20 $(ECO_VIEW_LOGS)/constraints_$*.log; exit 1)
 
 $(ECO_VIEW_MODELS): $(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_DEF) $(call stamp,eco_views,$(VIEW_INPUTS))
-	mkdir -p $(ECO_VIEW_DIR)/work
+	mkdir -p $(ECO_VIEW_LOGS)
 	VIEW_STEP=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(call view_corner,$(word 2,$(subst _, ,$*))) \
-		$(ECO_VIEW_RUN) > $(ECO_VIEW_DIR)/work/model_$*.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/work/model_$*.log; exit 1)
+		$(ECO_VIEW_RUN) > $(ECO_VIEW_LOGS)/model_$*.log 2>&1 || (tail -20 $(ECO_VIEW_LOGS)/model_$*.log; exit 1)
 
 $(ECO_VIEW_RULES) &: $(ECO_DEF) $(call stamp,eco_view_rules,flow/config.tcl scripts/check_rules.tcl tools/tools.mk)
-	mkdir -p $(ECO_VIEW_DIR)/work
-	CHECK_DEF=$(ECO_DEF) CHECK_REPORT_DIR=$(ECO_VIEW_DIR) $(PNR_RUN) scripts/check_rules.tcl > $(ECO_VIEW_DIR)/work/check_rules.log 2>&1 || \
-		(tail -20 $(ECO_VIEW_DIR)/work/check_rules.log; exit 1)
+	mkdir -p $(ECO_VIEW_LOGS)
+	CHECK_DEF=$(ECO_DEF) CHECK_REPORT_DIR=$(ECO_VIEW_DIR) $(PNR_RUN) scripts/check_rules.tcl > $(ECO_VIEW_LOGS)/check_rules.log 2>&1 || \
+		(tail -20 $(ECO_VIEW_LOGS)/check_rules.log; exit 1)
 
 $(ECO_VIEW_GDS): $(ECO_GDS)
 	mkdir -p $(ECO_VIEW_DIR)
 	cp $< $@
 
 eco-check-abstract: $(ECO_VIEW_ABSTRACT) $(VIEW_ABSTRACT)
-	mkdir -p $(ECO_VIEW_DIR)/work
+	mkdir -p $(ECO_VIEW_LOGS)
 	cmp $(VIEW_DIR)/pin_order.csv $(ECO_VIEW_DIR)/pin_order.csv
 	echo "eco: pin order equal to release 1.0"
 	CHECK_LEF=$(ECO_VIEW_DIR)/$(TOP).lef CHECK_PIN_ORDER=$(VIEW_DIR)/pin_order.csv CHECK_DEF=$(FINAL_DEF) \
-		$(PNR_RUN) scripts/check_abstract.tcl > $(ECO_VIEW_DIR)/work/check_abstract.log 2>&1 || \
-		(grep 'check_abstract:' $(ECO_VIEW_DIR)/work/check_abstract.log || tail -20 $(ECO_VIEW_DIR)/work/check_abstract.log; exit 1)
-	grep 'check_abstract:' $(ECO_VIEW_DIR)/work/check_abstract.log
+		$(PNR_RUN) scripts/check_abstract.tcl > $(ECO_VIEW_LOGS)/check_abstract.log 2>&1 || \
+		(grep 'check_abstract:' $(ECO_VIEW_LOGS)/check_abstract.log || tail -20 $(ECO_VIEW_LOGS)/check_abstract.log; exit 1)
+	grep 'check_abstract:' $(ECO_VIEW_LOGS)/check_abstract.log
 
 # README picture of the ECO layout
 eco-layout-picture: $(ECO_DEF)

@@ -826,7 +826,7 @@ keeps the ports, pins, pin order, outline, clock tree and placement of the
 1.0 final layout, and the ECO's own goals: no 1.0 cell moved and at most 400
 cells added. The new registers are the only added clock sinks and the swept
 cells the only removed ones, and both are listed under the frozen table's
-exceptions. The chains that take new registers are chain 2, 12 and 14 on clk
+exceptions. In run stop-2, the chains that take new registers are chain 2, 12 and 14 on clk
 (724 flops in chain 12, 723 in chains 2 and 14) and chain 16 on ring_clk (250
 flops). The record of the ECO is in runs/.
 

@@ -11,9 +11,9 @@ changed and how it was judged.
 Changed logic
 -------------
 
-Synthesis of the patched copy gave 40,755 standard cells against 40,004 of release 1.0, with 6 more
+Synthesis of the patched copy in run stop-2 gave 40,755 standard cells against 40,004 of release 1.0, with 6 more
 registers. The rest of the difference is the synthesis tool's timing-driven mapping, which takes a new path
-as a whole, and stays in the synthesized netlist only: the layout takes the changed cones alone. The comparison of the two synthesized netlists (``make eco-plan``) named
+as a whole, and stays in the synthesized netlist only: the layout takes the changed cones alone. The comparison of the two synthesized netlists (``make eco-plan``, run stop-2) named
 message_q[16] and message_q[17] of the ring node as changed (the ID revision bits), and the cone script added
 every register input that reads a new register: both tready registers, message_q[8] and message_q[9] (the
 STATUS read) and the ring side of the two new snapshot bits. The plan holds 12 register inputs and their
@@ -81,14 +81,14 @@ Wire length                              497,524 um            503,465 um
 =======================================  ====================  ====================
 
 The worst paths of the block are those of release 1.0. At the 12 rebuilt register inputs, ``make eco-report``
-on the extracted ECO layout gives setup +146.7 ps at SS and hold +43.3 ps at FF in the flow's own timing. The
+on the extracted stop-2 layout (again in release-1.1) gives setup +146.7 ps at SS and hold +43.3 ps at FF in the flow's own timing. The
 tightest of them is the tready register, which now reads tvalid and tlast of its port behind the port buffer.
 
 Checks
 ------
 
 =========================================  ================================================================
-Check                                      Result on the ECO layout
+Check                                      Result on the stop-2 layout, again in release-1.1
 =========================================  ================================================================
 Frozen (sign-off)                          PASS, 7 of 7: ports, pins, pin order, outline 0 changes; clock tree 6 and
                                            placement 26 changes, all listed; 0 listed names unused

@@ -51,20 +51,20 @@ it names and the same check on the other release.
 | Port budgets, drivers, loads, derates | as the locked limits | sdc, constrained, exceptions pass | signoff-5 |
 | Core-clock skew, SS / FF | 80 ps | 1.1: 36.0 / 30.6 ps; 1.0: 35.8 / 30.6 ps | check-targets on each layout |
 | Insertion delay, SS / FF | 350 ps | 1.1: 271.4 / 169.5 ps; 1.0: 271.1 / 169.5 ps | check-targets |
-| Clock-pin slew at TT | 60 ps | 28.2 ps | signoff-5 |
-| Sustained throughput on the workload | 0.8 x 8 = 6.4 products per cycle | 7.865 (0.983 of peak) | bench `+test=workload`, signoff-5 |
-| Reduction-bus latency | exactly 2 cycles | 2 cycles, every cycle of every run | bench, signoff-5 |
-| SLVT share | at most 28% of cells | 5.6% | check-targets |
+| Clock-pin slew at TT | 60 ps | 28.2 ps | signoff-eco-3, signoff-5 |
+| Sustained throughput on the workload | 0.8 x 8 = 6.4 products per cycle | 7.865 (0.983 of peak) | bench `+test=workload`, signoff-eco-3, signoff-5 |
+| Reduction-bus latency | exactly 2 cycles | 2 cycles, every cycle of every run | bench, signoff-eco-3, signoff-5 |
+| SLVT share | at most 28% of cells | 5.6% | check-targets on the layouts of release-1.1 and signoff-5 |
 | Static IR drop | 3% per rail | 1.53% VSS, 1.33% VDD (10.7 and 9.3 mV), an estimate | signoff-eco-3, signoff-5 |
 | Power on the workload at TT | none given | 1.1: 108.29 mW; 1.0: 108.27 mW | signoff-eco-3, signoff-5 |
-| Starting utilization, outline | 52%, 1.3:1, die area fixed at freeze | 51.9%, die 210.816 x 162.000 um (1.301:1, 34,152 um2) | check-targets, signoff-5 goals |
-| Reserved M6/M7 tracks, clock trunk layers, cell padding | no violation | 0 / 0 / 0 | check-rules |
-| Signal and supply layers | M1 to M7, M8 and M9 | as specified | check-targets, signoff-5 routing |
-| DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | signoff-5 |
-| Equivalence, gate simulation, crossings | proved, pass, listed | pass; own equivalence with unknowns strict, pass | signoff-5, equiv-final |
+| Starting utilization, outline | 52%, 1.3:1, die area fixed at freeze | 51.9%, die 210.816 x 162.000 um (1.301:1, 34,152 um2) | check-targets, signoff-eco-3 and signoff-5 goals |
+| Reserved M6/M7 tracks, clock trunk layers, cell padding | no violation | 0 / 0 / 0 | check-rules on the layouts of release-1.1 and signoff-5 |
+| Signal and supply layers | M1 to M7, M8 and M9 | as specified | check-targets, signoff-eco-3 and signoff-5 routing |
+| DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | signoff-eco-3, signoff-5 |
+| Equivalence, gate simulation, crossings | proved, pass, listed | pass; own equivalence with unknowns strict, pass | signoff-eco-3, signoff-5, equiv-final, eco-equiv in release-1.1 |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 1.1: 96.8%, 93.9%; 27 of 30, 19 of 20; 1.0: 96.8%, 94.0%; 27 of 30, 19 of 20 | signoff-eco-3, signoff-5 |
 | Size | about 48,000 cells planned | 1.1: 40,755 at synthesis, 49,544 placed; 1.0: 40,004 and 49,264 | signoff-eco-3, signoff-5 |
-| Hold cells | as few as hold needs | 2,958, 174.5 um2 (8,150 on the layout before the closure) | hold-2 and hold-1, `make hold-report` |
+| Hold cells, release 1.0 | as few as hold needs | 2,958, 174.5 um2 (8,150 on the layout before the closure); the ECO repair added 3 hold buffers | hold-2 and hold-1, `make hold-report`; stop-2 repair log |
 
 The IR and power figures rest on the typical-only Liberty of the memory macros plus the power that the
 specification gives for IR analysis, so they are estimates, and so is every timing figure on a macro path.

@@ -225,7 +225,7 @@ early: $(PLACE_DEF)
 	signoff run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/early
 
 # Continuous integration
-ci: model-test bench four-state place check-floorplan scan-shift equiv early eco-ci
+ci: model-test bench four-state place check-floorplan scan-shift equiv early
 
 # Equivalence of the routed netlist
 equiv-final: $(FINAL_NETLIST)
@@ -244,14 +244,10 @@ scan-shift-final: $(FINAL_NETLIST)
 	$(SCAN_SHIFT_RUN) $(FINAL_NETLIST)
 
 # Full sign-off
-# Release 1.0 and the release 1.1 ECO on its database are signed off in turn, each with its own configuration.
 SIGNOFF_PREREQUISITES := ci gds views check-rules check-targets equiv-final scan-shift-final
-ECO_SIGNOFF_PREREQUISITES := eco-gds eco-views eco-check-rules eco-check-targets eco-equiv eco-scan-shift eco-four-state \
-	eco-report
 
-signoff: $(SIGNOFF_PREREQUISITES) $(ECO_SIGNOFF_PREREQUISITES)
+signoff: $(SIGNOFF_PREREQUISITES)
 	signoff run $(CONFIG)
-	signoff run $(ECO_CONFIG) --out build/signoff/$(TOP)_eco
 
 # Release
 # The release bars run every check of a sign-off and fail on any open item, so no plain run is needed first. The
@@ -259,26 +255,27 @@ signoff: $(SIGNOFF_PREREQUISITES) $(ECO_SIGNOFF_PREREQUISITES)
 RELEASE_OUT := build/signoff/release
 RELEASE_REPORT := $(RELEASE_OUT)/report.json
 
-ECO_RELEASE_OUT := build/signoff/release_eco
-ECO_RELEASE_REPORT := $(ECO_RELEASE_OUT)/report.json
-
-release: $(SIGNOFF_PREREQUISITES) $(ECO_SIGNOFF_PREREQUISITES)
+release: $(SIGNOFF_PREREQUISITES)
 	signoff run $(CONFIG) --release --out $(RELEASE_OUT)
-	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest-1.0.csv $(VIEW_FILES) $(RELEASE_REPORT)
-	signoff run $(ECO_CONFIG) --release --out $(ECO_RELEASE_OUT)
-	python3 scripts/manifest.py --report $(ECO_RELEASE_REPORT) --out build/release/manifest.csv $(ECO_VIEW_FILES) \
-		$(ECO_RELEASE_REPORT)
+	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest.csv $(VIEW_FILES) $(RELEASE_REPORT)
 
-# Release 1.1 as an ECO on the 1.0 layout
-# The patches in eco/ are applied to a copy of the sources, so that rtl/ and tb/ keep building release 1.0. The copy
-# also holds the layout, check and ECO scripts, which then find the patched netlist and write the ECO layout in the
-# copy's own build folder. The ECO starts from the release 1.0 database that the stages above build.
+# Functional ECO on a signed-off layout
+# An ECO applies a patch set to a copy of the sources, so that rtl/ and tb/ keep building the release that the ECO
+# starts from. The copy also holds the layout, check and ECO scripts, which then find the patched netlist and write
+# the ECO layout in the copy's own build folder. ECO_START_DIR names the start layout (its eco.odb, final.def and
+# scan chain table) and ECO_START_NETLIST its synthesized netlist; by default both are the layout that the stages
+# above build. ECO_PATCHES names the patch set and ECO_CONFIG the ECO's sign-off configuration.
+ECO_START_DIR ?= build/flow
+ECO_START_NETLIST ?= $(SYNTH_NETLIST)
+ECO_PATCHES ?= $(sort $(wildcard eco/patches/*.patch))
+ECO_CONFIG ?=
+ECO_START_DEF := $(ECO_START_DIR)/final.def
+eco_need = test -n "$(strip $(1))" || (echo "eco: $(2) is not set"; exit 1)
+
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_BUILD := $(ECO_SRC)/build
 ECO_FLOW := $(ECO_BUILD)/flow
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl))
 ECO_SOURCES := $(ECO_SRC)/applied
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
@@ -288,19 +285,20 @@ ECO_DEF := $(ECO_FLOW)/final.def
 ECO_NETLIST := $(ECO_FLOW)/final.v
 ECO_SPEF := $(ECO_FLOW)/final.spef
 ECO_GDS := $(ECO_FLOW)/final.gds
-ECO_ENV := ECO_START_DB=$(abspath build/flow/eco.odb) ECO_START_SCAN=$(abspath build/flow/scan_chains.tsv) \
+ECO_ENV := ECO_START_DB=$(abspath $(ECO_START_DIR)/eco.odb) ECO_START_SCAN=$(abspath $(ECO_START_DIR)/scan_chains.tsv) \
 	ECO_PLAN=$(abspath $(ECO_PLAN)) $(FLOW_ENV)
 ECO_RUN = $(ECO_ENV) $(PNR_RUN) $(ECO_SRC)/eco/$(1).tcl > $(ECO_FLOW)/eco_$(1).log 2>&1 || \
 	(tail -20 $(ECO_FLOW)/eco_$(1).log; exit 1)
 eco_copy_scripts = mkdir -p $(ECO_SRC) $(ECO_FLOW) && rm -rf $(ECO_SRC)/flow $(ECO_SRC)/scripts $(ECO_SRC)/eco \
 	$(ECO_SRC)/tools && mkdir -p $(ECO_SRC)/tools && cp -r flow scripts eco $(ECO_SRC)/ && cp tools/*.sh tools/synth.tcl $(ECO_SRC)/tools/
 
-.PHONY: eco-sources eco-synth eco-plan eco eco-gds eco-check-rules eco-check-targets eco-equiv eco-scan-shift \
+.PHONY: eco-sources eco-synth eco-plan eco-layout eco-gds eco-check-rules eco-check-targets eco-equiv eco-scan-shift \
 	eco-four-state eco-views eco-check-abstract eco-bench eco-signoff eco-ci eco-layout-picture eco-report
 eco-sources: $(ECO_SOURCES)
 
 $(ECO_SOURCES): $(call stamp,eco_sources,$(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv) design.json \
 		constraints/func.sdc constraints/shift.sdc tools/synth.tcl scripts/eco_design.py)
+	$(call eco_need,$(ECO_PATCHES),ECO_PATCHES)
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/macros $(ECO_SRC)/constraints
 	mkdir -p $(ECO_SRC)/tools
 	cp -r rtl tb macros constraints design.json $(ECO_SRC)/
@@ -320,16 +318,16 @@ $(ECO_SYNTH_NETLIST): $(ECO_SOURCES)
 # Changed registers and their logic cones
 eco-plan: $(ECO_PLAN)
 
-$(ECO_PLAN): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(call stamp,eco_plan,tools/eco_diff.sh scripts/eco_cones.py)
-	$(ECO_DIFF_RUN) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DIR)/diff
-	python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --diff $(ECO_DIR)/diff/report.json \
+$(ECO_PLAN): $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(call stamp,eco_plan,tools/eco_diff.sh scripts/eco_cones.py)
+	$(ECO_DIFF_RUN) $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DIR)/diff
+	python3 scripts/eco_cones.py --old $(ECO_START_NETLIST) --new $(ECO_SYNTH_NETLIST) --diff $(ECO_DIR)/diff/report.json \
 		--lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' '$(FLOW_HOME)/platforms/asap7/lef/fake*.lef' \
 		--out $@
 
-# ECO stages on the release 1.0 database: import of the cones, repair, routing and fill
-eco: $(ECO_DEF)
+# ECO stages on the start database: import of the cones, repair, routing and fill
+eco-layout: $(ECO_DEF)
 
-$(ECO_FLOW)/eco_import.odb: $(ECO_PLAN) $(FINAL_DEF) $(call stamp,eco_import,eco/config.tcl eco/import.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
+$(ECO_FLOW)/eco_import.odb: $(ECO_PLAN) $(ECO_START_DEF) $(call stamp,eco_import,eco/config.tcl eco/import.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
 	$(eco_copy_scripts)
 	$(call ECO_RUN,import)
 
@@ -353,7 +351,7 @@ eco-gds: $(ECO_GDS)
 $(ECO_GDS): $(ECO_DEF) $(call stamp,eco_gds,flow/gds.py)
 	GDS_DEF=$(ECO_DEF) GDS_OUT=$@ klayout -zz -r flow/gds.py > $(ECO_FLOW)/gds.log 2>&1 || (tail -20 $(ECO_FLOW)/gds.log; exit 1)
 
-# Checks of the ECO layout, as for release 1.0
+# Checks of the ECO layout, as for a full layout
 eco-check-rules: $(ECO_DEF)
 	CHECK_DEF=$(ECO_DEF) CHECK_REPORT_DIR=$(ECO_FLOW)/reports $(PNR_RUN) scripts/check_rules.tcl
 
@@ -371,11 +369,12 @@ eco-four-state: $(ECO_SOURCES)
 
 # Bench of the patched RTL
 eco-bench: $(ECO_SOURCES)
+	$(call eco_need,$(ECO_CONFIG),ECO_CONFIG)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco_bench
 
 # Hand-off views of the ECO layout
 # The views come from the copy's view script, which reads the ECO database. The abstract is checked against the
-# pin order of release 1.0 and its routed pins, since the ECO must leave every pin as it was.
+# pin order and the routed pins of the start layout, since the ECO must leave every pin as it was.
 ECO_VIEW_DIR := $(ECO_DIR)/views
 ECO_VIEW_LOGS := $(ECO_VIEW_DIR)/logs
 ECO_VIEW_ABSTRACT := $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP).v $(ECO_VIEW_DIR)/pin_order.csv \
@@ -421,8 +420,8 @@ $(ECO_VIEW_GDS): $(ECO_GDS)
 eco-check-abstract: $(ECO_VIEW_ABSTRACT) $(VIEW_ABSTRACT)
 	mkdir -p $(ECO_VIEW_LOGS)
 	cmp $(VIEW_DIR)/pin_order.csv $(ECO_VIEW_DIR)/pin_order.csv
-	echo "eco: pin order equal to release 1.0"
-	CHECK_LEF=$(ECO_VIEW_DIR)/$(TOP).lef CHECK_PIN_ORDER=$(VIEW_DIR)/pin_order.csv CHECK_DEF=$(FINAL_DEF) \
+	echo "eco: pin order equal to the start layout's"
+	CHECK_LEF=$(ECO_VIEW_DIR)/$(TOP).lef CHECK_PIN_ORDER=$(VIEW_DIR)/pin_order.csv CHECK_DEF=$(ECO_START_DEF) \
 		$(PNR_RUN) scripts/check_abstract.tcl > $(ECO_VIEW_LOGS)/check_abstract.log 2>&1 || \
 		(grep 'check_abstract:' $(ECO_VIEW_LOGS)/check_abstract.log || tail -20 $(ECO_VIEW_LOGS)/check_abstract.log; exit 1)
 	grep 'check_abstract:' $(ECO_VIEW_LOGS)/check_abstract.log
@@ -433,11 +432,16 @@ eco-layout-picture: $(ECO_DEF)
 		openroad -gui -exit flow/picture.tcl > $(ECO_FLOW)/picture_layout.log 2>&1 || (tail -20 $(ECO_FLOW)/picture_layout.log; exit 1)
 	grep 'picture:' $(ECO_FLOW)/picture_layout.log
 
-# Sign-off of the ECO alone, and its bench check in CI
+# Sign-off of the ECO and its bench check
+ECO_SIGNOFF_PREREQUISITES := eco-gds eco-views eco-check-rules eco-check-targets eco-equiv eco-scan-shift eco-four-state \
+	eco-report
+
 eco-signoff: $(ECO_SIGNOFF_PREREQUISITES)
+	$(call eco_need,$(ECO_CONFIG),ECO_CONFIG)
 	signoff run $(ECO_CONFIG) --out build/signoff/$(TOP)_eco
 
 eco-ci: $(ECO_SOURCES)
+	$(call eco_need,$(ECO_CONFIG),ECO_CONFIG)
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/eco_ci
 
 # Tool versions

@@ -26,8 +26,8 @@ Release 1.1 is an ECO on the release 1.0 layout, which adds a stop of the stream
 * Chains 2 and 14 are one flop longer (723) and chain 12 two flops longer (724), and chain 16 on ring_clk
   now has 250 flops. Shift patterns for the chains must use the new lengths.
 
-``make release`` writes the 1.1 set into ``build/eco/views/`` with ``build/release/manifest.csv``, and the 1.0 set
-into ``build/views/`` with ``build/release/manifest-1.0.csv``. ``make views`` still builds the 1.0 set alone.
+At commit e00c638, ``make release`` writes the 1.1 set into ``build/eco/views/`` with ``build/release/manifest.csv``,
+and the 1.0 set into ``build/views/`` with ``build/release/manifest-1.0.csv``.
 
 Hand-off views
 --------------

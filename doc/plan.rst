@@ -796,11 +796,12 @@ Release 1.1 ECO
 Release 1.1 stops each stream input at its next packet boundary when
 STREAM_EN = 0 lands, and adds the STATUS register and ID revision 0x02
 (Interface specification, Stopping the inputs). The change was asked for after
-release 1.0, so it is built as an ECO on the release 1.0 database. rtl/, tb/
-and the layout scripts stay as they are, and ``make`` still rebuilds release
-1.0 from them.
+release 1.0, so it was built as an ECO on the release 1.0 database, from
+commit e00c638. For release 1.2 both patches were folded into rtl/, tb/ and
+design.json, byte for byte, and the folded RTL synthesizes to the netlist of
+the 1.1 patched copy. This section describes the ECO as it was made.
 
-The RTL change and the bench change are patches in eco/, which ``make
+The RTL change and the bench change were patches, which ``make
 eco-sources`` applies to a copy of the sources under build/eco/src. The copy
 is synthesized with the same script, and an equivalence run of the two
 synthesized netlists, register by register, names the registers whose logic

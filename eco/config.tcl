@@ -1,7 +1,7 @@
-# Stream stop ECO settings
+# Functional ECO settings
 
 # The ECO runs in the patched source copy, so the flow settings there point at the copy's synthesis and build
-# folders, while the start database and its scan table come from the release 1.0 build.
+# folders, while the start database and its scan table come from the start layout (ECO_START_DIR in the Makefile).
 source [file join [file dirname [info script]] .. flow config.tcl]
 source [file join [file dirname [info script]] .. flow stage_procs.tcl]
 

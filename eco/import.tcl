@@ -1,8 +1,8 @@
-# Changed logic into the release 1.0 layout
+# Changed logic into the start layout
 
 source [file join [file dirname [info script]] config.tcl]
 
-# Read the release 1.0 layout
+# Read the start layout
 read_db $start_db
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -17,7 +17,7 @@ proc report_scenes {stage} {
   }
 }
 
-# Hold the release 1.0 cells
+# Hold the start layout cells
 # Repair may add cells on any net, but it sizes and moves only the cells of the change.
 set added [dict create]
 set channel [open $changes_file]
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $start_cells]
 puts "eco: [llength $start_cells] start cells held, [dict size $added] cells of the change free"
 
-# Lock the release 1.0 places
+# Lock the start layout places
 # Repair makes room for a new cell by shifting its neighbours unless they are locked.
 set locked {}
 foreach name $start_cells {
@@ -71,7 +71,7 @@ estimate_parasitics -global_routing
 report_scenes "imported"
 
 # Repair the limits, setup and hold of the change
-# Hold is repaired only where it is missed. A margin would reach the release 1.0 paths, which the estimate on global
+# Hold is repaired only where it is missed. A margin would reach the start layout paths, which the estimate on global
 # routes reads a few ps below their extracted slack: a margin of 5 ps added 1,840 delay cells there, and one of 0
 # still padded 2,387 endpoints by 1,828 cells against coupling, which a margin just under 0 leaves out.
 set masters_before [dict create]

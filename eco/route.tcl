@@ -22,7 +22,7 @@ proc report_scenes {stage file_name} {
   close $channel
 }
 
-# Put back the release 1.0 fill that the change leaves free
+# Put back the start layout fill that the change leaves free
 # A filler goes back under its own name where no new cell covers its sites, before the router runs, since the
 # decap cells among them hold M1 shapes that a wire laid in their empty sites would short. New fill takes the
 # rest, the sites of the swept cells included.
@@ -69,7 +69,7 @@ puts "eco: $restored fillers put back, $dropped covered by the change"
 filler_placement -prefix $eco_filler_prefix $filler_masters
 
 # Route the open nets in detail
-# The release 1.0 routing stage leaves M6 as the lowest layer in the design, so M1 is given again.
+# The full routing stage leaves M6 as the lowest layer in the design, so M1 is given again.
 set start [clock seconds]
 detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s"

@@ -20,6 +20,8 @@ module ring_node (
   input  logic [31:0] c_tiles,
   input  logic [31:0] a_rows,
   input  logic [31:0] errors,
+  input  logic        a_closed,
+  input  logic        b_closed,
   output logic        cfg_stream_en,
   output logic        cfg_count_en,
   output logic        cfg_landed
@@ -27,7 +29,7 @@ module ring_node (
 
   import spgemm_pkg::*;
 
-  localparam int SNAPSHOT_WIDTH = CONTROL_BITS + 128;
+  localparam int SNAPSHOT_WIDTH = STATUS_BITS + CONTROL_BITS + 128;
 
   typedef enum logic [1:0] {
     COLLECT,
@@ -61,6 +63,7 @@ module ring_node (
   logic [SNAPSHOT_WIDTH-1:0] core_snapshot;
   logic [SNAPSHOT_WIDTH-1:0] ring_snapshot;
   logic              ring_snapshot_valid;
+  logic [STATUS_BITS-1:0]    snapshot_status;
   logic [CONTROL_BITS-1:0]   snapshot_config;
   logic [31:0]       snapshot_products;
   logic [31:0]       snapshot_c_tiles;
@@ -93,7 +96,8 @@ module ring_node (
   assign control_written = write_here & (message_address == REG_CONTROL);
 
   // Split the latest snapshot
-  assign snapshot_config = ring_snapshot[SNAPSHOT_WIDTH-1 -: CONTROL_BITS];
+  assign snapshot_status = ring_snapshot[SNAPSHOT_WIDTH-1 -: STATUS_BITS];
+  assign snapshot_config = ring_snapshot[128 +: CONTROL_BITS];
   assign snapshot_products = ring_snapshot[127:96];
   assign snapshot_c_tiles = ring_snapshot[95:64];
   assign snapshot_a_rows = ring_snapshot[63:32];
@@ -107,6 +111,7 @@ module ring_node (
       REG_CONTROL: read_value = 32'(control_q);
       REG_SCRATCH: read_value = scratch_q;
       REG_CONFIG_ACTIVE: read_value = ring_snapshot_valid ? 32'(snapshot_config) : 32'd0;
+      REG_STATUS: read_value = ring_snapshot_valid ? 32'(snapshot_status) : 32'd0;
       REG_PRODUCTS: read_value = ring_snapshot_valid ? snapshot_products : 32'd0;
       REG_C_TILES: read_value = ring_snapshot_valid ? snapshot_c_tiles : 32'd0;
       REG_A_ROWS: read_value = ring_snapshot_valid ? snapshot_a_rows : 32'd0;
@@ -244,7 +249,7 @@ module ring_node (
   assign cfg_count_en = core_config[CONTROL_COUNT_EN];
 
   // Cross the counters out to the ring
-  assign core_snapshot = {core_config, products, c_tiles, a_rows, errors};
+  assign core_snapshot = {b_closed, a_closed, core_config, products, c_tiles, a_rows, errors};
 
   snapshot_crossing #(
     .WIDTH(SNAPSHOT_WIDTH)

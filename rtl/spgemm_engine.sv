@@ -52,6 +52,8 @@ module spgemm_engine (
   logic        cfg_stream_en;
   logic        cfg_count_en;
   logic        cfg_landed;
+  logic        a_closed;
+  logic        b_closed;
   logic [31:0] count_products;
   logic [31:0] count_c_tiles;
   logic [31:0] count_a_rows;
@@ -204,6 +206,8 @@ module spgemm_engine (
     .c_tiles(count_c_tiles),
     .a_rows(count_a_rows),
     .errors(count_errors),
+    .a_closed(a_closed),
+    .b_closed(b_closed),
     .cfg_stream_en(cfg_stream_en),
     .cfg_count_en(cfg_count_en),
     .cfg_landed(cfg_landed)
@@ -236,6 +240,7 @@ module spgemm_engine (
     .s_axis_a_tlast(s_axis_a_tlast),
     .s_axis_a_tuser(s_axis_a_tuser),
     .s_axis_a_tready(s_axis_a_tready),
+    .stream_closed(a_closed),
     .aval_rd_busy(aval_rd_en),
     .abmp_rd_busy(abmp_rd_en),
     .tptr_rd_busy(tptr_rd_en),
@@ -271,6 +276,7 @@ module spgemm_engine (
     .s_axis_b_tlast(s_axis_b_tlast),
     .s_axis_b_tuser(s_axis_b_tuser),
     .s_axis_b_tready(s_axis_b_tready),
+    .stream_closed(b_closed),
     .hdr_bitmap(hdr_bitmap),
     .col_valid(col_valid),
     .col_rowbuf(col_rowbuf),

@@ -14,17 +14,19 @@ package spgemm_pkg;
   localparam logic [7:0] REG_CONTROL = 8'h01;
   localparam logic [7:0] REG_SCRATCH = 8'h02;
   localparam logic [7:0] REG_CONFIG_ACTIVE = 8'h03;
+  localparam logic [7:0] REG_STATUS = 8'h04;
   localparam logic [7:0] REG_PRODUCTS = 8'h10;
   localparam logic [7:0] REG_C_TILES = 8'h11;
   localparam logic [7:0] REG_A_ROWS = 8'h12;
   localparam logic [7:0] REG_ERRORS = 8'h13;
 
   // Register values
-  localparam logic [31:0] ID_VALUE = 32'h5347_0108;
+  localparam logic [31:0] ID_VALUE = {16'h5347, 8'h02, 8'(LANES)};
   localparam int CONTROL_BITS = 2;
   localparam logic [CONTROL_BITS-1:0] CONTROL_RESET = 2'b11;
   localparam int CONTROL_STREAM_EN = 0;
   localparam int CONTROL_COUNT_EN = 1;
+  localparam int STATUS_BITS = 2;
 
   // Tile selection
   function automatic logic [63:0] any_below64(input logic [63:0] bits);

@@ -13,6 +13,7 @@ module stream_input #(
   input  logic         tlast,
   input  logic         tuser,
   output logic         tready,
+  output logic         closed,
   input  logic         pop,
   output logic         head_valid,
   output logic [255:0] head_data,
@@ -51,6 +52,8 @@ module stream_input #(
   logic         in_hold_next;
   logic         ready_next;
   logic [257:0] head;
+  logic         packet_open_q;
+  logic         packet_open;
 
   // Occupancy count of the head beat
   logic [1:0]   head_age_q;
@@ -115,8 +118,23 @@ module stream_input #(
     skid_beat_q <= in_beat_q;
   end
 
-  // Assume a beat arrives whenever ready was high, so ready never depends on tvalid
-  assign ready_next = cfg_stream_en & cfg_landed & ~(skid_valid_next & (in_hold_next | ready_q));
+  // Follow the packets taken at the port
+  // The port's valid and last reach this register and, through it, ready, so that a stop keeps ready up until the
+  // edge that takes the last beat of the packet.
+  assign packet_open = (ready_q & tvalid) ? ~tlast : packet_open_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_open_q <= 1'b0;
+    end else begin
+      packet_open_q <= packet_open;
+    end
+  end
+
+  // Assume a beat arrives whenever ready was high
+  // Only a stop reads the port's valid, and only for the ready of the next cycle.
+  assign ready_next = cfg_landed & ~(skid_valid_next & (in_hold_next | ready_q)) & (cfg_stream_en | packet_open);
+  assign closed = ~cfg_stream_en & ~packet_open_q & ~ready_q;
 
   always_ff @(posedge clk) begin
     if (rst_early | rst) begin

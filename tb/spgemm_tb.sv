@@ -17,11 +17,12 @@ module spgemm_tb;
   localparam logic [7:0] CONTROL_ADDRESS = 8'h01;
   localparam logic [7:0] SCRATCH_ADDRESS = 8'h02;
   localparam logic [7:0] CONFIG_ACTIVE_ADDRESS = 8'h03;
+  localparam logic [7:0] STATUS_ADDRESS = 8'h04;
   localparam logic [7:0] PRODUCTS_ADDRESS = 8'h10;
   localparam logic [7:0] C_TILES_ADDRESS = 8'h11;
   localparam logic [7:0] A_ROWS_ADDRESS = 8'h12;
   localparam logic [7:0] ERRORS_ADDRESS = 8'h13;
-  localparam logic [31:0] ID_VALUE = 32'h5347_0108;
+  localparam logic [31:0] ID_VALUE = 32'h5347_0208;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0003;
 
   // Ring operations
@@ -45,6 +46,10 @@ module spgemm_tb;
   localparam int RANDOM_RBUS = 5;
   localparam int RANDOM_TEST = 6;
   localparam int RANDOM_JUNK = 7;
+
+  // Stream stop tracking
+  localparam int NO_HOLD = 32'h7FFF_FFFF;
+  localparam int HISTORY = 4096;
 
   // Design ports
   logic clk;
@@ -483,6 +488,9 @@ module spgemm_tb;
   bit source_replace [2] = '{1'b0, 1'b0};
   bit source_live [2] = '{1'b0, 1'b0};
   bit source_last_tlast [2] = '{1'b1, 1'b1};
+  int source_hold [2] = '{NO_HOLD, NO_HOLD};
+  longint a_taken_cycle [A_DEPTH];
+  longint b_taken_cycle [B_DEPTH];
   longint source_accepted [2] = '{0, 0};
   longint first_accept_cycle = -1;
   logic [259:0] source_beat [2];
@@ -509,8 +517,13 @@ module spgemm_tb;
         source_last_tlast[s] = source_beat[s][256];
         if (first_accept_cycle < 0)
           first_accept_cycle = cycle;
-        if (!source_junk[s])
+        if (!source_junk[s]) begin
+          if (s == 0)
+            a_taken_cycle[source_next[s]] = cycle;
+          else
+            b_taken_cycle[source_next[s]] = cycle;
           source_next[s]++;
+        end
         if (source_switch_after[s] > 0)
           source_switch_after[s]--;
       end
@@ -539,7 +552,8 @@ module spgemm_tb;
       end else if (!source_live[s] || !source_valid[s] || taken || source_replace[s]) begin
         source_replace[s] = 1'b0;
         source_live[s] = 1'b1;
-        if (source_next[s] < source_stop[s] && !chance(s == 0 ? RANDOM_A : RANDOM_B, source_gap_percent[s])) begin
+        if (source_next[s] < source_stop[s] && source_next[s] < source_hold[s] &&
+            !chance(s == 0 ? RANDOM_A : RANDOM_B, source_gap_percent[s])) begin
           beat = stream_beat(s, source_next[s]);
           if (source_clear_user[s])
             beat[257] = 1'b0;
@@ -731,6 +745,95 @@ module spgemm_tb;
     ring_in_ready <= !chance(RANDOM_RING_RX, ring_ready_drop_percent);
   end
 
+  // CONTROL writes as the node takes them
+  // STREAM_EN = 0 has surely landed 12 ring_clk periods after the node took the last byte of the write. The node
+  // executes the write at the next edge and the core holds it within 10 periods of that, and one period is margin.
+  logic [47:0] snoop_message = '0;
+  int snoop_length = 0;
+  longint control_taken_cycle = -1;
+  realtime control_taken_time = 0.0;
+  bit stop_written = 1'b0;
+  realtime stop_sure_time = 0.0;
+
+  always @(posedge ring_clk) begin : control_snoop
+    if (ring_rst_n !== 1'b1) begin
+      snoop_length = 0;
+      stop_written = 1'b0;
+    end else if (ring_in_valid === 1'b1 && ring_out_ready === 1'b1) begin
+      if (ring_in_first) begin
+        snoop_message[7:0] = ring_in_data;
+        snoop_length = 1;
+      end else if (snoop_length != 0) begin
+        snoop_message[8 * snoop_length +: 8] = ring_in_data;
+        snoop_length++;
+      end
+      if (snoop_length == 6) begin
+        snoop_length = 0;
+        if (snoop_message[15:0] == {CONTROL_ADDRESS, OP_WRITE, 6'd0}) begin
+          control_taken_cycle = cycle;
+          control_taken_time = $realtime;
+          if (snoop_message[16]) begin
+            stop_written = 1'b0;
+          end else if (!stop_written) begin
+            stop_written = 1'b1;
+            stop_sure_time = $realtime + 12.0 * RING_PERIOD_NS;
+          end
+        end
+      end
+    end
+  end
+
+  // Stop monitor at the stream input ports
+  // From the surely-landed time until STREAM_EN = 1 is written (or the ring reset pin), an input between packets has
+  // tready low, so tready falls in the cycle after the edge that takes a tlast beat and no beat of a new packet is
+  // taken. The landing cycle, where a beat may still start a packet, lies before that window. Packets are followed
+  // by the accepted tlast beats, and a core reset leaves both inputs between packets.
+  bit port_inside [2] = '{1'b0, 1'b0};
+  longint port_accepted [2] = '{0, 0};
+  longint port_last_accept [2] = '{0, 0};
+  realtime port_last_accept_time = 0.0;
+  bit ready_history [2][HISTORY];
+  realtime edge_history [HISTORY];
+  bit stop_in_force = 1'b0;
+  longint stop_sure_cycle = 0;
+  longint stop_watched = 0;
+
+  always @(posedge clk) begin : stop_monitor
+    bit ready;
+    bit taken;
+    bit stopped;
+    string port;
+    stopped = stop_written && $realtime >= stop_sure_time && core_reset_acted;
+    if (stopped && !stop_in_force)
+      stop_sure_cycle = cycle;
+    stop_in_force = stopped;
+    if (stopped)
+      stop_watched++;
+    edge_history[cycle % HISTORY] = $realtime;
+    for (int s = 0; s < 2; s++) begin
+      port = (s == 0) ? "s_axis_a" : "s_axis_b";
+      ready = ((s == 0) ? s_axis_a_tready : s_axis_b_tready) === 1'b1;
+      taken = ready && ((s == 0) ? s_axis_a_tvalid : s_axis_b_tvalid) === 1'b1;
+      if (stopped && ready && !port_inside[s] && rst_n === 1'b1) begin
+        if (taken)
+          fail($sformatf("stop monitor: %s took a beat between packets with STREAM_EN = 0 in force (cycle %0d)", port,
+                         cycle));
+        else
+          fail($sformatf("stop monitor: %s_tready high between packets with STREAM_EN = 0 in force (cycle %0d)",
+                         port, cycle));
+      end
+      if (taken) begin
+        port_inside[s] = ((s == 0) ? s_axis_a_tlast : s_axis_b_tlast) !== 1'b1;
+        port_accepted[s]++;
+        port_last_accept[s] = cycle;
+        port_last_accept_time = $realtime;
+      end
+      if (rst_n !== 1'b1)
+        port_inside[s] = 1'b0;
+      ready_history[s][cycle % HISTORY] = ready;
+    end
+  end
+
   // Ring messages
   function automatic logic [47:0] ring_message(input logic [1:0] op, input logic [5:0] hop, input logic [7:0] address,
                                                input logic [31:0] data);
@@ -813,6 +916,7 @@ module spgemm_tb;
     if ($realtime < taken + 10.0 * RING_PERIOD_NS)
       #(taken + 10.0 * RING_PERIOD_NS - $realtime);
     control_active_time = taken + 22.0 * RING_PERIOD_NS;
+    status_time = $realtime + 22.0 * RING_PERIOD_NS;
   endtask
 
   task automatic check_config_active(input logic [31:0] value);
@@ -857,6 +961,7 @@ module spgemm_tb;
   endtask
 
   realtime control_active_time = 0.0;
+  realtime status_time = 0.0;
 
   // Resets at their minimum lengths, asserted and released between clock edges
   real core_reset_ns;
@@ -1013,8 +1118,383 @@ module spgemm_tb;
       fail("both streams were never inside a packet together");
   endtask
 
+  // Packet positions in the case memories
+  function automatic int packet_last(input int stream, input int position);
+    logic [259:0] beat;
+    int index;
+    index = position;
+    beat = stream_beat(stream, index);
+    while (beat[256] !== 1'b1) begin
+      index++;
+      beat = stream_beat(stream, index);
+    end
+    return index;
+  endfunction
+
+  function automatic int packet_start(input int stream, input int index, input int number);
+    int position;
+    position = (stream == 0) ? case_a_base[index] : case_b_base[index];
+    repeat (number)
+      position = packet_last(stream, position) + 1;
+    return position;
+  endfunction
+
+  // Beats that a header promises: an occupancy beat and ceil(nnz / 16) value beats for each present tile
+  function automatic int packet_promised(input int stream, input int header);
+    logic [259:0] beat;
+    logic [63:0] bitmap;
+    int position;
+    beat = stream_beat(stream, header);
+    bitmap = beat[63:0];
+    position = header + 1;
+    for (int k = 0; k < 64; k++)
+      if (bitmap[k]) begin
+        beat = stream_beat(stream, position);
+        position += 1 + (popcount256(beat[255:0]) + 15) / 16;
+      end
+    return position - header;
+  endfunction
+
+  function automatic longint taken_cycle(input int stream, input int index);
+    return (stream == 0) ? a_taken_cycle[index] : b_taken_cycle[index];
+  endfunction
+
+  function automatic string input_name(input int stream);
+    return (stream == 0) ? "A" : "B";
+  endfunction
+
+  function automatic string input_state(input int stream);
+    string state;
+    state = port_inside[stream] ? "held inside a packet" : "closed";
+    return state;
+  endfunction
+
+  function automatic bit input_ready(input int stream);
+    return ((stream == 0) ? s_axis_a_tready : s_axis_b_tready) === 1'b1;
+  endfunction
+
+  // Wait until a source has had every beat before its hold taken, with its input ready for 16 cycles
+  task automatic wait_source_held(input int stream, input string what);
+    longint start;
+    int ready_run;
+    start = cycle;
+    ready_run = 0;
+    while (ready_run < 16 && cycle - start < 20000) begin
+      @(negedge clk);
+      if (source_next[stream] == source_hold[stream] && input_ready(stream))
+        ready_run++;
+      else
+        ready_run = 0;
+    end
+    if (ready_run < 16)
+      fail($sformatf("%s: the %s input did not reach its hold with room (beat %0d, hold %0d)", what,
+                     input_name(stream), source_next[stream], source_hold[stream]));
+  endtask
+
+  // Whether a source reaches its hold and its input then has room for 16 cycles, within 600 cycles
+  task automatic wait_room(input int stream, output bit room);
+    longint start;
+    int ready_run;
+    start = cycle;
+    ready_run = 0;
+    while (ready_run < 16 && cycle - start < 600) begin
+      @(negedge clk);
+      if (source_next[stream] == source_hold[stream] && input_ready(stream))
+        ready_run++;
+      else
+        ready_run = 0;
+    end
+    room = ready_run >= 16;
+  endtask
+
+  // Same, but with the input ready in at least every other cycle, as when the engine still holds the last beat
+  // because the values of a half-row run on into the beat that the source holds back
+  task automatic wait_source_reached(input int stream, input string what);
+    longint start;
+    int ready_run;
+    bit ready_previous;
+    start = cycle;
+    ready_run = 0;
+    ready_previous = 1'b0;
+    while (ready_run < 16 && cycle - start < 20000) begin
+      @(negedge clk);
+      if (source_next[stream] == source_hold[stream] && (input_ready(stream) || ready_previous))
+        ready_run++;
+      else
+        ready_run = 0;
+      ready_previous = input_ready(stream);
+    end
+    if (ready_run < 16)
+      fail($sformatf("%s: the %s input did not reach its hold with room (beat %0d, hold %0d)", what,
+                     input_name(stream), source_next[stream], source_hold[stream]));
+  endtask
+
+  // Wait until the engine holds an input back inside a packet: a beat on offer and tready low for 64 cycles
+  task automatic wait_engine_holds(input int stream, input string what);
+    longint start;
+    int low_run;
+    start = cycle;
+    low_run = 0;
+    while (low_run < 64 && cycle - start < 20000) begin
+      @(negedge clk);
+      if (port_inside[stream] && source_valid[stream] === 1'b1 && !input_ready(stream))
+        low_run++;
+      else
+        low_run = 0;
+    end
+    if (low_run < 64)
+      fail($sformatf("%s: the engine never held the %s input back inside a packet", what, input_name(stream)));
+  endtask
+
+  // Wait until neither input has taken a beat for the given number of cycles
+  task automatic wait_streams_settled(input int quiet);
+    longint start;
+    longint last;
+    start = cycle;
+    last = start;
+    while (cycle - last < quiet && cycle - start < 60000) begin
+      @(negedge clk);
+      last = (port_last_accept[0] > port_last_accept[1]) ? port_last_accept[0] : port_last_accept[1];
+      if (last < start)
+        last = start;
+    end
+    if (cycle - last < quiet)
+      fail("the inputs kept taking beats after STREAM_EN = 0");
+  endtask
+
+  // Wait until an input is between packets and has taken no beat for 32 cycles
+  task automatic wait_closed(input int stream, input string what);
+    longint start;
+    start = cycle;
+    while ((port_inside[stream] || cycle - port_last_accept[stream] < 32) && cycle - start < 20000)
+      @(negedge clk);
+    if (port_inside[stream])
+      fail($sformatf("%s: the %s input never reached the end of its packet", what, input_name(stream)));
+  endtask
+
+  // Check that an input closed right after the given beat
+  task automatic check_closed_after(input int stream, input int last, input string what);
+    if (port_inside[stream] || source_next[stream] != last + 1)
+      fail($sformatf("%s: the %s input stopped before beat %0d, expected it to close after beat %0d", what,
+                     input_name(stream), source_next[stream], last));
+  endtask
+
+  // Wait until STREAM_EN = 0 has surely landed and the stop monitor watches
+  task automatic wait_stop_sure();
+    if ($realtime < stop_sure_time)
+      #(stop_sure_time - $realtime);
+    repeat (2)
+      @(negedge clk);
+    if (!stop_in_force)
+      fail("STREAM_EN = 0 was not written or was overwritten");
+  endtask
+
+  // Write STREAM_EN = 0 and wait until it has surely landed
+  task automatic stop_streams();
+    write_control(32'h2);
+    wait_stop_sure();
+  endtask
+
+  // STATUS comes from the latest snapshot: wait 22 ring_clk periods after the write done and 12 after the last beat
+  // taken.
+  task automatic check_status(input logic [31:0] expected, input string what);
+    realtime trusted;
+    trusted = port_last_accept_time + 12.0 * RING_PERIOD_NS + 2.0 * clk_period_ns;
+    if (trusted < status_time)
+      trusted = status_time;
+    if ($realtime < trusted)
+      #(trusted - $realtime);
+    check_register(STATUS_ADDRESS, expected, {"STATUS ", what});
+  endtask
+
+  function automatic logic [31:0] closed_at_ports();
+    return {30'd0, !port_inside[1], !port_inside[0]};
+  endfunction
+
+  // After STREAM_EN = 0 each input ends its packet and closes, or stays inside a packet that the engine holds back
+  task automatic check_stream_stop(input int expected, input string what);
+    logic [31:0] closed;
+    wait_streams_settled(300);
+    for (int s = 0; s < 2; s++)
+      if (port_inside[s])
+        for (longint c = cycle - 300; c < cycle; c++)
+          if (ready_history[s][c % HISTORY]) begin
+            fail($sformatf("%s: the %s input stopped inside a packet although it had room", what, input_name(s)));
+            break;
+          end
+    // The engine can hold back only an input whose packet waits for data of the other, stopped input
+    if (port_inside[0] && port_inside[1])
+      fail({what, ": both inputs stopped inside a packet"});
+    closed = closed_at_ports();
+    if (expected >= 0 && closed != expected)
+      fail($sformatf("%s: inputs closed as %b, expected %b", what, closed[1:0], expected[1:0]));
+    check_status(closed, what);
+    note($sformatf("%s: STATUS %0d, A %s, B %s", what, closed, input_state(0), input_state(1)));
+  endtask
+
+  // Ready pattern over a span of cycles: 2 when high in every cycle, 1 when high in every other cycle, 0 otherwise
+  function automatic int ready_kind(input int stream, input longint first, input longint last);
+    bit every;
+    bit alternate;
+    every = 1'b1;
+    alternate = 1'b1;
+    for (longint c = first; c <= last; c++) begin
+      every &= ready_history[stream][c % HISTORY];
+      if (c > first)
+        alternate &= ready_history[stream][c % HISTORY] != ready_history[stream][(c - 1) % HISTORY];
+    end
+    return every ? 2 : (alternate ? 1 : 0);
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    return (kind == 2) ? "high in every cycle" : ((kind == 1) ? "high in every other cycle" : "irregular");
+  endfunction
+
+  // An input held inside its packet keeps after landing the tready that its room gave it before the write of
+  // STREAM_EN = 0, which is every cycle once the engine has drained its beats.
+  task automatic check_ready_kept(input int stream, input bit drained, input string what);
+    int kind_before;
+    int kind_after;
+    longint first;
+    kind_before = ready_kind(stream, control_taken_cycle - 16, control_taken_cycle - 1);
+    @(negedge clk);
+    first = cycle;
+    repeat (24)
+      @(negedge clk);
+    kind_after = ready_kind(stream, first, cycle - 1);
+    if (!port_inside[stream] || first < stop_sure_cycle || !stop_in_force)
+      fail($sformatf("%s: the %s input is not inside a packet with STREAM_EN = 0 in force", what, input_name(stream)));
+    else if (kind_before == 0 || (drained && kind_before != 2))
+      fail($sformatf("%s: the %s input had no steady room before the stop (tready %s)", what, input_name(stream),
+                     kind_name(kind_before)));
+    else if (kind_after != kind_before)
+      fail($sformatf("%s: tready of the %s input is %s after landing, but was %s before the stop", what,
+                     input_name(stream), kind_name(kind_after), kind_name(kind_before)));
+  endtask
+
+  // An input with room and an idle source is ready in every cycle
+  task automatic check_ready_every(input int stream, input string what);
+    longint first;
+    @(negedge clk);
+    first = cycle;
+    repeat (24)
+      @(negedge clk);
+    if (ready_kind(stream, first, cycle - 1) != 2)
+      fail($sformatf("%s: the %s input is not ready in every cycle", what, input_name(stream)));
+  endtask
+
+  // Beats of a packet taken after landing follow at full rate wherever the engine has room, so some of them are
+  // taken in consecutive cycles.
+  task automatic check_full_rate(input int stream, input int first, input int last, input longint after,
+                                 input string what);
+    int pairs;
+    int beats;
+    pairs = 0;
+    beats = 0;
+    for (int n = first; n <= last; n++)
+      if (taken_cycle(stream, n) > after) begin
+        beats++;
+        if (n > first && taken_cycle(stream, n) == taken_cycle(stream, n - 1) + 1)
+          pairs++;
+      end
+    if (beats < 2 || pairs == 0)
+      fail($sformatf("%s: %0d beats of the %s input after landing, none taken right after the one before", what,
+                     beats, input_name(stream)));
+  endtask
+
+  // Engine running after power-up
+  task automatic check_running();
+    check_register(ID_ADDRESS, ID_VALUE, "ID");
+    poll_register(CONFIG_ACTIVE_ADDRESS, CONTROL_RESET, "CONFIG_ACTIVE");
+    check_register(STATUS_ADDRESS, 32'h0, "STATUS while running");
+  endtask
+
+  // Stop scenario run after the main test
+  string stop_option = "";
+  int stop_seed = 0;
+  bit chained = 1'b0;
+
+  // Return the bench and the engine to their power-up state before a stop scenario that follows the main test
+  // The scenario's random streams restart from its own seed, and the draws that the ring phase and the power-up
+  // take in a run of its own are taken here too, so the scenario offers the same traffic.
+  task automatic restart_for_stop();
+    int burn;
+
+    // Quiet sources, an empty sink and an idle ring
+    @(negedge clk);
+    source_next = '{0, 0};
+    source_stop = '{0, 0};
+    source_gap_percent = '{0, 0};
+    source_switch_after = '{0, 0};
+    source_pending_next = '{0, 0};
+    source_pending_stop = '{0, 0};
+    source_clear_user = '{1'b0, 1'b0};
+    source_junk = '{1'b0, 1'b0};
+    source_replace = '{1'b1, 1'b1};
+    source_hold = '{NO_HOLD, NO_HOLD};
+    sink_next = 0;
+    sink_stop = 0;
+    sink_drop_percent = 0;
+    sink_stall_cycles = 0;
+    sink_hold = 0;
+    ring_tx_gap_percent = 0;
+    ring_ready_drop_percent = 0;
+    ring_junk = 1'b0;
+    test_mode = 1'b0;
+    ring_wait_sent();
+    ring_flush('1, '1);
+
+    // Both resets at their minimum lengths
+    ring_truncation_allowed = 1'b1;
+    @(posedge clk);
+    #(clk_period_ns * 0.5);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        #(core_reset_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(ring_reset_ns);
+        ring_rst_n = 1'b1;
+      end
+    join
+    ring_flush('1, '1);
+    ring_truncation_allowed = 1'b0;
+
+    // Bookkeeping of the main test
+    first_accept_cycle = -1;
+    control_taken_cycle = -1;
+    control_active_time = 0.0;
+    status_time = 0.0;
+    sweep_delay_least = 0;
+    sweep_delay_most = 0;
+    if (stop_written || port_inside[0] || port_inside[1])
+      fail("the stop monitor kept state through both resets");
+
+    // Random streams of the scenario
+    for (int n = 0; n < 8; n++)
+      random_state[n] = mix64(64'(stop_seed) * 64'd8 + 64'(n)) | 64'h1;
+    for (int n = 0; n < 4; n++)
+      burn = below(RANDOM_TEST, 2);
+    note($sformatf("both resets applied after the main test, stop scenario seed %0d", stop_seed));
+
+    // Registers back at their reset values
+    check_register(CONTROL_ADDRESS, CONTROL_RESET, "CONTROL after both resets");
+    check_register(SCRATCH_ADDRESS, 32'h0, "SCRATCH after both resets");
+    poll_register(PRODUCTS_ADDRESS, 32'h0, "PRODUCTS after both resets");
+    check_register(C_TILES_ADDRESS, 32'h0, "C_TILES after both resets");
+    check_register(A_ROWS_ADDRESS, 32'h0, "A_ROWS after both resets");
+    check_register(ERRORS_ADDRESS, 32'h0, "ERRORS after both resets");
+  endtask
+
   // Power-up with quiet inputs
   task automatic power_up();
+    if (chained) begin
+      restart_for_stop();
+      return;
+    end
     #(150.0 + 20.0 * fraction(RANDOM_TEST));
     if (draw(RANDOM_TEST) % 2 == 0) begin
       rst_n = 1'b1;
@@ -1074,8 +1554,8 @@ module spgemm_tb;
   endtask
 
   task automatic test_directed();
-    string names [11];
-    int index [11];
+    string names [12];
+    int index [12];
     logic [31:0] products;
     int tiles;
     int rows;
@@ -1085,7 +1565,7 @@ module spgemm_tb;
     rows = 0;
     malformed = 0;
     names = '{"restart", "dense", "empty", "fp_special", "revisit", "slot_reuse", "capacity", "malformed", "fp_align",
-              "fp_round_overflow", "b_ahead"};
+              "fp_round_overflow", "b_ahead", "pointer_race"};
     foreach (names[n])
       load_case(names[n], index[n]);
     if (errors != 0)
@@ -1180,10 +1660,11 @@ module spgemm_tb;
           @(posedge ring_clk);
         note($sformatf("ring reset with %0d reply bytes sent", ring_rx_length));
       end else begin
-        // Reset an idle ring while STREAM_EN = 0 holds the streams
+        // Reset an idle ring during a stop
         write_control(32'h2);
+        check_stream_stop(-1, "stop before a ring reset");
         check_streams_held(200);
-        note("ring reset while the streams are held");
+        note("ring reset during a stop");
       end
       ring_truncation_allowed = 1'b1;
       ring_reset_pulse();
@@ -1197,6 +1678,7 @@ module spgemm_tb;
       check_register(SCRATCH_ADDRESS, 32'h0, "SCRATCH");
       check_register(ID_ADDRESS, ID_VALUE, "ID");
       poll_register(CONFIG_ACTIVE_ADDRESS, CONTROL_RESET, "CONFIG_ACTIVE");
+      poll_register(STATUS_ADDRESS, 32'h0, "STATUS");
       if (sink_next >= sink_stop)
         fail("the workload ended before the last ring reset");
     end
@@ -1314,7 +1796,8 @@ module spgemm_tb;
     check_register(C_TILES_ADDRESS, 32'h0, "C_TILES");
     check_register(A_ROWS_ADDRESS, 32'h0, "A_ROWS");
     check_register(ERRORS_ADDRESS, 32'h0, "ERRORS");
-    check_register(8'h04, 32'h0, "unmapped register 04");
+    check_register(STATUS_ADDRESS, 32'h0, "STATUS");
+    check_register(8'h05, 32'h0, "unmapped register 05");
     check_register(8'hFF, 32'h0, "unmapped register FF");
 
     // Writes
@@ -1325,6 +1808,8 @@ module spgemm_tb;
     check_register(ID_ADDRESS, ID_VALUE, "ID after a write");
     ring_write(PRODUCTS_ADDRESS, 32'h1234);
     check_register(PRODUCTS_ADDRESS, 32'h0, "PRODUCTS after a write");
+    ring_write(STATUS_ADDRESS, 32'h3);
+    check_register(STATUS_ADDRESS, 32'h0, "STATUS after a write");
     ring_write(8'h20, 32'hFFFF_FFFF);
     check_register(8'h20, 32'h0, "unmapped register 20 after a write");
     ring_write(CONTROL_ADDRESS, 32'hFFFF_FFFF);
@@ -1388,14 +1873,16 @@ module spgemm_tb;
     write_control(CONTROL_RESET);
     check_config_active(CONTROL_RESET);
 
-    // STREAM_EN off: no beat is taken, also inside a packet
+    // STREAM_EN off: B ends column 0 and both inputs then take no beat
     start_case(long_job);
     while (source_next[1] - case_b_base[long_job] < 100)
       @(posedge clk);
     write_control(32'h2);
+    check_stream_stop(3, "stop with B inside column 0");
+    check_closed_after(1, packet_last(1, case_b_base[long_job]), "stop with B inside column 0");
     check_streams_held(400);
     check_config_active(32'h2);
-    note($sformatf("streams held with STREAM_EN = 0 at B beat %0d", source_next[1] - case_b_base[long_job]));
+    note($sformatf("streams stopped with STREAM_EN = 0 at B beat %0d", source_next[1] - case_b_base[long_job]));
     write_control(CONTROL_RESET);
     wait_case(long_job, 40000);
     #(12.0 * RING_PERIOD_NS);
@@ -1436,16 +1923,744 @@ module spgemm_tb;
       check_register(CONTROL_ADDRESS, value, "CONTROL");
       poll_register(CONFIG_ACTIVE_ADDRESS, value, "CONFIG_ACTIVE");
       if (value[0] == 1'b0) begin
+        // The configuration landed with STREAM_EN = 0 after the reset, so both inputs are closed from the start
+        check_register(STATUS_ADDRESS, 32'h3, "STATUS after a core reset with STREAM_EN = 0");
         start_case(job);
         check_streams_held(300);
+        check_register(STATUS_ADDRESS, 32'h3, "STATUS with beats on offer");
         ring_write(CONTROL_ADDRESS, CONTROL_RESET);
         poll_register(CONFIG_ACTIVE_ADDRESS, CONTROL_RESET, "CONFIG_ACTIVE");
         wait_case(job, 20000);
       end else begin
+        check_register(STATUS_ADDRESS, 32'h0, "STATUS after a core reset with STREAM_EN = 1");
         run_case(job);
       end
       check_counters(job);
     end
+  endtask
+
+  // Stop sweep
+  // The test input holds back its tlast beat until a chosen offset from the write of STREAM_EN = 0 and sends the
+  // next header right after it. The probe input waits between packets with its source idle and room in the engine,
+  // so its tready falls exactly in the cycle after landing, which shows the landing cycle at the port.
+  localparam int SWEEP_EARLY = 0;
+  localparam int SWEEP_HEADER = 1;
+  localparam int SWEEP_TLAST = 2;
+  localparam int SWEEP_LATE = 3;
+
+  longint sweep_delay_least = 0;
+  longint sweep_delay_most = 0;
+
+  function automatic string sweep_name(input int kind);
+    case (kind)
+      SWEEP_EARLY: return "header before the landing cycle";
+      SWEEP_HEADER: return "header in the landing cycle";
+      SWEEP_TLAST: return "tlast in the landing cycle";
+      default: return "tlast after the landing cycle";
+    endcase
+  endfunction
+
+  // Boundaries the sweep may use: the next packet is a row with J = 0, or a column of row 0
+  function automatic bit sweep_boundary(input int test, input int index, input int header);
+    if (test == 0)
+      return header < case_a_base[index] + case_a_beats[index] && a_memory[header][95:80] == 16'd0;
+    return header < case_b_base[index] + case_b_beats[index] &&
+           b_memory[header][79:64] < a_memory[case_a_base[index]][95:80];
+  endfunction
+
+  task automatic sweep_step(input int test, input int index, input int offset, output longint delay,
+                            output int kind);
+    int probe;
+    int last_index;
+    int closing;
+    longint written;
+    longint offer_cycle;
+    longint landing;
+    longint tlast_cycle;
+    longint closing_cycle;
+    realtime executed;
+    realtime landed;
+    bit header_taken;
+    bit ready;
+    string what;
+    probe = 1 - test;
+    last_index = source_hold[test];
+    delay = -1;
+    kind = SWEEP_LATE;
+    what = $sformatf("stop sweep on %s at offset %0d", input_name(test), offset);
+
+    // Write STREAM_EN = 0 and offer the tlast beat at the offset
+    ring_push(ring_message(OP_WRITE, 6'd0, CONTROL_ADDRESS, 32'h2));
+    ring_wait_sent();
+    written = control_taken_cycle;
+    offer_cycle = written + offset;
+    @(negedge clk);
+    if (cycle > offer_cycle - 1)
+      fail($sformatf("%s: cycle %0d is past the cycle to offer tlast", what, cycle));
+    while (cycle < offer_cycle - 1)
+      @(negedge clk);
+    source_hold[test] = NO_HOLD;
+    ring_expect(ring_message(OP_WRITE_DONE, 6'd0, CONTROL_ADDRESS, 32'h2), "write of CONTROL");
+    control_active_time = control_taken_time + 22.0 * RING_PERIOD_NS;
+    status_time = $realtime + 22.0 * RING_PERIOD_NS;
+    wait_stop_sure();
+    wait_streams_settled(64);
+
+    // Landing cycle from the probe, whose tready is high up to it and low from the next cycle on
+    landing = -1;
+    for (longint c = written - 16; c < cycle - 1 && landing < 0; c++)
+      if (!ready_history[probe][c % HISTORY])
+        landing = c - 1;
+    if (landing < written || landing >= stop_sure_cycle) begin
+      fail($sformatf("%s: no landing seen between the write (cycle %0d) and the surely-landed cycle %0d (tready of %s fell after cycle %0d)",
+                     what, written, stop_sure_cycle, input_name(probe), landing));
+      return;
+    end
+    delay = landing - written;
+    for (longint c = landing + 1; c < cycle - 1; c++)
+      if (ready_history[probe][c % HISTORY]) begin
+        fail($sformatf("%s: tready of the probe input high again in cycle %0d after landing", what, c));
+        break;
+      end
+
+    // The node executes the write one ring_clk edge after it takes the last byte, and the value lands two to ten
+    // ring_clk periods later.
+    executed = control_taken_time + RING_PERIOD_NS;
+    landed = edge_history[(landing - 1) % HISTORY];
+    if (landed < executed + 2.0 * RING_PERIOD_NS - 0.001 || landed > executed + 10.0 * RING_PERIOD_NS + 0.001)
+      fail($sformatf("%s: the value landed %.3f ns after the node executed the write", what, landed - executed));
+    if (sweep_delay_least == 0 || delay < sweep_delay_least)
+      sweep_delay_least = delay;
+    if (delay > sweep_delay_most)
+      sweep_delay_most = delay;
+
+    // Test input against the landing cycle: tlast is taken as offered, since the input has room and is inside its
+    // packet, and the next header only while STREAM_EN = 1 still decides tready
+    tlast_cycle = taken_cycle(test, last_index);
+    if (source_next[test] <= last_index || tlast_cycle < offer_cycle) begin
+      fail($sformatf("%s: the tlast beat was never taken", what));
+      return;
+    end
+    if (tlast_cycle != offer_cycle)
+      fail($sformatf("%s: tlast offered in cycle %0d with landing in cycle %0d was taken only in cycle %0d", what,
+                     offer_cycle, landing, tlast_cycle));
+    header_taken = source_next[test] > last_index + 1;
+    if (header_taken && tlast_cycle >= landing)
+      fail($sformatf("%s: tlast taken in cycle %0d, landing in cycle %0d, and the next header was taken", what,
+                     tlast_cycle, landing));
+    if (!header_taken && tlast_cycle < landing)
+      fail($sformatf("%s: tlast taken in cycle %0d, landing in cycle %0d, and the next header was not taken", what,
+                     tlast_cycle, landing));
+    if (header_taken && taken_cycle(test, last_index + 1) != tlast_cycle + 1)
+      fail($sformatf("%s: the next header was taken in cycle %0d, not right after tlast", what,
+                     taken_cycle(test, last_index + 1)));
+    closing = header_taken ? packet_last(test, last_index + 1) : last_index;
+    check_closed_after(test, closing, what);
+    if (header_taken)
+      check_full_rate(test, last_index + 1, closing, landing, what);
+
+    // tready of the test input stays high inside the packet while its source waits, and falls right after tlast
+    closing_cycle = taken_cycle(test, closing);
+    for (longint c = landing + 1; c < cycle - 1; c++) begin
+      ready = ready_history[test][c % HISTORY];
+      if (c > closing_cycle && ready) begin
+        fail($sformatf("%s: tready of the test input high in cycle %0d after its tlast beat in cycle %0d", what, c,
+                       closing_cycle));
+        break;
+      end
+      if (!header_taken && c <= closing_cycle && !ready) begin
+        fail($sformatf("%s: tready of the test input low in cycle %0d inside its packet with room", what, c));
+        break;
+      end
+    end
+    if (header_taken)
+      kind = (tlast_cycle + 1 == landing) ? SWEEP_HEADER : SWEEP_EARLY;
+    else
+      kind = (tlast_cycle == landing) ? SWEEP_TLAST : SWEEP_LATE;
+    note($sformatf("%s: landing %0d cycles after the write, %s, closed after beat %0d", what, delay, sweep_name(kind),
+                   closing - ((test == 0) ? case_a_base[index] : case_b_base[index])));
+    check_status(32'h3, "with both inputs stopped");
+  endtask
+
+  // Sweep one input until every position of tlast and header against the landing cycle has been seen
+  task automatic sweep_phase(input int test, input int index);
+    bit seen [4];
+    int offsets [4];
+    longint delay;
+    int kind;
+    int target;
+    int offset;
+    int steps;
+    int skips;
+    bit room;
+    int probe;
+    probe = 1 - test;
+    seen = '{default: 1'b0};
+    offsets = '{-2, -1, 0, 2};
+    delay = -1;
+    steps = 0;
+    while (!(seen[0] && seen[1] && seen[2] && seen[3]) && steps < 12 &&
+           sweep_boundary(test, index, source_hold[test] + 1)) begin
+      target = SWEEP_LATE;
+      for (int k = 3; k >= 0; k--)
+        if (!seen[k])
+          target = k;
+      offset = (delay < 0) ? 60 : int'(delay) + offsets[target];
+      sweep_step(test, index, offset, delay, kind);
+      seen[kind] = 1'b1;
+      steps++;
+      if (seen[0] && seen[1] && seen[2] && seen[3])
+        break;
+
+      // Reopen with the test input held before its next tlast beat
+      // The engine keeps the beat before a tlast beat when a row of values runs on into it, so such a packet is
+      // passed over for the next one, where the input drains and has room.
+      source_hold[test] = packet_last(test, source_next[test]);
+      write_control(CONTROL_RESET);
+      skips = 0;
+      wait_room(test, room);
+      while (!room && skips < 4 && sweep_boundary(test, index, packet_last(test, source_hold[test] + 1) + 1)) begin
+        source_hold[test] = packet_last(test, source_hold[test] + 1);
+        skips++;
+        note($sformatf("stop sweep on %s: no room before a tlast beat, held before the next one", input_name(test)));
+        wait_room(test, room);
+      end
+      wait_source_held(test, "stop sweep");
+      wait_source_held(probe, "stop sweep");
+    end
+    for (int k = 0; k < 4; k++)
+      if (!seen[k])
+        fail($sformatf("stop sweep on %s: no stop with the %s in %0d steps", input_name(test), sweep_name(k), steps));
+    note($sformatf("stop sweep on %s done in %0d steps, the probe %s input closed at its boundary", input_name(test),
+                   steps, input_name(probe)));
+  endtask
+
+  task automatic test_stop_boundary();
+    int job;
+    load_case("stream_stop", job);
+    if (errors != 0)
+      return;
+    power_up();
+    check_running();
+
+    // A boundaries, with B idle before column 0
+    start_case(job);
+    source_hold[0] = packet_last(0, packet_start(0, job, 1));
+    source_hold[1] = packet_start(1, job, 0);
+    wait_source_held(0, "stop sweep");
+    wait_source_held(1, "stop sweep");
+    note("stop sweep on A, with B idle before column 0");
+    sweep_phase(0, job);
+
+    // B boundaries, with A idle between its rows once it has taken the row on offer
+    source_hold[0] = packet_last(0, source_next[0]) + 1;
+    source_hold[1] = packet_last(1, source_next[1]);
+    write_control(CONTROL_RESET);
+    wait_source_held(0, "stop sweep");
+    wait_source_held(1, "stop sweep");
+    note("stop sweep on B, with A idle between its rows");
+    sweep_phase(1, job);
+    note($sformatf("landing seen %0d to %0d cycles after the node took the write", sweep_delay_least,
+                   sweep_delay_most));
+
+    // Rest of the case
+    source_hold = '{NO_HOLD, NO_HOLD};
+    write_control(CONTROL_RESET);
+    wait_case(job, 60000);
+    note($sformatf("case %s: %0d C beats compared", case_name[job], case_c_beats[job]));
+    check_counters(job);
+  endtask
+
+  // Stop while the engine holds one input back with a full skid entry, and let the other input free it
+  task automatic skid_stop(input int held, input int waiting, input int waiting_header, input int held_header,
+                           input string what);
+    stop_streams();
+    for (longint c = control_taken_cycle; c <= stop_sure_cycle; c++)
+      if (ready_history[held][c % HISTORY]) begin
+        fail($sformatf("%s: %s_tready rose before STREAM_EN = 0 had surely landed, so the skid entry was not full",
+                       what, (held == 0) ? "s_axis_a" : "s_axis_b"));
+        break;
+      end
+    check_ready_kept(waiting, 1'b1, what);
+
+    // The waiting input ends its packet, then the held input gets room and ends its own at full rate
+    source_hold[waiting] = packet_last(waiting, waiting_header) + 1;
+    wait_closed(waiting, what);
+    wait_closed(held, what);
+    check_closed_after(waiting, packet_last(waiting, waiting_header), what);
+    check_closed_after(held, packet_last(held, held_header), what);
+    if (taken_cycle(held, packet_last(held, held_header)) <= stop_sure_cycle)
+      fail($sformatf("%s: the held input ended its packet before the stop was in force", what));
+    check_full_rate(held, held_header, packet_last(held, held_header), stop_sure_cycle, what);
+    check_full_rate(waiting, waiting_header, packet_last(waiting, waiting_header), stop_sure_cycle, what);
+    check_status(32'h3, what);
+    note($sformatf("%s: both inputs closed at their packet ends", what));
+  endtask
+
+  task automatic test_stop_skid();
+    int job;
+    load_case("stream_stop", job);
+    if (errors != 0)
+      return;
+    power_up();
+    check_running();
+
+    // B column 12 waits for row 13, which A holds back
+    start_case(job);
+    source_hold[0] = packet_start(0, job, 13) + 2;
+    wait_source_held(0, "B skid");
+    wait_engine_holds(1, "B skid");
+    note("B held with a full skid entry inside column 12, A inside row 13");
+    skid_stop(1, 0, packet_start(0, job, 13), packet_start(1, job, 12), "stop with the B skid entry full");
+
+    // A row 18 waits for a resident row to retire while B holds back column 13
+    source_hold[0] = NO_HOLD;
+    source_hold[1] = packet_start(1, job, 13) + 2;
+    write_control(CONTROL_RESET);
+    wait_source_held(1, "A skid");
+    wait_engine_holds(0, "A skid");
+    note("A held with a full skid entry inside row 18, B inside column 13");
+    skid_stop(0, 1, packet_start(1, job, 13), packet_start(0, job, 18), "stop with the A skid entry full");
+
+    source_hold = '{NO_HOLD, NO_HOLD};
+    write_control(CONTROL_RESET);
+    wait_case(job, 60000);
+    note($sformatf("case %s: %0d C beats compared", case_name[job], case_c_beats[job]));
+    check_counters(job);
+  endtask
+
+  // Core reset with both inputs inside a packet, then STREAM_EN = 0 while the inputs discard their old packets
+  task automatic test_stop_restart();
+    int job;
+    int header [2];
+    int resets;
+    longint released;
+    load_case("stream_stop", job);
+    if (errors != 0)
+      return;
+    power_up();
+    check_running();
+    start_case(job);
+    header[0] = packet_start(0, job, 1);
+    header[1] = packet_start(1, job, 1);
+    source_hold[0] = header[0] + 2;
+    source_hold[1] = header[1] + 2;
+    wait_source_held(0, "restart");
+    wait_source_held(1, "restart");
+    note("core reset with A inside row 1 and B inside column 1");
+
+    // After the reset each source sends one more beat of its old packet, the rest of it and one more old packet
+    // without the marker, then the case from its start.
+    resets = core_resets;
+    fork
+      core_reset_pulse();
+      begin
+        wait (core_resets > resets);
+        @(negedge clk);
+        for (int s = 0; s < 2; s++) begin
+          source_hold[s] = header[s] + 3;
+          switch_source(s, job, packet_last(s, packet_last(s, header[s]) + 1) - (header[s] + 2) + 1);
+        end
+        expect_case(job);
+      end
+    join
+    released = cycle;
+    @(posedge clk);
+    if (source_valid[0] !== 1'b1 || source_valid[1] !== 1'b1)
+      fail("the bench offered no beat in the first cycle after the reset");
+    wait_source_held(0, "restart");
+    wait_source_held(1, "restart");
+    for (int s = 0; s < 2; s++)
+      if (taken_cycle(s, header[s] + 2) - released > 120)
+        fail($sformatf("the %s input took its first beat %0d cycles after the reset", input_name(s),
+                       taken_cycle(s, header[s] + 2) - released));
+
+    // Each input takes its old packet up to tlast and closes
+    stop_streams();
+    check_ready_kept(0, 1'b1, "A in its old packet after STREAM_EN = 0");
+    check_ready_kept(1, 1'b1, "B in its old packet after STREAM_EN = 0");
+    source_hold = '{NO_HOLD, NO_HOLD};
+    wait_streams_settled(64);
+    check_full_rate(0, header[0] + 3, packet_last(0, header[0]), stop_sure_cycle, "A old packet after STREAM_EN = 0");
+    check_full_rate(1, header[1] + 3, packet_last(1, header[1]), stop_sure_cycle, "B old packet after STREAM_EN = 0");
+    check_closed_after(0, packet_last(0, header[0]), "stop during the restart");
+    check_closed_after(1, packet_last(1, header[1]), "stop during the restart");
+    check_status(32'h3, "with both old packets ended");
+    note("both inputs closed at the end of their old packets");
+
+    // The old packet after the stop is still discarded, and the case starts at the marker
+    write_control(CONTROL_RESET);
+    wait_case(job, 60000);
+    note($sformatf("case %s: %0d C beats compared", case_name[job], case_c_beats[job]));
+    check_counters(job);
+  endtask
+
+  // Stop with one input inside a malformed packet and let it go: it closes right after the beat with tlast
+  task automatic malformed_stop(input int stream, input int header, input int last, input string what);
+    wait_source_reached(0, what);
+    wait_source_reached(1, what);
+    stop_streams();
+    check_ready_kept(stream, 1'b0, what);
+    source_hold[stream] = NO_HOLD;
+    wait_streams_settled(64);
+    check_closed_after(stream, last, what);
+    check_closed_after(1 - stream, source_hold[1 - stream] - 1, what);
+    check_status(32'h3, what);
+    note($sformatf("%s: %0d beats, %0d promised by the header, closed after the beat with tlast", what,
+                   last - header + 1, packet_promised(stream, header)));
+  endtask
+
+  task automatic test_stop_malformed();
+    int job;
+    int header;
+    int last;
+    int promised;
+    load_case("malformed", job);
+    if (errors != 0)
+      return;
+    power_up();
+    check_running();
+
+    // A row 0 ends early, B waits at its first header
+    start_case(job);
+    header = packet_start(0, job, 0);
+    last = packet_last(0, header);
+    if (last - header + 1 >= packet_promised(0, header))
+      fail("case malformed: A row 0 does not end early");
+    source_hold[0] = header + 2;
+    source_hold[1] = packet_start(1, job, 0);
+    malformed_stop(0, header, last, "A tlast early");
+
+    // A row 1 lacks tlast on its last beat
+    header = packet_start(0, job, 1);
+    promised = packet_promised(0, header);
+    last = packet_last(0, header);
+    if (last - header + 1 <= promised)
+      fail("case malformed: A row 1 has its tlast");
+    source_hold[0] = header + promised - 1;
+    source_hold[1] = packet_start(1, job, 2);
+    write_control(CONTROL_RESET);
+    malformed_stop(0, header, last, "A tlast missing");
+
+    // B column 3 ends early, A waits at row 3
+    header = packet_start(1, job, 3);
+    last = packet_last(1, header);
+    if (last - header + 1 >= packet_promised(1, header))
+      fail("case malformed: B column 3 does not end early");
+    source_hold[0] = packet_start(0, job, 3);
+    source_hold[1] = header + 2;
+    write_control(CONTROL_RESET);
+    malformed_stop(1, header, last, "B tlast early");
+
+    // B column 4 lacks tlast on its last beat
+    header = packet_start(1, job, 4);
+    promised = packet_promised(1, header);
+    last = packet_last(1, header);
+    if (last - header + 1 <= promised)
+      fail("case malformed: B column 4 has its tlast");
+    source_hold[1] = header + promised - 1;
+    write_control(CONTROL_RESET);
+    malformed_stop(1, header, last, "B tlast missing");
+
+    source_hold = '{NO_HOLD, NO_HOLD};
+    write_control(CONTROL_RESET);
+    wait_case(job, 60000);
+    note($sformatf("case %s: %0d C beats compared", case_name[job], case_c_beats[job]));
+    check_counters(job);
+  endtask
+
+  task automatic test_stop_toggle();
+    int job;
+    int header [2];
+    int last;
+    bit consecutive;
+    load_case("stream_stop", job);
+    if (errors != 0)
+      return;
+    power_up();
+    check_running();
+    start_case(job);
+    header[0] = packet_start(0, job, 1);
+    header[1] = packet_start(1, job, 0);
+    source_hold[0] = header[0] + 2;
+    source_hold[1] = header[1] + 2;
+    wait_source_held(0, "toggle");
+    wait_source_held(1, "toggle");
+
+    // STREAM_EN = 0: both inputs inside their packets keep tready high while their sources wait
+    stop_streams();
+    check_ready_kept(0, 1'b1, "A after STREAM_EN = 0");
+    check_ready_kept(1, 1'b1, "B after STREAM_EN = 0");
+    check_status(32'h0, "with both inputs inside their packets");
+
+    // STREAM_EN = 1 lands before the boundary: A ends row 1 and goes on into row 2 as if no stop had been asked for
+    write_control(CONTROL_RESET);
+    if ($realtime < control_taken_time + 12.0 * RING_PERIOD_NS)
+      #(control_taken_time + 12.0 * RING_PERIOD_NS - $realtime);
+    last = packet_last(0, header[0]);
+    source_hold[0] = last + 3;
+    wait_source_held(0, "toggle");
+    consecutive = 1'b0;
+    for (int n = header[0] + 2; n + 1 < source_hold[0]; n++)
+      consecutive |= taken_cycle(0, n + 1) == taken_cycle(0, n) + 1;
+    if (!consecutive)
+      fail("A took no two beats in consecutive cycles after STREAM_EN = 1");
+    if (taken_cycle(0, last + 1) != taken_cycle(0, last) + 1)
+      fail($sformatf("STREAM_EN = 1 before the boundary: the header of row 2 was taken %0d cycles after tlast",
+                     taken_cycle(0, last + 1) - taken_cycle(0, last)));
+    check_status(32'h0, "after STREAM_EN = 1 before the boundary");
+    note("STREAM_EN = 1 before the boundary: row 1 ended and row 2 followed at once");
+
+    // STREAM_EN = 0 again: a new stop, and each input closes at the end of its packet
+    stop_streams();
+    check_ready_kept(0, 1'b1, "A after the second STREAM_EN = 0");
+    source_hold = '{NO_HOLD, NO_HOLD};
+    wait_streams_settled(64);
+    check_closed_after(0, packet_last(0, last + 1), "second stop");
+    check_closed_after(1, packet_last(1, header[1]), "second stop");
+    check_full_rate(0, last + 1, packet_last(0, last + 1), stop_sure_cycle, "A after the second STREAM_EN = 0");
+    check_status(32'h3, "after the second stop");
+    check_streams_held(200);
+    note("second stop: both inputs closed at the end of their packets");
+
+    // STREAM_EN = 0 and 1 back to back while the case runs: whether or not the 0 lands, the case completes
+    write_control(CONTROL_RESET);
+    while (source_next[1] < packet_start(1, job, 6))
+      @(negedge clk);
+    ring_push(ring_message(OP_WRITE, 6'd0, CONTROL_ADDRESS, 32'h2));
+    ring_push(ring_message(OP_WRITE, 6'd0, CONTROL_ADDRESS, CONTROL_RESET));
+    ring_expect(ring_message(OP_WRITE_DONE, 6'd0, CONTROL_ADDRESS, 32'h2), "write of CONTROL = 2");
+    ring_expect(ring_message(OP_WRITE_DONE, 6'd0, CONTROL_ADDRESS, CONTROL_RESET), "write of CONTROL = 3");
+    control_active_time = control_taken_time + 22.0 * RING_PERIOD_NS;
+    status_time = $realtime + 22.0 * RING_PERIOD_NS;
+    check_config_active(CONTROL_RESET);
+    check_status(32'h0, "after STREAM_EN = 0 and 1 back to back");
+    note("STREAM_EN = 0 and 1 written back to back");
+    wait_case(job, 60000);
+    note($sformatf("case %s: %0d C beats compared", case_name[job], case_c_beats[job]));
+    check_counters(job);
+  endtask
+
+  // One input stopped, the other inside a packet that waits for the stopped input's data
+  task automatic held_stop(input int held, input string what);
+    logic [31:0] closed;
+    stop_streams();
+    closed = (held == 0) ? 32'h2 : 32'h1;
+    check_status(closed, what);
+    check_streams_held(1500);
+    check_status(closed, {what, ", 1500 cycles later"});
+    if (!port_inside[held] || port_inside[1 - held])
+      fail($sformatf("%s: expected the %s input inside a packet and the other one closed", what, input_name(held)));
+    note($sformatf("%s: the stop does not complete, STATUS stays %0d", what, closed));
+  endtask
+
+  task automatic test_stop_held();
+    int job;
+    load_case("stream_stop", job);
+    if (errors != 0)
+      return;
+    power_up();
+    check_running();
+
+    // A closes before row 13, and B column 12 waits for that row
+    start_case(job);
+    source_hold[0] = packet_start(0, job, 13);
+    wait_source_held(0, "held B");
+    wait_engine_holds(1, "held B");
+    held_stop(1, "B column 12 waits for row 13");
+
+    // STREAM_EN = 1 completes column 12, then B closes before column 13 and A row 18 waits for a row to retire
+    source_hold[0] = NO_HOLD;
+    source_hold[1] = packet_start(1, job, 13);
+    write_control(CONTROL_RESET);
+    wait_source_held(1, "held A");
+    wait_engine_holds(0, "held A");
+    held_stop(0, "A row 18 waits for four resident rows");
+
+    source_hold = '{NO_HOLD, NO_HOLD};
+    write_control(CONTROL_RESET);
+    wait_case(job, 60000);
+    note($sformatf("case %s: %0d C beats compared", case_name[job], case_c_beats[job]));
+    check_counters(job);
+  endtask
+
+  // Restart a case after a core reset, with the sources offering beats from the first cycle after it
+  task automatic core_reset_restart(input int job, input bit write_after, output longint released);
+    int resets;
+    resets = core_resets;
+    fork
+      begin
+        core_reset_pulse();
+        if (write_after)
+          ring_push(ring_message(OP_WRITE, 6'd0, CONTROL_ADDRESS, CONTROL_RESET));
+      end
+      begin
+        wait (core_resets > resets);
+        @(negedge clk);
+        source_hold = '{NO_HOLD, NO_HOLD};
+        switch_source(0, job, 0);
+        switch_source(1, job, 0);
+        expect_case(job);
+      end
+    join
+    released = cycle;
+    @(posedge clk);
+    if (source_valid[0] !== 1'b1 || source_valid[1] !== 1'b1)
+      fail("the bench offered no beat in the first cycle after the reset");
+  endtask
+
+  task automatic test_stop_core_reset();
+    int job;
+    longint released;
+    longint accepted;
+    load_case("stream_stop", job);
+    if (errors != 0)
+      return;
+    power_up();
+    check_running();
+
+    // Core reset while A is still inside row 1 and B has stopped
+    start_case(job);
+    source_hold[0] = packet_start(0, job, 1) + 2;
+    source_hold[1] = packet_start(1, job, 1);
+    wait_source_held(0, "core reset stop");
+    wait_source_held(1, "core reset stop");
+    stop_streams();
+    check_ready_kept(0, 1'b1, "A inside row 1 after STREAM_EN = 0");
+    check_status(32'h2, "with A inside row 1 and B stopped");
+    note("core reset in the middle of a stop");
+    core_reset_restart(job, 1'b0, released);
+
+    // The configuration lands with STREAM_EN = 0, so both inputs stay closed from the start
+    check_streams_held(400);
+    poll_register(STATUS_ADDRESS, 32'h3, "STATUS after a core reset during a stop");
+    check_register(CONFIG_ACTIVE_ADDRESS, 32'h2, "CONFIG_ACTIVE after a core reset during a stop");
+    check_streams_held(100);
+    note("both inputs stayed closed after the reset");
+    write_control(CONTROL_RESET);
+    wait_case(job, 60000);
+    note($sformatf("case %s: %0d C beats compared", case_name[job], case_c_beats[job]));
+    check_counters(job);
+
+    // Core reset with both inputs inside a packet, and STREAM_EN = 1 written right after it
+    start_case(job);
+    source_hold[0] = packet_start(0, job, 1) + 2;
+    source_hold[1] = packet_start(1, job, 1) + 2;
+    wait_source_held(0, "core reset stop");
+    wait_source_held(1, "core reset stop");
+    stop_streams();
+    check_status(32'h0, "with both inputs inside a packet");
+    note("core reset in the middle of a stop, then a write of STREAM_EN = 1");
+    accepted = port_accepted[0] + port_accepted[1];
+    core_reset_restart(job, 1'b1, released);
+    ring_expect(ring_message(OP_WRITE_DONE, 6'd0, CONTROL_ADDRESS, CONTROL_RESET), "write of CONTROL after a reset");
+    while (port_accepted[0] + port_accepted[1] == accepted && cycle - released < 400)
+      @(negedge clk);
+    if (port_accepted[0] + port_accepted[1] == accepted)
+      fail("no beat was taken within 400 cycles of a write of STREAM_EN = 1 after the core reset");
+    wait_case(job, 60000);
+    note($sformatf("case %s: %0d C beats compared", case_name[job], case_c_beats[job]));
+    check_counters(job);
+  endtask
+
+  // Ring reset at its minimum length, with requests waiting at ring_in from the release on
+  task automatic ring_reset_with(input logic [47:0] first, input logic [47:0] second, input int count);
+    longint sent;
+    int edges;
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * (0.2 + 0.6 * fraction(RANDOM_TEST)));
+    ring_rst_n = 1'b0;
+    #(ring_reset_ns);
+    sent = ring_tx_accepted;
+    ring_push(first);
+    if (count > 1)
+      ring_push(second);
+    ring_rst_n = 1'b1;
+
+    // The node takes its first byte at the fifth edge after the release, the sixth after a metastable stage
+    edges = 0;
+    while (ring_tx_accepted == sent && edges < 12) begin
+      @(posedge ring_clk);
+      edges++;
+      #(0.1);
+    end
+    if (edges < 5 || edges > 6)
+      fail($sformatf("the first byte after a ring reset was taken at ring_clk edge %0d after the offered", edges));
+  endtask
+
+  task automatic test_stop_ring_reset();
+    int job;
+    logic [47:0] message;
+    bit ok;
+    longint accepted;
+    longint released;
+    load_case("stream_stop", job);
+    if (errors != 0)
+      return;
+    power_up();
+    check_running();
+
+    // A inside row 1, B stopped after column 0 with the header of column 1 on offer
+    start_case(job);
+    source_hold[0] = packet_start(0, job, 1) + 2;
+    source_hold[1] = packet_start(1, job, 1);
+    wait_source_held(0, "ring reset stop");
+    wait_source_held(1, "ring reset stop");
+    stop_streams();
+    check_ready_kept(0, 1'b1, "A inside row 1 after STREAM_EN = 0");
+    check_status(32'h2, "with A inside row 1 and B stopped");
+    source_hold[1] = packet_start(1, job, 2);
+    check_streams_held(100);
+
+    // Ring reset, with reads of ID and STATUS from the first edge after it
+    note("ring reset in the middle of a stop");
+    accepted = port_accepted[1];
+    ring_reset_with(ring_message(OP_READ, 6'd0, ID_ADDRESS, 32'h0), ring_message(OP_READ, 6'd0, STATUS_ADDRESS, 32'h0), 2);
+    released = cycle;
+    ring_expect(ring_message(OP_READ_DONE, 6'd0, ID_ADDRESS, ID_VALUE), "read of ID right after a ring reset");
+    ring_pop(message, ok);
+    if (!ok || message[15:0] != {STATUS_ADDRESS, OP_READ_DONE, 6'd0} || (message[47:16] != 0 && message[47:16] != 2))
+      fail({"read of STATUS right after a ring reset: ", show_message(message)});
+    note($sformatf("STATUS right after the ring reset reads %0d", message[47:16]));
+
+    // CONTROL = 3 reaches the core again: the stop is abandoned and B takes column 1
+    while (port_accepted[1] == accepted && cycle - released < 400)
+      @(negedge clk);
+    if (port_accepted[1] == accepted)
+      fail("the B input did not reopen within 400 cycles of the ring reset");
+    check_ready_every(0, "A inside row 1 after the ring reset");
+    check_register(CONTROL_ADDRESS, CONTROL_RESET, "CONTROL after a ring reset");
+    poll_register(CONFIG_ACTIVE_ADDRESS, CONTROL_RESET, "CONFIG_ACTIVE after a ring reset");
+    poll_register(STATUS_ADDRESS, 32'h0, "STATUS after a ring reset");
+    wait_source_held(1, "ring reset stop");
+    note("both inputs reopened after the ring reset");
+
+    // B inside column 2, then a ring reset during the stop and a write of STREAM_EN = 0 right after it
+    source_hold[1] = packet_start(1, job, 2) + 2;
+    wait_source_held(1, "ring reset stop");
+    stop_streams();
+    check_status(32'h0, "with both inputs inside a packet");
+    note("ring reset in the middle of a stop, then a write of STREAM_EN = 0");
+    ring_reset_with(ring_message(OP_WRITE, 6'd0, CONTROL_ADDRESS, 32'h2), '0, 1);
+    ring_expect(ring_message(OP_WRITE_DONE, 6'd0, CONTROL_ADDRESS, 32'h2), "write of CONTROL after a ring reset");
+    control_active_time = control_taken_time + 22.0 * RING_PERIOD_NS;
+    status_time = $realtime + 22.0 * RING_PERIOD_NS;
+    wait_stop_sure();
+    source_hold[0] = packet_last(0, packet_start(0, job, 1)) + 1;
+    source_hold[1] = packet_last(1, packet_start(1, job, 2)) + 1;
+    wait_streams_settled(64);
+    check_closed_after(0, source_hold[0] - 1, "stop after a ring reset");
+    check_closed_after(1, source_hold[1] - 1, "stop after a ring reset");
+    check_status(32'h3, "with both inputs stopped after a ring reset");
+    check_register(CONTROL_ADDRESS, 32'h2, "CONTROL");
+    check_config_active(32'h2);
+    note("both inputs stopped again after the ring reset");
+
+    source_hold = '{NO_HOLD, NO_HOLD};
+    write_control(CONTROL_RESET);
+    wait_case(job, 60000);
+    note($sformatf("case %s: %0d C beats compared", case_name[job], case_c_beats[job]));
+    check_counters(job);
   endtask
 
   // Watchdog
@@ -1456,30 +2671,68 @@ module spgemm_tb;
     $finish;
   endtask
 
-  task automatic run_test();
-    if (test_name == "workload")
+  task automatic run_named(input string name);
+    if (name == "workload")
       test_workload();
-    else if (test_name == "backpressure")
+    else if (name == "backpressure")
       test_backpressure();
-    else if (test_name == "directed")
+    else if (name == "directed")
       test_directed();
-    else if (test_name == "core_reset")
+    else if (name == "core_reset")
       test_core_reset();
-    else if (test_name == "ring_reset")
+    else if (name == "ring_reset")
       test_ring_reset();
-    else if (test_name == "both_resets")
+    else if (name == "both_resets")
       test_both_resets();
-    else if (test_name == "ring")
+    else if (name == "ring")
       test_ring();
-    else if (test_name == "config_cut")
+    else if (name == "config_cut")
       test_config_cut();
+    else if (name == "stop_boundary")
+      test_stop_boundary();
+    else if (name == "stop_skid")
+      test_stop_skid();
+    else if (name == "stop_restart")
+      test_stop_restart();
+    else if (name == "stop_malformed")
+      test_stop_malformed();
+    else if (name == "stop_toggle")
+      test_stop_toggle();
+    else if (name == "stop_held")
+      test_stop_held();
+    else if (name == "stop_core_reset")
+      test_stop_core_reset();
+    else if (name == "stop_ring_reset")
+      test_stop_ring_reset();
     else
-      fail({"unknown test ", test_name});
+      fail({"unknown test ", name});
+  endtask
+
+  task automatic run_test();
+    int main_errors;
+    run_named(test_name);
+    main_errors = errors;
+
+    // Stop scenario after a main test that passed
+    if (stop_option != "") begin
+      repeat (20)
+        @(posedge clk);
+      if (main_errors != 0) begin
+        fail({"stop scenario ", stop_option, " not run, because the main test failed"});
+      end else begin
+        note($sformatf("main test passed in %0d cycles", cycle));
+        chained = 1'b1;
+        test_name = {"stop_", stop_option};
+        run_named(test_name);
+        note($sformatf("stop scenario: %0d errors", errors - main_errors));
+      end
+    end
     repeat (20)
       @(posedge clk);
     if (rbus_checks == 0)
       fail("the reduction bus was never checked");
-    note($sformatf("%0d C beats taken, %0d errors", sink_beats, errors));
+    note($sformatf("%0d C beats taken in %0d cycles, stop monitor watched %0d cycles, %0d errors", sink_beats, cycle,
+                   stop_watched, errors));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1500,6 +2753,9 @@ module spgemm_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("stop=%s", stop_option));
+    stop_seed = seed + 10;
+    void'($value$plusargs("stop_seed=%d", stop_seed));
     backpressure = $test$plusargs("backpressure");
     if ($value$plusargs("period_ns=%f", clk_period_ns) == 0 || clk_period_ns <= 0.0)
       clk_period_ns = 1.111;
@@ -1511,6 +2767,8 @@ module spgemm_tb;
     ring_reset_ns = real'(RING_RESET_RING_CYCLES) * RING_PERIOD_NS;
     $display("spgemm_tb: test %s, seed %0d, clk %.3f ns, ring_clk %.1f ns at phase %.3f ns", test_name, seed,
              clk_period_ns, RING_PERIOD_NS, ring_phase_ns);
+    if (stop_option != "")
+      $display("spgemm_tb: stop scenario %s follows, seed %0d", stop_option, stop_seed);
     fork
       drive_clk();
       drive_ring_clk();

@@ -10,30 +10,28 @@ SS 0.63 V 100 C.
 
 ![Final layout of release 1.1 with the 14 macros labelled by role](doc/images/layout.png)
 
-*The final layout of release 1.1 (run `signoff-eco-3`), drawn from its final DEF by `make eco-layout-picture`.
+*The final layout of release 1.1 (run `signoff-eco-3`), drawn from its final DEF by `make eco-layout-picture` at commit e00c638.
 The signal wires on M2 to M7 are shown, horizontal layers in blue and vertical ones in brown, and the supply is
 left out. The standard cells fill the rows between the macros. Every cell of release 1.0 stands where it stood.*
 
-**Status.** Release 1.1. `make release` on a fresh clone of commit e00c638 rebuilt release 1.0 and then the
-ECO from the RTL, wrote both hand-off sets with their manifests, and gave SIGNOFF PASS under the release bars
-for both configurations (1.0: 29 passed; 1.1: 30 passed with the record compared) in 54 minutes at 8 threads,
-run `release-1.1`, recorded in `runs/release-1.1.rst`. The 1.1 LEF and pin order are byte-identical to 1.0's.
-Later commits change only documents and records.
+**Status.** Release 1.2 is in work: a new implementation of the release 1.1 function, built from the RTL
+with the 1.1 change folded in. The figures on this page are still those of releases 1.1 and 1.0.
 
 Release 1.1 stops each stream input at its next packet boundary when STREAM_EN = 0 lands, and adds the STATUS
-register and ID revision 0x02 (Interface specification, Stopping the inputs). It is an ECO on the release 1.0
-database: the RTL and bench changes are patches in `eco/`, which `make` applies to a copy, so `rtl/`, `tb/`
-and the layout scripts still build release 1.0, and the ECO stages in `eco/` carry the changed logic into
-the 1.0 layout. `signoff run signoff/spgemm_engine_eco.toml --record` on commit 9ab12cc gave SIGNOFF PASS
-(29 checks passed; antenna, rebuilt, levels, faults and record not applicable, the record written), run `signoff-eco-3`, with the frozen check showing 306 cells added, 26 removed, none resized
-and no release 1.0 cell moved. `runs/eco-stream-stop.rst` records the ECO.
+register and ID revision 0x02 (Interface specification, Stopping the inputs). It was made as an ECO on the
+release 1.0 database. Its RTL and bench patches are now part of `rtl/`, `tb/` and `design.json`, byte for byte,
+and synthesis of the folded RTL gives the netlist of the 1.1 patched copy. The ECO stages stay in `eco/`, with
+the start layout and the patch set as settings of the Makefile, for the next change on a signed-off database.
 
-Release 1.0 stays signed off: `signoff run signoff/spgemm_engine.toml --record` on commit 9c5e22b gave
-SIGNOFF PASS, run `signoff-5`, and `make release` on a fresh clone of commit 39a6fc4 gave SIGNOFF PASS under
-the release bars, run `release-1.0` (`runs/release-1.0.rst`). The RTL of release 1.0 was frozen at commit
-286aaee and changed once after it, with its reasons in `runs/closure.rst`. The block has one level, so
-sign-off's own timing is the flat timing. Run times in this page are those of one machine at 8 threads: a
-make signoff of commit ff2a5af from a clean checkout on another machine took 56 minutes with the same figures.
+| Release | Commit | Rebuilt by | Sign-off |
+|---|---|---|---|
+| 1.0 | 39a6fc4 | `make release` in a clone at that commit | `release-1.0` (`runs/release-1.0.rst`) |
+| 1.1 | e00c638 | `make release` in a clone at that commit, which builds 1.0 and then the ECO | `release-1.1` (`runs/release-1.1.rst`) |
+
+`signoff lock` compares the bench with the locked copy of the current specification, which is now the folded
+bench of release 1.1, so `make ci` and `make release` at those two commits stop at the lock check. Their layout
+stages (`make gds views` at 39a6fc4, `make eco eco-gds eco-views` at e00c638) do not run it, and rebuild each
+release's layout and hand-off set.
 
 ## Targets and results
 
@@ -149,18 +147,15 @@ copied here.
 | `make hold-report` | the hold cells of the final database by endpoint class, with the clock skew of each class |
 | `make layout-picture supply-picture` | the two layout pictures of this page, `doc/images/layout.png` and `doc/images/supply_grid.png`, redrawn from the final DEF |
 | `make ir-map IR_DIR=DIR` | the drop map of a sign-off IR run in DIR (default `build/signoff/spgemm_engine/ir`), as `doc/images/ir_drop.png`; needs matplotlib |
-| `make eco` | release 1.1: the patches of `eco/` applied to a copy in `build/eco/src`, its synthesis, the changed cones, and the ECO stages on the 1.0 database |
+| `make eco-layout ECO_PATCHES=... ECO_CONFIG=...` | a functional ECO: the patch set applied to a copy in `build/eco/src`, its synthesis, the changed cones, and the ECO stages on the start layout (`ECO_START_DIR`, default `build/flow`) |
 | `make eco-views eco-check-rules eco-check-targets eco-equiv eco-scan-shift eco-four-state eco-report` | the hand-off set and the project's checks of the ECO layout, and the timing at the rebuilt register inputs |
-| `make eco-layout-picture` | the layout picture of this page, from the ECO's final DEF |
-| `make signoff` | everything from a clean checkout to GDS for release 1.0 and then the ECO, the project's own checks, then `signoff run` on `signoff/spgemm_engine.toml` and on `signoff/spgemm_engine_eco.toml` |
-| `make release` | the same prerequisites, then both configurations under `--release`, with the manifest of each hand-off set |
+| `make signoff` | everything from a clean checkout to GDS, the project's own checks, then `signoff run` on `signoff/spgemm_engine.toml` |
+| `make release` | the same prerequisites, then sign-off under `--release`, with the manifest of the hand-off set |
 
-Results go to `build/`, which starts empty. `build/flow/` holds the release 1.0 layout stages' databases, DEFs,
-reports and pictures, `build/views/` its hand-off views, `build/signoff/spgemm_engine/` its sign-off report and
-`build/signoff/release/` its release run's report. `build/eco/src/build/flow/` holds the ECO layout,
-`build/eco/views/` the release 1.1 hand-off views, `build/signoff/spgemm_engine_eco/` and
-`build/signoff/release_eco/` its reports, and `build/release/manifest.csv` and `manifest-1.0.csv` the manifests
-of release 1.1 and 1.0.
+Results go to `build/`, which starts empty. `build/flow/` holds the layout stages' databases, DEFs, reports and
+pictures, `build/views/` the hand-off views, `build/signoff/spgemm_engine/` the sign-off report,
+`build/signoff/release/` the release run's report and `build/release/manifest.csv` the manifest. An ECO writes
+its layout to `build/eco/src/build/flow/` and its views to `build/eco/views/`.
 
 | Folder | Contents |
 |---|---|
@@ -169,8 +164,8 @@ of release 1.1 and 1.0.
 | `model/` | the bit-exact reference model and its tests |
 | `constraints/` | the SDC of each mode |
 | `flow/`, `scripts/` | the layout stages and the project's own checks |
-| `eco/` | the RTL and bench patches of release 1.1 and the ECO stages on the 1.0 database |
-| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, and the specification's locked limits |
+| `eco/` | the stages of a functional ECO on a signed-off database |
+| `signoff/` | the sign-off configuration and the specification's locked limits |
 | `doc/` | the plan, the interface specification, the design review and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the four tools |

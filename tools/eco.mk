@@ -1,4 +1,4 @@
-# Tool commands of the release 1.1 ECO
+# Tool commands of a functional ECO
 # They stand apart from tools.mk, whose content is an input of every release 1.0 stage.
 
 # Synthesis of a source copy, run in the copy's root

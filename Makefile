@@ -37,7 +37,7 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: gds layout-picture supply-picture check-rules check-targets hold-report ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff release versions clean
+.PHONY: gds layout-picture supply-picture check-rules check-targets hold-report power-breakdown ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff release versions clean
 
 # Test cases
 cases:
@@ -145,6 +145,19 @@ hold-report: $(FINAL_DEF)
 	$(PNR_RUN) scripts/hold_cells.tcl > build/flow/hold_cells.log 2>&1 || (tail -20 build/flow/hold_cells.log; exit 1)
 	grep 'hold_cells:' build/flow/hold_cells.log
 	python3 scripts/hold_classes.py build/flow/reports/hold_cells.tsv | tee build/flow/reports/hold_classes.rpt
+
+# Power by group and cells by class
+# POWER_RUN_DIR is a sign-off output folder whose power check has run, and BREAKDOWN_DEF the DEF it judged.
+POWER_RUN_DIR ?= build/signoff/$(TOP)
+BREAKDOWN_DEF ?= $(FINAL_DEF)
+BREAKDOWN_NAME ?= $(notdir $(POWER_RUN_DIR))
+power-breakdown:
+	mkdir -p build/breakdown
+	POWER_DIR=$(POWER_RUN_DIR) BREAKDOWN_DEF=$(BREAKDOWN_DEF) BREAKDOWN_OUT=build/breakdown/$(BREAKDOWN_NAME).tsv \
+		$(PNR_RUN) scripts/power_breakdown.tcl > build/breakdown/$(BREAKDOWN_NAME).log 2>&1 || \
+		(tail -20 build/breakdown/$(BREAKDOWN_NAME).log; exit 1)
+	python3 scripts/power_breakdown.py build/breakdown/$(BREAKDOWN_NAME).tsv --limits signoff/$(TOP).limits.toml \
+		--run $(BREAKDOWN_NAME) | tee build/breakdown/$(BREAKDOWN_NAME).rpt
 
 # Drop map of a sign-off IR run
 IR_DIR ?= build/signoff/$(TOP)/ir

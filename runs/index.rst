@@ -48,6 +48,9 @@ stop-2         441101f    ECO after fixes       +31.0       0         +7.0      
 signoff-eco-2  441101f    sign-off part, PASS   +52.0 (so)  0         +6.2 (so)  none          0      7,836             eco-stream-stop.rst
 signoff-eco-3  9ab12cc    ECO sign-off, PASS    +52.0 (so)  0         +6.2 (so)  none          0      7,836             eco-stream-stop.rst
 release-1.1    e00c638    make release, PASS    +52.0 (so)  0         +6.2 (so)  none          0      7,836             release-1.1.rst
+bench-1.2      70f8a30    bench on folded RTL   n/a         n/a       n/a        n/a           n/a    n/a               power-recovery.rst
+power-1.1      e00c638    power check, 108.29   n/a         n/a       n/a        none          n/a    7,836             power-recovery.rst
+breakdown-1.1  e00c638    power by group        n/a         n/a       n/a        none          n/a    7,836             power-recovery.rst
 =============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -78,3 +81,7 @@ configuration with every check but the bench, coverage, mutants, gate simulation
 stopped after its parasitics, electrical, LVS and routing checks had failed, and the second passed all 24
 checks that it ran. signoff-eco-3 is the whole ECO sign-off with ``--record``, which wrote the ECO's rows of
 runs/signoff.csv.
+
+bench-1.2 is ``make bench`` (lock, design, bench, coverage, mutants) on the folded RTL of release 1.2. power-1.1
+is sign-off's power check alone on the release 1.1 layout rebuilt at e00c638, and breakdown-1.1 is
+``make power-breakdown`` on that run.

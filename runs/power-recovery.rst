@@ -1,0 +1,96 @@
+Power and area recovery for release 1.2
+=======================================
+
+Release 1.2 is a new implementation of the release 1.1 function, built from the folded RTL. This record
+starts with the breakdown of the release 1.1 layout, ranks the levers by what they can recover, and then
+gives a before-and-after row for each lever that was taken.
+
+Folded sources
+--------------
+
+rtl/, tb/ and design.json are release 1.0's with the two release 1.1 patches applied (commit 70f8a30).
+Synthesis of the folded RTL gave a netlist byte-identical to that of the 1.1 patched copy, rebuilt at
+e00c638. ``make bench`` on 70f8a30 (run ``bench-1.2``) passed all 12 bench runs (16 items), with 7.865
+products per cycle and a reduction-bus latency of 2 cycles, 96.84% of lines and 93.88% of branches, and
+mutants 27 of 30 and 19 of 20. The survivors are those of signoff-eco-3, control mutant 111 among them.
+
+Breakdown of release 1.1
+------------------------
+
+The release 1.1 layout was rebuilt by ``make eco`` at commit e00c638 at 8 threads, and sign-off's power check
+was run on it alone (run ``power-1.1``, ``signoff run signoff/spgemm_engine_eco.toml --only power``). It gave
+power_mw = 108.29, the figure of signoff-eco-3. ``make power-breakdown`` then read that run's extraction, port
+loads and workload activity (the bench's ``+test=workload`` run on the final netlist at TT) and split the
+power by group (run ``breakdown-1.1``). Its instances add up to 75.294 mW, and the fixed macro estimate of the
+specification (``power.macro_mw``, added to each macro instance) brings the total to 108.29 mW.
+
+Register clock pins are the internal power that the registers draw with every data pin held still, which is
+the energy of their clock edges. The rest of the register power is listed as data.
+
+::
+
+  group                                 internal switching   leakage     total  share
+  macros, fixed estimate                                                33.000  30.5%
+  macros, Liberty (clock pins, leakage)    53.464     0.044     1.805    55.313  51.1%
+  clock network (buffers and gates)        1.543     2.809     0.005     4.357   4.0%
+  register clock pins                      7.396     0.000     0.000     7.396   6.8%
+  registers, data                          1.487     1.192     0.008     2.687   2.5%
+  combinational logic                      1.529     3.776     0.024     5.330   4.9%
+  hold cells                               0.050     0.162     0.000     0.212   0.2%
+  total                                   65.468     7.984     1.843   108.294
+
+  cell class                              cells   area um2  power mW
+  function                                21922     2489.0     2.256
+  inverters behind flops                   6278      285.3     1.013
+  registers                               11807     4304.7    10.083
+  hold cells                               2961      174.8     0.212
+  repair and port buffers                  5155      397.4     2.060
+  clock tree and gates                      894      162.1     4.357
+  tie cells                                 527       23.1     0.000
+  taps and fill                           96248    11715.7     0.000
+  macros                                     14     9796.2    55.313
+  standard cells without taps and fill    49544     7836.3    19.981
+
+The standard cells without taps and fill are the 49,544 cells and 7,836.3 um2 of signoff-eco-3. Synthesis
+gave 40,755 of them. The inverters behind flops are the inverters whose input is a register output; the
+synthesized netlist had about 9,500, and placement and repair merged or resized the rest into other classes.
+
+Four points decide the ranking.
+
+- The macros' Liberty power is almost all clock-pin energy. Each macro clock pin (clk of the RAMs, wclk and
+  rclk of the register files) costs 1.345 pJ on each edge, whatever its enables are, so every pin draws
+  2.42 mW at 900 MHz even while the macro is idle. The fixed estimate cannot move.
+- The workload uses the macros on a small share of cycles, as the activity of their enables shows.
+- Standard-cell leakage at TT is 0.037 mW in all, so a swap to higher threshold voltage can recover at most
+  that much power. It stays a lever for area only, through down-sizing.
+- Hold cells draw 0.2% of the power, so moving them is a lever for area and cell count.
+
+=============================  ================  ===============================  =================
+Macro (instances)              Clock pins        Cycles with an access            Idle clock power
+=============================  ================  ===============================  =================
+A bitmap RAM (1)               clk               2.4%                             2.36 mW
+Tile pointer RAM (1)           clk               2.4%                             2.36 mW
+A value RAMs (2)               clk               5.0%                             4.60 mW
+Dense B RAMs (2)               clk               76.1%                            1.16 mW
+Accumulator files (8)          rclk, wclk        50.2% read, 47.1% write          19.98 mW
+=============================  ================  ===============================  =================
+
+Levers ranked
+-------------
+
+====  ===================================  ===============  ===================  =======================================
+Rank  Lever                                Power, at most   Area, at most        Basis in the breakdown
+====  ===================================  ===============  ===================  =======================================
+1     clock gate before each macro pin     30.5 mW          none (adds gates)    idle clock power in the table above
+2     clock gating of register groups      part of 11.8 mW  none                 register clock pins and clock network
+3     inverters behind flops               1.0 mW           285 um2              their class in the cell table
+4     scan stitched within gate groups     0.1 mW           102 um2              1,729 of 2,961 hold cells serve scan
+5     down-sizing on paths with slack      small            part of 2,886 um2    function and repair buffers
+6     higher threshold voltage             0.04 mW          none                 standard-cell leakage at TT
+====  ===================================  ===============  ===================  =======================================
+
+The spare cells cost area. At about 1% of the cells (500 cells of small gates and scan flops) they take
+about 50 to 80 um2, with no switching power and leakage near zero. The area goal of 7,836 um2 with spares
+included therefore rests on levers 3 and 4, and the power goal of 102.9 mW (5.4 mW below release 1.1) on
+lever 1, which the breakdown shows can recover several times that much. Lever 6 is not taken, because the
+breakdown shows nothing to recover at the specification's typical corner.

@@ -140,11 +140,14 @@ check-rules: $(FINAL_DEF)
 check-targets: $(FINAL_DEF)
 	$(PNR_RUN) scripts/check_targets.tcl
 
-# Hold cells by endpoint class
+# Hold cells by endpoint class, against the bounds of the plan
+HOLD_MAX_CELLS := 1500
+HOLD_MAX_SCAN := 100
 hold-report: $(FINAL_DEF)
 	$(PNR_RUN) scripts/hold_cells.tcl > build/flow/hold_cells.log 2>&1 || (tail -20 build/flow/hold_cells.log; exit 1)
 	grep 'hold_cells:' build/flow/hold_cells.log
-	python3 scripts/hold_classes.py build/flow/reports/hold_cells.tsv | tee build/flow/reports/hold_classes.rpt
+	python3 scripts/hold_classes.py build/flow/reports/hold_cells.tsv --max-cells $(HOLD_MAX_CELLS) --max-scan $(HOLD_MAX_SCAN) | \
+		tee build/flow/reports/hold_classes.rpt
 
 # Power by group and cells by class
 # POWER_RUN_DIR is a sign-off output folder whose power check has run, and BREAKDOWN_DEF the DEF it judged.

@@ -869,3 +869,46 @@ lengths, with one stop scenario each.
      - A ring reset during a stop, with reads of ID and STATUS waiting at
        the first edge after it.
 
+
+Release 1.2 recovery
+--------------------
+
+Release 1.2 is a new implementation of the release 1.1 function from the
+folded RTL, with the same ports, outline, pin order and targets. Its goals come
+from the breakdown of the release 1.1 layout in the power recovery record
+(runs/, run breakdown-1.1), which splits 108.29 mW on the workload at TT as
+follows.
+
+======================================== ========= ==============================
+Group                                    mW        Lever
+======================================== ========= ==============================
+Macros, fixed estimate of the limits     33.0      none
+Macros, clock-pin energy and leakage     55.3      clock gate before each pin
+Clock network                            4.4       gating, shorter tree
+Register clock pins                      7.4       gating of register groups
+Registers, data                          2.7       none
+Combinational logic                      5.3       inverters, down-sizing
+Hold cells                               0.2       scan order
+======================================== ========= ==============================
+
+Each macro clock pin draws 1.345 pJ on each edge whether or not the macro is
+enabled, and the workload enables the A bitmap and tile pointer RAMs on 2.4% of
+cycles, the A value RAMs on 5.0%, the dense B RAMs on 76% and the accumulator
+files on about half. Gating the macro clocks can therefore recover up to
+30.5 mW, several times the 5.4 mW that the power goal asks for. Standard-cell
+leakage at TT is 0.04 mW, so no threshold-voltage swap is planned.
+
+=========================== ================ =====================================
+Goal                        Bound            Basis
+=========================== ================ =====================================
+power_mw                    at most 102.9    5% below release 1.1 on the workload
+cell_area_um2               at most 7,836    release 1.1, spare cells included
+Hold cells                  at most 1,500    1,729 of 2,961 served scan inputs
+Hold cells on scan inputs   at most 100      chains within clock-gate groups
+=========================== ================ =====================================
+
+The area goal rests on the inverters behind flops (285 um2 on the 1.1 layout)
+and on the hold cells of scan links (about 100 um2), against about 50 to 80 um2
+of spare cells and the new clock gates. The power and area goals are in the
+sign-off configuration, and ``make hold-report`` checks the two hold-cell
+bounds.

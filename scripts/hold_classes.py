@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold cells by endpoint class"""
 
+import argparse
 import collections
 import statistics
 import sys
@@ -41,9 +42,12 @@ def slack(row):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: hold_classes.py HOLD_CELLS.tsv")
-    with open(sys.argv[1]) as stream:
+    parser = argparse.ArgumentParser()
+    parser.add_argument("table")
+    parser.add_argument("--max-cells", type=int, help="bound on all hold cells")
+    parser.add_argument("--max-scan", type=int, help="bound on hold cells that serve scan inputs")
+    args = parser.parse_args()
+    with open(args.table) as stream:
         header = stream.readline().rstrip("\n").split("\t")
         cells = collections.defaultdict(list)
         for line in stream:
@@ -79,6 +83,19 @@ def main():
     total_cells = sum(entry["cells"] for entry in classes.values())
     total_area = sum(entry["area"] for entry in classes.values())
     print(f"{'Total':42s} {total_cells:6d} {total_area:9.1f}")
+
+    # Check the bounds
+    scan_cells = sum(entry["cells"] for name, entry in classes.items() if name.startswith("scan input"))
+    failed = False
+    for label, count, bound in (("hold cells", total_cells, args.max_cells),
+                                ("hold cells on scan inputs", scan_cells, args.max_scan)):
+        if bound is None:
+            continue
+        verdict = "PASS" if count <= bound else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"hold_classes: {verdict} {count} {label}, at most {bound}")
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

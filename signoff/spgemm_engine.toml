@@ -71,3 +71,12 @@ reason = "counter snapshot, loaded only while request and synchronized acknowled
 scheme = "qualified"
 from = ["u_ring_node.u_config_crossing.ring_data_q", "u_ring_node.u_config_crossing.ring_answer_q"]
 reason = "configuration word and its answer bit, held while the request is up and taken on the synchronized request"
+
+# Release 1.2 goals: 5% below release 1.1's power on the workload, and no more cell area with the spare cells
+[[goal]]
+figure = "power_mw"
+max = 102.9
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7836

@@ -225,6 +225,14 @@ check-abstract: $(VIEW_ABSTRACT)
 		(grep 'check_abstract:' $(VIEW_WORK)/check_abstract.log || tail -20 $(VIEW_WORK)/check_abstract.log; exit 1)
 	grep 'check_abstract:' $(VIEW_WORK)/check_abstract.log
 
+# Pins and pin order against release 1.0
+PIN_REFERENCE := reference/release-1.0
+.PHONY: check-pins
+check-pins: $(VIEW_ABSTRACT)
+	cmp $(PIN_REFERENCE)/pin_order.csv $(VIEW_DIR)/pin_order.csv
+	echo "check-pins: pin order equal to release 1.0"
+	python3 scripts/lef_pins.py $(VIEW_DIR)/$(TOP).lef --compare $(PIN_REFERENCE)/lef_pins.csv
+
 # Floorplan and scan targets
 check-floorplan: $(PLACE_DEF)
 	$(PNR_RUN) scripts/check_floorplan.tcl
@@ -271,7 +279,7 @@ signoff: $(SIGNOFF_PREREQUISITES)
 RELEASE_OUT := build/signoff/release
 RELEASE_REPORT := $(RELEASE_OUT)/report.json
 
-release: $(SIGNOFF_PREREQUISITES)
+release: $(SIGNOFF_PREREQUISITES) check-pins
 	signoff run $(CONFIG) --release --out $(RELEASE_OUT)
 	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest.csv $(VIEW_FILES) $(RELEASE_REPORT)
 

@@ -74,6 +74,7 @@ proc read_flow_liberty {corner} {
 set place_site asap7sc7p5t
 set core_utilization 0.52
 set die_aspect_ratio 1.3
+set frozen_die {210.816 162.000}
 set core_margin 2.16
 set macro_y_grid 2.16
 set macro_x_grid 0.432

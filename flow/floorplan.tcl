@@ -44,6 +44,12 @@ set quadratic_c [expr {4.0 * $margin * $margin - $core_area}]
 set die_height [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 4.0 * $die_aspect_ratio * $quadratic_c)) / (2.0 * $die_aspect_ratio)}]
 set die_height [expr {round($die_height / $macro_y_grid) * $macro_y_grid}]
 set die_width [expr {round($die_height * $die_aspect_ratio / $macro_x_grid) * $macro_x_grid}]
+puts [format "floorplan: the start area gives a die of %.3f x %.3f um" $die_width $die_height]
+
+# Keep the frozen outline
+# The outline was frozen at release 1.0, and the pins and the chip's floorplan rest on it, so a netlist of
+# another size keeps it and starts at another utilization.
+lassign $frozen_die die_width die_height
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$die_width - $margin}]

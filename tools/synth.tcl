@@ -26,8 +26,25 @@ read_liberty {*}$macro_libs
 
 # Bar cells the layout cannot use
 # DFFHQx4 and the other flops below have no scan twin, so the scan swap to SDFH could not reach them. Scan cells and
-# clock gates come from layout and from the clock_gate wrapper only. The small xp cells follow the platform's list.
+# clock gates come from layout and from the clock_gate wrapper only. The small xp cells follow the platform's list,
+# but for the inverting gates freed below.
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Free the inverting gates of xp5 drive and up
+# Every flop has only a QN output, and most inverting gates of three or more inputs come in xp sizes alone. With
+# these barred, the register's value is inverted behind QN for the AND and OR type gates that read it. Freed, the
+# inverting gates read QN directly, and about a quarter of the inverters behind flops go. The xp33 and weaker
+# sizes stay barred, because they added cells after placement and lost slack at synthesis.
+set inverting_gates {
+    NAND2xp5 NAND2xp67 NAND4xp75 NOR2xp67 NOR4xp75 XNOR2xp5 MAJIxp5
+    AOI21xp5 AOI22xp5 AOI211xp5 AOI221xp5 AOI31xp67 AOI322xp5
+    OAI21xp5 OAI22xp5 OAI211xp5 OAI221xp5 OAI31xp67 O2A1O1Ixp5
+}
+set freed_cells {}
+foreach gate $inverting_gates {
+    lappend freed_cells ${gate}_ASAP7_75t_*
+}
+unset_dont_use $freed_cells
 
 # Read the RTL, package first
 set rtl_files [lsort [glob $root/rtl/*.sv]]

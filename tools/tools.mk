@@ -24,5 +24,9 @@ SCAN_SHIFT_RUN = tools/scan_shift.sh
 EQUIV := eqcheck
 EQUIV_RUN = tools/equiv.sh
 
+# Mutant proof and witness
+MUTANT_PROOF_RUN = tools/mutant_proof.sh
+MUTANT_WITNESS_RUN = tools/mutant_witness.sh
+
 # Versions
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version

@@ -1,0 +1,146 @@
+#!/usr/bin/env bash
+# Mutant against original module, sequential proof
+set -euo pipefail
+
+if [ $# -lt 2 ]; then
+    echo "usage: tools/mutant_proof.sh MODULE PATCH [NAME]" >&2
+    exit 4
+fi
+root=$(cd "$(dirname "$0")/.." && pwd)
+module=$1
+patch_file=$(realpath "$2")
+name=${3:-$(basename "$patch_file" .patch)}
+clock=${MUTANT_CLOCK:-clk}
+reset=${MUTANT_RESET:-rst}
+threads=${MUTANT_THREADS:-4}
+
+# Work in the real folder, since the checker refuses a path through a link
+build=$(realpath "$root/build")
+work=$build/mutants/$name
+rm -rf "$work"
+mkdir -p "$work/original" "$work/mutant"
+echo "mutant_proof: $module with $patch_file in $work"
+
+# Copy the RTL twice and plant the mutant in the second copy
+cp -r "$root/rtl" "$work/original/rtl"
+cp -r "$root/rtl" "$work/mutant/rtl"
+if ! patch -p1 -d "$work/mutant" < "$patch_file" > "$work/patch.log" 2>&1; then
+    echo "mutant_proof: FAIL, the patch does not apply (see $work/patch.log)"
+    exit 4
+fi
+if diff -rq "$work/original/rtl" "$work/mutant/rtl" > /dev/null; then
+    echo "mutant_proof: FAIL, the patch changes nothing"
+    exit 4
+fi
+
+# Collect the standard cells at SS
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+libs=(
+    "$lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz"
+    "$lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"
+    "$lib_dir/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz"
+    "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
+    "$lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz"
+)
+lib_flags=()
+for lib in "${libs[@]}"; do
+    lib_flags+=(--lib "$lib")
+done
+
+# Write a reference and a netlist of each copy, package first
+for side in original mutant; do
+    sources=("$work/$side/rtl/spgemm_pkg.sv")
+    for file in "$work/$side"/rtl/*.sv; do
+        [ "$file" = "$work/$side/rtl/spgemm_pkg.sv" ] || sources+=("$file")
+    done
+    echo "mutant_proof: reference and netlist of the $side $module"
+    gatesyn ref --top "$module" "${lib_flags[@]}" --findings "$work/$side/reference.findings" \
+        -o "$work/$side/reference.v" "${sources[@]}" > "$work/$side/reference.log" 2>&1
+    unknowns=$(grep -E '^(x|z|undriven|full_case|parallel_case) ' "$work/$side/reference.findings" || true)
+    if [ -n "$unknowns" ]; then
+        echo "mutant_proof: FAIL, the $side RTL leaves values unknown:"
+        echo "$unknowns" | sed 's/^/mutant_proof:   /'
+        exit 3
+    fi
+    gatesyn --top "$module" "${lib_flags[@]}" --threads "$threads" --same-polarity -o "$work/$side/netlist.v" \
+        "${sources[@]}" > "$work/$side/netlist.log" 2>&1
+
+    # Stop unless synthesis proved its own netlist equal to the RTL as read
+    if ! grep -q 'PROOF-001.*self-check: proved' "$work/$side/netlist.log"; then
+        echo "mutant_proof: FAIL, no self-check proof for the $side netlist (see $work/$side/netlist.log)"
+        exit 3
+    fi
+done
+
+# Hold scan_en low where the module has it
+constants=""
+if grep -qE "^\s*input\s+(wire\s+)?scan_en\s*;" "$work/original/reference.v"; then
+    constants="constants: {scan_en: 0}"
+fi
+
+# Prove each direction
+# Mode replace holds the reset for two cycles, leaves every other input free, and lets each power-up of the
+# netlist stand for one of the reference, so registers without a reset are matched too. Clock gates count as
+# enables. The mutant equals the original only when both directions pass.
+prove() {
+    local direction=$1 golden=$2 candidate=$3
+    local job=$work/$direction
+    mkdir -p "$job/in"
+    cp "$work/$golden/reference.v" "$job/in/golden.v"
+    cp "$work/$golden/reference.v.boxes" "$job/in/golden.v.boxes"
+    cp "$work/$candidate/netlist.v" "$job/in/candidate.v"
+    {
+        echo "input_paths:"
+        echo "  - ['in/golden.v', 'in/golden.v.boxes']"
+        echo "  - ['in/candidate.v', 'in/golden.v.boxes']"
+        echo "verilog_design1_top: '$module'"
+        echo "verilog_design2_top: '$module'"
+        echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
+        echo "mode: replace"
+        echo "reset: {$reset: 1}"
+        echo "reset_cycles: 2"
+        echo "golden_x: free"
+        echo "coarse_cells: true"
+        echo "clock: [$clock]"
+        echo "clock_gates: as_enables"
+        [ -z "$constants" ] || echo "$constants"
+        echo "threads: $threads"
+        echo "budget_wall_s: ${MUTANT_WALL_S:-1200}"
+        echo "report_json: report.json"
+        echo "log_file: equiv.log"
+        echo "trace_vcd: difference.vcd"
+    } > "$job/job.yaml"
+    echo "mutant_proof: $direction, the $candidate netlist against the $golden reference"
+    local status=0
+    (cd "$job" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+    grep -E 'Verdict:' "$job/run.log" | sed 's/^.*Verdict:/mutant_proof:   verdict:/' || true
+    python3 - "$job/report.json" <<'EOF' || true
+import json
+import sys
+
+try:
+    report = json.load(open(sys.argv[1]))
+except (OSError, ValueError):
+    sys.exit(0)
+if report.get("why"):
+    print(f"mutant_proof:   {report['why']}")
+EOF
+    return $status
+}
+
+forward=0
+prove forward original mutant || forward=$?
+backward=0
+prove backward mutant original || backward=$?
+
+# Only two proofs make the mutant equal
+if [ $forward -eq 0 ] && [ $backward -eq 0 ]; then
+    echo "mutant_proof: PASS, $name equals the original $module"
+    exit 0
+fi
+if [ $forward -eq 1 ] || [ $backward -eq 1 ]; then
+    echo "mutant_proof: FAIL, $name differs from the original $module (forward exit $forward, backward exit $backward)"
+    exit 1
+fi
+echo "mutant_proof: FAIL, no proof for $name (forward exit $forward, backward exit $backward)"
+exit 2

@@ -62,6 +62,20 @@ lint:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
+# Surviving mutant against the original module
+# MUTANT_PATCH plants one mutant of the sign-off draw in a copy of rtl/. mutant-proof compares it with the original
+# by sequential proof in both directions, and mutant-witness runs both side by side under MUTANT_BENCH.
+MUTANT_MODULE ?= ingest_a
+MUTANT_PATCH ?= scripts/mutants/ingest_a_111.patch
+MUTANT_BENCH ?= scripts/mutants/ingest_a_111_witness.sv
+
+.PHONY: mutant-proof mutant-witness
+mutant-proof:
+	MUTANT_THREADS=$(THREADS) $(MUTANT_PROOF_RUN) $(MUTANT_MODULE) $(MUTANT_PATCH)
+
+mutant-witness:
+	$(MUTANT_WITNESS_RUN) $(MUTANT_MODULE) $(MUTANT_PATCH) $(MUTANT_BENCH)
+
 # Synthesis
 synth: $(SYNTH_NETLIST)
 

@@ -51,6 +51,9 @@ release-1.1    e00c638    make release, PASS    +52.0 (so)  0         +6.2 (so) 
 bench-1.2      70f8a30    bench on folded RTL   n/a         n/a       n/a        n/a           n/a    n/a               power-recovery.rst
 power-1.1      e00c638    power check, 108.29   n/a         n/a       n/a        none          n/a    7,836             power-recovery.rst
 breakdown-1.1  e00c638    power by group        n/a         n/a       n/a        none          n/a    7,836             power-recovery.rst
+base-1.2       70f8a30    GDS, folded RTL       +23.8       0         +6.2       none          0      7,895             power-recovery.rst
+faults-1       working    faults check, PASS    n/a         n/a       n/a        n/a           n/a    n/a               bench-faults.rst
+mutant-111     working    proof, differs        n/a         n/a       n/a        n/a           n/a    n/a               mutants.rst
 =============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -85,3 +88,6 @@ runs/signoff.csv.
 bench-1.2 is ``make bench`` (lock, design, bench, coverage, mutants) on the folded RTL of release 1.2. power-1.1
 is sign-off's power check alone on the release 1.1 layout rebuilt at e00c638, and breakdown-1.1 is
 ``make power-breakdown`` on that run.
+base-1.2 is the folded RTL through the release 1.1 flow to GDS, with its power (108.47 mW) from sign-off's power
+check alone. faults-1 is ``signoff run --only faults`` with the two stop faults of the bench, and mutant-111 the
+proof and witness of control mutant 111.

@@ -46,3 +46,53 @@ sequential equivalence proof of the original and the mutated nz_issue (free inpu
 zero, clock gates taken as enables with scan_en at 0) found them equal in 0.76 s, and a mutant that reads
 the other buffer gave a counterexample at frame 15 under the same set-up. No test can catch it, so none was
 added.
+
+Control survivor of release 1.2
+-------------------------------
+
+``make bench`` on commit aa24734 caught 27 of 30 mutants and 19 of 20 in control logic (mutant check 860 s).
+The three survivors above are unchanged, mutant 109 was set aside by the check's rule without a proof, and
+the only control survivor is mutant 111 at ingest_a.sv:227, the same place as in the release 1.1 draw. The draw
+holds at 1 the select of the WAIT_MARKER and HEADER arm of row_full_next. The header branch's value of
+row_full_next is then taken in every state but OCCUPANCY, so in VALUES or DISCARD a head beat with tuser = 1
+clears row_full_q. The mutant's own proof in the check ran out of time. The Stream stop ECO record (section
+Checks) read this mutant as row_full_next stuck at 1 inside the header branch and took it to be equivalent
+without a proof. That reading is the second patch below, which differs at once.
+
+The proof compares the original ingest_a with a copy that carries the mutant as an RTL patch
+(scripts/mutants/ingest_a_111.patch), with ``make mutant-proof``. Each side is written as a reference and as a
+netlist whose synthesis proved it equal to its RTL. The mutant's netlist is then proved against the original's
+reference, and the original's netlist against the mutant's, with free inputs, rst held for the first two clk
+cycles, registers without a reset free at power-up, clock gates taken as enables and scan_en at 0. Only two
+passes make the mutant equal.
+
+========================================  ===============================================  ============
+Patch                                     Result in both directions                        Time
+========================================  ===============================================  ============
+ingest_a_rewrite.patch (equal rewrite)    equal, both passed                               4 s
+ingest_a_row_full_set.patch (row_full     differ, abmp_wr_en at frame 16 and a_error at    5 s
+set when a header is taken)               frame 18
+ingest_a_111.patch (mutant 111)           differ, abmp_wr_data at frame 84,478 and         13 min 19 s
+                                          abmp_wr_en at frame 1,486 (budget 600 s each)
+ingest_a_111_discard.patch (mutant 111    no answer, no relation found, then the budget    27 min 34 s
+in DISCARD only)                          of 1,200 s ran out
+========================================  ===============================================  ============
+
+Mutant 111 is therefore not equal to the original. A first forward run with a budget of 300 s gave no answer.
+``make mutant-witness`` shows the difference on a single A row in 344 cycles
+(scripts/mutants/ingest_a_111_witness.sv). Fifteen full tiles and one of 10 lines fill 250 of the 256 lines, the
+17th tile needs 16 more and is taken as empty, one of its value beats carries tuser = 1, and the 18th tile needs
+6 lines. The original drops the 18th tile as the interface specification requires for a row over capacity, while
+the mutant writes its bitmap::
+
+  witness: outputs part in cycle 344 after 286 beats (abmp_wr_en 0 against 1, tptr_wr_en 0 against 0)
+
+With the same row and no tuser in the values, or with the original in place of the mutant, the outputs agree.
+The bench never sends tuser = 1 on a value beat of a row over capacity, which the specification forbids to the
+source but says the engine ignores. A directed case with such a row followed by a tile that fits would catch the
+mutant, but the bench and its cases are locked in this release, so none was added.
+
+The variant that clears row_full_q in DISCARD only is equal by reasoning: every way from DISCARD to OCCUPANCY
+takes a header that clears row_full_q, and the checks that read it are registered again before the first tile is
+taken. The equivalence checker found no relation between the registers for it, so an undecided
+proof of a change that makes a register differ only where it is not read says nothing about the change.

@@ -80,3 +80,14 @@ max = 102.9
 [[goal]]
 figure = "cell_area_um2"
 max = 7836
+
+# Stream stop faults of the bench
+[[fault]]
+name = "late_stop_landing"
+patch = "signoff/faults/late_stop_landing.patch"
+fails = "bench"
+
+[[fault]]
+name = "reopen_after_stop"
+patch = "signoff/faults/reopen_after_stop.patch"
+fails = "bench"

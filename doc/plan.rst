@@ -339,18 +339,25 @@ gates are ICGx1_ASAP7_75t_R cells inside clock_gate, with the test enable on
 scan_en. No chain crosses a clock domain.
 
 The chains are stitched in layout right after global placement, so scan_out is
-tied to 0 in the RTL. The clk flops are split into a 4 x 4 grid of regions with
-equal flop counts, one chain per region, and each region is ordered as a
-serpentine so that both ends of its chain lie at its south side, towards the
-scan pins. Each synchronizer stays together, first stage then second, so no
-chain ends on a first stage. The figures below are from the first placement.
+tied to 0 in the RTL. The clk flops are grouped by the clock gate that clocks
+them, with the ungated flops as one more group, because a link between flops
+of different groups sees the skew between their branches and needs hold
+cells. The gated groups are dealt whole to the 16 clk chains in the order of a
+4 x 4 grid of regions, and the chains are then evened out to 722 or 723 flops
+with ungated flops, so a gated group is split only where no ungated flop is
+left. Inside a chain each group is ordered along a Hilbert curve, the ungated
+flops first and then the nearest gated group each time. Each synchronizer
+stays together, first stage then second, so no chain ends on a first stage.
+The chain lengths below are those of release 1.2. The floorplan check fails if a chain enters a clock group twice. In release
+1.2 the 17 chains cross a group boundary at 80 links, against 4,300 when they
+were stitched by location alone (run scan-1).
 
 ====== ======== ========= ==================
 Chain  Clock    Flops     End-to-end inverts
 ====== ======== ========= ==================
-0      clk      723       yes
-1-15   clk      722 each  no
-16     ring_clk 248       no
+0-4    clk      723 each  yes
+5-15   clk      722 each  no
+16     ring_clk 250       no
 ====== ======== ========= ==================
 
 The scan ports are scan_in[15:0] and scan_out[15:0] on clk and bit 16 on

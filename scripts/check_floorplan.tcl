@@ -457,6 +457,56 @@ set table_whole [expr {[dict size $chain_flops] == 17}]
 verdict scan_domains [expr {[llength $domain_misses] == 0 && $table_whole}] \
   [expr {!$table_whole ? "no table of 17 chains" : [llength $domain_misses] ? "[llength $domain_misses] flops off their chain's clock: [join [lrange $domain_misses 0 2] {, }]" : "chains 0 to 15 on clk, chain 16 on ring_clk"}]
 
+# Find the nearest clock gate behind a clock pin, or an empty name on the ungated clock
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [string map {\\ {}} [$inst getName]]
+    }
+    set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Check that every chain takes each clock group in one run
+set group_misses {}
+set group_crossings 0
+dict for {chain members} $chain_flops {
+  set entered [dict create]
+  set previous ""
+  foreach name $members {
+    if {![dict exists $scan_names $name]} {
+      continue
+    }
+    set gate [clock_gate_of [[dict get $scan_names $name] findITerm CLK]]
+    if {[dict size $entered] && $gate eq $previous} {
+      continue
+    }
+    if {[dict exists $entered $gate]} {
+      lappend group_misses "chain $chain enters [expr {$gate eq "" ? "the ungated clock" : $gate}] again at $name"
+    } elseif {[dict size $entered]} {
+      incr group_crossings
+    }
+    dict set entered $gate 1
+    set previous $gate
+  }
+}
+verdict scan_groups [expr {[llength $group_misses] == 0 && $table_whole}] \
+  [expr {!$table_whole ? "no table of 17 chains" : [llength $group_misses] ? "[llength $group_misses] returns to a clock group: [join [lrange $group_misses 0 2] {, }]" : "every chain takes each clock group in one run, $group_crossings links between groups"}]
+
 # Follow a net through buffers and inverters to the next SI pin or scan port
 proc chain_successors {net} {
   set found {}

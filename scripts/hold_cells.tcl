@@ -100,7 +100,8 @@ foreach inst $hold_insts {
 }
 
 # Take the worst hold path of each end at the fast corner in both modes
-# The skew is the capture clock arrival less the launch arrival.
+# The skew is the capture clock arrival less the launch arrival. A path's slack comes in the libraries' unit
+# (ps), while its skew method gives seconds.
 set end_pins {}
 dict for {pin ends} $pin_ends {
   foreach end $ends {
@@ -150,7 +151,6 @@ dict for {name record} $cell_pins {
       set timing {- - - - -}
       if {[dict exists $end_paths $end]} {
         set timing [dict get $end_paths $end]
-        lset timing 1 [expr {[lindex $timing 1] * 1e12}]
       }
       set end_master port
       if {![string match port:* $end]} {

@@ -54,6 +54,10 @@ breakdown-1.1  e00c638    power by group        n/a         n/a       n/a       
 base-1.2       70f8a30    GDS, folded RTL       +23.8       0         +6.2       none          0      7,895             power-recovery.rst
 faults-1       working    faults check, PASS    n/a         n/a       n/a        n/a           n/a    n/a               bench-faults.rst
 mutant-111     working    proof, differs        n/a         n/a       n/a        n/a           n/a    n/a               mutants.rst
+recover-1      working    ECO stage on base     +29.9       0         +7.5       none          0      n/a               power-recovery.rst
+synthinv-1     working    placement             0 (met)     0         n/a        none          n/a    6,607 (placed)    power-recovery.rst
+inv-1          dead0aa    GDS, power 107.98     +25.9       0         +6.5       none          0      7,454             power-recovery.rst
+scan-1         working    GDS, sign-off slack   +36.5 (so)  0         +6.6 (so)  none          0      n/a               power-recovery.rst
 =============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -91,3 +95,7 @@ is sign-off's power check alone on the release 1.1 layout rebuilt at e00c638, an
 base-1.2 is the folded RTL through the release 1.1 flow to GDS, with its power (108.47 mW) from sign-off's power
 check alone. faults-1 is ``signoff run --only faults`` with the two stop faults of the bench, and mutant-111 the
 proof and witness of control mutant 111.
+recover-1 is the repair stage with the area recovery on the base-1.2 routed database. synthinv-1 is the
+synthesis with the freed inverting gates taken to placement, and inv-1 that synthesis with the recovery to GDS
+on the frozen outline, with sign-off's power check. scan-1 is the stitching within clock-gate groups on the base
+netlist, to GDS, with sign-off's slack check.

@@ -94,3 +94,43 @@ about 50 to 80 um2, with no switching power and leakage near zero. The area goal
 included therefore rests on levers 3 and 4, and the power goal of 102.9 mW (5.4 mW below release 1.1) on
 lever 1, which the breakdown shows can recover several times that much. Lever 6 is not taken, because the
 breakdown shows nothing to recover at the specification's typical corner.
+
+Levers taken
+------------
+
+Each lever was judged on a full layout of its own, from the fresh implementation of the folded RTL with the
+release 1.1 flow (run ``base-1.2``, commit 70f8a30: 108.47 mW, 7,895.3 um2, 49,750 cells, 2,762 hold cells).
+That layout is 59 um2 larger than the release 1.1 ECO layout, which kept the 1.0 placement. Power is sign-off's
+power check alone on each layout, and the hold cells are ``make hold-report``.
+
+Down-sizing and threshold swaps on the routed database
+  The repair stage on the routed database now gives the setup slack beyond 30 ps of the flow's own
+  slow-corner timing back as area, with the scan_en and test_mode buffer trees held (trial ``recover-1`` on
+  the base layout). It resized 3,876 cells (1,130 down, 2,382 threshold swaps, 364 up) and took the design
+  area from 17,866 to 17,849 um2. It stops at the margin: the base layout starts at +23.8 ps in the flow's
+  timing, so the worst paths were sized up to the margin while the rest gave area back. A first trial cut
+  the scan_en tree to the smallest cells, which case analysis leaves untimed, and left 13 slew misses on SE
+  pins after extraction; the trees are now held.
+
+Inverters behind flops
+  Synthesis freed the inverting gates of xp5 drive and up (trial ``synthinv-1``), so that gates read the QN
+  output where they need the complement. The inverters behind flops fell from 6,537 to 4,883 at synthesis.
+  Those that stay feed an output port (816), a macro pin (1,141) or the data pin of another register
+  (1,933), which need the true value. The frozen outline now holds whatever the synthesized area.
+
+Scan chains within clock-gate groups
+  The chains follow the clock-gate groups (trial ``scan-1``, on the base netlist): 80 group-boundary links
+  against 4,300, hold cells 1,456 against 2,762, of which 175 on scan inputs against 1,709. Four orderings
+  were tried (serpentine in groups: 283 on scan inputs; Hilbert in groups: 175; Hilbert with the paths
+  untangled: 173, but with a hold miss of 3.5 ps at three register-file inputs; ungated flops last: 186).
+  152 of the 175 serve links inside the ungated group, between tree branches that split just below the
+  root, whose order the stitch cannot know before the tree is built.
+
+================================  ==========  ==========  ===========  ===========  ==============
+Run                               Power mW    Cells       Area um2     Hold cells   On scan inputs
+================================  ==========  ==========  ===========  ===========  ==============
+release 1.1 (power-1.1)           108.29      49,544      7,836.3      2,961        1,729
+base-1.2                          108.47      49,750      7,895.3      2,762        1,709
+inv-1 (inverters and down-size)   107.98      49,762      7,453.5      2,285        1,153
+scan-1 (chains, base netlist)     n/a         n/a         n/a          1,456        175
+================================  ==========  ==========  ===========  ===========  ==============

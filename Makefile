@@ -37,7 +37,7 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: gds layout-picture supply-picture check-rules check-targets hold-report power-breakdown ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff release versions clean
+.PHONY: gds layout-picture supply-picture check-rules check-spares check-targets hold-report power-breakdown ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff release versions clean
 
 # Test cases
 cases:
@@ -98,7 +98,7 @@ $(GRID_DB): $(FLOORPLAN_DB) $(call stamp,grid,flow/config.tcl flow/pdn.tcl tools
 # Placement through global placement and scan
 place: $(PLACE_DEF) build/flow/place.png
 
-$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(GRID_DB) $(call stamp,place,flow/config.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk)
+$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(GRID_DB) $(call stamp,place,flow/config.tcl flow/place.tcl flow/spare.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk)
 	$(FLOW_ENV) $(PNR_RUN) flow/place.tcl > build/flow/place.log 2>&1 || (tail -20 build/flow/place.log; exit 1)
 
 # Layout picture
@@ -149,6 +149,12 @@ supply-picture: $(FINAL_DEF)
 # Manufacturability rule reports on the routed layout
 check-rules: $(FINAL_DEF)
 	$(PNR_RUN) scripts/check_rules.tcl
+
+# Spare cells on the routed layout, against the table of the placement stage
+check-spares: $(FINAL_DEF)
+	$(PNR_RUN) scripts/check_spares.tcl > build/flow/check_spares.log 2>&1 || \
+		(grep 'spare:' build/flow/check_spares.log || tail -20 build/flow/check_spares.log; exit 1)
+	grep 'spare:' build/flow/check_spares.log
 
 # Targets that sign-off does not measure
 check-targets: $(FINAL_DEF)
@@ -282,7 +288,7 @@ scan-shift-final: $(FINAL_NETLIST)
 	$(SCAN_SHIFT_RUN) $(FINAL_NETLIST)
 
 # Full sign-off
-SIGNOFF_PREREQUISITES := ci gds views check-rules check-targets equiv-final scan-shift-final
+SIGNOFF_PREREQUISITES := ci gds views check-rules check-spares check-targets equiv-final scan-shift-final
 
 signoff: $(SIGNOFF_PREREQUISITES)
 	signoff run $(CONFIG)

@@ -131,6 +131,47 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 # slack with two thirds of the cells and 56% of the area of the BUFx2 and BUFx4 picked otherwise.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# Spare cells
+# A group fills two rows, the first in the row of its centre and the second above it. Each row starts and ends
+# with a cell of fewer than five signal pins, so that placed neighbours need no padding against the group.
+set spare_prefix spare_
+set spare_group_count 38
+set spare_vt R
+set spare_group_rows {
+  {INVx2 NAND2x1 AOI22x1 TIELOx1 SDFHx1 NOR2x1}
+  {BUFx2 NAND2x1 OAI22x1 XOR2x1 AO22x1 NOR2x1 INVx2}
+}
+set spare_tie_master TIELOx1
+set spare_gap_sites 1
+set spare_macro_clearance 4.32
+set spare_sample_pitch 2.16
+set spare_lloyd_rounds 10
+set spare_minimax_rounds 20
+set spare_search_sites 400
+set spare_table $build_dir/spares.tsv
+
+# Master of a spare kind
+proc spare_master_name {kind} {
+  global spare_vt
+  return ${kind}_ASAP7_75t_$spare_vt
+}
+
+# Macro boxes grown by the halo, as {x0 y0 x1 y1} in database units
+proc spare_keepouts {block} {
+  global macro_halo
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
 # Wire parasitics
 proc set_flow_rc {} {
   global platform_dir

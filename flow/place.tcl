@@ -75,6 +75,12 @@ apply_cell_padding
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Fix the spare cells
+# The groups go in after global placement and before legalization, which moves the logic off them. In two builds
+# with the groups fixed before global placement, the clock trunks in the ingest channel could not be brought back
+# up to M6 and M7.
+source [file join [file dirname [info script]] spare.tcl]
+
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan.tcl]
 

@@ -43,7 +43,8 @@ proc clock_origin {iterm} {
 
 # Collect the scan flops by clock domain and clock gate
 # Each synchronizer joins the chain as one unit, first stage then second stage, so no chain ends on a first
-# stage and the first stage drives nothing but its own second stage. A unit is {x y members gate}.
+# stage and the first stage drives nothing but its own second stage. A unit is {x y members gate}. Spare flops
+# stay out of the chains, because their clock pin is tied off until an ECO uses them.
 set domain_units [dict create clk {} ring_clk {}]
 set domain_flops [dict create clk 0 ring_clk 0]
 set second_stages [dict create]
@@ -55,7 +56,7 @@ foreach inst [$scan_block getInsts] {
 set foreign {}
 foreach inst [$scan_block getInsts] {
   set name [$inst getName]
-  if {[$inst findITerm SI] eq "NULL" || [dict exists $second_stages $name]} {
+  if {[$inst findITerm SI] eq "NULL" || [dict exists $second_stages $name] || [string match ${spare_prefix}* $name]} {
     continue
   }
   lassign [clock_origin [$inst findITerm CLK]] domain gate

@@ -351,10 +351,14 @@ verdict rbus_strips [expr {$stage_count == 1024 && [llength $strip_misses] == 0}
   [expr {[llength $strip_misses] ? [join [lrange $strip_misses 0 4] ", "] : "1024 stage flops fixed at one and two thirds of the width"}]
 
 # Check the scan flops
+# The spare flops belong to no chain, so they are left out here.
 set scan_flops {}
 set plain_flops {}
 foreach inst $cells {
   set master_name [[$inst getMaster] getName]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
   if {[regexp {^SDF[HL]x} $master_name]} {
     lappend scan_flops $inst
   } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {

@@ -315,3 +315,103 @@ their own test and both resets, with one stop scenario each (+stop=NAME).
        ring reset reopens the inputs.
      - ID read in every run, +test=ring_reset +seed=5 +stop=ring_reset (a
        ring reset abandons the stop)
+
+Review of the memory clock gating
+---------------------------------
+
+Release 1.2 gates the clock of every memory macro and drops the accumulator
+register-file reads and writes whose data is never used (SpGEMM engine plan,
+Memory clock gating). The change alters the microarchitecture, so it was
+reviewed before it was taken, against the requirements, the specification and
+the RTL change, by reading the cases through and with differential
+simulations of the old and the new RTL. These probes were run for the review
+and are not part of the repository: the three SRAM wrappers and rf_acc, old
+against new, over 100,000 random cycles with random resets (0 mismatches; a
+gate enabled by rd_en | wr_en gave 85,412), and acc_ctrl with the real
+window_dp and drain, old against new, on random issue streams with
+same-key distances of 2 to 8, heavy revisits, slot reuse, C back-pressure of
+5 to 60% with stalls up to 300 cycles and up to 340 core resets a run (seeds
+1, 11 to 14 and 21, up to 300,000 cycles each, 0 mismatches, about 19,000
+dropped writes at each distance of 3, 4 and 5; a rule widened to the other
+half gave 734 mismatches and a drain read with the wrong written bit 114).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 26 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Evidence
+   * - R12-1
+     - The clock tree stage detached every macro clock pin and hung it on
+       the ungated tree, which would have undone the gating and left the
+       layout unlike the RTL.
+     - serious
+     - The clock tree stage detaches the clock input of each macro's own
+       gate instead and hangs the gate where the macro buffer stood. It stops
+       with an error if a macro clock pin has no gate of its own.
+     - run int-1 (cts: 22 macro clock gates detached), sign-off's rtl and
+       equiv checks of the release run
+   * - R12-2
+     - ICGx1 gives 220 ps of slew at TT into the 25 fF macro clock pin,
+       against a limit of 60 ps, and a later macro clock costs hold buffers
+       at about 1,500 macro inputs.
+     - serious
+     - The stage sizes each macro gate to ICGx8DC, whose delay and slew at
+       the pin are close to those of the BUFx8 it replaces, at the same place
+       in the tree.
+     - sign-off clocks and electrical checks and ``make hold-report`` on the
+       release layout
+   * - R12-3
+     - The specification had no text for the change.
+     - minor
+     - The plan has the rules and their reasons (Memory clock gating).
+     - this table
+   * - R12-4
+     - The locked bench drops writes at distances 3 to 5 only 0 to 6 times
+       a run, so it barely checks the write rule there.
+     - minor
+     - Open. The bench and its cases are locked in this release, so a
+       revisit case with short bubbles goes to the next functional change.
+       The differential probe above is the evidence meanwhile.
+     - the differential probe above
+   * - R12-5
+     - No check guards the saving: a gate held open or an extra access
+       changes no output.
+     - minor
+     - Partly. The sign-off power goal (at most 102.9 mW) fails on a large
+       loss of the saving, but no check names a single gate.
+     - sign-off goals of the release run
+   * - R12-6
+     - read_enable has become a near-critical path (75 ps at synthesis) to
+       four gate enables and four macro pins along a 134 um column.
+     - note
+     - Watched at layout.
+     - sign-off slack of the release run
+   * - R12-7
+     - The rules remove every read and write of one register-file address
+       in the same cycle, which the macro model reads as unknown.
+     - note
+     - Stated in the plan.
+     - differential probe (0 such cycles against 33,407 in release 1.1)
+   * - R12-8
+     - In shift mode the macros are clocked every cycle and take random
+       writes from the shifting registers, as in release 1.1.
+     - note
+     - None. The memory contents are undefined after shift.
+     - wrapper probe in shift mode
+   * - R12-9
+     - The cell cost of the change was quoted as a whole-netlist difference,
+       which synthesis varies by several hundred cells.
+     - note
+     - The cost is acc_ctrl's 27 cells and the 22 gates.
+     - synthesis of the change and of the unchanged RTL
+   * - R12-10
+     - Under the four-state simulator every bench run reports an unknown
+       ring control output at about 34 ns, on the old and the new RTL, while
+       sign-off's two-state bench passes.
+     - note
+     - Open. It is not caused by this change and was not looked into.
+     - the 12 bench runs in the four-state simulator

@@ -934,3 +934,300 @@ and on the hold cells of scan links (about 100 um2), against about 50 to 80 um2
 of spare cells and the new clock gates. The power and area goals are in the
 sign-off configuration, and ``make hold-report`` checks the two hold-cell
 bounds.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Each macro clock pin passes a clock gate of its own inside the macro wrapper
+(22 gates, clock_gate with the kit's ICG and scan_en as test enable, so shift
+mode clocks the macros as before). The block's ports, registers, pipeline
+timing, scan and reset structure are unchanged, and the C stream is the same
+in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Wrapper or unit
+     - Rule
+     - Why the outputs are unchanged
+   * - sram_256x128, sram_abmp, sram_tptr
+     - The macro clock is gated by the registered chip enable (ce_q), which
+       still drives the macro's own enable.
+     - The macro acts on an edge only with its chip enable high, and the
+       gate passes exactly those edges. Read data holds in both cases.
+   * - rf_acc
+     - The write clock is gated by write_enable and the read clock by
+       read_enable, both straight from registers of acc_ctrl.
+     - Each port acts only on edges where its enable is high.
+   * - acc_ctrl, reads
+     - A beat raises its bank's read enable only when its half-row is
+       written and no beat issued 2 to 5 cycles earlier has the same key
+       ({half, C slot, row}). A drain read raises it only for a written
+       half-row. The drain grant is unchanged, so a beat still owns its bank.
+     - The lanes take bank data only through select 0 or 1, which needs the
+       same condition, and the drain sends +0.0 for an unwritten half-row.
+   * - acc_ctrl, writes
+     - The write of a beat is dropped when a beat with the same key was
+       issued 2 to 5 cycles after it (at I+4, the beats at I+2, I+1, I and
+       I-1). The written bit is still set at I+4.
+     - The younger beat writes the key later, a beat that reads the key
+       between the two writes is 2 to 5 cycles younger than it and forwards
+       from the pipeline, the drain reads a slot only after the column's
+       token has passed I+5, and a core reset clears every written bit.
+
+On the workload the A bitmap and tile pointer RAMs are clocked in 503 of
+21,212 cycles, the A value RAMs in 1,055, the dense B RAMs in 16,143, and each
+register file port in 5,099 (10,639 reads and 9,999 writes per bank before
+the rules). The rules also remove every read and write of one register file
+address in the same cycle, which the macro model turns into an unknown read.
+
+In layout each gate takes the place of the clock buffer that the macro pin had
+before: it hangs on the register tree two levels above the leaf that clocks
+most of the macro's input registers, beside the macro's clock pin, and is
+sized to ICGx8DC, whose delay and slew into the 25 fF pin are close to those of
+the BUFx8 it replaces. The ICGx1 of the RTL would give 230 ps of slew there.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 38 groups of spare cells for metal-only ECOs, 494 cells in
+all. Each group holds eleven gates, one scan flop and one tie cell, all RVT.
+Every input of a group is on the tie cell of the group and every output is
+open, so the spares switch nothing until an ECO wires them. The groups are
+fixed in the rows right after global placement, and legalization moves the
+logic off them. Every later stage sees them as fixed cells, so a metal-only
+change finds them where this section lists them.
+
+Group content
+^^^^^^^^^^^^^
+
+A small ECO most often inverts, gates or selects a signal, so inverters and
+two-input gates make up most of a group. The kit has no mux cell, so AO22x1
+with one of the group's inverters on the select serves as a two-input mux.
+One flop a group covers a new state bit or a retimed stage. The cells are
+RVT, the flavour of least leakage that the flow uses, and every master name
+ends in ``_ASAP7_75t_R``.
+
+========= ========== ============ ===========================================
+Master    Per group  Area (um2)   Use in an ECO
+========= ========== ============ ===========================================
+INVx2     2          0.117        polarity, the select of the AO22x1 mux
+BUFx2     1          0.073        drive, a short delay
+NAND2x1   2          0.175        gating, small functions
+NOR2x1    2          0.175
+AOI22x1   1          0.146        and-or logic in one stage
+OAI22x1   1          0.146
+XOR2x1    1          0.175        compare, parity
+AO22x1    1          0.131        two-input mux
+SDFHx1    1          0.365        state bit, pipeline stage
+TIELOx1   1          0.044        holds every input of the group low
+Group     13         1.545
+========= ========== ============ ===========================================
+
+The budget is 1% of the cells. A placed and routed layout has about 49,500
+cells, which gives 495 spares, and 38 groups of 13 give 494.
+
+Spread and spacing
+^^^^^^^^^^^^^^^^^^
+
+The free standard-cell area, the core outside the macro halos, is
+19,601 um2, or 516 um2 a group, which a square grid would cover at a pitch of
+22.7 um. The channels between the macros are of uneven width, so the groups
+are not on a grid. The placement stage spreads the group centres over the
+free area, sampled every 2.16 um. It starts from a farthest-point spread from
+the core centre, which gives the count exactly. Ten rounds then move each
+centre to the mean of the area nearest to it, and twenty more move each
+centre halfway towards the point that shortens the longest distance to its
+area. A centre must stand where both rows of its group fit, within half a
+sample pitch, and at least 4.32 um outside every macro halo, where the macro
+pins take their hold buffers. Where a bus stage strip passes between two
+macros, such as x = 68 to 72.5 um beside bank 0, the rows leave no run as
+long as a group, so no group stands there.
+
+All distances below are Manhattan, to the middle of a group.
+
+============================================== =================
+Distance                                        um
+============================================== =================
+Nearest group, from every free point            at most 31.6
+Nearest group, from 95% of the free area        at most 21.3
+Nearest group, on average                       12.2
+Nearest other group                             17.3 to 36.7
+Nearest other group, on average                 23.7
+============================================== =================
+
+At 21.3 um, the wire to a spare adds about 3.7 fF at the flow's 0.173 fF/um,
+which costs an INVx2 about 12 ps at SS, or 1% of the clk period. The points
+that lie furthest from a group are in the north of the stage 1 strip
+(x = 68.4 um, y = 122 um), where only the bus flops stand.
+
+Placement
+^^^^^^^^^
+
+Each group fills two rows, about 3.2 um wide. The row of the centre holds
+INVx2, NAND2x1, AOI22x1, TIELOx1, SDFHx1 and NOR2x1 in that order, and the
+row above holds BUFx2, NAND2x1, OAI22x1, XOR2x1, AO22x1, NOR2x1 and INVx2.
+Neighbours in a group are one site apart, and each row keeps one free site to
+any tap, end cap, bus flop or other group. Both rows begin and end with a
+cell of fewer than five signal pins, so the padding rule asks nothing of the
+cells that legalization puts beside a group. The cells stand on legal sites
+in the orientation of their row, never under a macro or its halo, and are
+fixed (FIXED in the DEF).
+
+The groups go in after global placement and before legalization. Two
+builds with the groups fixed before global placement, with and without the
+halo clearance, failed in the ingest channel, where the clock trunks could
+not be brought back up to M6 and M7. One ended with 14 violations of the
+trunk rule, and in the other the ECO stage stopped with 4,423 router
+violations. With the groups added after global placement, the routing and
+ECO stages left no trunk wire below M6.
+
+A cell is named ``spare_GG_KIND_N``, so ``spare_07_nand2_1`` is the second
+NAND2x1 of group 7, and a group's tie net is ``spare_GG_tie``. The names hold
+no brackets. The gates and tie cells are marked dont_touch, because the
+repair steps of layout otherwise rebuild or remove cells that drive nothing.
+The flops are not marked, because the tree builder stops on a dont_touch
+flop. Repair left all 38 in place.
+
+Ties and the spare flop's clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every input of a group is on the group's tie net, 29 pins within about
+3 um driven by one TIELOx1. CLK, D, SE and SI of the flop are on the same
+net, so the flop's clock is held low until an ECO needs it. This is safe for
+the clock tree and for sign-off for these reasons.
+
+* The flop is no sink of clk or ring_clk, so the tree builder neither buffers
+  nor balances it, and the trees carry no load for the spares.
+* With CLK low the master latch follows D, which is low, and the slave holds,
+  so QN never switches. QN is open, so its power-up value reaches nothing.
+* No path starts or ends at the flop, because its data input is constant and
+  its output drives nothing, so it adds no timing check and no crossing.
+* SE and SI are low, so the flop is in no scan chain. The chain stitching and
+  the floorplan check pass over every cell whose name starts with
+  ``spare_``.
+
+The setup report of the placement stage lists the 38 spare clock pins as
+unclocked, which is expected. Sign-off's clocks and constrained checks pass
+with them, and so do both equivalence checks and the scan shift simulations,
+because the spares drive nothing.
+
+The tie net of each group is longer in pins than the repair steps aim for,
+and they report the 38 tie cells and leave them as they are, because the
+cells are dont_touch.
+
+Using a spare in an ECO
+^^^^^^^^^^^^^^^^^^^^^^^
+
+You take the inputs that the change needs off the tie net, connect them and
+the output to the new nets, and route the changed nets. The base layers do
+not change. For the flop, you move CLK from the tie net to the clk leaf net
+nearest to the group (the tree report lists the leaf buffers) and connect SE
+to scan_en. Then you either stitch SI and QN into the chain that passes
+nearest and update the chain table, or leave SI tied and the flop outside
+scan, which loses its coverage. Time the result at both corners, since the
+new sink adds a load to its leaf net. Finally, remove the used cells from the
+spare table, so that the spare check no longer expects them tied.
+
+Where they stand
+^^^^^^^^^^^^^^^^
+
+Each group holds 13 cells. The corners are those of the box around both
+rows of the group.
+
+===== ====== ======================== ========================
+Group Zone   Lower left x, y (um)     Upper right x, y (um)
+===== ====== ======================== ========================
+0     middle 75.114, 7.560            78.300, 8.100
+1     middle 120.474, 7.560           123.660, 8.100
+2     east   150.714, 9.720           153.900, 10.260
+3     east   196.074, 11.880          199.260, 12.420
+4     west   42.714, 14.040           45.900, 14.580
+5     east   174.474, 18.360          177.660, 18.900
+6     middle 94.554, 20.520           97.740, 21.060
+7     east   144.234, 33.480          147.420, 34.020
+8     east   198.234, 35.640          201.420, 36.180
+9     west   42.714, 37.800           45.900, 38.340
+10    middle 116.154, 42.120          119.340, 42.660
+11    east   170.154, 48.600          173.340, 49.140
+12    middle 88.074, 50.760           91.260, 51.300
+13    west   66.312, 55.080           69.498, 55.620
+14    west   8.154, 61.560            11.340, 62.100
+15    west   27.594, 61.560           30.780, 62.100
+16    east   144.234, 61.560          147.420, 62.100
+17    east   198.234, 61.560          201.420, 62.100
+18    west   48.870, 65.880           52.380, 66.420
+19    middle 103.194, 70.200          106.380, 70.740
+20    east   172.314, 78.840          175.500, 79.380
+21    middle 118.314, 81.000          121.500, 81.540
+22    west   31.914, 85.320           35.100, 85.860
+23    middle 88.074, 91.800           91.260, 92.340
+24    middle 118.314, 98.280          121.500, 98.820
+25    west   34.074, 100.440          37.260, 100.980
+26    east   176.634, 100.440         179.820, 100.980
+27    middle 88.074, 111.240          91.260, 111.780
+28    west   31.914, 117.720          35.100, 118.260
+29    middle 118.314, 117.720         121.500, 118.260
+30    east   174.474, 124.200         177.660, 124.740
+31    middle 88.074, 132.840          91.260, 133.380
+32    west   34.074, 135.000          37.260, 135.540
+33    middle 118.314, 135.000         121.500, 135.540
+34    east   174.474, 147.960         177.660, 148.500
+35    middle 88.074, 150.120          91.260, 150.660
+36    west   31.914, 152.280          35.100, 152.820
+37    middle 118.314, 152.280         121.500, 152.820
+===== ====== ======================== ========================
+
+The west zone holds 11 groups, the middle zone 15 and the east zone 12. The
+placement stage writes this table to ``reports/spare_groups.rpt`` and every
+cell with its place to ``spares.tsv`` in the flow's build folder.
+
+Cost
+^^^^
+
+==================================== ================================
+Item                                 Spares
+==================================== ================================
+Cells                                494, 1.0% of 49,996 placed cells
+Area                                 58.7 um2, 0.74% of 7,969.2 um2
+Leakage at TT                        55.9 nW, 0.14% of 41.4 uW
+==================================== ================================
+
+The cell count and area are those that sign-off reports for the routed
+layout, spares included. The leakage is the timer's at the typical corner
+with the tied input states, against that of all standard cells. The spares
+count towards the cell area of the release goals.
+
+The table below compares two builds of the same sources (run spare-1), without and with
+the spares. The spares moved the hold repair and the clock tree by a few
+cells and picoseconds, and every target of ``make check-targets`` still
+passes.
+
+================================= =============== ===============
+Figure                            Without spares  With spares
+================================= =============== ===============
+Cells (no fill, decap or tap)     49,223          49,431
+Cell area (um2)                   7,872.3         7,944.5
+Hold cells                        2,762           2,719
+Setup WNS at SS (ps)              23.8            25.6
+Worst hold at FF (ps)             6.2             6.2
+Clock skew at SS (ps)             41.9            43.2
+Insertion delay at SS (ps)        275.0           276.9
+Routed wire length (um)           506,494         499,847
+Trunk wires below M6 to clear     3               0
+================================= =============== ===============
+
+Checks
+^^^^^^
+
+``make check-spares`` reads the routed DEF and compares every spare with the
+table of the placement stage: master, place, orientation and fixed status,
+every input on its group's tie net, every output open, the supply pins on
+VDD and VSS, and no cell under a macro halo. It also writes the cost above to
+``reports/spare_cost.rpt``. It ends with exit 1 on any difference, on a
+missing input and on a layout without spares. The rule reports of
+``make check-rules`` cover the padding beside the groups. Sign-off's
+placement, routing, structure and LVS checks pass with the spares in the
+layout, and the structure check needs no entry for them in the sign-off
+configuration.

@@ -38,23 +38,32 @@ set_wire_rc -clock -layer M5
 # signal layers.
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
-# Detach the macro clock pins
-# The tree builder would put the 22 macro clock pins on a tree of their own, clocked well before the flops that
-# feed them. They join the register tree once it stands.
+# Detach the macro clock gates
+# Each of the 22 macro clock pins is driven by a clock gate of its own. The tree builder would put these gates on
+# a tree of their own, clocked well before the flops that feed the macros. They join the register tree once it
+# stands.
 set macro_clock_names {clk wclk rclk}
 set macro_clock_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $macro_clock_names && [$iterm getNet] ne "NULL"} {
-      lappend macro_clock_pins $iterm
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni $macro_clock_names || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+    }
+    set gate [$driver getInst]
+    lappend macro_clock_pins $iterm
+    lappend macro_gates $gate
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins detached"
+puts "cts: [llength $macro_gates] macro clock gates detached"
 
 # Build the trees
 # The clock pins must see at most 60 ps of slew at the typical corner. The tree is built at the slow corner on
@@ -74,8 +83,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -max_
 
 # Walk a clock network from its port
 # Returns the nets of the tree with the kind of each: trunk (only tree cells load it), leaf, or gated (behind a
-# clock gate).
-proc clock_network {port_name} {
+# clock gate). The macro clock gates count as tree cells, so that the upper nets that they hang on stay trunks.
+proc clock_network {port_name {tree_gates {}}} {
   set block [ord::get_db_block]
   set start [[$block findBTerm $port_name] getNet]
   set queue [list $start plain]
@@ -97,7 +106,9 @@ proc clock_network {port_name} {
           }
         }
       } elseif {[string match ICG* $name]} {
-        set kind leaf
+        if {[lsearch -exact $tree_gates $inst] < 0} {
+          set kind leaf
+        }
         set gated [[$inst findITerm GCLK] getNet]
         if {$gated ne "NULL"} {
           lappend queue $gated gated
@@ -166,13 +177,16 @@ proc manhattan {x1 y1 x2 y2} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-# Give each macro a clock buffer of its own
+# Hang each macro clock gate on the register tree beside its pin
 # The leaf is the one clocking most of the registers at the macro's inputs, among the leaves within reach, or the
-# nearest leaf where those registers sit only on gated leaves. Hung on the leaf net itself, the 14 to 25 um branch
-# to the pins left up to 138 ps of slew at the typical corner.
+# nearest leaf where those registers sit only on gated leaves. The gate stands where the macro's own BUFx8 stood
+# before the macros were gated, and is sized up to the LVT ICGx8DC, whose delay (25 ps) and slew (28 ps) into the
+# 25 fF pin at the typical corner are close to those of the BUFx8 (35 and 32 ps). The ICGx1 gives 230 ps of slew
+# there.
 set macro_clock_reach 25.0
-set macro_clock_buffer BUFx8_ASAP7_75t_L
-set macro_buffer_offset 3.0
+set macro_gate_cell ICGx8DC_ASAP7_75t_L
+set macro_gate_master [[ord::get_db] findMaster $macro_gate_cell]
+set macro_gate_offset 3.0
 set macro_clock_insts {}
 foreach iterm $macro_clock_pins {
   set inst [$iterm getInst]
@@ -192,7 +206,7 @@ foreach inst $macro_clock_insts {
   set votes [dict create]
   foreach input [$inst getITerms] {
     set net [$input getNet]
-    if {$net eq "NULL" || [$input getIoType] ne "INPUT"} {
+    if {$net eq "NULL" || [$input getIoType] ne "INPUT" || [[$input getMTerm] getName] in $macro_clock_names} {
       continue
     }
     set flop [launching_flop $net]
@@ -219,7 +233,7 @@ foreach inst $macro_clock_insts {
     }
   }
 
-  # Join the pins two levels above the leaf and buffer them beside the macro
+  # Join the gates two levels above the leaf
   # The macros hold their inputs 50 ps and have over 700 ps of setup slack on both sides at the slow corner. Hung
   # on the leaf buffer's input net, with their own buffer and its wire, they were clocked 22 to 50 ps after the
   # registers that feed them at the fast corner, and their inputs took 3,300 hold buffers. One level further up
@@ -234,16 +248,26 @@ foreach inst $macro_clock_insts {
       set parent $upper
     }
   }
-  set load_pins {}
-  foreach iterm $pins {
-    $iterm connect $parent
-    lappend load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-  }
+
+  # Size each gate and place it beside its pin
+  # A macro with two clock pins gets its gates in two rows, to keep them off each other before legalization.
   set macro_box [$inst getBBox]
-  set side [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 1 : -1}]
-  set buffer_x [expr {$pin_x / 1e3 + $side * $macro_buffer_offset}]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins -location [list $buffer_x [expr {$pin_y / 1e3}]] \
-    -buffer_name macro_clock_buffer -net_name macro_clock_net
+  set row 0
+  foreach iterm $pins {
+    set gate [lindex $macro_gates [lsearch -exact $macro_clock_pins $iterm]]
+    $gate swapMaster $macro_gate_master
+    [$gate findITerm CLK] connect $parent
+    lassign [$iterm getAvgXY] ok gate_pin_x gate_pin_y
+    set gate_x [expr {round($gate_pin_x + $macro_gate_offset * 1e3)}]
+    if {$gate_pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set gate_x [expr {round($gate_pin_x - $macro_gate_offset * 1e3) - [$macro_gate_master getWidth]}]
+    }
+    set gate_y [expr {round($gate_pin_y) + $row * [$macro_gate_master getHeight]}]
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
+    set_dont_touch [get_cells [$gate getName]]
+    incr row
+  }
   set line [format "%-36s %-11s on %-26s above %-24s %3d input registers on that leaf, leaf buffer %.1f um away" \
     [$inst getName] [join [lmap iterm $pins {[$iterm getMTerm] getName}] ,] [$parent getName] [$best getName] \
     $best_count $best_distance]
@@ -255,7 +279,7 @@ close $report
 # Give the trunks their rule
 set trunk_count 0
 foreach port {clk ring_clk} {
-  dict for {name kind} [clock_network $port] {
+  dict for {name kind} [clock_network $port $macro_gates] {
     if {$kind eq "trunk"} {
       assign_ndr -ndr $clock_trunk_ndr -net $name
       incr trunk_count
@@ -331,6 +355,40 @@ set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc_file
 estimate_parasitics -placement
+
+# Median clock skew at a macro's inputs
+# The skew is the macro's clock arrival less that of the launching register, on the worst hold path of each input.
+proc macro_input_skew {inst scene} {
+  global macro_clock_names
+  set ends {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && $name ni $macro_clock_names} {
+      lappend ends [get_pins "[$inst getName]/$name"]
+    }
+  }
+  set skews {}
+  foreach path [find_timing_paths -path_delay min -scenes $scene -to $ends -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    lappend skews [expr {-[$path clk_skew] * 1e12}]
+  }
+  if {![llength $skews]} {
+    return 0.0
+  }
+  return [lindex [lsort -real $skews] [expr {[llength $skews] / 2}]]
+}
+
+# Report the skew at the macro inputs
+# Raising the gates of the five register files that were more than 10 ps late by one net halved the hold cells
+# on macro inputs, but cost 13 ps of setup at the slow corner and added about as many on the scan and register
+# paths, so the gates stay two levels above the leaf.
+set report [open $report_dir/cts_macro_clocks.rpt a]
+foreach inst $macro_clock_insts {
+  set line [format "%-36s skew %5.1f ps at the fast corner" [$inst getName] [macro_input_skew $inst fast_func]]
+  puts $report $line
+  puts "cts: $line"
+}
+close $report
 
 # Print setup and hold slack of a scene
 proc timing_summary {scene} {

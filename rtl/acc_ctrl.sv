@@ -125,15 +125,20 @@ module acc_ctrl (
   assign drain_read[0] = drain_grant && !drain_bank;
   assign drain_read[1] = drain_grant && drain_bank;
 
-  // Register the read port inputs
+  // Read the bank only where its data is taken
+  // A beat takes the bank data only when no younger sum is forwarded and the half-row was written, and the drain
+  // only for a written half-row. The beat still owns its bank in the grant, so the drain keeps its cycles.
+  logic       beat_needs_bank;
   logic [1:0] read_enable;
   logic [6:0] read_address [2];
+
+  assign beat_needs_bank = beat_written && (match == 4'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_enable <= 2'd0;
     end else begin
-      read_enable <= beat_read | drain_read;
+      read_enable <= (beat_read & {2{beat_needs_bank}}) | (drain_read & {2{drain_written}});
     end
   end
 
@@ -143,16 +148,25 @@ module acc_ctrl (
     end
   end
 
-  // Register the write port inputs at I+4
+  // Register the write port inputs at I+4, skipping a sum that a younger beat replaces
+  // A beat of the same half-row issued two to five cycles later writes the same address after this one, and every
+  // read between the two writes forwards from the pipeline, so this write is never read. Beats one cycle apart are
+  // the two halves and never share a key. The written bit is still set at I+4.
+  logic       write_replaced;
   logic [1:0] write_enable;
   logic [6:0] write_address;
+
+  assign write_replaced = (stage_valid[2] && (stage_key[2] == stage_key[4]))
+                       || (stage_valid[1] && (stage_key[1] == stage_key[4]))
+                       || (stage_valid[0] && (stage_key[0] == stage_key[4]))
+                       || (beat_valid && (beat_key == stage_key[4]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_enable <= 2'd0;
     end else begin
-      write_enable[0] <= stage_valid[4] && !stage_key[4][7];
-      write_enable[1] <= stage_valid[4] && stage_key[4][7];
+      write_enable[0] <= stage_valid[4] && !stage_key[4][7] && !write_replaced;
+      write_enable[1] <= stage_valid[4] && stage_key[4][7] && !write_replaced;
     end
   end
 
@@ -165,6 +179,7 @@ module acc_ctrl (
 
   rf_acc u_acc_rf_0_0 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(write_enable[0]),
     .write_address(write_address),
     .write_data(sum_data[63:0]),
@@ -175,6 +190,7 @@ module acc_ctrl (
 
   rf_acc u_acc_rf_0_1 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(write_enable[0]),
     .write_address(write_address),
     .write_data(sum_data[127:64]),
@@ -185,6 +201,7 @@ module acc_ctrl (
 
   rf_acc u_acc_rf_0_2 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(write_enable[0]),
     .write_address(write_address),
     .write_data(sum_data[191:128]),
@@ -195,6 +212,7 @@ module acc_ctrl (
 
   rf_acc u_acc_rf_0_3 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(write_enable[0]),
     .write_address(write_address),
     .write_data(sum_data[255:192]),
@@ -205,6 +223,7 @@ module acc_ctrl (
 
   rf_acc u_acc_rf_1_0 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(write_enable[1]),
     .write_address(write_address),
     .write_data(sum_data[63:0]),
@@ -215,6 +234,7 @@ module acc_ctrl (
 
   rf_acc u_acc_rf_1_1 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(write_enable[1]),
     .write_address(write_address),
     .write_data(sum_data[127:64]),
@@ -225,6 +245,7 @@ module acc_ctrl (
 
   rf_acc u_acc_rf_1_2 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(write_enable[1]),
     .write_address(write_address),
     .write_data(sum_data[191:128]),
@@ -235,6 +256,7 @@ module acc_ctrl (
 
   rf_acc u_acc_rf_1_3 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(write_enable[1]),
     .write_address(write_address),
     .write_data(sum_data[255:192]),

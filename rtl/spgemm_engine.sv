@@ -382,6 +382,7 @@ module spgemm_engine (
   sram_256x128 u_aval_ram_0 (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .rd_en(aval_rd_en),
     .rd_addr(aval_rd_addr),
     .wr_en(aval_wr_en),
@@ -393,6 +394,7 @@ module spgemm_engine (
   sram_256x128 u_aval_ram_1 (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .rd_en(aval_rd_en),
     .rd_addr(aval_rd_addr),
     .wr_en(aval_wr_en),
@@ -404,6 +406,7 @@ module spgemm_engine (
   sram_abmp u_abmp_ram (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .rd_en(abmp_rd_en),
     .rd_addr(abmp_rd_addr),
     .wr_en(abmp_wr_en),
@@ -415,6 +418,7 @@ module spgemm_engine (
   sram_tptr u_tptr_ram (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .rd_en(tptr_rd_en),
     .rd_addr(tptr_rd_addr),
     .wr_en(tptr_wr_en),
@@ -426,6 +430,7 @@ module spgemm_engine (
   sram_256x128 u_bden_ram_0 (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .rd_en(bden_rd_en_0),
     .rd_addr(bden_rd_addr),
     .wr_en(bden_wr_en_0),
@@ -437,6 +442,7 @@ module spgemm_engine (
   sram_256x128 u_bden_ram_1 (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .rd_en(bden_rd_en_1),
     .rd_addr(bden_rd_addr),
     .wr_en(bden_wr_en_1),

@@ -2,6 +2,7 @@
 module sram_tptr (
   input   logic           clk,
   input   logic           rst,
+  input   logic           scan_en,
   input   logic           rd_en,
   input   logic [7:0]     rd_addr,
   input   logic           wr_en,
@@ -12,6 +13,7 @@ module sram_tptr (
 
   logic           ce_q;
   logic           we_q;
+  logic           macro_clk;
   logic [7:0]     addr_q;
   logic [33:0]    wd_q;
 
@@ -31,9 +33,19 @@ module sram_tptr (
     wd_q <= wr_data;
   end
 
+  // Clock the macro only in cycles with an access
+  // The macro's view charges its clock pin on every edge, whatever the chip enable, so the clock is gated by
+  // the same registered enable.
+  clock_gate u_macro_gate (
+    .clk(clk),
+    .enable(ce_q),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
   // Macro
   fakeram7_256x34 u_macro (
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(ce_q),
     .we_in(we_q),
     .addr_in(addr_q),

@@ -64,36 +64,6 @@ if {$eco_step eq "repair"} {
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   set_test_ports held
 
-  # Give the slack beyond the margin back as area
-  # Down-sizing and threshold swaps stop where a path would fall under the setup margin of the flow's own timing,
-  # which reads the slow corner about 20 ps worse than sign-off. The test-port trees are held out, because case
-  # analysis leaves them untimed and they would be cut to the smallest cells.
-  set recover_setup_margin 30
-  set test_tree {}
-  set queue [list [[$block findBTerm scan_en] getNet] [[$block findBTerm test_mode] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        lappend test_tree [get_cells [$inst getName]]
-        lappend queue [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  puts "eco: [llength $test_tree] test-port buffers held"
-  set_dont_touch $test_tree
-  report_design_area
-  repair_timing -recover_power 100 -setup_margin $recover_setup_margin
-  report_design_area
-  unset_dont_touch $test_tree
-
-  # Repair the slews of the down-sized drivers
-  set_test_ports free
-  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-  set_test_ports held
-  report_eco "recovered"
-
   # Find the new and resized cells
   set changed {}
   set changed_names [dict create]

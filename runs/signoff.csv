@@ -2,20 +2,20 @@ name,figure,value
 spgemm_engine,bench_lanes,8
 spgemm_engine,bench_products_per_cycle,7.865
 spgemm_engine,bench_rbus_latency_cycles,2
-spgemm_engine,cell_area_um2,7811.82
+spgemm_engine,cell_area_um2,7451.08
 spgemm_engine,core_area_um2,32560.3
 spgemm_engine,die_area_um2,34152.2
-spgemm_engine,excepted_endpoints,4299
+spgemm_engine,excepted_endpoints,4315
 spgemm_engine,exceptions,20
-spgemm_engine,hold_slack_ns,0.00617
+spgemm_engine,hold_slack_ns,0.008415
 spgemm_engine,max_delays_ns,7.111
 spgemm_engine,period_ns,1.111
-spgemm_engine,power_mw,108.269
-spgemm_engine,setup_slack_ns,0.052228
+spgemm_engine,power_mw,67.4653
+spgemm_engine,setup_slack_ns,0.035801
 spgemm_engine,sustained_fraction_of_peak,0.983125
-spgemm_engine,synth_cells,40004
-spgemm_engine,timed_endpoints,50131
-spgemm_engine,wire_length_um,497524
+spgemm_engine,synth_cells,40128
+spgemm_engine,timed_endpoints,50199
+spgemm_engine,wire_length_um,501053
 spgemm_engine_eco,bench_lanes,8
 spgemm_engine_eco,bench_products_per_cycle,7.865
 spgemm_engine_eco,bench_rbus_latency_cycles,2

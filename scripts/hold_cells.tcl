@@ -152,9 +152,14 @@ dict for {name record} $cell_pins {
       if {[dict exists $end_paths $end]} {
         set timing [dict get $end_paths $end]
       }
+      # An end without an instance part is a port of the block
       set end_master port
-      if {![string match port:* $end]} {
-        set end_master [[[$block findInst [file dirname $end]] getMaster] getName]
+      set end_inst NULL
+      if {![string match port:* $end] && [string first / $end] >= 0} {
+        set end_inst [$block findInst [file dirname $end]]
+      }
+      if {$end_inst ne "NULL"} {
+        set end_master [[$end_inst getMaster] getName]
       }
       puts $channel [join [list $name $master $area $pin $end $end_master {*}$timing] \t]
     }

@@ -7,6 +7,25 @@ at 1,111 ps in functional mode (func) and 10 ns in scan shift mode (shift), and 
 10 ns in both. This page tells you what the top level must provide and what it receives. The ports, packet
 formats, register map and reset rules are in the Interface specification.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a new implementation of the release 1.1 function, built from the RTL with the 1.1 change
+folded in. Its ports, register map and behaviour at the ports are those of release 1.1, cycle for cycle. For the
+top level it changes the following.
+
+* The outline, every pin (name, layer, shape, position and order), the supply pins and the reserved tracks
+  are those of release 1.0. ``make check-pins`` compares the 1.2 LEF pin shapes and pin order with the 1.0
+  files kept in the repository, and ``make release`` runs it.
+* Each memory macro is clocked through a clock gate of its own, only on the cycles where it is read or
+  written. Power on the workload at TT falls from 108.29 to 67.47 mW, and the static drop from 1.53% to
+  0.84% (run signoff-1.2).
+* The scan chains are stitched within clock-gate groups, so their lengths and order change (table below).
+* 494 spare cells in 38 fixed groups stand in the rows for metal-only changes. They are tied off and drive
+  nothing, and the SpGEMM engine plan (Spare cells) lists where they stand.
+* The clock tree is new. Its insertion delay and skew are in Clocks and timing below, and your tree must
+  take the 1.2 models (run release-1.2).
+
 Changes in release 1.1
 ----------------------
 
@@ -114,10 +133,12 @@ DRC and LVS over them there.
 Clocks and timing
 -----------------
 
-clk enters at the centre of the south edge. The block's tree gives an insertion delay of 271.1 ps at SS and
-169.5 ps at FF from the clk pin to the latest register, with a mean arrival of 239.3 ps at SS and 139.0 ps at
-FF and 35.8 ps (SS) and 30.6 ps (FF) of skew (run signoff-5, limit 350 ps for the insertion and 80 ps for the
-skew). The timing models carry this delay as the clock tree path of clk. Your clock tree must treat the
+clk enters at the centre of the south edge. In release 1.2 the block's tree gives an insertion delay of 283.6 ps
+at SS and 171.5 ps at FF from the clk pin to the latest register, register arrivals from 199.9 to 260.2 ps at
+SS and from 117.5 to 157.7 ps at FF, and 60.4 ps (SS) and 40.2 ps (FF) of skew (``make check-targets`` on the
+layout of run signoff-1.2, limit 350 ps for the insertion and 80 ps for the skew). Sign-off gives a mean arrival
+at the ports' registers of 230.6 ps at SS and 137.3 ps at FF. Release 1.1 had 271.4 and 169.5 ps of insertion
+and 36.0 and 30.6 ps of skew. The timing models carry this delay as the clock tree path of clk. Your clock tree must treat the
 clk pin as a sink with that delay, so that the block's registers are clocked together with your flops that
 talk to them.
 
@@ -194,27 +215,30 @@ test_mode, scan_en and every scan_in low, because the functional constraints ass
 
 The 17 chains run from scan_in[n] to scan_out[n]. Every scan flop has only an inverting output, so a chain of
 odd length inverts from end to end. The lengths below are those of the routed netlist, which the scan shift
-simulation of ``make release`` checks by shifting a single one through each chain (runs release-1.0 and
-release-1.1).
+simulation of ``make release`` checks by shifting a single one through each chain (runs release-1.0,
+release-1.1 and release-1.2). In release 1.2 the chains hold other flops in another order than before, so
+patterns must come from the 1.2 chain table (``scan_chains.tsv`` of the layout build).
 
-=============  ==========  ===========  ===========  ============
-Chain          Clock       Flops, 1.0   Flops, 1.1   Inverts
-=============  ==========  ===========  ===========  ============
-0              clk         723          723          yes
-2              clk         722          723          1.0 no, 1.1 yes
-12             clk         722          724          no
-14             clk         722          723          1.0 no, 1.1 yes
-other 1 to 15  clk         722          722          no
-16             ring_clk    248          250          no
-=============  ==========  ===========  ===========  ============
+=============  ==========  ===========  ===========  ===========  ================
+Chain          Clock       Flops, 1.0   Flops, 1.1   Flops, 1.2   Inverts in 1.2
+=============  ==========  ===========  ===========  ===========  ================
+0              clk         723          723          723          yes
+1, 3, 4        clk         722          722          723          yes
+2              clk         722          723          723          yes
+5 to 11, 13    clk         722          722          722          no
+12             clk         722          724          722          no
+14             clk         722          723          722          no
+15             clk         722          722          722          no
+16             ring_clk    248          250          250          no
+=============  ==========  ===========  ===========  ===========  ================
 
 No ATPG has been run, so the fault coverage of the chains is not known.
 
 Power
 -----
 
-The block's static IR drop is 1.53% (10.7 mV, VSS) and 1.33% (9.3 mV, VDD) against its limit of 3% of the
-supply, from the workload's power at TT (run signoff-5). The
+The block's static IR drop in release 1.2 is 0.84% (5.9 mV) on the worst rail against its limit of 3% of the
+supply, from the workload's power at TT (run signoff-1.2). Release 1.1 had 1.53% (10.7 mV, VSS). The
 3% is the block's share of the chip's budget, and your grid and bumps have their own share on top of it. The
 figure is an estimate, because the macro power comes from the typical-only views plus the power that the
 specification gives for IR analysis.
@@ -230,5 +254,5 @@ stream and bus outputs in shift mode therefore appear in the models as timed pat
 constraints cut them, which makes the models stricter than the block's own timing there.
 
 The abstract has not been used in a top-level route, and the models have not been compared with flat timing of
-the block inside a top. The block's hold margin at FF is small (+6.2 ps in run signoff-5), so time the paths
+the block inside a top. The block's hold margin at FF is small (+8.4 ps in run signoff-1.2), so time the paths
 between neighbouring engines flat where you can.

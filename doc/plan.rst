@@ -935,6 +935,11 @@ of spare cells and the new clock gates. The power and area goals are in the
 sign-off configuration, and ``make hold-report`` checks the two hold-cell
 bounds.
 
+On the release layout (run signoff-1.2) the power is 67.47 mW and the cell
+area 7,451.1 um2 with the spares, so both goals are met. The hold cells are
+1,692, of which 288 serve scan inputs, so both hold-cell bounds are missed. The
+power recovery record in runs/ gives each lever's run.
+
 Memory clock gating
 ~~~~~~~~~~~~~~~~~~~
 

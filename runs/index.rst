@@ -58,6 +58,11 @@ recover-1      working    ECO stage on base     +29.9       0         +7.5      
 synthinv-1     working    placement             0 (met)     0         n/a        none          n/a    6,607 (placed)    power-recovery.rst
 inv-1          dead0aa    GDS, power 107.98     +25.9       0         +6.5       none          0      7,454             power-recovery.rst
 scan-1         working    GDS, sign-off slack   +36.5 (so)  0         +6.6 (so)  none          0      n/a               power-recovery.rst
+spare-1        working    GDS, sign-off part    +25.6       0         +6.2       none          0      7,945             plan, Spare cells
+macrogate-1    working    GDS, power 78.05      +42.6 (so)  0         +0.8 (so)  none          0      n/a               power-recovery.rst
+int-1          9b1f249    GDS, setup missed     -49.1       -71.4     +7.7       none          0      n/a               power-recovery.rst
+int-2          c6ad973    GDS, all levers       +24.6       0         +8.4       none          0      7,451             power-recovery.rst
+signoff-1.2    c6ad973    sign-off, PASS        +35.8 (so)  0         +8.4 (so)  none          0      7,451             power-recovery.rst
 =============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -99,3 +104,8 @@ recover-1 is the repair stage with the area recovery on the base-1.2 routed data
 synthesis with the freed inverting gates taken to placement, and inv-1 that synthesis with the recovery to GDS
 on the frozen outline, with sign-off's power check. scan-1 is the stitching within clock-gate groups on the base
 netlist, to GDS, with sign-off's slack check.
+spare-1 is the spare cells on the base netlist, with sign-off's placement, routing, structure, LVS, clocks and
+constrained checks. macrogate-1 is the macro clock gates alone on the base netlist, with sign-off's slack,
+clocks and power checks. int-1 is the first layout with every lever, whose area recovery disturbed the clock
+trunks, and int-2 the same without it. signoff-1.2 is ``signoff run --record`` on the int-2 layout, which wrote
+the rows of runs/signoff.csv for release 1.2.

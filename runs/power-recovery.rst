@@ -126,6 +126,29 @@ Scan chains within clock-gate groups
   152 of the 175 serve links inside the ungated group, between tree branches that split just below the
   root, whose order the stitch cannot know before the tree is built.
 
+Memory clock gating
+  Each macro clock pin now passes a gate of its own, enabled only on access cycles, and the accumulator control
+  drops the register-file reads and writes whose data is never used (SpGEMM engine plan, Memory clock gating;
+  Design review, R12-1 to R12-10). The gates alone, on the base netlist with the release 1.1 flow otherwise
+  (trial ``macrogate-1``), took the power from 108.47 to 78.05 mW and the macros' Liberty power from 55.31 to
+  24.93 mW, with 947 hold cells on macro inputs against 925 before. With the access rules as well, the macros' Liberty
+  power on the release layout is 15.31 mW, of which 13.47 mW is clock-pin energy. A first trial of the gates
+  with their RVT cell clocked the RAMs about 10 ps later and took 1,232 hold cells at macro inputs; the LVT
+  ICGx8DC brought them back. Raising the register-file gates one net further up the tree halved those hold
+  cells but cost 13 ps of setup, so the gates hang where the macro buffers stood.
+
+Spare cells
+  The 494 spare cells cost 58.7 um2 and 56 nW of leakage, and moved the hold repair and the clock tree by a
+  few cells and picoseconds (trial ``spare-1``, on the base netlist: 7,872.3 against 7,944.5 um2 by the flow's
+  count, 2,762 against 2,719 hold cells).
+
+Area recovery on the routed database, taken out
+  On the full layout (run ``int-1``), the recovery resized 2,390 cells, and routing their nets again left 27
+  clock-trunk wires below M6 after five rounds of clearing and the slow-corner setup at -49.1 ps, on a path
+  whose capture clock took a detoured trunk. It was taken out (run ``int-2``, the layout of ``signoff-1.2``),
+  since it gave 17 um2 and the goals do not need it. This is where the size recovery stopped. No threshold
+  swap is taken either, because the breakdown shows 0.04 mW of standard-cell leakage at TT.
+
 ================================  ==========  ==========  ===========  ===========  ==============
 Run                               Power mW    Cells       Area um2     Hold cells   On scan inputs
 ================================  ==========  ==========  ===========  ===========  ==============
@@ -133,4 +156,59 @@ release 1.1 (power-1.1)           108.29      49,544      7,836.3      2,961    
 base-1.2                          108.47      49,750      7,895.3      2,762        1,709
 inv-1 (inverters and down-size)   107.98      49,762      7,453.5      2,285        1,153
 scan-1 (chains, base netlist)     n/a         n/a         n/a          1,456        175
+macrogate-1 (gates, base)         78.05       n/a         n/a          3,256        n/a
+signoff-1.2 (release layout)      67.47       48,832      7,451.1      1,692        288
 ================================  ==========  ==========  ===========  ===========  ==============
+
+Release 1.2 by group
+--------------------
+
+``make power-breakdown`` on the sign-off run of the release layout (signoff-1.2, commit c6ad973) gives this
+split. The power goal (at most 102.9 mW) and the area goal (at most 7,836 um2 with the 58.7 um2 of spares) are
+met with 35.43 mW and 384.9 um2 in hand. The hold-cell goals are not: 1,692 hold cells against 1,500 and 288 on
+scan inputs against 100.
+
+::
+
+  group                                 internal switching   leakage     total  share
+  macros, fixed estimate                                                33.000  48.9%
+  macros, Liberty (clock pins, leakage)    13.469     0.035     1.805    15.309  22.7%
+  clock network (buffers and gates)        1.620     2.600     0.007     4.227   6.3%
+  register clock pins                      7.271     0.000     0.000     7.271  10.8%
+  registers, data                          1.478     1.141     0.008     2.626   3.9%
+  combinational logic                      1.131     3.744     0.015     4.890   7.2%
+  hold cells                               0.034     0.108     0.000     0.142   0.2%
+  total                                   25.003     7.627     1.834    67.465
+
+  cell class                              cells   area um2  power mW
+  function                                23946     2185.0     1.793
+  inverters behind flops                   4517      214.0     1.042
+  registers                               11845     4323.2     9.897
+  hold cells                               1692      105.8     0.142
+  repair and port buffers                  5483      420.4     2.055
+  clock tree and gates                      784      177.9     4.227
+  tie cells                                 565       24.7     0.000
+  taps and fill                           96861    12100.8     0.000
+  macros                                     14     9796.2    15.309
+  standard cells without taps and fill    48832     7451.1    19.156
+
+The spare cells count in their classes: the 38 flops among the registers, the 38 tie cells among the tie
+cells, and the 418 gates under function. On the release layout the hold cells on scan inputs are 288, more
+than the 175 of scan-1 on the base netlist. The gated macros and the new placement moved the tree, and the
+register-to-register class grew from 53 to 387 cells, most of them inside ingest_a and between the lanes and
+the accumulators, where the skew of those cells' ends is 32 to 61 ps (``make hold-report``). That was not
+looked into further in this release.
+
+What failed on the way
+----------------------
+
+- The area recovery first cut the scan_en tree to the smallest cells and left 13 slew misses on SE pins
+  after extraction (recover-1), and on the full layout it disturbed the clock trunks (int-1). It was taken out.
+- Freeing all inverting xp cells, xp33 included, added 353 cells after placement and lost 71.6 ps at
+  synthesis, so only xp5 and up were freed.
+- Two builds with the spare groups fixed before global placement could not clear the clock trunks in the
+  ingest channel (14 trunk-rule violations in one, 4,423 router violations in the other).
+- Macro gates of RVT cells clocked the RAMs late, and register-file gates hung one net higher cost 13 ps of
+  setup (macrogate trials).
+- Stitching the chains with the ungated flops last, or with the paths untangled, gave no fewer hold cells on
+  scan inputs (186 and 173) and the second missed hold by 3.5 ps at three register-file inputs.

@@ -554,16 +554,18 @@ the activity is the default one, and the sign-off IR check has not been run.
    :width: 100%
 
    The M8 (horizontal) and M9 (vertical) straps of VDD and VSS on the final
-   layout of run signoff-5, drawn by ``make supply-picture``. The M5 straps and
+   layout of run signoff-1.2, drawn by ``make supply-picture``. The M5 straps and
    the rails are too fine to show at this scale. Your grid must join the M9
    straps, and the Integration notes give the pins as the LEF shows them.
 
 .. figure:: images/ir_drop.png
    :width: 100%
 
-   Static drop on the final layout of run signoff-5 (1.53% on VSS and 1.33% on
-   VDD at bank 1), drawn by ``make ir-map`` from sign-off's IR check. The
-   figures rest on the typical-only macro views and are estimates.
+   Static drop on the final layout of run signoff-1.2 (0.84% on VDD near the
+   bank 0 accumulators and 0.66% on VSS at bank 1), drawn by ``make ir-map``
+   from sign-off's IR check. Release 1.0 had 1.53% on VSS and 1.33% on VDD
+   (run signoff-5), before the memory clocks were gated. The figures rest on
+   the typical-only macro views and are estimates.
 
 Clock
 ~~~~~

@@ -1127,6 +1127,11 @@ cells are dont_touch.
 Using a spare in an ECO
 ^^^^^^^^^^^^^^^^^^^^^^^
 
+The first use is planned after release 1.2: a stop of the stream inputs that
+completes in ordinary traffic, where the A input now runs ahead into a wait on
+B (Interface specification, Stopping the inputs), made as a metal-only ECO on
+these groups with the ECO stages of eco/.
+
 You take the inputs that the change needs off the tie net, connect them and
 the output to the new nets, and route the changed nets. The base layers do
 not change. For the flop, you move CLK from the tie net to the clk leaf net

@@ -63,6 +63,7 @@ macrogate-1    working    GDS, power 78.05      +42.6 (so)  0         +0.8 (so) 
 int-1          9b1f249    GDS, setup missed     -49.1       -71.4     +7.7       none          0      n/a               power-recovery.rst
 int-2          c6ad973    GDS, all levers       +24.6       0         +8.4       none          0      7,451             power-recovery.rst
 signoff-1.2    c6ad973    sign-off, PASS        +35.8 (so)  0         +8.4 (so)  none          0      7,451             power-recovery.rst
+release-1.2    c27d824    make release, PASS    +35.8 (so)  0         +8.4 (so)  none          0      7,451             release-1.2.rst
 =============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -109,3 +110,4 @@ constrained checks. macrogate-1 is the macro clock gates alone on the base netli
 clocks and power checks. int-1 is the first layout with every lever, whose area recovery disturbed the clock
 trunks, and int-2 the same without it. signoff-1.2 is ``signoff run --record`` on the int-2 layout, which wrote
 the rows of runs/signoff.csv for release 1.2.
+release-1.2 is ``make release`` on a fresh clone of c27d824, whose layout is byte-identical to signoff-1.2's.

@@ -324,8 +324,8 @@ register-file reads and writes whose data is never used (SpGEMM engine plan,
 Memory clock gating). The change alters the microarchitecture, so it was
 reviewed before it was taken, against the requirements, the specification and
 the RTL change, by reading the cases through and with differential
-simulations of the old and the new RTL. These probes were run for the review
-and are not part of the repository: the three SRAM wrappers and rf_acc, old
+simulations of the old and the new RTL (run review-1.2). These probes were run
+for the review and are not part of the repository: the three SRAM wrappers and rf_acc, old
 against new, over 100,000 random cycles with random resets (0 mismatches; a
 gate enabled by rd_en | wr_en gave 85,412), and acc_ctrl with the real
 window_dp and drain, old against new, on random issue streams with

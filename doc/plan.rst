@@ -983,8 +983,8 @@ in every cycle.
        from the pipeline, the drain reads a slot only after the column's
        token has passed I+5, and a core reset clears every written bit.
 
-On the workload the A bitmap and tile pointer RAMs are clocked in 503 of
-21,212 cycles, the A value RAMs in 1,055, the dense B RAMs in 16,143, and each
+On the workload (run activity-1) the A bitmap and tile pointer RAMs are
+clocked in 503 of 21,212 cycles, the A value RAMs in 1,055, the dense B RAMs in 16,143, and each
 register file port in 5,099 (10,639 reads and 9,999 writes per bank before
 the rules). The rules also remove every read and write of one register file
 address in the same cycle, which the macro model turns into an unknown read.
@@ -993,13 +993,15 @@ In layout each gate takes the place of the clock buffer that the macro pin had
 before: it hangs on the register tree two levels above the leaf that clocks
 most of the macro's input registers, beside the macro's clock pin, and is
 sized to ICGx8DC, whose delay and slew into the 25 fF pin are close to those of
-the BUFx8 it replaces. The ICGx1 of the RTL would give 230 ps of slew there.
+the BUFx8 it replaces. The ICGx1 of the RTL would give 230 ps of slew there
+(trials of run macrogate-1).
 
 Spare cells
 ~~~~~~~~~~~
 
 The block carries 38 groups of spare cells for metal-only ECOs, 494 cells in
-all. Each group holds eleven gates, one scan flop and one tie cell, all RVT.
+all. The figures of this section are those of run spare-1, and the group
+places are the same in the release layout (run release-1.2). Each group holds eleven gates, one scan flop and one tie cell, all RVT.
 Every input of a group is on the tie cell of the group and every output is
 open, so the spares switch nothing until an ECO wires them. The groups are
 fixed in the rows right after global placement, and legalization moves the

@@ -23,7 +23,7 @@ Run
 ---
 
 Run faults-1 was ``signoff run signoff/spgemm_engine.toml --only faults -j 3 --out build/signoff/faults_1`` on the
-working tree of commit aa24734. It took 9 min 8 s and ended with ``PASS faults 2 of 2 items passed, 547 s``. The
+working tree of commit aa24734, whose RTL and bench are those of 70f8a30. It took 9 min 8 s and ended with ``PASS faults 2 of 2 items passed, 547 s``. The
 clean copy passed all 12 bench runs.
 
 =====================  ===================  ===============================================================

@@ -58,7 +58,9 @@ recover-1      working    ECO stage on base     +29.9       0         +7.5      
 synthinv-1     working    placement             0 (met)     0         n/a        none          n/a    6,607 (placed)    power-recovery.rst
 inv-1          dead0aa    GDS, power 107.98     +25.9       0         +6.5       none          0      7,454             power-recovery.rst
 scan-1         working    GDS, sign-off slack   +36.5 (so)  0         +6.6 (so)  none          0      n/a               power-recovery.rst
-spare-1        working    GDS, sign-off part    +25.6       0         +6.2       none          0      7,945             plan, Spare cells
+activity-1     working    workload counts       n/a         n/a       n/a        n/a           n/a    n/a               power-recovery.rst
+review-1.2     working    review probes, PASS   n/a         n/a       n/a        n/a           n/a    n/a               design_review.rst
+spare-1        working    GDS, sign-off part    +25.6       0         +6.2       none          0      7,945             power-recovery.rst
 macrogate-1    working    GDS, power 78.05      +42.6 (so)  0         +0.8 (so)  none          0      n/a               power-recovery.rst
 int-1          9b1f249    GDS, setup missed     -49.1       -71.4     +7.7       none          0      n/a               power-recovery.rst
 int-2          c6ad973    GDS, all levers       +24.6       0         +8.4       none          0      7,451             power-recovery.rst
@@ -111,3 +113,7 @@ clocks and power checks. int-1 is the first layout with every lever, whose area 
 trunks, and int-2 the same without it. signoff-1.2 is ``signoff run --record`` on the int-2 layout, which wrote
 the rows of runs/signoff.csv for release 1.2.
 release-1.2 is ``make release`` on a fresh clone of c27d824, whose layout is byte-identical to signoff-1.2's.
+activity-1 is the workload run of the bench in an instrumented copy of the RTL that counted the macro accesses
+and the accumulator accesses whose data is unused; the copy was not kept. review-1.2 is the independent
+review's bench, synthesis, equivalence, gate-simulation and mutant runs on the memory clock gating and its
+differential simulations of old against new RTL (Design review, Review of the memory clock gating).

@@ -50,7 +50,7 @@ added.
 Control survivor of release 1.2
 -------------------------------
 
-``make bench`` on commit aa24734 caught 27 of 30 mutants and 19 of 20 in control logic (mutant check 860 s).
+``make bench`` on the folded RTL (run bench-1.2, the RTL of 70f8a30) caught 27 of 30 mutants and 19 of 20 in control logic (mutant check 860 s).
 The three survivors above are unchanged, mutant 109 was set aside by the check's rule without a proof, and
 the only control survivor is mutant 111 at ingest_a.sv:227, the same place as in the release 1.1 draw. The draw
 holds at 1 the select of the WAIT_MARKER and HEADER arm of row_full_next. The header branch's value of
@@ -78,7 +78,7 @@ ingest_a_111_discard.patch (mutant 111    no answer, no relation found, then the
 in DISCARD only)                          of 1,200 s ran out
 ========================================  ===============================================  ============
 
-Mutant 111 is therefore not equal to the original. A first forward run with a budget of 300 s gave no answer.
+Mutant 111 is therefore not equal to the original (run mutant-111). A first forward run with a budget of 300 s gave no answer.
 ``make mutant-witness`` shows the difference on a single A row in 344 cycles
 (scripts/mutants/ingest_a_111_witness.sv). Fifteen full tiles and one of 10 lines fill 250 of the 256 lines, the
 17th tile needs 16 more and is taken as empty, one of its value beats carries tuser = 1, and the 18th tile needs

@@ -10,12 +10,14 @@ Goals of release 1.2
 - Hold cells on scan inputs stay above the bound of 100. The chains follow the clock-gate groups and cross a
   group boundary at 80 links, but most of the remaining cells serve links inside the ungated group, between
   clock-tree branches that split just below the root, which the stitch cannot know before the tree is built.
-  Four orderings were tried (runs/power-recovery.rst); the best gave 175 on the base netlist. Stitching the
+  Four orderings were tried (runs/power-recovery.rst); the best gave 175 on the base netlist (run scan-1),
+  and the release layout has 288 (run signoff-1.2). Stitching the
   ungated flops after the clock tree, by leaf, is the next step.
-- The total of hold cells is judged against 1,500 on the release layout; where it is above, the release record
-  gives the figure and its classes.
+- The release layout has 1,692 hold cells against the bound of 1,500 (run signoff-1.2, ``make hold-report``).
+  The gated RAMs' inputs and the paths between registers took more cells than on the base layout, and this was
+  not looked into for lack of time before the release run. The best figure is 1,456 (run scan-1).
 - The area recovery on the routed database (down-sizing and threshold swaps) was taken out, because on the
-  full layout it disturbed the clock trunks and cost 74 ps of setup. Standard-cell leakage at TT is 0.04 mW,
+  full layout it disturbed the clock trunks and took the setup from +24.6 to -49.1 ps (run int-1). Standard-cell leakage at TT is 0.04 mW,
   so no threshold-voltage lever is open for power.
 
 Function and bench
@@ -35,7 +37,8 @@ Function and bench
   of the memory clock gating is checked there mainly by the review's differential simulations (Design review,
   R12-4). No check names a single macro clock gate that stays open (R12-5).
 - Under the four-state simulator every bench run reports an unknown ring control output at about 34 ns, on the
-  release 1.1 and 1.2 RTL alike, while sign-off's two-state bench passes (R12-10).
+  release 1.1 and 1.2 RTL alike, while sign-off's two-state bench passes (R12-10, run review-1.2). It is not
+  caused by the 1.2 change and was not looked into in this release.
 - The bench checks forwarding only through the results, since it may not reach inside the design.
 
 Layout and hand-off

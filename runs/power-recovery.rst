@@ -114,7 +114,9 @@ Down-sizing and threshold swaps on the routed database
 
 Inverters behind flops
   Synthesis freed the inverting gates of xp5 drive and up (trial ``synthinv-1``), so that gates read the QN
-  output where they need the complement. The inverters behind flops fell from 6,537 to 4,883 at synthesis.
+  output where they need the complement. The inverters behind flops fell from 6,537 to 4,883 at synthesis,
+  the synthesized area from 15,869.1 to 15,421.8 um2 with the macros, and the standard-cell area after
+  placement from 7,020.9 to 6,607.0 um2, with setup met at placement in both and both equivalence runs passed.
   Those that stay feed an output port (816), a macro pin (1,141) or the data pin of another register
   (1,933), which need the true value. The frozen outline now holds whatever the synthesized area.
 
@@ -127,7 +129,13 @@ Scan chains within clock-gate groups
   root, whose order the stitch cannot know before the tree is built.
 
 Memory clock gating
-  Each macro clock pin now passes a gate of its own, enabled only on access cycles, and the accumulator control
+  The access counts behind this lever come from run ``activity-1``: the bench's workload run (21,212 clk
+  cycles) in an instrumented copy of the RTL that counted the cycles with each macro enable, the register-file
+  reads whose data a beat takes, and the writes that a younger beat replaces before any read. The copy was
+  not kept. Each A bitmap and tile pointer RAM had an access in 503 cycles, each A value RAM in 1,055, each
+  dense B RAM in 16,143, and each accumulator bank 10,639 reads and 9,999 writes, of which 5,540 reads took no
+  bank data and 4,900 writes were replaced unread. With the access rules each register-file port is clocked in
+  5,099 cycles. Each macro clock pin now passes a gate of its own, enabled only on access cycles, and the accumulator control
   drops the register-file reads and writes whose data is never used (SpGEMM engine plan, Memory clock gating;
   Design review, R12-1 to R12-10). The gates alone, on the base netlist with the release 1.1 flow otherwise
   (trial ``macrogate-1``), took the power from 108.47 to 78.05 mW and the macros' Liberty power from 55.31 to
@@ -196,8 +204,31 @@ The spare cells count in their classes: the 38 flops among the registers, the 38
 cells, and the 418 gates under function. On the release layout the hold cells on scan inputs are 288, more
 than the 175 of scan-1 on the base netlist. The gated macros and the new placement moved the tree, and the
 register-to-register class grew from 53 to 387 cells, most of them inside ingest_a and between the lanes and
-the accumulators, where the skew of those cells' ends is 32 to 61 ps (``make hold-report``). That was not
-looked into further in this release.
+the accumulators (table below). That was not looked into further in this release, for lack of time before the
+release run.
+
+The hold cells of the release layout by class (``make hold-report`` on the signoff-1.2 layout, which
+release-1.2 rebuilt byte for byte)::
+
+  Class                                       Cells  Area um2   Ends  Skew median ps       p10 to p90
+  fakeram_256x128 inputs                        619      40.9    488             6.3    -0.8 to  28.5
+  register to register (functional mode)        387      24.3    294            48.2    32.3 to  61.4
+  scan input of a flop (functional mode)        288      17.3    198            31.9    19.8 to  48.0
+  fakeregfile_128x64 inputs                     210      12.3    205            17.2     4.7 to  28.8
+  s_axis_b inputs                                62       3.6     62           156.8   156.4 to 157.4
+  rbus_in inputs                                 48       2.8     48           178.5   178.2 to 178.9
+  fakeram7_256x34 inputs                         27       1.6     26             3.4     2.2 to   3.7
+  s_axis_a inputs                                24       1.4     24           154.1   152.9 to 154.4
+  scan_in inputs                                 22       1.3     12           153.0   148.5 to 156.0
+  ring_in inputs                                  4       0.2      4            95.5    95.5 to  95.5
+  untimed, port                                   1       0.1      1
+  Total                                        1692     105.8
+  hold_classes: FAIL 1692 hold cells, at most 1500
+  hold_classes: FAIL 288 hold cells on scan inputs, at most 100
+
+Against the base layout (441 cells at the A value and dense B RAM inputs, 53 between registers), the gated
+RAMs' inputs took 619 and the paths between registers 387. The macro gate adds its delay ahead of the RAM
+clock, and the tree of the new placement grew the skew at register ends to 32 to 61 ps.
 
 What failed on the way
 ----------------------

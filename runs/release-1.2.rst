@@ -17,6 +17,12 @@ Verdict
   check_floorplan: 26 passed, 0 failed
   check_rules: 0 violations in all
   spare: PASS, 494 spare cells as placed, tied and open
+  PASS utilization: 50.7% at the start (target 52%), 53.4% routed with 7426.4 um2 of cells, 174.1 um2 of taps and 9796.2 um2 of macros
+  PASS slvt_share: 1805 of 48267 cells SLVT, 3.7% (at most 28%)
+  PASS clock_skew_slow: 60.4 ps over 11557 registers (at most 80 ps), latency 199.9 to 260.2 ps
+  PASS insertion_delay_slow: 283.6 ps at the latest register (at most 350 ps)
+  PASS clock_skew_fast: 40.2 ps over 11557 registers (at most 80 ps), latency 117.5 to 157.7 ps
+  PASS insertion_delay_fast: 171.5 ps at the latest register (at most 350 ps)
   check_targets: 10 passed, 0 failed
   equiv: PASS, final equals the RTL
   scan_shift: PASS
@@ -33,7 +39,8 @@ Verdict
   SIGNOFF PASS spgemm_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   manifest: build/release/manifest.csv written, 18 files
 
-The goals check holds the locked die area and the two goals of this release, power_mw at most 102.9 (67.47)
+The target check counts 7,426.4 um2 of cells without the 24.7 um2 of tie cells, which sign-off counts in its
+7,451.1 um2. The goals check holds the locked die area and the two goals of this release, power_mw at most 102.9 (67.47)
 and cell_area_um2 at most 7,836 (7,451.1). The faults check planted the two stop faults of the bench and saw
 the bench fail on each. signoff/pending is empty. The record check compared the run's figures with those of
 signoff-1.2 and found them within 2%.

@@ -22,7 +22,8 @@ gave SIGNOFF PASS (29 passed), run `signoff-1.2`. Later commits change only docu
 
 ## Targets and results
 
-Figures are those of release 1.2 from run `signoff-1.2` and from the project's own checks on its layout (skew,
+Figures are those of release 1.2 from run `signoff-1.2` on commit c6ad973 and from the project's own checks
+on its layout (skew,
 insertion, SLVT share and utilization from `make check-targets`, pins from `make check-pins`, hold cells from
 `make hold-report`), which run `release-1.2` repeated on the same DEF. Release 1.1 figures are from run
 `signoff-eco-3` and its checks.
@@ -34,7 +35,7 @@ insertion, SLVT share and utilization from `make check-targets`, pins from `make
 | Setup at SS, shift mode at 10 ns | no negative slack | +785.2 ps | +761.0 ps |
 | Power on the workload at TT | at most 102.9 mW (release goal) | 67.47 mW | 108.29 mW |
 | Cell area, spare cells included | at most 7,836 um2 (release goal) | 7,451.1 um2 | 7,836.3 um2 |
-| Hold cells, of them on scan inputs | at most 1,500 and 100 (release goals) | 1,692 and 288, both missed | 2,961 and 1,729 |
+| Hold cells, of them on scan inputs | at most 1,500 and 100 (release goals) | 1,692 and 288, both missed | 2,961 and 1,729 (runs hold-2 and stop-2) |
 | Spare cells | about 1% of the cells | 494 in 38 groups, 58.7 um2 | none |
 | Outline, pins, pin order | as release 1.0 | equal (`make check-pins`), die 210.816 x 162.000 um | equal |
 | Core-clock skew, SS / FF | 80 ps | 60.4 / 40.2 ps | 36.0 / 30.6 ps |
@@ -54,17 +55,30 @@ insertion, SLVT share and utilization from `make check-targets`, pins from `make
 The power and IR figures rest on the typical-only Liberty of the memory macros plus the fixed macro power of the
 specification (33 mW), so they are estimates, and so is every timing figure on a macro path.
 
-## Open
+## Closed and open
 
-- Hold cells: 1,692 on the release layout, 288 of them on scan inputs, against goals of 1,500 and 100.
-- A stop of the inputs does not complete in ordinary traffic when A runs ahead into a wait on B; the spare
-  cells are placed for its fix.
-- Control mutant 111 is not equivalent and the locked bench has no case that catches it; the write rule of the
-  accumulator is checked at same-key distances of 3 to 5 mainly by the review's simulations.
-- No ATPG, no top-level route of the abstract, DRC on sign-off's sample of windows, macro figures from
-  typical-only views.
+Closed in release 1.2: the release 1.1 change folded into the RTL and bench; the power breakdown of release 1.1
+and a run for each lever; the memory clock gates and the accumulator access rules, with their independent
+review (Design review, R12-1 to R12-10); the inverters behind flops freed in synthesis; the scan chains within
+clock-gate groups; 494 spare cells with their own check; the power and area goals; the pins and pin order of
+release 1.0; the two stop faults of the bench; the proof that control mutant 111 differs; and the whole
+sign-off under the release bars. signoff/pending is empty.
 
-`runs/open-items.rst` gives each open item with what was seen and why it stays.
+Open, each with its reason:
+
+- Hold cells: 1,692 on the release layout, 288 of them on scan inputs, against the plan's bounds of 1,500 and
+  100. Most scan-input cells sit on links inside the ungated group between tree branches that the stitch cannot
+  know before the tree is built, and the growth at the gated RAM inputs was not looked into for lack of time.
+- A stop of the inputs does not complete in ordinary traffic when A runs ahead into a wait on B, because the
+  release 1.1 change kept one STREAM_EN for both inputs; the spare cells are placed for its fix.
+- Control mutant 111 is not equivalent, and the write rule of the accumulator is checked at same-key distances
+  of 3 to 5 mainly by the review's simulations, because the locked bench has no case for either.
+- No ATPG, since the flow has no ATPG step; no top-level route of the abstract, since this repository holds no
+  top; DRC on sign-off's sample of windows; macro figures from typical-only views.
+- The spare cells are fixed after global placement, not before it, because two builds with them fixed first
+  could not clear the clock trunks.
+
+`runs/open-items.rst` gives each open item with what was seen and the run that showed it.
 
 ## Building
 

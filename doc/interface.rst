@@ -209,7 +209,8 @@ s_axis_a_tready and s_axis_b_tready are high only while all of these hold:
 * the core is out of reset and the configuration has landed since the
   reset (see `Configuration and counters`_),
 * STREAM_EN is 1 in the configuration in force in the cycle before, or the
-  input is inside a packet (see `Stopping the inputs`_),
+  input is inside a packet, or the other input needs one more of its packets
+  (see `Stopping the inputs`_),
 * the engine has room for the beat.
 
 Each input has an input register and one skid entry, and its tready is
@@ -365,56 +366,83 @@ held back by tready until room is free.
 Stopping the inputs
 -------------------
 
-STREAM_EN = 0 stops each input at its own next packet boundary, so that no
-half-received packet is left in the engine and the sender can be stopped and
-restarted cleanly. Each input counts every beat that it accepts at the port.
-After an accepted beat with tlast = 0 the input is inside a packet, and after
-an accepted beat with tlast = 1 it is between packets. A core reset leaves it
-between packets. The landing cycle is the first clk cycle in which the core's
-copy of CONTROL holds the new value. It comes at least two ring_clk periods
-after the node executes the write, and at most as late as `Configuration and
-counters`_ gives.
+STREAM_EN = 0 stops both inputs at packet boundaries where nothing that the
+engine has taken in still waits for the other input. No half-received packet
+is left in the engine, and every A row that it holds has all its B columns,
+so the senders can be stopped and restarted cleanly. Each input counts every
+beat that it accepts at the port. After an accepted beat with tlast = 0 the
+input is inside a packet, and after an accepted beat with tlast = 1 it is
+between packets. A core reset leaves it between packets. The landing cycle is
+the first clk cycle in which the core's copy of CONTROL holds the new value.
+It comes at least two ring_clk periods after the node executes the write, and
+at most as late as `Configuration and counters`_ gives.
 
 * tready in the landing cycle is still decided by the old value, so a beat
   accepted in that cycle counts like any other and may start a packet.
-* From the cycle after landing, tready in a cycle is high exactly when the
-  input is inside a packet, counting every beat accepted before that cycle,
-  and the engine has room for a beat as `Handshake`_ states. The packet
-  therefore goes on at full rate, and tready falls in the cycle after the
-  edge that accepts its tlast beat.
-* An input is closed while STREAM_EN = 0 is in force, tready is low and the
-  input is between packets. It stays closed until STREAM_EN = 1 lands, and
-  tready can rise again in the cycle after that, as for any opening. An input
-  that is between packets when STREAM_EN = 0 lands, and accepts no beat in the
-  landing cycle, is closed from the cycle after landing, or from the landing
-  cycle if its tready is already low there.
+* From the cycle after landing, an input inside a packet keeps tready high
+  whenever the engine has room for a beat as `Handshake`_ states, counting
+  every beat accepted before that cycle. The packet therefore goes on at full
+  rate, and tready falls in the cycle after the edge that accepts its tlast
+  beat.
+* Between packets, an input takes one more whole packet only when the other
+  input needs it. The B input takes the next B packet while an A row that has
+  arrived in full still lacks some of its B columns. The A input takes the
+  next A packet while the engine waits with a B header for an A row that has
+  not arrived. In both cases tready rises once the engine has taken every beat
+  that the input holds, and it is then high in every other cycle until the
+  first beat of the packet is accepted. The packet goes on as above.
 * Work already taken in goes on and C tiles keep leaving. COUNT_EN is not
   involved.
 
-The STATUS register shows A_CLOSED and B_CLOSED, and both inputs are stopped
-when it reads 0x3. It comes from the latest snapshot (see `Configuration and
-counters`_), so count 22 ring_clk periods from the edge that sends the first
-byte of the write done of CONTROL before you trust a read of STATUS: 10 for
-the value to land and 12 for a snapshot to follow. The node sends that byte at
-least six ring_clk edges after it executed the write, which covers the edges
-that metastable synchronizer stages add. An input that is closed stays closed
-until STREAM_EN = 1 lands, so a later read cannot show a stop that has not
-happened.
+The A input is closed from the first cycle in which, with STREAM_EN = 0 in
+force, both inputs are between packets with tready low and the B input holds
+no beat that the engine has not taken. The B input is closed from the first
+cycle after that in which it is between packets with tready low, the engine
+has taken every beat that the A input accepted, and every A row that has
+arrived has all its B columns. The stop is complete when both inputs are
+closed. Counted at the ports from the restart marker after the last core
+reset, the B input has then accepted exactly the B columns that the accepted
+A rows ask for (the sum of their J), so both streams stop at the same row
+boundary. A closed input stays closed until STREAM_EN = 1 lands, and tready
+can rise again in the cycle after that, as for any opening.
 
-A stop completes only if every packet that has started can be taken in full
-without more data on the other input. The engine holds an input inside a
-packet in these cases, and each of them ends only when the other input brings
-more data:
+The STATUS register shows A_CLOSED and B_CLOSED, and B_CLOSED is never set
+without A_CLOSED. During a stop it reads 0x0 while the A input may still take
+packets, 0x1 while the B input takes the columns of the rows that have
+arrived, and 0x3 once the stop is complete. STATUS comes from the latest
+snapshot (see `Configuration and counters`_), so count 22 ring_clk periods
+from the edge that sends the first byte of the write done of CONTROL before
+you trust a read of STATUS: 10 for the value to land and 12 for a snapshot to
+follow. The node sends that byte at least six ring_clk edges after it
+executed the write, which covers the edges that metastable synchronizer
+stages add. Because a closed input stays closed, a later read cannot show a
+stop that has not happened.
 
-* a B header waits until the whole A row that the column pairs with has
-  arrived,
-* an A header with J > 0 waits while four such rows are resident,
-* A occupancy and value beats wait for free A bitmap entries or A value lines,
-  which the resident rows hold until their B columns have been processed.
+A stop completes wherever in either stream the value lands, as long as the
+sources keep offering their ordinary streams (the A rows in order, and the B
+columns of each row in order) and the C sink keeps taking C beats. From the
+landing cycle, both inputs are closed within
 
-A B packet also waits for room in the dense B memories, which frees as compute
-beats issue, and so in the end for the C output. A stop therefore needs a C
-sink that keeps taking C beats.
+  T = 256 + 4 (a + b) + sum over p in P of (w_p + 40 t_p + 48) + s + g
+
+clk cycles, where the counts are taken from the landing cycle to the cycle
+in which the stop completes:
+
+* a and b are the beats that the A and B inputs accept,
+* P holds the pairs whose B column the B input accepts before the stop
+  completes and whose C tile has not left in full by the landing cycle,
+* w_p is the number of compute beats of pair p, two for each A nonzero of a
+  matching tile (see `Products and throughput`_), and t_p the number of
+  tiles present in the B column of pair p,
+* s counts the cycles in which m_axis_c_tvalid is high and m_axis_c_tready
+  is low,
+* g counts, for each input, the cycles in which its tready is high and its
+  tvalid is low.
+
+A stop that waits for data which the sources do not offer, or for a C sink
+that has stopped taking beats, does not complete until that data or that
+room comes. STATUS then stays at 0x0 or 0x1. Writing STREAM_EN = 1 or a core
+reset ends the wait.
 
 .. list-table::
    :header-rows: 1
@@ -423,52 +451,60 @@ sink that keeps taking C beats.
    * - Case
      - Outcome
    * - STREAM_EN = 0 lands in the cycle of an accepted tlast beat
-     - The beat ends the packet. tready is low in the next cycle and the input
-       is closed from then on. No beat of the next packet is taken.
+     - The beat ends the packet. tready is low in the next cycle, and the
+       input takes no beat of the next packet unless the other input needs
+       that packet as above.
    * - The tlast beat is accepted before the landing cycle
      - The input is between packets when the value lands. tready in the
        landing cycle was set by STREAM_EN = 1, so the next packet's first beat
        may still be accepted there (the next row of this table).
    * - STREAM_EN = 0 lands in the cycle of the next packet's first beat
      - tready in that cycle was set by STREAM_EN = 1, so the beat is accepted
-       and starts a packet, which runs to its tlast beat before the input
-       closes. A source that must not start a packet after the write has to
-       hold its header back until STATUS shows the input closed.
+       and starts a packet, which runs to its tlast beat. A source that must
+       not start a packet after the write has to hold its header back until
+       STATUS shows the input closed, and must then still offer what the
+       other input's packets need.
    * - The skid entry is full when STREAM_EN = 0 lands
      - tready stays low until the engine has room, exactly as without the
-       stop. The input then takes the rest of its packet as above and closes
-       after the tlast beat.
+       stop. The input then takes the rest of its packet as above.
+   * - A B header waits for its A row (B ahead of A)
+     - The A input takes whole A packets until the row that the header pairs
+       with has arrived, rows with J = 0 included. The B input then takes the
+       rest of that row's columns, and both inputs close at the row boundary.
+   * - An A header with J > 0 waits while four rows are resident (A ahead
+       of B)
+     - The B input keeps taking the columns of the resident rows. They retire
+       as their C tiles are computed, the header is taken, the row arrives,
+       and the B input then takes its J columns before it closes.
+   * - A occupancy or value beats wait for free A bitmap entries or A value
+       lines
+     - The resident rows hold them until their B columns have been
+       processed, so the B input takes those columns as in the previous row
+       and the A packet then completes.
+   * - A B packet waits for room in the dense B memories
+     - Room frees as compute beats issue and C tiles leave, so the stop waits
+       for the C sink. Cycles in which the sink holds m_axis_c_tready low are
+       added to the bound as s.
    * - STREAM_EN = 0 during the restart after a core reset
-     - Beats that the input discards while it waits for tuser = 1 still
-       count, so if the first beat accepted after the reset had tlast = 0, the
-       input takes beats up to the next tlast beat and then closes. The
-       discard goes on after STREAM_EN = 1 lands, and the next header with
-       tuser = 1 is still needed. A configuration that lands with STREAM_EN = 0
-       after a core reset keeps both inputs closed from the start.
+     - Beats that an input discards while it waits for tuser = 1 still count,
+       so if the first beat accepted after the reset had tlast = 0, the input
+       takes beats up to the next tlast beat. Discarded packets ask for no B
+       columns. The discard goes on after STREAM_EN = 1 lands, and the next
+       header with tuser = 1 is still needed. A configuration that lands with
+       STREAM_EN = 0 after a core reset keeps both inputs closed from the
+       start.
    * - A malformed packet
      - The boundary is the accepted beat with tlast = 1, whatever the header
-       says. A packet with tlast early closes the input at that beat, and one
-       with tlast missing keeps the input open until a beat with tlast = 1
-       arrives (see `Malformed packets and capacity`_).
-   * - STREAM_EN toggled before the boundary
-     - If STREAM_EN = 1 lands before the tlast beat, the input works as if no
-       stop had been asked for, from the cycle after landing. If STREAM_EN = 0
-       lands again later, a new stop starts under the same rules. Values that
-       the configuration handshake skips (see `Configuration and counters`_)
+       says. A packet with tlast early ends at that beat, and one with tlast
+       missing keeps the input inside the packet until a beat with tlast = 1
+       arrives (see `Malformed packets and capacity`_). A malformed A row
+       still asks for its J columns.
+   * - STREAM_EN = 1 lands before the stop completes
+     - Both inputs work as if no stop had been asked for, from the cycle
+       after landing, and a closed input reopens. If STREAM_EN = 0 lands again
+       later, a new stop starts under the same rules. Values that the
+       configuration handshake skips (see `Configuration and counters`_)
        never land and have no effect.
-   * - One input inside a packet that the engine holds back for data of the
-       other input, which is already closed
-     - The engine takes a B header only once the whole A row that it pairs
-       with has arrived, and an A header with J > 0 only while fewer than four
-       such rows are resident, and A beats wait for bitmap entries and value
-       lines that resident rows hold. An input whose packet waits so cannot
-       reach its tlast beat, and the stop does not complete. STATUS then stays
-       at 0x1 or 0x2, which you cannot tell from a slow source by STATUS
-       alone. If it has not reached 0x3 when the sources have sent all they
-       hold back for the stop, write STREAM_EN = 1, let the closed input's
-       source send the data that the open packet waits for, and stop again at
-       a row boundary of both streams, where every open packet can complete.
-       A core reset also ends the wait.
    * - Core reset during a stop
      - The reset drops the stop with everything else in the core, and both
        inputs are between packets. After the reset the core receives CONTROL
@@ -479,6 +515,11 @@ sink that keeps taking C beats.
      - CONTROL returns to 0x3 and reaches the core again, so the stop is
        abandoned and the inputs reopen as in `Ring reset alone`_. STATUS reads
        0 until the first snapshot after the reset.
+
+Revision 0x02 of the engine (releases 1.1 and 1.2) stops each input at its
+own next packet boundary and nothing more. There, a packet that waits for
+data of the other, already closed input never completes, and STATUS stays at
+0x1 or 0x2.
 
 Registers
 ---------
@@ -534,11 +575,12 @@ done.
    * - 0x00
      - ID
      - RO
-     - 0x53470208
+     - 0x53470308
      - Identification. Bits 31:16 are 0x5347, bits 15:8 the revision and
        bits 7:0 the number of lanes (8). Revision 0x01 is release 1.0, which
-       closes the inputs at once, and revision 0x02 is release 1.1, which
-       stops them at packet boundaries.
+       closes the inputs at once, revision 0x02 is releases 1.1 and 1.2,
+       which stop each input at its own packet boundary, and revision 0x03 is
+       release 1.3, whose stop completes in ordinary traffic.
    * - 0x01
      - CONTROL
      - RW

@@ -1,0 +1,5 @@
+# Tool commands of the project's own simulation checks
+# They stand apart from tools.mk, whose content is an input of every layout stage.
+
+# Macro clock gates on the workload
+MACRO_GATE_RUN = tools/macro_gate.sh

@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -37,7 +38,7 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: gds layout-picture supply-picture check-rules check-spares check-targets hold-report power-breakdown ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state scan-shift ci signoff release versions clean
+.PHONY: gds layout-picture supply-picture check-rules check-spares check-targets hold-report power-breakdown ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state macro-gate scan-shift ci signoff release versions clean
 
 # Test cases
 cases:
@@ -269,7 +270,7 @@ early: $(PLACE_DEF)
 	signoff run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/early
 
 # Continuous integration
-ci: model-test bench four-state place check-floorplan scan-shift equiv early
+ci: model-test bench four-state macro-gate place check-floorplan scan-shift equiv early
 
 # Equivalence of the routed netlist
 equiv-final: $(FINAL_NETLIST)
@@ -278,6 +279,10 @@ equiv-final: $(FINAL_NETLIST)
 # Four-state reset check on the RTL
 four-state:
 	$(FOUR_STATE_RUN)
+
+# Macro clock gates on the workload
+macro-gate:
+	THREADS=$(THREADS) $(MACRO_GATE_RUN)
 
 # Shift through every scan chain of the placed netlist
 scan-shift: $(PLACE_NETLIST)
@@ -337,7 +342,7 @@ eco_copy_scripts = mkdir -p $(ECO_SRC) $(ECO_FLOW) && rm -rf $(ECO_SRC)/flow $(E
 	$(ECO_SRC)/tools && mkdir -p $(ECO_SRC)/tools && cp -r flow scripts eco $(ECO_SRC)/ && cp tools/*.sh tools/synth.tcl $(ECO_SRC)/tools/
 
 .PHONY: eco-sources eco-synth eco-plan eco-layout eco-gds eco-check-rules eco-check-targets eco-equiv eco-scan-shift \
-	eco-four-state eco-views eco-check-abstract eco-bench eco-signoff eco-ci eco-layout-picture eco-report
+	eco-four-state eco-macro-gate eco-views eco-check-abstract eco-bench eco-signoff eco-ci eco-layout-picture eco-report
 eco-sources: $(ECO_SOURCES)
 
 $(ECO_SOURCES): $(call stamp,eco_sources,$(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv) design.json \
@@ -411,6 +416,9 @@ eco-scan-shift: $(ECO_NETLIST)
 eco-four-state: $(ECO_SOURCES)
 	RTL_DIR=$(ECO_SRC)/rtl OUT_DIR=$(ECO_DIR)/four_state $(FOUR_STATE_RUN)
 
+eco-macro-gate: $(ECO_SOURCES)
+	RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb OUT_DIR=$(ECO_DIR)/macro_gate THREADS=$(THREADS) $(MACRO_GATE_RUN)
+
 # Bench of the patched RTL
 eco-bench: $(ECO_SOURCES)
 	$(call eco_need,$(ECO_CONFIG),ECO_CONFIG)
@@ -478,7 +486,7 @@ eco-layout-picture: $(ECO_DEF)
 
 # Sign-off of the ECO and its bench check
 ECO_SIGNOFF_PREREQUISITES := eco-gds eco-views eco-check-rules eco-check-targets eco-equiv eco-scan-shift eco-four-state \
-	eco-report
+	eco-macro-gate eco-report
 
 eco-signoff: $(ECO_SIGNOFF_PREREQUISITES)
 	$(call eco_need,$(ECO_CONFIG),ECO_CONFIG)

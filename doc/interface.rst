@@ -516,10 +516,12 @@ reset ends the wait.
        abandoned and the inputs reopen as in `Ring reset alone`_. STATUS reads
        0 until the first snapshot after the reset.
 
-Revision 0x02 of the engine (releases 1.1 and 1.2) stops each input at its
-own next packet boundary and nothing more. There, a packet that waits for
-data of the other, already closed input never completes, and STATUS stays at
-0x1 or 0x2.
+Releases 1.1 and 1.2 stop each input at its own next packet boundary and
+nothing more. There, a packet that waits for data of the other, already closed
+input never completes, and STATUS stays at 0x1 or 0x2. They read the same ID
+as release 1.3, so a driver that must work with both waits for 0x3 with a
+time limit and, on a time-out, restarts and stops again at a row boundary of
+both streams.
 
 Registers
 ---------
@@ -575,12 +577,11 @@ done.
    * - 0x00
      - ID
      - RO
-     - 0x53470308
+     - 0x53470208
      - Identification. Bits 31:16 are 0x5347, bits 15:8 the revision and
        bits 7:0 the number of lanes (8). Revision 0x01 is release 1.0, which
-       closes the inputs at once, revision 0x02 is releases 1.1 and 1.2,
-       which stop each input at its own packet boundary, and revision 0x03 is
-       release 1.3, whose stop completes in ordinary traffic.
+       closes the inputs at once, and revision 0x02 is releases 1.1 to 1.3,
+       which stop them at packet boundaries.
    * - 0x01
      - CONTROL
      - RW

@@ -3,7 +3,6 @@ Release 1.3: a stop of the inputs that completes in ordinary traffic (Interface 
 Between packets, each input takes one more whole packet when the other input needs it: B while an A row that has
 arrived lacks B columns, A while a B header waits for its A row. A_CLOSED comes from a new register that is set
 only at a moment when the B input holds no beat, and B_CLOSED follows it once every arrived A row has its columns.
-The ID revision becomes 0x03.
 
 diff --git a/rtl/ingest_a.sv b/rtl/ingest_a.sv
 index 7384980..f24b97e 100644
@@ -135,21 +134,8 @@ index 56607b7..0430b6a 100644
    // Front: scheduling and issue
    isect_sched u_isect_sched (
      .clk(clk),
-diff --git a/rtl/spgemm_pkg.sv b/rtl/spgemm_pkg.sv
-index 69ebfa3..26de700 100644
---- a/rtl/spgemm_pkg.sv
-+++ b/rtl/spgemm_pkg.sv
-@@ -21,7 +21,7 @@ package spgemm_pkg;
-   localparam logic [7:0] REG_ERRORS = 8'h13;
- 
-   // Register values
--  localparam logic [31:0] ID_VALUE = {16'h5347, 8'h02, 8'(LANES)};
-+  localparam logic [31:0] ID_VALUE = {16'h5347, 8'h03, 8'(LANES)};
-   localparam int CONTROL_BITS = 2;
-   localparam logic [CONTROL_BITS-1:0] CONTROL_RESET = 2'b11;
-   localparam int CONTROL_STREAM_EN = 0;
 diff --git a/rtl/stream_input.sv b/rtl/stream_input.sv
-index 5779459..728ef98 100644
+index 5779459..1aa6b2f 100644
 --- a/rtl/stream_input.sv
 +++ b/rtl/stream_input.sv
 @@ -8,6 +8,7 @@ module stream_input #(
@@ -169,8 +155,8 @@ index 5779459..728ef98 100644
 +  // Only a stop reads the port's valid, and only for the ready of the next cycle. During a stop the other input
 +  // can ask for one more packet. Ready then rises only while both beat registers are empty and ready was low, so
 +  // the engine has taken every beat before it, and there is room without the usual terms.
-+  assign ready_next = (cfg_landed & ~(skid_valid_next & (in_hold_next | ready_q)) & (cfg_stream_en | packet_open))
-+                    | (take_more & ~head_valid & ~ready_q);
++  assign ready_next = cfg_landed & ((~(skid_valid_next & (in_hold_next | ready_q)) & (cfg_stream_en | packet_open))
++                                    | (take_more & ~head_valid & ~ready_q));
    assign closed = ~cfg_stream_en & ~packet_open_q & ~ready_q;
  
    always_ff @(posedge clk) begin

@@ -3,3 +3,6 @@
 
 # Macro clock gates on the workload
 MACRO_GATE_RUN = tools/macro_gate.sh
+
+# Same-key accumulator write distances in one bench run
+KEY_DISTANCE_RUN = tools/key_distance.sh

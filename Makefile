@@ -38,7 +38,7 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: gds layout-picture supply-picture check-rules check-spares check-targets hold-report power-breakdown ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state macro-gate scan-shift ci signoff release versions clean
+.PHONY: gds layout-picture supply-picture check-rules check-spares check-targets hold-report power-breakdown ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state macro-gate key-distance scan-shift ci signoff release versions clean
 
 # Test cases
 cases:
@@ -284,6 +284,15 @@ four-state:
 macro-gate:
 	THREADS=$(THREADS) $(MACRO_GATE_RUN)
 
+# Same-key accumulator write distances in one bench run
+KEY_DISTANCE_RTL ?= rtl
+KEY_DISTANCE_BENCH ?= tb
+KEY_DISTANCE_ARGS ?= +test=workload
+
+key-distance:
+	RTL_DIR=$(KEY_DISTANCE_RTL) TB_DIR=$(KEY_DISTANCE_BENCH) PLUSARGS="$(KEY_DISTANCE_ARGS)" THREADS=$(THREADS) \
+		$(KEY_DISTANCE_RUN)
+
 # Shift through every scan chain of the placed netlist
 scan-shift: $(PLACE_NETLIST)
 	$(SCAN_SHIFT_RUN) $(PLACE_NETLIST)
@@ -342,7 +351,7 @@ eco_copy_scripts = mkdir -p $(ECO_SRC) $(ECO_FLOW) && rm -rf $(ECO_SRC)/flow $(E
 	$(ECO_SRC)/tools && mkdir -p $(ECO_SRC)/tools && cp -r flow scripts eco $(ECO_SRC)/ && cp tools/*.sh tools/synth.tcl $(ECO_SRC)/tools/
 
 .PHONY: eco-sources eco-synth eco-plan eco-layout eco-gds eco-check-rules eco-check-targets eco-equiv eco-scan-shift \
-	eco-four-state eco-macro-gate eco-views eco-check-abstract eco-bench eco-signoff eco-ci eco-layout-picture eco-report
+	eco-four-state eco-macro-gate eco-check-spares eco-views eco-check-abstract eco-bench eco-signoff eco-ci eco-layout-picture eco-report
 eco-sources: $(ECO_SOURCES)
 
 $(ECO_SOURCES): $(call stamp,eco_sources,$(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv) design.json \
@@ -364,9 +373,38 @@ $(ECO_SYNTH_NETLIST): $(ECO_SOURCES)
 	($(call SYNTH_RUN_IN,$(ECO_SRC))) 2>&1 | tee $(ECO_BUILD)/synth/synth.log
 	test -s $@ && touch $@
 
-# Changed registers and their logic cones
+# Metal-only change on the spare cells
+# ECO_GATES names the spare-cell netlist of a change. With it, the layout stages rewire spares of the start layout and
+# route only the nets that they touch. Without it, they import the changed cones as new cells, repair and route them.
+ECO_GATES ?= $(sort $(wildcard eco/patches/*.gates))
+ECO_SPARES_DB := $(ECO_FLOW)/eco_spares.odb
+
+eco-layout: $(ECO_DEF)
+
 eco-plan: $(ECO_PLAN)
 
+ifneq ($(strip $(ECO_GATES)),)
+# Points that differ between the synthesized netlists, which the spare-cell netlist must cover
+$(ECO_PLAN): $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(call stamp,eco_diff,tools/eco_diff.sh)
+	$(ECO_DIFF_RUN) $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DIR)/diff
+	grep -h 'diagnosis' $(ECO_DIR)/diff/diff.log > $@
+
+$(ECO_SPARES_DB): $(ECO_PLAN) $(ECO_START_DEF) $(call stamp,eco_spares,$(ECO_GATES) eco/config.tcl eco/spares.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
+	test $(words $(ECO_GATES)) -eq 1 || (echo "eco: one spare-cell netlist at a time, not $(ECO_GATES)"; exit 1)
+	$(eco_copy_scripts)
+	ECO_GATES=$(abspath $(ECO_GATES)) $(call ECO_RUN,spares)
+
+$(ECO_FLOW)/eco_routed.def: $(ECO_SPARES_DB) $(call stamp,eco_spare_route,eco/config.tcl eco/spare_route.tcl flow/config.tcl tools/tools.mk tools/eco.mk)
+	$(eco_copy_scripts)
+	$(call ECO_RUN,spare_route)
+
+$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) &: $(ECO_FLOW)/eco_routed.def $(call stamp,eco_spare_final,eco/config.tcl eco/spare_final.tcl scripts/def_splice.py flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
+	python3 scripts/def_splice.py --base $(ECO_FLOW)/eco_spares.def --routed $(ECO_FLOW)/eco_routed.def \
+		--nets $(ECO_FLOW)/eco_touched_nets.txt --out $(ECO_DEF)
+	$(eco_copy_scripts)
+	$(call ECO_RUN,spare_final)
+else
+# Changed registers and their logic cones
 $(ECO_PLAN): $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(call stamp,eco_plan,tools/eco_diff.sh scripts/eco_cones.py)
 	$(ECO_DIFF_RUN) $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DIR)/diff
 	python3 scripts/eco_cones.py --old $(ECO_START_NETLIST) --new $(ECO_SYNTH_NETLIST) --diff $(ECO_DIR)/diff/report.json \
@@ -374,8 +412,6 @@ $(ECO_PLAN): $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(call stamp,eco_plan,too
 		--out $@
 
 # ECO stages on the start database: import of the cones, repair, routing and fill
-eco-layout: $(ECO_DEF)
-
 $(ECO_FLOW)/eco_import.odb: $(ECO_PLAN) $(ECO_START_DEF) $(call stamp,eco_import,eco/config.tcl eco/import.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
 	$(eco_copy_scripts)
 	$(call ECO_RUN,import)
@@ -387,6 +423,16 @@ $(ECO_FLOW)/eco_repair.odb: $(ECO_FLOW)/eco_import.odb $(call stamp,eco_repair,e
 $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) &: $(ECO_FLOW)/eco_repair.odb $(call stamp,eco_route,eco/config.tcl eco/route.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
 	$(eco_copy_scripts)
 	$(call ECO_RUN,route)
+
+endif
+
+# Spare cells of the ECO layout, against the placement table of the start layout and the ECO's list of used pins
+eco-check-spares: $(ECO_DEF)
+	CHECK_DEF=$(ECO_DEF) CHECK_SPARE_TABLE=$(abspath $(ECO_START_DIR)/spares.tsv) \
+		CHECK_SPARE_USED=$(abspath $(ECO_FLOW)/eco_spares_used.tsv) CHECK_REPORT_DIR=$(ECO_FLOW)/reports \
+		$(PNR_RUN) scripts/check_spares.tcl > $(ECO_FLOW)/check_spares.log 2>&1 || \
+		(grep 'spare:' $(ECO_FLOW)/check_spares.log || tail -20 $(ECO_FLOW)/check_spares.log; exit 1)
+	grep 'spare:' $(ECO_FLOW)/check_spares.log
 
 # Timing at the register inputs that the ECO rebuilt
 eco-report: $(ECO_DB)
@@ -485,8 +531,8 @@ eco-layout-picture: $(ECO_DEF)
 	grep 'picture:' $(ECO_FLOW)/picture_layout.log
 
 # Sign-off of the ECO and its bench check
-ECO_SIGNOFF_PREREQUISITES := eco-gds eco-views eco-check-rules eco-check-targets eco-equiv eco-scan-shift eco-four-state \
-	eco-macro-gate eco-report
+ECO_SIGNOFF_PREREQUISITES := eco-gds eco-views eco-check-rules eco-check-spares eco-check-targets eco-equiv eco-scan-shift \
+	eco-four-state eco-macro-gate eco-report
 
 eco-signoff: $(ECO_SIGNOFF_PREREQUISITES)
 	$(call eco_need,$(ECO_CONFIG),ECO_CONFIG)

@@ -574,6 +574,95 @@ def case_pointer_race(seed):
     return a_beats, b_beats
 
 
+# Same-key accumulator writes a few cycles apart
+
+def chain_tile(rng, first_row, last_row, count):
+    """Spread count nonzeros over two rows of a tile, at least one in each."""
+    first_count = rng.randint(max(1, count - model.TILE), min(model.TILE, count - 1))
+    entries = {(first_row, column): random_normal(rng) for column in rng.sample(range(model.TILE), first_count)}
+    for column in rng.sample(range(model.TILE), count - first_count):
+        entries[(last_row, column)] = random_normal(rng)
+    return tile_from(entries)
+
+
+def tile_with_last_row(rng, columns):
+    """Random rows 0 to 14, and values in the given columns of row 15 only."""
+    density = rng.uniform(0.3, 0.6)
+    tile = model.empty_tile()
+    for index in range(15 * model.TILE):
+        if rng.random() < density:
+            tile[index] = random_normal(rng)
+    for column in columns:
+        tile[15 * model.TILE + column] = random_normal(rng)
+    return tile
+
+
+def case_key_distance(seed):
+    rng = random.Random(seed)
+    a_beats = []
+    b_beats = []
+    column = 0
+
+    # Every matched A tile has 17 nonzeros in two C rows, and the next tile starts in the row where the last one
+    # ended. Issue waits for the expansion of each B tile, so the two writes of that row are 3 cycles apart, 4
+    # when the next B tile has values in the right half of its row 15, and 5 when the previous one has values in
+    # the left half of row 15 only. B tiles that cycle through right, left and empty give 3, 5 and 4 in turn.
+    row_15 = [lambda: rng.sample(range(8, 16), rng.randint(1, 4)),
+              lambda: rng.sample(range(8), rng.randint(1, 4)),
+              lambda: []]
+    for i, columns in enumerate([2, 3, 1, 3]):
+        matched = sorted(rng.sample(range(64), 45))
+        spare = rng.sample([k for k in range(64) if k not in matched], 3)
+        a_tiles = {k: random_tile(rng, 0.05) for k in spare}
+        for position, k in enumerate(matched):
+            a_tiles[k] = chain_tile(rng, position % 15, position % 15 + 1, 17)
+        a_beats += model.build_a_packet(i, columns, a_tiles)
+        for _ in range(columns):
+            phase = rng.randrange(3)
+            b_tiles = {k: tile_with_last_row(rng, row_15[(phase + n) % 3]()) for n, k in enumerate(matched)}
+            b_beats += model.build_b_packet(column, b_tiles)
+            column += 1
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
+# Restart markers on value beats of a row over capacity
+
+def case_capacity_marker(seed):
+    rng = random.Random(seed)
+    a_beats = []
+    b_beats = []
+
+    # Row 0 fills 255 lines by tile 16, tile 17 needs 2 more and is dropped with every later tile, although
+    # tile 18 alone would fit. Tile 2, which is kept, and tile 17 carry tuser = 1 on a value beat.
+    lines = {k: 16 for k in range(17)}
+    lines[2] = 2
+    lines[16] = 13
+    lines.update({17: 2, 18: 1, 19: 3})
+    tiles = {k: tile_with_count(rng, rng.randint(16 * count - 15, 16 * count)) for k, count in lines.items()}
+    row = model.build_a_packet(0, 1, tiles)
+    occupancy_beat = {}
+    position = 1
+    for k in sorted(tiles):
+        occupancy_beat[k] = position
+        position += 1 + lines[k]
+    row[occupancy_beat[2] + 2].user = 1
+    row[occupancy_beat[17] + 1].user = 1
+    a_beats += row
+    b_beats += model.build_b_packet(0, {k: random_tile(rng, 0.3) for k in (2, 9, 17, 18, 19)})
+
+    # Rows 1 and 2 are normal
+    a_beats += model.build_a_packet(1, 2, {k: random_tile(rng, 0.1) for k in (2, 17, 18)})
+    b_beats += model.build_b_packet(1, {k: random_tile(rng, 0.3) for k in (2, 18)})
+    b_beats += model.build_b_packet(2, {k: random_tile(rng, 0.3) for k in (17, 18, 30)})
+    a_beats += model.build_a_packet(2, 1, {k: random_tile(rng, 0.1) for k in (0, 18)})
+    b_beats += model.build_b_packet(3, {k: random_tile(rng, 0.3) for k in (0, 18)})
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
 CASES = [
     ("workload", 1, case_workload),
     ("dense", 2, case_dense),
@@ -589,6 +678,8 @@ CASES = [
     ("b_ahead", 12, case_b_ahead),
     ("stream_stop", 13, case_stream_stop),
     ("pointer_race", 14, case_pointer_race),
+    ("key_distance", 15, case_key_distance),
+    ("capacity_marker", 16, case_capacity_marker),
 ]
 
 

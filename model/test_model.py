@@ -239,3 +239,21 @@ def test_capacity_boundary():
     spills = model.run_engine(model.build_a_packet(0, 1, over, restart=True), b_beats)
     assert fits.errors == 0 and fits.products == 256 * 16
     assert spills.errors == 1 and spills.products == 256 * 16
+
+
+def test_marker_on_value_beats_ignored():
+    dense = [0x3F80] * 256
+    tiles = {k: list(dense) for k in range(15)}
+    tiles[15] = [0x3F80] * 240 + [None] * 16
+    tiles[16] = [0x4000] * 32 + [None] * 224
+    tiles[17] = [0x4040] * 16 + [None] * 240
+    b_beats = model.build_b_packet(0, {k: list(dense) for k in (3, 16, 17)}, restart=True)
+    plain = model.build_a_packet(0, 1, tiles, restart=True)
+    marked = model.build_a_packet(0, 1, tiles, restart=True)
+    marked[1 + 17 * 3 + 2].user = 1
+    marked[-4].user = 1
+    reference = model.run_engine(plain, b_beats)
+    result = model.run_engine(marked, b_beats)
+    assert reference.errors == 1 and reference.products == 256 * 16
+    assert [beat.data for beat in result.c_beats] == [beat.data for beat in reference.c_beats]
+    assert result.errors == 1 and result.products == reference.products

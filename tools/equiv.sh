@@ -53,6 +53,28 @@ else
     cp "$netlist" "$work/in/netlist.v"
 fi
 
+# Name each spare flop of a metal-only change after the register that it holds
+# EQUIV_RENAME lists a layout instance and an RTL register on each line, so that the registers pair by name.
+if [ -n "${EQUIV_RENAME:-}" ]; then
+    test -f "$EQUIV_RENAME" || { echo "equiv: FAIL, $EQUIV_RENAME is missing"; exit 3; }
+    python3 - "$EQUIV_RENAME" "$work/in/netlist.v" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[2]).read()
+for line in open(sys.argv[1]):
+    fields = line.split()
+    if len(fields) != 2:
+        continue
+    instance, register = fields
+    text, count = re.subn(r"(\n\s*\w+\s+)" + re.escape(instance) + r"(\s*\()", r"\g<1>" + register + r"\g<2>", text)
+    if count != 1:
+        sys.exit(f"equiv: FAIL, instance {instance} found {count} times")
+    print(f"equiv: {instance} named {register}")
+open(sys.argv[2], "w").write(text)
+EOF
+fi
+
 # Write the reference from the RTL, package first
 sources=("$root/rtl/spgemm_pkg.sv")
 for file in "$root"/rtl/*.sv; do

@@ -22,8 +22,10 @@ mkdir -p "$work/original" "$work/mutant"
 echo "mutant_proof: $module with $patch_file in $work"
 
 # Copy the RTL twice and plant the mutant in the second copy
-cp -r "$root/rtl" "$work/original/rtl"
-cp -r "$root/rtl" "$work/mutant/rtl"
+# RTL_DIR names another copy of the RTL, such as the patched copy of an ECO.
+rtl_dir=$(realpath "${RTL_DIR:-$root/rtl}")
+cp -r "$rtl_dir" "$work/original/rtl"
+cp -r "$rtl_dir" "$work/mutant/rtl"
 if ! patch -p1 -d "$work/mutant" < "$patch_file" > "$work/patch.log" 2>&1; then
     echo "mutant_proof: FAIL, the patch does not apply (see $work/patch.log)"
     exit 4

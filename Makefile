@@ -64,15 +64,17 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 # Surviving mutant against the original module
-# MUTANT_PATCH plants one mutant of the sign-off draw in a copy of rtl/. mutant-proof compares it with the original
+# MUTANT_PATCH plants one mutant of the sign-off draw in a copy of MUTANT_RTL. mutant-proof compares it with the original
 # by sequential proof in both directions, and mutant-witness runs both side by side under MUTANT_BENCH.
 MUTANT_MODULE ?= ingest_a
 MUTANT_PATCH ?= scripts/mutants/ingest_a_111.patch
 MUTANT_BENCH ?= scripts/mutants/ingest_a_111_witness.sv
 
 .PHONY: mutant-proof mutant-witness
+MUTANT_RTL ?= rtl
+
 mutant-proof:
-	MUTANT_THREADS=$(THREADS) $(MUTANT_PROOF_RUN) $(MUTANT_MODULE) $(MUTANT_PATCH)
+	RTL_DIR=$(MUTANT_RTL) MUTANT_THREADS=$(THREADS) $(MUTANT_PROOF_RUN) $(MUTANT_MODULE) $(MUTANT_PATCH)
 
 mutant-witness:
 	$(MUTANT_WITNESS_RUN) $(MUTANT_MODULE) $(MUTANT_PATCH) $(MUTANT_BENCH)
@@ -270,7 +272,7 @@ early: $(PLACE_DEF)
 	signoff run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/early
 
 # Continuous integration
-ci: model-test bench four-state macro-gate place check-floorplan scan-shift equiv early
+ci: model-test bench four-state macro-gate place check-floorplan scan-shift equiv early eco-ci
 
 # Equivalence of the routed netlist
 equiv-final: $(FINAL_NETLIST)
@@ -302,20 +304,28 @@ scan-shift-final: $(FINAL_NETLIST)
 	$(SCAN_SHIFT_RUN) $(FINAL_NETLIST)
 
 # Full sign-off
+# Release 1.2 and the release 1.3 ECO on its database are signed off in turn, each with its own configuration.
 SIGNOFF_PREREQUISITES := ci gds views check-rules check-spares check-targets equiv-final scan-shift-final
 
-signoff: $(SIGNOFF_PREREQUISITES)
+signoff: $(SIGNOFF_PREREQUISITES) eco-signoff-prerequisites
 	signoff run $(CONFIG)
+	signoff run $(ECO_CONFIG) --out build/signoff/$(TOP)_eco
 
 # Release
 # The release bars run every check of a sign-off and fail on any open item, so no plain run is needed first. The
-# manifest is written only from a passed release run whose layout is the one that the views were made from.
+# manifest is written only from a passed release run whose layout is the one that the views were made from. The
+# hand-off set of the release is the ECO's; the start layout keeps a manifest of its own.
 RELEASE_OUT := build/signoff/release
 RELEASE_REPORT := $(RELEASE_OUT)/report.json
+ECO_RELEASE_OUT := build/signoff/release_eco
+ECO_RELEASE_REPORT := $(ECO_RELEASE_OUT)/report.json
 
-release: $(SIGNOFF_PREREQUISITES) check-pins
+release: $(SIGNOFF_PREREQUISITES) check-pins eco-signoff-prerequisites eco-check-pins
 	signoff run $(CONFIG) --release --out $(RELEASE_OUT)
-	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest.csv $(VIEW_FILES) $(RELEASE_REPORT)
+	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest-1.2.csv $(VIEW_FILES) $(RELEASE_REPORT)
+	signoff run $(ECO_CONFIG) --release --out $(ECO_RELEASE_OUT)
+	python3 scripts/manifest.py --report $(ECO_RELEASE_REPORT) --out build/release/manifest.csv $(ECO_VIEW_FILES) \
+		$(ECO_RELEASE_REPORT)
 
 # Functional ECO on a signed-off layout
 # An ECO applies a patch set to a copy of the sources, so that rtl/ and tb/ keep building the release that the ECO
@@ -326,7 +336,7 @@ release: $(SIGNOFF_PREREQUISITES) check-pins
 ECO_START_DIR ?= build/flow
 ECO_START_NETLIST ?= $(SYNTH_NETLIST)
 ECO_PATCHES ?= $(sort $(wildcard eco/patches/*.patch))
-ECO_CONFIG ?=
+ECO_CONFIG ?= signoff/$(TOP)_eco.toml
 ECO_START_DEF := $(ECO_START_DIR)/final.def
 eco_need = test -n "$(strip $(1))" || (echo "eco: $(2) is not set"; exit 1)
 
@@ -453,8 +463,11 @@ eco-check-rules: $(ECO_DEF)
 eco-check-targets: $(ECO_DEF)
 	CHECK_DEF=$(ECO_DEF) CHECK_SPEF=$(ECO_SPEF) $(PNR_RUN) scripts/check_targets.tcl
 
+# A metal-only change keeps the start layout's logic, so the start synthesis gives the hints, and each spare flop
+# takes the name of the register that it holds.
 eco-equiv: $(ECO_NETLIST)
-	$(ECO_SRC)/$(EQUIV_RUN) $(ECO_NETLIST) final
+	$(if $(strip $(ECO_GATES)),EQUIV_STAGES=$(abspath build/synth/stages) EQUIV_RENAME=$(abspath $(ECO_FLOW)/eco_registers.tsv)) \
+		$(ECO_SRC)/$(EQUIV_RUN) $(ECO_NETLIST) final
 
 eco-scan-shift: $(ECO_NETLIST)
 	SCAN_SIM_DIR=$(ECO_DIR)/scan $(SCAN_SHIFT_RUN) $(ECO_NETLIST) $(ECO_FLOW)/scan_chains.tsv
@@ -533,6 +546,15 @@ eco-layout-picture: $(ECO_DEF)
 # Sign-off of the ECO and its bench check
 ECO_SIGNOFF_PREREQUISITES := eco-gds eco-views eco-check-rules eco-check-spares eco-check-targets eco-equiv eco-scan-shift \
 	eco-four-state eco-macro-gate eco-report
+
+.PHONY: eco-signoff-prerequisites eco-check-pins
+eco-signoff-prerequisites: $(ECO_SIGNOFF_PREREQUISITES)
+
+# Pins and pin order of the ECO layout against release 1.0
+eco-check-pins: $(ECO_VIEW_ABSTRACT)
+	cmp $(PIN_REFERENCE)/pin_order.csv $(ECO_VIEW_DIR)/pin_order.csv
+	echo "eco-check-pins: pin order equal to release 1.0"
+	python3 scripts/lef_pins.py $(ECO_VIEW_DIR)/$(TOP).lef --compare $(PIN_REFERENCE)/lef_pins.csv
 
 eco-signoff: $(ECO_SIGNOFF_PREREQUISITES)
 	$(call eco_need,$(ECO_CONFIG),ECO_CONFIG)

@@ -24,3 +24,6 @@ set import_db $build_dir/eco_import.odb
 set repair_db $build_dir/eco_repair.odb
 set changes_file $build_dir/eco_changes.tsv
 set repair_changes_file $build_dir/eco_repair_changes.tsv
+
+# Metal-only change on the spare cells
+set spares_db $build_dir/eco_spares.odb

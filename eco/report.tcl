@@ -8,16 +8,22 @@ read_spef $build_dir/final.spef
 set block [ord::get_db_block]
 
 # Find the register inputs that the change rebuilt
+# The import stage lists them in the plan, and the spare stage in a table of its own.
 set pins {}
-set channel [open $plan_file]
-while {[gets $channel line] >= 0} {
-  set fields [split $line "\t"]
-  if {[lindex $fields 0] eq "sink"} {
-    set inst [$block findInst [lindex $fields 1]]
-    lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [lindex $fields 2]"]
+foreach file_name [list $plan_file $build_dir/eco_sinks.tsv] {
+  if {![file exists $file_name]} {
+    continue
   }
+  set channel [open $file_name]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "sink"} {
+      set inst [$block findInst [lindex $fields 1]]
+      lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [lindex $fields 2]"]
+    }
+  }
+  close $channel
 }
-close $channel
 puts "eco_report: [llength $pins] rebuilt register inputs"
 
 # Report the worst setup and hold of each scene at those inputs

@@ -32,6 +32,25 @@ set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set tie_name [spare_master_name $spare_tie_master]
 
+# Read the pins that an ECO has connected
+# A used spare keeps its place, and each input that the ECO does not name stays on the tie net.
+set used_pins [dict create]
+if {[info exists ::env(CHECK_SPARE_USED)]} {
+  set used_file [file normalize $::env(CHECK_SPARE_USED)]
+  if {![file exists $used_file]} {
+    puts "spare: FAIL, $used_file is missing"
+    exit 1
+  }
+  set channel [open $used_file r]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line "\t"] name pin net
+    dict set used_pins $name $pin $net
+  }
+  close $channel
+  puts "spare: [dict size $used_pins] spares used by the ECO in $used_file"
+}
+
 # Read the table
 set channel [open $spare_table r]
 gets $channel
@@ -110,6 +129,14 @@ dict for {group insts} $groups {
         }
         default {
           if {$inst in $ties} {
+            continue
+          }
+          set name [$inst getName]
+          if {[dict exists $used_pins $name [$mterm getName]]} {
+            set wanted [dict get $used_pins $name [$mterm getName]]
+            if {$net eq "NULL" || [$net getName] ne $wanted} {
+              lappend failures "$pin is not on $wanted"
+            }
             continue
           }
           if {[$mterm getIoType] eq "INPUT"} {
@@ -199,5 +226,10 @@ if {[llength $failures]} {
   puts "spare: FAIL, [llength $failures] problems"
   exit 1
 }
-puts "spare: PASS, [dict size $found] spare cells as placed, tied and open"
+if {[dict size $used_pins]} {
+  puts "spare: PASS, [dict size $found] spare cells as placed, [dict size $used_pins] of them connected as the ECO lists and\
+    the rest tied and open"
+} else {
+  puts "spare: PASS, [dict size $found] spare cells as placed, tied and open"
+}
 exit 0

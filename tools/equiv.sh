@@ -76,13 +76,34 @@ EOF
 fi
 
 # Write the reference from the RTL, package first
-sources=("$root/rtl/spgemm_pkg.sv")
-for file in "$root"/rtl/*.sv; do
-    [ "$file" = "$root/rtl/spgemm_pkg.sv" ] || sources+=("$file")
-done
-echo "equiv: reference from ${#sources[@]} RTL files"
-gatesyn ref --top "$top" "${lib_flags[@]}" "${remove[@]}" --findings "$work/in/reference.findings" \
-    -o "$work/in/reference.v" "${sources[@]}"
+# EQUIV_GOLDEN names a netlist that was proved equal to the RTL, which then stands in for the reference. A
+# metal-only change is proved in two steps that way: its start logic and spares against the patched synthesis,
+# and the patched synthesis against the patched RTL.
+golden_netlist=${EQUIV_GOLDEN:-}
+if [ -n "$golden_netlist" ]; then
+    test -f "$golden_netlist" || { echo "equiv: FAIL, $golden_netlist is missing"; exit 3; }
+    echo "equiv: reference is the netlist $golden_netlist"
+    python3 - "$golden_netlist" "$work/in/reference.v" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+head, body = text.split(";", 1)
+head = re.sub(r"\s*,\s*scan_out\b|\bscan_out\s*,\s*", "", head, count=1)
+body = re.sub(r"\boutput(\s*\[16:0\]\s*scan_out\s*;)", r"wire\1", body, count=1)
+open(sys.argv[2], "w").write(head + ";" + body)
+EOF
+    : > "$work/in/reference.v.boxes"
+    echo "none" > "$work/in/reference.findings"
+else
+    sources=("$root/rtl/spgemm_pkg.sv")
+    for file in "$root"/rtl/*.sv; do
+        [ "$file" = "$root/rtl/spgemm_pkg.sv" ] || sources+=("$file")
+    done
+    echo "equiv: reference from ${#sources[@]} RTL files"
+    gatesyn ref --top "$top" "${lib_flags[@]}" "${remove[@]}" --findings "$work/in/reference.findings" \
+        -o "$work/in/reference.v" "${sources[@]}"
+fi
 
 # Stop where the reference holds an unknown
 # The job keeps golden_x free, under which the netlist must match every value that an unknown could take, while
@@ -115,8 +136,13 @@ physical=$(grep -oE '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' "$work/in/netlist.
 # Two clocks need control_rule off, so glitches and the crossings are left to the crossing checks of sign-off.
 {
     echo "input_paths:"
-    echo "  - ['in/reference.v', 'in/reference.v.boxes']"
-    echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
+    if [ -n "$golden_netlist" ]; then
+        echo "  - ['in/reference.v']"
+        echo "  - ['in/netlist.v']"
+    else
+        echo "  - ['in/reference.v', 'in/reference.v.boxes']"
+        echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
+    fi
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
@@ -145,8 +171,8 @@ eqcheck --config job.yaml
 status=$?
 set -e
 case $status in
-    0) echo "equiv: PASS, $name equals the RTL" ;;
-    1) echo "equiv: FAIL, $name differs from the RTL (see $work/equiv.log)" ;;
+    0) echo "equiv: PASS, $name equals the ${golden_netlist:-RTL}" ;;
+    1) echo "equiv: FAIL, $name differs from the ${golden_netlist:-RTL} (see $work/equiv.log)" ;;
     *) echo "equiv: FAIL, no proof for $name (exit $status, see $work/equiv.log)" ;;
 esac
 exit $status

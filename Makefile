@@ -463,11 +463,18 @@ eco-check-rules: $(ECO_DEF)
 eco-check-targets: $(ECO_DEF)
 	CHECK_DEF=$(ECO_DEF) CHECK_SPEF=$(ECO_SPEF) $(PNR_RUN) scripts/check_targets.tcl
 
-# A metal-only change keeps the start layout's logic, so the start synthesis gives the hints, and each spare flop
-# takes the name of the register that it holds.
-eco-equiv: $(ECO_NETLIST)
-	$(if $(strip $(ECO_GATES)),EQUIV_STAGES=$(abspath build/synth/stages) EQUIV_RENAME=$(abspath $(ECO_FLOW)/eco_registers.tsv)) \
+# A metal-only change keeps the start layout's logic, which the search finds no relation to the patched RTL for
+# within its budget. It is proved in two steps instead: the patched synthesis against the patched RTL, and the ECO
+# netlist against the patched synthesis, with each spare flop named after the register that it holds.
+eco-equiv: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST)
+	$(eco_copy_scripts)
+ifneq ($(strip $(ECO_GATES)),)
+	$(ECO_SRC)/$(EQUIV_RUN) $(ECO_SYNTH_NETLIST) synth
+	EQUIV_GOLDEN=$(abspath $(ECO_SYNTH_NETLIST)) EQUIV_RENAME=$(abspath $(ECO_FLOW)/eco_registers.tsv) \
 		$(ECO_SRC)/$(EQUIV_RUN) $(ECO_NETLIST) final
+else
+	$(ECO_SRC)/$(EQUIV_RUN) $(ECO_NETLIST) final
+endif
 
 eco-scan-shift: $(ECO_NETLIST)
 	SCAN_SIM_DIR=$(ECO_DIR)/scan $(SCAN_SHIFT_RUN) $(ECO_NETLIST) $(ECO_FLOW)/scan_chains.tsv

@@ -67,7 +67,7 @@ index e3752ba..4ecac25 100644
    assign tiles_live = ended_q ? (tiles_q & match_q) : tiles_q;
    assign tiles_rest = tiles_live & any_below64(tiles_live);
 diff --git a/rtl/spgemm_engine.sv b/rtl/spgemm_engine.sv
-index 56607b7..0430b6a 100644
+index 56607b7..743571e 100644
 --- a/rtl/spgemm_engine.sv
 +++ b/rtl/spgemm_engine.sv
 @@ -54,6 +54,12 @@ module spgemm_engine (
@@ -116,19 +116,19 @@ index 56607b7..0430b6a 100644
      .b_error(b_error)
    );
  
-+  // Close both inputs together
++  // Close A for good, then B
 +  // The A input is closed for good only at a moment when the B input holds no beat, because until then a B header
 +  // may still wait for an A row and open the A input again. B closes once every A row that has arrived has its
-+  // columns.
++  // columns. The flag is set in reset, so that STATUS reads 0x3 until a configuration with STREAM_EN = 1 lands.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
-+      a_final_q <= 1'b0;
++      a_final_q <= 1'b1;
 +    end else begin
 +      a_final_q <= (~cfg_stream_en & a_final_q) | (a_closed & b_closed & ~b_beats_held);
 +    end
 +  end
 +
-+  assign status_a_closed = a_final_q;
++  assign status_a_closed = a_final_q & ~cfg_stream_en;
 +  assign status_b_closed = a_final_q & b_closed & ~a_beats_held & ~row_done & ~col_valid;
 +
    // Front: scheduling and issue

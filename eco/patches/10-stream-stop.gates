@@ -30,21 +30,23 @@ gate more_b       nor2  Y=new:b_more          A=new:b_blocked  B=net:net5030
 gate ready_b      ao22  Y=new:b_ready_d       A1=net:\u_ingest_b.u_input._1166_  A2=net:\u_ingest_b.u_input._1166_  B1=new:b_more  B2=new:b_more
 rewire u_ingest_b.u_input.ready_q$_SDFF_PP0_/D new:b_ready_d
 
-# A closed for good: held while STREAM_EN = 0, set when both inputs are closed and B holds no beat
+# A closed for good: set in reset, held while STREAM_EN = 0, set when both inputs are closed and B holds no beat
 # The B flag comes south once, through an inverter at its OR gate, and the gates that meet it stand by the STATUS
 # registers.
 gate final_both   nor2  Y=new:final_both      A=net:net4231  B=net:net1594
 gate empty_b      inv   Y=new:b_empty         A=net:_04587_
 gate final_set    nand2 Y=new:final_set_n     A=new:final_both  B=new:b_empty  anchor=u_ring_node.u_snapshot_crossing.core_data_q[131]$_DFF_P_
-gate final_hold   nand2 Y=new:final_hold_n    A=net:_00137_  B=new:status_a
-gate final_reset  aoi22 Y=new:final_d         A1=new:final_hold_n  A2=new:final_set_n  B1=net:_04780_  B2=net:_04780_
+gate final_hold   nor2  Y=new:final_hold      A=net:_04658_  B=new:a_final_n
+gate final_keep   nor2  Y=new:final_keep_n    A=net:_04780_  B=new:final_hold
+gate final_next   nand2 Y=new:final_d         A=new:final_keep_n  B=new:final_set_n
 flop a_final      sdfh  D=new:final_d  QN=new:a_final_n  register=a_final_q  anchor=u_ring_node.u_snapshot_crossing.core_data_q[130]$_DFF_P_
 
 # STATUS bits
-gate status_a     inv   Y=new:status_a        A=new:a_final_n
+# B closed arrives last, so it meets the rest at the final gate by the register.
+gate status_a     nor2  Y=new:status_a        A=new:a_final_n  B=net:_04658_
 rewire u_ring_node.u_snapshot_crossing.core_data_q[130]$_DFF_P_/D new:status_a
-gate status_b_and nor2  Y=new:final_b_closed  A=new:a_final_n  B=net:net1594
-gate status_b_col nand2 Y=new:status_b_col_n  A=new:final_b_closed  B=new:col_open_n
 gate status_b_a   nand2 Y=new:a_pending       A=net:_04631_  B=pin:u_ingest_a.row_done$_SDFF_PP0_/QN
-gate status_b     nor2  Y=new:status_b        A=new:status_b_col_n  B=new:a_pending
+gate status_b_idle nor2 Y=new:final_a_idle    A=new:a_final_n  B=new:a_pending
+gate status_b_col nand2 Y=new:status_b_n      A=new:final_a_idle  B=new:col_open_n  anchor=u_ring_node.u_snapshot_crossing.core_data_q[131]$_DFF_P_
+gate status_b     nor2  Y=new:status_b        A=new:status_b_n  B=net:net1594  anchor=u_ring_node.u_snapshot_crossing.core_data_q[131]$_DFF_P_
 rewire u_ring_node.u_snapshot_crossing.core_data_q[131]$_DFF_P_/D new:status_b

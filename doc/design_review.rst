@@ -373,17 +373,21 @@ half gave 734 mismatches and a drain read with the wrong written bit 114).
      - The locked bench drops writes at distances 3 to 5 only 0 to 6 times
        a run, so it barely checks the write rule there.
      - minor
-     - Open. The bench and its cases are locked in this release, so a
-       revisit case with short bubbles goes to the next functional change.
-       The differential probe above is the evidence meanwhile.
-     - the differential probe above
+     - Closed in release 1.3. The case key_distance gives 266, 230 and 260
+       same-key writes at distances 3, 4 and 5 at full rate, and the bench of
+       release 1.3 plays it in every run. ``make key-distance`` counts them
+       and fails when the drops leave the rule.
+     - run cases-1; ``make key-distance`` (fails on a copy without the
+       distance-5 term)
    * - R12-5
      - No check guards the saving: a gate held open or an extra access
        changes no output.
      - minor
-     - Partly. The sign-off power goal (at most 102.9 mW) fails on a large
-       loss of the saving, but no check names a single gate.
-     - sign-off goals of the release run
+     - Closed in release 1.3. ``make macro-gate`` counts, for each of the 22
+       macro clock pins, the edges in cycles without an access on the
+       workload, and fails on any. It runs in ci and on the ECO copy.
+     - run gatecheck-1 (20,708 edges without access with the bitmap memory's
+       gate enable tied to 1)
    * - R12-6
      - read_enable has become a near-critical path (75 ps at synthesis) to
        four gate enables and four macro pins along a 134 um column.
@@ -413,5 +417,95 @@ half gave 734 mismatches and a drain read with the wrong written bit 114).
        ring control output at about 34 ns, on the old and the new RTL, while
        sign-off's two-state bench passes.
      - note
-     - Open. It is not caused by this change and was not looked into.
-     - the 12 bench runs in the four-state simulator
+     - Explained in release 1.3. The output is ring_out_first, unknown only
+       while the ring reset is still held: the bench reads it in the time
+       step of the fourth ring_clk edge, before the delayed ring reset
+       reaches its flop. The release 1.3 bench checks it from the next edge.
+     - run fourstate-1 (all 12 runs, one line each at 30.3 to 39.5 ns, with
+       ring_rst_n released at 80 to 171 ns)
+
+Review of the release 1.3 stop
+------------------------------
+
+The stop of release 1.3 changes the behaviour at the ports, so it was reviewed before it was built, against
+the requirements, the Interface specification (Stopping the inputs) and the RTL patch, by reading the cases
+through and by simulation of the patched RTL (run review-1.3). The review's own bench played random traffic
+with stops that landed at every packet position of both inputs and in every wait case, with and without C
+back-pressure, with core and ring resets during stops, and compared every C beat with the model. 660 runs
+with about 970 landings gave no failure of the stop rules, and five faults planted in copies of the patch
+were each caught. The bound of the specification held in about 1,200 completed stops, with 94.3% of it used at
+most, where B waits while A takes long runs of rows with J = 0 made of empty present tiles. These benches were
+written for the review and are not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 26 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Evidence
+   * - S13-1
+     - The new A-closed flag was cleared in reset, so the first snapshot
+       after every core reset, and at power-up, read STATUS 0x0, where the
+       specification (Resets) gives 0x3 until the configuration has landed.
+     - serious
+     - The flag is set in reset. It stays set while STREAM_EN = 0 and falls
+       in the cycle after STREAM_EN = 1 lands.
+     - review-1.3 reset sweep (24 of 84 runs failed before, 0 after);
+       sign-off's rtl and equivalence checks and the bench of release 1.3
+   * - S13-2
+     - A_CLOSED showed one cycle after the A rule of the specification,
+       because it comes from a register.
+     - minor
+     - The specification says that A_CLOSED shows from the cycle after the
+       A input is closed.
+     - review-1.3 trace of an idle stop
+   * - S13-3
+     - In the cycle where STREAM_EN = 1 lands, STATUS read 0x1.
+     - note
+     - A_CLOSED is taken low while STREAM_EN = 1 is in force.
+     - review-1.3 logs; bench of release 1.3
+   * - S13-4
+     - The wait of a B packet for room in the dense B memories cannot
+       happen, because at most 8 of the 16 slots were ever used. B waits for
+       the scheduler to take its events instead.
+     - note
+     - The specification names the scheduler's issue queue and C slots.
+     - review-1.3 (largest use 8 slots)
+   * - S13-5
+     - The bound is a true upper bound. The closest case used 94.3% of it.
+     - note
+     - None. The closest case is kept in mind for the bench.
+     - review-1.3 (6,037 cycles against a bound of 6,401)
+   * - S13-6
+     - Older stop wording remained in Configuration and counters and in the
+       integration notes of release 1.1.
+     - minor
+     - Both now say what release 1.3 does.
+     - this table
+   * - S13-7
+     - The request for one more packet did not take the landed
+       configuration, so tready stayed low before landing only by an
+       invariant.
+     - note
+     - The request takes the landed and reset terms of the rest of tready,
+       as the Handshake section requires (the patch was changed before the
+       review's copy was read).
+     - equivalence of the ECO with the patched RTL
+   * - S13-8
+     - A comment named the flag as closing both inputs together.
+     - note
+     - The comment says that A closes for good, then B.
+     - this table
+
+The review also worked these cases through and found nothing: a B header waiting for its A row (231 runs, 944
+extra A packets, each needed), an A header waiting on four resident rows (205), A beats waiting for lines,
+bitmap entries or issue reads (240), B waiting on the scheduler and the C sink (267), C back-pressure (481) and
+C sinks that stop for up to 3,000 cycles, landings inside packets (A 528, B 470), in the cycle of a first beat,
+a tlast beat or a header-only packet, B ahead at landing (206), malformed packets and rows over capacity, core
+resets during stops with up to 200 discarded beats and a second stop during the discard, ring resets during
+stops, STREAM_EN = 1 before completion (128) and up to three stops a run. Removing any of the three masks of the
+change (the finished row, the beat held by B, the offered column) was caught. Gate-level simulation, timing
+and the spare mapping were left to the layout checks.

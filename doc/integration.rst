@@ -7,6 +7,24 @@ at 1,111 ps in functional mode (func) and 10 ns in scan shift mode (shift), and 
 10 ns in both. This page tells you what the top level must provide and what it receives. The ports, packet
 formats, register map and reset rules are in the Interface specification.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a metal-only ECO on the release 1.2 layout: 25 of its spare cells are connected and only wires
+and vias change, so every cell, the fill, the outline, every pin and the pin order are those of release 1.2
+(sign-off's frozen check on the base layers, ``make eco-check-pins`` against release 1.0). For the top level
+it changes the following.
+
+* A stop of the inputs (STREAM_EN = 0) now completes in ordinary traffic. During a stop an input may take one
+  more whole packet between packets when the other input needs it, so tready can rise between packets until
+  STATUS reads 0x3. STATUS reads 0x0, then 0x1, then 0x3, and B_CLOSED is never set without A_CLOSED. The
+  Interface specification (Stopping the inputs) gives the rules and the bound on the time to 0x3.
+* The ID register still reads 0x53470208, as in releases 1.1 and 1.2. A driver that must also work with those
+  waits for STATUS 0x3 with a time limit, as the specification describes.
+* Scan chain 15 holds one more flop (723), the spare flop that now holds the stop. Chain lengths are in the table
+  below.
+* The timing models are written again from the ECO layout. Clock arrival and skew are unchanged.
+
 Changes in release 1.2
 ----------------------
 
@@ -40,8 +58,9 @@ Release 1.1 is an ECO on the release 1.0 layout, which adds a stop of the stream
   had before, and the port budgets are unchanged. Take the 1.1 models (run signoff-eco-3).
 * The ID register reads 0x53470208 (revision 0x02), and a STATUS register at 0x04 shows which inputs are
   closed. Identify the engine by bits 31:16, because a driver that compares the whole ID rejects 1.1.
-* A stop completes only while the C output keeps taking beats and when no packet waits for data of the
-  other input. A ring reset sets CONTROL back to 0x3 and so abandons a stop.
+* In release 1.1 a stop completes only while the C output keeps taking beats and when no packet waits for
+  data of the other input, which release 1.3 changes (above). A ring reset sets CONTROL back to 0x3 and so
+  abandons a stop.
 * Chains 2 and 14 are one flop longer (723) and chain 12 two flops longer (724), and chain 16 on ring_clk
   now has 250 flops. Shift patterns for the chains must use the new lengths.
 
@@ -216,21 +235,22 @@ test_mode, scan_en and every scan_in low, because the functional constraints ass
 The 17 chains run from scan_in[n] to scan_out[n]. Every scan flop has only an inverting output, so a chain of
 odd length inverts from end to end. The lengths below are those of the routed netlist, which the scan shift
 simulation of ``make release`` checks by shifting a single one through each chain (runs release-1.0,
-release-1.1 and release-1.2). In release 1.2 the chains hold other flops in another order than before, so
-patterns must come from the 1.2 chain table (``scan_chains.tsv`` of the layout build).
+release-1.1, release-1.2 and release-1.3). In release 1.2 the chains hold other flops in another order than
+before, and release 1.3 adds one flop to chain 15, so patterns must come from the chain table of the ECO
+layout (``scan_chains.tsv`` of the ECO build).
 
-=============  ==========  ===========  ===========  ===========  ================
-Chain          Clock       Flops, 1.0   Flops, 1.1   Flops, 1.2   Inverts in 1.2
-=============  ==========  ===========  ===========  ===========  ================
-0              clk         723          723          723          yes
-1, 3, 4        clk         722          722          723          yes
-2              clk         722          723          723          yes
-5 to 11, 13    clk         722          722          722          no
-12             clk         722          724          722          no
-14             clk         722          723          722          no
-15             clk         722          722          722          no
-16             ring_clk    248          250          250          no
-=============  ==========  ===========  ===========  ===========  ================
+=============  ==========  ===========  ===========  ===========  ===========  ================
+Chain          Clock       Flops, 1.0   Flops, 1.1   Flops, 1.2   Flops, 1.3   Inverts in 1.3
+=============  ==========  ===========  ===========  ===========  ===========  ================
+0              clk         723          723          723          723          yes
+1, 3, 4        clk         722          722          723          723          yes
+2              clk         722          723          723          723          yes
+5 to 11, 13    clk         722          722          722          722          no
+12             clk         722          724          722          722          no
+14             clk         722          723          722          722          no
+15             clk         722          722          722          723          yes
+16             ring_clk    248          250          250          250          no
+=============  ==========  ===========  ===========  ===========  ===========  ================
 
 No ATPG has been run, so the fault coverage of the chains is not known.
 

@@ -406,10 +406,13 @@ A rows ask for (the sum of their J), so both streams stop at the same row
 boundary. A closed input stays closed until STREAM_EN = 1 lands, and tready
 can rise again in the cycle after that, as for any opening.
 
-The STATUS register shows A_CLOSED and B_CLOSED, and B_CLOSED is never set
-without A_CLOSED. During a stop it reads 0x0 while the A input may still take
-packets, 0x1 while the B input takes the columns of the rows that have
-arrived, and 0x3 once the stop is complete. STATUS comes from the latest
+The STATUS register shows A_CLOSED from the cycle after the A input is
+closed, and B_CLOSED from the cycle in which the B input is closed, so
+B_CLOSED is never set without A_CLOSED. During a stop it reads 0x0 while the
+A input may still take packets, 0x1 while the B input takes the columns of
+the rows that have arrived, and 0x3 once the stop is complete. Both bits are
+0 while STREAM_EN = 1 is in force, and both are 1 from a core reset until a
+configuration with STREAM_EN = 1 lands. STATUS comes from the latest
 snapshot (see `Configuration and counters`_), so count 22 ring_clk periods
 from the edge that sends the first byte of the write done of CONTROL before
 you trust a read of STATUS: 10 for the value to land and 12 for a snapshot to
@@ -481,10 +484,10 @@ reset ends the wait.
      - The resident rows hold them until their B columns have been
        processed, so the B input takes those columns as in the previous row
        and the A packet then completes.
-   * - A B packet waits for room in the dense B memories
-     - Room frees as compute beats issue and C tiles leave, so the stop waits
-       for the C sink. Cycles in which the sink holds m_axis_c_tready low are
-       added to the bound as s.
+   * - A B packet waits for the scheduler to take its events
+     - The issue queue and the C slots free as compute beats issue and C
+       tiles leave, so the stop waits for the C sink. Cycles in which the
+       sink holds m_axis_c_tready low are added to the bound as s.
    * - STREAM_EN = 0 during the restart after a core reset
      - Beats that an input discards while it waits for tuser = 1 still count,
        so if the first beat accepted after the reset had tlast = 0, the input
@@ -664,8 +667,8 @@ ring_clk periods earlier, so you should wait that long after the last event
 before you read the final counts. Two reads can return values from different
 snapshots.
 
-STREAM_EN = 0 stops each stream input at its next packet boundary, as
-`Stopping the inputs`_ gives. COUNT_EN = 0 freezes the four counters.
+STREAM_EN = 0 stops both stream inputs at packet boundaries, as `Stopping the
+inputs`_ gives. COUNT_EN = 0 freezes the four counters.
 
 Resets
 ------

@@ -1129,10 +1129,9 @@ cells are dont_touch.
 Using a spare in an ECO
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The first use is planned after release 1.2: a stop of the stream inputs that
-completes in ordinary traffic, where the A input now runs ahead into a wait on
-B (Interface specification, Stopping the inputs), made as a metal-only ECO on
-these groups with the ECO stages of eco/.
+The first use is release 1.3: a stop of the stream inputs that completes in
+ordinary traffic (Interface specification, Stopping the inputs), made as a
+metal-only ECO on these groups (Release 1.3 ECO).
 
 You take the inputs that the change needs off the tie net, connect them and
 the output to the new nets, and route the changed nets. The base layers do
@@ -1141,8 +1140,9 @@ nearest to the group (the tree report lists the leaf buffers) and connect SE
 to scan_en. Then you either stitch SI and QN into the chain that passes
 nearest and update the chain table, or leave SI tied and the flop outside
 scan, which loses its coverage. Time the result at both corners, since the
-new sink adds a load to its leaf net. Finally, remove the used cells from the
-spare table, so that the spare check no longer expects them tied.
+new sink adds a load to its leaf net. The ECO writes the pins that it has
+connected, and the spare check of the ECO layout takes that list, so the
+spare table of the placement stage stays as it is.
 
 Where they stand
 ^^^^^^^^^^^^^^^^
@@ -1245,3 +1245,147 @@ missing input and on a layout without spares. The rule reports of
 placement, routing, structure and LVS checks pass with the spares in the
 layout, and the structure check needs no entry for them in the sign-off
 configuration.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 makes a stop of the inputs complete in ordinary traffic
+(Interface specification, Stopping the inputs). It is a metal-only change of
+the release 1.2 layout: 26 of the 494 spare cells are connected, and only
+wires and vias change. The RTL change is the patch
+``eco/patches/10-stream-stop-rtl.patch``, which ``make eco-sources`` applies
+to a copy of the sources, so that rtl/ keeps building release 1.2.
+
+What the change needs
+~~~~~~~~~~~~~~~~~~~~~
+
+The patched copy is synthesized with the same script, and an equivalence run
+of the two synthesized netlists (``make eco-plan``) names the points that
+differ: the next state of the tready register of each input, and a new
+register, the flag that holds A closed for good. The two STATUS bits of the
+snapshot register change with it, since they now read that flag. Each new
+function is written on nets of the release 1.2 database, so that the spares
+need no other change of the start layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Register input
+     - New function
+     - Nets of the start layout used
+   * - A tready register, D
+     - old D, or one more A packet: a B header waits, the A input holds no
+       beat, tready was low, no row has just finished, no reset, landed
+     - old D, B header and state, column offer, A held-beat flag, row
+       finished, reset and landed
+   * - B tready register, D
+     - old D, or one more B packet: a column is offered, the B input holds
+       no beat, tready was low, no reset, landed
+     - old D, column offer, B held-beat flag, reset and landed
+   * - A closed for good, D (new)
+     - core reset, or STREAM_EN = 0 and the flag set, or both inputs closed
+       with no beat held by B
+     - STREAM_EN, both closed flags, B held-beat flag, core reset
+   * - STATUS A_CLOSED, D
+     - the flag while STREAM_EN = 0
+     - STREAM_EN
+   * - STATUS B_CLOSED, D
+     - the flag, B closed, no beat held by A, no row just finished, no
+       column offered
+     - B closed, A held-beat flag, row finished, column offer
+
+The netlist of the change, ``eco/patches/10-stream-stop.gates``, maps these
+functions onto the spare types. It names each gate, its type and its pins,
+where a pin takes a new net, a net of the start database or the net on a
+start cell's pin, and it lists the four register inputs that move to new
+nets. Two of the nets that the change reads lie on the path into the B skid
+clock gate, the B held-beat flag and the column offer, so the change takes
+them through a buffer of its own at their drivers, and the B flag reaches the
+closed-for-good logic in the south through an inverter at its driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Logic
+     - Type
+     - Cells
+     - Groups used
+   * - Buffers of the B flag and the column offer
+     - BUFx2
+     - 2
+     - 21, 29
+   * - B header waiting, one more A packet
+     - NAND2x1, NOR2x1
+     - 7
+     - 23, 24, 25, 29
+   * - One more B packet
+     - NAND2x1, NOR2x1
+     - 3
+     - 21, 29
+   * - OR into both tready registers
+     - AO22x1
+     - 2
+     - 25, 33
+   * - A closed for good
+     - NOR2x1, INVx2, NAND2x1, SDFHx1
+     - 7
+     - 7, 16, 20
+   * - STATUS bits
+     - NOR2x1, NAND2x1
+     - 5
+     - 2, 10, 13
+
+In all, 9 NAND2x1, 11 NOR2x1, 1 INVx2, 2 BUFx2, 2 AO22x1 and 1 SDFHx1 in 12 of
+the 38 groups, and 468 spares stay free. The AOI22x1, OAI22x1 and XOR2x1 cells
+are not needed. The stage
+takes, for each gate, the nearest free spare of its type to the drivers that
+it reads and to the register inputs that it drives. The gates that meet the
+flag from the north stand by the STATUS registers, which the netlist states
+with an anchor, and so do the last gates of B_CLOSED, where the B-closed flag
+arrives last. The farthest spare lies 30.3 um from its anchor, a little over
+the 23.7 um between neighbouring groups, because the nearest groups had given
+up their cells of that type.
+
+The spare flop takes its clock from ``clknet_leaf_175_clk``, the leaf of the
+nearest register on the clk tree, its scan enable from that register, and
+joins chain 15 right after it, so chain 15 grows from 722 to 723 flops and
+scan stays full. The chain table of the ECO layout records the new order.
+
+Nets routed again
+~~~~~~~~~~~~~~~~~
+
+A net is routed again when its pins change. That gives 26 new nets, one for
+each spare output, and 32 nets of the start layout: 13 nets that the gates
+read, the four old register inputs (the two old tready inputs are read by the
+OR gates as well), the tie nets of the 12 groups, and the clock leaf, the scan
+enable and the scan link of the flop. The ECO's sign-off configuration takes
+the sum, 58, as its bound on rerouted nets, next to no cell added, removed or
+moved.
+
+The router cleans the patches of every net that it loads and lets other wires
+move aside, and a first route of the ECO changed 7,852 nets that way and broke
+the slew limit on a neighbour by 4 ps. The routing stage therefore reads the
+rewired layout from its DEF, holds every other net as special wiring with its
+own shapes, and routes the 58 nets alone. ``scripts/def_splice.py`` then puts
+their new wiring into the rewired DEF, so that every other net keeps its
+wiring byte for byte.
+
+Stages
+~~~~~~
+
+``make eco-layout`` runs three stages on the start database, with the netlist
+of the change as their input.
+
+* spares connects the chosen spares, moves the register inputs, clocks and
+  stitches the flop, writes the used pins, the chain table and the list of
+  touched nets, and routes the touched nets globally.
+* spare_route holds every other net and routes the touched ones in detail.
+* spare_final splices the routed nets into the DEF, saves the database and the
+  netlist, and times the extracted layout.
+
+``make eco-check-spares`` compares every spare with the placement table of
+release 1.2, as ``make check-spares`` does, but takes the pins that the ECO
+lists as connected, and still wants every other input of a used spare on its
+tie net.

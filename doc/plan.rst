@@ -1301,8 +1301,9 @@ where a pin takes a new net, a net of the start database or the net on a
 start cell's pin, and it lists the four register inputs that move to new
 nets. Two of the nets that the change reads lie on the path into the B skid
 clock gate, the B held-beat flag and the column offer, so the change takes
-them through a buffer of its own at their drivers, and the B flag reaches the
-closed-for-good logic in the south through an inverter at its driver.
+them through buffers of its own at their drivers, and the column offer takes
+a second buffer on its way south to the STATUS logic. The two closed flags are
+read after their last inverters, which stand in the south.
 
 .. list-table::
    :header-rows: 1
@@ -1314,39 +1315,39 @@ closed-for-good logic in the south through an inverter at its driver.
      - Groups used
    * - Buffers of the B flag and the column offer
      - BUFx2
-     - 2
-     - 21, 29
+     - 3
+     - 24, 29, 31
    * - B header waiting, one more A packet
      - NAND2x1, NOR2x1
      - 7
-     - 23, 24, 25, 29
+     - 23, 24, 25, 33
    * - One more B packet
      - NAND2x1, NOR2x1
      - 3
-     - 21, 29
+     - 29
    * - OR into both tready registers
      - AO22x1
      - 2
      - 25, 33
    * - A closed for good
-     - NOR2x1, INVx2, NAND2x1, SDFHx1
-     - 7
-     - 7, 16, 20
-   * - STATUS bits
-     - NOR2x1, NAND2x1
+     - NAND2x1, NOR2x1, OAI22x1, SDFHx1
      - 5
-     - 2, 10, 13
+     - 7, 10, 16
+   * - STATUS bits
+     - NOR2x1, NAND2x1, INVx2
+     - 6
+     - 2, 7, 10, 13
 
-In all, 9 NAND2x1, 11 NOR2x1, 1 INVx2, 2 BUFx2, 2 AO22x1 and 1 SDFHx1 in 12 of
-the 38 groups, and 468 spares stay free. The AOI22x1, OAI22x1 and XOR2x1 cells
-are not needed. The stage
+In all, 8 NAND2x1, 10 NOR2x1, 1 INVx2, 3 BUFx2, 2 AO22x1, 1 OAI22x1 and 1
+SDFHx1 in 11 of the 38 groups, and 468 spares stay free. The AOI22x1 and
+XOR2x1 cells are not needed. The stage
 takes, for each gate, the nearest free spare of its type to the drivers that
 it reads and to the register inputs that it drives. The gates that meet the
 flag from the north stand by the STATUS registers, which the netlist states
 with an anchor, and so do the last gates of B_CLOSED, where the B-closed flag
-arrives last. The farthest spare lies 30.3 um from its anchor, a little over
-the 23.7 um between neighbouring groups, because the nearest groups had given
-up their cells of that type.
+arrives last, and the buffer and the header gate by the drivers that they
+read. The farthest spare lies 25.0 um from its anchor, about the 23.7 um
+between neighbouring groups.
 
 The spare flop takes its clock from ``clknet_leaf_175_clk``, the leaf of the
 nearest register on the clk tree, its scan enable from that register, and
@@ -1357,18 +1358,17 @@ Nets routed again
 ~~~~~~~~~~~~~~~~~
 
 A net is routed again when its pins change. That gives 26 new nets, one for
-each spare output, and 32 nets of the start layout: 13 nets that the gates
-read, the four old register inputs (the two old tready inputs are read by the
-OR gates as well), the tie nets of the 12 groups, and the clock leaf, the scan
-enable and the scan link of the flop. The ECO's sign-off configuration takes
-the sum, 58, as its bound on rerouted nets, next to no cell added, removed or
-moved.
+each spare output, and 29 nets of the start layout: 11 nets that the gates
+read, the four old register inputs (all four are read by the new gates as
+well), the tie nets of the 11 groups, and the clock leaf, the scan enable and
+the scan link of the flop. The ECO's sign-off configuration takes the sum,
+55, as its bound on rerouted nets, next to no cell added, removed or moved.
 
 The router cleans the patches of every net that it loads and lets other wires
 move aside, and a first route of the ECO changed 7,852 nets that way and broke
 the slew limit on a neighbour by 4 ps. The routing stage therefore reads the
 rewired layout from its DEF, holds every other net as special wiring with its
-own shapes, and routes the 58 nets alone. ``scripts/def_splice.py`` then puts
+own shapes, and routes the 55 nets alone. ``scripts/def_splice.py`` then puts
 their new wiring into the rewired DEF, so that every other net keeps its
 wiring byte for byte.
 

@@ -80,7 +80,7 @@ keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only change: the spare cells of release 1.2 are rewired in place and only the nets whose pins change are routed again"
 
 # Targets of the ECO
-# 26 nets are new (one for each spare output) and 32 start nets change pins: the inputs that the spares join, the
+# 26 nets are new (one for each spare output) and 29 start nets change pins: the inputs that the spares join, the
 # four register inputs that move, the tie nets of the groups used, the clock leaf, scan enable and scan link of the
 # spare flop (SpGEMM engine plan, Release 1.3 ECO).
 [[goal]]
@@ -97,7 +97,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 58
+max = 55
 
 # Stop rule of release 1.3
 # The fault patches the source copy that the ECO's design description names.

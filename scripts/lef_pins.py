@@ -65,18 +65,28 @@ def main():
         print(f"lef_pins: {len(rows)} pin shapes written to {args.write}")
         return
 
-    # Compare with the reference, shape by shape in order
+    # Compare with the reference, shape by shape
+    # The order in which a LEF lists its pins carries no meaning, so the shapes are compared in sorted order, and a
+    # different listing order is only reported.
     reference = [line for line in open(args.compare) if not line.startswith("#")]
     built = text.getvalue().splitlines(keepends=True)
+    if reference[:1] != built[:1]:
+        print(f"lef_pins: FAIL the header differs from {args.compare}")
+        sys.exit(1)
     if reference == built:
-        print(f"lef_pins: PASS {len(rows)} pin shapes equal to {args.compare}")
+        print(f"lef_pins: PASS {len(rows)} pin shapes equal to {args.compare}, in the same order")
         return
-    for index, (want, have) in enumerate(zip(reference, built)):
-        if want != have:
-            print(f"lef_pins: FAIL line {index + 1}: reference {want.strip()} against {have.strip()}")
-            break
-    else:
-        print(f"lef_pins: FAIL {len(reference) - 1} reference shapes against {len(built) - 1}")
+    if sorted(reference[1:]) == sorted(built[1:]):
+        print(f"lef_pins: PASS {len(rows)} pin shapes equal to {args.compare}, listed in another order")
+        return
+    missing = sorted(set(reference[1:]) - set(built[1:]))
+    extra = sorted(set(built[1:]) - set(reference[1:]))
+    for line in missing[:5]:
+        print(f"lef_pins: FAIL reference shape missing: {line.strip()}")
+    for line in extra[:5]:
+        print(f"lef_pins: FAIL shape not in the reference: {line.strip()}")
+    print(f"lef_pins: FAIL {len(reference) - 1} reference shapes against {len(built) - 1}, {len(missing)} missing and"
+          f" {len(extra)} extra")
     sys.exit(1)
 
 

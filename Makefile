@@ -307,9 +307,12 @@ scan-shift-final: $(FINAL_NETLIST)
 # Release 1.2 and the release 1.3 ECO on its database are signed off in turn, each with its own configuration.
 SIGNOFF_PREREQUISITES := ci gds views check-rules check-spares check-targets equiv-final scan-shift-final
 
+# SIGNOFF_JOBS sets the sign-off's own parallel jobs, apart from THREADS, which the layout's results depend on.
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff: $(SIGNOFF_PREREQUISITES) eco-signoff-prerequisites
-	signoff run $(CONFIG)
-	signoff run $(ECO_CONFIG) --out build/signoff/$(TOP)_eco
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco
 
 # Release
 # The release bars run every check of a sign-off and fail on any open item, so no plain run is needed first. The
@@ -321,9 +324,9 @@ ECO_RELEASE_OUT := build/signoff/release_eco
 ECO_RELEASE_REPORT := $(ECO_RELEASE_OUT)/report.json
 
 release: $(SIGNOFF_PREREQUISITES) check-pins eco-signoff-prerequisites eco-check-pins
-	signoff run $(CONFIG) --release --out $(RELEASE_OUT)
+	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)
 	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest-1.2.csv $(VIEW_FILES) $(RELEASE_REPORT)
-	signoff run $(ECO_CONFIG) --release --out $(ECO_RELEASE_OUT)
+	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(ECO_RELEASE_OUT)
 	python3 scripts/manifest.py --report $(ECO_RELEASE_REPORT) --out build/release/manifest.csv $(ECO_VIEW_FILES) \
 		$(ECO_RELEASE_REPORT)
 
@@ -463,8 +466,8 @@ eco-check-rules: $(ECO_DEF)
 eco-check-targets: $(ECO_DEF)
 	CHECK_DEF=$(ECO_DEF) CHECK_SPEF=$(ECO_SPEF) $(PNR_RUN) scripts/check_targets.tcl
 
-# A metal-only change keeps the start layout's logic, which the search finds no relation to the patched RTL for
-# within its budget. It is proved in two steps instead: the patched synthesis against the patched RTL, and the ECO
+# A metal-only change keeps the start layout's logic, for which the search found no relation to the patched RTL
+# (run equiv-eco-1, 12 minutes). It is proved in two steps instead: the patched synthesis against the patched RTL, and the ECO
 # netlist against the patched synthesis, with each spare flop named after the register that it holds.
 eco-equiv: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST)
 	$(eco_copy_scripts)

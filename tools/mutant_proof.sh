@@ -11,7 +11,8 @@ module=$1
 patch_file=$(realpath "$2")
 name=${3:-$(basename "$patch_file" .patch)}
 clock=${MUTANT_CLOCK:-clk}
-reset=${MUTANT_RESET:-rst}
+reset=${MUTANT_RESET:-rst: 1}
+reset_cycles=${MUTANT_RESET_CYCLES:-2}
 threads=${MUTANT_THREADS:-4}
 
 # Work in the real folder, since the checker refuses a path through a link
@@ -44,6 +45,9 @@ libs=(
     "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
     "$lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz"
 )
+for macro in fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeregfile_128x64; do
+    libs+=("$lib_dir/$macro.lib")
+done
 lib_flags=()
 for lib in "${libs[@]}"; do
     lib_flags+=(--lib "$lib")
@@ -81,9 +85,11 @@ if grep -qE "^\s*input\s+(wire\s+)?scan_en\s*;" "$work/original/reference.v"; th
 fi
 
 # Prove each direction
-# Mode replace holds the reset for two cycles, leaves every other input free, and lets each power-up of the
-# netlist stand for one of the reference, so registers without a reset are matched too. Clock gates count as
-# enables. The mutant equals the original only when both directions pass.
+# Mode replace holds the reset for MUTANT_RESET_CYCLES cycles (two by default), leaves every other input free,
+# and lets each power-up of the netlist stand for one of the reference, so registers without a reset are matched
+# too. Clock gates count as enables. The mutant equals the original only when both directions pass.
+# MUTANT_MODE=settled compares the two after MUTANT_SETTLE_TICKS ticks from any start instead, for a pipeline
+# without a reset whose registers at power-up may hold values that no input gives.
 prove() {
     local direction=$1 golden=$2 candidate=$3
     local job=$work/$direction
@@ -98,9 +104,14 @@ prove() {
         echo "verilog_design1_top: '$module'"
         echo "verilog_design2_top: '$module'"
         echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
-        echo "mode: replace"
-        echo "reset: {$reset: 1}"
-        echo "reset_cycles: 2"
+        if [ "${MUTANT_MODE:-replace}" = settled ]; then
+            echo "mode: settled"
+            echo "settle_ticks: ${MUTANT_SETTLE_TICKS:-8}"
+        else
+            echo "mode: replace"
+            echo "reset: {$reset}"
+            echo "reset_cycles: $reset_cycles"
+        fi
         echo "golden_x: free"
         echo "coarse_cells: true"
         echo "clock: [$clock]"

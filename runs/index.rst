@@ -66,6 +66,21 @@ int-1          9b1f249    GDS, setup missed     -49.1       -71.4     +7.7      
 int-2          c6ad973    GDS, all levers       +24.6       0         +8.4       none          0      7,451             power-recovery.rst
 signoff-1.2    c6ad973    sign-off, PASS        +35.8 (so)  0         +8.4 (so)  none          0      7,451             power-recovery.rst
 release-1.2    c27d824    make release, PASS    +35.8 (so)  0         +8.4 (so)  none          0      7,451             release-1.2.rst
+fourstate-1    746c481    four-state bench      n/a         n/a       n/a        n/a           n/a    n/a               design_review.rst
+gatecheck-1    746c481    macro gate check      n/a         n/a       n/a        n/a           n/a    n/a               design_review.rst
+cases-1        746c481    cases and distances   n/a         n/a       n/a        n/a           n/a    n/a               mutants.rst
+review-1.3     4d485b6    review benches        n/a         n/a       n/a        n/a           n/a    n/a               design_review.rst
+metal-1        working    ECO, full route       -11.4       -11.4     +8.4       none          0      7,451             metal-eco.rst
+metal-2        working    ECO, full route       +21.9       0         +8.4       none          0      7,451             metal-eco.rst
+metal-3        working    ECO, held route       -87.6       -87.6     +8.4       none          0      7,451             metal-eco.rst
+metal-4        working    ECO, held route       +24.6       0         +8.4       none          0      7,451             metal-eco.rst
+equiv-eco-1    5ff7001    ECO equivalence       n/a         n/a       n/a        n/a           n/a    n/a               metal-eco.rst
+metal-5        416c8b6    ECO, held route       -17.6       -17.6     +8.4       none          0      7,451             metal-eco.rst
+metal-6        working    ECO, held route       +24.6       0         +8.4       none          0      7,451             metal-eco.rst
+metal-7        working    ECO, held route       +24.4       0         +8.4       none          0      7,451             metal-eco.rst
+metal-8        e7c8beb    ECO, held route       +24.1       0         +8.4       none          0      7,451             metal-eco.rst
+eco-check-1    e7c8beb    ECO sign-off, layout  +35.1 (so)  0         +8.4 (so)  none          0      7,451             metal-eco.rst
+gatesim-1.3    working    ECO bench, gate sim   n/a         n/a       n/a        n/a           n/a    n/a               metal-eco.rst
 =============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -113,6 +128,18 @@ clocks and power checks. int-1 is the first layout with every lever, whose area 
 trunks, and int-2 the same without it. signoff-1.2 is ``signoff run --record`` on the int-2 layout, which wrote
 the rows of runs/signoff.csv for release 1.2.
 release-1.2 is ``make release`` on a fresh clone of c27d824, whose layout is byte-identical to signoff-1.2's.
+
+fourstate-1 is the 12 bench runs of release 1.2 in the four-state simulator, with a probe of the ring outputs
+and resets (Design review, R12-10). gatecheck-1 is ``make macro-gate`` on rtl/ and on a copy with one gate
+enable tied to 1. cases-1 is the key_distance and capacity_marker cases with ``make key-distance`` on the 12
+runs of release 1.2 and on the new cases, and the bench on capacity_marker with and without control mutant 111.
+review-1.3 is the independent review's benches on the RTL patch of release 1.3 (Design review, Review of the
+release 1.3 stop). metal-1 to metal-8 are ``make eco-layout`` on the release 1.2 database with the spare netlists
+of runs/metal-eco.rst, WNS and hold from the flow's extraction; equiv-eco-1 is the direct equivalence of the
+metal-4 netlist against the patched RTL, which found no relation, and the two-step proof that replaced it.
+eco-check-1 is sign-off on the ECO configuration without the bench, coverage, mutants, gate simulation, faults
+and record, and gatesim-1.3 is its bench and gate simulation with the bench patch of release 1.3, both on the
+metal-8 layout.
 activity-1 is the workload run of the bench in an instrumented copy of the RTL that counted the macro accesses
 and the accumulator accesses whose data is unused; the copy was not kept. review-1.2 is the independent
 review's bench, synthesis, equivalence, gate-simulation and mutant runs on the memory clock gating and its

@@ -96,3 +96,34 @@ The variant that clears row_full_q in DISCARD only is equal by reasoning: every 
 takes a header that clears row_full_q, and the checks that read it are registered again before the first tile is
 taken. The equivalence checker found no relation between the registers for it, so an undecided
 proof of a change that makes a register differ only where it is not read says nothing about the change.
+
+Draw of release 1.3
+-------------------
+
+Run signoff-1.3 drew the mutants again on the patched RTL of release 1.3 with the patched bench. It caught 26 of
+30 over all modules (24 by a failing run and 2 by a hang; 2 were proved equivalent and 2 set aside by the check's
+rule and drawn again) and 19 of 20 in control logic (16 failed, 3 hung, 1 proved equivalent). Both bars pass.
+
+=============================================  ==========================================================
+Survivor                                       Answer
+=============================================  ==========================================================
+isect_sched.sv:159, ~column_open_q stuck at 1  as before: the extra clear never changes the bit in the
+                                               engine; alone the module differs (evt_ready at frame 24),
+                                               because free inputs may free a slot of an open column
+fp32_add.sv:192, constant 253 with bit 1       as before: no finite sum reaches the branch; the whole
+inverted                                       engine gave no answer in 646 s, the adder alone in mode
+                                               settled gave no answer
+ingest_b.sv:258, slot_room stuck at 1          as before: at most 9 of the 16 slots are ever in use
+spgemm_engine.sv:326, ~a_beats_held stuck at   new, not equivalent: B_CLOSED would show while the A input
+1 in B_CLOSED                                  still holds beats of a packet that waits for lines, and then
+                                               fall when that row asks for columns. No stop of the bench
+                                               lands there with B already holding all its columns; a
+                                               directed stop for it was not written before the release run
+nz_issue.sv:508, prepare stuck at 1 (control)  the same mutant as number 109 of signoff-5, proved equal by
+                                               the separate proof above; nz_issue is unchanged in 1.3
+=============================================  ==========================================================
+
+The proofs of the three older survivors were run with ``make mutant-proof`` on the patched copy
+(``MUTANT_RTL=build/eco/src/rtl``, patches in scripts/mutants/). Capacity_marker catches control mutant 111 of
+the earlier draws (run cases-1: BENCH FAIL with the mutant, at C tile 0 beat 6 of the case, and BENCH PASS
+without it), which the new draw does not hold.

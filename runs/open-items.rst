@@ -1,8 +1,9 @@
 Open items
 ==========
 
-These items are open in release 1.2, each with what was seen and why it stays. The README lists them in one
-line each.
+These items are open in release 1.3, each with what was seen and why it stays. The README lists them in one
+line each. Release 1.3 is a metal-only ECO on the release 1.2 layout, so the goals of release 1.2 below keep the
+figures of that layout.
 
 Goals of release 1.2
 --------------------
@@ -14,6 +15,8 @@ Goals of release 1.2
   and the release layout has 288 (run signoff-1.2). Stitching the
   ungated flops after the clock tree, by leaf, is the next step.
 - The release layout has 1,692 hold cells against the bound of 1,500 (run signoff-1.2, ``make hold-report``).
+  The release 1.3 ECO adds no cell and cannot move either figure, so both stay until the next layout, whose
+  first step is the stitch of the ungated flops after the clock tree, by leaf.
   The gated RAMs' inputs and the paths between registers took more cells than on the base layout, and this was
   not looked into for lack of time before the release run. The best figure is 1,456 (run scan-1).
 - The area recovery on the routed database (down-sizing and threshold swaps) was taken out, because on the
@@ -23,23 +26,33 @@ Goals of release 1.2
 Function and bench
 ------------------
 
-- A stop of the inputs completes only when no started packet waits for data of the other input, and in
-  ordinary traffic the A input usually runs ahead into such a wait. STATUS then stays at 0x1 or 0x2, which
-  software cannot tell from a slow source (Interface specification, Stopping the inputs). The spare cells of
-  release 1.2 are placed for its fix as a metal-only ECO.
+- Release 1.3 keeps the ID of releases 1.1 and 1.2 (0x53470208), so a driver cannot tell by the ID whether a
+  stop completes in ordinary traffic. The ID bits were left alone to keep the spare change to the stop logic;
+  the Interface specification (Stopping the inputs) says how a driver that must work with both waits.
+- Three mutants of the sign-off draw survive as in earlier releases (fp32_add.sv:192, ingest_b.sv slot_room,
+  isect_sched.sv:159), each argued unreachable or without effect in runs/mutants.rst. Proofs with the
+  equivalence checker were tried on the patched RTL and gave no answer: the whole engine for fp32_add.sv:192
+  ended with exit 2 after 646 s, the adder alone in mode settled with exit 2, and isect_sched.sv:159 alone
+  differs, because with free inputs a slot can be freed while its column is open, which the engine never does.
+  No test can reach them, so none was added.
 - The stop bench checks full rate inside a packet after the landing exactly only while the source waits,
-  because room is not visible at the ports. The landing check of the stop sweep cannot be the only check that
-  catches a late landing, since the stop monitor fails in the same cycle (runs/bench-faults.rst).
-- Control mutant 111 (ingest_a.sv line 227) is not equivalent: a row over capacity with tuser = 1 on a value
-  beat parts the outputs, and the locked bench has no such case (runs/mutants.rst). Three mutants of the first
-  draw survive: two are unreachable from the ports and one changes no output.
-- The bench drops accumulator writes at same-key distances of 3 to 5 only a few times a run, so the write rule
-  of the memory clock gating is checked there mainly by the review's differential simulations (Design review,
-  R12-4). No check names a single macro clock gate that stays open (R12-5).
-- Under the four-state simulator every bench run reports an unknown ring control output at about 34 ns, on the
-  release 1.1 and 1.2 RTL alike, while sign-off's two-state bench passes (R12-10, run review-1.2). It is not
-  caused by the 1.2 change and was not looked into in this release.
-- The bench checks forwarding only through the results, since it may not reach inside the design.
+  because room is not visible at the ports.
+- The bench checks forwarding only through the results, since it may not reach inside the design; the same-key
+  write distances and the macro clock gates are counted by ``make key-distance`` and ``make macro-gate``, which
+  may.
+- The bound of a stop was used up to 94.3% in the review's benches, in a case of long runs of rows with J = 0
+  made of empty present tiles (Design review, S13-5). A change that lengthens the A occupancy count would break
+  it, and the bench's own cases come less close.
+
+Release 1.3 ECO
+---------------
+
+- The equivalence of the ECO netlist with the patched RTL is proved in two steps through the patched synthesis,
+  because the direct run found no relation within 12 minutes (run equiv-eco-1, runs/metal-eco.rst).
+- The ECO's LEF lists the PIN blocks in another order than release 1.0's, because the ECO database is read from
+  DEF. The shapes and the pin order are equal (``make eco-check-pins``).
+- The worst setup of the block moved by 0.7 ps to +35.1 ps at SS on a path that the change does not touch; the
+  cause in the clock tree was not traced.
 
 Layout and hand-off
 -------------------

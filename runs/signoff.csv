@@ -19,17 +19,17 @@ spgemm_engine,wire_length_um,501053
 spgemm_engine_eco,bench_lanes,8
 spgemm_engine_eco,bench_products_per_cycle,7.865
 spgemm_engine_eco,bench_rbus_latency_cycles,2
-spgemm_engine_eco,cell_area_um2,7836.27
+spgemm_engine_eco,cell_area_um2,7451.08
 spgemm_engine_eco,core_area_um2,32560.3
 spgemm_engine_eco,die_area_um2,34152.2
 spgemm_engine_eco,excepted_endpoints,4317
 spgemm_engine_eco,exceptions,20
-spgemm_engine_eco,hold_slack_ns,0.00619
+spgemm_engine_eco,hold_slack_ns,0.008415
 spgemm_engine_eco,max_delays_ns,7.111
 spgemm_engine_eco,period_ns,1.111
-spgemm_engine_eco,power_mw,108.295
-spgemm_engine_eco,setup_slack_ns,0.052004
+spgemm_engine_eco,power_mw,58.2461
+spgemm_engine_eco,setup_slack_ns,0.03513
 spgemm_engine_eco,sustained_fraction_of_peak,0.983125
-spgemm_engine_eco,synth_cells,40755
-spgemm_engine_eco,timed_endpoints,50156
-spgemm_engine_eco,wire_length_um,503465
+spgemm_engine_eco,synth_cells,40605
+spgemm_engine_eco,timed_endpoints,50203
+spgemm_engine_eco,wire_length_um,502170

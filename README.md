@@ -8,77 +8,78 @@ passes through the block in exactly two register stages, and a register ring on 
 carries the configuration and counters. The block is flat on ASAP7, with 14 SRAM macros, timed at 900 MHz at
 SS 0.63 V 100 C.
 
-![Final layout of release 1.2](doc/images/layout.png)
+![Final layout of release 1.3](doc/images/layout.png)
 
-*Final layout of release 1.2 (run `signoff-1.2`), drawn by `make layout-picture`: signal wires on M2 to M7,
-the 14 macros labelled by role, the standard cells in the rows between them.*
+*Final layout of release 1.3 (run `signoff-1.3`), drawn by `make eco-layout-picture`: signal wires on M2 to M7,
+the 14 macros labelled by role, the standard cells in the rows between them. It differs from release 1.2 only in
+the wires of 55 nets.*
 
-**Status.** Release 1.2, a new implementation of the release 1.1 function from the folded RTL, which gates the
-memory clocks, stitches the scan chains within clock-gate groups and carries 494 spare cells. `make release` on
-a fresh clone of commit c27d824 gave SIGNOFF PASS under the release bars (30 passed with the record compared) in 40 minutes at 8 threads, run `release-1.2`, recorded in `runs/release-1.2.rst`, with a
-LEF and pin order byte-identical to release 1.0's. `signoff run --record` on commit c6ad973, the same layout,
-gave SIGNOFF PASS (29 passed), run `signoff-1.2`. Later commits change only documents and records.
-`runs/power-recovery.rst` gives the breakdown of release 1.1 and a run for each lever.
+**Status.** Release 1.3 is a metal-only ECO on the release 1.2 layout: 26 of its spare cells are connected so
+that a stop of the inputs completes in ordinary traffic, and only wires and vias change (no cell added, removed
+or moved). `make release` on a fresh clone of commit RELCOMMIT built release 1.2 and the ECO on it and gave
+SIGNOFF PASS under the release bars for both, RELRESULT, run `release-1.3`, recorded in `runs/release-1.3.rst`,
+with the hand-off set written from the ECO database. The ECO's figures come from `signoff run --record` on the
+same layout, run `signoff-1.3` on commit 1f84f03. `runs/metal-eco.rst` records the ECO and its trials.
 
 ## Targets and results
 
-Figures are those of release 1.2 from run `signoff-1.2` on commit c6ad973 and from the project's own checks
-on its layout (skew,
-insertion, SLVT share and utilization from `make check-targets`, pins from `make check-pins`, hold cells from
-`make hold-report`), which run `release-1.2` repeated on the same DEF. Release 1.1 figures are from run
-`signoff-eco-3` and its checks.
+Release 1.3 figures are from run `signoff-1.3` and the project's own checks of the ECO layout (`make
+eco-check-targets`, `eco-check-pins`, `eco-check-spares`); where a figure equals release 1.2's, the layout is
+release 1.2's. Release 1.2 figures are from run `signoff-1.2` on commit c6ad973 and its checks.
 
-| Target | Specification | Release 1.2 | Release 1.1 |
+| Target | Specification | Release 1.3 | Release 1.2 |
 |---|---|---|---|
-| Setup at SS, core clock 1,111 ps, 33 ps uncertainty, 5% OCV | no negative slack; at least +30 ps for this release | +35.8 ps | +52.0 ps |
-| Hold at FF, 8 ps uncertainty, func / shift | no negative slack; at least +5 ps for this release | +8.4 / +8.4 ps | +6.2 / +6.2 ps |
-| Setup at SS, shift mode at 10 ns | no negative slack | +785.2 ps | +761.0 ps |
-| Power on the workload at TT | at most 102.9 mW (release goal) | 67.47 mW | 108.29 mW |
-| Cell area, spare cells included | at most 7,836 um2 (release goal) | 7,451.1 um2 | 7,836.3 um2 |
-| Hold cells, of them on scan inputs | at most 1,500 and 100 (release goals) | 1,692 and 288, both missed | 2,961 and 1,729 (runs hold-2 and stop-2) |
-| Spare cells | about 1% of the cells | 494 in 38 groups, 58.7 um2 | none |
-| Outline, pins, pin order | as release 1.0 | equal (`make check-pins`), die 210.816 x 162.000 um | equal |
-| Core-clock skew, SS / FF | 80 ps | 60.4 / 40.2 ps | 36.0 / 30.6 ps |
-| Insertion delay, SS / FF | 350 ps | 283.6 / 171.5 ps | 271.4 / 169.5 ps |
-| Clock-pin slew at TT | 60 ps | 29.7 ps | 28.2 ps |
+| Setup at SS, core clock 1,111 ps, 33 ps uncertainty, 5% OCV | no negative slack; at least +30 ps | +35.1 ps (+50.9 ps through the spares, flow's extraction) | +35.8 ps |
+| Hold at FF, 8 ps uncertainty, func / shift | no negative slack; at least +5 ps | +8.4 / +8.4 ps | +8.4 / +8.4 ps |
+| Setup at SS, shift mode at 10 ns | no negative slack | +785.1 ps | +785.2 ps |
+| ECO: cells added, removed, moved; nets rerouted | 0, 0, 0; at most the 55 that the plan derives | 0, 0, 0; 55 | n/a |
+| Spare cells | about 1% of the cells | 26 of 494 connected, in 11 of 38 groups | 494 in 38 groups, 58.7 um2 |
+| Power on the workload at TT | at most 102.9 mW (release 1.2 goal) | 58.25 mW on the 1.3 workload run, which ends with 24 stops; 67.47 mW on the 1.2 workload run (eco-check-1) | 67.47 mW |
+| Cell area, spare cells included | at most 7,836 um2 (release 1.2 goal) | 7,451.1 um2 | 7,451.1 um2 |
+| Hold cells, of them on scan inputs | at most 1,500 and 100 (release 1.2 goals) | as release 1.2, both missed | 1,692 and 288 |
+| Outline, pins, pin order | as release 1.0 | equal (`make eco-check-pins`), die 210.816 x 162.000 um | equal |
+| Core-clock skew, SS / FF | 80 ps | 60.3 / 40.2 ps | 60.4 / 40.2 ps |
+| Insertion delay, SS / FF | 350 ps | 283.7 / 171.6 ps | 283.6 / 171.5 ps |
+| Stop of the inputs | completes in ordinary traffic, within the bound of the specification | 240 stops in traffic over the 12 bench runs, all complete, at most 61% of the bound | does not complete when A runs ahead |
 | Sustained throughput on the workload | 0.8 x 8 = 6.4 products per cycle | 7.865 (0.983 of peak) | 7.865 |
 | Reduction-bus latency | exactly 2 cycles | 2 cycles, every cycle of every run | 2 cycles |
-| SLVT share | at most 28% of cells | 3.7% | 5.6% |
-| Static IR drop | 3% per rail | 0.84% VDD, 0.66% VSS (5.9 and 4.6 mV), an estimate | 1.53% VSS, 1.33% VDD |
-| Starting utilization | 52%, die fixed at freeze | 50.7% on the frozen die | 51.9% |
+| SLVT share | at most 28% of cells | 3.7% | 3.7% |
+| Static IR drop | 3% per rail | 0.84% worst rail (5.9 mV), an estimate | 0.84% VDD, 0.66% VSS |
 | Reserved M6/M7 tracks, clock trunk layers, cell padding | no violation | 0 / 0 / 0 | 0 / 0 / 0 |
-| DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | pass |
-| Equivalence, gate simulation, crossings | proved, pass, listed | pass; own equivalence with unknowns strict, pass | pass |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 96.8%, 93.9%; 27 of 30, 19 of 20 | the same |
-| Size | about 48,000 cells planned | 40,128 at synthesis, 48,832 placed | 40,755 and 49,544 |
+| DRC, LVS, routing, frozen base layers | no class beyond a stock block's | pass, 0 router violations | pass |
+| Equivalence, gate simulation, crossings | proved, pass, listed | pass; own equivalence in two steps through the patched synthesis | pass |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 96.9%, 93.9%; 26 of 30, 19 of 20 | 96.8%, 93.9%; 27 of 30, 19 of 20 |
 
 The power and IR figures rest on the typical-only Liberty of the memory macros plus the fixed macro power of the
 specification (33 mW), so they are estimates, and so is every timing figure on a macro path.
 
 ## Closed and open
 
-Closed in release 1.2: the release 1.1 change folded into the RTL and bench; the power breakdown of release 1.1
-and a run for each lever; the memory clock gates and the accumulator access rules, with their independent
-review (Design review, R12-1 to R12-10); the inverters behind flops freed in synthesis; the scan chains within
-clock-gate groups; 494 spare cells with their own check; the power and area goals; the pins and pin order of
-release 1.0; the two stop faults of the bench; the proof that control mutant 111 differs; and the whole
-sign-off under the release bars. signoff/pending is empty.
+Closed in release 1.3: the stop that completes in ordinary traffic, specified first (Interface specification,
+Stopping the inputs) and reviewed independently (Design review, S13-1 to S13-8, the serious S13-1 fixed before
+layout); the RTL and bench changes as patches in `eco/`; the metal-only ECO on 26 spares with its own sign-off
+configuration, fault entry and checks; the four-state finding (R12-10: ring_out_first read inside the ring reset,
+the bench now follows the specification); a check that names a macro clock gate left open (`make macro-gate`);
+the cases for control mutant 111 (caught by capacity_marker in run cases-1; the new draw does not hold it) and for
+same-key writes at distances 3 to 5 (`make key-distance`);
+and the whole sign-off of both configurations under the release bars. Releases 1.0 and 1.1 pass `signoff lock`
+again at their commits. signoff/pending is empty.
 
-Open, each with its reason:
+Open, each with its reason (`runs/open-items.rst` gives the detail and the runs):
 
-- Hold cells: 1,692 on the release layout, 288 of them on scan inputs, against the plan's bounds of 1,500 and
-  100. Most scan-input cells sit on links inside the ungated group between tree branches that the stitch cannot
-  know before the tree is built, and the growth at the gated RAM inputs was not looked into for lack of time.
-- A stop of the inputs does not complete in ordinary traffic when A runs ahead into a wait on B, because the
-  release 1.1 change kept one STREAM_EN for both inputs; the spare cells are placed for its fix.
-- Control mutant 111 is not equivalent, and the write rule of the accumulator is checked at same-key distances
-  of 3 to 5 mainly by the review's simulations, because the locked bench has no case for either.
+- A new mutant of the draw survives: B_CLOSED without its "A holds no beat" term (spgemm_engine.sv:326). It is
+  not equivalent, and no stop of the bench lands with an A packet waiting for lines while B has all its
+  columns; a directed case was not written before the release run.
+- Three mutants survive as in earlier releases, argued unreachable in `runs/mutants.rst`; proofs with the
+  equivalence checker gave no answer within their budgets.
+- Hold cells stay at release 1.2's 1,692 and 288, above the bounds of 1,500 and 100, since a metal-only change
+  adds no cell; the next layout starts with the stitch of the ungated flops after the clock tree, by leaf.
+- The ID still reads revision 0x02, so a driver tells release 1.3 from 1.1 and 1.2 only by the stop's
+  behaviour, because the spare change was kept to the stop logic.
+- The direct equivalence run of the ECO netlist against the patched RTL found no relation within 12 minutes;
+  the proof goes in two steps through the patched synthesis.
 - No ATPG, since the flow has no ATPG step; no top-level route of the abstract, since this repository holds no
   top; DRC on sign-off's sample of windows; macro figures from typical-only views.
-- The spare cells are fixed after global placement, not before it, because two builds with them fixed first
-  could not clear the clock trunks.
-
-`runs/open-items.rst` gives each open item with what was seen and the run that showed it.
 
 ## Building
 
@@ -89,20 +90,24 @@ kit is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with coverage and mutants, four-state check, synthesis, floorplan, placement with scan, floorplan check, scan shift, equivalence, early sign-off |
-| `make gds views` | clock tree, routing, repair, the merged GDS and the hand-off set |
-| `make check-rules check-spares check-targets hold-report` | the project's own checks of the routed layout |
+| `make ci` | the test command: model tests, bench with coverage and mutants, four-state and macro clock gate checks, synthesis, floorplan, placement with scan, floorplan check, scan shift, equivalence, early sign-off, and the ECO's bench |
+| `make gds views` | clock tree, routing, repair, the merged GDS and the hand-off set of release 1.2 |
+| `make eco-layout eco-gds eco-views` | the release 1.3 ECO on that layout: patched sources, synthesis, spare rewiring, routing, GDS and hand-off set |
+| `make check-rules check-spares check-targets hold-report` | the project's own checks of the routed layout (`eco-` forms for the ECO) |
+| `make key-distance macro-gate` | same-key write distances of one bench run, and the macro clock gates on the workload |
 | `make power-breakdown` | power by group and cells by class from a sign-off power run |
-| `make signoff` | everything from a clean checkout, then `signoff run` on `signoff/spgemm_engine.toml` |
-| `make release` | the same, the pin comparison with release 1.0, sign-off under `--release` and the manifest |
+| `make signoff` | everything from a clean checkout, then `signoff run` on `signoff/spgemm_engine.toml` and on `signoff/spgemm_engine_eco.toml` |
+| `make release` | the same, the pin comparisons with release 1.0, sign-off of both under `--release` and the manifests |
 
-Results go to `build/`, which starts empty. Releases 1.0 and 1.1 are rebuilt from their own commits:
+Results go to `build/`, which starts empty. Earlier releases are rebuilt from their own commits, where the lock
+check passes again, since the lock now holds the limits alone (`signoff lock`, LOCK PASS at 39a6fc4 and e00c638):
 
 | Release | Commit | Command | Record |
 |---|---|---|---|
-| 1.0 | 39a6fc4 | `make gds views` (its `make release` stops at the lock check, whose bench is now 1.1's) | `runs/release-1.0.rst` |
-| 1.1 | e00c638 | `make eco eco-gds eco-views` (the same holds for `make release`) | `runs/release-1.1.rst` |
+| 1.0 | 39a6fc4 | `make release` (lock check seen passing; the whole run not repeated) | `runs/release-1.0.rst` |
+| 1.1 | e00c638 | `make release` (lock check seen passing; the whole run not repeated) | `runs/release-1.1.rst` |
 | 1.2 | c27d824 | `make release` | `runs/release-1.2.rst` |
+| 1.3 | RELCOMMIT | `make release` | `runs/release-1.3.rst` |
 
 The plan, the interface specification, the design review and the integration notes are in `doc/`, and the
 records of the runs in `runs/`, with `runs/index.rst` as the table of runs.

@@ -23,7 +23,8 @@ it changes the following.
   waits for STATUS 0x3 with a time limit, as the specification describes.
 * Scan chain 15 holds one more flop (723), the spare flop that now holds the stop. Chain lengths are in the table
   below.
-* The timing models are written again from the ECO layout. Clock arrival and skew are unchanged.
+* The timing models are written again from the ECO layout. Insertion delay and skew move by 0.1 ps at most
+  (283.7 and 171.6 ps, 60.3 and 40.2 ps at SS and FF, ``make eco-check-targets``), and the port budgets are unchanged.
 
 Changes in release 1.2
 ----------------------

@@ -60,3 +60,18 @@ between 10 and 11 ring_clk periods after the node executes the write comes befor
 bench's check of the landing time in nanoseconds instead. That case was read from the bench and not run. The
 check's other branch, a landing before the write, was not tried either, since no fault in the crossing can land a
 value that the node has not yet executed.
+
+Stop fault of release 1.3
+-------------------------
+
+The ECO configuration of release 1.3 has one fault of its own, stop_rule_1_2, which brings back the stop of
+release 1.2 in the patched source copy: neither input takes a packet for the other once STREAM_EN = 0 has landed,
+and STATUS shows each input's own boundary again. The fault is planted by its build command, which patches the
+copy that make eco-sources writes, because the ECO's design description names that copy. In run signoff-1.3
+the fault check passed (``PASS faults 1 of 1 items passed, 991 s``): the bench failed on the faulty copy, first in
+all 12 runs, the workload run first, while every C beat of its case still matched:
+
+::
+
+  ERROR stop 1: B took 3 columns (3 begun) while the accepted A rows ask for 12
+  ERROR STATUS reads 00000002, B_CLOSED without A_CLOSED or a bit that reads 0

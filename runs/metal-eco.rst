@@ -137,3 +137,33 @@ passed 10 of 10, ``make eco-check-rules`` found 0 violations, ``make eco-scan-sh
 (chain 15 now 723 flops and inverting), ``make eco-four-state`` and ``make eco-macro-gate`` passed on the patched
 RTL, and ``make eco-check-pins`` found the LEF pin shapes and the pin order equal to release 1.0's, with the PIN
 blocks listed in another order than in release 1.0's LEF.
+
+Bench of release 1.3
+--------------------
+
+The bench change (``eco/patches/20-stream-stop-bench.patch``) was written from the specification, apart from the
+RTL patch, and its text lists the checks that the new rule changes. In run signoff-1.3 its 12 runs pass on the
+patched RTL in 0.9 to 2.1 s each, and with the fault stop_rule_1_2, which brings back the stop of release 1.2,
+all 12 fail. The stops in traffic of that run:
+
+=====================================================  =========================================================
+Item                                                   signoff-1.3
+=====================================================  =========================================================
+Stops in traffic                                       240 (17 to 23 a run), each reaching STATUS 0x3
+Share of the bound used                                61.4% at most
+Landing seen at the ports (104 stops)                  15 to 26 clk cycles after the write executes
+                                                       (15:2 16:12 17:4 18:7 19:6 20:9 21:22 22:4 23:10 24:13
+                                                       25:5 26:10)
+Landing not seen (136 stops)                           checked over the window of the specification
+ring_clk periods                                       7.02 to 13.0 ns, 10 ns in the workload run
+A at landing: between packets / values / occupancy     139 / 72 / 28 / 1
+/ header
+B at landing: occupancy / values / between packets     102 / 75 / 55 / 8
+/ header
+C sink held during the stop                            69 stops
+=====================================================  =========================================================
+
+The key_distance case is played in the stops of every run, and the directed run plays capacity_marker. The
+landings of the boundary sweep of +stop=boundary still fall 30 cycles after the write, because that run keeps
+ring_clk at 10 ns for its sweep. A later revision of the bench change, which aims more headers at stops where
+the other input pauses and sets the bench's time limit to 8 s, came after the sign-off run and was not taken.

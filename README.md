@@ -16,10 +16,11 @@ the wires of 55 nets.*
 
 **Status.** Release 1.3 is a metal-only ECO on the release 1.2 layout: 26 of its spare cells are connected so
 that a stop of the inputs completes in ordinary traffic, and only wires and vias change (no cell added, removed
-or moved). `make release` on a fresh clone of commit RELCOMMIT built release 1.2 and the ECO on it and gave
-SIGNOFF PASS under the release bars for both, RELRESULT, run `release-1.3`, recorded in `runs/release-1.3.rst`,
-with the hand-off set written from the ECO database. The ECO's figures come from `signoff run --record` on the
-same layout, run `signoff-1.3` on commit 1f84f03. `runs/metal-eco.rst` records the ECO and its trials.
+or moved). `signoff run --record` on the ECO configuration at commit 1f84f03 gave SIGNOFF PASS (30 passed), run
+`signoff-1.3`, and its figures are the ones below. `make release` on a fresh clone of commit 1ca4515, which
+builds release 1.2 and the ECO on it and signs off both under the release bars, had not finished when this
+README was written; `runs/release-1.3.rst` will hold its record. `runs/metal-eco.rst` records the ECO and its
+trials.
 
 ## Targets and results
 
@@ -56,8 +57,8 @@ specification (33 mW), so they are estimates, and so is every timing figure on a
 ## Closed and open
 
 Closed in release 1.3: the stop that completes in ordinary traffic, specified first (Interface specification,
-Stopping the inputs) and reviewed independently (Design review, S13-1 to S13-8, the serious S13-1 fixed before
-layout); the RTL and bench changes as patches in `eco/`; the metal-only ECO on 26 spares with its own sign-off
+Stopping the inputs) and reviewed independently (Design review, S13-1 to S13-8, the serious S13-1 fixed in the
+RTL patch before the layout that was kept); the RTL and bench changes as patches in `eco/`; the metal-only ECO on 26 spares with its own sign-off
 configuration, fault entry and checks; the four-state finding (R12-10: ring_out_first read inside the ring reset,
 the bench now follows the specification); a check that names a macro clock gate left open (`make macro-gate`);
 the cases for control mutant 111 (caught by capacity_marker in run cases-1; the new draw does not hold it) and for
@@ -107,7 +108,7 @@ check passes again, since the lock now holds the limits alone (`signoff lock`, L
 | 1.0 | 39a6fc4 | `make release` (lock check seen passing; the whole run not repeated) | `runs/release-1.0.rst` |
 | 1.1 | e00c638 | `make release` (lock check seen passing; the whole run not repeated) | `runs/release-1.1.rst` |
 | 1.2 | c27d824 | `make release` | `runs/release-1.2.rst` |
-| 1.3 | RELCOMMIT | `make release` | `runs/release-1.3.rst` |
+| 1.3 | 1ca4515 | `make release` (run in progress) | `runs/release-1.3.rst` |
 
 The plan, the interface specification, the design review and the integration notes are in `doc/`, and the
 records of the runs in `runs/`, with `runs/index.rst` as the table of runs.

@@ -16,11 +16,11 @@ the wires of 55 nets.*
 
 **Status.** Release 1.3 is a metal-only ECO on the release 1.2 layout: 26 of its spare cells are connected so
 that a stop of the inputs completes in ordinary traffic, and only wires and vias change (no cell added, removed
-or moved). `signoff run --record` on the ECO configuration at commit 1f84f03 gave SIGNOFF PASS (30 passed), run
-`signoff-1.3`, and its figures are the ones below. `make release` on a fresh clone of commit 1ca4515, which
-builds release 1.2 and the ECO on it and signs off both under the release bars, had not finished when this
-README was written; `runs/release-1.3.rst` will hold its record. `runs/metal-eco.rst` records the ECO and its
-trials.
+or moved). `make release` on a fresh clone of commit 1ca4515 built release 1.2 and the ECO on it and gave
+SIGNOFF PASS under the release bars for both (30 and 31 passed, records compared) in 82 minutes at 8 threads,
+run `release-1.3`, recorded in `runs/release-1.3.rst`, with the hand-off set written from the ECO database. The
+ECO's figures below come from `signoff run --record` on the same layout, run `signoff-1.3` on commit 1f84f03.
+Later commits change only documents and records. `runs/metal-eco.rst` records the ECO and its trials.
 
 ## Targets and results
 
@@ -108,7 +108,7 @@ check passes again, since the lock now holds the limits alone (`signoff lock`, L
 | 1.0 | 39a6fc4 | `make release` (lock check seen passing; the whole run not repeated) | `runs/release-1.0.rst` |
 | 1.1 | e00c638 | `make release` (lock check seen passing; the whole run not repeated) | `runs/release-1.1.rst` |
 | 1.2 | c27d824 | `make release` | `runs/release-1.2.rst` |
-| 1.3 | 1ca4515 | `make release` (run in progress) | `runs/release-1.3.rst` |
+| 1.3 | 1ca4515 | `make release` | `runs/release-1.3.rst` |
 
 The plan, the interface specification, the design review and the integration notes are in `doc/`, and the
 records of the runs in `runs/`, with `runs/index.rst` as the table of runs.

@@ -24,7 +24,8 @@ it changes the following.
 * Scan chain 15 holds one more flop (723), the spare flop that now holds the stop. Chain lengths are in the table
   below.
 * The timing models are written again from the ECO layout. Insertion delay and skew move by 0.1 ps at most
-  (283.7 and 171.6 ps, 60.3 and 40.2 ps at SS and FF, ``make eco-check-targets``), and the port budgets are unchanged.
+  (283.7 and 171.6 ps, 60.3 and 40.2 ps at SS and FF, ``make eco-check-targets`` in run release-1.3), and the port
+  budgets are unchanged.
 
 Changes in release 1.2
 ----------------------

@@ -1251,7 +1251,7 @@ Release 1.3 ECO
 
 Release 1.3 makes a stop of the inputs complete in ordinary traffic
 (Interface specification, Stopping the inputs). It is a metal-only change of
-the release 1.2 layout: 26 of the 494 spare cells are connected, and only
+the release 1.2 layout: 26 of the 494 spare cells are connected (run metal-8, judged by signoff-1.3), and only
 wires and vias change. The RTL change is the patch
 ``eco/patches/10-stream-stop-rtl.patch``, which ``make eco-sources`` applies
 to a copy of the sources, so that rtl/ keeps building release 1.2.

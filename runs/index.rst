@@ -81,6 +81,7 @@ metal-7        working    ECO, held route       +24.4       0         +8.4      
 metal-8        e7c8beb    ECO, held route       +24.1       0         +8.4       none          0      7,451             metal-eco.rst
 eco-check-1    e7c8beb    ECO sign-off, layout  +35.1 (so)  0         +8.4 (so)  none          0      7,451             metal-eco.rst
 gatesim-1.3    working    ECO bench, gate sim   n/a         n/a       n/a        n/a           n/a    n/a               metal-eco.rst
+mutant-1.3     5ff7001    mutant proofs         n/a         n/a       n/a        n/a           n/a    n/a               mutants.rst
 signoff-1.3    1f84f03    ECO sign-off, PASS    +35.1 (so)  0         +8.4 (so)  none          0      7,451             metal-eco.rst
 release-1.3    1ca4515    make release, PASS    +35.1 (so)  0         +8.4 (so)  none          0      7,451             release-1.3.rst
 =============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
@@ -142,7 +143,8 @@ metal-4 netlist against the patched RTL, which found no relation, and the two-st
 eco-check-1 is sign-off on the ECO configuration without the bench, coverage, mutants, gate simulation, faults
 and record, and gatesim-1.3 is its bench and gate simulation with the bench patch of release 1.3, both on the
 metal-8 layout. signoff-1.3 is ``signoff run --record`` on the ECO configuration, which wrote the ECO's rows of
-runs/signoff.csv (SIGNOFF PASS, 30 passed). release-1.3 is ``make release`` on a fresh clone of 1ca4515,
+runs/signoff.csv (SIGNOFF PASS, 30 passed). mutant-1.3 is ``make mutant-proof`` on the three older survivors in
+the patched copy, at module and top level, none of which gave a proof. release-1.3 is ``make release`` on a fresh clone of 1ca4515,
 whose layouts are byte-identical to those that signoff-1.3 judged.
 activity-1 is the workload run of the bench in an instrumented copy of the RTL that counted the macro accesses
 and the accumulator accesses whose data is unused; the copy was not kept. review-1.2 is the independent

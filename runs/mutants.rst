@@ -124,6 +124,10 @@ nz_issue.sv:508, prepare stuck at 1 (control)  the same mutant as number 109 of 
 =============================================  ==========================================================
 
 The proofs of the three older survivors were run with ``make mutant-proof`` on the patched copy
-(``MUTANT_RTL=build/eco/src/rtl``, patches in scripts/mutants/). Capacity_marker catches control mutant 111 of
+(``MUTANT_RTL=build/eco/src/rtl``, patches in scripts/mutants/), run mutant-1.3: isect_sched alone differs at
+evt_ready in frame 24 in both directions, the whole engine with the fp32_add mutant (``MUTANT_CLOCK``, ``MUTANT_RESET``
+for the top, 8 reset cycles, 900 s budget) ended with exit 2 after 646 s in the forward direction and was stopped
+in the backward one, and the adder alone in mode settled (8 ticks) ended with exit 2 forward and was stopped
+backward. Top-level runs of the other two were not run, for lack of time before the release run. Capacity_marker catches control mutant 111 of
 the earlier draws (run cases-1: BENCH FAIL with the mutant, at C tile 0 beat 6 of the case, and BENCH PASS
 without it), which the new draw does not hold.

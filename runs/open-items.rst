@@ -31,7 +31,7 @@ Function and bench
   the Interface specification (Stopping the inputs) says how a driver that must work with both waits.
 - Three mutants of the sign-off draw survive as in earlier releases (fp32_add.sv:192, ingest_b.sv slot_room,
   isect_sched.sv:159), each argued unreachable or without effect in runs/mutants.rst. Proofs with the
-  equivalence checker were tried on the patched RTL and gave no answer: the whole engine for fp32_add.sv:192
+  equivalence checker were tried on the patched RTL (run mutant-1.3) and gave no answer: the whole engine for fp32_add.sv:192
   ended with exit 2 after 646 s, the adder alone in mode settled with exit 2, and isect_sched.sv:159 alone
   differs, because with free inputs a slot can be freed while its column is open, which the engine never does.
   No test can reach them, so none was added.
@@ -51,8 +51,8 @@ Release 1.3 ECO
   because the direct run found no relation within 12 minutes (run equiv-eco-1, runs/metal-eco.rst).
 - The ECO's LEF lists the PIN blocks in another order than release 1.0's, because the ECO database is read from
   DEF. The shapes and the pin order are equal (``make eco-check-pins``).
-- The worst setup of the block moved by 0.7 ps to +35.1 ps at SS on a path that the change does not touch; the
-  cause in the clock tree was not traced.
+- The worst setup of the block moved by 0.7 ps to +35.1 ps at SS (run signoff-1.3) on a path that the change
+  does not touch; the cause in the clock tree was not traced.
 
 Layout and hand-off
 -------------------

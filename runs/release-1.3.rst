@@ -35,13 +35,16 @@ Release 1.2 under the release bars
 ECO checks before sign-off
 --------------------------
 
+The second equivalence line names the patched synthesis netlist, which the log gives by its absolute path; the
+excerpt shows it from the clone's root.
+
 ::
 
   spare: PASS, 494 spare cells as placed, 26 of them connected as the ECO lists and the rest tied and open
   check_rules: 0 violations in all
   check_targets: 10 passed, 0 failed
   equiv: PASS, synth equals the RTL
-  equiv: PASS, final equals the /work/rel13/build/eco/src/build/synth/spgemm_engine.v
+  equiv: PASS, final equals the build/eco/src/build/synth/spgemm_engine.v
   scan_shift: PASS
   four_state: PASS
   MACRO GATE PASS (22 gates)

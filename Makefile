@@ -272,7 +272,7 @@ early: $(PLACE_DEF)
 	signoff run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/early
 
 # Continuous integration
-ci: model-test bench four-state macro-gate place check-floorplan scan-shift equiv early eco-ci
+ci: model-test bench four-state macro-gate place check-floorplan scan-shift equiv early
 
 # Equivalence of the routed netlist
 equiv-final: $(FINAL_NETLIST)
@@ -304,42 +304,35 @@ scan-shift-final: $(FINAL_NETLIST)
 	$(SCAN_SHIFT_RUN) $(FINAL_NETLIST)
 
 # Full sign-off
-# Release 1.2 and the release 1.3 ECO on its database are signed off in turn, each with its own configuration.
 SIGNOFF_PREREQUISITES := ci gds views check-rules check-spares check-targets equiv-final scan-shift-final
 
 # SIGNOFF_JOBS sets the sign-off's own parallel jobs, apart from THREADS, which the layout's results depend on.
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: $(SIGNOFF_PREREQUISITES) eco-signoff-prerequisites
+signoff: $(SIGNOFF_PREREQUISITES)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco
 
 # Release
 # The release bars run every check of a sign-off and fail on any open item, so no plain run is needed first. The
-# manifest is written only from a passed release run whose layout is the one that the views were made from. The
-# hand-off set of the release is the ECO's; the start layout keeps a manifest of its own.
+# manifest is written only from a passed release run whose layout is the one that the views were made from.
 RELEASE_OUT := build/signoff/release
 RELEASE_REPORT := $(RELEASE_OUT)/report.json
-ECO_RELEASE_OUT := build/signoff/release_eco
-ECO_RELEASE_REPORT := $(ECO_RELEASE_OUT)/report.json
 
-release: $(SIGNOFF_PREREQUISITES) check-pins eco-signoff-prerequisites eco-check-pins
+release: $(SIGNOFF_PREREQUISITES) check-pins
 	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)
-	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest-1.2.csv $(VIEW_FILES) $(RELEASE_REPORT)
-	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(ECO_RELEASE_OUT)
-	python3 scripts/manifest.py --report $(ECO_RELEASE_REPORT) --out build/release/manifest.csv $(ECO_VIEW_FILES) \
-		$(ECO_RELEASE_REPORT)
+	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest.csv $(VIEW_FILES) $(RELEASE_REPORT)
 
 # Functional ECO on a signed-off layout
 # An ECO applies a patch set to a copy of the sources, so that rtl/ and tb/ keep building the release that the ECO
 # starts from. The copy also holds the layout, check and ECO scripts, which then find the patched netlist and write
 # the ECO layout in the copy's own build folder. ECO_START_DIR names the start layout (its eco.odb, final.def and
 # scan chain table) and ECO_START_NETLIST its synthesized netlist; by default both are the layout that the stages
-# above build. ECO_PATCHES names the patch set and ECO_CONFIG the ECO's sign-off configuration.
+# above build. ECO_PATCHES names the patch set and ECO_CONFIG the ECO's sign-off configuration. Between changes main
+# holds neither: a change adds its patches to eco/patches/ and its configuration as signoff/$(TOP)_eco.toml.
 ECO_START_DIR ?= build/flow
 ECO_START_NETLIST ?= $(SYNTH_NETLIST)
 ECO_PATCHES ?= $(sort $(wildcard eco/patches/*.patch))
-ECO_CONFIG ?= signoff/$(TOP)_eco.toml
+ECO_CONFIG ?= $(wildcard signoff/$(TOP)_eco.toml)
 ECO_START_DEF := $(ECO_START_DIR)/final.def
 eco_need = test -n "$(strip $(1))" || (echo "eco: $(2) is not set"; exit 1)
 

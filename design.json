@@ -65,17 +65,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=1 +stop=boundary +stop_seed=11",
-      "+test=backpressure +seed=2 +case=revisit +a_gap=0 +b_gap=60 +c_drop=10 +stop=skid +stop_seed=12",
-      "+test=backpressure +seed=9 +case=slot_reuse +c_drop=45 +c_stall=300 +stop=restart +stop_seed=13",
-      "+test=directed +stop=malformed +stop_seed=14",
-      "+test=directed +seed=3 +backpressure +stop=toggle +stop_seed=15",
-      "+test=core_reset +seed=4 +stop=held +stop_seed=16",
-      "+test=core_reset +seed=10 +stop=core_reset +stop_seed=17",
-      "+test=ring_reset +seed=5 +stop=ring_reset +stop_seed=18",
-      "+test=both_resets +seed=6",
-      "+test=ring +seed=7",
-      "+test=config_cut +seed=8"
+      "+test=backpressure +seed=1 +stop=boundary +stop_seed=11 +ring_vary",
+      "+test=backpressure +seed=2 +case=revisit +a_gap=0 +b_gap=60 +c_drop=10 +stop=skid +stop_seed=12 +ring_ns=7.6 +ring_vary",
+      "+test=backpressure +seed=9 +case=slot_reuse +c_drop=45 +c_stall=300 +stop=restart +stop_seed=13 +ring_ns=12.7 +ring_vary",
+      "+test=directed +stop=malformed +stop_seed=14 +ring_ns=8.9 +ring_vary",
+      "+test=directed +seed=3 +backpressure +stop=toggle +stop_seed=15 +ring_ns=11.3 +ring_vary",
+      "+test=core_reset +seed=4 +stop=held +stop_seed=16 +ring_ns=9.3 +ring_vary",
+      "+test=core_reset +seed=10 +stop=core_reset +stop_seed=17 +ring_ns=13 +ring_vary",
+      "+test=ring_reset +seed=5 +stop=ring_reset +stop_seed=18 +ring_ns=7.1 +ring_vary",
+      "+test=both_resets +seed=6 +ring_vary",
+      "+test=ring +seed=7 +ring_ns=10.6 +ring_vary",
+      "+test=config_cut +seed=8 +ring_ns=7.9 +ring_vary"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,6 +12,8 @@ module ingest_a (
   input  logic         s_axis_a_tuser,
   output logic         s_axis_a_tready,
   output logic         stream_closed,
+  output logic         beats_held,
+  input  logic         b_waiting,
   input  logic         aval_rd_busy,
   input  logic         abmp_rd_busy,
   input  logic         tptr_rd_busy,
@@ -140,6 +142,7 @@ module ingest_a (
     .scan_en(scan_en),
     .cfg_stream_en(cfg_stream_en),
     .cfg_landed(cfg_landed),
+    .take_more(b_waiting & ~row_done),
     .tdata(s_axis_a_tdata),
     .tvalid(s_axis_a_tvalid),
     .tlast(s_axis_a_tlast),
@@ -157,6 +160,8 @@ module ingest_a (
     .nonzeros(nonzeros),
     .count_ready(count_ready)
   );
+
+  assign beats_held = head_valid;
 
   // Select the lowest remaining tile a cycle ahead, the search over 64 bits is too slow next to the parser
   assign tile_above = tiles_q & any_below64(tiles_q);

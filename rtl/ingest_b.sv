@@ -12,6 +12,8 @@ module ingest_b (
   input  logic         s_axis_b_tuser,
   output logic         s_axis_b_tready,
   output logic         stream_closed,
+  output logic         beats_held,
+  output logic         header_waiting,
   output logic [63:0]  hdr_bitmap,
   input  logic         col_valid,
   input  logic [1:0]   col_rowbuf,
@@ -162,6 +164,7 @@ module ingest_b (
     .scan_en(scan_en),
     .cfg_stream_en(cfg_stream_en),
     .cfg_landed(cfg_landed),
+    .take_more(col_valid),
     .tdata(s_axis_b_tdata),
     .tvalid(s_axis_b_tvalid),
     .tlast(s_axis_b_tlast),
@@ -181,6 +184,10 @@ module ingest_b (
   );
 
   assign head_beats = 5'((nonzeros + 9'd15) >> 4);
+
+  // Report a header that waits for its A row
+  assign beats_held = head_valid;
+  assign header_waiting = head_valid & ~col_valid & ((state_q == HEADER) | ((state_q == WAIT_MARKER) & head_marker));
 
   // Select the lowest remaining tile, after the end of the packet only among the matching ones
   assign tiles_live = ended_q ? (tiles_q & match_q) : tiles_q;

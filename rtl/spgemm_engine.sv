@@ -54,6 +54,12 @@ module spgemm_engine (
   logic        cfg_landed;
   logic        a_closed;
   logic        b_closed;
+  logic        a_beats_held;
+  logic        b_beats_held;
+  logic        b_waiting;
+  logic        a_final_q;
+  logic        status_a_closed;
+  logic        status_b_closed;
   logic [31:0] count_products;
   logic [31:0] count_c_tiles;
   logic [31:0] count_a_rows;
@@ -206,8 +212,8 @@ module spgemm_engine (
     .c_tiles(count_c_tiles),
     .a_rows(count_a_rows),
     .errors(count_errors),
-    .a_closed(a_closed),
-    .b_closed(b_closed),
+    .a_closed(status_a_closed),
+    .b_closed(status_b_closed),
     .cfg_stream_en(cfg_stream_en),
     .cfg_count_en(cfg_count_en),
     .cfg_landed(cfg_landed)
@@ -241,6 +247,8 @@ module spgemm_engine (
     .s_axis_a_tuser(s_axis_a_tuser),
     .s_axis_a_tready(s_axis_a_tready),
     .stream_closed(a_closed),
+    .beats_held(a_beats_held),
+    .b_waiting(b_waiting),
     .aval_rd_busy(aval_rd_en),
     .abmp_rd_busy(abmp_rd_en),
     .tptr_rd_busy(tptr_rd_en),
@@ -277,6 +285,8 @@ module spgemm_engine (
     .s_axis_b_tuser(s_axis_b_tuser),
     .s_axis_b_tready(s_axis_b_tready),
     .stream_closed(b_closed),
+    .beats_held(b_beats_held),
+    .header_waiting(b_waiting),
     .hdr_bitmap(hdr_bitmap),
     .col_valid(col_valid),
     .col_rowbuf(col_rowbuf),
@@ -299,6 +309,21 @@ module spgemm_engine (
     .bslot_free(bslot_free),
     .b_error(b_error)
   );
+
+  // Close A for good, then B
+  // The A input is closed for good only at a moment when the B input holds no beat, because until then a B header
+  // may still wait for an A row and open the A input again. B closes once every A row that has arrived has its
+  // columns. The flag is set in reset, so that STATUS reads 0x3 until a configuration with STREAM_EN = 1 lands.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_final_q <= 1'b1;
+    end else begin
+      a_final_q <= (~cfg_stream_en & a_final_q) | (a_closed & b_closed & ~b_beats_held);
+    end
+  end
+
+  assign status_a_closed = a_final_q & ~cfg_stream_en;
+  assign status_b_closed = a_final_q & b_closed & ~a_beats_held & ~row_done & ~col_valid;
 
   // Front: scheduling and issue
   isect_sched u_isect_sched (

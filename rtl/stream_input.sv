@@ -8,6 +8,7 @@ module stream_input #(
   input  logic         scan_en,
   input  logic         cfg_stream_en,
   input  logic         cfg_landed,
+  input  logic         take_more,
   input  logic [255:0] tdata,
   input  logic         tvalid,
   input  logic         tlast,
@@ -132,8 +133,11 @@ module stream_input #(
   end
 
   // Assume a beat arrives whenever ready was high
-  // Only a stop reads the port's valid, and only for the ready of the next cycle.
-  assign ready_next = cfg_landed & ~(skid_valid_next & (in_hold_next | ready_q)) & (cfg_stream_en | packet_open);
+  // Only a stop reads the port's valid, and only for the ready of the next cycle. During a stop the other input
+  // can ask for one more packet. Ready then rises only while both beat registers are empty and ready was low, so
+  // the engine has taken every beat before it, and there is room without the usual terms.
+  assign ready_next = cfg_landed & ((~(skid_valid_next & (in_hold_next | ready_q)) & (cfg_stream_en | packet_open))
+                                    | (take_more & ~head_valid & ~ready_q));
   assign closed = ~cfg_stream_en & ~packet_open_q & ~ready_q;
 
   always_ff @(posedge clk) begin

@@ -91,3 +91,8 @@ fails = "bench"
 name = "reopen_after_stop"
 patch = "signoff/faults/reopen_after_stop.patch"
 fails = "bench"
+
+[[fault]]
+name = "stop_rule_1_2"
+patch = "signoff/faults/stop_rule_1_2.patch"
+fails = "bench"

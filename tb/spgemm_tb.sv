@@ -10,7 +10,7 @@ module spgemm_tb;
   localparam int A_DEPTH = 8192;
   localparam int B_DEPTH = 16384;
   localparam int C_DEPTH = 16384;
-  localparam int CASES = 16;
+  localparam int CASES = 24;
 
   // Register map
   localparam logic [7:0] ID_ADDRESS = 8'h00;
@@ -31,8 +31,7 @@ module spgemm_tb;
   localparam logic [1:0] OP_WRITE_DONE = 2'd2;
   localparam logic [1:0] OP_READ_DONE = 2'd3;
 
-  // Clocks and minimum reset lengths
-  localparam real RING_PERIOD_NS = 10.0;
+  // Minimum reset lengths
   localparam int CORE_RESET_CLK_CYCLES = 64;
   localparam int CORE_RESET_RING_CYCLES = 5;
   localparam int RING_RESET_RING_CYCLES = 8;
@@ -49,7 +48,7 @@ module spgemm_tb;
 
   // Stream stop tracking
   localparam int NO_HOLD = 32'h7FFF_FFFF;
-  localparam int HISTORY = 4096;
+  localparam int HISTORY = 32768;
 
   // Design ports
   logic clk;
@@ -95,8 +94,10 @@ module spgemm_tb;
   int seed = 1;
   bit backpressure = 1'b0;
   real clk_period_ns = 1.111;
+  real ring_period_ns = 10.0;
   real ring_phase_ns = 0.0;
-  real watchdog_us = 200.0;
+  bit ring_vary = 1'b0;
+  real watchdog_us = 800.0;
   int errors = 0;
   longint cycle = 0;
 
@@ -165,6 +166,26 @@ module spgemm_tb;
   logic [31:0] case_products [CASES];
   int case_a_rows [CASES];
   int case_errors [CASES];
+
+  // Packet map of a well-formed case: beat kinds, rows and the column pairs they make
+  localparam byte KIND_HEADER = 0;
+  localparam byte KIND_OCCUPANCY = 1;
+  localparam byte KIND_VALUE = 2;
+  bit case_mapped [CASES];
+  int case_columns [CASES];
+  byte a_kind [A_DEPTH];
+  byte b_kind [B_DEPTH];
+  int a_header_of [A_DEPTH];
+  int b_header_of [B_DEPTH];
+  int a_columns [A_DEPTH];
+  int a_columns_before [A_DEPTH];
+  int a_lines_through [A_DEPTH];
+  int a_entries_through [A_DEPTH];
+  int a_row_end [A_DEPTH];
+  int b_column_number [B_DEPTH];
+  int b_row_header [B_DEPTH];
+  int b_column_beats [B_DEPTH];
+  int b_column_tiles [B_DEPTH];
 
   function automatic bit file_exists(input string path);
     int descriptor;
@@ -365,6 +386,113 @@ module spgemm_tb;
                    case_a_rows[index], case_errors[index]));
   endtask
 
+  // Map the packets of a case, or mark it unmapped where a packet is malformed or a row overflows
+  // A stored tile takes ceil(nnz / 16) lines and one bitmap entry, and the compute beats of a pair are two for each
+  // A nonzero of a matching tile.
+  task automatic map_case(input int index);
+    int position;
+    int stop;
+    int column_position;
+    int column_stop;
+    int header;
+    int column_header;
+    int count;
+    int need;
+    int lines;
+    int entries;
+    int columns;
+    int beats;
+    int row_nonzeros [64];
+    logic [63:0] bitmap;
+    logic [63:0] column_bitmap;
+    position = case_a_base[index];
+    stop = position + case_a_beats[index];
+    column_position = case_b_base[index];
+    column_stop = column_position + case_b_beats[index];
+    columns = 0;
+    case_mapped[index] = 1'b0;
+    while (position < stop) begin
+
+      // Map the row header and tiles
+      header = position;
+      bitmap = a_memory[header][63:0];
+      a_kind[header] = KIND_HEADER;
+      a_header_of[header] = header;
+      a_columns[header] = int'(a_memory[header][95:80]);
+      a_columns_before[header] = columns;
+      a_lines_through[header] = 0;
+      a_entries_through[header] = 0;
+      lines = 0;
+      entries = 0;
+      position++;
+      for (int k = 0; k < 64; k++) begin
+        row_nonzeros[k] = 0;
+        if (!bitmap[k])
+          continue;
+        if (position >= stop || a_memory[position - 1][256])
+          return;
+        count = popcount256(a_memory[position][255:0]);
+        need = (count + 15) / 16;
+        if (lines + need > 256)
+          return;
+        if (count != 0) begin
+          lines += need;
+          entries++;
+          row_nonzeros[k] = count;
+        end
+        for (int n = position; n <= position + need && n < stop; n++) begin
+          a_kind[n] = (n == position) ? KIND_OCCUPANCY : KIND_VALUE;
+          a_header_of[n] = header;
+          a_lines_through[n] = lines;
+          a_entries_through[n] = entries;
+        end
+        position += 1 + need;
+      end
+      if (position > stop || !a_memory[position - 1][256] || (position - 1 > header && a_memory[header][256]))
+        return;
+
+      // Pair the columns of the row
+      for (int j = 0; j < a_columns[header]; j++) begin
+        if (column_position >= column_stop)
+          return;
+        column_header = column_position;
+        column_bitmap = b_memory[column_header][63:0];
+        b_kind[column_header] = KIND_HEADER;
+        b_header_of[column_header] = column_header;
+        b_column_number[column_header] = columns + j;
+        b_row_header[column_header] = header;
+        b_column_tiles[column_header] = 0;
+        beats = 0;
+        column_position++;
+        for (int k = 0; k < 64; k++) begin
+          if (!column_bitmap[k])
+            continue;
+          if (column_position >= column_stop || b_memory[column_position - 1][256])
+            return;
+          need = (popcount256(b_memory[column_position][255:0]) + 15) / 16;
+          for (int n = column_position; n <= column_position + need && n < column_stop; n++) begin
+            b_kind[n] = (n == column_position) ? KIND_OCCUPANCY : KIND_VALUE;
+            b_header_of[n] = column_header;
+          end
+          b_column_tiles[column_header]++;
+          if (bitmap[k])
+            beats += 2 * row_nonzeros[k];
+          column_position += 1 + need;
+        end
+        if (column_position > column_stop || !b_memory[column_position - 1][256] ||
+            (column_position - 1 > column_header && b_memory[column_header][256]))
+          return;
+        b_column_beats[column_header] = beats;
+      end
+      a_row_end[header] = (a_columns[header] > 0) ? column_position - 1 : -1;
+      columns += a_columns[header];
+    end
+    if (column_position != column_stop)
+      return;
+    case_mapped[index] = 1'b1;
+    case_columns[index] = columns;
+  endtask
+
   // Clocks
   task automatic drive_clk();
     longint edges;
@@ -377,16 +505,19 @@ module spgemm_tb;
     end
   endtask
 
-  // The ring clock runs at a random phase to the core clock.
+  // The ring clock runs at a random phase to the core clock, and a new period takes effect at a rising edge.
   task automatic drive_ring_clk();
-    longint edges;
-    edges = 0;
+    realtime next_edge;
+    real period;
     ring_clk = 1'b0;
-    #(ring_phase_ns);
+    next_edge = ring_phase_ns;
+    period = ring_period_ns;
     forever begin
+      #(next_edge - $realtime);
       ring_clk = ~ring_clk;
-      edges++;
-      #(ring_phase_ns + real'(edges) * RING_PERIOD_NS / 2.0 - $realtime);
+      if (ring_clk)
+        period = ring_period_ns;
+      next_edge += period / 2.0;
     end
   endtask
 
@@ -422,6 +553,7 @@ module spgemm_tb;
       if (core_low_edges == 4) begin
         core_reset_acted = 1'b1;
         core_resets++;
+        status_watch_end();
       end
     end else begin
       if (core_high_edges < 1_000_000)
@@ -448,10 +580,13 @@ module spgemm_tb;
   end
 
   // Ring reset monitor
+  // ring_out_first belongs to the node's logic, whose reset comes one edge after the one that clears
+  // ring_out_ready and ring_out_valid, so it is checked from the edge after.
   int ring_low_edges = 0;
   int ring_high_edges = 0;
   bit ring_previous_level = 1'b1;
   bit ring_reset_acted = 1'b0;
+  bit ring_logic_reset = 1'b0;
 
   always @(posedge ring_clk) begin : ring_reset_monitor
     bit quiet;
@@ -465,15 +600,18 @@ module spgemm_tb;
       ring_high_edges = 0;
       if (ring_low_edges == 4)
         ring_reset_acted = 1'b1;
+      if (ring_low_edges == 5)
+        ring_logic_reset = 1'b1;
     end else if (ring_high_edges < 1_000_000)
       ring_high_edges++;
     ring_previous_level = ring_rst_n;
     quiet = ring_low_edges >= 4 && (!ring_rst_n || (ring_high_edges <= 3 && !test_mode));
     if (quiet && (ring_out_valid !== 1'b0 || ring_out_ready !== 1'b0))
       fail("ring_out_valid or ring_out_ready is not low while the ring is in reset");
-    if (ring_reset_acted && (ring_rst_n || ring_low_edges >= 4) &&
-        $isunknown({ring_out_valid, ring_out_ready, ring_out_first}))
-      fail("a ring control output is unknown");
+    if (ring_reset_acted && (ring_rst_n || ring_low_edges >= 4) && $isunknown({ring_out_valid, ring_out_ready}))
+      fail("ring_out_valid or ring_out_ready is unknown");
+    if (ring_logic_reset && (ring_rst_n || ring_low_edges >= 5) && $isunknown(ring_out_first))
+      fail("ring_out_first is unknown");
   end
 
   // Stream sources (0 is A, 1 is B)
@@ -576,6 +714,7 @@ module spgemm_tb;
   int sink_mismatches = 0;
   longint sink_beats = 0;
   longint last_c_cycle = 0;
+  longint c_taken_cycle [C_DEPTH];
   bit c_stall_previous = 1'b0;
   logic [289:0] c_previous = '0;
 
@@ -617,10 +756,12 @@ module spgemm_tb;
     if (core_reset_acted && m_axis_c_tvalid === 1'b1 && m_axis_c_tready === 1'b1) begin
       sink_beats++;
       last_c_cycle = cycle;
-      if (sink_next >= sink_stop)
+      if (sink_next >= sink_stop) begin
         fail($sformatf("unexpected C beat, tuser %h", m_axis_c_tuser));
-      else
+      end else begin
         compare_c(seen, sink_next);
+        c_taken_cycle[sink_next] = cycle;
+      end
       sink_next++;
     end
 
@@ -710,6 +851,9 @@ module spgemm_tb;
   int ring_truncated = 0;
   bit ring_stall_previous = 1'b0;
   logic [8:0] ring_previous = '0;
+  realtime ring_rx_first_time = 0.0;
+  bit control_done_pending = 1'b0;
+  realtime control_done_first_time = 0.0;
 
   always @(posedge ring_clk) begin : ring_sink
     if (ring_stall_previous && ring_rst_n && ring_reset_acted) begin
@@ -731,6 +875,7 @@ module spgemm_tb;
         ring_rx_partial = '0;
         ring_rx_partial[7:0] = ring_out_data;
         ring_rx_length = 1;
+        ring_rx_first_time = $realtime;
       end else if (ring_rx_length == 0) begin
         fail("ring_out sent a byte outside a message");
       end else begin
@@ -740,25 +885,49 @@ module spgemm_tb;
       if (ring_rx_length == 6) begin
         ring_rx_queue.push_back(ring_rx_partial);
         ring_rx_length = 0;
+        if (control_done_pending && ring_rx_partial[15:0] == {CONTROL_ADDRESS, OP_WRITE_DONE, 6'd0}) begin
+          control_done_pending = 1'b0;
+          control_done_first_time = ring_rx_first_time;
+        end
       end
     end
     ring_in_ready <= !chance(RANDOM_RING_RX, ring_ready_drop_percent);
   end
 
-  // CONTROL writes as the node takes them
+  // Requests for this node as the node takes them
   // STREAM_EN = 0 has surely landed 12 ring_clk periods after the node took the last byte of the write. The node
-  // executes the write at the next edge and the core holds it within 10 periods of that, and one period is margin.
+  // executes a request at the next edge and the core holds a CONTROL write within 10 periods of that, and one period
+  // is margin.
   logic [47:0] snoop_message = '0;
   int snoop_length = 0;
   longint control_taken_cycle = -1;
   realtime control_taken_time = 0.0;
   bit stop_written = 1'b0;
   realtime stop_sure_time = 0.0;
+  bit execute_pending = 1'b0;
+  bit control_pending = 1'b0;
+  longint requests_executed = 0;
+  realtime request_executed_time = 0.0;
+  longint control_writes_executed = 0;
+  realtime control_executed_time = 0.0;
+  longint control_executed_cycle = -1;
 
   always @(posedge ring_clk) begin : control_snoop
+    if (execute_pending && ring_rst_n === 1'b1) begin
+      requests_executed++;
+      request_executed_time = $realtime;
+      if (control_pending) begin
+        control_writes_executed++;
+        control_executed_time = $realtime;
+        control_executed_cycle = cycle;
+      end
+    end
+    execute_pending = 1'b0;
+    control_pending = 1'b0;
     if (ring_rst_n !== 1'b1) begin
       snoop_length = 0;
       stop_written = 1'b0;
+      status_watch_end();
     end else if (ring_in_valid === 1'b1 && ring_out_ready === 1'b1) begin
       if (ring_in_first) begin
         snoop_message[7:0] = ring_in_data;
@@ -769,39 +938,94 @@ module spgemm_tb;
       end
       if (snoop_length == 6) begin
         snoop_length = 0;
+        execute_pending = snoop_message[7] == 1'b0 && snoop_message[5:0] == 6'd0;
         if (snoop_message[15:0] == {CONTROL_ADDRESS, OP_WRITE, 6'd0}) begin
           control_taken_cycle = cycle;
           control_taken_time = $realtime;
+          control_pending = 1'b1;
+          control_done_pending = 1'b1;
           if (snoop_message[16]) begin
             stop_written = 1'b0;
+            status_watch_end();
           end else if (!stop_written) begin
             stop_written = 1'b1;
-            stop_sure_time = $realtime + 12.0 * RING_PERIOD_NS;
+            stop_sure_time = $realtime + 12.0 * ring_period_ns;
           end
         end
       end
     end
   end
 
+  // STATUS as read over the ring
+  // B_CLOSED never comes without A_CLOSED, and while STREAM_EN = 0 is in force the bits only rise. Reads count for
+  // the second rule from 22 ring_clk periods after the first byte of the write done, because an earlier snapshot
+  // may still show the state from before the write.
+  logic [31:0] status_watched = '0;
+  bit status_watching = 1'b0;
+  longint status_reads = 0;
+
+  task automatic status_watch_end();
+    status_watching = 1'b0;
+    status_watched = '0;
+  endtask
+
+  task automatic status_check(input logic [31:0] value, input realtime executed);
+    status_reads++;
+    if (value !== 32'h0 && value !== 32'h1 && value !== 32'h3)
+      fail($sformatf("STATUS reads %h, B_CLOSED without A_CLOSED or a bit that reads 0", value));
+    if (!stop_written || control_done_pending || executed < control_done_first_time + 22.0 * ring_period_ns)
+      return;
+    if (status_watching && (value & status_watched) !== status_watched)
+      fail($sformatf("STATUS fell from %h to %h while STREAM_EN = 0 is in force", status_watched, value));
+    status_watching = 1'b1;
+    status_watched = value;
+  endtask
+
   // Stop monitor at the stream input ports
-  // From the surely-landed time until STREAM_EN = 1 is written (or the ring reset pin), an input between packets has
-  // tready low, so tready falls in the cycle after the edge that takes a tlast beat and no beat of a new packet is
-  // taken. The landing cycle, where a beat may still start a packet, lies before that window. Packets are followed
-  // by the accepted tlast beats, and a core reset leaves both inputs between packets.
+  // From the surely-landed time until STREAM_EN = 1 is written (or the ring reset pin), an input between packets
+  // may have tready high only while the other input needs one more of its packets. B needs one while the A rows
+  // whose headers were taken ask for more columns than B has begun, and A needs one while B has begun a column
+  // whose A row has not ended at the port. Both sums are a little wider than the engine's own view, which lags the
+  // ports. Packets follow the accepted tlast beats, the counts start at the restart marker, and a core reset leaves
+  // both inputs between packets.
   bit port_inside [2] = '{1'b0, 1'b0};
+  bit port_search [2] = '{1'b1, 1'b1};
+  bit port_counted [2] = '{1'b0, 1'b0};
   longint port_accepted [2] = '{0, 0};
   longint port_last_accept [2] = '{0, 0};
   realtime port_last_accept_time = 0.0;
+  longint columns_asked = 0;
+  longint columns_arrived = 0;
+  longint columns_begun = 0;
+  longint columns_ended = 0;
+  longint rows_begun = 0;
+  int row_columns = 0;
   bit ready_history [2][HISTORY];
+  bit valid_history [2][HISTORY];
+  bit between_history [2][HISTORY];
+  bit need_history [2][HISTORY];
+  longint accepted_total [2][HISTORY];
+  longint idle_total [2][HISTORY];
+  longint stall_total [HISTORY];
   realtime edge_history [HISTORY];
+  longint idle_count [2] = '{0, 0};
+  longint stall_count = 0;
   bit stop_in_force = 1'b0;
   longint stop_sure_cycle = 0;
   longint stop_watched = 0;
+  longint stop_extra_cycles = 0;
+
+  function automatic bit input_needed(input int stream);
+    return (stream == 0) ? columns_begun > columns_arrived : columns_asked > columns_begun;
+  endfunction
 
   always @(posedge clk) begin : stop_monitor
     bit ready;
+    bit valid;
     bit taken;
     bit stopped;
+    bit header;
+    logic [259:0] beat;
     string port;
     stopped = stop_written && $realtime >= stop_sure_time && core_reset_acted;
     if (stopped && !stop_in_force)
@@ -810,27 +1034,73 @@ module spgemm_tb;
     if (stopped)
       stop_watched++;
     edge_history[cycle % HISTORY] = $realtime;
+    if (m_axis_c_tvalid === 1'b1 && m_axis_c_tready === 1'b0)
+      stall_count++;
+    stall_total[cycle % HISTORY] = stall_count;
     for (int s = 0; s < 2; s++) begin
       port = (s == 0) ? "s_axis_a" : "s_axis_b";
       ready = ((s == 0) ? s_axis_a_tready : s_axis_b_tready) === 1'b1;
-      taken = ready && ((s == 0) ? s_axis_a_tvalid : s_axis_b_tvalid) === 1'b1;
+      valid = ((s == 0) ? s_axis_a_tvalid : s_axis_b_tvalid) === 1'b1;
+      taken = ready && valid;
+      beat = (s == 0) ? {2'b00, s_axis_a_tuser, s_axis_a_tlast, s_axis_a_tdata} :
+                        {2'b00, s_axis_b_tuser, s_axis_b_tlast, s_axis_b_tdata};
+      need_history[s][cycle % HISTORY] = input_needed(s);
       if (stopped && ready && !port_inside[s] && rst_n === 1'b1) begin
-        if (taken)
-          fail($sformatf("stop monitor: %s took a beat between packets with STREAM_EN = 0 in force (cycle %0d)", port,
-                         cycle));
+        if (input_needed(s))
+          stop_extra_cycles++;
+        else if (taken)
+          fail($sformatf("stop monitor: %s took a beat between packets with STREAM_EN = 0 in force and no need from the other input (cycle %0d)",
+                         port, cycle));
         else
-          fail($sformatf("stop monitor: %s_tready high between packets with STREAM_EN = 0 in force (cycle %0d)",
+          fail($sformatf("stop monitor: %s_tready high between packets with STREAM_EN = 0 in force and no need from the other input (cycle %0d)",
                          port, cycle));
       end
+      if (ready && !valid)
+        idle_count[s]++;
+
+      // Follow packets and columns from the restart marker
       if (taken) begin
-        port_inside[s] = ((s == 0) ? s_axis_a_tlast : s_axis_b_tlast) !== 1'b1;
+        header = port_search[s] ? beat[257] === 1'b1 : !port_inside[s];
+        if (header) begin
+          port_search[s] = 1'b0;
+          port_counted[s] = 1'b1;
+          if (s == 0) begin
+            rows_begun++;
+            row_columns = int'(beat[95:80]);
+            columns_asked += row_columns;
+          end else begin
+            columns_begun++;
+          end
+        end
+        if (beat[256] === 1'b1 && port_counted[s]) begin
+          port_counted[s] = 1'b0;
+          if (s == 0)
+            columns_arrived += row_columns;
+          else
+            columns_ended++;
+        end
+        port_inside[s] = beat[256] !== 1'b1;
         port_accepted[s]++;
         port_last_accept[s] = cycle;
         port_last_accept_time = $realtime;
       end
-      if (rst_n !== 1'b1)
+      if (rst_n !== 1'b1) begin
         port_inside[s] = 1'b0;
+        port_search[s] = 1'b1;
+        port_counted[s] = 1'b0;
+      end
       ready_history[s][cycle % HISTORY] = ready;
+      valid_history[s][cycle % HISTORY] = valid;
+      between_history[s][cycle % HISTORY] = !port_inside[s];
+      accepted_total[s][cycle % HISTORY] = port_accepted[s];
+      idle_total[s][cycle % HISTORY] = idle_count[s];
+    end
+    if (rst_n !== 1'b1) begin
+      rows_begun = 0;
+      columns_asked = 0;
+      columns_arrived = 0;
+      columns_begun = 0;
+      columns_ended = 0;
     end
   end
 
@@ -888,16 +1158,24 @@ module spgemm_tb;
       fail({what, ": ring sent ", show_message(message), ", expected ", show_message(expected)});
   endtask
 
+  // Read a register; the time at which the node executed the read is kept for STATUS.
+  realtime read_executed_time = 0.0;
+
   task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
     logic [47:0] message;
     bit ok;
+    longint executed;
+    executed = requests_executed;
     ring_push(ring_message(OP_READ, 6'd0, address, draw(RANDOM_TEST)));
     ring_pop(message, ok);
     value = message[47:16];
+    read_executed_time = (requests_executed == executed + 1) ? request_executed_time : 0.0;
     if (!ok)
       fail($sformatf("no reply to a read of register %h", address));
     else if (message[7:0] !== {OP_READ_DONE, 6'd0} || message[15:8] !== address)
       fail($sformatf("read of register %h answered with %s", address, show_message(message)));
+    else if (address == STATUS_ADDRESS)
+      status_check(value, read_executed_time);
   endtask
 
   task automatic ring_write(input logic [7:0] address, input logic [31:0] value);
@@ -913,10 +1191,10 @@ module spgemm_tb;
     ring_wait_sent();
     taken = $realtime;
     ring_expect(ring_message(OP_WRITE_DONE, 6'd0, CONTROL_ADDRESS, value), "write of CONTROL");
-    if ($realtime < taken + 10.0 * RING_PERIOD_NS)
-      #(taken + 10.0 * RING_PERIOD_NS - $realtime);
-    control_active_time = taken + 22.0 * RING_PERIOD_NS;
-    status_time = $realtime + 22.0 * RING_PERIOD_NS;
+    if ($realtime < taken + 10.0 * ring_period_ns)
+      #(taken + 10.0 * ring_period_ns - $realtime);
+    control_active_time = taken + 22.0 * ring_period_ns;
+    status_time = $realtime + 22.0 * ring_period_ns;
   endtask
 
   task automatic check_config_active(input logic [31:0] value);
@@ -967,6 +1245,12 @@ module spgemm_tb;
   real core_reset_ns;
   real ring_reset_ns;
 
+  task automatic set_reset_lengths();
+    core_reset_ns = (real'(CORE_RESET_CLK_CYCLES) * clk_period_ns > real'(CORE_RESET_RING_CYCLES) * ring_period_ns) ?
+        real'(CORE_RESET_CLK_CYCLES) * clk_period_ns : real'(CORE_RESET_RING_CYCLES) * ring_period_ns;
+    ring_reset_ns = real'(RING_RESET_RING_CYCLES) * ring_period_ns;
+  endtask
+
   task automatic core_reset_pulse();
     @(posedge clk);
     #(clk_period_ns * (0.2 + 0.6 * fraction(RANDOM_TEST)));
@@ -977,7 +1261,7 @@ module spgemm_tb;
 
   task automatic ring_reset_pulse();
     @(posedge ring_clk);
-    #(RING_PERIOD_NS * (0.2 + 0.6 * fraction(RANDOM_TEST)));
+    #(ring_period_ns * (0.2 + 0.6 * fraction(RANDOM_TEST)));
     ring_rst_n = 1'b0;
     #(ring_reset_ns);
     ring_rst_n = 1'b1;
@@ -1074,7 +1358,7 @@ module spgemm_tb;
 
   // Counters may lag the core by 12 ring_clk periods.
   task automatic check_totals(input logic [31:0] products, input int tiles, input int rows, input int malformed);
-    #(12.0 * RING_PERIOD_NS);
+    #(12.0 * ring_period_ns);
     check_register(PRODUCTS_ADDRESS, products, "PRODUCTS");
     check_register(C_TILES_ADDRESS, tiles, "C_TILES");
     check_register(A_ROWS_ADDRESS, rows, "A_ROWS");
@@ -1299,7 +1583,7 @@ module spgemm_tb;
   // taken.
   task automatic check_status(input logic [31:0] expected, input string what);
     realtime trusted;
-    trusted = port_last_accept_time + 12.0 * RING_PERIOD_NS + 2.0 * clk_period_ns;
+    trusted = port_last_accept_time + 12.0 * ring_period_ns + 2.0 * clk_period_ns;
     if (trusted < status_time)
       trusted = status_time;
     if ($realtime < trusted)
@@ -1307,29 +1591,31 @@ module spgemm_tb;
     check_register(STATUS_ADDRESS, expected, {"STATUS ", what});
   endtask
 
-  function automatic logic [31:0] closed_at_ports();
-    return {30'd0, !port_inside[1], !port_inside[0]};
-  endfunction
-
-  // After STREAM_EN = 0 each input ends its packet and closes, or stays inside a packet that the engine holds back
-  task automatic check_stream_stop(input int expected, input string what);
-    logic [31:0] closed;
+  // After STREAM_EN = 0, with the sources offering what the other input needs, both inputs close at a row
+  // boundary: between packets, and B has taken the columns of every A row accepted since the restart marker.
+  task automatic check_stream_stop(input string what);
     wait_streams_settled(300);
-    for (int s = 0; s < 2; s++)
-      if (port_inside[s])
-        for (longint c = cycle - 300; c < cycle; c++)
-          if (ready_history[s][c % HISTORY]) begin
-            fail($sformatf("%s: the %s input stopped inside a packet although it had room", what, input_name(s)));
-            break;
-          end
-    // The engine can hold back only an input whose packet waits for data of the other, stopped input
-    if (port_inside[0] && port_inside[1])
-      fail({what, ": both inputs stopped inside a packet"});
-    closed = closed_at_ports();
-    if (expected >= 0 && closed != expected)
-      fail($sformatf("%s: inputs closed as %b, expected %b", what, closed[1:0], expected[1:0]));
-    check_status(closed, what);
-    note($sformatf("%s: STATUS %0d, A %s, B %s", what, closed, input_state(0), input_state(1)));
+    if (port_inside[0] || port_inside[1])
+      fail($sformatf("%s: the %s input stopped inside a packet", what, port_inside[0] ? "A" : "B"));
+    if (columns_ended != columns_arrived || columns_begun != columns_ended)
+      fail($sformatf("%s: B took %0d columns (%0d begun) while the accepted A rows ask for %0d", what, columns_ended,
+                     columns_begun, columns_arrived));
+    check_status(32'h3, what);
+    note($sformatf("%s: STATUS 3 after %0d B columns for the A rows taken", what, columns_ended));
+  endtask
+
+  // An idle input that the other input needs has tready high in every other cycle
+  task automatic check_ready_alternate(input int stream, input string what);
+    longint first;
+    @(negedge clk);
+    first = cycle;
+    repeat (24)
+      @(negedge clk);
+    if (ready_kind(stream, first, cycle - 1) != 1)
+      fail($sformatf("%s: tready of the %s input is %s, not high in every other cycle", what, input_name(stream),
+                     kind_name(ready_kind(stream, first, cycle - 1))));
+    if (!input_needed(stream))
+      fail($sformatf("%s: the other input does not need a packet of the %s input", what, input_name(stream)));
   endtask
 
   // Ready pattern over a span of cycles: 2 when high in every cycle, 1 when high in every other cycle, 0 otherwise
@@ -1418,6 +1704,10 @@ module spgemm_tb;
   // The scenario's random streams restart from its own seed, and the draws that the ring phase and the power-up
   // take in a run of its own are taken here too, so the scenario offers the same traffic.
   task automatic restart_for_stop();
+    restart_after(stop_seed, "stop scenario");
+  endtask
+
+  task automatic restart_after(input int new_seed, input string what);
     int burn;
 
     // Quiet sources, an empty sink and an idle ring
@@ -1475,10 +1765,10 @@ module spgemm_tb;
 
     // Random streams of the scenario
     for (int n = 0; n < 8; n++)
-      random_state[n] = mix64(64'(stop_seed) * 64'd8 + 64'(n)) | 64'h1;
+      random_state[n] = mix64(64'(new_seed) * 64'd8 + 64'(n)) | 64'h1;
     for (int n = 0; n < 4; n++)
       burn = below(RANDOM_TEST, 2);
-    note($sformatf("both resets applied after the main test, stop scenario seed %0d", stop_seed));
+    note($sformatf("both resets applied after the main test, %s seed %0d", what, new_seed));
 
     // Registers back at their reset values
     check_register(CONTROL_ADDRESS, CONTROL_RESET, "CONTROL after both resets");
@@ -1554,8 +1844,8 @@ module spgemm_tb;
   endtask
 
   task automatic test_directed();
-    string names [12];
-    int index [12];
+    string names [13];
+    int index [13];
     logic [31:0] products;
     int tiles;
     int rows;
@@ -1565,7 +1855,7 @@ module spgemm_tb;
     rows = 0;
     malformed = 0;
     names = '{"restart", "dense", "empty", "fp_special", "revisit", "slot_reuse", "capacity", "malformed", "fp_align",
-              "fp_round_overflow", "b_ahead", "pointer_race"};
+              "fp_round_overflow", "b_ahead", "pointer_race", "capacity_marker"};
     foreach (names[n])
       load_case(names[n], index[n]);
     if (errors != 0)
@@ -1662,7 +1952,7 @@ module spgemm_tb;
       end else begin
         // Reset an idle ring during a stop
         write_control(32'h2);
-        check_stream_stop(-1, "stop before a ring reset");
+        check_stream_stop("stop before a ring reset");
         check_streams_held(200);
         note("ring reset during a stop");
       end
@@ -1732,7 +2022,7 @@ module spgemm_tb;
       write_message = ring_message(OP_WRITE, 6'd0, CONTROL_ADDRESS, value);
       ring_push(write_message);
       ring_wait_sent();
-      offset = RING_PERIOD_NS * (real'(step) + fraction(RANDOM_TEST)) / 2.0;
+      offset = ring_period_ns * (real'(step) + fraction(RANDOM_TEST)) / 2.0;
       #(offset);
       ring_truncation_allowed = 1'b1;
       both_resets_pulse();
@@ -1873,19 +2163,22 @@ module spgemm_tb;
     write_control(CONTROL_RESET);
     check_config_active(CONTROL_RESET);
 
-    // STREAM_EN off: B ends column 0 and both inputs then take no beat
+    // STREAM_EN off with A idle after row 0: B ends the columns of row 0 and both inputs then take no beat
     start_case(long_job);
+    source_hold[0] = packet_start(0, long_job, 1);
     while (source_next[1] - case_b_base[long_job] < 100)
       @(posedge clk);
     write_control(32'h2);
-    check_stream_stop(3, "stop with B inside column 0");
-    check_closed_after(1, packet_last(1, case_b_base[long_job]), "stop with B inside column 0");
+    check_stream_stop("stop with B inside column 0");
+    check_closed_after(1, packet_last(1, packet_start(1, long_job, a_memory[case_a_base[long_job]][95:80] - 1)),
+                       "stop with B inside column 0");
+    source_hold[0] = NO_HOLD;
     check_streams_held(400);
     check_config_active(32'h2);
     note($sformatf("streams stopped with STREAM_EN = 0 at B beat %0d", source_next[1] - case_b_base[long_job]));
     write_control(CONTROL_RESET);
     wait_case(long_job, 40000);
-    #(12.0 * RING_PERIOD_NS);
+    #(12.0 * ring_period_ns);
     check_register(PRODUCTS_ADDRESS, case_products[job] + case_products[long_job], "PRODUCTS");
 
     // Test mode: the reset pins reach the logic without synchronizers, and the engine still works
@@ -1915,7 +2208,7 @@ module spgemm_tb;
       value = (step % 2 == 0) ? 32'h2 : 32'h3;
       ring_push(ring_message(OP_WRITE, 6'd0, CONTROL_ADDRESS, value));
       ring_wait_sent();
-      offset = RING_PERIOD_NS * (real'(step) + fraction(RANDOM_TEST)) / 2.0;
+      offset = ring_period_ns * (real'(step) + fraction(RANDOM_TEST)) / 2.0;
       #(offset);
       core_reset_pulse();
       ring_expect(ring_message(OP_WRITE_DONE, 6'd0, CONTROL_ADDRESS, value), "write cut by a core reset");
@@ -1942,7 +2235,9 @@ module spgemm_tb;
   // Stop sweep
   // The test input holds back its tlast beat until a chosen offset from the write of STREAM_EN = 0 and sends the
   // next header right after it. The probe input waits between packets with its source idle and room in the engine,
-  // so its tready falls exactly in the cycle after landing, which shows the landing cycle at the port.
+  // so its tready falls exactly in the cycle after landing, which shows the landing cycle at the port. Neither input
+  // needs a packet of the other at the boundary, except when B takes the next header, which waits for the row that A
+  // holds back; A is then given that row.
   localparam int SWEEP_EARLY = 0;
   localparam int SWEEP_HEADER = 1;
   localparam int SWEEP_TLAST = 2;
@@ -1960,12 +2255,17 @@ module spgemm_tb;
     endcase
   endfunction
 
-  // Boundaries the sweep may use: the next packet is a row with J = 0, or a column of row 0
+  // Boundaries the sweep may use: the next packet is a row with J = 0, or the one column of the next row
   function automatic bit sweep_boundary(input int test, input int index, input int header);
     if (test == 0)
       return header < case_a_base[index] + case_a_beats[index] && a_memory[header][95:80] == 16'd0;
-    return header < case_b_base[index] + case_b_beats[index] &&
-           b_memory[header][79:64] < a_memory[case_a_base[index]][95:80];
+    return header < case_b_base[index] + case_b_beats[index] && case_mapped[index] &&
+           b_header_of[header] == header && a_columns[b_row_header[header]] == 1;
+  endfunction
+
+  // First A beat after the row of a column
+  function automatic int sweep_row_after(input int index, input int column_header);
+    return packet_last(0, b_row_header[column_header]) + 1;
   endfunction
 
   task automatic sweep_step(input int test, input int index, input int offset, output longint delay,
@@ -2001,8 +2301,8 @@ module spgemm_tb;
       @(negedge clk);
     source_hold[test] = NO_HOLD;
     ring_expect(ring_message(OP_WRITE_DONE, 6'd0, CONTROL_ADDRESS, 32'h2), "write of CONTROL");
-    control_active_time = control_taken_time + 22.0 * RING_PERIOD_NS;
-    status_time = $realtime + 22.0 * RING_PERIOD_NS;
+    control_active_time = control_taken_time + 22.0 * ring_period_ns;
+    status_time = $realtime + 22.0 * ring_period_ns;
     wait_stop_sure();
     wait_streams_settled(64);
 
@@ -2017,17 +2317,25 @@ module spgemm_tb;
       return;
     end
     delay = landing - written;
+
+    // A B header taken by the old value waits for the row that A holds back, so A is given that row
+    header_taken = source_next[test] > last_index + 1;
+    if (test == 1 && header_taken) begin
+      source_hold[probe] = sweep_row_after(index, last_index + 1);
+      wait_streams_settled(64);
+    end
     for (longint c = landing + 1; c < cycle - 1; c++)
-      if (ready_history[probe][c % HISTORY]) begin
-        fail($sformatf("%s: tready of the probe input high again in cycle %0d after landing", what, c));
+      if (ready_history[probe][c % HISTORY] && !need_history[probe][c % HISTORY]) begin
+        fail($sformatf("%s: tready of the probe input high again in cycle %0d after landing, not needed by the other input",
+                       what, c));
         break;
       end
 
     // The node executes the write one ring_clk edge after it takes the last byte, and the value lands two to ten
     // ring_clk periods later.
-    executed = control_taken_time + RING_PERIOD_NS;
+    executed = control_taken_time + ring_period_ns;
     landed = edge_history[(landing - 1) % HISTORY];
-    if (landed < executed + 2.0 * RING_PERIOD_NS - 0.001 || landed > executed + 10.0 * RING_PERIOD_NS + 0.001)
+    if (landed < executed + 2.0 * ring_period_ns - 0.001 || landed > executed + 10.0 * ring_period_ns + 0.001)
       fail($sformatf("%s: the value landed %.3f ns after the node executed the write", what, landed - executed));
     if (sweep_delay_least == 0 || delay < sweep_delay_least)
       sweep_delay_least = delay;
@@ -2044,7 +2352,6 @@ module spgemm_tb;
     if (tlast_cycle != offer_cycle)
       fail($sformatf("%s: tlast offered in cycle %0d with landing in cycle %0d was taken only in cycle %0d", what,
                      offer_cycle, landing, tlast_cycle));
-    header_taken = source_next[test] > last_index + 1;
     if (header_taken && tlast_cycle >= landing)
       fail($sformatf("%s: tlast taken in cycle %0d, landing in cycle %0d, and the next header was taken", what,
                      tlast_cycle, landing));
@@ -2083,43 +2390,53 @@ module spgemm_tb;
   endtask
 
   // Sweep one input until every position of tlast and header against the landing cycle has been seen
+  // Sweep one input until every position of tlast and header against the landing cycle has been seen, or the case
+  // has no boundary left; the kinds seen carry over to the next play of the case.
+  bit sweep_seen [4];
+  longint sweep_delay = -1;
+  int sweep_steps = 0;
+
+  function automatic bit sweep_done();
+    return sweep_seen[0] && sweep_seen[1] && sweep_seen[2] && sweep_seen[3];
+  endfunction
+
   task automatic sweep_phase(input int test, input int index);
-    bit seen [4];
     int offsets [4];
     longint delay;
     int kind;
     int target;
     int offset;
-    int steps;
     int skips;
     bit room;
     int probe;
     probe = 1 - test;
-    seen = '{default: 1'b0};
     offsets = '{-2, -1, 0, 2};
-    delay = -1;
-    steps = 0;
-    while (!(seen[0] && seen[1] && seen[2] && seen[3]) && steps < 12 &&
-           sweep_boundary(test, index, source_hold[test] + 1)) begin
+    while (!sweep_done() && sweep_steps < 12 && sweep_boundary(test, index, source_hold[test] + 1)) begin
       target = SWEEP_LATE;
       for (int k = 3; k >= 0; k--)
-        if (!seen[k])
+        if (!sweep_seen[k])
           target = k;
-      offset = (delay < 0) ? 60 : int'(delay) + offsets[target];
+      offset = (sweep_delay < 0) ? 60 : int'(sweep_delay) + offsets[target];
       sweep_step(test, index, offset, delay, kind);
-      seen[kind] = 1'b1;
-      steps++;
-      if (seen[0] && seen[1] && seen[2] && seen[3])
+      sweep_delay = delay;
+      sweep_seen[kind] = 1'b1;
+      sweep_steps++;
+      if (sweep_done() || !sweep_boundary(test, index, packet_last(test, source_next[test]) + 1))
         break;
 
       // Reopen with the test input held before its next tlast beat
       // The engine keeps the beat before a tlast beat when a row of values runs on into it, so such a packet is
       // passed over for the next one, where the input drains and has room.
+      // A B column needs its row, so A is given the row of the column on offer and stays idle after it.
       source_hold[test] = packet_last(test, source_next[test]);
+      if (test == 1)
+        source_hold[probe] = sweep_row_after(index, source_next[test]);
       write_control(CONTROL_RESET);
       skips = 0;
       wait_room(test, room);
       while (!room && skips < 4 && sweep_boundary(test, index, packet_last(test, source_hold[test] + 1) + 1)) begin
+        if (test == 1)
+          source_hold[probe] = sweep_row_after(index, source_hold[test] + 1);
         source_hold[test] = packet_last(test, source_hold[test] + 1);
         skips++;
         note($sformatf("stop sweep on %s: no room before a tlast beat, held before the next one", input_name(test)));
@@ -2128,52 +2445,77 @@ module spgemm_tb;
       wait_source_held(test, "stop sweep");
       wait_source_held(probe, "stop sweep");
     end
+  endtask
+
+  task automatic sweep_start();
+    sweep_seen = '{default: 1'b0};
+    sweep_delay = -1;
+    sweep_steps = 0;
+  endtask
+
+  task automatic sweep_finish(input int test);
     for (int k = 0; k < 4; k++)
-      if (!seen[k])
-        fail($sformatf("stop sweep on %s: no stop with the %s in %0d steps", input_name(test), sweep_name(k), steps));
+      if (!sweep_seen[k])
+        fail($sformatf("stop sweep on %s: no stop with the %s in %0d steps", input_name(test), sweep_name(k),
+                       sweep_steps));
     note($sformatf("stop sweep on %s done in %0d steps, the probe %s input closed at its boundary", input_name(test),
-                   steps, input_name(probe)));
+                   sweep_steps, input_name(1 - test)));
   endtask
 
   task automatic test_stop_boundary();
     int job;
+    int plays;
     load_case("stream_stop", job);
     if (errors != 0)
       return;
+    map_case(job);
     power_up();
     check_running();
 
-    // A boundaries, with B idle before column 0
+    // A boundaries among the rows with J = 0, with B idle before column 12 once it has taken the columns of row 0
     start_case(job);
     source_hold[0] = packet_last(0, packet_start(0, job, 1));
-    source_hold[1] = packet_start(1, job, 0);
+    source_hold[1] = packet_start(1, job, 12);
     wait_source_held(0, "stop sweep");
     wait_source_held(1, "stop sweep");
-    note("stop sweep on A, with B idle before column 0");
+    note("stop sweep on A, with B idle before column 12");
+    sweep_start();
     sweep_phase(0, job);
-
-    // B boundaries, with A idle between its rows once it has taken the row on offer
-    source_hold[0] = packet_last(0, source_next[0]) + 1;
-    source_hold[1] = packet_last(1, source_next[1]);
-    write_control(CONTROL_RESET);
-    wait_source_held(0, "stop sweep");
-    wait_source_held(1, "stop sweep");
-    note("stop sweep on B, with A idle between its rows");
-    sweep_phase(1, job);
-    note($sformatf("landing seen %0d to %0d cycles after the node took the write", sweep_delay_least,
-                   sweep_delay_most));
-
-    // Rest of the case
+    sweep_finish(0);
     source_hold = '{NO_HOLD, NO_HOLD};
     write_control(CONTROL_RESET);
     wait_case(job, 60000);
     note($sformatf("case %s: %0d C beats compared", case_name[job], case_c_beats[job]));
-    check_counters(job);
+
+    // B boundaries among columns 12 to 17, the one column of rows 13 to 18 each, with A idle after the row of the
+    // column on offer. A step whose header is taken uses two columns, so the sweep may take a further play.
+    sweep_start();
+    plays = 1;
+    while (!sweep_done() && plays < 4) begin
+      start_case(job);
+      source_hold[1] = packet_last(1, packet_start(1, job, 12));
+      source_hold[0] = sweep_row_after(job, packet_start(1, job, 12));
+      wait_source_held(0, "stop sweep");
+      wait_source_held(1, "stop sweep");
+      note("stop sweep on B, with A idle after the row of the column on offer");
+      sweep_phase(1, job);
+      source_hold = '{NO_HOLD, NO_HOLD};
+      write_control(CONTROL_RESET);
+      wait_case(job, 60000);
+      note($sformatf("case %s: %0d C beats compared", case_name[job], case_c_beats[job]));
+      plays++;
+    end
+    sweep_finish(1);
+    note($sformatf("landing seen %0d to %0d cycles after the node took the write", sweep_delay_least,
+                   sweep_delay_most));
+    check_totals(case_products[job] * plays, case_c_beats[job] / 32 * plays, case_a_rows[job] * plays, 0);
   endtask
 
   // Stop while the engine holds one input back with a full skid entry, and let the other input free it
+  // The waiting input then goes on up to waiting_last, the end of the columns of the rows that have arrived when it
+  // is B.
   task automatic skid_stop(input int held, input int waiting, input int waiting_header, input int held_header,
-                           input string what);
+                           input int waiting_last, input string what);
     stop_streams();
     for (longint c = control_taken_cycle; c <= stop_sure_cycle; c++)
       if (ready_history[held][c % HISTORY]) begin
@@ -2184,10 +2526,9 @@ module spgemm_tb;
     check_ready_kept(waiting, 1'b1, what);
 
     // The waiting input ends its packet, then the held input gets room and ends its own at full rate
-    source_hold[waiting] = packet_last(waiting, waiting_header) + 1;
-    wait_closed(waiting, what);
-    wait_closed(held, what);
-    check_closed_after(waiting, packet_last(waiting, waiting_header), what);
+    source_hold[waiting] = waiting_last + 1;
+    wait_streams_settled(300);
+    check_closed_after(waiting, waiting_last, what);
     check_closed_after(held, packet_last(held, held_header), what);
     if (taken_cycle(held, packet_last(held, held_header)) <= stop_sure_cycle)
       fail($sformatf("%s: the held input ended its packet before the stop was in force", what));
@@ -2211,7 +2552,8 @@ module spgemm_tb;
     wait_source_held(0, "B skid");
     wait_engine_holds(1, "B skid");
     note("B held with a full skid entry inside column 12, A inside row 13");
-    skid_stop(1, 0, packet_start(0, job, 13), packet_start(1, job, 12), "stop with the B skid entry full");
+    skid_stop(1, 0, packet_start(0, job, 13), packet_start(1, job, 12), packet_last(0, packet_start(0, job, 13)),
+              "stop with the B skid entry full");
 
     // A row 18 waits for a resident row to retire while B holds back column 13
     source_hold[0] = NO_HOLD;
@@ -2219,8 +2561,9 @@ module spgemm_tb;
     write_control(CONTROL_RESET);
     wait_source_held(1, "A skid");
     wait_engine_holds(0, "A skid");
-    note("A held with a full skid entry inside row 18, B inside column 13");
-    skid_stop(0, 1, packet_start(1, job, 13), packet_start(0, job, 18), "stop with the A skid entry full");
+    note("A held with a full skid entry inside row 18, B inside column 13, and rows 14 to 17 need their columns");
+    skid_stop(0, 1, packet_start(1, job, 13), packet_start(0, job, 18), packet_last(1, packet_start(1, job, 17)),
+              "stop with the A skid entry full");
 
     source_hold = '{NO_HOLD, NO_HOLD};
     write_control(CONTROL_RESET);
@@ -2296,15 +2639,19 @@ module spgemm_tb;
   endtask
 
   // Stop with one input inside a malformed packet and let it go: it closes right after the beat with tlast
-  task automatic malformed_stop(input int stream, input int header, input int last, input string what);
+  // The other input's source offers up to other_hold, which is where that input closes, because a malformed A row
+  // still asks for its columns.
+  task automatic malformed_stop(input int stream, input int header, input int last, input int other_hold,
+                                input string what);
     wait_source_reached(0, what);
     wait_source_reached(1, what);
     stop_streams();
     check_ready_kept(stream, 1'b0, what);
     source_hold[stream] = NO_HOLD;
+    source_hold[1 - stream] = other_hold;
     wait_streams_settled(64);
     check_closed_after(stream, last, what);
-    check_closed_after(1 - stream, source_hold[1 - stream] - 1, what);
+    check_closed_after(1 - stream, other_hold - 1, what);
     check_status(32'h3, what);
     note($sformatf("%s: %0d beats, %0d promised by the header, closed after the beat with tlast", what,
                    last - header + 1, packet_promised(stream, header)));
@@ -2315,13 +2662,14 @@ module spgemm_tb;
     int header;
     int last;
     int promised;
+    int next_header;
     load_case("malformed", job);
     if (errors != 0)
       return;
     power_up();
     check_running();
 
-    // A row 0 ends early, B waits at its first header
+    // A row 0 ends early, B waits at its first header and then takes the two columns of row 0
     start_case(job);
     header = packet_start(0, job, 0);
     last = packet_last(0, header);
@@ -2329,9 +2677,9 @@ module spgemm_tb;
       fail("case malformed: A row 0 does not end early");
     source_hold[0] = header + 2;
     source_hold[1] = packet_start(1, job, 0);
-    malformed_stop(0, header, last, "A tlast early");
+    malformed_stop(0, header, last, packet_start(1, job, 2), "A tlast early");
 
-    // A row 1 lacks tlast on its last beat
+    // A row 1 lacks tlast on its last beat, and B then takes column 2
     header = packet_start(0, job, 1);
     promised = packet_promised(0, header);
     last = packet_last(0, header);
@@ -2340,27 +2688,46 @@ module spgemm_tb;
     source_hold[0] = header + promised - 1;
     source_hold[1] = packet_start(1, job, 2);
     write_control(CONTROL_RESET);
-    malformed_stop(0, header, last, "A tlast missing");
+    malformed_stop(0, header, last, packet_start(1, job, 3), "A tlast missing");
 
-    // B column 3 ends early, A waits at row 3
+    // B column 3 ends early, A waits at row 3, and B goes on into column 4, which row 2 asks for, up to its source
     header = packet_start(1, job, 3);
     last = packet_last(1, header);
     if (last - header + 1 >= packet_promised(1, header))
       fail("case malformed: B column 3 does not end early");
+    next_header = packet_start(1, job, 4);
+    promised = packet_promised(1, next_header);
+    if (packet_last(1, next_header) - next_header + 1 <= promised)
+      fail("case malformed: B column 4 has its tlast");
     source_hold[0] = packet_start(0, job, 3);
     source_hold[1] = header + 2;
     write_control(CONTROL_RESET);
-    malformed_stop(1, header, last, "B tlast early");
+    wait_source_reached(0, "B tlast early");
+    wait_source_reached(1, "B tlast early");
+    stop_streams();
+    check_ready_kept(1, 1'b0, "B tlast early");
+    source_hold[1] = next_header + promised - 1;
+    wait_source_reached(1, "B tlast early");
+    wait_streams_settled(64);
+    if (taken_cycle(1, last) <= stop_sure_cycle || source_next[1] != source_hold[1] || !port_inside[1] ||
+        taken_cycle(1, next_header) <= taken_cycle(1, last))
+      fail($sformatf("B tlast early: B stopped before beat %0d, expected it inside column 4 before beat %0d",
+                     source_next[1], source_hold[1]));
+    check_closed_after(0, source_hold[0] - 1, "B tlast early");
 
-    // B column 4 lacks tlast on its last beat
-    header = packet_start(1, job, 4);
-    promised = packet_promised(1, header);
-    last = packet_last(1, header);
-    if (last - header + 1 <= promised)
-      fail("case malformed: B column 4 has its tlast");
-    source_hold[1] = header + promised - 1;
-    write_control(CONTROL_RESET);
-    malformed_stop(1, header, last, "B tlast missing");
+    // A closed for good once B had ended column 3 and the engine had taken its beats, before B went on
+    check_status(32'h1, "with B inside column 4 and its source idle");
+    note($sformatf("B tlast early: %0d beats, %0d promised by the header, then column 4 up to the source",
+                   last - header + 1, packet_promised(1, header)));
+
+    // B column 4 lacks tlast on its last beat: B takes it up to the beat with tlast, then column 5, and closes
+    source_hold[1] = packet_start(1, job, 6);
+    wait_streams_settled(64);
+    check_closed_after(1, source_hold[1] - 1, "B tlast missing");
+    check_closed_after(0, source_hold[0] - 1, "B tlast missing");
+    check_status(32'h3, "B tlast missing");
+    note($sformatf("B tlast missing: %0d beats, %0d promised by the header, then column 5, and both inputs closed",
+                   packet_last(1, next_header) - next_header + 1, promised));
 
     source_hold = '{NO_HOLD, NO_HOLD};
     write_control(CONTROL_RESET);
@@ -2395,8 +2762,8 @@ module spgemm_tb;
 
     // STREAM_EN = 1 lands before the boundary: A ends row 1 and goes on into row 2 as if no stop had been asked for
     write_control(CONTROL_RESET);
-    if ($realtime < control_taken_time + 12.0 * RING_PERIOD_NS)
-      #(control_taken_time + 12.0 * RING_PERIOD_NS - $realtime);
+    if ($realtime < control_taken_time + 12.0 * ring_period_ns)
+      #(control_taken_time + 12.0 * ring_period_ns - $realtime);
     last = packet_last(0, header[0]);
     source_hold[0] = last + 3;
     wait_source_held(0, "toggle");
@@ -2417,11 +2784,11 @@ module spgemm_tb;
     source_hold = '{NO_HOLD, NO_HOLD};
     wait_streams_settled(64);
     check_closed_after(0, packet_last(0, last + 1), "second stop");
-    check_closed_after(1, packet_last(1, header[1]), "second stop");
+    check_closed_after(1, packet_last(1, packet_start(1, job, 11)), "second stop");
     check_full_rate(0, last + 1, packet_last(0, last + 1), stop_sure_cycle, "A after the second STREAM_EN = 0");
     check_status(32'h3, "after the second stop");
     check_streams_held(200);
-    note("second stop: both inputs closed at the end of their packets");
+    note("second stop: A closed at the end of row 2, B after the last column of row 0");
 
     // STREAM_EN = 0 and 1 back to back while the case runs: whether or not the 0 lands, the case completes
     write_control(CONTROL_RESET);
@@ -2431,8 +2798,8 @@ module spgemm_tb;
     ring_push(ring_message(OP_WRITE, 6'd0, CONTROL_ADDRESS, CONTROL_RESET));
     ring_expect(ring_message(OP_WRITE_DONE, 6'd0, CONTROL_ADDRESS, 32'h2), "write of CONTROL = 2");
     ring_expect(ring_message(OP_WRITE_DONE, 6'd0, CONTROL_ADDRESS, CONTROL_RESET), "write of CONTROL = 3");
-    control_active_time = control_taken_time + 22.0 * RING_PERIOD_NS;
-    status_time = $realtime + 22.0 * RING_PERIOD_NS;
+    control_active_time = control_taken_time + 22.0 * ring_period_ns;
+    status_time = $realtime + 22.0 * ring_period_ns;
     check_config_active(CONTROL_RESET);
     check_status(32'h0, "after STREAM_EN = 0 and 1 back to back");
     note("STREAM_EN = 0 and 1 written back to back");
@@ -2441,17 +2808,29 @@ module spgemm_tb;
     check_counters(job);
   endtask
 
-  // One input stopped, the other inside a packet that waits for the stopped input's data
-  task automatic held_stop(input int held, input string what);
-    logic [31:0] closed;
+  // One input idle at a packet boundary, the other inside a packet that waits for the idle input's data
+  // The stop waits with STATUS 0, the idle input's tready high in every other cycle, and completes once the idle
+  // source offers its data up to offer_until. The idle input then closes after idle_last and the other after
+  // other_last.
+  task automatic held_stop(input int idle, input int offer_until, input int idle_last, input int other_last,
+                           input string what);
     stop_streams();
-    closed = (held == 0) ? 32'h2 : 32'h1;
-    check_status(closed, what);
+    check_status(32'h0, what);
+    check_ready_alternate(idle, what);
     check_streams_held(1500);
-    check_status(closed, {what, ", 1500 cycles later"});
-    if (!port_inside[held] || port_inside[1 - held])
-      fail($sformatf("%s: expected the %s input inside a packet and the other one closed", what, input_name(held)));
-    note($sformatf("%s: the stop does not complete, STATUS stays %0d", what, closed));
+    check_status(32'h0, {what, ", 1500 cycles later"});
+    if (port_inside[idle] || !port_inside[1 - idle])
+      fail($sformatf("%s: expected the %s input between packets and the other one inside a packet", what,
+                     input_name(idle)));
+    note($sformatf("%s: the stop waits for the %s source, STATUS stays 0", what, input_name(idle)));
+
+    // Offer the data, and the stop completes
+    source_hold[idle] = offer_until;
+    wait_streams_settled(300);
+    check_closed_after(idle, idle_last, what);
+    check_closed_after(1 - idle, other_last, what);
+    check_status(32'h3, {what, ", once the data came"});
+    note($sformatf("%s: the stop completed once the %s source offered its data", what, input_name(idle)));
   endtask
 
   task automatic test_stop_held();
@@ -2462,20 +2841,22 @@ module spgemm_tb;
     power_up();
     check_running();
 
-    // A closes before row 13, and B column 12 waits for that row
+    // A idle before row 13, and B column 12 waits for that row
     start_case(job);
     source_hold[0] = packet_start(0, job, 13);
+    source_hold[1] = packet_start(1, job, 13);
     wait_source_held(0, "held B");
     wait_engine_holds(1, "held B");
-    held_stop(1, "B column 12 waits for row 13");
+    held_stop(0, packet_start(0, job, 14), packet_last(0, packet_start(0, job, 13)),
+              packet_last(1, packet_start(1, job, 12)), "B column 12 waits for row 13");
 
-    // STREAM_EN = 1 completes column 12, then B closes before column 13 and A row 18 waits for a row to retire
+    // B idle before column 13, and A row 18 waits for a row to retire
     source_hold[0] = NO_HOLD;
-    source_hold[1] = packet_start(1, job, 13);
     write_control(CONTROL_RESET);
     wait_source_held(1, "held A");
     wait_engine_holds(0, "held A");
-    held_stop(0, "A row 18 waits for four resident rows");
+    held_stop(1, NO_HOLD, packet_last(1, packet_start(1, job, 17)), packet_last(0, packet_start(0, job, 18)),
+              "A row 18 waits for four resident rows");
 
     source_hold = '{NO_HOLD, NO_HOLD};
     write_control(CONTROL_RESET);
@@ -2519,7 +2900,7 @@ module spgemm_tb;
     power_up();
     check_running();
 
-    // Core reset while A is still inside row 1 and B has stopped
+    // Core reset while A is still inside row 1 and B idles before a column that row 0 needs
     start_case(job);
     source_hold[0] = packet_start(0, job, 1) + 2;
     source_hold[1] = packet_start(1, job, 1);
@@ -2527,7 +2908,8 @@ module spgemm_tb;
     wait_source_held(1, "core reset stop");
     stop_streams();
     check_ready_kept(0, 1'b1, "A inside row 1 after STREAM_EN = 0");
-    check_status(32'h2, "with A inside row 1 and B stopped");
+    check_ready_alternate(1, "B idle before column 1, which row 0 needs");
+    check_status(32'h0, "with A inside row 1 and B idle before a column that row 0 needs");
     note("core reset in the middle of a stop");
     core_reset_restart(job, 1'b0, released);
 
@@ -2568,7 +2950,7 @@ module spgemm_tb;
     longint sent;
     int edges;
     @(posedge ring_clk);
-    #(RING_PERIOD_NS * (0.2 + 0.6 * fraction(RANDOM_TEST)));
+    #(ring_period_ns * (0.2 + 0.6 * fraction(RANDOM_TEST)));
     ring_rst_n = 1'b0;
     #(ring_reset_ns);
     sent = ring_tx_accepted;
@@ -2600,7 +2982,7 @@ module spgemm_tb;
     power_up();
     check_running();
 
-    // A inside row 1, B stopped after column 0 with the header of column 1 on offer
+    // A inside row 1, B idle after column 0 although row 0 needs more columns
     start_case(job);
     source_hold[0] = packet_start(0, job, 1) + 2;
     source_hold[1] = packet_start(1, job, 1);
@@ -2608,9 +2990,8 @@ module spgemm_tb;
     wait_source_held(1, "ring reset stop");
     stop_streams();
     check_ready_kept(0, 1'b1, "A inside row 1 after STREAM_EN = 0");
-    check_status(32'h2, "with A inside row 1 and B stopped");
-    source_hold[1] = packet_start(1, job, 2);
-    check_streams_held(100);
+    check_ready_alternate(1, "B idle before column 1, which row 0 needs");
+    check_status(32'h0, "with A inside row 1 and B idle before a column that row 0 needs");
 
     // Ring reset, with reads of ID and STATUS from the first edge after it
     note("ring reset in the middle of a stop");
@@ -2619,11 +3000,12 @@ module spgemm_tb;
     released = cycle;
     ring_expect(ring_message(OP_READ_DONE, 6'd0, ID_ADDRESS, ID_VALUE), "read of ID right after a ring reset");
     ring_pop(message, ok);
-    if (!ok || message[15:0] != {STATUS_ADDRESS, OP_READ_DONE, 6'd0} || (message[47:16] != 0 && message[47:16] != 2))
+    if (!ok || message[15:0] != {STATUS_ADDRESS, OP_READ_DONE, 6'd0} || message[47:16] != 0)
       fail({"read of STATUS right after a ring reset: ", show_message(message)});
     note($sformatf("STATUS right after the ring reset reads %0d", message[47:16]));
 
     // CONTROL = 3 reaches the core again: the stop is abandoned and B takes column 1
+    source_hold[1] = packet_start(1, job, 2);
     while (port_accepted[1] == accepted && cycle - released < 400)
       @(negedge clk);
     if (port_accepted[1] == accepted)
@@ -2643,11 +3025,11 @@ module spgemm_tb;
     note("ring reset in the middle of a stop, then a write of STREAM_EN = 0");
     ring_reset_with(ring_message(OP_WRITE, 6'd0, CONTROL_ADDRESS, 32'h2), '0, 1);
     ring_expect(ring_message(OP_WRITE_DONE, 6'd0, CONTROL_ADDRESS, 32'h2), "write of CONTROL after a ring reset");
-    control_active_time = control_taken_time + 22.0 * RING_PERIOD_NS;
-    status_time = $realtime + 22.0 * RING_PERIOD_NS;
+    control_active_time = control_taken_time + 22.0 * ring_period_ns;
+    status_time = $realtime + 22.0 * ring_period_ns;
     wait_stop_sure();
     source_hold[0] = packet_last(0, packet_start(0, job, 1)) + 1;
-    source_hold[1] = packet_last(1, packet_start(1, job, 2)) + 1;
+    source_hold[1] = packet_last(1, packet_start(1, job, 11)) + 1;
     wait_streams_settled(64);
     check_closed_after(0, source_hold[0] - 1, "stop after a ring reset");
     check_closed_after(1, source_hold[1] - 1, "stop after a ring reset");
@@ -2661,6 +3043,618 @@ module spgemm_tb;
     wait_case(job, 60000);
     note($sformatf("case %s: %0d C beats compared", case_name[job], case_c_beats[job]));
     check_counters(job);
+  endtask
+
+  // Stops in ordinary traffic
+  // The sources keep offering their streams in order, with the gaps and C back-pressure of a profile drawn before
+  // each stop. Before most stops one source pauses at its next packet boundary until the latest landing has passed,
+  // so that its tready shows the landing cycle, and before some the other source holds its next header back until a
+  // random time around the landing.
+  localparam int POSITION_HEADER = 0;
+  localparam int POSITION_OCCUPANCY = 1;
+  localparam int POSITION_VALUES = 2;
+  localparam int POSITION_BETWEEN = 3;
+  localparam int WAIT_B_HEADER = 0;
+  localparam int WAIT_A_HEADER = 1;
+  localparam int WAIT_A_ROOM = 2;
+  localparam int WAIT_B_ROOM = 3;
+  localparam int COUNT_ACCEPTED = 0;
+  localparam int COUNT_IDLE = 1;
+  localparam int COUNT_STALL = 2;
+
+  int traffic_stops = 24;
+  int traffic_seed = 0;
+  string traffic_profile = "";
+  int stops_done = 0;
+  int stops_seen = 0;
+  int position_count [2][4];
+  int wait_count [4];
+  int lead_count [3];
+  int pressure_count [2];
+  int landing_histogram [int];
+  longint landing_least = -1;
+  longint landing_most = -1;
+  longint bound_used = 0;
+  longint bound_given = 1;
+  real landing_extra = 3.0;
+  real ring_least = 0.0;
+  real ring_most = 0.0;
+
+  function automatic string position_name(input int position);
+    case (position)
+      POSITION_HEADER: return "header";
+      POSITION_OCCUPANCY: return "occupancy";
+      POSITION_VALUES: return "values";
+      default: return "between packets";
+    endcase
+  endfunction
+
+  function automatic string wait_name(input int kind);
+    case (kind)
+      WAIT_B_HEADER: return "B header for its A row";
+      WAIT_A_HEADER: return "A header with four rows resident";
+      WAIT_A_ROOM: return "A beats for bitmap entries or lines";
+      default: return "B for dense B room and the C sink";
+    endcase
+  endfunction
+
+  // Counts over the cycles first to last from the port history
+  function automatic longint window_count(input int what, input int stream, input longint first, input longint last);
+    longint high;
+    longint low;
+    if (last < first)
+      return 0;
+    case (what)
+      COUNT_ACCEPTED: begin
+        high = accepted_total[stream][last % HISTORY];
+        low = accepted_total[stream][(first - 1) % HISTORY];
+      end
+      COUNT_IDLE: begin
+        high = idle_total[stream][last % HISTORY];
+        low = idle_total[stream][(first - 1) % HISTORY];
+      end
+      default: begin
+        high = stall_total[last % HISTORY];
+        low = stall_total[(first - 1) % HISTORY];
+      end
+    endcase
+    return high - low;
+  endfunction
+
+  // Cycle in which a moment falls: cycle c runs from the edge that ends cycle c - 1 to the edge that ends it
+  function automatic longint cycle_at(input realtime moment);
+    longint c;
+    c = cycle - 1;
+    while (c > cycle - HISTORY + 2 && edge_history[(c - 1) % HISTORY] >= moment)
+      c--;
+    return c;
+  endfunction
+
+  // Last beat of a case that an input took before a cycle, or the case base less one
+  function automatic int taken_before(input int stream, input int index, input longint at);
+    int base;
+    int last;
+    base = (stream == 0) ? case_a_base[index] : case_b_base[index];
+    last = source_next[stream] - 1;
+    while (last >= base && taken_cycle(stream, last) >= at)
+      last--;
+    return last;
+  endfunction
+
+  // Position of an input in a cycle: the beat that it takes in that cycle, else the last beat that it took, which
+  // leaves it between packets when that beat had tlast
+  function automatic int position_at(input int stream, input int index, input longint at);
+    int last;
+    logic [259:0] beat;
+    last = taken_before(stream, index, at + 1);
+    if (last < ((stream == 0) ? case_a_base[index] : case_b_base[index]))
+      return POSITION_BETWEEN;
+    beat = stream_beat(stream, last);
+    if (beat[256] && taken_cycle(stream, last) < at)
+      return POSITION_BETWEEN;
+    return (stream == 0) ? int'(a_kind[last]) : int'(b_kind[last]);
+  endfunction
+
+  // Bound of the Interface specification for a stop that lands in cycle landing and completes in cycle done
+  function automatic longint stop_bound(input int index, input longint landing, input longint done);
+    longint bound;
+    int header;
+    int tile_last;
+    bound = 256 + 4 * (window_count(COUNT_ACCEPTED, 0, landing, done - 1) +
+                       window_count(COUNT_ACCEPTED, 1, landing, done - 1)) +
+            window_count(COUNT_STALL, 0, landing, done - 1) + window_count(COUNT_IDLE, 0, landing, done - 1) +
+            window_count(COUNT_IDLE, 1, landing, done - 1);
+    header = case_b_base[index];
+    while (header < source_next[1] && b_taken_cycle[header] < done) begin
+      tile_last = case_c_base[index] + 32 * b_column_number[header] + 31;
+      if (tile_last >= sink_next || c_taken_cycle[tile_last] >= landing)
+        bound += b_column_beats[header] + 40 * b_column_tiles[header] + 48;
+      header = packet_last(1, header) + 1;
+    end
+    return bound;
+  endfunction
+
+  // Rows of a case before a given row that still lack the tlast of their last column before a cycle
+  function automatic void rows_resident(input int index, input int header, input int column_last, output int rows,
+                                        output int lines, output int entries);
+    int row;
+    rows = 0;
+    lines = 0;
+    entries = 0;
+    row = header;
+    while (row > case_a_base[index]) begin
+      row = a_header_of[row - 1];
+      if (a_columns[row] == 0)
+        continue;
+      if (a_row_end[row] <= column_last)
+        break;
+      rows++;
+      lines += a_lines_through[packet_last(0, row)];
+      entries += a_entries_through[packet_last(0, row)];
+    end
+  endfunction
+
+  // Next packet boundary of a source: the header that it has not offered yet
+  function automatic int next_boundary(input int stream);
+    if (source_valid[stream] === 1'b1 || !between_history[stream][(cycle - 1) % HISTORY])
+      return packet_last(stream, source_next[stream]) + 1;
+    return source_next[stream];
+  endfunction
+
+  // Wait cases as the ports show them at the start of a cycle
+  // Each holds for sure when it is found: B has begun a column whose A row has not ended, A is inside a row while
+  // four earlier rows lack the tlast of their last column, those rows and the tiles of the row so far need more
+  // than the lines or bitmap entries, or B is inside a column whose row has ended while the sink holds back C.
+  function automatic bit waits_at(input int index, input int kind, input longint at);
+    int a_last;
+    int b_last;
+    int rows;
+    int lines;
+    int entries;
+    bit a_inside;
+    bit b_header;
+    a_last = taken_before(0, index, at);
+    b_last = taken_before(1, index, at);
+    b_header = b_last >= case_b_base[index] && packet_last(0, b_row_header[b_header_of[b_last]]) > a_last;
+    if (kind == WAIT_B_HEADER)
+      return b_header;
+    if (kind == WAIT_B_ROOM)
+      return !b_header && b_last >= case_b_base[index] && !b_memory[b_last][256] &&
+             stall_total[(at - 1) % HISTORY] != stall_total[(at - 2) % HISTORY];
+    a_inside = a_last >= case_a_base[index] && !a_memory[a_last][256];
+    if (!a_inside || a_columns[a_header_of[a_last]] == 0)
+      return 1'b0;
+    rows_resident(index, a_header_of[a_last], b_last, rows, lines, entries);
+    if (kind == WAIT_A_HEADER)
+      return rows >= 4;
+    return lines + a_lines_through[a_last] > 256 || entries + a_entries_through[a_last] > 64;
+  endfunction
+
+  // Draw the traffic of the next stretch, and the wait case that the stop should meet
+  int traffic_target = -1;
+
+  task automatic draw_profile();
+    sink_stall_cycles = 0;
+    traffic_target = -1;
+    case (below(RANDOM_TEST, 8))
+      0: begin
+        traffic_profile = "full rate";
+        set_traffic(0, 0, 0);
+      end
+      1, 2: begin
+        traffic_profile = "B slow";
+        traffic_target = chance(RANDOM_TEST, 70) ? WAIT_A_HEADER : WAIT_A_ROOM;
+        set_traffic(below(RANDOM_TEST, 10), (traffic_target == WAIT_A_HEADER) ? 96 + below(RANDOM_TEST, 4) :
+                    50 + below(RANDOM_TEST, 40), below(RANDOM_TEST, 10));
+      end
+      3, 4: begin
+        traffic_profile = "A slow";
+        set_traffic(50 + below(RANDOM_TEST, 40), below(RANDOM_TEST, 10), below(RANDOM_TEST, 10));
+        traffic_target = WAIT_B_HEADER;
+      end
+      5, 6: begin
+        traffic_profile = "C held";
+        set_traffic(below(RANDOM_TEST, 20), below(RANDOM_TEST, 20), 20 + below(RANDOM_TEST, 30));
+        sink_stall_cycles = 100 + below(RANDOM_TEST, 250);
+        traffic_target = WAIT_B_ROOM;
+      end
+      default: begin
+        traffic_profile = "gaps";
+        set_traffic(10 + below(RANDOM_TEST, 40), 10 + below(RANDOM_TEST, 40), 5 + below(RANDOM_TEST, 20));
+      end
+    endcase
+    if (chance(RANDOM_TEST, 25))
+      traffic_target = -1;
+    if (ring_vary) begin
+      ring_period_ns = 7.0 + 6.0 * fraction(RANDOM_TEST);
+      set_reset_lengths();
+    end
+    if (ring_least == 0.0 || ring_period_ns < ring_least)
+      ring_least = ring_period_ns;
+    if (ring_period_ns > ring_most)
+      ring_most = ring_period_ns;
+  endtask
+
+  // One stop in the traffic of a case, its checks and the restart
+  task automatic traffic_stop(input int index);
+    int probe;
+    int aimed;
+    int aimed_header;
+    int draw_probe;
+    int position [2];
+    int a_last;
+    int b_last;
+    int run;
+    longint written;
+    longint started;
+    longint executed_cycle;
+    longint landing_first;
+    longint landing_last;
+    longint landing;
+    longint observed_least;
+    longint done_least;
+    longint closed_cycle;
+    longint port_done;
+    longint used;
+    longint bound;
+    longint best_used;
+    longint best_bound;
+    longint stall;
+    bit seen;
+    bit waits [4];
+    realtime executed;
+    realtime aim_time;
+    realtime probe_time;
+    realtime open_read;
+    realtime closed_read;
+    logic [31:0] value;
+    logic [31:0] previous;
+    int reads;
+    string trail;
+    string what;
+    stops_done++;
+    what = $sformatf("stop %0d", stops_done);
+
+    // Pause the probe at its next boundary, and hold the aimed input's next header
+    draw_probe = below(RANDOM_TEST, 10);
+    probe = (draw_probe < 4) ? 0 : ((draw_probe < 8) ? 1 : -1);
+    aimed = chance(RANDOM_TEST, 50) ? ((probe < 0) ? below(RANDOM_TEST, 2) : 1 - probe) : -1;
+    if (aimed >= 0 && source_next[aimed] >= source_stop[aimed])
+      aimed = -1;
+    @(negedge clk);
+    if (probe >= 0)
+      source_hold[probe] = next_boundary(probe);
+    if (aimed >= 0) begin
+      source_hold[aimed] = next_boundary(aimed);
+      aimed_header = source_hold[aimed];
+    end
+
+    // Write STREAM_EN = 0 and release the held sources around the landing
+    written = control_writes_executed;
+    ring_push(ring_message(OP_WRITE, 6'd0, CONTROL_ADDRESS, 32'h2));
+    started = cycle;
+    while (control_writes_executed == written && cycle - started < 4000)
+      @(negedge clk);
+    if (control_writes_executed == written) begin
+      fail({what, ": the node never executed the write of STREAM_EN = 0"});
+      return;
+    end
+    executed = control_executed_time;
+    executed_cycle = control_executed_cycle;
+    aim_time = executed + 2.0 * ring_period_ns + clk_period_ns * (landing_extra + real'(below(RANDOM_TEST, 6) - 4));
+    probe_time = executed + 10.0 * ring_period_ns + 8.0 * clk_period_ns;
+    fork
+      begin
+        while ((aimed >= 0 && source_hold[aimed] != NO_HOLD) || (probe >= 0 && source_hold[probe] != NO_HOLD)) begin
+          @(negedge clk);
+          if (aimed >= 0 && $realtime >= aim_time && source_hold[aimed] != NO_HOLD) begin
+            source_hold[aimed] = NO_HOLD;
+            source_gap_percent[aimed] = 0;
+          end
+          if (probe >= 0 && $realtime >= probe_time)
+            source_hold[probe] = NO_HOLD;
+        end
+      end
+      ring_expect(ring_message(OP_WRITE_DONE, 6'd0, CONTROL_ADDRESS, 32'h2), "write of CONTROL");
+    join
+
+    // Limit the gaps from the write done on, so that a stop that waits for the columns of a slow source stays short
+    for (int s = 0; s < 2; s++)
+      if (source_gap_percent[s] > 60)
+        source_gap_percent[s] = 60;
+
+    // Read STATUS from 22 ring_clk periods after the write done until it shows both inputs closed
+    if ($realtime < control_done_first_time + 22.0 * ring_period_ns)
+      #(control_done_first_time + 22.0 * ring_period_ns - $realtime);
+    trail = "";
+    open_read = 0.0;
+    value = '0;
+    reads = 0;
+    while (value !== 32'h3 && cycle - executed_cycle < 60000) begin
+      previous = value;
+      ring_read(STATUS_ADDRESS, value);
+      if (reads > 0 && value !== previous)
+        trail = {trail, $sformatf(" %0h x%0d", previous, reads)};
+      reads = (reads > 0 && value !== previous) ? 1 : reads + 1;
+      if (value !== 32'h3)
+        open_read = read_executed_time;
+    end
+    trail = {trail, $sformatf(" %0h x%0d", value, reads)};
+    if (value !== 32'h3) begin
+      fail($sformatf("%s: STATUS reads%s and never 3 (%s, A %s, B %s)", what, trail, traffic_profile,
+                     input_state(0), input_state(1)));
+      source_hold = '{NO_HOLD, NO_HOLD};
+      write_control(CONTROL_RESET);
+      return;
+    end
+    closed_read = read_executed_time;
+
+    // Keep the inputs closed a while with the sources offering
+    repeat (20 + below(RANDOM_TEST, 200))
+      @(negedge clk);
+    if (cycle - executed_cycle > HISTORY - 256) begin
+      fail($sformatf("%s: %0d cycles from the write to the end of the stop are more than the port history holds", what,
+                     cycle - executed_cycle));
+      source_hold = '{NO_HOLD, NO_HOLD};
+      write_control(CONTROL_RESET);
+      return;
+    end
+
+    // Check the inputs at the completion
+    if (port_inside[0] || port_inside[1])
+      fail($sformatf("%s: STATUS reads 3 with the %s input inside a packet", what, port_inside[0] ? "A" : "B"));
+    if (columns_ended != columns_arrived || columns_begun != columns_ended)
+      fail($sformatf("%s: B took %0d columns (%0d begun) while the accepted A rows ask for %0d", what,
+                     columns_ended, columns_begun, columns_arrived));
+
+    // Find the landing cycle, or narrow the window of the specification by what tready shows
+    landing_first = executed_cycle;
+    while (edge_history[(landing_first - 1) % HISTORY] < executed + 2.0 * ring_period_ns - 0.001)
+      landing_first++;
+    landing_last = landing_first;
+    while (edge_history[landing_last % HISTORY] <= executed + 10.0 * ring_period_ns + 0.001)
+      landing_last++;
+    observed_least = landing_first;
+    landing = -1;
+    for (longint c = executed_cycle + 1; c <= landing_last + 1 && landing < 0; c++)
+      for (int s = 0; s < 2; s++) begin
+        if (!ready_history[s][(c - 1) % HISTORY] || !ready_history[s][c % HISTORY] ||
+            !between_history[s][(c - 1) % HISTORY])
+          continue;
+        if (c > observed_least)
+          observed_least = c;
+        if (!valid_history[s][(c - 1) % HISTORY] && !valid_history[s][c % HISTORY] &&
+            !ready_history[s][(c + 1) % HISTORY] && landing < 0)
+          landing = c;
+      end
+    seen = landing >= 0;
+    if (seen) begin
+      stops_seen++;
+      landing_extra = (edge_history[(landing - 1) % HISTORY] - executed - 2.0 * ring_period_ns) / clk_period_ns;
+      if (landing < landing_first || landing > landing_last)
+        fail($sformatf("%s: the value landed %.3f ns after the node executed the write", what,
+                       edge_history[(landing - 1) % HISTORY] - executed));
+      landing_histogram[int'(landing - executed_cycle)]++;
+      if (landing_least < 0 || landing - executed_cycle < landing_least)
+        landing_least = landing - executed_cycle;
+      if (landing - executed_cycle > landing_most)
+        landing_most = landing - executed_cycle;
+      landing_first = landing;
+      landing_last = landing;
+    end else if (observed_least > landing_last) begin
+      fail($sformatf("%s: tready showed STREAM_EN = 1 in cycle %0d, after the latest landing %0d", what,
+                     observed_least, landing_last));
+    end else begin
+      landing_first = observed_least;
+    end
+
+    // Check tready between packets from the cycle after landing
+    for (longint c = landing_last + 1; c < stop_sure_cycle; c++)
+      for (int s = 0; s < 2; s++)
+        if (ready_history[s][c % HISTORY] && between_history[s][(c - 1) % HISTORY] && !need_history[s][c % HISTORY])
+          fail($sformatf("%s: %s_tready high between packets in cycle %0d after landing, not needed by the other input",
+                         what, (s == 0) ? "s_axis_a" : "s_axis_b", c - landing_last));
+
+    // Bound the completion by the last cycle with tready high and by the snapshots that showed the stop open
+    port_done = executed_cycle;
+    for (longint c = cycle - 1; c > executed_cycle; c--)
+      if (ready_history[0][c % HISTORY] || ready_history[1][c % HISTORY]) begin
+        port_done = c + 1;
+        break;
+      end
+    done_least = port_done;
+    if (open_read > 0.0 && cycle_at(open_read - 12.0 * ring_period_ns) + 1 > done_least)
+      done_least = cycle_at(open_read - 12.0 * ring_period_ns) + 1;
+    closed_cycle = cycle_at(closed_read);
+    for (int s = 0; s < 2; s++)
+      if (window_count(COUNT_ACCEPTED, s, closed_cycle, cycle - 1) != 0)
+        fail($sformatf("%s: the %s input took a beat after STATUS showed the stop complete", what, input_name(s)));
+
+    // Check the bound, which must hold for one of the landing cycles that the ports allow
+    best_used = -1;
+    best_bound = 1;
+    for (longint l = landing_first; l <= landing_last; l++) begin
+      used = done_least - l;
+      bound = stop_bound(index, l, done_least);
+      if (best_used < 0 || used * best_bound < best_used * bound) begin
+        best_used = used;
+        best_bound = bound;
+      end
+    end
+    if (best_used > best_bound)
+      fail($sformatf("%s: the stop took at least %0d cycles from the landing, the bound is %0d", what, best_used,
+                     best_bound));
+    if (best_used * bound_given > bound_used * best_bound) begin
+      bound_used = best_used;
+      bound_given = best_bound;
+    end
+
+    // Count positions and wait cases at the landing, or at the latest landing allowed
+    landing = landing_last;
+    a_last = taken_before(0, index, landing);
+    b_last = taken_before(1, index, landing);
+    for (int s = 0; s < 2; s++) begin
+      position[s] = position_at(s, index, landing);
+      position_count[s][position[s]]++;
+    end
+    waits = '{default: 1'b0};
+    for (int k = WAIT_B_HEADER; k <= WAIT_A_ROOM; k++)
+      waits[k] = waits_at(index, k, landing);
+    stall = window_count(COUNT_STALL, 0, landing, done_least - 1);
+    if (position[1] != POSITION_BETWEEN && !waits[WAIT_B_HEADER] && stall > 0) begin
+      run = 0;
+      for (longint c = landing; c < done_least && run < 16; c++)
+        if (valid_history[1][c % HISTORY] && !ready_history[1][c % HISTORY] && !between_history[1][c % HISTORY])
+          run++;
+        else
+          run = 0;
+      waits[WAIT_B_ROOM] = run >= 16;
+    end
+    for (int k = 0; k < 4; k++)
+      wait_count[k] += waits[k];
+    if (waits[WAIT_B_HEADER])
+      lead_count[1]++;
+    else if (a_last >= case_a_base[index] && a_columns_before[a_header_of[a_last]] +
+             ((position[0] == POSITION_BETWEEN) ? a_columns[a_header_of[a_last]] : 0) >
+             ((b_last >= case_b_base[index]) ? b_column_number[b_header_of[b_last]] + 1 : 0))
+      lead_count[0]++;
+    else
+      lead_count[2]++;
+    pressure_count[stall > 0]++;
+    note($sformatf("%s (%s%s%s, ring_clk %.2f ns): landing %s, A at %s, B at %s,%s%s%s%s STATUS%s, %0d of %0d cycles",
+                   what, traffic_profile, (probe < 0) ? "" : {", ", input_name(probe), " paused"},
+                   (aimed < 0) ? "" : (source_next[aimed] <= aimed_header) ? {", ", input_name(aimed), " header held"} :
+                   $sformatf(", %s header taken %0d cycles from the landing", input_name(aimed),
+                             taken_cycle(aimed, aimed_header) - landing), ring_period_ns,
+                   seen ? $sformatf("%0d cycles after the write", landing - executed_cycle) :
+                          $sformatf("in cycles %0d to %0d after the write", landing_first - executed_cycle,
+                                    landing_last - executed_cycle),
+                   position_name(position[0]), position_name(position[1]),
+                   waits[WAIT_B_HEADER] ? " B header waits," : "", waits[WAIT_A_HEADER] ? " A header waits," : "",
+                   waits[WAIT_A_ROOM] ? " A waits for room," : "", waits[WAIT_B_ROOM] ? " B waits for room," : "",
+                   trail, best_used, best_bound));
+
+    // Restart, with no beat taken before STREAM_EN = 1 can land
+    ring_read(STATUS_ADDRESS, value);
+    if (value !== 32'h3)
+      fail($sformatf("%s: STATUS reads %h before the restart", what, value));
+    source_hold = '{NO_HOLD, NO_HOLD};
+    write_control(CONTROL_RESET);
+    for (int s = 0; s < 2; s++)
+      if (window_count(COUNT_ACCEPTED, s, closed_cycle, cycle_at(control_executed_time + 2.0 * ring_period_ns)) != 0)
+        fail($sformatf("%s: the %s input took a beat before STREAM_EN = 1 could have landed", what,
+                       input_name(s)));
+    started = cycle;
+    while (port_accepted[0] + port_accepted[1] == accepted_total[0][(closed_cycle) % HISTORY] +
+           accepted_total[1][(closed_cycle) % HISTORY] &&
+           (source_next[0] < source_stop[0] || source_next[1] < source_stop[1]) && cycle - started < 2000)
+      @(negedge clk);
+    if (cycle - started >= 2000)
+      fail({what, ": no beat was taken within 2000 cycles of STREAM_EN = 1"});
+  endtask
+
+  // Play cases with stops in their traffic
+  // Most stops fall in cases of short packets, which are played more than once. key_distance takes two, because a
+  // stop there waits for columns of several hundred beats. Stops that a case cannot take, because its traffic ends
+  // first, go to the next case but key_distance.
+  localparam int PLAYS = 8;
+
+  task automatic test_stop_traffic();
+    string pool [6];
+    string names [PLAYS];
+    int index [PLAYS];
+    int planned [PLAYS];
+    int length [PLAYS];
+    int share [PLAYS];
+    int stretch;
+    int made;
+    int waited;
+    int limit;
+    int total;
+    logic [31:0] products;
+    int tiles;
+    int rows;
+    string line;
+    pool = '{"slot_reuse", "revisit", "dense", "empty", "fp_align", "fp_special"};
+    names = '{"stream_stop", "pointer_race", "stream_stop", pool[below(RANDOM_TEST, 6)], "stream_stop", "pointer_race",
+              "stream_stop", "key_distance"};
+    share = '{3, 3, 3, 3, 3, 3, 4, 2};
+    for (int n = 0; n < PLAYS; n++)
+      load_case(names[n], index[n]);
+    total = 0;
+    for (int n = 0; n < PLAYS; n++) begin
+      if (index[n] < 0)
+        return;
+      map_case(index[n]);
+      if (!case_mapped[index[n]] || case_errors[index[n]] != 0) begin
+        fail({"case ", names[n], " is not a well-formed case for the stops in traffic"});
+        return;
+      end
+      length[n] = case_a_beats[index[n]] + case_b_beats[index[n]] + int'(case_products[index[n]] / 8);
+      planned[n] = (traffic_stops * share[n] + 12) / 24;
+      total += planned[n];
+    end
+    planned[PLAYS - 1] += traffic_stops - total;
+    restart_after(traffic_seed, "stops in traffic");
+    check_running();
+    products = 0;
+    tiles = 0;
+    rows = 0;
+
+    // Play each case with its share of the stops
+    for (int n = 0; n < PLAYS; n++) begin
+      note($sformatf("case %s starts with %0d stops in its traffic", names[n], planned[n]));
+      start_case(index[n]);
+      stretch = length[n] / (3 * planned[n] + 1) + 1;
+      made = 0;
+      while (made < planned[n]) begin
+        draw_profile();
+        waited = 0;
+        limit = (traffic_target < 0) ? below(RANDOM_TEST, stretch) : 1500;
+        while (waited < limit && sink_next < sink_stop &&
+               (traffic_target < 0 || !waits_at(index[n], traffic_target, cycle))) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (sink_next >= sink_stop)
+          break;
+        traffic_stop(index[n]);
+        made++;
+      end
+      if (n < PLAYS - 2)
+        planned[n + 1] += planned[n] - made;
+      set_traffic(0, 0, 0);
+      sink_stall_cycles = 0;
+      wait_case(index[n], 40 * case_b_beats[index[n]] + int'(case_products[index[n]] / 2) +
+                20 * case_c_beats[index[n]] + 4000);
+      note($sformatf("case %s: %0d C beats compared", names[n], case_c_beats[index[n]]));
+      products += case_products[index[n]];
+      tiles += case_c_beats[index[n]] / 32;
+      rows += case_a_rows[index[n]];
+    end
+    check_totals(products, tiles, rows, 0);
+
+    // Print the summary
+    line = $sformatf("spgemm_tb: stops %0d, landing seen in %0d", stops_done, stops_seen);
+    for (int s = 0; s < 2; s++) begin
+      line = {line, $sformatf(", %s at", input_name(s))};
+      for (int p = 0; p < 4; p++)
+        line = {line, $sformatf(" %s %0d", position_name(p), position_count[s][p])};
+    end
+    line = {line, ", wait cases"};
+    for (int k = 0; k < 4; k++)
+      line = {line, $sformatf(" %s %0d,", wait_name(k), wait_count[k])};
+    line = {line, $sformatf(" A ahead %0d, B ahead %0d, level %0d, with C back-pressure %0d, without %0d",
+                            lead_count[0], lead_count[1], lead_count[2], pressure_count[1], pressure_count[0])};
+    line = {line, $sformatf(", max T used/bound %0d/%0d", bound_used, bound_given)};
+    $display("%s", line);
+    line = $sformatf("spgemm_tb: landing %0d to %0d clk cycles after the executed write, ring_clk %.2f to %.2f ns, histogram",
+                     landing_least, landing_most, ring_least, ring_most);
+    foreach (landing_histogram[d])
+      line = {line, $sformatf(" %0d:%0d", d, landing_histogram[d])};
+    $display("%s", line);
+    if (2 * stops_done < traffic_stops)
+      fail($sformatf("only %0d of %0d stops in traffic were made", stops_done, traffic_stops));
   endtask
 
   // Watchdog
@@ -2727,6 +3721,16 @@ module spgemm_tb;
         note($sformatf("stop scenario: %0d errors", errors - main_errors));
       end
     end
+
+    // Make the stops in ordinary traffic, from both resets whatever came before
+    if (traffic_stops > 0) begin
+      repeat (20)
+        @(posedge clk);
+      main_errors = errors;
+      test_name = "stop_traffic";
+      test_stop_traffic();
+      note($sformatf("stops in traffic: %0d errors", errors - main_errors));
+    end
     repeat (20)
       @(posedge clk);
     if (rbus_checks == 0)
@@ -2756,19 +3760,26 @@ module spgemm_tb;
     void'($value$plusargs("stop=%s", stop_option));
     stop_seed = seed + 10;
     void'($value$plusargs("stop_seed=%d", stop_seed));
+    traffic_seed = seed + 20;
+    void'($value$plusargs("traffic_seed=%d", traffic_seed));
+    void'($value$plusargs("stops=%d", traffic_stops));
     backpressure = $test$plusargs("backpressure");
     if ($value$plusargs("period_ns=%f", clk_period_ns) == 0 || clk_period_ns <= 0.0)
       clk_period_ns = 1.111;
+    if ($value$plusargs("ring_ns=%f", ring_period_ns) == 0 || ring_period_ns <= 0.0)
+      ring_period_ns = 10.0;
+    ring_vary = $test$plusargs("ring_vary");
     for (int n = 0; n < 8; n++)
       random_state[n] = mix64(64'(seed) * 64'd8 + 64'(n)) | 64'h1;
-    ring_phase_ns = RING_PERIOD_NS * fraction(RANDOM_TEST);
-    core_reset_ns = (real'(CORE_RESET_CLK_CYCLES) * clk_period_ns > real'(CORE_RESET_RING_CYCLES) * RING_PERIOD_NS) ?
-        real'(CORE_RESET_CLK_CYCLES) * clk_period_ns : real'(CORE_RESET_RING_CYCLES) * RING_PERIOD_NS;
-    ring_reset_ns = real'(RING_RESET_RING_CYCLES) * RING_PERIOD_NS;
-    $display("spgemm_tb: test %s, seed %0d, clk %.3f ns, ring_clk %.1f ns at phase %.3f ns", test_name, seed,
-             clk_period_ns, RING_PERIOD_NS, ring_phase_ns);
+    ring_phase_ns = ring_period_ns * fraction(RANDOM_TEST);
+    set_reset_lengths();
+    $display("spgemm_tb: test %s, seed %0d, clk %.3f ns, ring_clk %.3f ns at phase %.3f ns%s", test_name, seed,
+             clk_period_ns, ring_period_ns, ring_phase_ns,
+             ring_vary ? ", ring_clk period drawn before each stop in traffic" : "");
     if (stop_option != "")
       $display("spgemm_tb: stop scenario %s follows, seed %0d", stop_option, stop_seed);
+    if (traffic_stops > 0)
+      $display("spgemm_tb: %0d stops in traffic follow, seed %0d", traffic_stops, traffic_seed);
     fork
       drive_clk();
       drive_ring_clk();

@@ -10,7 +10,8 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 TOP := spgemm_engine
-CONFIG := signoff/$(TOP).toml
+CONFIG := signoff/$(TOP)_1ghz.toml
+CONFIG_NAME := $(basename $(notdir $(CONFIG)))
 PACKAGE := rtl/spgemm_pkg.sv
 RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := $(sort $(wildcard macros/*.sv))
@@ -174,7 +175,7 @@ hold-report: $(FINAL_DEF)
 
 # Power by group and cells by class
 # POWER_RUN_DIR is a sign-off output folder whose power check has run, and BREAKDOWN_DEF the DEF it judged.
-POWER_RUN_DIR ?= build/signoff/$(TOP)
+POWER_RUN_DIR ?= build/signoff/$(CONFIG_NAME)
 BREAKDOWN_DEF ?= $(FINAL_DEF)
 BREAKDOWN_NAME ?= $(notdir $(POWER_RUN_DIR))
 power-breakdown:
@@ -182,11 +183,26 @@ power-breakdown:
 	POWER_DIR=$(POWER_RUN_DIR) BREAKDOWN_DEF=$(BREAKDOWN_DEF) BREAKDOWN_OUT=build/breakdown/$(BREAKDOWN_NAME).tsv \
 		$(PNR_RUN) scripts/power_breakdown.tcl > build/breakdown/$(BREAKDOWN_NAME).log 2>&1 || \
 		(tail -20 build/breakdown/$(BREAKDOWN_NAME).log; exit 1)
-	python3 scripts/power_breakdown.py build/breakdown/$(BREAKDOWN_NAME).tsv --limits signoff/$(TOP).limits.toml \
+	python3 scripts/power_breakdown.py build/breakdown/$(BREAKDOWN_NAME).tsv --limits signoff/$(CONFIG_NAME).limits.toml \
 		--run $(BREAKDOWN_NAME) | tee build/breakdown/$(BREAKDOWN_NAME).rpt
 
+# Timing budget of a stage at the slow corner
+# BUDGET_DB names a saved stage, or BUDGET_DEF and BUDGET_SPEF a routed layout. BUDGET_SLACK_MAX also reports paths
+# that meet by less than that many ps.
+BUDGET_NAME ?= place
+BUDGET_DB ?= $(if $(BUDGET_DEF),,$(PLACE_DB))
+BUDGET_SLACK_MAX ?= 0
+.PHONY: timing-budget
+timing-budget:
+	mkdir -p build/budget
+	BUDGET_NAME=$(BUDGET_NAME) BUDGET_SLACK_MAX=$(BUDGET_SLACK_MAX) $(if $(BUDGET_DB),BUDGET_DB=$(BUDGET_DB)) \
+		$(if $(BUDGET_DEF),BUDGET_DEF=$(BUDGET_DEF)) $(if $(BUDGET_SPEF),BUDGET_SPEF=$(BUDGET_SPEF)) \
+		$(PNR_RUN) scripts/timing_budget.tcl > build/budget/$(BUDGET_NAME).log 2>&1 || (tail -20 build/budget/$(BUDGET_NAME).log; exit 1)
+	python3 scripts/timing_budget.py --endpoints build/budget/$(BUDGET_NAME)/endpoints.rpt \
+		--paths build/budget/$(BUDGET_NAME)/failing.rpt --name $(BUDGET_NAME) | tee build/budget/$(BUDGET_NAME)/budget.rpt
+
 # Drop map of a sign-off IR run
-IR_DIR ?= build/signoff/$(TOP)/ir
+IR_DIR ?= build/signoff/$(CONFIG_NAME)/ir
 ir-map:
 	python3 scripts/ir_map.py --def $(FINAL_DEF) --voltage $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv \
 		--out doc/images/ir_drop.png

@@ -1,7 +1,7 @@
 # Functional mode constraints
 
 # Clocks
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -86,7 +86,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Configuration and counter snapshots cross between clk and ring_clk by request and acknowledge handshakes whose data
 # stays stable until the synchronized request is seen. Bound each crossing to one core clock period so that the data
 # settles before the request has passed two synchronizer flops, and drop hold across the crossing.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

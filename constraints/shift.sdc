@@ -85,7 +85,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The configuration and snapshot handshakes between clk and ring_clk stay in the netlist in this mode. Keep the
 # functional bound of one core clock period on each crossing, and drop hold across it.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,4 +1,4 @@
-include = "signoff/spgemm_engine.limits.toml"
+include = "signoff/spgemm_engine_1ghz.limits.toml"
 design = "design.json"
 
 [files]
@@ -72,10 +72,25 @@ scheme = "qualified"
 from = ["u_ring_node.u_config_crossing.ring_data_q", "u_ring_node.u_config_crossing.ring_answer_q"]
 reason = "configuration word and its answer bit, held while the request is up and taken on the synchronized request"
 
-# Release 1.2 goals: 5% below release 1.1's power on the workload, and no more cell area with the spare cells
+# Release 1.4 goals
+# Setup keeps 3% of the period at SS and hold 5 ps at FF in both modes. Power on the workload may rise with the
+# clock from release 1.3's 58.25 mW at 900 MHz (64.7 mW from the frequency alone) to 70 mW, and the cell area,
+# spare cells included, stays within release 1.2's bound.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
 [[goal]]
 figure = "power_mw"
-max = 102.9
+max = 70
 
 [[goal]]
 figure = "cell_area_um2"

@@ -113,8 +113,11 @@ proc m6_nets_in {box_x0 box_y0 box_x1 box_y1} {
 # Bring the clock trunks back up to M6 and M7
 # Where M6 is full above a tree buffer, mostly under the reduction-bus wires, the router reaches its pin along M4.
 # Each detour is taken up with every net on M6 above its nearest pin and above the detour itself, other trunks
-# included, since one detour ran under another trunk that held the same M6 track. They are routed again with M6
-# as the lowest layer, so the trunk comes down onto the pin first. Returns the detours left.
+# included, since one detour ran under another trunk that held the same M6 track. The trunks are routed again
+# first, with M6 as the lowest layer, while the other nets taken up are marked special so that the router passes
+# them by. Those nets then get the whole layer range back. Routed on M6 and M7 alone, as in the first version of
+# this pass, they took M6 elsewhere, and the detours at 1 GHz grew from 2 to 31 in five rounds. Returns the
+# detours left.
 proc clear_trunk_detours {trunk_nets rounds drc_report stage} {
   set clear_reach 600
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -147,7 +150,22 @@ proc clear_trunk_detours {trunk_nets rounds drc_report stage} {
         }
       }
     }
+
+    # Route the trunks, then the nets that made way for them
+    set held {}
+    foreach ripped $cleared {
+      if {[lsearch -exact $trunk_nets $ripped] < 0} {
+        $ripped setSpecial
+        lappend held $ripped
+      }
+    }
     detailed_route -output_drc $drc_report -bottom_routing_layer M6 -top_routing_layer M7 -verbose 1
+    foreach ripped $held {
+      $ripped clearSpecial
+    }
+    if {[llength $held]} {
+      detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    }
     puts "$stage: round $round, [llength $detours] trunk wires below M6, [llength $cleared] nets routed again"
   }
   set left [llength [trunk_detours $trunk_nets]]

@@ -30,12 +30,13 @@ done
 # Every register starts at 0, as in the sign-off's two-state run. From an unknown start the release 1.2 bench
 # fails at about 34 ns, because its ring reset monitor reads ring_out_first one edge before the reset reaches it
 # (Design review, R12-10).
-echo "macro_gate: simulating the workload on $rtl_dir"
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+echo "macro_gate: simulating the workload on $rtl_dir at $period ns"
 start=$SECONDS
 status=0
 poppy sim -nospecify --x-initial 0 --top macro_gate_tb --seed 1 --threads "$threads" --build-threads "$threads" \
   "$kit_cells" "$kit_simple" macros/*.sv $(cat "$out/files.f") $benches \
-  +test=workload +period_ns=1.111 > "$out/sim.log" 2>&1 || status=$?
+  +test=workload +period_ns="$period" > "$out/sim.log" 2>&1 || status=$?
 grep -E "^macro_gate_tb:|^MACRO GATE|^BENCH|ERROR|Error|error" "$out/sim.log" | head -40 || true
 echo "macro_gate: simulation took $((SECONDS - start)) s"
 

@@ -84,6 +84,13 @@ gatesim-1.3    working    ECO bench, gate sim   n/a         n/a       n/a       
 mutant-1.3     5ff7001    mutant proofs         n/a         n/a       n/a        n/a           n/a    n/a               mutants.rst
 signoff-1.3    1f84f03    ECO sign-off, PASS    +35.1 (so)  0         +8.4 (so)  none          0      7,451             metal-eco.rst
 release-1.3    1ca4515    make release, PASS    +35.1 (so)  0         +8.4 (so)  none          0      7,451             release-1.3.rst
+fold-1.4       702e0ba    bench and mutants     n/a         n/a       n/a        n/a           n/a    n/a               speed-grade.rst
+budget-1.3     7a68afb    timing at 1 GHz       -86.9       -7,127    n/a        n/a           n/a    n/a               speed-grade.rst
+budget-place   7a68afb    placement             +44.5       0         n/a        none          n/a    n/a               speed-grade.rst
+speed-1        7a68afb    ECO after routing     +40.1       0         +10.9      none          n/a    n/a               speed-grade.rst
+speed-2        d446d2e    ECO after routing     +39.6       0         +10.9      none          0      7,464             speed-grade.rst
+timing-1ghz-1  d446d2e    timing checks, PASS   +49.6 (so)  0         +10.7 (so)  none          n/a    n/a               speed-grade.rst
+budget-route   d446d2e    timing at 1 GHz       +39.6       0         n/a        none          n/a    n/a               speed-grade.rst
 =============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -150,3 +157,10 @@ activity-1 is the workload run of the bench in an instrumented copy of the RTL t
 and the accumulator accesses whose data is unused; the copy was not kept. review-1.2 is the independent
 review's bench, synthesis, equivalence, gate-simulation and mutant runs on the memory clock gating and its
 differential simulations of old against new RTL (Design review, Review of the memory clock gating).
+
+fold-1.4 is ``make bench`` (lock, design, bench, coverage, mutants) on the folded RTL of release 1.3 at 900 MHz.
+budget-1.3 is ``make timing-budget`` on the routed release 1.3 layout at 1,000 ps (its final DEF and the flow's
+extraction), budget-place the same on the folded RTL synthesized and placed at 1,000 ps with ideal clocks, and
+budget-route the same on the speed-2 layout. speed-1 and speed-2 are the flow at 1,000 ps to the final stage before
+and after the change to the clock-trunk pass, and timing-1ghz-1 is ``signoff run --only
+slack,clocks,electrical,sdc,parasitics,constrained`` on the speed-2 layout.

@@ -6,92 +6,92 @@ from the flow's own timing unless the row says sign-off. Area is the standard-ce
 fill and macros, or the design area where the row says so. runs/signoff.csv holds the figures that the
 sign-off command's record check compares, written by `signoff run --record`.
 
-=============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
-Run            Commit     Stage reached         WNS (ps)    TNS (ps)  Hold (ps)  Overflow      DRC    Area (um2)        Record
-=============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
-synth-1        working    synthesis             +3.6        0         n/a        n/a           n/a    6,070             synth-first.rst
-place-1        working    placement             -67.7       -89.1     n/a        none          n/a    n/a               place-trials.rst
-place-2        working    placement             -78.9       -6,072    n/a        none          n/a    n/a               place-trials.rst
-place-3        working    placement             +35.6       0         n/a        none          n/a    n/a               place-trials.rst
-place-4        working    placement             -48.4       -62.1     n/a        none          n/a    n/a               place-trials.rst
-place-5        working    placement             +35.1       0         n/a        none          n/a    n/a               place-trials.rst
-place-6        working    placement             +43.1       0         +5.1 (SS)  none          n/a    17,331 (design)   place-trials.rst
-ci-1           542f3be    global placement      0 (met)     0         n/a        none          n/a    17,341 (design)   this table
-route-1        working    detailed route        +48.1       0         +8.5       none          0      18,370 (design)   route-first.rst
-signoff-1      d494369    sign-off, FAIL        +85.5 (so)  0         +8.7 (so)  none          0      8,436             signoff-first.rst
-signoff-2      5c7a7aa    sign-off, FAIL        +72.2 (so)  0         +6.5 (so)  none          0      8,354             signoff-first.rst
-eco-1          c578cce    ECO after routing     +28.1       0         +12.6      none          0      n/a               eco-first.rst
-signoff-3      c578cce    sign-off, PASS        +36.2 (so)  0         +7.9 (so)  none          0      8,345             eco-first.rst
-signoff-4      1c3cf06    make signoff, PASS    +36.2 (so)  0         +7.9 (so)  none          0      8,345             this table
-grid-1         working    ECO after routing     +33.3       0         +10.0      none          0      18,282 (design)   pin-grid-ir.rst
-bench-2        working    bench and mutants     n/a         n/a       n/a        n/a           n/a    n/a               closure.rst
-cts-1          working    ECO after routing     +26.3       0         +13.2      none          n/a    n/a               closure.rst
-cts-2          working    ECO after routing     +32.0       0         +9.7       none          n/a    n/a               closure.rst
-cts-3          working    ECO after routing     +47.6       0         +8.0       none          n/a    n/a               closure.rst
-cts-4          working    clock tree            n/a         n/a       n/a        n/a           n/a    n/a               closure.rst
-cts-5          working    ECO after routing     +22.6       0         +5.4       none          n/a    n/a               closure.rst
-cts-6          working    timing checks, PASS   +46.4 (so)  0         +3.5 (so)  none          0      7,853             closure.rst
-route-2        2e57864    ECO after routing     +33.3       0         +10.0      none          0      n/a               closure.rst
-synth-2        c9c1541    synthesis             +6.8        0         n/a        n/a           n/a    n/a               closure.rst
-route-3        c173c4e    ECO route, stopped    +19.9       0         +10.2      none          22702  n/a               closure.rst
-route-4        working    detailed route        +19.9       0         +11.1      none          0      n/a               closure.rst
-eco-2          9c5e22b    ECO after routing     +31.0       0         +7.0       none          0      n/a               closure.rst
-timing-1       9c5e22b    timing checks, PASS   +52.2 (so)  0         +6.2 (so)  none          n/a    n/a               closure.rst
-signoff-5      9c5e22b    sign-off, PASS        +52.2 (so)  0         +6.2 (so)  none          0      7,812             closure.rst
-signoff-6      b49acb9    make signoff, PASS    +52.2 (so)  0         +6.2 (so)  none          0      7,812             this table
-hold-1         bde0548    hold report           n/a         n/a       +12.6      n/a           n/a    n/a               closure.rst
-hold-2         9c5e22b    hold report           n/a         n/a       +7.0       n/a           n/a    n/a               closure.rst
-release-1.0    39a6fc4    make release, PASS    +52.2 (so)  0         +6.2 (so)  none          0      7,812             release-1.0.rst
-stop-1         c8ab9fa    ECO, first layout     +31.0       0         +7.0       none          0      n/a               eco-stream-stop.rst
-signoff-eco-1  c8ab9fa    sign-off part, FAIL   n/a         n/a       n/a        none          n/a    n/a               eco-stream-stop.rst
-stop-2         441101f    ECO after fixes       +31.0       0         +7.0       none          0      7,836             eco-stream-stop.rst
-signoff-eco-2  441101f    sign-off part, PASS   +52.0 (so)  0         +6.2 (so)  none          0      7,836             eco-stream-stop.rst
-signoff-eco-3  9ab12cc    ECO sign-off, PASS    +52.0 (so)  0         +6.2 (so)  none          0      7,836             eco-stream-stop.rst
-release-1.1    e00c638    make release, PASS    +52.0 (so)  0         +6.2 (so)  none          0      7,836             release-1.1.rst
-bench-1.2      70f8a30    bench on folded RTL   n/a         n/a       n/a        n/a           n/a    n/a               power-recovery.rst
-power-1.1      e00c638    power check, 108.29   n/a         n/a       n/a        none          n/a    7,836             power-recovery.rst
-breakdown-1.1  e00c638    power by group        n/a         n/a       n/a        none          n/a    7,836             power-recovery.rst
-base-1.2       70f8a30    GDS, folded RTL       +23.8       0         +6.2       none          0      7,895             power-recovery.rst
-faults-1       working    faults check, PASS    n/a         n/a       n/a        n/a           n/a    n/a               bench-faults.rst
-mutant-111     working    proof, differs        n/a         n/a       n/a        n/a           n/a    n/a               mutants.rst
-recover-1      working    ECO stage on base     +29.9       0         +7.5       none          0      n/a               power-recovery.rst
-synthinv-1     working    placement             0 (met)     0         n/a        none          n/a    6,607 (placed)    power-recovery.rst
-inv-1          dead0aa    GDS, power 107.98     +25.9       0         +6.5       none          0      7,454             power-recovery.rst
-scan-1         working    GDS, sign-off slack   +36.5 (so)  0         +6.6 (so)  none          0      n/a               power-recovery.rst
-activity-1     working    workload counts       n/a         n/a       n/a        n/a           n/a    n/a               power-recovery.rst
-review-1.2     working    review probes, PASS   n/a         n/a       n/a        n/a           n/a    n/a               design_review.rst
-spare-1        working    GDS, sign-off part    +25.6       0         +6.2       none          0      7,945             power-recovery.rst
-macrogate-1    working    GDS, power 78.05      +42.6 (so)  0         +0.8 (so)  none          0      n/a               power-recovery.rst
-int-1          9b1f249    GDS, setup missed     -49.1       -71.4     +7.7       none          0      n/a               power-recovery.rst
-int-2          c6ad973    GDS, all levers       +24.6       0         +8.4       none          0      7,451             power-recovery.rst
-signoff-1.2    c6ad973    sign-off, PASS        +35.8 (so)  0         +8.4 (so)  none          0      7,451             power-recovery.rst
-release-1.2    c27d824    make release, PASS    +35.8 (so)  0         +8.4 (so)  none          0      7,451             release-1.2.rst
-fourstate-1    746c481    four-state bench      n/a         n/a       n/a        n/a           n/a    n/a               design_review.rst
-gatecheck-1    746c481    macro gate check      n/a         n/a       n/a        n/a           n/a    n/a               design_review.rst
-cases-1        746c481    cases and distances   n/a         n/a       n/a        n/a           n/a    n/a               mutants.rst
-review-1.3     4d485b6    review benches        n/a         n/a       n/a        n/a           n/a    n/a               design_review.rst
-metal-1        working    ECO, full route       -11.4       -11.4     +8.4       none          0      7,451             metal-eco.rst
-metal-2        working    ECO, full route       +21.9       0         +8.4       none          0      7,451             metal-eco.rst
-metal-3        working    ECO, held route       -87.6       -87.6     +8.4       none          0      7,451             metal-eco.rst
-metal-4        working    ECO, held route       +24.6       0         +8.4       none          0      7,451             metal-eco.rst
-equiv-eco-1    5ff7001    ECO equivalence       n/a         n/a       n/a        n/a           n/a    n/a               metal-eco.rst
-metal-5        416c8b6    ECO, held route       -17.6       -17.6     +8.4       none          0      7,451             metal-eco.rst
-metal-6        working    ECO, held route       +24.6       0         +8.4       none          0      7,451             metal-eco.rst
-metal-7        working    ECO, held route       +24.4       0         +8.4       none          0      7,451             metal-eco.rst
-metal-8        e7c8beb    ECO, held route       +24.1       0         +8.4       none          0      7,451             metal-eco.rst
-eco-check-1    e7c8beb    ECO sign-off, layout  +35.1 (so)  0         +8.4 (so)  none          0      7,451             metal-eco.rst
-gatesim-1.3    working    ECO bench, gate sim   n/a         n/a       n/a        n/a           n/a    n/a               metal-eco.rst
-mutant-1.3     5ff7001    mutant proofs         n/a         n/a       n/a        n/a           n/a    n/a               mutants.rst
-signoff-1.3    1f84f03    ECO sign-off, PASS    +35.1 (so)  0         +8.4 (so)  none          0      7,451             metal-eco.rst
-release-1.3    1ca4515    make release, PASS    +35.1 (so)  0         +8.4 (so)  none          0      7,451             release-1.3.rst
-fold-1.4       702e0ba    bench and mutants     n/a         n/a       n/a        n/a           n/a    n/a               speed-grade.rst
-budget-1.3     7a68afb    timing at 1 GHz       -86.9       -7,127    n/a        n/a           n/a    n/a               speed-grade.rst
-budget-place   7a68afb    placement             +44.5       0         n/a        none          n/a    n/a               speed-grade.rst
-speed-1        7a68afb    ECO after routing     +40.1       0         +10.9      none          n/a    n/a               speed-grade.rst
-speed-2        d446d2e    ECO after routing     +39.6       0         +10.9      none          0      7,464             speed-grade.rst
+=============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
+Run            Commit     Stage reached         WNS (ps)    TNS (ps)  Hold (ps)   Overflow      DRC    Area (um2)        Record
+=============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
+synth-1        working    synthesis             +3.6        0         n/a         n/a           n/a    6,070             synth-first.rst
+place-1        working    placement             -67.7       -89.1     n/a         none          n/a    n/a               place-trials.rst
+place-2        working    placement             -78.9       -6,072    n/a         none          n/a    n/a               place-trials.rst
+place-3        working    placement             +35.6       0         n/a         none          n/a    n/a               place-trials.rst
+place-4        working    placement             -48.4       -62.1     n/a         none          n/a    n/a               place-trials.rst
+place-5        working    placement             +35.1       0         n/a         none          n/a    n/a               place-trials.rst
+place-6        working    placement             +43.1       0         +5.1 (SS)   none          n/a    17,331 (design)   place-trials.rst
+ci-1           542f3be    global placement      0 (met)     0         n/a         none          n/a    17,341 (design)   this table
+route-1        working    detailed route        +48.1       0         +8.5        none          0      18,370 (design)   route-first.rst
+signoff-1      d494369    sign-off, FAIL        +85.5 (so)  0         +8.7 (so)   none          0      8,436             signoff-first.rst
+signoff-2      5c7a7aa    sign-off, FAIL        +72.2 (so)  0         +6.5 (so)   none          0      8,354             signoff-first.rst
+eco-1          c578cce    ECO after routing     +28.1       0         +12.6       none          0      n/a               eco-first.rst
+signoff-3      c578cce    sign-off, PASS        +36.2 (so)  0         +7.9 (so)   none          0      8,345             eco-first.rst
+signoff-4      1c3cf06    make signoff, PASS    +36.2 (so)  0         +7.9 (so)   none          0      8,345             this table
+grid-1         working    ECO after routing     +33.3       0         +10.0       none          0      18,282 (design)   pin-grid-ir.rst
+bench-2        working    bench and mutants     n/a         n/a       n/a         n/a           n/a    n/a               closure.rst
+cts-1          working    ECO after routing     +26.3       0         +13.2       none          n/a    n/a               closure.rst
+cts-2          working    ECO after routing     +32.0       0         +9.7        none          n/a    n/a               closure.rst
+cts-3          working    ECO after routing     +47.6       0         +8.0        none          n/a    n/a               closure.rst
+cts-4          working    clock tree            n/a         n/a       n/a         n/a           n/a    n/a               closure.rst
+cts-5          working    ECO after routing     +22.6       0         +5.4        none          n/a    n/a               closure.rst
+cts-6          working    timing checks, PASS   +46.4 (so)  0         +3.5 (so)   none          0      7,853             closure.rst
+route-2        2e57864    ECO after routing     +33.3       0         +10.0       none          0      n/a               closure.rst
+synth-2        c9c1541    synthesis             +6.8        0         n/a         n/a           n/a    n/a               closure.rst
+route-3        c173c4e    ECO route, stopped    +19.9       0         +10.2       none          22702  n/a               closure.rst
+route-4        working    detailed route        +19.9       0         +11.1       none          0      n/a               closure.rst
+eco-2          9c5e22b    ECO after routing     +31.0       0         +7.0        none          0      n/a               closure.rst
+timing-1       9c5e22b    timing checks, PASS   +52.2 (so)  0         +6.2 (so)   none          n/a    n/a               closure.rst
+signoff-5      9c5e22b    sign-off, PASS        +52.2 (so)  0         +6.2 (so)   none          0      7,812             closure.rst
+signoff-6      b49acb9    make signoff, PASS    +52.2 (so)  0         +6.2 (so)   none          0      7,812             this table
+hold-1         bde0548    hold report           n/a         n/a       +12.6       n/a           n/a    n/a               closure.rst
+hold-2         9c5e22b    hold report           n/a         n/a       +7.0        n/a           n/a    n/a               closure.rst
+release-1.0    39a6fc4    make release, PASS    +52.2 (so)  0         +6.2 (so)   none          0      7,812             release-1.0.rst
+stop-1         c8ab9fa    ECO, first layout     +31.0       0         +7.0        none          0      n/a               eco-stream-stop.rst
+signoff-eco-1  c8ab9fa    sign-off part, FAIL   n/a         n/a       n/a         none          n/a    n/a               eco-stream-stop.rst
+stop-2         441101f    ECO after fixes       +31.0       0         +7.0        none          0      7,836             eco-stream-stop.rst
+signoff-eco-2  441101f    sign-off part, PASS   +52.0 (so)  0         +6.2 (so)   none          0      7,836             eco-stream-stop.rst
+signoff-eco-3  9ab12cc    ECO sign-off, PASS    +52.0 (so)  0         +6.2 (so)   none          0      7,836             eco-stream-stop.rst
+release-1.1    e00c638    make release, PASS    +52.0 (so)  0         +6.2 (so)   none          0      7,836             release-1.1.rst
+bench-1.2      70f8a30    bench on folded RTL   n/a         n/a       n/a         n/a           n/a    n/a               power-recovery.rst
+power-1.1      e00c638    power check, 108.29   n/a         n/a       n/a         none          n/a    7,836             power-recovery.rst
+breakdown-1.1  e00c638    power by group        n/a         n/a       n/a         none          n/a    7,836             power-recovery.rst
+base-1.2       70f8a30    GDS, folded RTL       +23.8       0         +6.2        none          0      7,895             power-recovery.rst
+faults-1       working    faults check, PASS    n/a         n/a       n/a         n/a           n/a    n/a               bench-faults.rst
+mutant-111     working    proof, differs        n/a         n/a       n/a         n/a           n/a    n/a               mutants.rst
+recover-1      working    ECO stage on base     +29.9       0         +7.5        none          0      n/a               power-recovery.rst
+synthinv-1     working    placement             0 (met)     0         n/a         none          n/a    6,607 (placed)    power-recovery.rst
+inv-1          dead0aa    GDS, power 107.98     +25.9       0         +6.5        none          0      7,454             power-recovery.rst
+scan-1         working    GDS, sign-off slack   +36.5 (so)  0         +6.6 (so)   none          0      n/a               power-recovery.rst
+activity-1     working    workload counts       n/a         n/a       n/a         n/a           n/a    n/a               power-recovery.rst
+review-1.2     working    review probes, PASS   n/a         n/a       n/a         n/a           n/a    n/a               design_review.rst
+spare-1        working    GDS, sign-off part    +25.6       0         +6.2        none          0      7,945             power-recovery.rst
+macrogate-1    working    GDS, power 78.05      +42.6 (so)  0         +0.8 (so)   none          0      n/a               power-recovery.rst
+int-1          9b1f249    GDS, setup missed     -49.1       -71.4     +7.7        none          0      n/a               power-recovery.rst
+int-2          c6ad973    GDS, all levers       +24.6       0         +8.4        none          0      7,451             power-recovery.rst
+signoff-1.2    c6ad973    sign-off, PASS        +35.8 (so)  0         +8.4 (so)   none          0      7,451             power-recovery.rst
+release-1.2    c27d824    make release, PASS    +35.8 (so)  0         +8.4 (so)   none          0      7,451             release-1.2.rst
+fourstate-1    746c481    four-state bench      n/a         n/a       n/a         n/a           n/a    n/a               design_review.rst
+gatecheck-1    746c481    macro gate check      n/a         n/a       n/a         n/a           n/a    n/a               design_review.rst
+cases-1        746c481    cases and distances   n/a         n/a       n/a         n/a           n/a    n/a               mutants.rst
+review-1.3     4d485b6    review benches        n/a         n/a       n/a         n/a           n/a    n/a               design_review.rst
+metal-1        working    ECO, full route       -11.4       -11.4     +8.4        none          0      7,451             metal-eco.rst
+metal-2        working    ECO, full route       +21.9       0         +8.4        none          0      7,451             metal-eco.rst
+metal-3        working    ECO, held route       -87.6       -87.6     +8.4        none          0      7,451             metal-eco.rst
+metal-4        working    ECO, held route       +24.6       0         +8.4        none          0      7,451             metal-eco.rst
+equiv-eco-1    5ff7001    ECO equivalence       n/a         n/a       n/a         n/a           n/a    n/a               metal-eco.rst
+metal-5        416c8b6    ECO, held route       -17.6       -17.6     +8.4        none          0      7,451             metal-eco.rst
+metal-6        working    ECO, held route       +24.6       0         +8.4        none          0      7,451             metal-eco.rst
+metal-7        working    ECO, held route       +24.4       0         +8.4        none          0      7,451             metal-eco.rst
+metal-8        e7c8beb    ECO, held route       +24.1       0         +8.4        none          0      7,451             metal-eco.rst
+eco-check-1    e7c8beb    ECO sign-off, layout  +35.1 (so)  0         +8.4 (so)   none          0      7,451             metal-eco.rst
+gatesim-1.3    working    ECO bench, gate sim   n/a         n/a       n/a         n/a           n/a    n/a               metal-eco.rst
+mutant-1.3     5ff7001    mutant proofs         n/a         n/a       n/a         n/a           n/a    n/a               mutants.rst
+signoff-1.3    1f84f03    ECO sign-off, PASS    +35.1 (so)  0         +8.4 (so)   none          0      7,451             metal-eco.rst
+release-1.3    1ca4515    make release, PASS    +35.1 (so)  0         +8.4 (so)   none          0      7,451             release-1.3.rst
+fold-1.4       702e0ba    bench and mutants     n/a         n/a       n/a         n/a           n/a    n/a               speed-grade.rst
+budget-1.3     7a68afb    timing at 1 GHz       -86.9       -7,127    n/a         n/a           n/a    n/a               speed-grade.rst
+budget-place   7a68afb    placement             +44.5       0         n/a         none          n/a    n/a               speed-grade.rst
+speed-1        7a68afb    ECO after routing     +40.1       0         +10.9       none          n/a    n/a               speed-grade.rst
+speed-2        d446d2e    ECO after routing     +39.6       0         +10.9       none          0      7,464             speed-grade.rst
 timing-1ghz-1  d446d2e    timing checks, PASS   +49.6 (so)  0         +10.7 (so)  none          n/a    n/a               speed-grade.rst
-budget-route   d446d2e    timing at 1 GHz       +39.6       0         n/a        none          n/a    n/a               speed-grade.rst
-=============  =========  ====================  ==========  ========  =========  ============  =====  ================  ===========================
+budget-route   d446d2e    timing at 1 GHz       +39.6       0         n/a         none          n/a    n/a               speed-grade.rst
+=============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
 "(so)" marks sign-off's figures, with its own extraction at every corner. ci-1 is the CI target run on a

@@ -32,7 +32,7 @@ signal on ring_clk is sampled and launched on the rising edge of ring_clk.
      - in
      - 1
      -
-     - Core clock, 1.111 ns in functional mode, 10 ns in shift mode
+     - Core clock, 1.000 ns in functional mode (1.111 ns up to release 1.3), 10 ns in shift mode
    * - rst_n
      - in
      - 1
@@ -720,8 +720,9 @@ The lengths are derived as follows.
   to that moment. The request falls at the fourth clk edge after the pin, about
   5 ns, and the ring needs up to three ring_clk edges to see it low, about 30 ns.
   Five ring_clk periods (50 ns) cover that with more than a period of margin.
-  At 1.111 ns, 50 ns is 45 clk periods. The figure of 64 clk periods rounds this
-  up and keeps 21 cycles of margin for the phase between the two clocks.
+  At 1.000 ns, 50 ns is 50 clk periods. The figure of 64 clk periods rounds this
+  up and keeps 14 cycles of margin for the phase between the two clocks (19 at
+  the 1.111 ns clock of releases 1.0 to 1.3).
 * A ring reset needs the six edges above, and two ring_clk periods more so
   that the configuration request, which falls with the ring reset, has been
   seen low on clk and the core's acknowledge has followed it down before the

@@ -5,7 +5,8 @@ The SpGEMM engine is one of the 64 matrix-multiply engines of a sparse-tensor
 accelerator. It multiplies tile-sparse BF16 matrices with FP32 accumulation,
 C = A x B, on 16x16 tiles, and it sends every C tile dense. It is one flat block
 on ASAP7 with 14 SRAM macros and 40,709 cells (first synthesis), timed at 900 MHz
-(1,111 ps) at SS, 0.63 V, 100 C. A 512-bit reduction bus of the mesh passes
+(1,111 ps) at SS, 0.63 V, 100 C in releases 1.0 to 1.3 and at 1 GHz (1,000 ps) from
+release 1.4 on. A 512-bit reduction bus of the mesh passes
 through it from west to east, and a register ring on a 100 MHz clock of its own
 carries its configuration and counters.
 
@@ -1389,3 +1390,83 @@ of the change as their input.
 release 1.2, as ``make check-spares`` does, but takes the pins that the ECO
 lists as connected, and still wants every other input of a used spare on its
 tie net.
+
+Release 1.4 speed grade
+-----------------------
+
+Release 1.4 is the release 1.3 function laid out again at a core clock of
+1,000 ps at SS. The two stop patches of release 1.3 are folded into rtl/ and
+tb/, which now equal the patched copy byte for byte, and the patches leave
+eco/. Every other figure of the specification is unchanged, and so are the
+floorplan, the macro positions, the pins and the spare-cell groups of release
+1.2. The timing budget that decided this is in runs/speed-grade.rst.
+
+Stage budget
+~~~~~~~~~~~~
+
+================================== ========
+Item                               ps
+================================== ========
+Period                             1,000
+Setup uncertainty                  -33
+Clock skew                         -80
+Clock derate                       about -30
+Setup time                         -32
+Left before derate                 825
+After 5% data derate (/1.05)       786
+Clock to QN                        about -100
+Logic per stage                    about 690
+================================== ========
+
+Synthesis still raises the uncertainty by 110 ps while it builds the netlist,
+so each stage is mapped for about 690 ps of logic. The port budgets that are
+fixed in picoseconds leave less inside the block.
+
+=================== ======= ====================================================
+Interface           Outside Inside at 1,000 ps
+=================== ======= ====================================================
+A and B inputs      500 ps  467 ps to the first register
+C output            445 ps  522 ps from the output register to the pin
+m_axis_c_tready     445 ps  522 ps to the load enables of the output register
+Reduction bus       610 ps  357 ps for the segment at each edge
+Ring ports          5 ns    5 ns
+Scan ports (shift)  5 ns    5 ns
+=================== ======= ====================================================
+
+Levers
+~~~~~~
+
+The release 1.3 layout misses 1 GHz by 86.9 ps on 263 endpoints, with cells
+taking 92 to 97% of every failing path and wires under 7 ps. The folded RTL,
+synthesized and placed at 1,000 ps, meets the clock by 44.5 ps before the
+tree. The plan therefore keeps the RTL and the floorplan and relies on the
+flow's own repairs, in this order:
+
+* Synthesis maps for the 1,000 ps stage with all three thresholds.
+* Placement, the clock tree stage and the routing stage size the cells of
+  failing paths and choose their threshold. The repairs also give cells back
+  to a slower threshold where a path has room.
+* The clock tree is built as in release 1.2 and judged by its skew on the
+  worst paths. A lane path launched two buffer levels below its capture gate
+  showed 48 ps of skew in release 1.3.
+
+No macro moves, because no path into or out of a macro comes within 100 ps of
+failing in either budget run, and no RTL stage is added.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT cells enter at synthesis, which maps with LVT, RVT and SLVT at SS and
+stops above 28% SLVT, and at each repair of the layout stages. They stand on
+the lane multipliers and adders, the accumulator forwarding select and the
+ingest counters, which are the classes of the budget. The share was 11.1% of
+the synthesized cells, 8.0% after placement and 7.6% after the clock tree, and
+``make check-targets`` holds the final layout to 28% (8.0% in run speed-2).
+
+Spare cells and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The 494 spare cells are placed again in 38 fixed groups, as in release 1.2,
+so that release 1.4 can take a metal-only change. The hold cells are held to
+release 1.2's bounds of 1,500 and 100 on scan inputs. At 1 GHz the first
+layout (run speed-2) holds 1,180 hold cells, 197 of them on scan inputs.

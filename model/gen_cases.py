@@ -663,6 +663,24 @@ def case_capacity_marker(seed):
     return a_beats, b_beats
 
 
+# A row that waits for value lines behind a full row
+
+def case_lines_wait(seed):
+    rng = random.Random(seed)
+
+    # Row 0 fills all 256 value lines with sixteen dense tiles, and its one column matches every tile, so the
+    # dense B slots hold the column back while the products run
+    a_beats = model.build_a_packet(0, 1, {k: dense_tile(rng) for k in range(16)})
+    b_beats = model.build_b_packet(0, {k: tile_with_count(rng, 8) for k in range(16)})
+
+    # Row 1 is a single tile of one value line, so its last two beats wait in the A input until row 0 retires
+    a_beats += model.build_a_packet(1, 1, {20: tile_with_count(rng, 12)})
+    b_beats += model.build_b_packet(1, {k: tile_with_count(rng, 8) for k in (3, 20)})
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
 CASES = [
     ("workload", 1, case_workload),
     ("dense", 2, case_dense),
@@ -680,6 +698,18 @@ CASES = [
     ("pointer_race", 14, case_pointer_race),
     ("key_distance", 15, case_key_distance),
     ("capacity_marker", 16, case_capacity_marker),
+]
+
+# The stops in traffic play their cases by name, and with +stops=1 only the last of them, key_distance, takes a
+# stop. Folder lines_wait therefore holds the lines-wait case under that name, next to copies of the other cases
+# that the stops play, for a run with +cases=tests/cases/lines_wait. The pool case that the bench draws has been
+# slot_reuse in every run of the sign-off simulator, so it is the only one copied.
+LINES_WAIT_FOLDER = "lines_wait"
+LINES_WAIT_CASES = [
+    ("stream_stop", 13, case_stream_stop),
+    ("pointer_race", 14, case_pointer_race),
+    ("slot_reuse", 6, case_slot_reuse),
+    ("key_distance", 17, case_lines_wait),
 ]
 
 
@@ -700,8 +730,8 @@ def write_lines(path, seed, lines):
             handle.write(line + "\n")
 
 
-def write_case(name, seed, a_beats, b_beats, result):
-    folder = os.path.join(CASES_DIR, name)
+def write_case(name, seed, a_beats, b_beats, result, root=CASES_DIR):
+    folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     write_lines(os.path.join(folder, "a.hex"), seed, [input_line(beat) for beat in a_beats])
     write_lines(os.path.join(folder, "b.hex"), seed, [input_line(beat) for beat in b_beats])
@@ -712,15 +742,18 @@ def write_case(name, seed, a_beats, b_beats, result):
 
 def main():
     selected = sys.argv[1:]
-    print("%-17s %7s %7s %7s %9s %8s %6s %6s %6s" % (
+    print("%-23s %7s %7s %7s %9s %8s %6s %6s %6s" % (
         "case", "A", "B", "C", "products", "cycles", "rows", "tiles", "errors"))
-    for name, seed, build in CASES:
+    sets = [(name, seed, build, CASES_DIR) for name, seed, build in CASES]
+    sets += [(os.path.join(LINES_WAIT_FOLDER, name), seed, build, os.path.join(CASES_DIR, LINES_WAIT_FOLDER))
+             for name, seed, build in LINES_WAIT_CASES]
+    for name, seed, build, root in sets:
         if selected and name not in selected:
             continue
         a_beats, b_beats = build(seed)
         result = model.run_engine(a_beats, b_beats)
-        write_case(name, seed, a_beats, b_beats, result)
-        print("%-17s %7d %7d %7d %9d %8d %6d %6d %6d" % (
+        write_case(os.path.basename(name), seed, a_beats, b_beats, result, root)
+        print("%-23s %7d %7d %7d %9d %8d %6d %6d %6d" % (
             name, len(a_beats), len(b_beats), len(result.c_beats), result.products,
             result.compute_beats, result.a_rows, result.c_tiles, result.errors))
     print("cases written to %s" % os.path.relpath(CASES_DIR))

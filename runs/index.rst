@@ -91,6 +91,10 @@ speed-1        7a68afb    ECO after routing     +40.1       0         +10.9     
 speed-2        d446d2e    ECO after routing     +39.6       0         +10.9       none          0      7,464             speed-grade.rst
 timing-1ghz-1  d446d2e    timing checks, PASS   +49.6 (so)  0         +10.7 (so)  none          n/a    n/a               speed-grade.rst
 budget-route   d446d2e    timing at 1 GHz       +39.6       0         n/a         none          n/a    n/a               speed-grade.rst
+bench-1ghz-1   5eed718    bench at 1 GHz        n/a         n/a       n/a         n/a           n/a    n/a               speed-grade.rst
+power-1ghz-1   d446d2e    power and IR, PASS    n/a         n/a       n/a         n/a           n/a    n/a               speed-grade.rst
+case-19-1      working    bench and mutant      n/a         n/a       n/a         n/a           n/a    n/a               mutants.rst
+mutant-1.4     702e0ba    mutant proofs         n/a         n/a       n/a         n/a           n/a    n/a               mutants.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -164,3 +168,7 @@ extraction), budget-place the same on the folded RTL synthesized and placed at 1
 budget-route the same on the speed-2 layout. speed-1 and speed-2 are the flow at 1,000 ps to the final stage before
 and after the change to the clock-trunk pass, and timing-1ghz-1 is ``signoff run --only
 slack,clocks,electrical,sdc,parasitics,constrained`` on the speed-2 layout.
+bench-1ghz-1 is ``signoff run --only lock,design,bench`` on the 1 GHz configuration (all 12 runs at 1.0 ns), and
+power-1ghz-1 ``--only power,ir`` on the speed-2 layout: 60.84 mW on the workload at TT and 0.80% static drop.
+case-19-1 is the lines_wait run with and without mutant 19, and mutant-1.4 the top-level proofs of the isect_sched
+and slot_room survivors (4 threads, 1,800 s a direction, no answer).

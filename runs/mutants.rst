@@ -128,6 +128,61 @@ The proofs of the three older survivors were run with ``make mutant-proof`` on t
 evt_ready in frame 24 in both directions, the whole engine with the fp32_add mutant (``MUTANT_CLOCK``, ``MUTANT_RESET``
 for the top, 8 reset cycles, 900 s budget) ended with exit 2 after 646 s in the forward direction and was stopped
 in the backward one, and the adder alone in mode settled (8 ticks) ended with exit 2 forward and was stopped
-backward. Top-level runs of the other two were not run, for lack of time before the release run. Capacity_marker catches control mutant 111 of
+backward. Top-level runs of the other two were started with a 900 s budget in the same session and ended without an answer where they finished, but their source copy was not recorded, so run mutant-1.4 below repeats them. Capacity_marker catches control mutant 111 of
 the earlier draws (run cases-1: BENCH FAIL with the mutant, at C tile 0 beat 6 of the case, and BENCH PASS
 without it), which the new draw does not hold.
+
+Top-level proofs of the older survivors
+---------------------------------------
+
+Run mutant-1.4 compared the isect_sched and slot_room mutants with the whole engine on the folded RTL of release
+1.3 (``MUTANT_RTL=rtl``), with ``make mutant-proof MUTANT_MODULE=spgemm_engine THREADS=4 MUTANT_WALL_S=1800``.
+Both clocks (clk and ring_clk) were given, rst_n and ring_rst_n were held low for 8 cycles, scan_en was held at 0,
+and each direction had 4 threads and a budget of 1,800 s. The isect_sched patch applies as it is, and the
+slot_room patch applies 7 lines lower without a change. Synthesis proved its own netlist equal to the RTL on
+every side.
+
+==========================================  ========================  ========================  ============
+Patch                                       Forward                   Backward                  Time
+==========================================  ========================  ========================  ============
+isect_sched_159.patch (isect_sched.sv:159)  no answer after 1,222 s   no answer after 1,214 s   40 min 49 s
+ingest_b_slot_room.patch (ingest_b.sv:258)  no answer after 1,230 s   no answer after 1,306 s   42 min 28 s
+==========================================  ========================  ========================  ============
+
+Neither mutant is shown to be equal to the original, and neither is shown to differ, so both stay open. In every
+direction the equivalence checker stopped its search for a relation between the registers before the budget ran
+out. It found no run from the reset in which an output differs. For isect_sched the points left open are the
+eight bits of cslot_free_q, which the mutant changes, so the difference that the module alone shows at evt_ready
+in frame 24 was not reached from the engine's reset. For slot_room, synthesis drops slots_used_q from the mutant,
+because slot_room no longer reads it, and the bound of 9 slots that the proof needs then has no register to pair
+with. Both survivors still rest on the reasoning above. The checker suggested that the proofs might close if
+registers without a reset were chosen after the reset, and that weaker claim was not run. The machine was shared
+with other jobs, so the processor time per direction ranged from 1,727 s to 4,066 s.
+
+Survivor 19 of the release 1.3 draw
+-----------------------------------
+
+Case lines_wait puts a row that fills all 256 value lines ahead of a one-tile row, so the second row's last beats
+wait in the A input while the first row's column is computed. Its run (``+test=backpressure +seed=19
++case=stream_stop +cases=tests/cases/lines_wait +stops=1 +traffic_seed=12 +ring_vary``) makes one stop in that
+case's traffic. At 1.0 ns the stop lands 604 cycles into the case with the second row waiting, B holds every
+column of the arrived rows 3,384 cycles later, and the A input holds the row for another 4,072 cycles. Run
+case-19-1 built the locked bench with the sign-off's simulator on the RTL and on a copy with
+``scripts/mutants/spgemm_engine_326.patch``:
+
+=============  ======  =========================  =======================================================
+RTL            Period  STATUS reads               Result
+=============  ======  =========================  =======================================================
+as written     1.0     0 x21, 1 x23, then 3       BENCH PASS
+as written     1.111   0 x24, 1 x25, then 3       BENCH PASS
+mutant         1.0     0 x21, then 3              BENCH FAIL, "B took 102 columns (102 begun) while the
+                                                  accepted A rows ask for 103"
+mutant         1.111   0 x24, then 3              BENCH FAIL, the same message
+=============  ======  =========================  =======================================================
+
+The twelve runs of design.json pass with and without the mutant. The bench loads the cases of its stops by
+fixed names, so folder lines_wait holds the new case under the name key_distance, next to copies of
+stream_stop, pointer_race and slot_reuse, the pool case that the bench has drawn in every run of the sign-off's
+simulator. Sign-off takes twelve runs from design.json at most, so the run stands as an extra bench run in the
+1 GHz configuration. It counts for coverage and mutants, but not at a release, where the draw is judged on the
+twelve runs alone.

@@ -139,6 +139,10 @@ multiply and FP32 add +39.6 ps (26 levels, 857.6 ps of cells, 40.5 ps of skew), 
 of the synthesized cells and 8.0% of the final ones, since the repairs also give cells back to the slower
 thresholds where a path has room.
 
+Run bench-1ghz-1 (``signoff run --only lock,design,bench`` at 5eed718) passed all twelve runs of the locked bench at
+1.0 ns. Run power-1ghz-1 (``--only power,ir`` on the speed-2 layout) gave 60.84 mW on the workload at TT (macros
+42.56 mW, leakage 1.85 mW) and a static drop of 0.80%, against 58.25 mW at 900 MHz in release 1.3.
+
 Setup move of the release 1.3 ECO
 ---------------------------------
 

@@ -23,9 +23,7 @@ GRID_DB := build/flow/pdn.odb
 PLACE_DB := build/flow/place.odb
 PLACE_DEF := build/flow/place.def
 PLACE_NETLIST := build/flow/place.v
-PLACE_SCAN_TABLE := build/flow/scan_chains_placed.tsv
 CTS_DB := build/flow/cts.odb
-SCAN_TABLE := build/flow/scan_chains.tsv
 ROUTE_DB := build/flow/route.odb
 ROUTE_OUTPUTS := $(ROUTE_DB) build/flow/route.def build/flow/route.v build/flow/route.spef
 FINAL_DEF := build/flow/final.def
@@ -104,7 +102,7 @@ $(GRID_DB): $(FLOORPLAN_DB) $(call stamp,grid,flow/config.tcl flow/pdn.tcl tools
 # Placement through global placement and scan
 place: $(PLACE_DEF) build/flow/place.png
 
-$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) $(PLACE_SCAN_TABLE) &: $(GRID_DB) $(call stamp,place,flow/config.tcl flow/place.tcl flow/spare.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk)
+$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(GRID_DB) $(call stamp,place,flow/config.tcl flow/place.tcl flow/spare.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk)
 	$(FLOW_ENV) $(PNR_RUN) flow/place.tcl > build/flow/place.log 2>&1 || (tail -20 build/flow/place.log; exit 1)
 
 # Layout picture
@@ -112,8 +110,8 @@ $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) $(PLACE_SCAN_TABLE) &: $(GRID_DB) $(ca
 build/flow/place.png: $(PLACE_DEF) $(call stamp,picture,flow/config.tcl flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > build/flow/picture.log 2>&1 || (tail -20 build/flow/picture.log; exit 1)
 
-# Clock tree and the chains stitched again by clock leaf
-$(CTS_DB) $(SCAN_TABLE) &: $(PLACE_DB) $(PLACE_SCAN_TABLE) $(call stamp,cts,flow/config.tcl flow/cts.tcl flow/scan.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
+# Clock tree
+$(CTS_DB): $(PLACE_DB) $(call stamp,cts,flow/config.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
 	$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl > build/flow/cts.log 2>&1 || (tail -20 build/flow/cts.log; exit 1)
 
 # Routing
@@ -314,12 +312,12 @@ key-distance:
 		$(KEY_DISTANCE_RUN)
 
 # Shift through every scan chain of the placed netlist
-scan-shift: $(PLACE_NETLIST) $(PLACE_SCAN_TABLE)
-	$(SCAN_SHIFT_RUN) $(PLACE_NETLIST) $(PLACE_SCAN_TABLE)
+scan-shift: $(PLACE_NETLIST)
+	$(SCAN_SHIFT_RUN) $(PLACE_NETLIST)
 
 # Shift through every scan chain of the routed netlist
-scan-shift-final: $(FINAL_NETLIST) $(SCAN_TABLE)
-	$(SCAN_SHIFT_RUN) $(FINAL_NETLIST) $(SCAN_TABLE)
+scan-shift-final: $(FINAL_NETLIST)
+	$(SCAN_SHIFT_RUN) $(FINAL_NETLIST)
 
 # Full sign-off
 SIGNOFF_PREREQUISITES := ci gds views check-rules check-spares check-targets equiv-final scan-shift-final

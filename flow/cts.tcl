@@ -308,13 +308,12 @@ if {!$ring_tree} {
 # repair, which took out ten of them where they did not gain time.
 set port_buffer BUFx4_ASAP7_75t_R
 
-# Give the stream, reduction-bus and scan inputs a delay cell as their buffer
+# Give the stream and reduction-bus inputs a delay cell as their buffer
 # Their minimum input delay of 0 counts from the mean clock arrival, while their registers are clocked up to
 # 28 ps after it with the late derate. The inputs missed hold by up to 24 ps at the fast corner and took 2,180
 # delay cells in front of their registers, most of which the delay cell at the port replaces. Their setup slack
-# is over 230 ps at the slow corner. The scan inputs took 26 delay cells at the first flops of 11 chains in run
-# restitch-2, and have a budget of half the shift period.
-set delayed_inputs {s_axis_a_* s_axis_b_* rbus_in* scan_in*}
+# is over 230 ps at the slow corner.
+set delayed_inputs {s_axis_a_* s_axis_b_* rbus_in*}
 set input_delay_buffer HB4xp67_ASAP7_75t_R
 set buffered_ports 0
 foreach bterm [$block getBTerms] {
@@ -355,14 +354,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc_file
-estimate_parasitics -placement
-
-# Stitch the ungated flops again by clock leaf
-# The stitch after global placement could not know where the tree parts, and most of its hold cells on scan
-# inputs served links between branches that part just below the root. build/flow/scan_chains.tsv describes
-# the chains from here on, and scan_chains_placed.tsv those of the placed netlist.
-source [file join [file dirname [info script]] scan.tcl]
-restitch_by_leaf $build_dir/scan_chains_placed.tsv $build_dir/scan_chains.tsv
 estimate_parasitics -placement
 
 # Median clock skew at a macro's inputs

@@ -64,12 +64,6 @@ if {$eco_step eq "repair"} {
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   set_test_ports held
 
-  # Size the cells of paths that keep less than the setup goal
-  # The goal is 30 ps at SS. Sign-off's extraction read 5 to 10 ps more than the flow's at 1 GHz, so every path
-  # under 35 ps on the flow's extraction is repaired here.
-  set setup_margin 35
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-
   # Find the new and resized cells
   set changed {}
   set changed_names [dict create]

@@ -143,7 +143,7 @@ foreach net [clock_trunk_nets] {
 clear_trunk_detours $trunk_nets 5 $report_dir/eco_drc.rpt eco
 
 # Fill every row
-filler_placement $filler_masters
+fill_rows $filler_masters
 global_connect
 check_placement -verbose
 

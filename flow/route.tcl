@@ -122,7 +122,7 @@ clear_trunk_detours $trunk_nets 3 $report_dir/route_drc.rpt route
 
 # Fill every row
 # The tap cells stay where the floorplan put them, and fill takes every gap left.
-filler_placement $filler_masters
+fill_rows $filler_masters
 global_connect
 check_placement -verbose
 

@@ -172,3 +172,66 @@ proc clear_trunk_detours {trunk_nets rounds drc_report stage} {
   puts "$stage: $left trunk wires below M6 left"
   return $left
 }
+
+# Fill the rows, with plain fill where a signal wire runs on M1
+# Decap cells hold M1 inside the row, and the router leaves short M1 jogs in gaps that it saw empty. A decap cell
+# placed over such a jog shorts it (sign-off's LVS found one in the first 1 GHz release layout), so each decap
+# cell over a signal M1 wire gives way to fill cells without M1.
+proc fill_rows {masters} {
+  filler_placement $masters
+  set block [ord::get_db_block]
+  set bin 2000
+  set row_pitch 270
+  set decaps [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match DECAP* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      set row [expr {[$box yMin] / $row_pitch}]
+      for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        dict lappend decaps "$row,$x" $inst
+      }
+    }
+  }
+  set removed [dict create]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M1"} {
+        continue
+      }
+      for {set row [expr {([$shape yMin] - $row_pitch) / $row_pitch}]} {$row <= [$shape yMax] / $row_pitch} {incr row} {
+        for {set x [expr {[$shape xMin] / $bin - 1}]} {$x <= [$shape xMax] / $bin + 1} {incr x} {
+          if {![dict exists $decaps "$row,$x"]} {
+            continue
+          }
+          foreach inst [dict get $decaps "$row,$x"] {
+            set box [$inst getBBox]
+            if {[$box xMin] < [$shape xMax] && [$box xMax] > [$shape xMin] && [$box yMin] < [$shape yMax] &&
+                [$box yMax] > [$shape yMin]} {
+              dict set removed [$inst getName] $inst
+            }
+          }
+        }
+      }
+    }
+  }
+  dict for {name inst} $removed {
+    odb::dbInst_destroy $inst
+  }
+  set plain {}
+  foreach master $masters {
+    if {[string match FILLER* $master]} {
+      lappend plain $master
+    }
+  }
+  if {[dict size $removed]} {
+    filler_placement $plain
+  }
+  puts "fill: [dict size $removed] decap cells over signal M1 wires replaced by plain fill"
+}

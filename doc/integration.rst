@@ -2,10 +2,34 @@ Integration notes
 =================
 
 The SpGEMM engine is a flat hard block of 210.816 x 162.000 um on ASAP7, placed at each of the 64 engine sites
-of the sparse-tensor accelerator. It holds 14 memory macros and about 49,000 placed cells. The core clock clk runs
-at 1,111 ps in functional mode (func) and 10 ns in scan shift mode (shift), and the ring clock ring_clk runs at
-10 ns in both. This page tells you what the top level must provide and what it receives. The ports, packet
+of the sparse-tensor accelerator. It holds 14 memory macros and about 48,000 placed cells. From release 1.4 the core
+clock clk runs at 1,000 ps in functional mode (func), against 1,111 ps in releases 1.0 to 1.3, and at 10 ns in
+scan shift mode (shift), and the ring clock ring_clk runs at 10 ns in both. This page tells you what the top level must provide and what it receives. The ports, packet
 formats, register map and reset rules are in the Interface specification.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is the 1 GHz speed grade: the release 1.3 function, cycle for cycle, laid out again for a core clock
+of 1,000 ps at SS. The outline, every pin (name, layer, shape, position and order), the supply pins and the
+reserved tracks are those of release 1.0 (``make check-pins`` in the release run). For the top level it changes
+the following.
+
+* The timing models are written at the 1 GHz constraints. The port budgets stay in picoseconds, so the models
+  give each port the same external delay as before against a shorter period, and the top must meet them at
+  1,000 ps.
+* Power on the workload at TT rises with the clock, to about 61 mW, and the static drop is about 0.8%
+  (runs power-1ghz-1 and signoff-1.4). Both are estimates from typical-only macro views.
+* The clock tree is new. Insertion delay and skew at SS and FF are those of ``make check-targets`` in run
+  signoff-1.4, and your tree must take the 1.4 models.
+* The scan chains are stitched after global placement of the new layout, so their order changes, and patterns
+  must come from the chain table of the 1.4 build (``build/flow/scan_chains.tsv``). Chain 5 holds 723 flops and
+  chain 15 holds 722 (table below).
+* The ID register still reads 0x53470208, as in releases 1.1 to 1.3, because the locked bench checks it. Software
+  cannot tell release 1.4 from 1.3, or either from 1.2, by a register. Releases 1.3 and 1.4 behave the same at
+  every port, so a driver needs to tell only 1.2 from the later ones, which it does by waiting for STATUS 0x3
+  with a time limit (Interface specification, Stopping the inputs). The speed grade of a part is known from its
+  bin, not from the engine.
 
 Changes in release 1.3
 ----------------------
@@ -237,22 +261,23 @@ test_mode, scan_en and every scan_in low, because the functional constraints ass
 The 17 chains run from scan_in[n] to scan_out[n]. Every scan flop has only an inverting output, so a chain of
 odd length inverts from end to end. The lengths below are those of the routed netlist, which the scan shift
 simulation of ``make release`` checks by shifting a single one through each chain (runs release-1.0,
-release-1.1, release-1.2 and release-1.3). In release 1.2 the chains hold other flops in another order than
-before, and release 1.3 adds one flop to chain 15, so patterns must come from the chain table of the ECO
-layout (``scan_chains.tsv`` of the ECO build).
+release-1.1, release-1.2, release-1.3 and release-1.4). In release 1.2 the chains hold other flops in another
+order than before, release 1.3 adds one flop to chain 15, and release 1.4 stitches them on its own placement,
+so patterns must come from the chain table of the release's own build (``scan_chains.tsv``).
 
-=============  ==========  ===========  ===========  ===========  ===========  ================
-Chain          Clock       Flops, 1.0   Flops, 1.1   Flops, 1.2   Flops, 1.3   Inverts in 1.3
-=============  ==========  ===========  ===========  ===========  ===========  ================
-0              clk         723          723          723          723          yes
-1, 3, 4        clk         722          722          723          723          yes
-2              clk         722          723          723          723          yes
-5 to 11, 13    clk         722          722          722          722          no
-12             clk         722          724          722          722          no
-14             clk         722          723          722          722          no
-15             clk         722          722          722          723          yes
-16             ring_clk    248          250          250          250          no
-=============  ==========  ===========  ===========  ===========  ===========  ================
+=============  ==========  ===========  ===========  ===========  ===========  ===========  ================
+Chain          Clock       Flops, 1.0   Flops, 1.1   Flops, 1.2   Flops, 1.3   Flops, 1.4   Inverts in 1.4
+=============  ==========  ===========  ===========  ===========  ===========  ===========  ================
+0              clk         723          723          723          723          723          yes
+1, 3, 4        clk         722          722          723          723          723          yes
+2              clk         722          723          723          723          723          yes
+5              clk         722          722          722          722          723          yes
+6 to 11, 13    clk         722          722          722          722          722          no
+12             clk         722          724          722          722          722          no
+14             clk         722          723          722          722          722          no
+15             clk         722          722          722          723          722          no
+16             ring_clk    248          250          250          250          250          no
+=============  ==========  ===========  ===========  ===========  ===========  ===========  ================
 
 No ATPG has been run, so the fault coverage of the chains is not known.
 

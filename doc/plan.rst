@@ -1469,4 +1469,16 @@ Spare cells and hold
 The 494 spare cells are placed again in 38 fixed groups, as in release 1.2,
 so that release 1.4 can take a metal-only change. The hold cells are held to
 release 1.2's bounds of 1,500 and 100 on scan inputs. At 1 GHz the first
-layout (run speed-2) holds 1,180 hold cells, 197 of them on scan inputs.
+layout (run speed-2) held 1,180 hold cells, 197 of them on scan inputs, most
+on links between clock branches that part just below the root, which the
+stitch after global placement cannot know.
+
+A restitch of the ungated flops by clock leaf after the tree (commit 8bdf6d6)
+met both bounds, with 970 hold cells and 29 on scan inputs, but every build
+with it kept less setup than the goal: +25.3 ps at sign-off, against 30 ps.
+Three repairs of that setup failed the routing: sizing in the final stage and
+threshold swaps in the final stage each left 2,000 to 2,600 M1 violations that
+the router could not close, and a 45 ps setup margin on the global routes
+failed the final stage. The release layout therefore keeps the stitch after
+global placement, and misses the bound on scan inputs with 197 cells (total
+1,180, within its bound). runs/speed-grade.rst gives the runs.

@@ -95,6 +95,12 @@ bench-1ghz-1   5eed718    bench at 1 GHz        n/a         n/a       n/a       
 power-1ghz-1   d446d2e    power and IR, PASS    n/a         n/a       n/a         n/a           n/a    n/a               speed-grade.rst
 case-19-1      working    bench and mutant      n/a         n/a       n/a         n/a           n/a    n/a               mutants.rst
 mutant-1.4     702e0ba    mutant proofs         n/a         n/a       n/a         n/a           n/a    n/a               mutants.rst
+speed-3        working    ECO after routing     +15.8       0         +10.6       none          0      n/a               speed-grade.rst
+timing-1ghz-2  working    timing checks, PASS   +25.3 (so)  0         +10.0 (so)  none          n/a    n/a               speed-grade.rst
+speed-4        8bdf6d6    routing check, FAIL   +42.6 (so)  0         +10.0 (so)  none          2,580  n/a               speed-grade.rst
+speed-5        working    ECO route, FAIL       +35.5       0         +10.6       none          2,049  n/a               speed-grade.rst
+speed-6        working    ECO route, FAIL       n/a         n/a       n/a         none          3      n/a               speed-grade.rst
+speed-7        ecda064    ECO after routing     +39.6       0         +10.9       none          0      7,464             speed-grade.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -172,3 +178,11 @@ bench-1ghz-1 is ``signoff run --only lock,design,bench`` on the 1 GHz configurat
 power-1ghz-1 ``--only power,ir`` on the speed-2 layout: 60.84 mW on the workload at TT and 0.80% static drop.
 case-19-1 is the lines_wait run with and without mutant 19, and mutant-1.4 the top-level proofs of the isect_sched
 and slot_room survivors (4 threads, 1,800 s a direction, no answer).
+with the setup repair of the final stage, and timing-1ghz-2 is ``signoff run --only slack,electrical`` on speed-4.
+The restitch trials that led to them (restitch-1 and restitch-2) ran on a working copy and have no row of their
+own.
+speed-3 to speed-6 are the flow at 1 GHz with the chains stitched again by clock leaf after the tree
+(restitch-3, whose trials restitch-1 and restitch-2 ran on a working copy and have no row of their own), without
+a setup repair, with sizing or threshold swaps in the final stage, and with a 45 ps setup margin on the global
+routes. timing-1ghz-2 is ``signoff run --only slack,electrical`` on speed-3, and speed-4's sign-off figures come
+from ``--only slack,electrical`` and ``--only lvs,routing,placement``. speed-7 is the release layout.

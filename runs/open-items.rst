@@ -1,40 +1,35 @@
 Open items
 ==========
 
-These items are open in release 1.3, each with what was seen and why it stays. The README lists them in one
-line each. Release 1.3 is a metal-only ECO on the release 1.2 layout, so the goals of release 1.2 below keep the
-figures of that layout.
+These items are open in release 1.4, each with what was seen and why it stays. The README lists them in one
+line each.
 
-Goals of release 1.2
---------------------
+Goals
+-----
 
-- Hold cells on scan inputs stay above the bound of 100. The chains follow the clock-gate groups and cross a
-  group boundary at 80 links, but most of the remaining cells serve links inside the ungated group, between
-  clock-tree branches that split just below the root, which the stitch cannot know before the tree is built.
-  Four orderings were tried (runs/power-recovery.rst); the best gave 175 on the base netlist (run scan-1),
-  and the release layout has 288 (run signoff-1.2). Stitching the
-  ungated flops after the clock tree, by leaf, is the next step.
-- The release layout has 1,692 hold cells against the bound of 1,500 (run signoff-1.2, ``make hold-report``).
-  The release 1.3 ECO adds no cell and cannot move either figure, so both stay until the next layout, whose
-  first step is the stitch of the ungated flops after the clock tree, by leaf.
-  The gated RAMs' inputs and the paths between registers took more cells than on the base layout, and this was
-  not looked into for lack of time before the release run. The best figure is 1,456 (run scan-1).
-- The area recovery on the routed database (down-sizing and threshold swaps) was taken out, because on the
-  full layout it disturbed the clock trunks and took the setup from +24.6 to -49.1 ps (run int-1). Standard-cell leakage at TT is 0.04 mW,
-  so no threshold-voltage lever is open for power.
+- Hold cells on scan inputs miss the bound of 100: the release layout has 197 (run speed-7, total 1,180 within
+  the bound of 1,500). The restitch of the ungated flops by clock leaf after the tree met both bounds (970 and
+  29, restitch-3) but kept setup at +25.3 ps at sign-off, under the goal of 30 ps, and three repairs of that
+  setup failed in routing (speed-4 sizing, speed-5 threshold swaps, speed-6 a larger margin on the global routes;
+  runs/speed-grade.rst). The setup goal is one of sign-off's, so the release keeps the stitch after global
+  placement. Best figure: 29 (restitch-3). The restitch stays in the history of commit 8bdf6d6.
 
 Function and bench
 ------------------
 
-- Release 1.3 keeps the ID of releases 1.1 and 1.2 (0x53470208), so a driver cannot tell by the ID whether a
-  stop completes in ordinary traffic. The ID bits were left alone to keep the spare change to the stop logic;
-  the Interface specification (Stopping the inputs) says how a driver that must work with both waits.
+- The ID register keeps 0x53470208 of releases 1.1 to 1.3, because the locked bench checks it, so software cannot
+  tell release 1.4 from 1.3, or either from 1.2, by a register. Releases 1.3 and 1.4 behave the same at every
+  port, and the Integration notes (Changes in release 1.4) say how a driver tells 1.2 from the later releases.
 - Three mutants of the sign-off draw survive as in earlier releases (fp32_add.sv:192, ingest_b.sv slot_room,
-  isect_sched.sv:159), each argued unreachable or without effect in runs/mutants.rst. Proofs with the
-  equivalence checker were tried on the patched RTL (run mutant-1.3) and gave no answer: the whole engine for fp32_add.sv:192
-  ended with exit 2 after 646 s, the adder alone in mode settled with exit 2, and isect_sched.sv:159 alone
-  differs, because with free inputs a slot can be freed while its column is open, which the engine never does.
-  No test can reach them, so none was added.
+  isect_sched.sv:159), each argued unreachable or without effect in runs/mutants.rst. The top-level proofs of
+  slot_room and isect_sched (run mutant-1.4, 4 threads and 1,800 s a direction) and the earlier ones of
+  fp32_add gave no answer, so none of the three is proved. No test can reach them, so none was added.
+- Survivor 19 of the release 1.3 draw is caught by the lines_wait run, which stands as an extra bench run in
+  the sign-off configuration because sign-off takes twelve runs from design.json at most. An extra run does not
+  count at a release, so the release bars judge the draw on the twelve runs, where survivor 19 stays alive.
+  The lines_wait folder holds the new case under the name key_distance, because the locked bench plays its
+  stop cases by name, and it copies only the pool case slot_reuse that the bench has drawn in every run of the
+  sign-off's simulator.
 - The stop bench checks full rate inside a packet after the landing exactly only while the source waits,
   because room is not visible at the ports.
 - The bench checks forwarding only through the results, since it may not reach inside the design; the same-key
@@ -44,15 +39,16 @@ Function and bench
   made of empty present tiles (Design review, S13-5). A change that lengthens the A occupancy count would break
   it, and the bench's own cases come less close.
 
-Release 1.3 ECO
----------------
+Layout
+------
 
-- The equivalence of the ECO netlist with the patched RTL is proved in two steps through the patched synthesis,
-  because the direct run found no relation within 12 minutes (run equiv-eco-1, runs/metal-eco.rst).
-- The ECO's LEF lists the PIN blocks in another order than release 1.0's, because the ECO database is read from
-  DEF. The shapes and the pin order are equal (``make eco-check-pins``).
-- The worst setup of the block moved by 0.7 ps to +35.1 ps at SS (run signoff-1.3) on a path that the change
-  does not touch; the cause in the clock tree was not traced.
+- The routing stage's router ends its clock-trunk round with 3,283 violations, most of them M1 spacing, which the
+  final stage's router clears to none (run speed-2). Only the final database is clean, and the cause in the
+  routing stage was not traced.
+- Why a threshold swap of 24 cells in place left the final stage's router with 2,049 M1 violations on cells
+  that it did not touch (speed-5) was not traced. The restitch trials ran on a working copy.
+- Which of the 55 nets rerouted by the release 1.3 ECO couples into clknet_leaf_2_clk, whose extra 0.42 fF
+  moved the worst setup path by 0.7 ps, was not traced (runs/speed-grade.rst).
 
 Layout and hand-off
 -------------------

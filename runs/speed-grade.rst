@@ -143,6 +143,46 @@ Run bench-1ghz-1 (``signoff run --only lock,design,bench`` at 5eed718) passed al
 1.0 ns. Run power-1ghz-1 (``--only power,ir`` on the speed-2 layout) gave 60.84 mW on the workload at TT (macros
 42.56 mW, leakage 1.85 mW) and a static drop of 0.80%, against 58.25 mW at 900 MHz in release 1.3.
 
+Hold cells and the restitch by leaf
+-----------------------------------
+
+The speed-2 layout holds 1,180 hold cells (bound 1,500), 197 of them on scan inputs (bound 100), by ``make
+hold-report``. At the start, 161 of the 197 served 289 links inside the ungated group between clock branches that
+part three or more levels up, and 20 served links between clock-gate groups. The next step that the release 1.2
+records named came first: the clock tree stage stitches the ungated flops again by clock leaf. In restitch-1 the
+hold skew of a link came to the arrival difference of its leaves plus about 8 ps, and 4.5 ps more for each level
+up to their common clock net, and links above 21 ps took hold cells. restitch-2 turns runs of leaves by that
+model, and restitch-3 gives the scan inputs the delay cell at the port that the stream inputs have, which took
+the 26 cells at the first flops of 11 chains. restitch-3, taken into main as commit 8bdf6d6, met both bounds but
+lost setup.
+
+==========  ============================================  ======  ====  ===========  ==========
+Run         Change                                        Hold    Scan  Setup, flow  Setup, so
+==========  ============================================  ======  ====  ===========  ==========
+speed-2     stitch after global placement only            1,180   197   +39.6        +49.6
+restitch-1  ungated flops stitched again by clock leaf    973     32    -3.5         n/a
+restitch-2  runs of leaves turned by predicted skew       1,039   30    +17.5        n/a
+restitch-3  delay cell at each scan input (speed-3)       970     29    +15.8        +25.3
+speed-4     restitch-3 and sizing in the final stage      970     29    +35.4        +42.6
+speed-5     restitch-3 and threshold swaps, final stage   n/a     n/a   +35.5        n/a
+speed-6     restitch-3 and a 45 ps margin on global       n/a     n/a   failed       n/a
+            routes
+==========  ============================================  ======  ====  ===========  ==========
+
+Every restitched build kept less setup than speed-2, and a build of restitch-3's port change without the
+restitch reached only +17.1 ps after routing, so the spread is put down to repair and routing of a different
+placement, which rests on one build of each. The three repairs of the setup goal failed in routing. Sign-off's
+routing check on speed-4 found 2,025 M1 spacing and 555 M1 corner spacing violations and its LVS a short (a
+decap cell over an M1 jog, now fixed for every layout). speed-5 swapped the threshold of 24 cells in place and
+still left the final stage's router with 2,049 violations it could not close. speed-6 raised the setup margin
+of the global-route repair to 45 ps, which reached only +4.9 ps there and failed the final stage. The release
+layout, speed-7 (commit ecda064, the speed-2 flow with the fill fix), therefore keeps the stitch after global
+placement. It meets the total bound with 1,180 hold cells and misses the bound on scan inputs with 197.
+
+On speed-7 the rule reports show no violation, ``make check-targets`` passes 10 of 10, the spare cells pass
+``make check-spares``, equivalence of the routed netlist with the RTL passes, the scan shift passes on the placed
+and routed netlists, and four-state, macro clock gate and key-distance checks pass.
+
 Setup move of the release 1.3 ECO
 ---------------------------------
 

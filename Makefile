@@ -124,7 +124,7 @@ $(ROUTE_OUTPUTS) &: $(CTS_DB) $(call stamp,route,flow/config.tcl flow/stage_proc
 # The repair and the routing of its cells run in two sessions, because the router did not close in the first.
 eco: $(FINAL_DEF)
 
-$(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTE_OUTPUTS) $(call stamp,eco,flow/config.tcl flow/stage_procs.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTE_OUTPUTS) $(call stamp,eco,flow/config.tcl flow/stage_procs.tcl flow/eco.tcl flow/last_fixes.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
 	ECO_STEP=repair $(FLOW_ENV) $(PNR_RUN) flow/eco.tcl > build/flow/eco_repair.log 2>&1 || (tail -20 build/flow/eco_repair.log; exit 1)
 	ECO_STEP=route $(FLOW_ENV) $(PNR_RUN) flow/eco.tcl > build/flow/eco_route.log 2>&1 || (tail -20 build/flow/eco_route.log; exit 1)
 

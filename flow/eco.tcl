@@ -96,6 +96,7 @@ if {$eco_step eq "repair"} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  source [file join [file dirname [info script]] last_fixes.tcl]
 
   # Take up the wires of the touched nets
   set touched [dict create]

@@ -101,6 +101,8 @@ speed-4        8bdf6d6    routing check, FAIL   +42.6 (so)  0         +10.0 (so)
 speed-5        working    ECO route, FAIL       +35.5       0         +10.6       none          2,049  n/a               speed-grade.rst
 speed-6        working    ECO route, FAIL       n/a         n/a       n/a         none          3      n/a               speed-grade.rst
 speed-7        ecda064    ECO after routing     +39.6       0         +10.9       none          0      7,464             speed-grade.rst
+drc-1          9545a2a    DRC, routing, LVS     n/a         n/a       n/a         none          0      n/a               speed-grade.rst
+signoff-1.4    9545a2a    sign-off, PASS        +49.6 (so)  0         +10.7 (so)  none          0      7,489             speed-grade.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -186,3 +188,6 @@ speed-3 to speed-6 are the flow at 1 GHz with the chains stitched again by clock
 a setup repair, with sizing or threshold swaps in the final stage, and with a 45 ps setup margin on the global
 routes. timing-1ghz-2 is ``signoff run --only slack,electrical`` on speed-3, and speed-4's sign-off figures come
 from ``--only slack,electrical`` and ``--only lvs,routing,placement``. speed-7 is the release layout.
+signoff-1.4 is ``signoff run --record`` on the release 1.4 layout (14 jobs), SIGNOFF PASS with 29 checks passed
+and frozen, antenna, rebuilt, levels and record not applicable; it wrote the spgemm_engine_1ghz rows of
+runs/signoff.csv.

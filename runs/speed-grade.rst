@@ -183,6 +183,17 @@ On speed-7 the rule reports show no violation, ``make check-targets`` passes 10 
 ``make check-spares``, equivalence of the routed netlist with the RTL passes, the scan shift passes on the placed
 and routed netlists, and four-state, macro clock gate and key-distance checks pass.
 
+Last fixes
+----------
+
+The first record run on the release layout failed two checks, each on one item. LVS found a short between net
+_02791_ and a decap cell that fill had placed over a short M1 jog of the router, and DRC found V0.M1.AUX.3 at
+(39.61, 81.95) um, where the router's M1 joins the A2 pin of u_ingest_a._2939_ off the width of the cell's V0.
+Since commit ecda064 each decap cell over a signal M1 wire gives way to plain fill (323 of them), and since
+commit 9545a2a the final stage moves that one cell a site west onto fill and routes its four nets again
+(flow/last_fixes.tcl). Run drc-1 (``signoff run --only drc,routing,lvs`` on the result) passed all three
+checks. The move changes no timing figure of the flow's extraction.
+
 Setup move of the release 1.3 ECO
 ---------------------------------
 
@@ -192,3 +203,37 @@ data path and capture clock, and its launch clock arrives 0.55 ps later in the E
 flow extraction). The whole move comes from clkbuf_leaf_2_clk, one level below the root, whose net
 clknet_leaf_2_clk carries 0.42 fF more load in the ECO layout without a change to its own wires, and so from the
 coupling to the wires that the ECO routed beside it. Which of the 55 rerouted nets runs beside it was not traced.
+
+Sign-off
+--------
+
+Run signoff-1.4 (``signoff run --record`` on commit 9545a2a) gave SIGNOFF PASS with 29 checks passed, including
+the goals and the three stop faults (stop_rule_1_2, late_stop_landing, reopen_after_stop, each caught by the
+bench). Its figures, with the same layout's own checks:
+
+=====================================  ==========================================
+Figure                                 signoff-1.4
+=====================================  ==========================================
+Setup at SS, func / shift              +49.6 ps / +649.9 ps
+Hold at FF, func / shift               +10.7 ps / +10.7 ps
+Power on the workload at TT            60.84 mW (leakage 1.85 mW)
+Cell area, spare cells included        7,488.7 um2, 49,166 placed cells
+Static IR drop                         0.80% worst rail
+DRC, routing, LVS                      pass, 0 router violations
+Coverage                               96.85% of lines, 93.90% of branches
+Mutants                                27 of 30 with the lines_wait run (26 of 30 by the twelve runs),
+                                       19 of 20 in control logic
+Survivors                              isect_sched.sv:159, fp32_add.sv:192, ingest_b.sv:258; control
+                                       nz_issue.sv:508 (proved equal in an earlier release)
+Rule reports, check-targets            0 violations; 10 of 10
+Hold cells (make hold-report)          1,180, 197 on scan inputs (bound 100 missed)
+=====================================  ==========================================
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1528 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 427 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS spgemm_engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record

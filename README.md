@@ -15,7 +15,7 @@ macros labelled by role, the standard cells in the rows between them. Floorplan 
 1.2 and 1.3.*
 
 **Status.** Release 1.4 is the 1 GHz speed grade: the release 1.3 function, folded into the sources, laid out
-again at a core clock of 1,000 ps at SS in the same outline, pins and pin order. STATUSLINE
+again at a core clock of 1,000 ps at SS in the same outline, pins and pin order. `signoff run --record` on the release layout gave SIGNOFF PASS with 29 checks passed (run signoff-1.4, commit 9545a2a); `make release` on a fresh clone follows in run release-1.4.
 
 The timing budget, drawn up before any change, found the release 1.3 layout 86.9 ps short on 263 endpoints, with
 cells taking 92 to 97% of each failing path, and the folded RTL placed at 1,000 ps meeting the clock by 44.5 ps. So
@@ -24,16 +24,15 @@ no RTL changed and no macro moved: synthesis, sizing and threshold choice in the
 
 ## Targets and results
 
-Release 1.4 figures are from run `signoff-1.4` and the project's own checks of the same layout (run speed-7, commit
-ecda064). Release 1.3 figures are from runs `signoff-1.3` and `release-1.3`.
+Release 1.4 figures are from run `signoff-1.4` on commit 9545a2a and the project's own checks of the same layout. Release 1.3 figures are from runs `signoff-1.3` and `release-1.3`.
 
 | Target | Specification | Release 1.4 | Release 1.3 |
 |---|---|---|---|
 | Core clock at SS, 33 ps uncertainty, 5% OCV | 1,000 ps (1.4), 1,111 ps (1.3) | 1,000 ps | 1,111 ps |
-| Setup at SS | no negative slack; goal at least +30 ps | SETUP | +35.1 ps |
-| Hold at FF, func / shift | no negative slack; goal at least +5 ps | HOLD | +8.4 / +8.4 ps |
-| Power on the workload at TT | goal at most 70 mW | POWER | 58.25 mW |
-| Cell area, spare cells included | goal at most 7,836 um2 | AREA | 7,451.1 um2 |
+| Setup at SS | no negative slack; goal at least +30 ps | +49.6 ps | +35.1 ps |
+| Hold at FF, func / shift | no negative slack; goal at least +5 ps | +10.7 / +10.7 ps | +8.4 / +8.4 ps |
+| Power on the workload at TT | goal at most 70 mW | 60.84 mW | 58.25 mW |
+| Cell area, spare cells included | goal at most 7,836 um2 | 7,488.7 um2 | 7,451.1 um2 |
 | Hold cells, of them on scan inputs | at most 1,500 and 100 | 1,180 and 197: scan bound missed | 1,692 and 288 |
 | Outline, pins, pin order | as release 1.0 | equal (`make check-pins`), die 210.816 x 162.000 um | equal |
 | Core-clock skew, SS / FF | 80 ps | 37.7 / 29.8 ps | 60.3 / 40.2 ps |
@@ -42,10 +41,10 @@ ecda064). Release 1.3 figures are from runs `signoff-1.3` and `release-1.3`.
 | Spare cells | about 1% of the cells | 494 in 38 groups, tied off | 26 of 494 connected |
 | Sustained throughput on the workload | at least 7.80 products per cycle | 7.865 | 7.865 |
 | Reduction-bus latency | exactly 2 cycles | 2 cycles | 2 cycles |
-| Static IR drop | 3% per rail | IRDROP | 0.84% |
+| Static IR drop | 3% per rail | 0.80% worst rail | 0.84% |
 | Rule reports (reserved tracks, clock trunks, padding) | no violation | 0 / 0 / 0 | 0 / 0 / 0 |
-| DRC, LVS, routing | no class beyond a stock block's | DRCLINE | pass |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | COVLINE | 96.9%, 93.9%; 26 of 30, 19 of 20 |
+| DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | pass |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 96.9%, 93.9%; 26 of 30 by the twelve runs (27 with the lines_wait run), 19 of 20 | 96.9%, 93.9%; 26 of 30, 19 of 20 |
 
 Power, IR and every timing figure on a macro path rest on the typical-only Liberty of the memory macros plus the
 specification's fixed macro power, so they are estimates.

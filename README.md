@@ -103,7 +103,7 @@ their layout targets (`make gds views`, and `make eco-layout` at 1ca4515) still 
 | 1.1 | e00c638 | `make gds views eco` | `runs/release-1.1.rst` |
 | 1.2 | c27d824 | `make gds views` | `runs/release-1.2.rst` |
 | 1.3 | 1ca4515 | `make gds views eco-layout eco-views` | `runs/release-1.3.rst` |
-| 1.4 | RELCOMMIT | `make release` | `runs/release-1.4.rst` |
+| 1.4 | 3536357 | `make release` | `runs/release-1.4.rst` |
 
 The plan, the interface specification, the design review and the integration notes are in `doc/`, and the
 records of the runs in `runs/`, with `runs/index.rst` as the table of runs.

@@ -103,6 +103,7 @@ speed-6        working    ECO route, FAIL       n/a         n/a       n/a       
 speed-7        ecda064    ECO after routing     +39.6       0         +10.9       none          0      7,464             speed-grade.rst
 drc-1          9545a2a    DRC, routing, LVS     n/a         n/a       n/a         none          0      n/a               speed-grade.rst
 signoff-1.4    9545a2a    sign-off, PASS        +49.6 (so)  0         +10.7 (so)  none          0      7,489             speed-grade.rst
+release-1.4    3536357    make release, PASS    +49.6 (so)  0         +10.7 (so)  none          0      7,489             release-1.4.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -191,3 +192,4 @@ from ``--only slack,electrical`` and ``--only lvs,routing,placement``. speed-7 i
 signoff-1.4 is ``signoff run --record`` on the release 1.4 layout (14 jobs), SIGNOFF PASS with 29 checks passed
 and frozen, antenna, rebuilt, levels and record not applicable; it wrote the spgemm_engine_1ghz rows of
 runs/signoff.csv.
+release-1.4 is ``make release`` on a fresh clone of 3536357, whose placed and final DEF equal signoff-1.4's.

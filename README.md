@@ -15,7 +15,7 @@ macros labelled by role, the standard cells in the rows between them. Floorplan 
 1.2 and 1.3.*
 
 **Status.** Release 1.4 is the 1 GHz speed grade: the release 1.3 function, folded into the sources, laid out
-again at a core clock of 1,000 ps at SS in the same outline, pins and pin order. `signoff run --record` on the release layout gave SIGNOFF PASS with 29 checks passed (run signoff-1.4, commit 9545a2a); `make release` on a fresh clone follows in run release-1.4.
+again at a core clock of 1,000 ps at SS in the same outline, pins and pin order. `signoff run --record` on the release layout gave SIGNOFF PASS with 29 checks passed (run signoff-1.4, commit 9545a2a); `make release` on a fresh clone of commit 3536357 (60 minutes at 8 threads, run release-1.4, `runs/release-1.4.rst`) gave SIGNOFF PASS under the release bars with 30 checks passed and the record compared, and wrote the hand-off set and its manifest. Later commits change only documents and records.
 
 The timing budget, drawn up before any change, found the release 1.3 layout 86.9 ps short on 263 endpoints, with
 cells taking 92 to 97% of each failing path, and the folded RTL placed at 1,000 ps meeting the clock by 44.5 ps. So

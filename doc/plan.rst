@@ -1436,9 +1436,9 @@ Scan ports (shift)  5 ns    5 ns
 Levers
 ~~~~~~
 
-The release 1.3 layout misses 1 GHz by 86.9 ps on 263 endpoints, with cells
+The release 1.3 layout misses 1 GHz by 86.9 ps on 263 endpoints (run budget-1.3), with cells
 taking 92 to 97% of every failing path and wires under 7 ps. The folded RTL,
-synthesized and placed at 1,000 ps, meets the clock by 44.5 ps before the
+synthesized and placed at 1,000 ps, meets the clock by 44.5 ps (run budget-place) before the
 tree. The plan therefore keeps the RTL and the floorplan and relies on the
 flow's own repairs, in this order:
 
@@ -1459,7 +1459,7 @@ Threshold voltage
 SLVT cells enter at synthesis, which maps with LVT, RVT and SLVT at SS and
 stops above 28% SLVT, and at each repair of the layout stages. They stand on
 the lane multipliers and adders, the accumulator forwarding select and the
-ingest counters, which are the classes of the budget. The share was 11.1% of
+ingest counters, which are the classes of the budget. In run speed-2 the share was 11.1% of
 the synthesized cells, 8.0% after placement and 7.6% after the clock tree, and
 ``make check-targets`` holds the final layout to 28% (8.0% in run speed-2).
 
@@ -1475,7 +1475,8 @@ stitch after global placement cannot know.
 
 A restitch of the ungated flops by clock leaf after the tree (commit 8bdf6d6)
 met both bounds, with 970 hold cells and 29 on scan inputs, but every build
-with it kept less setup than the goal: +25.3 ps at sign-off, against 30 ps.
+with it kept less setup than the goal: +25.3 ps at sign-off (runs restitch-3 and
+timing-1ghz-2), against 30 ps.
 Three repairs of that setup failed the routing: sizing in the final stage and
 threshold swaps in the final stage each left 2,000 to 2,600 M1 violations that
 the router could not close, and a 45 ps setup margin on the global routes

@@ -100,7 +100,9 @@ timing-1ghz-2  working    timing checks, PASS   +25.3 (so)  0         +10.0 (so)
 speed-4        8bdf6d6    routing check, FAIL   +42.6 (so)  0         +10.0 (so)  none          2,580  n/a               speed-grade.rst
 speed-5        working    ECO route, FAIL       +35.5       0         +10.6       none          2,049  n/a               speed-grade.rst
 speed-6        working    ECO route, FAIL       n/a         n/a       n/a         none          3      n/a               speed-grade.rst
+signoff-1.4a   8bdf6d6    sign-off, FAIL        n/a         n/a       n/a         none          n/a    n/a               speed-grade.rst
 speed-7        ecda064    ECO after routing     +39.6       0         +10.9       none          0      7,464             speed-grade.rst
+signoff-1.4b   ecda064    sign-off, FAIL        n/a         n/a       n/a         none          1      n/a               speed-grade.rst
 drc-1          9545a2a    DRC, routing, LVS     n/a         n/a       n/a         none          0      n/a               speed-grade.rst
 signoff-1.4    9545a2a    sign-off, PASS        +49.6 (so)  0         +10.7 (so)  none          0      7,489             speed-grade.rst
 release-1.4    3536357    make release, PASS    +49.6 (so)  0         +10.7 (so)  none          0      7,489             release-1.4.rst
@@ -193,3 +195,5 @@ signoff-1.4 is ``signoff run --record`` on the release 1.4 layout (14 jobs), SIG
 and frozen, antenna, rebuilt, levels and record not applicable; it wrote the spgemm_engine_1ghz rows of
 runs/signoff.csv.
 release-1.4 is ``make release`` on a fresh clone of 3536357, whose placed and final DEF equal signoff-1.4's.
+signoff-1.4a and signoff-1.4b are ``signoff run --record`` on the speed-4 layout and on the first release layout,
+stopped after LVS (one short) and DRC (one V0.M1.AUX.3 marker) had failed; neither wrote a record.

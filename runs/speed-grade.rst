@@ -170,7 +170,7 @@ speed-6     restitch-3 and a 45 ps margin on global       n/a     n/a   failed  
 ==========  ============================================  ======  ====  ===========  ==========
 
 Every restitched build kept less setup than speed-2, and a build of restitch-3's port change without the
-restitch reached only +17.1 ps after routing, so the spread is put down to repair and routing of a different
+restitch, a build on the working copy with no row of its own, reached only +17.1 ps after routing, so the spread is put down to repair and routing of a different
 placement, which rests on one build of each. The three repairs of the setup goal failed in routing. Sign-off's
 routing check on speed-4 found 2,025 M1 spacing and 555 M1 corner spacing violations and its LVS a short (a
 decap cell over an M1 jog, now fixed for every layout). speed-5 swapped the threshold of 24 cells in place and
@@ -186,8 +186,10 @@ and routed netlists, and four-state, macro clock gate and key-distance checks pa
 Last fixes
 ----------
 
-The first record run on the release layout failed two checks, each on one item. LVS found a short between net
-_02791_ and a decap cell that fill had placed over a short M1 jog of the router, and DRC found V0.M1.AUX.3 at
+Two record runs failed on one item each and were stopped. Run signoff-1.4a (on the speed-4 layout of commit
+8bdf6d6) failed LVS: it found a short between net
+_02791_ and a decap cell that fill had placed over a short M1 jog of the router. Run signoff-1.4b (on the
+release layout of commit ecda064) passed LVS and failed DRC: it found V0.M1.AUX.3 at
 (39.61, 81.95) um, where the router's M1 joins the A2 pin of u_ingest_a._2939_ off the width of the cell's V0.
 Since commit ecda064 each decap cell over a signal M1 wire gives way to plain fill (323 of them), and since
 commit 9545a2a the final stage moves that one cell a site west onto fill and routes its four nets again

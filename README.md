@@ -17,14 +17,17 @@ macros labelled by role, the standard cells in the rows between them. Floorplan 
 **Status.** Release 1.4 is the 1 GHz speed grade: the release 1.3 function, folded into the sources, laid out
 again at a core clock of 1,000 ps at SS in the same outline, pins and pin order. `signoff run --record` on the release layout gave SIGNOFF PASS with 29 checks passed (run signoff-1.4, commit 9545a2a); `make release` on a fresh clone of commit 3536357 (60 minutes at 8 threads, run release-1.4, `runs/release-1.4.rst`) gave SIGNOFF PASS under the release bars with 30 checks passed and the record compared, and wrote the hand-off set and its manifest. Later commits change only documents and records.
 
-The timing budget, drawn up before any change, found the release 1.3 layout 86.9 ps short on 263 endpoints, with
-cells taking 92 to 97% of each failing path, and the folded RTL placed at 1,000 ps meeting the clock by 44.5 ps. So
+The timing budget, drawn up before any change, found the release 1.3 layout 86.9 ps short on 263 endpoints (run budget-1.3),
+with cells taking 92 to 97% of each failing path, and the folded RTL placed at 1,000 ps meeting the clock by 44.5 ps
+(run budget-place). So
 no RTL changed and no macro moved: synthesis, sizing and threshold choice in the flow's repairs closed the clock
 (`runs/speed-grade.rst`).
 
 ## Targets and results
 
-Release 1.4 figures are from run `signoff-1.4` on commit 9545a2a and the project's own checks of the same layout. Release 1.3 figures are from runs `signoff-1.3` and `release-1.3`.
+Release 1.4 figures are from run `signoff-1.4` on commit 9545a2a and the project's own checks of the same layout
+(`make check-targets`, `check-pins`, `check-spares`, `hold-report` on main's build of that commit, repeated but
+for `hold-report` in run `release-1.4`). Release 1.3 figures are from runs `signoff-1.3` and `release-1.3`.
 
 | Target | Specification | Release 1.4 | Release 1.3 |
 |---|---|---|---|
@@ -61,7 +64,7 @@ isect_sched survivors, run with 4 threads and 1,800 s a direction (no answer, li
 Open, each with its reason (`runs/open-items.rst` gives the detail and the runs):
 
 - Hold cells on scan inputs: 197 against the bound of 100. The restitch by clock leaf after the tree met both
-  bounds (970 and 29) but left setup at +25.3 ps, under the goal, and three repairs of that setup failed in
+  bounds (970 and 29, run restitch-3) but left setup at +25.3 ps at sign-off (run timing-1ghz-2), under the goal, and three repairs of that setup failed in
   routing; the release keeps the stitch after global placement.
 - Survivor 19 is caught by an extra bench run, because sign-off takes twelve runs from design.json at most; an
   extra run does not count at a release.

@@ -3,8 +3,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=${1:-$root/build/flow/place.v}
-table=${2:-$root/build/flow/scan_chains.tsv}
+netlist=${1:-$root/build/standard/flow/place.v}
+table=${2:-$root/build/standard/flow/scan_chains.tsv}
 work=${SCAN_SIM_DIR:-$root/build/scan/sim}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)

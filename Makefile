@@ -10,25 +10,41 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 TOP := spgemm_engine
-CONFIG := signoff/$(TOP)_1ghz.toml
+
+# Outline
+# OUTLINE picks the layout's outline, with its own settings, build folder and sign-off configuration. Synthesis,
+# the bench and the checks of the RTL are shared.
+OUTLINE ?= standard
+OUTLINES := standard compact
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE is $(OUTLINE), and must be one of $(OUTLINES))
+endif
+export FLOW_OUTLINE := $(OUTLINE)
+CONFIG_standard := signoff/$(TOP)_1ghz.toml
+CONFIG_compact := signoff/$(TOP)_compact.toml
+CONFIG := $(CONFIG_$(OUTLINE))
 CONFIG_NAME := $(basename $(notdir $(CONFIG)))
+LAYOUT_DIR := build/$(OUTLINE)
+FLOW_DIR := $(LAYOUT_DIR)/flow
+FLOW_SETTINGS := flow/config.tcl flow/outline_$(OUTLINE).tcl
+PICTURE_SUFFIX := $(if $(filter-out standard,$(OUTLINE)),_$(OUTLINE))
 PACKAGE := rtl/spgemm_pkg.sv
 RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 STAMPS := build/stamps
 
 SYNTH_NETLIST := build/synth/$(TOP).v
-FLOORPLAN_DB := build/flow/floorplan.odb
-GRID_DB := build/flow/pdn.odb
-PLACE_DB := build/flow/place.odb
-PLACE_DEF := build/flow/place.def
-PLACE_NETLIST := build/flow/place.v
-CTS_DB := build/flow/cts.odb
-ROUTE_DB := build/flow/route.odb
-ROUTE_OUTPUTS := $(ROUTE_DB) build/flow/route.def build/flow/route.v build/flow/route.spef
-FINAL_DEF := build/flow/final.def
-FINAL_NETLIST := build/flow/final.v
-FINAL_GDS := build/flow/final.gds
+FLOORPLAN_DB := $(FLOW_DIR)/floorplan.odb
+GRID_DB := $(FLOW_DIR)/pdn.odb
+PLACE_DB := $(FLOW_DIR)/place.odb
+PLACE_DEF := $(FLOW_DIR)/place.def
+PLACE_NETLIST := $(FLOW_DIR)/place.v
+CTS_DB := $(FLOW_DIR)/cts.odb
+ROUTE_DB := $(FLOW_DIR)/route.odb
+ROUTE_OUTPUTS := $(ROUTE_DB) $(FLOW_DIR)/route.def $(FLOW_DIR)/route.v $(FLOW_DIR)/route.spef
+FINAL_DEF := $(FLOW_DIR)/final.def
+FINAL_NETLIST := $(FLOW_DIR)/final.v
+FINAL_GDS := $(FLOW_DIR)/final.gds
 FLOW_ENV := FLOW_THREADS=$(THREADS)
 
 # Content stamps
@@ -91,64 +107,65 @@ $(SYNTH_NETLIST): $(call stamp,synth,$(RTL) constraints/func.sdc tools/synth.tcl
 # Floorplan
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(call stamp,floorplan,flow/config.tcl flow/floorplan.tcl tools/tools.mk)
-	mkdir -p build/flow
-	$(FLOW_ENV) $(PNR_RUN) flow/floorplan.tcl > build/flow/floorplan.log 2>&1 || (tail -20 build/flow/floorplan.log; exit 1)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(call stamp,$(OUTLINE)_floorplan,$(FLOW_SETTINGS) flow/floorplan.tcl tools/tools.mk)
+	mkdir -p $(FLOW_DIR)
+	$(FLOW_ENV) $(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
 
 # Power grid
-$(GRID_DB): $(FLOORPLAN_DB) $(call stamp,grid,flow/config.tcl flow/pdn.tcl tools/tools.mk)
-	$(FLOW_ENV) $(PNR_RUN) flow/pdn.tcl > build/flow/pdn.log 2>&1 || (tail -20 build/flow/pdn.log; exit 1)
+$(GRID_DB): $(FLOORPLAN_DB) $(call stamp,$(OUTLINE)_grid,$(FLOW_SETTINGS) flow/pdn.tcl tools/tools.mk)
+	$(FLOW_ENV) $(PNR_RUN) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1 || (tail -20 $(FLOW_DIR)/pdn.log; exit 1)
 
 # Placement through global placement and scan
-place: $(PLACE_DEF) build/flow/place.png
+place: $(PLACE_DEF) $(FLOW_DIR)/place.png
 
-$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(GRID_DB) $(call stamp,place,flow/config.tcl flow/place.tcl flow/spare.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk)
-	$(FLOW_ENV) $(PNR_RUN) flow/place.tcl > build/flow/place.log 2>&1 || (tail -20 build/flow/place.log; exit 1)
+$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(GRID_DB) $(call stamp,$(OUTLINE)_place,$(FLOW_SETTINGS) flow/place.tcl flow/spare.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk)
+	$(FLOW_ENV) $(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; exit 1)
 
 # Layout picture
 # The picture is drawn by OpenROAD from the DEF, because place-and-route draws none.
-build/flow/place.png: $(PLACE_DEF) $(call stamp,picture,flow/config.tcl flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > build/flow/picture.log 2>&1 || (tail -20 build/flow/picture.log; exit 1)
+$(FLOW_DIR)/place.png: $(PLACE_DEF) $(call stamp,$(OUTLINE)_picture,$(FLOW_SETTINGS) flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 
 # Clock tree
-$(CTS_DB): $(PLACE_DB) $(call stamp,cts,flow/config.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
-	$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl > build/flow/cts.log 2>&1 || (tail -20 build/flow/cts.log; exit 1)
+$(CTS_DB): $(PLACE_DB) $(call stamp,$(OUTLINE)_cts,$(FLOW_SETTINGS) flow/cts.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
+	$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
 
 # Routing
 route: $(ROUTE_DB)
 
-$(ROUTE_OUTPUTS) &: $(CTS_DB) $(call stamp,route,flow/config.tcl flow/stage_procs.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
-	$(FLOW_ENV) $(PNR_RUN) flow/route.tcl > build/flow/route.log 2>&1 || (tail -20 build/flow/route.log; exit 1)
+$(ROUTE_OUTPUTS) &: $(CTS_DB) $(call stamp,$(OUTLINE)_route,$(FLOW_SETTINGS) flow/stage_procs.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
+	$(FLOW_ENV) $(PNR_RUN) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
 
 # Limit repair on the routed design and the final hand-off
 # The repair and the routing of its cells run in two sessions, because the router did not close in the first.
 eco: $(FINAL_DEF)
 
-$(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTE_OUTPUTS) $(call stamp,eco,flow/config.tcl flow/stage_procs.tcl flow/eco.tcl flow/last_fixes.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
-	ECO_STEP=repair $(FLOW_ENV) $(PNR_RUN) flow/eco.tcl > build/flow/eco_repair.log 2>&1 || (tail -20 build/flow/eco_repair.log; exit 1)
-	ECO_STEP=route $(FLOW_ENV) $(PNR_RUN) flow/eco.tcl > build/flow/eco_route.log 2>&1 || (tail -20 build/flow/eco_route.log; exit 1)
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTE_OUTPUTS) $(call stamp,$(OUTLINE)_eco,$(FLOW_SETTINGS) flow/stage_procs.tcl flow/eco.tcl flow/last_fixes.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
+	ECO_STEP=repair $(FLOW_ENV) $(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/eco_repair.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_repair.log; exit 1)
+	ECO_STEP=route $(FLOW_ENV) $(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/eco_route.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_route.log; exit 1)
 
 # Layout merged with the cells' GDS
-gds: $(FINAL_GDS) build/flow/final.png
+gds: $(FINAL_GDS) $(FLOW_DIR)/final.png
 
-$(FINAL_GDS): $(FINAL_DEF) $(call stamp,gds,flow/gds.py)
-	klayout -zz -r flow/gds.py > build/flow/gds.log 2>&1 || (tail -20 build/flow/gds.log; exit 1)
+$(FINAL_GDS): $(FINAL_DEF) $(call stamp,$(OUTLINE)_gds,flow/gds.py)
+	klayout -zz -r flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 
-build/flow/final.png: $(FINAL_DEF) $(call stamp,picture_final,flow/config.tcl flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=final openroad -gui -exit flow/picture.tcl > build/flow/picture_final.log 2>&1 || (tail -20 build/flow/picture_final.log; exit 1)
+$(FLOW_DIR)/final.png: $(FINAL_DEF) $(call stamp,$(OUTLINE)_picture_final,$(FLOW_SETTINGS) flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=final openroad -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_final.log; exit 1)
 
 # README pictures
-# doc/images/layout.png and doc/images/supply_grid.png are committed files that only these targets write. Both are
-# drawn by flow/picture.tcl from the final DEF, with the palette cut by ImageMagick.
+# doc/images/layout.png and doc/images/supply_grid.png are committed files that only these targets write, with the
+# outline's name added for any outline but the standard one. Both are drawn by flow/picture.tcl from the final DEF,
+# with the palette cut by ImageMagick.
 layout-picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=layout FLOW_PICTURE_FILE=doc/images/layout.png \
-		openroad -gui -exit flow/picture.tcl > build/flow/picture_layout.log 2>&1 || (tail -20 build/flow/picture_layout.log; exit 1)
-	grep 'picture:' build/flow/picture_layout.log
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=layout FLOW_PICTURE_FILE=doc/images/layout$(PICTURE_SUFFIX).png \
+		openroad -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture_layout.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_layout.log; exit 1)
+	grep 'picture:' $(FLOW_DIR)/picture_layout.log
 
 supply-picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=supply FLOW_PICTURE_FILE=doc/images/supply_grid.png \
-		openroad -gui -exit flow/picture.tcl > build/flow/picture_supply.log 2>&1 || (tail -20 build/flow/picture_supply.log; exit 1)
-	grep 'picture:' build/flow/picture_supply.log
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=supply FLOW_PICTURE_FILE=doc/images/supply_grid$(PICTURE_SUFFIX).png \
+		openroad -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture_supply.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_supply.log; exit 1)
+	grep 'picture:' $(FLOW_DIR)/picture_supply.log
 
 # Manufacturability rule reports on the routed layout
 check-rules: $(FINAL_DEF)
@@ -156,9 +173,9 @@ check-rules: $(FINAL_DEF)
 
 # Spare cells on the routed layout, against the table of the placement stage
 check-spares: $(FINAL_DEF)
-	$(PNR_RUN) scripts/check_spares.tcl > build/flow/check_spares.log 2>&1 || \
-		(grep 'spare:' build/flow/check_spares.log || tail -20 build/flow/check_spares.log; exit 1)
-	grep 'spare:' build/flow/check_spares.log
+	$(PNR_RUN) scripts/check_spares.tcl > $(FLOW_DIR)/check_spares.log 2>&1 || \
+		(grep 'spare:' $(FLOW_DIR)/check_spares.log || tail -20 $(FLOW_DIR)/check_spares.log; exit 1)
+	grep 'spare:' $(FLOW_DIR)/check_spares.log
 
 # Targets that sign-off does not measure
 check-targets: $(FINAL_DEF)
@@ -168,10 +185,10 @@ check-targets: $(FINAL_DEF)
 HOLD_MAX_CELLS := 1500
 HOLD_MAX_SCAN := 100
 hold-report: $(FINAL_DEF)
-	$(PNR_RUN) scripts/hold_cells.tcl > build/flow/hold_cells.log 2>&1 || (tail -20 build/flow/hold_cells.log; exit 1)
-	grep 'hold_cells:' build/flow/hold_cells.log
-	python3 scripts/hold_classes.py build/flow/reports/hold_cells.tsv --max-cells $(HOLD_MAX_CELLS) --max-scan $(HOLD_MAX_SCAN) | \
-		tee build/flow/reports/hold_classes.rpt
+	$(PNR_RUN) scripts/hold_cells.tcl > $(FLOW_DIR)/hold_cells.log 2>&1 || (tail -20 $(FLOW_DIR)/hold_cells.log; exit 1)
+	grep 'hold_cells:' $(FLOW_DIR)/hold_cells.log
+	python3 scripts/hold_classes.py $(FLOW_DIR)/reports/hold_cells.tsv --max-cells $(HOLD_MAX_CELLS) --max-scan $(HOLD_MAX_SCAN) | \
+		tee $(FLOW_DIR)/reports/hold_classes.rpt
 
 # Power by group and cells by class
 # POWER_RUN_DIR is a sign-off output folder whose power check has run, and BREAKDOWN_DEF the DEF it judged.
@@ -189,7 +206,7 @@ power-breakdown:
 # Timing budget of a stage at the slow corner
 # BUDGET_DB names a saved stage, or BUDGET_DEF and BUDGET_SPEF a routed layout. BUDGET_SLACK_MAX also reports paths
 # that meet by less than that many ps.
-BUDGET_NAME ?= place
+BUDGET_NAME ?= $(OUTLINE)_place
 BUDGET_DB ?= $(if $(BUDGET_DEF),,$(PLACE_DB))
 BUDGET_SLACK_MAX ?= 0
 .PHONY: timing-budget
@@ -205,12 +222,12 @@ timing-budget:
 IR_DIR ?= build/signoff/$(CONFIG_NAME)/ir
 ir-map:
 	python3 scripts/ir_map.py --def $(FINAL_DEF) --voltage $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv \
-		--out doc/images/ir_drop.png
+		--out doc/images/ir_drop$(PICTURE_SUFFIX).png
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own, because a session with several corners gives every
 # model the slow clock-to-output. Shift mode gets models at SS and FF only, the corners of its setup and hold.
-VIEW_DIR := build/views
+VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_WORK := $(VIEW_DIR)/work
 VIEW_CORNERS := ss tt ff
 VIEW_MODEL_NAMES := func_ss func_tt func_ff shift_ss shift_ff
@@ -221,7 +238,7 @@ VIEW_MODELS := $(foreach model,$(VIEW_MODEL_NAMES),$(VIEW_DIR)/$(TOP)_$(model).l
 VIEW_RULES := $(foreach rule,reserved_tracks clock_trunks cell_padding,$(VIEW_DIR)/rule_$(rule).rpt)
 VIEW_GDS := $(VIEW_DIR)/$(TOP).gds
 VIEW_FILES := $(VIEW_GDS) $(VIEW_ABSTRACT) $(VIEW_CONSTRAINTS) $(VIEW_MODELS) $(VIEW_RULES)
-VIEW_INPUTS := flow/config.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk
+VIEW_INPUTS := $(FLOW_SETTINGS) flow/views.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk
 view_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
 
 .PHONY: views check-views check-abstract
@@ -233,22 +250,22 @@ check-views: $(VIEW_FILES)
 		(tail -20 $(VIEW_WORK)/check.log; exit 1)
 	grep 'views:' $(VIEW_WORK)/check.log
 
-$(VIEW_ABSTRACT) &: $(FINAL_DEF) $(call stamp,views,$(VIEW_INPUTS))
+$(VIEW_ABSTRACT) &: $(FINAL_DEF) $(call stamp,$(OUTLINE)_views,$(VIEW_INPUTS))
 	mkdir -p $(VIEW_WORK)
 	VIEW_STEP=abstract $(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/abstract.log 2>&1 || \
 		(tail -20 $(VIEW_WORK)/abstract.log; exit 1)
 
-$(VIEW_CONSTRAINTS): $(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_DEF) $(call stamp,views,$(VIEW_INPUTS))
+$(VIEW_CONSTRAINTS): $(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_DEF) $(call stamp,$(OUTLINE)_views,$(VIEW_INPUTS))
 	mkdir -p $(VIEW_WORK)
 	VIEW_STEP=constraints VIEW_MODE=$* $(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/constraints_$*.log 2>&1 || \
 		(tail -20 $(VIEW_WORK)/constraints_$*.log; exit 1)
 
-$(VIEW_MODELS): $(VIEW_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(call stamp,views,$(VIEW_INPUTS))
+$(VIEW_MODELS): $(VIEW_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(call stamp,$(OUTLINE)_views,$(VIEW_INPUTS))
 	mkdir -p $(VIEW_WORK)
 	VIEW_STEP=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(call view_corner,$(word 2,$(subst _, ,$*))) \
 		$(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_WORK)/model_$*.log 2>&1 || (tail -20 $(VIEW_WORK)/model_$*.log; exit 1)
 
-$(VIEW_RULES) &: $(FINAL_DEF) $(call stamp,view_rules,flow/config.tcl scripts/check_rules.tcl tools/tools.mk)
+$(VIEW_RULES) &: $(FINAL_DEF) $(call stamp,$(OUTLINE)_view_rules,$(FLOW_SETTINGS) scripts/check_rules.tcl tools/tools.mk)
 	mkdir -p $(VIEW_WORK)
 	CHECK_REPORT_DIR=$(VIEW_DIR) $(PNR_RUN) scripts/check_rules.tcl > $(VIEW_WORK)/check_rules.log 2>&1 || \
 		(tail -20 $(VIEW_WORK)/check_rules.log; exit 1)
@@ -265,12 +282,22 @@ check-abstract: $(VIEW_ABSTRACT)
 	grep 'check_abstract:' $(VIEW_WORK)/check_abstract.log
 
 # Pins and pin order against release 1.0
+# The standard outline keeps release 1.0's pins exactly. A derivative outline keeps their order, edges, layers and
+# shape sizes, and its positions are checked against the pin groups of its plan.
 PIN_REFERENCE := reference/release-1.0
+PIN_GROUPS := doc/pin_groups_$(OUTLINE).csv
+DIE_compact := 190.944 146.880
 .PHONY: check-pins
 check-pins: $(VIEW_ABSTRACT)
+ifeq ($(OUTLINE),standard)
 	cmp $(PIN_REFERENCE)/pin_order.csv $(VIEW_DIR)/pin_order.csv
 	echo "check-pins: pin order equal to release 1.0"
 	python3 scripts/lef_pins.py $(VIEW_DIR)/$(TOP).lef --compare $(PIN_REFERENCE)/lef_pins.csv
+else
+	python3 scripts/pin_plan.py --lef $(VIEW_DIR)/$(TOP).lef --order $(VIEW_DIR)/pin_order.csv \
+		--reference-order $(PIN_REFERENCE)/pin_order.csv --reference-shapes $(PIN_REFERENCE)/lef_pins.csv \
+		--groups $(PIN_GROUPS) --die $(DIE_$(OUTLINE))
+endif
 
 # Floorplan and scan targets
 check-floorplan: $(PLACE_DEF)
@@ -278,21 +305,26 @@ check-floorplan: $(PLACE_DEF)
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(PLACE_NETLIST)
-	$(EQUIV_RUN) $(PLACE_NETLIST) place
+	$(EQUIV_RUN) $(PLACE_NETLIST) $(OUTLINE)_place
 
 equiv-synth: $(SYNTH_NETLIST)
 	$(EQUIV_RUN) $(SYNTH_NETLIST) synth
 
 # Constraints and taps on the placed design
 early: $(PLACE_DEF)
-	signoff run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/early
+	signoff run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/early_$(OUTLINE)
 
 # Continuous integration
-ci: model-test bench four-state macro-gate place check-floorplan scan-shift equiv early
+# The checks of the placed layout run for every outline.
+.PHONY: ci-layout
+ci: model-test bench four-state macro-gate
+	$(foreach outline,$(OUTLINES),$(MAKE) --no-print-directory OUTLINE=$(outline) ci-layout &&) true
+
+ci-layout: place check-floorplan scan-shift equiv early
 
 # Equivalence of the routed netlist
 equiv-final: $(FINAL_NETLIST)
-	$(EQUIV_RUN) $(FINAL_NETLIST) final
+	$(EQUIV_RUN) $(FINAL_NETLIST) $(OUTLINE)_final
 
 # Four-state reset check on the RTL
 four-state:
@@ -313,11 +345,11 @@ key-distance:
 
 # Shift through every scan chain of the placed netlist
 scan-shift: $(PLACE_NETLIST)
-	$(SCAN_SHIFT_RUN) $(PLACE_NETLIST)
+	SCAN_SIM_DIR=$(LAYOUT_DIR)/scan/place $(SCAN_SHIFT_RUN) $(PLACE_NETLIST) $(FLOW_DIR)/scan_chains.tsv
 
 # Shift through every scan chain of the routed netlist
 scan-shift-final: $(FINAL_NETLIST)
-	$(SCAN_SHIFT_RUN) $(FINAL_NETLIST)
+	SCAN_SIM_DIR=$(LAYOUT_DIR)/scan/final $(SCAN_SHIFT_RUN) $(FINAL_NETLIST) $(FLOW_DIR)/scan_chains.tsv
 
 # Full sign-off
 SIGNOFF_PREREQUISITES := ci gds views check-rules check-spares check-targets equiv-final scan-shift-final
@@ -331,12 +363,12 @@ signoff: $(SIGNOFF_PREREQUISITES)
 # Release
 # The release bars run every check of a sign-off and fail on any open item, so no plain run is needed first. The
 # manifest is written only from a passed release run whose layout is the one that the views were made from.
-RELEASE_OUT := build/signoff/release
+RELEASE_OUT := $(LAYOUT_DIR)/release/signoff
 RELEASE_REPORT := $(RELEASE_OUT)/report.json
 
 release: $(SIGNOFF_PREREQUISITES) check-pins
 	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)
-	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out build/release/manifest.csv $(VIEW_FILES) $(RELEASE_REPORT)
+	python3 scripts/manifest.py --report $(RELEASE_REPORT) --out $(LAYOUT_DIR)/release/manifest.csv $(VIEW_FILES) $(RELEASE_REPORT)
 
 # Functional ECO on a signed-off layout
 # An ECO applies a patch set to a copy of the sources, so that rtl/ and tb/ keep building the release that the ECO
@@ -345,7 +377,7 @@ release: $(SIGNOFF_PREREQUISITES) check-pins
 # scan chain table) and ECO_START_NETLIST its synthesized netlist; by default both are the layout that the stages
 # above build. ECO_PATCHES names the patch set and ECO_CONFIG the ECO's sign-off configuration. Between changes main
 # holds neither: a change adds its patches to eco/patches/ and its configuration as signoff/$(TOP)_eco.toml.
-ECO_START_DIR ?= build/flow
+ECO_START_DIR ?= $(FLOW_DIR)
 ECO_START_NETLIST ?= $(SYNTH_NETLIST)
 ECO_PATCHES ?= $(sort $(wildcard eco/patches/*.patch))
 ECO_CONFIG ?= $(wildcard signoff/$(TOP)_eco.toml)
@@ -355,7 +387,7 @@ eco_need = test -n "$(strip $(1))" || (echo "eco: $(2) is not set"; exit 1)
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_BUILD := $(ECO_SRC)/build
-ECO_FLOW := $(ECO_BUILD)/flow
+ECO_FLOW := $(ECO_BUILD)/$(OUTLINE)/flow
 ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl))
 ECO_SOURCES := $(ECO_SRC)/applied
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
@@ -411,16 +443,16 @@ $(ECO_PLAN): $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(call stamp,eco_diff,too
 	$(ECO_DIFF_RUN) $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DIR)/diff
 	grep -h 'diagnosis' $(ECO_DIR)/diff/diff.log > $@
 
-$(ECO_SPARES_DB): $(ECO_PLAN) $(ECO_START_DEF) $(call stamp,eco_spares,$(ECO_GATES) eco/config.tcl eco/spares.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
+$(ECO_SPARES_DB): $(ECO_PLAN) $(ECO_START_DEF) $(call stamp,eco_spares,$(ECO_GATES) eco/config.tcl eco/spares.tcl $(FLOW_SETTINGS) flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
 	test $(words $(ECO_GATES)) -eq 1 || (echo "eco: one spare-cell netlist at a time, not $(ECO_GATES)"; exit 1)
 	$(eco_copy_scripts)
 	ECO_GATES=$(abspath $(ECO_GATES)) $(call ECO_RUN,spares)
 
-$(ECO_FLOW)/eco_routed.def: $(ECO_SPARES_DB) $(call stamp,eco_spare_route,eco/config.tcl eco/spare_route.tcl flow/config.tcl tools/tools.mk tools/eco.mk)
+$(ECO_FLOW)/eco_routed.def: $(ECO_SPARES_DB) $(call stamp,eco_spare_route,eco/config.tcl eco/spare_route.tcl $(FLOW_SETTINGS) tools/tools.mk tools/eco.mk)
 	$(eco_copy_scripts)
 	$(call ECO_RUN,spare_route)
 
-$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) &: $(ECO_FLOW)/eco_routed.def $(call stamp,eco_spare_final,eco/config.tcl eco/spare_final.tcl scripts/def_splice.py flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
+$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) &: $(ECO_FLOW)/eco_routed.def $(call stamp,eco_spare_final,eco/config.tcl eco/spare_final.tcl scripts/def_splice.py $(FLOW_SETTINGS) flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
 	python3 scripts/def_splice.py --base $(ECO_FLOW)/eco_spares.def --routed $(ECO_FLOW)/eco_routed.def \
 		--nets $(ECO_FLOW)/eco_touched_nets.txt --out $(ECO_DEF)
 	$(eco_copy_scripts)
@@ -434,15 +466,15 @@ $(ECO_PLAN): $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(call stamp,eco_plan,too
 		--out $@
 
 # ECO stages on the start database: import of the cones, repair, routing and fill
-$(ECO_FLOW)/eco_import.odb: $(ECO_PLAN) $(ECO_START_DEF) $(call stamp,eco_import,eco/config.tcl eco/import.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
+$(ECO_FLOW)/eco_import.odb: $(ECO_PLAN) $(ECO_START_DEF) $(call stamp,eco_import,eco/config.tcl eco/import.tcl $(FLOW_SETTINGS) flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
 	$(eco_copy_scripts)
 	$(call ECO_RUN,import)
 
-$(ECO_FLOW)/eco_repair.odb: $(ECO_FLOW)/eco_import.odb $(call stamp,eco_repair,eco/config.tcl eco/repair.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
+$(ECO_FLOW)/eco_repair.odb: $(ECO_FLOW)/eco_import.odb $(call stamp,eco_repair,eco/config.tcl eco/repair.tcl $(FLOW_SETTINGS) flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
 	$(eco_copy_scripts)
 	$(call ECO_RUN,repair)
 
-$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) &: $(ECO_FLOW)/eco_repair.odb $(call stamp,eco_route,eco/config.tcl eco/route.tcl flow/config.tcl flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
+$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) &: $(ECO_FLOW)/eco_repair.odb $(call stamp,eco_route,eco/config.tcl eco/route.tcl $(FLOW_SETTINGS) flow/stage_procs.tcl tools/tools.mk tools/eco.mk)
 	$(eco_copy_scripts)
 	$(call ECO_RUN,route)
 
@@ -538,7 +570,7 @@ $(ECO_VIEW_MODELS): $(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_DEF) $(call stamp,eco_vi
 	VIEW_STEP=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(call view_corner,$(word 2,$(subst _, ,$*))) \
 		$(ECO_VIEW_RUN) > $(ECO_VIEW_LOGS)/model_$*.log 2>&1 || (tail -20 $(ECO_VIEW_LOGS)/model_$*.log; exit 1)
 
-$(ECO_VIEW_RULES) &: $(ECO_DEF) $(call stamp,eco_view_rules,flow/config.tcl scripts/check_rules.tcl tools/tools.mk)
+$(ECO_VIEW_RULES) &: $(ECO_DEF) $(call stamp,eco_view_rules,$(FLOW_SETTINGS) scripts/check_rules.tcl tools/tools.mk)
 	mkdir -p $(ECO_VIEW_LOGS)
 	CHECK_DEF=$(ECO_DEF) CHECK_REPORT_DIR=$(ECO_VIEW_DIR) $(PNR_RUN) scripts/check_rules.tcl > $(ECO_VIEW_LOGS)/check_rules.log 2>&1 || \
 		(tail -20 $(ECO_VIEW_LOGS)/check_rules.log; exit 1)
@@ -558,7 +590,7 @@ eco-check-abstract: $(ECO_VIEW_ABSTRACT) $(VIEW_ABSTRACT)
 
 # README picture of the ECO layout
 eco-layout-picture: $(ECO_DEF)
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=layout FLOW_PICTURE_DEF=$(ECO_DEF) FLOW_PICTURE_FILE=doc/images/layout.png \
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=layout FLOW_PICTURE_DEF=$(ECO_DEF) FLOW_PICTURE_FILE=doc/images/layout$(PICTURE_SUFFIX).png \
 		openroad -gui -exit flow/picture.tcl > $(ECO_FLOW)/picture_layout.log 2>&1 || (tail -20 $(ECO_FLOW)/picture_layout.log; exit 1)
 	grep 'picture:' $(ECO_FLOW)/picture_layout.log
 
@@ -588,4 +620,4 @@ versions:
 	$(TOOL_VERSIONS)
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/signoff build/sdc build/views build/release $(STAMPS)
+	rm -rf build/synth $(LAYOUT_DIR) build/equiv build/signoff build/sdc $(STAMPS)

@@ -3,7 +3,19 @@
 # Design and files
 set design_name spgemm_engine
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set build_dir $project_dir/build/flow
+
+# Pick the outline
+# Each outline has its own settings file and build folder, and every stage reads the same scripts.
+set flow_outline standard
+if {[info exists ::env(FLOW_OUTLINE)]} {
+  set flow_outline $::env(FLOW_OUTLINE)
+}
+set outline_file [file join [file dirname [info script]] outline_$flow_outline.tcl]
+if {![file exists $outline_file]} {
+  error "config: no settings for outline $flow_outline"
+}
+set outline_dir $project_dir/build/$flow_outline
+set build_dir $outline_dir/flow
 set report_dir $build_dir/reports
 file mkdir $build_dir $report_dir
 
@@ -74,12 +86,14 @@ proc read_flow_liberty {corner} {
 set place_site asap7sc7p5t
 set core_utilization 0.52
 set die_aspect_ratio 1.3
-set frozen_die {210.816 162.000}
 set core_margin 2.16
 set macro_y_grid 2.16
 set macro_x_grid 0.432
 set macro_halo 2.16
 set strip_clearance 2.16
+
+# Outline, macro arrangement and grid pitches
+source $outline_file
 
 # Manufacturability rules
 set reserved_layers {M6 M7}

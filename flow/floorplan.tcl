@@ -218,19 +218,40 @@ if {$aval_height + $abmp_height + 2 * $macro_halo > $core_height} {
 }
 
 # Place the accumulators in the middle zone
-# Bank 0 stands on the west side and bank 1 on the east side, pins facing the lane channel.
-# Macro m of each bank is the m-th from the north, with one halo between neighbours.
 lassign [macro_size u_acc_rf_0_0] acc_width acc_height
-set acc_pitch [expr {ceil(($acc_height + $macro_halo) / $macro_y_grid) * $macro_y_grid}]
-set acc_top [expr {floor(($core_y1 - $acc_height) / $macro_y_grid) * $macro_y_grid}]
-for {set index 0} {$index < 4} {incr index} {
-  set y [expr {$acc_top - $index * $acc_pitch}]
-  place_macro_at u_acc_rf_0_$index [lindex $middle_zone 0] $y MY
-  place_macro_at u_acc_rf_1_$index [expr {[lindex $middle_zone 1] - $acc_width}] $y R0
+if {$accumulator_arrangement eq "columns"} {
+  # Bank 0 stands on the west side and bank 1 on the east side, pins facing the lane channel.
+  # Macro m of each bank is the m-th from the north, with one halo between neighbours.
+  set acc_pitch [expr {ceil(($acc_height + $macro_halo) / $macro_y_grid) * $macro_y_grid}]
+  set acc_top [expr {floor(($core_y1 - $acc_height) / $macro_y_grid) * $macro_y_grid}]
+  for {set index 0} {$index < 4} {incr index} {
+    set y [expr {$acc_top - $index * $acc_pitch}]
+    place_macro_at u_acc_rf_0_$index [lindex $middle_zone 0] $y MY
+    place_macro_at u_acc_rf_1_$index [expr {[lindex $middle_zone 1] - $acc_width}] $y R0
+  }
+  puts [format "floorplan: lane channel %.1f um, drain space %.1f um" \
+    [expr {[lindex $middle_zone 1] - [lindex $middle_zone 0] - 2 * $acc_width}] \
+    [expr {$acc_top - 3 * $acc_pitch - $core_y0}]]
+} else {
+  # Macros 0 and 1 of each bank stand in the north tier and macros 2 and 3 in the south tier, above the drain
+  # space. Macro m of bank 0 faces macro m of bank 1 across the pin channel of lane pair m, and the two pairs
+  # of a tier stand back to back.
+  set pair_channel [expr {([lindex $middle_zone 1] - [lindex $middle_zone 0] - 4 * $acc_width - \
+    $accumulator_pair_gap) / 2.0}]
+  set north_y [expr {floor(($core_y1 - $acc_height) / $macro_y_grid) * $macro_y_grid}]
+  set south_y [expr {$core_y0 + $accumulator_drain_space}]
+  for {set index 0} {$index < 4} {incr index} {
+    set y [expr {$index < 2 ? $north_y : $south_y}]
+    set x [lindex $middle_zone 0]
+    if {$index % 2} {
+      set x [expr {$x + 2 * $acc_width + $pair_channel + $accumulator_pair_gap}]
+    }
+    place_macro_at u_acc_rf_0_$index $x $y MY
+    place_macro_at u_acc_rf_1_$index [expr {$x + $acc_width + $pair_channel}] $y R0
+  }
+  puts [format "floorplan: pair channels %.1f um, lane band %.1f um, drain space %.1f um" $pair_channel \
+    [expr {$north_y - $south_y - $acc_height}] $accumulator_drain_space]
 }
-puts [format "floorplan: lane channel %.1f um, drain space %.1f um" \
-  [expr {[lindex $middle_zone 1] - [lindex $middle_zone 0] - 2 * $acc_width}] \
-  [expr {$acc_top - 3 * $acc_pitch - $core_y0}]]
 
 # Place the dense B macros in the east zone
 lassign [macro_size u_bden_ram_0] bden_width bden_height

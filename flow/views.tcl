@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] config.tcl]
 
 # Pick the step, the mode and the output folders
-set view_dir $project_dir/build/views
+set view_dir $outline_dir/views
 if {[info exists ::env(VIEW_DIR)]} {
   set view_dir [file normalize $::env(VIEW_DIR)]
 }

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow config.tcl]
 
-set view_dir $project_dir/build/views
+set view_dir $outline_dir/views
 set lef_file $view_dir/$design_name.lef
 if {[info exists ::env(CHECK_LEF)]} {
   set lef_file [file normalize $::env(CHECK_LEF)]

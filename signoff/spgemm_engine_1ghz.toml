@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/spgemm_engine.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/standard/flow/final.def"
+gds = "build/standard/flow/final.gds"
 
 [[mode]]
 name = "func"

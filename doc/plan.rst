@@ -1483,3 +1483,291 @@ the router could not close, and a 45 ps setup margin on the global routes
 failed the final stage. The release layout therefore keeps the stitch after
 global placement, and misses the bound on scan inputs with 197 cells (total
 1,180, within its bound). runs/speed-grade.rst gives the runs.
+
+Compact derivative
+------------------
+
+Release 1.5 lays the release 1.4 engine out again in an outline about 18%
+smaller, so that the chip's next member can give each engine a smaller tile.
+The RTL, the function, the clocks, modes, corners, OCV, uncertainty and port
+budgets, the pin edges and the pin order are release 1.4's. The outline, the
+floorplan, the pin positions, the power grid and the layout change. The
+standard outline of release 1.4 keeps building from the same scripts, because
+the outline is one setting of the flow (``OUTLINE=compact`` or
+``OUTLINE=standard``, default standard), with a build folder and a sign-off
+configuration for each.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact outline keeps the ratio of 1.3:1, the core margin of 2.16 um and
+the grids of the standard one.
+
+============ ==================== ============ ===================================
+Outline      Width x height (um)  Area (um2)   Rows and sites
+============ ==================== ============ ===================================
+Die          190.944 x 146.880    28,046.3     442 x 0.432 um by 68 x 2.16 um
+Core         186.624 x 142.560    26,605.1     528 rows of 0.27 um, 3,456 sites
+============ ==================== ============ ===================================
+
+Counted the plan's way on the release 1.4 synthesized netlist with scan
+(standard cells 5,863.9 um2, scan flops 860.8 um2 more, macros 9,796.2 um2),
+the start area of 16,520.9 um2 fills 62.1% of the core. The release 1.0 start
+area of 16,873.1 um2 would fill 63.4%. The macros and their halos take
+12,848.6 um2 of the core, which leaves 13,756.5 um2 for standard cells
+(19,615.9 um2 in the standard outline). The start cells fill 48.9% of it, and
+release 1.4's final cell area of 7,488.7 um2 (run signoff-1.4) would fill
+54.4%, against 38.2% in the standard outline.
+
+============ ============================ ============================
+Zone         Free rows, standard (um2)    Free rows, compact (um2)
+============ ============================ ============================
+West         4,570.6                      2,681.3
+Strip 1      n/a                          757.6
+Middle       6,606.7                      4,548.4
+Strip 2      n/a                          906.0
+East         6,799.3                      4,863.2
+============ ============================ ============================
+
+The west zone loses most, since the A macros keep their size. In the release
+1.4 layout the cells west of the first strip take 2,027.7 um2, the middle
+3,209.7 um2 and the east 2,251.3 um2 (the release 1.4 final database, counted
+without fill, decap and taps). In the compact outline the ingest and issue logic
+therefore spreads across the first strip into the middle zone, and the lanes
+toward the east zone, where the rows are least full. Placement runs at the
+density of release 1.4 (0.62), which the whole core allows.
+
+Macro positions
+~~~~~~~~~~~~~~~
+
+The strips stand at one third and two thirds of the new width (x = 63.648 and
+127.296 um). Macros keep 4.32 um (halo and clearance) from a strip, so the west
+and east zones are 57.168 um wide and the middle zone 55.008 um. Positions are
+rounded as in release 1.0 (0.432 um in x, 2.16 um in y) and then moved by less
+than one M5 pitch onto the routing grid of their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 14 14 32
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+     - Where and why
+   * - u_aval_ram_0
+     - fakeram_256x128
+     - MY
+     - 2.160, 60.480
+     - 18.880, 144.480
+     - A values, north-west under the A pins, pins east into the ingest channel
+   * - u_aval_ram_1
+     - fakeram_256x128
+     - R0
+     - 42.768, 60.480
+     - 59.488, 144.480
+     - A values, facing u_aval_ram_0 across the ingest channel
+   * - u_abmp_ram
+     - fakeram7_64x256
+     - MY
+     - 2.160, 2.160
+     - 35.410, 48.960
+     - A bitmaps, south-west below the A values, pins east into the pointer channel
+   * - u_tptr_ram
+     - fakeram7_256x34
+     - R0
+     - 50.544, 2.160
+     - 59.474, 44.160
+     - tile pointers, beside the scheduler and the issue logic at the first strip
+   * - u_acc_rf_0_0
+     - fakeregfile_128x64
+     - MY
+     - 67.824, 110.160
+     - 76.184, 143.760
+     - north tier, lane pair 0, bank 0
+   * - u_acc_rf_1_0
+     - fakeregfile_128x64
+     - R0
+     - 85.968, 110.160
+     - 94.328, 143.760
+     - north tier, lane pair 0, bank 1
+   * - u_acc_rf_0_1
+     - fakeregfile_128x64
+     - MY
+     - 96.336, 110.160
+     - 104.696, 143.760
+     - north tier, lane pair 1, bank 0
+   * - u_acc_rf_1_1
+     - fakeregfile_128x64
+     - R0
+     - 114.480, 110.160
+     - 122.840, 143.760
+     - north tier, lane pair 1, bank 1
+   * - u_acc_rf_0_2
+     - fakeregfile_128x64
+     - MY
+     - 67.824, 15.120
+     - 76.184, 48.720
+     - south tier, lane pair 2, bank 0
+   * - u_acc_rf_1_2
+     - fakeregfile_128x64
+     - R0
+     - 85.968, 15.120
+     - 94.328, 48.720
+     - south tier, lane pair 2, bank 1
+   * - u_acc_rf_0_3
+     - fakeregfile_128x64
+     - MY
+     - 96.336, 15.120
+     - 104.696, 48.720
+     - south tier, lane pair 3, bank 0
+   * - u_acc_rf_1_3
+     - fakeregfile_128x64
+     - R0
+     - 114.480, 15.120
+     - 122.840, 48.720
+     - south tier, lane pair 3, bank 1
+   * - u_bden_ram_0
+     - fakeram_256x128
+     - MY
+     - 131.760, 60.480
+     - 148.480, 144.480
+     - dense B, north-east under the B pins, pins east into the expansion channel
+   * - u_bden_ram_1
+     - fakeram_256x128
+     - R0
+     - 171.936, 60.480
+     - 188.656, 144.480
+     - dense B, facing u_bden_ram_0 across the expansion channel
+
+The positions above are computed from the rule and become the floorplan's
+own on the first run, which reports each one.
+
+In release 1.4 each accumulator bank is a column of four register files, 4 x
+33.6 um with three halos between them and 13 um of drain space below. With two
+halos between neighbours that column is 147.4 um tall and does not fit the
+142.56 um core. Flush with halos overlapping it would fit by 1.7 um, but then
+it is a wall across the whole height of the middle zone, with no drain space
+and no channel. The compact floorplan instead puts the eight register files in
+two tiers. Lane pair m uses macro m of both banks (columns 8h + 2m and
+8h + 2m + 1 of bank h), so macro m of bank 0 and macro m of bank 1 face each
+other across a pin channel, as the two columns faced each other across the
+lane channel in release 1.4. Pairs 0 and 1 form the north tier, pairs 2 and 3
+the south tier, and the two pairs of a tier stand back to back, one halo
+apart. The lanes and the accumulator control fill the band of 61.4 um between
+the tiers, and the drain keeps 12.96 um below the south tier above the C pins.
+
+The channel at each macro edge, with the halos of 2.16 um inside it:
+
+================================== ======== ========= ===============================================
+Channel                            Width    Rows      Pin edges that face it
+================================== ======== ========= ===============================================
+Ingest (A values)                  23.9 um  19.6 um   2 x 128 data and address pins of the A values
+Between A values and A bitmaps     11.5 um  7.2 um    none, vertical wiring of the west column
+Pointer (A bitmaps, tile pointers) 15.1 um  10.8 um   bitmap and pointer pins
+Accumulator pair (four)            9.7 um   5.4 um    two register files, 2 x 212 pins with supply
+Between back-to-back pairs         2.2 um   none      none
+Lane band                          61.4 um  57.1 um   the north and south ends of the pair channels
+Drain                              13.0 um  10.8 um   none, C output registers above the C pins
+Expansion (dense B)                23.5 um  19.1 um   2 x 128 data and address pins of the dense B
+================================== ======== ========= ===============================================
+
+A pair channel keeps 100 sites of rows, enough for the read and write
+registers of its two register files (each macro input comes straight from a
+register and each output goes straight into one) and their hold buffers, with
+the one-site padding of masters with five or more pins. Each M4 pin is reached
+from the first M5 track outside the macro, inside the halo, which holds 45 M5
+tracks. M6 and M7 pass over the register files, which block M1 to M4 only, so
+the reserved M6 and M7 tracks (every fourth) run unbroken over every channel
+and macro, as in release 1.4. In a pair channel 38 of the 151 M7 tracks are
+reserved. The lane logic that does not fit a pair channel stands in the lane
+band at its mouth, within about 35 um of both of its macros.
+
+Reduction bus
+~~~~~~~~~~~~~
+
+The two bus stages stand in strips at x = 63.648 and 127.296 um, each flop in
+the placement row of its bit, so the three segments are each 63.6 um long
+(70.3 um in release 1.4). The 512 bits take 512 of the 528 rows, so bit n sits
+in row floor((n + 0.5) x 528 / 512), about 0.278 um apart. The west and east
+pins of a bit sit on the free M6 track nearest the centre of that row, at the
+same height, so abutted engines connect straight across, as in release 1.0.
+
+Pins
+~~~~
+
+The pins stay on their edges, in the release 1.0 order and on the same
+layers, with the shapes of release 1.0. Their positions follow the same
+spreading rule at the new width and height. The groups below are the ones that
+``make check-pins OUTLINE=compact`` checks, from the same table.
+
+.. csv-table::
+   :file: pin_groups_compact.csv
+   :header-rows: 1
+
+Pitches are the mean spacing. Each pin sits on the M5 track (0.048 um) or the
+free M6 track nearest its place, so the spacing of neighbours varies by one
+track. The 512-bit bus is at about 0.28 um a pin on each side edge (0.31 um in
+release 1.4), which leaves three or four M6 tracks per pin, one of them
+reserved at times.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the layers, widths and pitches of release 1.4: rails on M1 and
+M2, VDD and VSS straps on M5 every 2.56 um, bundles of two M8 straps every
+5.12 um and 1.6 um M9 straps every 10.24 um, offsets counted from the core
+edge. On the compact core that gives 72 M5 strap pairs, 27 M8 bundles and 18
+M9 strap pairs (80, 30 and 20 in release 1.4). The M8 bundles are what feed
+the register files, through single-cut risers: every register file stays
+crossed by six bundles (33.6 um / 5.12 um), as in release 1.4, and every M5
+strap pair crosses a register file at most 2.56 um from its edge, so each file
+sees three strap pairs. The A and B SRAMs are crossed by 16 bundles.
+
+The drop in release 1.4 was 0.80% (run power-1ghz-1). The compact grid feeds
+the same 61 mW through 10% fewer M9 straps and 10% fewer M8 bundles over
+paths 10% shorter, so the estimate is about 0.9% to 1.0%, well inside the 3%
+limit. Sign-off's IR check on the compact layout gives the figure.
+
+Timing by path class
+~~~~~~~~~~~~~~~~~~~~
+
+Wires took under 7 ps of any failing path in release 1.3's budget at 1 GHz,
+and lengths scale with the outline's side (0.91). The change is expected
+mostly where the density rises.
+
+===================================== =========================== =====================================================
+Class                                 Release 1.4 (budget-route)  Expected in the compact outline
+===================================== =========================== =====================================================
+Lane multiply and FP32 add            +39.6 ps                    within 5 ps, cell-bound, lanes in the band between
+                                                                  the tiers
+Reduction bus                         +44.1 ps                    2 to 3 ps better, segments 63.6 um instead of 70.3 um
+Ingest                                +44.9 ps                    5 to 15 ps worse, west zone rows 41% fewer, logic
+                                                                  spread across the first strip
+Accumulator forwarding                +46.2 ps                    up to 5 ps worse, select fans out to lanes now
+                                                                  placed around two tiers
+Ports                                 +52.4 ps                    within 5 ps, pins 0.355 um apart instead of 0.39 um
+Scheduler                             +86.7 ps                    within 10 ps
+Macro access                          over 100 ps                 the drain reads the north tier about 95 um from the
+                                                                  C registers, 15 to 25 ps more wire, still over
+                                                                  100 ps
+===================================== =========================== =====================================================
+
+Each idea is judged at placement or global route with ``make timing-budget``
+by these classes, and the layout is routed in detail only with no overflow and
+setup within 20 ps of the goal.
+
+Scan stitch and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact outline stitches the ungated scan flops again by clock leaf in the
+clock tree stage from its first layout (setting ``scan_restitch_by_leaf``),
+and the scan inputs get the delay cell at the port that the stream inputs
+have. In release 1.4 this met both hold-cell bounds (970 and 29, bounds 1,500
+and 100) and cost about 24 ps of setup through repair and routing of a
+different placement (+49.6 ps against +25.3 ps at sign-off). The compact layout
+is therefore judged at global route with the restitch in place, and goes to
+detailed routing only with at least +20 ps of setup after the repair there.
+Release 1.4 had +26.8 ps at that point and +49.6 ps at sign-off. The standard outline keeps release 1.4's
+stitch after global placement, so that it gives release 1.4's layout.

@@ -1,0 +1,11 @@
+# Compact outline
+
+# Outline of the compact derivative
+set frozen_die {190.944 146.880}
+
+# Accumulators in two tiers of two facing pairs, with the lanes between the tiers
+# A column of four register files with halos is 147.4 um tall and the core is 142.56 um, so each tier holds the
+# bank 0 and bank 1 macros of two lane pairs, facing each other across a pin channel.
+set accumulator_arrangement tiers
+set accumulator_drain_space 12.96
+set accumulator_pair_gap 2.16

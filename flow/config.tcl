@@ -92,6 +92,9 @@ set macro_x_grid 0.432
 set macro_halo 2.16
 set strip_clearance 2.16
 
+# Options of the setup repairs of the tree and routing stages
+set setup_repair_options {}
+
 # Outline, macro arrangement and grid pitches
 source $outline_file
 

@@ -412,7 +412,7 @@ foreach scene {slow_func fast_func slow_shift fast_shift} {
 # because they are slow and weak. The macros' own 50 ps hold on their inputs is in their Liberty views.
 set hold_margin -10
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}$setup_repair_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -9,3 +9,11 @@ set frozen_die {190.944 146.880}
 set accumulator_arrangement tiers
 set accumulator_drain_space 12.96
 set accumulator_pair_gap 2.16
+
+# Cells moved by the final stage
+set last_fix_moves {}
+
+# Repair setup to a margin in the tree and routing stages
+# The compact outline leaves about 20 ps less setup after the repair on the global routes than the standard one
+# from the same slack before it, because the repair stops at zero slack.
+set setup_repair_options {-setup_margin 25}

@@ -47,7 +47,7 @@ global_route -start_incremental
 set_test_ports free
 repair_design
 set_test_ports held
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}$setup_repair_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -129,7 +129,7 @@ if {$eco_step eq "repair"} {
 # Route the touched nets in detail
 # The routing stage's trunk pass leaves M6 as the lowest layer in the design, so M1 is given again.
 set start [clock seconds]
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+route_full_range $report_dir/eco_drc.rpt
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
 
 # Bring the clock trunks back up to M6 and M7

@@ -39,7 +39,9 @@ GRID_DB := $(FLOW_DIR)/pdn.odb
 PLACE_DB := $(FLOW_DIR)/place.odb
 PLACE_DEF := $(FLOW_DIR)/place.def
 PLACE_NETLIST := $(FLOW_DIR)/place.v
+PLACE_SCAN_TABLE := $(FLOW_DIR)/scan_chains_placed.tsv
 CTS_DB := $(FLOW_DIR)/cts.odb
+SCAN_TABLE := $(FLOW_DIR)/scan_chains.tsv
 ROUTE_DB := $(FLOW_DIR)/route.odb
 ROUTE_OUTPUTS := $(ROUTE_DB) $(FLOW_DIR)/route.def $(FLOW_DIR)/route.v $(FLOW_DIR)/route.spef
 FINAL_DEF := $(FLOW_DIR)/final.def
@@ -118,7 +120,7 @@ $(GRID_DB): $(FLOORPLAN_DB) $(call stamp,$(OUTLINE)_grid,$(FLOW_SETTINGS) flow/p
 # Placement through global placement and scan
 place: $(PLACE_DEF) $(FLOW_DIR)/place.png
 
-$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(GRID_DB) $(call stamp,$(OUTLINE)_place,$(FLOW_SETTINGS) flow/place.tcl flow/spare.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk)
+$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) $(PLACE_SCAN_TABLE) &: $(GRID_DB) $(call stamp,$(OUTLINE)_place,$(FLOW_SETTINGS) flow/place.tcl flow/spare.tcl flow/scan.tcl constraints/func.sdc tools/tools.mk)
 	$(FLOW_ENV) $(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; exit 1)
 
 # Layout picture
@@ -126,8 +128,8 @@ $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(GRID_DB) $(call stamp,$(OUTLINE)_
 $(FLOW_DIR)/place.png: $(PLACE_DEF) $(call stamp,$(OUTLINE)_picture,$(FLOW_SETTINGS) flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 
-# Clock tree
-$(CTS_DB): $(PLACE_DB) $(call stamp,$(OUTLINE)_cts,$(FLOW_SETTINGS) flow/cts.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
+# Clock tree, and the chains stitched again by clock leaf where the outline asks for it
+$(CTS_DB) $(SCAN_TABLE) &: $(PLACE_DB) $(PLACE_SCAN_TABLE) $(call stamp,$(OUTLINE)_cts,$(FLOW_SETTINGS) flow/cts.tcl flow/scan.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk)
 	$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
 
 # Routing
@@ -300,7 +302,7 @@ else
 endif
 
 # Floorplan and scan targets
-check-floorplan: $(PLACE_DEF)
+check-floorplan: $(PLACE_DEF) $(PLACE_SCAN_TABLE)
 	$(PNR_RUN) scripts/check_floorplan.tcl
 
 # Equivalence of the placed netlist with the RTL
@@ -344,12 +346,12 @@ key-distance:
 		$(KEY_DISTANCE_RUN)
 
 # Shift through every scan chain of the placed netlist
-scan-shift: $(PLACE_NETLIST)
-	SCAN_SIM_DIR=$(LAYOUT_DIR)/scan/place $(SCAN_SHIFT_RUN) $(PLACE_NETLIST) $(FLOW_DIR)/scan_chains.tsv
+scan-shift: $(PLACE_NETLIST) $(PLACE_SCAN_TABLE)
+	SCAN_SIM_DIR=$(LAYOUT_DIR)/scan/place $(SCAN_SHIFT_RUN) $(PLACE_NETLIST) $(PLACE_SCAN_TABLE)
 
 # Shift through every scan chain of the routed netlist
-scan-shift-final: $(FINAL_NETLIST)
-	SCAN_SIM_DIR=$(LAYOUT_DIR)/scan/final $(SCAN_SHIFT_RUN) $(FINAL_NETLIST) $(FLOW_DIR)/scan_chains.tsv
+scan-shift-final: $(FINAL_NETLIST) $(SCAN_TABLE)
+	SCAN_SIM_DIR=$(LAYOUT_DIR)/scan/final $(SCAN_SHIFT_RUN) $(FINAL_NETLIST) $(SCAN_TABLE)
 
 # Full sign-off
 SIGNOFF_PREREQUISITES := ci gds views check-rules check-spares check-targets equiv-final scan-shift-final

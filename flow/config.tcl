@@ -84,7 +84,6 @@ proc read_flow_liberty {corner} {
 
 # Floorplan
 set place_site asap7sc7p5t
-set core_utilization 0.52
 set die_aspect_ratio 1.3
 set core_margin 2.16
 set macro_y_grid 2.16
@@ -164,6 +163,7 @@ set spare_macro_clearance 4.32
 set spare_sample_pitch 2.16
 set spare_lloyd_rounds 10
 set spare_minimax_rounds 20
+set spare_min_spacing 6.48
 set spare_search_sites 400
 set spare_table $build_dir/spares.tsv
 

@@ -312,8 +312,12 @@ set port_buffer BUFx4_ASAP7_75t_R
 # Their minimum input delay of 0 counts from the mean clock arrival, while their registers are clocked up to
 # 28 ps after it with the late derate. The inputs missed hold by up to 24 ps at the fast corner and took 2,180
 # delay cells in front of their registers, most of which the delay cell at the port replaces. Their setup slack
-# is over 230 ps at the slow corner.
+# is over 230 ps at the slow corner. With the restitch by clock leaf the scan inputs get one too. They took 26
+# delay cells at the first flops of 11 chains in run restitch-2, and have a budget of half the shift period.
 set delayed_inputs {s_axis_a_* s_axis_b_* rbus_in*}
+if {$scan_restitch_by_leaf} {
+  lappend delayed_inputs scan_in*
+}
 set input_delay_buffer HB4xp67_ASAP7_75t_R
 set buffered_ports 0
 foreach bterm [$block getBTerms] {
@@ -355,6 +359,24 @@ set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc_file
 estimate_parasitics -placement
+
+# Stitch the ungated flops again by clock leaf
+# The stitch after global placement could not know where the tree parts, and most of its hold cells on scan
+# inputs served links between branches that part just below the root. scan_chains.tsv describes the chains from
+# here on, and scan_chains_placed.tsv those of the placed netlist. Without the restitch the two are the same.
+if {$scan_restitch_by_leaf} {
+  source [file join [file dirname [info script]] scan.tcl]
+  restitch_by_leaf $build_dir/scan_chains_placed.tsv $build_dir/scan_chains.tsv
+  estimate_parasitics -placement
+} else {
+  # Copy the table byte for byte into a new file, because file copy keeps the old date and make would then
+  # rebuild the tree every time
+  set placed_table [open $build_dir/scan_chains_placed.tsv rb]
+  set scan_table [open $build_dir/scan_chains.tsv wb]
+  fcopy $placed_table $scan_table
+  close $placed_table
+  close $scan_table
+}
 
 # Median clock skew at a macro's inputs
 # The skew is the macro's clock arrival less that of the launching register, on the worst hold path of each input.

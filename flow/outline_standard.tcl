@@ -1,7 +1,8 @@
 # Standard outline
 
-# Outline of release 1.0
+# Outline of release 1.0, sized at 52% starting utilization
 set frozen_die {210.816 162.000}
+set core_utilization 0.52
 
 # Accumulators in two columns of four beside the lane channel
 set accumulator_arrangement columns
@@ -13,3 +14,6 @@ set accumulator_arrangement columns
 set last_fix_moves {
   {u_ingest_a._2939_ -54 0}
 }
+
+# Keep the scan chains stitched after global placement
+set scan_restitch_by_leaf 0

@@ -83,6 +83,7 @@ source [file join [file dirname [info script]] spare.tcl]
 
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan.tcl]
+stitch_chains [plan_chains] $build_dir/scan_chains_placed.tsv placed
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -64,11 +64,39 @@ proc spare_snap {xs ys x y} {
   return $best
 }
 
+# Sample nearest to a point that keeps a spacing from every centre taken so far
+# Where groups fit in only a few places, the nearest sample of several centres can be the same one, and the
+# groups would then stand in one row.
+proc spare_snap_apart {xs ys x y taken_xs taken_ys spacing} {
+  set best_distance ""
+  foreach sample_x $xs sample_y $ys {
+    set distance [expr {abs($x - $sample_x) + abs($y - $sample_y)}]
+    if {$best_distance ne "" && $distance >= $best_distance} {
+      continue
+    }
+    set clear 1
+    foreach taken_x $taken_xs taken_y $taken_ys {
+      if {abs($taken_x - $sample_x) + abs($taken_y - $sample_y) < $spacing} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set best_distance $distance
+      set best [list $sample_x $sample_y]
+    }
+  }
+  if {$best_distance eq ""} {
+    error "spare: no place for a group centre keeps $spacing from the others"
+  }
+  return $best
+}
+
 # Spread the group centres over the free area
 # The start is a farthest-point spread from the core centre, which gives the count exactly. Lloyd rounds then
 # move each centre to the mean of the area nearest to it, and the minimax rounds move it halfway towards the
 # point with the least distance to the farthest sample of that area, which shortens the longest way to a group.
-proc spare_centres {xs ys fit_xs fit_ys core count lloyd_rounds minimax_rounds} {
+proc spare_centres {xs ys fit_xs fit_ys core count lloyd_rounds minimax_rounds spacing} {
   lassign [spare_snap $fit_xs $fit_ys [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]] cx cy
   set cxs [list $cx]
   set cys [list $cy]
@@ -85,7 +113,7 @@ proc spare_centres {xs ys fit_xs fit_ys core count lloyd_rounds minimax_rounds} 
       }
       incr index
     }
-    lassign [spare_snap $fit_xs $fit_ys [lindex $xs $far] [lindex $ys $far]] cx cy
+    lassign [spare_snap_apart $fit_xs $fit_ys [lindex $xs $far] [lindex $ys $far] $cxs $cys $spacing] cx cy
     lappend cxs $cx
     lappend cys $cy
     set nearest [lmap x $xs y $ys distance $nearest {expr {min($distance, abs($x - $cx) + abs($y - $cy))}}]
@@ -137,8 +165,13 @@ proc spare_centres {xs ys fit_xs fit_ys core count lloyd_rounds minimax_rounds} 
 
   # Snap every centre onto a place where its group fits
   set centres {}
+  set taken_xs {}
+  set taken_ys {}
   foreach cx $cxs cy $cys {
-    lappend centres [spare_snap $fit_xs $fit_ys $cx $cy]
+    lassign [spare_snap_apart $fit_xs $fit_ys $cx $cy $taken_xs $taken_ys $spacing] x y
+    lappend centres [list $x $y]
+    lappend taken_xs $x
+    lappend taken_ys $y
   }
   return $centres
 }
@@ -171,7 +204,7 @@ proc spare_fit {spans row_x0 row_x1 site_width run_width gap centre_x search_sit
 # Place the spare groups
 proc place_spares {} {
   global spare_prefix spare_group_count spare_group_rows spare_tie_master spare_gap_sites spare_sample_pitch \
-    spare_lloyd_rounds spare_minimax_rounds spare_search_sites spare_macro_clearance spare_table report_dir
+    spare_lloyd_rounds spare_minimax_rounds spare_min_spacing spare_search_sites spare_macro_clearance spare_table report_dir
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -299,7 +332,7 @@ proc place_spares {} {
   # Spread the centres
   set start [clock milliseconds]
   set centres [spare_centres $free_xs $free_ys $xs $ys $core $spare_group_count $spare_lloyd_rounds \
-    $spare_minimax_rounds]
+    $spare_minimax_rounds [expr {round($spare_min_spacing * $dbu)}]]
   puts [format "spare: %d centres spread over %d free samples of %.2f um, %d of them with room for a group, in %.1f s" \
     [llength $centres] [llength $free_xs] $spare_sample_pitch [llength $xs] [expr {([clock milliseconds] - $start) / 1e3}]]
 

@@ -368,8 +368,8 @@ foreach inst $cells {
 verdict scan_flops [expr {[llength $scan_flops] > 0 && [llength $plain_flops] == 0}] \
   "[llength $scan_flops] scan flops, [llength $plain_flops] flops without scan"
 
-# Check the scan chains against the chain table
-set scan_table $build_dir/scan_chains.tsv
+# Check the scan chains against the chain table of the placed netlist
+set scan_table $build_dir/scan_chains_placed.tsv
 if {[info exists ::env(CHECK_SCAN_TABLE)]} {
   set scan_table $::env(CHECK_SCAN_TABLE)
 }

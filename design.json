@@ -75,7 +75,7 @@
       "+test=ring_reset +seed=5 +stop=ring_reset +stop_seed=18 +ring_ns=7.1 +ring_vary",
       "+test=both_resets +seed=6 +ring_vary",
       "+test=ring +seed=7 +ring_ns=10.6 +ring_vary",
-      "+test=config_cut +seed=8 +ring_ns=7.9 +ring_vary"
+      "+test=config_cut +seed=8 +ring_ns=7.9 +ring_vary +cases=tests/cases/lines_wait_traffic +stops=25"
     ]
   },
   "spec": "doc/plan.rst",

@@ -72,16 +72,6 @@ scheme = "qualified"
 from = ["u_ring_node.u_config_crossing.ring_data_q", "u_ring_node.u_config_crossing.ring_answer_q"]
 reason = "configuration word and its answer bit, held while the request is up and taken on the synchronized request"
 
-# Stop that lands with an A row waiting for value lines
-# Sign-off takes twelve runs from design.json at most, so this thirteenth run of the same bench stands here. Case
-# folder lines_wait holds a row that fills every value line ahead of a one-tile row, under the name of the case
-# that the one stop in traffic plays.
-[[extra_bench]]
-top = "spgemm_tb"
-files = ["tb/spgemm_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=backpressure +seed=19 +case=stream_stop +cases=tests/cases/lines_wait +stops=1 +traffic_seed=12 +ring_vary"]
-
 # Release 1.5 goals
 # The compact outline keeps release 1.4's goals: setup keeps 3% of the period at SS and hold 5 ps at FF in both
 # modes, power on the workload stays within 70 mW, and the cell area, spare cells included, within release 1.2's

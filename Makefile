@@ -150,7 +150,9 @@ $(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTE_OUTPUTS) $(call stamp,$(OUTLINE)_eco,$(
 gds: $(FINAL_GDS) $(FLOW_DIR)/final.png
 
 $(FINAL_GDS): $(FINAL_DEF) $(call stamp,$(OUTLINE)_gds,flow/gds.py)
+	rm -f $@
 	klayout -zz -r flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+	test -s $@ || (echo "gds: $@ was not written"; tail -20 $(FLOW_DIR)/gds.log; exit 1)
 
 $(FLOW_DIR)/final.png: $(FINAL_DEF) $(call stamp,$(OUTLINE)_picture_final,$(FLOW_SETTINGS) flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=final openroad -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_final.log; exit 1)

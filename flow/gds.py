@@ -6,7 +6,7 @@ import sys
 import klayout.db as db
 
 project_dir = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-build_dir = os.path.join(project_dir, "build", "flow")
+build_dir = os.path.join(project_dir, "build", os.environ.get("FLOW_OUTLINE", "standard"), "flow")
 def_file = os.environ.get("GDS_DEF", os.path.join(build_dir, "final.def"))
 gds_file = os.environ.get("GDS_OUT", os.path.join(build_dir, "final.gds"))
 design_name = "spgemm_engine"

@@ -5,7 +5,6 @@ import argparse
 import csv
 import fnmatch
 import re
-import statistics
 import sys
 
 from lef_pins import pin_table
@@ -74,14 +73,24 @@ def main():
         print(f"pin_plan: order, direction, edge and layer of {len(order)} pins equal to the reference")
 
     # Shape sizes and layers against the reference, each shape on its edge
+    # Supply straps span the core, so their length follows the outline and only their layers and widths are compared.
     reference_shapes = read_reference_shapes(args.reference_shapes)
     edges = {row["name"]: row["edge"] for row in order}
     checked = 0
+    supply = 0
     for pin, direction, use, layer, *box in pin_table(args.lef):
         x1, y1, x2, y2 = map(float, box)
         wanted = reference_shapes.get(pin)
         if not wanted:
             errors += fail(f"{pin} has no shape in the reference")
+            continue
+        if use in ("POWER", "GROUND"):
+            widths = {(row["layer"], round(min(float(row["x2"]) - float(row["x1"]),
+                                               float(row["y2"]) - float(row["y1"])), 3)) for row in wanted}
+            width = (layer, round(min(x2 - x1, y2 - y1), 3))
+            if width not in widths:
+                errors += fail(f"{pin} strap {width} differs from the reference straps {sorted(widths)}")
+            supply += 1
             continue
         sizes = {(row["layer"], round(float(row["x2"]) - float(row["x1"]), 3),
                   round(float(row["y2"]) - float(row["y1"]), 3)) for row in wanted}
@@ -94,7 +103,8 @@ def main():
         if not touches.get(edge, False):
             errors += fail(f"{pin} shape {x1} {y1} {x2} {y2} does not reach the {edge} edge")
         checked += 1
-    print(f"pin_plan: {checked} pin shapes checked for layer, size and edge")
+    print(f"pin_plan: {checked} signal pin shapes checked for layer, size and edge, {supply} supply straps for layer"
+          " and width")
 
     # Positions against the plan's groups
     with open(args.groups) as stream:
@@ -120,9 +130,9 @@ def main():
             continue
         line = f"group {group['group']}: {len(positions)} pins from {positions[0]:.3f} to {positions[-1]:.3f} um"
         if len(positions) > 1 and group["pitch_um"]:
-            pitch = statistics.median(b - a for a, b in zip(positions, positions[1:]))
+            pitch = (positions[-1] - positions[0]) / (len(positions) - 1)
             tolerance = float(group["tolerance_um"])
-            line += f", median pitch {pitch:.3f} um (plan {group['pitch_um']})"
+            line += f", mean pitch {pitch:.3f} um (plan {group['pitch_um']})"
             if abs(pitch - float(group["pitch_um"])) > tolerance:
                 errors += fail(f"{line}, beyond {tolerance} um")
                 continue

@@ -509,3 +509,138 @@ resets during stops with up to 200 discarded beats and a second stop during the 
 stops, STREAM_EN = 1 before completion (128) and up to three stops a run. Removing any of the three masks of the
 change (the finished row, the beat held by B, the offered column) was caught. Gate-level simulation, timing
 and the spare mapping were left to the layout checks.
+
+Review of the compact derivative
+--------------------------------
+
+The plan's section Compact derivative was reviewed before its layout against
+the requirements, the Interface specification and the plan sections it builds
+on (Floorplan, Power grid, Clock, Spare cells, Release 1.4 speed grade), in
+run review-1.5. The cases were worked through by hand and checked by counts
+on copies of the first compact layout (run compact-3) and of the standard
+layout built by the same scripts. A static drop estimate was run with the
+power-grid analyzer on both final DEFs. The layout flow and sign-off were not
+part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C15-1
+     - The spare-cell spread collapsed. Groups 26 to 33 got the same centre
+       (109.08, 102.60 um), so 11 of the 38 groups stood side by side in one
+       row, with every free point within 48.3 um of a group, 95% within
+       26.8 um, and the nearest other group 2.3 to 45.4 um away. The
+       farthest free samples lie in the pair channels and tier rows, where
+       no group fits, and each snapped to the same place at the top of the
+       lane band. The 4.32 um macro clearance also keeps every group out of
+       the pair channels, so their north ends are 40 um from any group.
+     - serious
+     - Group centres keep 6.48 um apart in the spread and in the last snap,
+       and the stage stops if no place keeps that spacing. The standard
+       outline's centres do not move. Groups stay out of the pair channels,
+       because a group there would take the rows of the registers that
+       face the macro pins; the plan gives the compact figures.
+     - run compact-6: 38 distinct centres, nearest other group 6.5 to
+       41.0 um, every free point within 46.1 um, 95% within 26.7 um;
+       ``make check-spares`` in the sign-off prerequisites
+   * - C15-2
+     - The compact outline starts at 62.1%, while the floorplan check of CI
+       and ``make check-targets`` compared the start utilization with 52%
+       within 2 points, so both would fail on the compact layout. The
+       compact limits say about 64%, the plan 62.1%.
+     - serious
+     - The start utilization is an outline setting: 52% for the standard
+       outline and 63.4% (the release 1.0 start area over the compact core,
+       the limits' figure) for the compact one. The plan says both figures
+       and which netlist each counts.
+     - run compact-6: check-targets 62.3% at the start against 63%, pass;
+       ``make check-floorplan OUTLINE=compact`` in CI
+   * - C15-3
+     - The restitch by clock leaf that the plan relies on was not in the
+       flow, and the scan inputs had no delay cell. The first compact layout
+       held 1,478 hold cells (bound 1,500) and about 211 on scan inputs
+       (bound 100). A gate of +20 ps after the global-route repair does not
+       secure the 30 ps setup goal, since restitch-3 ended at +25.3 ps at
+       sign-off.
+     - serious
+     - The restitch and the scan-input delay cell are back as the setting
+       scan_restitch_by_leaf, on for the compact outline. The compact
+       layout repairs setup to a 25 ps margin in the tree and routing
+       stages, and is judged at sign-off's slack check. The hold-cell
+       result is in the plan, section Compact derivative.
+     - runs compact-6 and compact-9 (hold cells and setup), signoff-1.5
+   * - C15-4
+     - The bus does not run straight. 27 bits sit on M6 tracks with riser
+       vias every 2.56 um, 221 of the 512 rbus_in delay cells stand in the
+       7.2 um rows between the A bitmaps and A values, and only 222 west,
+       38 middle and 227 east segments keep their pin's track. Timing is
+       met.
+     - minor
+     - The plan describes the bus as routed. The pin rule is release 1.0's
+       and was kept, so that pins stay at the height of their row.
+     - run compact-9 timing budget, reduction-bus class
+   * - C15-5
+     - A trunk wire on M6 with double spacing needs a window whose two other
+       free tracks are empty. Of the 558 windows of the compact core, only
+       37 are free of bus bits and risers (88 of 617 in the standard core),
+       so the router moves 425 bus bits aside where trunks cross.
+     - minor
+     - The plan states that the trunk takes precedence and bus bits leave
+       their track where a trunk crosses.
+     - ``make check-rules OUTLINE=compact``: clock_trunks 0 violations
+   * - C15-6
+     - A pair channel worked through: 192 flops with padding, about 146 hold
+       cells and 64 inverters need about 6,300 of 11,650 sites (54%); the
+       layout fills the channels to 53 to 67%. Each channel row carries a
+       tap at each end, and no cell is over 24.9 um from a tap. Measured
+       widths are 9.77 um of channel, 5.45 um of rows and 2.02 um between
+       back-to-back pairs.
+     - note
+     - None. The plan holds.
+     - run compact-3
+   * - C15-7
+     - The IR estimate of 0.9 to 1.0% holds, but the reason is the power
+       density (61 mW over 18% less area, 0.80% x 1.22), not shorter paths.
+       The power-grid analyzer gives 1.18% and 1.22% on the compact layout
+       against 1.66% and 1.57% on the standard one (vectorless, same
+       settings), so about 0.6% scaled to release 1.4's figure. The worst
+       places are the stream input registers, not the register files. The
+       grid counts are 73 M5 strap pairs, 28 M8 bundles and 18 VDD and 19
+       VSS M9 straps.
+     - note
+     - The plan gives the density argument and the counts.
+     - signoff-1.5, ir check
+   * - C15-8
+     - Utilization by zone in the first compact layout: west 56%, strip 1
+       54%, middle 55%, strip 2 64%, east 52%. The ingest logic spreads as
+       planned.
+     - note
+     - None.
+     - run compact-3
+   * - C15-9
+     - Rounding to the 0.432 um grid leaves the macros beside strip 1 4.17
+       to 4.20 um from it, not 4.32 um. The stage flops still fit, in rows
+       4.03 um long with a tap at each end.
+     - minor
+     - The plan states the measured clearance. Rounding away from the strip
+       would move release 1.4's macros too.
+     - floorplan report of run compact-9
+   * - C15-10
+     - 66 of the 292 C pins stand under the keep-out of an M5 strap and
+       jog where they enter the core (57 in the standard layout).
+     - note
+     - None. They route clean.
+     - run compact-3 (0 router violations)
+   * - C15-11
+     - At placement, ingest_a's worst path is 25 ps worse than in the
+       standard layout (31.8 against 57.2 ps), beyond the 5 to 15 ps the
+       plan expected, while nz_issue is 36 ps better.
+     - note
+     - The plan gives the measured budget by class.
+     - run compact-place

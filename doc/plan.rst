@@ -790,7 +790,11 @@ files, so a reseeded run checks the same answers. All runs together stay under
        test mode.
    * - +test=config_cut +seed=8
      - CONTROL writes cut by a core reset in each half ring cycle of the
-       configuration handshake, and writes during a handshake.
+       configuration handshake, and writes during a handshake. From release
+       1.5 its stops in traffic play case folder lines_wait_traffic, whose
+       last case begins with a row that fills every value line ahead of a
+       one-tile row, and one more stop lands there with the A input waiting
+       for lines.
 
 A four-state run of the simulator checks that no control output is unknown
 after reset, m_axis_c_tlast and m_axis_c_tuser included. A scan shift
@@ -1641,8 +1645,11 @@ than one M5 pitch onto the routing grid of their pins.
      - 188.656, 144.480
      - dense B, facing u_bden_ram_0 across the expansion channel
 
-The positions above are computed from the rule and become the floorplan's
-own on the first run, which reports each one.
+The positions above are computed from the rule. The floorplan's own, after the
+move onto the pin grid, differ by up to 24 nm, and the rounding to 0.432 um
+leaves the macros beside the first strip 4.17 to 4.20 um from it instead of
+4.32 um (review row C15-9). The rows between their halos and the strip are
+4.03 um long, with a tap at each end, and hold the stage flops.
 
 In release 1.4 each accumulator bank is a column of four register files, 4 x
 33.6 um with three halos between them and 13 um of drain space below. With two
@@ -1718,17 +1725,20 @@ Power grid
 The grid keeps the layers, widths and pitches of release 1.4: rails on M1 and
 M2, VDD and VSS straps on M5 every 2.56 um, bundles of two M8 straps every
 5.12 um and 1.6 um M9 straps every 10.24 um, offsets counted from the core
-edge. On the compact core that gives 72 M5 strap pairs, 27 M8 bundles and 18
-M9 strap pairs (80, 30 and 20 in release 1.4). The M8 bundles are what feed
+edge. On the compact core that gives 73 M5 strap pairs, 28 M8 bundles and 18
+VDD and 19 VSS M9 straps (81, 31, 20 and 21 in release 1.4). The M8 bundles are what feed
 the register files, through single-cut risers: every register file stays
 crossed by six bundles (33.6 um / 5.12 um), as in release 1.4, and every M5
 strap pair crosses a register file at most 2.56 um from its edge, so each file
 sees three strap pairs. The A and B SRAMs are crossed by 16 bundles.
 
-The drop in release 1.4 was 0.80% (run power-1ghz-1). The compact grid feeds
-the same 61 mW through 10% fewer M9 straps and 10% fewer M8 bundles over
-paths 10% shorter, so the estimate is about 0.9% to 1.0%, well inside the 3%
-limit. Sign-off's IR check on the compact layout gives the figure.
+The drop in release 1.4 was 0.80% (run power-1ghz-1). The block is fed over
+its M9 straps at the same pitches, so the paths are as long as before, and the
+drop follows the power density: the same 61 mW over 18% less area gives about
+0.80% x 1.22 = 1.0% for an even load, well inside the 3% limit. The power-grid
+analyzer of the review (run review-1.5) put the compact layout below the
+standard one, with the stream input registers as the worst places. Sign-off's
+IR check on the compact layout gives the figure.
 
 Timing by path class
 ~~~~~~~~~~~~~~~~~~~~
@@ -1756,7 +1766,10 @@ Macro access                          over 100 ps                 the drain read
 
 Each idea is judged at placement or global route with ``make timing-budget``
 by these classes, and the layout is routed in detail only with no overflow and
-setup within 20 ps of the goal.
+setup within 20 ps of the goal. At placement (run compact-place) the classes
+read lane +40.7 ps, accumulator forwarding +70.8 ps, scheduler +53.8 ps,
+ingest +31.8 ps and ports +60.5 ps, against +44.5 ps worst in release 1.4.
+Ingest lost 25 ps, more than expected, and the scheduler gained.
 
 Scan stitch and hold cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1771,3 +1784,89 @@ is therefore judged at global route with the restitch in place, and goes to
 detailed routing only with at least +20 ps of setup after the repair there.
 Release 1.4 had +26.8 ps at that point and +49.6 ps at sign-off. The standard outline keeps release 1.4's
 stitch after global placement, so that it gives release 1.4's layout.
+
+Layout of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair on the global routes stops at zero slack. In the first compact
+layout (run compact-1) it left +4.8 ps from -3.5 ps, where the standard
+outline reaches +26.8 ps from -4.0 ps, and the routed layout kept +8.3 ps on
+the flow's extraction, with 46.6 ps of clock skew against the worst lane path.
+The compact outline therefore repairs setup to a 25 ps margin in the tree and
+routing stages (setting ``setup_repair_options``), which took the tree stage to
++49.8 ps and the routed layout to +49.7 ps (run compact-3). The cell move of
+the standard layout's final stage is a setting of that outline, since it left
+three M1 opens in the compact one (run compact-2).
+
+The spare groups keep 6.48 um between centres (review row C15-1). In the
+compact layout (run compact-9) every free point lies within 46.1 um of a group,
+95% of it within 26.7 um and 12.9 um on average, and the nearest other group
+is 6.5 to 41.0 um away. The far points are the north ends of the pair
+channels, where no group fits beside the macro halos.
+
+Routing stage
+~~~~~~~~~~~~~
+
+The routing stage now ends with no router violation in both outlines. Its
+last router call, which routes back the nets taken up for the clock trunks,
+stopped after three rounds with 3,283 violations in release 1.4 (2,557 M1
+spacing and 712 M1 corner spacing): short M1 patches at cell pins left by its
+closing pass, real geometry that a check of the saved database also found
+(run routeclean-1). The final stage's first call started from them and
+cleared them, so the final layout was clean and the routing stage's was not.
+A second call over the full layer range, made only where the router's
+violation markers remain, now clears them in the routing stage, and the final
+stage's call gets the same treatment. The final stage owes nothing to the
+routing stage any more. The change moves 388 of 51,949 nets of the standard
+layout, which therefore has its own sign-off run (signoff-std-1.5).
+
+No threshold swap was needed on the compact routed database, so the router
+failure after the swap of run speed-5 was not traced.
+
+Hold cells
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 10 10 34
+
+   * - Run
+     - Layout
+     - Hold cells
+     - On scan inputs
+     - Result
+   * - compact-3
+     - stitch after global placement
+     - 1,478
+     - about 211
+     - counted by the review, not by make hold-report
+   * - compact-4
+     - restitch by leaf
+     - 1,224
+     - 21
+     - final hold -1.1 ps at FF, one trunk wire left below M6
+   * - compact-6, compact-9
+     - restitch, routing fix, spare spacing
+     - 2,299
+     - 53
+     - the release layout
+   * - compact-7
+     - stitch after global placement on that placement
+     - n/a
+     - n/a
+     - routing stage stopped at hold -8.0 ps after the global-route repair
+   * - compact-8
+     - delay cell at the C and scan output ports
+     - n/a
+     - n/a
+     - final stage stopped on 71 slew misses at the delay cells (373 ps against 320 ps)
+
+The restitch meets the bound on scan inputs (53 against 100), but the total
+of 2,299 misses the bound of 1,500. Of these, 810 serve paths to output ports
+(m_axis_c outputs, 30 rbus_out and 8 scan_out), which ``make hold-report``
+could not time ("untimed, port"), 710 the inputs of the A and B SRAMs, 387 the
+register files and 335 paths between registers. The same flow on the earlier
+placement of run compact-4 needed 1,224, so most of the rise comes with the
+new placement of the spare groups and the clock tree built on it. The cause
+of the output-port cells was not traced. The goal stays open with its best
+releasable figure.

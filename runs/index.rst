@@ -106,6 +106,22 @@ signoff-1.4b   ecda064    sign-off, FAIL        n/a         n/a       n/a       
 drc-1          9545a2a    DRC, routing, LVS     n/a         n/a       n/a         none          0      n/a               speed-grade.rst
 signoff-1.4    9545a2a    sign-off, PASS        +49.6 (so)  0         +10.7 (so)  none          0      7,489             speed-grade.rst
 release-1.4    3536357    make release, PASS    +49.6 (so)  0         +10.7 (so)  none          0      7,489             release-1.4.rst
+outline-1      db99b83    ECO after routing     +39.6       0         +10.9       none          0      7,464             compact.rst
+compact-place  1ca85eb    placement             +31.8       0         n/a         58 edges      n/a    n/a               compact.rst
+compact-1      1ca85eb    ECO after routing     +8.3        0         +10.5       none          n/a    n/a               compact.rst
+compact-2      working    ECO after routing     +49.7       0         +7.6        none          3      n/a               compact.rst
+compact-3      e7fc342    ECO after routing     +61.6 (so)  0         +7.6 (so)   none          0      7,482             compact.rst
+review-1.5     e7fc342    review                n/a         n/a       n/a         n/a           n/a    n/a               design_review.rst
+compact-4      working    ECO after routing     +34.7       0         -1.1        none          0      n/a               compact.rst
+routeclean-1   working    DRC, routing, LVS     +39.7       0         +10.9       none          0      n/a               compact.rst
+standard-2     e993775    ECO after routing     +39.7       0         +10.9       none          0      n/a               compact.rst
+compact-5      working    ECO after routing     +34.9       0         +9.6        none          0      n/a               compact.rst
+compact-6      cefb100    ECO after routing     +30.6       0         +9.9        none          0      7,500             compact.rst
+compact-7      working    routing, stopped      +28.8 grt    0         -8.0 grt    none          n/a    n/a               compact.rst
+compact-8      working    ECO route, FAIL       +30.8       0         +7.8        none          n/a    n/a               compact.rst
+compact-9      cefb100    ECO after routing     +30.6       0         +9.9        none          0      7,500             compact.rst
+stop19-1       75be8a7    bench and mutants     n/a         n/a       n/a         n/a           n/a    n/a               mutants.rst
+pins-fail-1    b53d243    pin check, FAIL       n/a         n/a       n/a         n/a           n/a    n/a               compact.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.

@@ -183,6 +183,16 @@ mutant         1.111   0 x24, then 3              BENCH FAIL, the same message
 The twelve runs of design.json pass with and without the mutant. The bench loads the cases of its stops by
 fixed names, so folder lines_wait holds the new case under the name key_distance, next to copies of
 stream_stop, pointer_race and slot_reuse, the pool case that the bench has drawn in every run of the sign-off's
-simulator. Sign-off takes twelve runs from design.json at most, so the run stands as an extra bench run in the
-1 GHz configuration. It counts for coverage and mutants, but not at a release, where the draw is judged on the
-twelve runs alone.
+simulator. Sign-off takes twelve runs from design.json at most, so in release 1.4 the run stood as an extra bench
+run in the 1 GHz configuration. It counted for coverage and mutants, but not at a release, where the draw is
+judged on the twelve runs alone.
+
+From release 1.5 the stop is one of the twelve runs. The config_cut run reads case folder lines_wait_traffic,
+which model/gen_cases.py writes: copies of the cases that the run plays, except key_distance, which is the
+lines_wait rows followed by the unchanged key_distance rows. ``+stops=25`` gives that last play one more stop,
+which lands in the lines_wait rows, and every earlier play keeps its stops. Run stop19-1 (``signoff run --only
+lock,design,bench,coverage,mutants`` on the 1 GHz configuration without the extra run, at 75be8a7) passed all
+twelve runs and caught mutant 19 in the config_cut run with the same message, 27 of 30 mutants against 26 before on
+the same draw, 19 of 20 control mutants, lines 96.85% and branches 93.90% as before. The three stop faults still
+fail all twelve runs. The kill depends on where that stop lands: with the same extension, 10 of the 12 runs catch
+the mutant at 1.0 ns, and the earlier scan of traffic seeds caught it about three times in four.

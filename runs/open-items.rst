@@ -1,18 +1,24 @@
 Open items
 ==========
 
-These items are open in release 1.4, each with what was seen and why it stays. The README lists them in one
-line each.
+These items are open in release 1.5 (the compact outline) and in the standard outline of release 1.4 as main now
+builds it, each with what was seen and why it stays. The README lists them in one line each.
 
 Goals
 -----
 
-- Hold cells on scan inputs miss the bound of 100: the release layout has 197 (run speed-7, total 1,180 within
-  the bound of 1,500). The restitch of the ungated flops by clock leaf after the tree met both bounds (970 and
-  29, restitch-3) but kept setup at +25.3 ps at sign-off, under the goal of 30 ps, and three repairs of that
-  setup failed in routing (speed-4 sizing, speed-5 threshold swaps, speed-6 a larger margin on the global routes;
-  runs/speed-grade.rst). The setup goal is one of sign-off's, so the release keeps the stitch after global
-  placement. Best figure: 29 (restitch-3). The restitch stays in the history of commit 8bdf6d6.
+- Release 1.5 (compact): the hold cells total 2,299 against the bound of 1,500, 53 of them on scan inputs (bound
+  100, met), on the release layout (run compact-9). 810 of them serve paths to output ports, which the hold
+  report could not time, and their cause was not traced. Three attempts: the restitch on the first placement
+  (compact-4, 1,224 and 21, but hold -1.1 ps at FF and a trunk wire below M6), the stitch after global placement
+  on the release placement (compact-7, routing stage stopped at hold -8.0 ps), and delay cells at the C and scan
+  output ports (compact-8, 71 slew misses). Best releasable figure: 2,299 and 53. Record: Compact derivative
+  layouts.
+- Standard outline: hold cells on scan inputs miss the bound of 100, with 197 on the release 1.4 layout (run
+  speed-7, total 1,180 within the bound of 1,500). The restitch by clock leaf met both bounds (970 and 29,
+  restitch-3) but kept setup at +25.3 ps at sign-off, under the goal of 30 ps, and three repairs of that setup
+  failed in routing (speed-4 sizing, speed-5 threshold swaps, speed-6 a larger margin on the global routes). The
+  standard outline keeps the stitch after global placement (setting scan_restitch_by_leaf 0).
 
 Function and bench
 ------------------
@@ -24,12 +30,9 @@ Function and bench
   isect_sched.sv:159), each argued unreachable or without effect in runs/mutants.rst. The top-level proofs of
   slot_room and isect_sched (run mutant-1.4, 4 threads and 1,800 s a direction) and the earlier ones of
   fp32_add gave no answer, so none of the three is proved. No test can reach them, so none was added.
-- Survivor 19 of the release 1.3 draw is caught by the lines_wait run, which stands as an extra bench run in
-  the sign-off configuration because sign-off takes twelve runs from design.json at most. An extra run does not
-  count at a release, so the release bars judge the draw on the twelve runs, where survivor 19 stays alive.
-  The lines_wait folder holds the new case under the name key_distance, because the locked bench plays its
-  stop cases by name, and it copies only the pool case slot_reuse that the bench has drawn in every run of the
-  sign-off's simulator.
+- Survivor 19 is caught by the config_cut run of design.json from release 1.5 (run stop19-1), but the kill rests
+  on where one stop lands: 10 of the 12 runs catch it with the same extension, and a change of bench, seeds or
+  RTL that moves that stop could lose it.
 - The stop bench checks full rate inside a packet after the landing exactly only while the source waits,
   because room is not visible at the ports.
 - The bench checks forwarding only through the results, since it may not reach inside the design; the same-key
@@ -42,11 +45,15 @@ Function and bench
 Layout
 ------
 
-- The routing stage's router ends its clock-trunk round with 3,283 violations, most of them M1 spacing, which the
-  final stage's router clears to none (run speed-2). Only the final database is clean, and the cause in the
-  routing stage was not traced.
+- The routing stage now ends clean (run routeclean-1), but why the router reported four s_axis_b input pins on
+  the north edge as walled in during the call that left the violations was not found.
+- The spare groups of the compact outline cannot stand in the pair channels beside the register files, so the
+  north ends of those channels are up to 46.1 um from a group (run compact-9).
+- The reduction bus of the compact outline leaves its pin's M6 track in most segments, and 221 of its input delay
+  cells stand in the rows between the A macros (review row C15-4); timing is met.
 - Why a threshold swap of 24 cells in place left the final stage's router with 2,049 M1 violations on cells
-  that it did not touch (speed-5) was not traced. The restitch trials ran on a working copy.
+  that it did not touch (speed-5) was not traced. The compact layout needed no swap. The restitch trials of
+  release 1.4 ran on a working copy.
 - Which of the 55 nets rerouted by the release 1.3 ECO couples into clknet_leaf_2_clk, whose extra 0.42 fF
   moved the worst setup path by 0.7 ps, was not traced (runs/speed-grade.rst).
 

@@ -1,0 +1,131 @@
+Compact derivative layouts
+==========================
+
+Release 1.5 lays the release 1.4 engine out again in a die of 190.944 x 146.880 um. The plan's section Compact
+derivative gives the floorplan, and this record gives the runs that decided it. Every layout run is ``make eco
+OUTLINE=compact THREADS=8`` from synthesis or from the first stage whose inputs changed, and its figures are the
+flow's extraction at SS (setup) and FF (hold) unless a line says sign-off.
+
+Outline parameter
+-----------------
+
+The outline became one setting of the flow at db99b83. Run outline-1 built the standard outline from an empty
+folder at that commit (``make eco THREADS=8``, 2 min 37 s) and gave release 1.4's synthesized netlist, placed,
+routed and final DEF and final netlist byte for byte (final DEF SHA-256 975451926b41a694...). The settings that
+followed (the setup margin, the final-stage moves, the restitch setting, the spare spacing and the start
+utilization) left the standard placed DEF unchanged (961fb28e041f8a75...), checked after each of them.
+
+First layouts
+-------------
+
+Run compact-place placed the first compact floorplan (1ca85eb) with 58 gcell edges over capacity after the
+congestion iterations (258 in the standard outline) and no failing endpoint:
+
+::
+
+    timing_budget: compact-place, 26008 endpoints read, 0 failing
+    timing_budget: worst slack 31.8 ps, total negative slack 0.0 ps
+      lane multiply and FP32 add                       0    40.7      0.0    26  886.1    2.9
+      accumulator read-add-write and forwarding        0    70.8      0.0    16  850.1    4.0
+      scheduler                                        0    53.8      0.0    14  859.7   12.6
+      ingest and B expansion                           0    31.8      0.0    17  889.1    3.7
+      ports                                            0    60.5      0.0     7  278.4   57.8
+
+Run compact-1 routed it. The tree stage ended at +20.5 ps (standard +22.0 ps), but the repair on the global
+routes stopped at +4.8 ps (standard +26.8 ps) and the routed layout kept +8.3 ps, on a lane path whose launch
+clock came 46.6 ps after its capture clock. The repair stops at zero slack, so the compact outline repairs to a
+25 ps margin in the tree and routing stages. Run compact-2 gave +49.8 ps after the tree, +34.2 ps after the
+global-route repair and +49.7 ps routed, but its final stage applied the standard layout's cell move and left
+three M1 opens. With the moves made a setting of each outline, run compact-3 (e7fc342) ended clean.
+``signoff run --only slack,clocks,electrical,placement`` on it gave:
+
+::
+
+    PASS  placement    4 of 4 items passed, 15 s
+    PASS  electrical   13 of 13 items passed, 243 s
+    PASS  slack        36 of 36 items passed, 243 s
+    PASS  clocks       16 of 16 items passed, 1152 s
+    figures: die_area_um2=28046 core_area_um2=26605 cell_area_um2=7481.6 period_ns=1 setup_slack_ns=0.061572 hold_slack_ns=0.007579
+
+Review
+------
+
+Run review-1.5 worked the cases of the plan through on copies of compact-3 and of the standard layout (rows
+C15-1 to C15-11 of the Design review). Its serious rows were the collapse of the spare spread (eight group
+centres on one point), the start utilization that the checks held to 52%, and the restitch that the plan named
+but the flow no longer had. All three were fixed before the release layout.
+
+Restitch, routing stage and spares
+----------------------------------
+
+Run compact-4 added the restitch by clock leaf. It met both hold-cell bounds (1,224 hold cells, 21 on scan
+inputs) but routed slowly (22 minutes), left one clock-trunk wire below M6 after the detour rounds, and ended at
+-1.1 ps of hold at FF after the final stage rerouted 382 nets for the trunks.
+
+Run routeclean-1 traced the routing stage's 3,283 violations on the standard layout. Saving the database after
+every router call and checking each in a fresh session showed them to be real geometry, left by the last call of
+the trunk pass, which stopped after three rounds:
+
+================================================  ==========
+After the router call                             Violations
+================================================  ==========
+first detailed route                              0
+route of the hold cells                           0
+trunks on M6 and M7                               0
+trunk round 1, trunks with other nets held        0
+trunk round 1, full range for the 55 nets         3,282
+================================================  ==========
+
+A second full-range call where markers remain cleared them (2,303 to 0), and the final stage's call needed the
+same for the nets of its cell move. On the standard layout the change moved 388 of 51,949 nets, and setup
+stayed within 0.2 ps. DRC, LVS and routing of sign-off passed on that layout (``--only drc,lvs,routing``). Run
+standard-2 rebuilt the standard outline with it at e993775 (routed DEF 59103f02..., final DEF 191d48dd..., the
+same at 4 and 8 threads).
+
+Run compact-5 took the routing fix with the restitch: +34.9 ps and +9.6 ps, and the final stage ended clean.
+Runs compact-6 and compact-9 (cefb100, the second a rebuild that gave the same final DEF, SHA-256
+733e180bc5715548...) added the spacing of the spare group centres and the compact start utilization:
+
+::
+
+    spare: nearest group within 46.1 um of every free point, within 26.7 um of 95%, 12.9 um on average
+    spare: nearest other group 6.5 to 41.0 um away, 19.0 um on average
+    cts: after repair, slow_func: setup WNS 48.0 ps, TNS 0.0 ps, hold worst 22.3 ps, TNS 0.0 ps
+    route: global route repaired, slow_func: setup WNS 28.4 ps, TNS 0.0 ps, hold worst 26.3 ps, TNS 0.0 ps
+    eco: extracted, slow_func: setup WNS 30.6 ps, TNS 0.0 ps, hold worst 26.3 ps, TNS 0.0 ps
+    eco: extracted, fast_func: setup WNS 190.8 ps, TNS 0.0 ps, hold worst 9.9 ps, TNS 0.0 ps
+    PASS utilization: 62.3% at the start (target 63%), 65.5% routed with 7499.6 um2 of cells
+    PASS clock_skew_slow: 53.8 ps over 11558 registers (at most 80 ps), latency 201.9 to 255.6 ps
+    PASS insertion_delay_slow: 280.6 ps at the latest register (at most 350 ps)
+    PASS clock_skew_fast: 45.5 ps over 11558 registers (at most 80 ps), latency 117.7 to 163.2 ps
+    check_rules: 0 violations in all
+    hold_classes: FAIL 2299 hold cells, at most 1500
+    hold_classes: PASS 53 hold cells on scan inputs, at most 100
+
+Hold cells
+----------
+
+The total misses its bound. 810 of the 2,299 cells serve paths to output ports (m_axis_c outputs, 30 rbus_out,
+8 scan_out), which the hold report could not time. Two more attempts followed:
+
+* Run compact-7 kept the stitch after global placement on the compact-6 placement. The routing stage stopped,
+  because hold was -8.0 ps after the global-route repair (its bound is -5 ps).
+* Run compact-8 gave the C and scan outputs the delay cell at the port that the inputs have. The final stage
+  stopped on 71 slew misses at those cells (373 ps against the 320 ps limit at port_buffer4874/Y), so the change
+  was taken out.
+
+The release layout is compact-9. Its timing budget on the final DEF (run compact-9-route) has no failing endpoint:
+
+::
+
+    lane multiply and FP32 add                       0    41.6      0.0    27  860.6    5.0  253.4   203.9  49.5
+    ingest and B expansion                           0    46.1      0.0    17  870.3    6.0  246.9   208.9  38.0
+    reduction bus                                    0    22.7      0.0     4  291.7    8.3  246.9   204.4  42.5
+
+Pins
+----
+
+``make check-pins OUTLINE=compact`` on the compact-9 views passed (pin order, direction, edge and layer of 1,898
+pins equal to release 1.0, 1,898 signal shapes and 149 supply straps checked, every group inside its span at its
+pitch, every bus bit at one height). Run pins-fail-1 swapped s_axis_a_tdata[1] and [2] in a copy of the pin order,
+and the check failed on both with exit 1.

@@ -16,7 +16,13 @@ set accumulator_pair_gap 2.16
 set scan_restitch_by_leaf 1
 
 # Cells moved by the final stage
-set last_fix_moves {}
+# Sign-off's DRC found V0.M1.AUX.3 at (102.36, 74.39) and (43.06, 16.61) um, where the router's M1 joins the A2
+# pin of each of these AOI21 cells off the width of the cell's V0, as in the standard layout. The site to the
+# west of each is fill, so each cell moves one site west and its nets are routed again from new access points.
+set last_fix_moves {
+  {u_window_dp.g_lane\[2\].u_lane.u_add._0919_ -54 0}
+  {u_nz_issue._06704_ -54 0}
+}
 
 # Repair setup to a margin in the tree and routing stages
 # The compact outline leaves about 20 ps less setup after the repair on the global routes than the standard one

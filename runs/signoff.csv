@@ -28,11 +28,11 @@ spgemm_engine_1ghz,hold_slack_ns,0.010746
 spgemm_engine_1ghz,max_delays_ns,6
 spgemm_engine_1ghz,period_ns,1
 spgemm_engine_1ghz,power_mw,60.8442
-spgemm_engine_1ghz,setup_slack_ns,0.049603
+spgemm_engine_1ghz,setup_slack_ns,0.049604
 spgemm_engine_1ghz,sustained_fraction_of_peak,0.983125
 spgemm_engine_1ghz,synth_cells,40966
 spgemm_engine_1ghz,timed_endpoints,50203
-spgemm_engine_1ghz,wire_length_um,500581
+spgemm_engine_1ghz,wire_length_um,500583
 spgemm_engine_eco,bench_lanes,8
 spgemm_engine_eco,bench_products_per_cycle,7.865
 spgemm_engine_eco,bench_rbus_latency_cycles,2

@@ -64,6 +64,39 @@ if {$eco_step eq "repair"} {
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   set_test_ports held
 
+  # Buffer the inputs that the repairs left bare
+  # The tree stage buffers each port that meets anything but a buffer. A port that met a repair buffer then
+  # was not buffered, and the later repairs may take that buffer out, which left s_axis_a_tlast and
+  # s_axis_a_tvalid meeting logic in the compact layout (sign-off's port_buffers item). The clocks have their
+  # trees, and scan_en and test_mode are held by case analysis in every mode that sign-off times.
+  set bare_ports 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" ||
+        [$bterm getName] in {clk ring_clk scan_en test_mode}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[string match TIE* $master_name]} {
+        set bare 0
+        break
+      }
+      if {![string match BUF* $master_name] && ![string match HB* $master_name]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer \
+        -net_name port_net]
+      set_dont_touch [get_cells [$buffer getName]]
+      puts "eco: port [$bterm getName] buffered"
+      incr bare_ports
+    }
+  }
+  puts "eco: $bare_ports bare ports buffered"
+
   # Find the new and resized cells
   set changed {}
   set changed_names [dict create]

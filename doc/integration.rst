@@ -1,11 +1,63 @@
 Integration notes
 =================
 
-The SpGEMM engine is a flat hard block of 210.816 x 162.000 um on ASAP7, placed at each of the 64 engine sites
-of the sparse-tensor accelerator. It holds 14 memory macros and about 48,000 placed cells. From release 1.4 the core
+The SpGEMM engine is a flat hard block of 210.816 x 162.000 um on ASAP7 (190.944 x 146.880 um in the compact
+release 1.5), placed at each of the 64 engine sites of the sparse-tensor accelerator. It holds 14 memory macros and about 48,000 placed cells. From release 1.4 the core
 clock clk runs at 1,000 ps in functional mode (func), against 1,111 ps in releases 1.0 to 1.3, and at 10 ns in
 scan shift mode (shift), and the ring clock ring_clk runs at 10 ns in both. This page tells you what the top level must provide and what it receives. The ports, packet
 formats, register map and reset rules are in the Interface specification.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 is the compact derivative of release 1.4: the same RTL, function, clocks, modes, corners, port
+budgets, pin edges and pin order, laid out again in a die of 190.944 x 146.880 um (28,046 um2, 18% less than
+34,152 um2). It is a separate hand-off for engine sites with the smaller tile, and release 1.4 stays the
+standard outline. For the top level it changes the following.
+
+* The outline and every pin position. The pins keep their edges, layers and release 1.0 order, and every signal
+  pin keeps its 0.5 um stub and shape size (``make check-pins OUTLINE=compact``). The positions follow the same
+  spreading rule at the new width and height:
+
+  ==================  ==================================================  =====  ==========================  =========
+  Edge                Ports                                               Layer  Extent (um)                 Pitch (um)
+  ==================  ==================================================  =====  ==========================  =========
+  North, west half    s_axis_a_* (260)                                    M5     x 2.316 to 94.284           0.355
+  North, east half    s_axis_b_* (260)                                    M5     x 96.636 to 188.604         0.355
+  South               test_mode, scan_en, rst_n, scan_in, scan_out        M5     x 43.884 to 61.404          0.487
+  South               m_axis_c_* (292), with clk at x 95.484              M5     x 63.756 to 127.212         0.218
+  South               ring_clk, ring_rst_n, ring_in_*, ring_out_*         M5     x 129.660 to 146.940        0.751
+  West                rbus_in[511:0], one placement row per bit           M6     y 2.256 to 144.592          0.279
+  East                rbus_out[511:0], at the height of rbus_in           M6     y 2.256 to 144.592          0.279
+  ==================  ==================================================  =====  ==========================  =========
+
+* The reduction bus keeps bit n at one height on both edges. The bus stages stand at x = 63.6 and 127.3 um, so
+  the segments inside the block are 63.6 um from the west pin to the first stage, between the stages and from
+  the second stage to the east pin (70.3 um in release 1.4), and each segment between two abutted engines is
+  the sum of the two edge segments. The 610 ps budget outside the block is unchanged.
+* The supply straps keep their layers, widths and pitches, with offsets counted from the new core edge: bundles
+  of two 0.12 um M8 straps every 5.12 um and 1.6 um M9 straps every 10.24 um, 149 strap shapes in the LEF.
+  The reserved tracks are 574 of M6 and 746 of M7.
+* Power, timing and the scan chains, beside release 1.4:
+
+  ======================================  ======================  ======================
+  Figure                                  Release 1.4             Release 1.5
+  ======================================  ======================  ======================
+  Power on the workload at TT             60.84 mW                60.50 mW
+  Static drop, worst rail                 0.80%                   0.49%
+  Setup at SS, hold at FF                 +49.6 ps, +10.7 ps      +52.1 ps, +6.5 ps
+  Clock insertion delay at SS, FF         289.0, 177.3 ps         280.6, 180.3 ps
+  Clock skew at SS, FF                    37.7, 29.8 ps           53.8, 45.5 ps
+  ======================================  ======================  ======================
+
+  The release 1.5 figures are from run signoff-1.5a and ``make check-targets`` on its layout; that sign-off
+  failed only on two unbuffered inputs, which the final stage now buffers (run compact-11), and the whole
+  sign-off of the fixed layout has not been run. The port budgets are those of release 1.4, and the timing models of release 1.5 are written from its own
+  layout, so your top must read the 1.5 models at compact sites. The scan chains are stitched again by clock
+  leaf after the tree, so their order differs from release 1.4, and patterns must come from the chain table of
+  the compact build (``build/compact/flow/scan_chains.tsv``).
+* The ID register reads 0x53470208, as in releases 1.1 to 1.4. The outline of a site tells you which release
+  it holds.
 
 Changes in release 1.4
 ----------------------

@@ -1818,7 +1818,7 @@ A second call over the full layer range, made only where the router's
 violation markers remain, now clears them in the routing stage, and the final
 stage's call gets the same treatment. The final stage owes nothing to the
 routing stage any more. The change moves 388 of 51,949 nets of the standard
-layout, which therefore has its own sign-off run (signoff-std-1.5).
+layout, which therefore has its own sign-off run (signoff-std).
 
 No threshold swap was needed on the compact routed database, so the router
 failure after the swap of run speed-5 was not traced.
@@ -1845,7 +1845,7 @@ Hold cells
      - 1,224
      - 21
      - final hold -1.1 ps at FF, one trunk wire left below M6
-   * - compact-6, compact-9
+   * - compact-6, compact-10
      - restitch, routing fix, spare spacing
      - 2,299
      - 53

@@ -114,7 +114,7 @@ The total misses its bound. 810 of the 2,299 cells serve paths to output ports (
   stopped on 71 slew misses at those cells (373 ps against the 320 ps limit at port_buffer4874/Y), so the change
   was taken out.
 
-The release layout is compact-9. Its timing budget on the final DEF (run compact-9-route) has no failing endpoint:
+The release layout is compact-10, which differs from compact-9 only by two cells moved one site (below). The timing budget of compact-9 on the final DEF (run compact-9-route) has no failing endpoint:
 
 ::
 
@@ -125,7 +125,61 @@ The release layout is compact-9. Its timing budget on the final DEF (run compact
 Pins
 ----
 
-``make check-pins OUTLINE=compact`` on the compact-9 views passed (pin order, direction, edge and layer of 1,898
+``make check-pins OUTLINE=compact`` on the compact-9 views, and again on the compact-10 views, passed (pin order, direction, edge and layer of 1,898
 pins equal to release 1.0, 1,898 signal shapes and 149 supply straps checked, every group inside its span at its
 pitch, every bus bit at one height). Run pins-fail-1 swapped s_axis_a_tdata[1] and [2] in a copy of the pin order,
 and the check failed on both with exit 1.
+
+DRC of the compact layout
+-------------------------
+
+Run compact-9-ly (``signoff run --only drc,lvs,routing,antenna,power,ir`` on compact-9) passed LVS, routing, power
+(60.50 mW) and IR, and failed DRC on two markers of the rule that the standard layout's last fix answers:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1055 s
+            fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction perpendicular
+            to the M1 length' at (102.36, 74.39) in spgemm_engine, (43.06, 16.61) in spgemm_engine; stock blocks have none
+
+Both stand at the A2 pin of an AOI21 cell with fill to its west, so the compact outline's final stage moves
+u_window_dp.g_lane[2].u_lane.u_add._0919_ and u_nz_issue._06704_ one site west (723d712). Run compact-10 ended
+with 0 router violations, +30.6 ps and +10.0 ps, and passed check-rules, check-targets, check-spares, check-pins,
+equivalence and scan shift.
+
+Standard outline sign-off
+-------------------------
+
+The routing-stage change moves 388 nets of the standard layout, so run signoff-std judged it with ``signoff run
+--record`` on signoff/spgemm_engine_1ghz.toml at 31f89aa (10 jobs, 46 minutes):
+
+::
+
+    PASS  faults       3 of 3 items passed, 947 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=7488.7 wire_length_um=5.0058e+05 power_mw=60.844 period_ns=1 setup_slack_ns=0.049604 hold_slack_ns=0.010746 ...
+    SIGNOFF PASS spgemm_engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Sign-off of the compact layout
+------------------------------
+
+Run signoff-1.5a is ``signoff run --record`` on signoff/spgemm_engine_compact.toml at 723d712 (compact-10 layout,
+10 jobs, 46 minutes). It failed on one item:
+
+::
+
+    FAIL  electrical   12 of 13 items passed, 147 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: s_axis_a_tlast, s_axis_a_tvalid
+    PASS  drc          3 of 3 items passed, 1560 s
+    PASS  mutants      2 of 2 items passed, 1834 s
+    PASS  faults       3 of 3 items passed, 707 s
+    figures: ... die_area_um2=28046 core_area_um2=26605 cell_area_um2=7524.3 power_mw=60.496 period_ns=1 setup_slack_ns=0.052148 hold_slack_ns=0.00649 ...
+    SIGNOFF FAIL spgemm_engine_compact (not signed off): 28 passed; failed: electrical
+
+Setup was +52.1 ps at SS, hold +6.5 ps at FF in func and +9.6 ps in shift, power 60.50 mW, static drop 0.49%,
+skew 54.0 ps. The two inputs had met a repair buffer when the tree stage buffered the ports, and a later repair
+took it out. Commit 363a2fd buffers such inputs in the final stage; run compact-11 buffered the two, ended with
+0 router violations, +30.6 ps and +10.0 ps on the flow's extraction, and left the standard final DEF unchanged.
+The figures it wrote into runs/signoff.csv came from a failed run and were not kept. A whole sign-off of the
+compact-11 layout, its record and ``make release OUTLINE=compact`` on a fresh clone were not run before the end
+of the session; they are the open items of release 1.5.

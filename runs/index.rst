@@ -122,6 +122,11 @@ compact-8      working    ECO route, FAIL       +30.8       0         +7.8      
 compact-9      cefb100    ECO after routing     +30.6       0         +9.9        none          0      7,500             compact.rst
 stop19-1       75be8a7    bench and mutants     n/a         n/a       n/a         n/a           n/a    n/a               mutants.rst
 pins-fail-1    b53d243    pin check, FAIL       n/a         n/a       n/a         n/a           n/a    n/a               compact.rst
+compact-9-ly   cefb100    DRC, LVS, power, IR   n/a         n/a       n/a         none          2      n/a               compact.rst
+compact-10     723d712    ECO after routing     +30.6       0         +10.0       none          0      7,500             compact.rst
+signoff-std    31f89aa    sign-off, PASS        +49.6 (so)  0         +10.7 (so)  none          0      7,489             compact.rst
+signoff-1.5a   723d712    sign-off, FAIL        +52.1 (so)  0         +6.5 (so)   none          0      7,524             compact.rst
+compact-11     363a2fd    ECO after routing     +30.6       0         +10.0       none          0      n/a               compact.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -213,3 +218,15 @@ runs/signoff.csv.
 release-1.4 is ``make release`` on a fresh clone of 3536357, whose placed and final DEF equal signoff-1.4's.
 signoff-1.4a and signoff-1.4b are ``signoff run --record`` on the speed-4 layout and on the first release layout,
 stopped after LVS (one short) and DRC (one V0.M1.AUX.3 marker) had failed; neither wrote a record.
+
+outline-1 is the standard outline built from an empty folder at the commit that made the outline a parameter; its
+DEF and netlists equal release 1.4's. compact-place to compact-10 are the compact layouts of release 1.5
+(runs/compact.rst), "grt" marking figures after the repair on the global routes where the routing stage stopped.
+review-1.5 is the independent review of the compact plan. routeclean-1 traced the routing stage's violations on a
+copy of the release 1.4 build, and standard-2 rebuilt the standard outline with the fix. compact-9-ly is
+``signoff run --only drc,lvs,routing,antenna,power,ir`` on compact-9, which found two V0.M1.AUX.3 markers that
+compact-10 then moved away. stop19-1 is the bench, coverage and mutant run with the lines_wait stop in the twelve
+runs. signoff-std is ``signoff run --record`` on the standard outline after the routing-stage change (10 jobs, 46
+minutes), SIGNOFF PASS with 29 checks passed; it rewrote the spgemm_engine_1ghz rows of runs/signoff.csv.
+signoff-1.5a is ``signoff run --record`` on the compact-10 layout, SIGNOFF FAIL on port_buffers alone; its figures
+were not kept in runs/signoff.csv. compact-11 is the layout with the two inputs buffered, not yet signed off.

@@ -4,11 +4,19 @@ Open items
 These items are open in release 1.5 (the compact outline) and in the standard outline of release 1.4 as main now
 builds it, each with what was seen and why it stays. The README lists them in one line each.
 
+Release
+-------
+
+- Release 1.5 is not signed off: its whole sign-off (signoff-1.5a) failed port_buffers on s_axis_a_tlast and
+  s_axis_a_tvalid. The final stage now buffers such inputs (363a2fd, run compact-11), but the whole sign-off with
+  ``--record``, the compact rows of runs/signoff.csv and ``make release OUTLINE=compact`` on a fresh clone were
+  not run before the end of the session.
+
 Goals
 -----
 
 - Release 1.5 (compact): the hold cells total 2,299 against the bound of 1,500, 53 of them on scan inputs (bound
-  100, met), on the release layout (run compact-9). 810 of them serve paths to output ports, which the hold
+  100, met), on the release layout (run compact-10). 810 of them serve paths to output ports, which the hold
   report could not time, and their cause was not traced. Three attempts: the restitch on the first placement
   (compact-4, 1,224 and 21, but hold -1.1 ps at FF and a trunk wire below M6), the stitch after global placement
   on the release placement (compact-7, routing stage stopped at hold -8.0 ps), and delay cells at the C and scan

@@ -6,73 +6,89 @@ intersection scheduler pairs the matching tiles, eight BF16 lanes multiply each 
 row, and the C tiles leave as FP32 rows on a 256-bit AXI4-Stream output. A 512-bit reduction bus of the mesh
 passes through the block in exactly two register stages, and a register ring on its own 100 MHz clock
 carries the configuration and counters. The block is flat on ASAP7, with 14 SRAM macros, timed at 1 GHz at
-SS 0.63 V 100 C from release 1.4 on (900 MHz in releases 1.0 to 1.3).
+SS 0.63 V 100 C from release 1.4 on (900 MHz in releases 1.0 to 1.3), in a standard outline (release 1.4) and a
+compact one (release 1.5).
 
-![Final layout of release 1.4](doc/images/layout.png)
+| Release 1.5, compact outline | Release 1.4, standard outline |
+|---|---|
+| ![Final layout of release 1.5](doc/images/layout_compact.png) | ![Final layout of release 1.4](doc/images/layout.png) |
+| 190.944 x 146.880 um, run `compact-10`, drawn by `make layout-picture OUTLINE=compact` | 210.816 x 162.000 um, run `signoff-1.4`, drawn by `make layout-picture` |
 
-*Final layout of release 1.4 (run `signoff-1.4`), drawn by `make layout-picture`: signal wires on M2 to M7, the 14
-macros labelled by role, the standard cells in the rows between them. Floorplan and macros are those of release
-1.2 and 1.3.*
+*Signal wires on M2 to M7, the 14 macros labelled by role, the standard cells in the rows between them. In the
+compact outline the eight accumulator register files stand in two tiers of facing pairs, with the lanes between
+the tiers.*
 
-**Status.** Release 1.4 is the 1 GHz speed grade: the release 1.3 function, folded into the sources, laid out
-again at a core clock of 1,000 ps at SS in the same outline, pins and pin order. `signoff run --record` on the release layout gave SIGNOFF PASS with 29 checks passed (run signoff-1.4, commit 9545a2a); `make release` on a fresh clone of commit 3536357 (60 minutes at 8 threads, run release-1.4, `runs/release-1.4.rst`) gave SIGNOFF PASS under the release bars with 30 checks passed and the record compared, and wrote the hand-off set and its manifest. Later commits change only documents and records.
-
-The timing budget, drawn up before any change, found the release 1.3 layout 86.9 ps short on 263 endpoints (run budget-1.3),
-with cells taking 92 to 97% of each failing path, and the folded RTL placed at 1,000 ps meeting the clock by 44.5 ps
-(run budget-place). So
-no RTL changed and no macro moved: synthesis, sizing and threshold choice in the flow's repairs closed the clock
-(`runs/speed-grade.rst`).
+**Status.** Release 1.5 is the compact derivative: the release 1.4 engine, same RTL and function at 1 GHz, laid
+out again in an outline 18% smaller for the chip's next member. The standard outline of release 1.4 still
+builds from main; both outlines come from the same scripts (`OUTLINE=compact` or `OUTLINE=standard`, the
+default), each with its own build folder and sign-off configuration. **Release 1.5 is not signed off yet.** Its
+whole sign-off, `signoff run --record` on `signoff/spgemm_engine_compact.toml` at 723d712 (run signoff-1.5a),
+ended SIGNOFF FAIL with 28 checks passed and one failed: electrical, whose port_buffers item found s_axis_a_tlast
+and s_axis_a_tvalid meeting logic without a buffer. Commit 363a2fd buffers them in the final stage (run
+compact-11); a whole sign-off of that layout and `make release OUTLINE=compact` on a fresh clone were not run
+before this session's end, so the release record is open. The standard outline on main has SIGNOFF PASS (run
+signoff-std).
 
 ## Targets and results
 
-Release 1.4 figures are from run `signoff-1.4` on commit 9545a2a and the project's own checks of the same layout
-(`make check-targets`, `check-pins`, `check-spares`, `hold-report` on main's build of that commit, repeated but
-for `hold-report` in run `release-1.4`). Release 1.3 figures are from runs `signoff-1.3` and `release-1.3`.
+Release 1.5 figures are from run `signoff-1.5a` (723d712, SIGNOFF FAIL on port_buffers only) and the project's own checks of the same layout
+(run `compact-10`: `make check-targets`, `check-pins`, `check-spares`, `check-rules`, `hold-report OUTLINE=compact`).
+Release 1.4 figures are from runs `signoff-1.4` and `release-1.4`.
 
-| Target | Specification | Release 1.4 | Release 1.3 |
+| Target | Specification | Release 1.5 (compact) | Release 1.4 (standard) |
 |---|---|---|---|
-| Core clock at SS, 33 ps uncertainty, 5% OCV | 1,000 ps (1.4), 1,111 ps (1.3) | 1,000 ps | 1,111 ps |
-| Setup at SS | no negative slack; goal at least +30 ps | +49.6 ps | +35.1 ps |
-| Hold at FF, func / shift | no negative slack; goal at least +5 ps | +10.7 / +10.7 ps | +8.4 / +8.4 ps |
-| Power on the workload at TT | goal at most 70 mW | 60.84 mW | 58.25 mW |
-| Cell area, spare cells included | goal at most 7,836 um2 | 7,488.7 um2 | 7,451.1 um2 |
-| Hold cells, of them on scan inputs | at most 1,500 and 100 | 1,180 and 197: scan bound missed | 1,692 and 288 |
-| Outline, pins, pin order | as release 1.0 | equal (`make check-pins`), die 210.816 x 162.000 um | equal |
-| Core-clock skew, SS / FF | 80 ps | 37.7 / 29.8 ps | 60.3 / 40.2 ps |
-| Insertion delay, SS / FF | 350 ps | 289.0 / 177.3 ps | 283.7 / 171.6 ps |
-| SLVT share | at most 28% of cells | 8.0% | 3.7% |
-| Spare cells | about 1% of the cells | 494 in 38 groups, tied off | 26 of 494 connected |
+| Outline | 1.5: 28,045 to 28,047 um2; 1.4: as release 1.0 | 190.944 x 146.880 um, 28,045.9 um2 | 210.816 x 162.000 um |
+| Pins, pin order | 1.5: release 1.0's order, edges, layers, shapes; positions by the plan | pass (`make check-pins OUTLINE=compact`) | equal to 1.0 |
+| Core clock at SS, 33 ps uncertainty, 5% OCV | 1,000 ps | 1,000 ps | 1,000 ps |
+| Setup at SS | no negative slack; goal at least +30 ps | +52.1 ps | +49.6 ps |
+| Hold at FF, func / shift | no negative slack; goal at least +5 ps | +6.5 / +9.6 ps | +10.7 / +10.7 ps |
+| Power on the workload at TT | goal at most 70 mW | 60.50 mW | 60.84 mW |
+| Cell area, spare cells included | goal at most 7,836 um2 | 7,524.3 um2 | 7,488.7 um2 |
+| Hold cells, of them on scan inputs | at most 1,500 and 100 | 2,299 and 53: total missed | 1,180 and 197: scan bound missed |
+| Core-clock skew, SS / FF | 80 ps | 53.8 / 45.5 ps | 37.7 / 29.8 ps |
+| Insertion delay, SS / FF | 350 ps | 280.6 / 180.3 ps | 289.0 / 177.3 ps |
+| Start utilization | 1.5: about 63.4%; 1.4: 52% | 62.3% (routed 65.5%) | 50.9% |
+| SLVT share | at most 28% of cells | 7.9% | 8.0% |
+| Spare cells | about 1% of the cells | 494 in 38 groups, tied off | 494 in 38 groups |
 | Sustained throughput on the workload | at least 7.80 products per cycle | 7.865 | 7.865 |
 | Reduction-bus latency | exactly 2 cycles | 2 cycles | 2 cycles |
-| Static IR drop | 3% per rail | 0.80% worst rail | 0.84% |
+| Static IR drop | 3% per rail | 0.49% | 0.80% |
 | Rule reports (reserved tracks, clock trunks, padding) | no violation | 0 / 0 / 0 | 0 / 0 / 0 |
-| DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | pass |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 96.9%, 93.9%; 26 of 30 by the twelve runs (27 with the lines_wait run), 19 of 20 | 96.9%, 93.9%; 26 of 30, 19 of 20 |
+| DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations in both layout stages | pass |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 96.9%, 93.9%; 27 of 30 by the twelve runs, 19 of 20 | 96.9%, 93.9%; 26 of 30, 19 of 20 |
 
 Power, IR and every timing figure on a macro path rest on the typical-only Liberty of the memory macros plus the
 specification's fixed macro power, so they are estimates.
 
+The standard outline that main builds is no longer release 1.4's layout byte for byte: the routing stage now
+ends clean, which moves 388 of its 51,949 nets (placed DEF and netlists unchanged). It has its own sign-off run,
+signoff-std (SIGNOFF PASS, 29 checks passed, setup +49.6 ps, hold +10.7 ps, power 60.84 mW, the record rewritten).
+
 ## Closed and open
 
-Closed in release 1.4: the fold of release 1.3 into the sources (byte-identical synthesis, bench passing); the
-timing budget by path class and the levers; the layout at 1 GHz with the goals of setup, hold, power and area;
-the clock-trunk pass that routes the trunks first; plain fill where a decap cell would short an M1 jog; the
-directed case for mutant survivor 19 (caught in run case-19-1); the top-level proofs of the slot_room and
-isect_sched survivors, run with 4 threads and 1,800 s a direction (no answer, listed); the trace of release 1.3's
-0.7 ps setup move to the clock net of clkbuf_leaf_2_clk.
+Closed in release 1.5: the outline as one setting of the flow, with the standard outline giving release 1.4's
+layout at the first step (run outline-1); the floorplan plan and its review (rows C15-1 to C15-11, the three
+serious ones fixed); the compact layout at 1 GHz with the goals of setup, hold, power and area; the restitch by
+clock leaf as a setting, on for the compact outline (53 hold cells on scan inputs); a setup repair margin for the
+compact outline; the routing stage ending clean; spare group centres kept apart; the pin check of a derivative
+outline; the lines_wait stop in the twelve runs, so the release draw catches mutant 19.
 
 Open, each with its reason (`runs/open-items.rst` gives the detail and the runs):
 
-- Hold cells on scan inputs: 197 against the bound of 100. The restitch by clock leaf after the tree met both
-  bounds (970 and 29, run restitch-3) but left setup at +25.3 ps at sign-off (run timing-1ghz-2), under the goal, and three repairs of that setup failed in
-  routing; the release keeps the stitch after global placement.
-- Survivor 19 is caught by an extra bench run, because sign-off takes twelve runs from design.json at most; an
-  extra run does not count at a release.
-- Three old mutant survivors are argued unreachable but not proved; the top-level proofs gave no answer.
-- The ID still reads 0x53470208, so software cannot tell releases 1.2 to 1.4 apart by a register; the integration
-  notes say how a driver tells 1.2 from the later releases.
-- The routing stage leaves M1 violations after its trunk round that the final stage's router clears; why a
-  threshold swap on the routed database broke the router's check was not traced.
+- Release 1.5 sign-off and release: signoff-1.5a failed port_buffers on two inputs; the fix (363a2fd, run
+  compact-11) is in, but the whole sign-off with `--record` and `make release OUTLINE=compact` on a fresh clone
+  were not run for lack of time. The compact rows of runs/signoff.csv are not written.
+
+- Hold cells of the compact layout: 2,299 against the bound of 1,500 (53 on scan inputs, within 100). 810 serve
+  paths to output ports, whose cause was not traced; three attempts are recorded (runs compact-4, compact-7,
+  compact-8).
+- Hold cells on scan inputs of the standard outline: 197 against 100, as in release 1.4, since the restitch
+  there cost setup below the goal.
+- The kill of mutant 19 rests on where one stop lands; three old mutant survivors are argued unreachable but
+  not proved.
+- The ID still reads 0x53470208, so software cannot tell releases 1.2 to 1.5 apart by a register.
+- Why the router saw four north-edge pins as walled in, and why a threshold swap broke the router in release
+  1.4's trials, were not traced; the compact spare groups cannot reach the pair channels.
 - No ATPG, no top-level route of the abstract, DRC on sign-off's sample of windows, macro figures from
   typical-only views.
 
@@ -85,20 +101,24 @@ kit is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with coverage and mutants, four-state and macro clock gate checks, synthesis, floorplan, placement with scan, floorplan check, scan shift, equivalence and early sign-off |
+| `make ci` | the test command: model tests, bench with coverage and mutants, four-state and macro clock gate checks, synthesis, and for each outline floorplan, placement with scan, floorplan check, scan shift, equivalence and early sign-off |
 | `make gds views` | clock tree, routing, repair, the merged GDS and the hand-off set |
 | `make check-rules check-spares check-targets hold-report` | the project's own checks of the routed layout |
 | `make timing-budget` | failing endpoints, slack histogram and worst path of each class of a stage |
 | `make eco-layout` | a later ECO on the release layout, with its patches in `eco/patches/` and its configuration (none on main) |
 | `make key-distance macro-gate` | same-key write distances of one bench run, and the macro clock gates on the workload |
 | `make power-breakdown` | power by group and cells by class from a sign-off power run |
-| `make signoff` | everything from a clean checkout, then `signoff run` on `signoff/spgemm_engine_1ghz.toml` |
+| `make signoff` | everything from a clean checkout, then `signoff run` on `signoff/spgemm_engine_1ghz.toml` (`OUTLINE=compact`: `signoff/spgemm_engine_compact.toml`) |
 | `make release` | the same, the pin comparison with release 1.0, sign-off under `--release` and the manifest |
 
+Every layout target takes `OUTLINE=standard` (the default) or `OUTLINE=compact`, and writes into `build/standard/`
+or `build/compact/`. Release 1.5 is `make release OUTLINE=compact`.
+
 Results go to `build/`, which starts empty. Earlier releases are rebuilt from their own commits. The lock now
-holds the release 1.3 bench and the 1 GHz limits beside the 900 MHz limits, so `signoff lock`, and with it `make
-ci` and `make release`, fails at the commits of releases 1.0 to 1.3 on `tb/spgemm_tb.sv` and the new limits file;
-their layout targets (`make gds views`, and `make eco-layout` at 1ca4515) still rebuild them:
+holds the release 1.3 bench, the 1 GHz limits and the limits of the compact outline beside the 900 MHz limits,
+so `signoff lock`, and with it `make ci` and `make release`, fails at the commits of releases 1.0 to 1.4 on the
+limits files that came later (and at 1.0 to 1.3 on `tb/spgemm_tb.sv` too); their layout targets (`make gds views`,
+and `make eco-layout` at 1ca4515) still rebuild them. The standard outline is also built from main:
 
 | Release | Commit | Command | Record |
 |---|---|---|---|
@@ -106,7 +126,9 @@ their layout targets (`make gds views`, and `make eco-layout` at 1ca4515) still 
 | 1.1 | e00c638 | `make gds views eco` | `runs/release-1.1.rst` |
 | 1.2 | c27d824 | `make gds views` | `runs/release-1.2.rst` |
 | 1.3 | 1ca4515 | `make gds views eco-layout eco-views` | `runs/release-1.3.rst` |
-| 1.4 | 3536357 | `make release` | `runs/release-1.4.rst` |
+| 1.4 | 3536357 | `make gds views` | `runs/release-1.4.rst` |
+| standard outline on main | main | `make release` | `runs/compact.rst` (run signoff-std) |
+| 1.5 (not released) | main | `make release OUTLINE=compact` | `runs/compact.rst` |
 
 The plan, the interface specification, the design review and the integration notes are in `doc/`, and the
 records of the runs in `runs/`, with `runs/index.rst` as the table of runs.

@@ -17,7 +17,7 @@ standard outline. For the top level it changes the following.
 
 * The outline and every pin position. The pins keep their edges, layers and release 1.0 order, and every signal
   pin keeps its 0.5 um stub and shape size (``make check-pins OUTLINE=compact``). The positions follow the same
-  spreading rule at the new width and height:
+  spreading rule at the new width and height (pin order of the views of run compact-10):
 
   ==================  ==================================================  =====  ==========================  =========
   Edge                Ports                                               Layer  Extent (um)                 Pitch (um)

@@ -1516,9 +1516,10 @@ Core         186.624 x 142.560    26,605.1     528 rows of 0.27 um, 3,456 sites
 
 Counted the plan's way on the release 1.4 synthesized netlist with scan
 (standard cells 5,863.9 um2, scan flops 860.8 um2 more, macros 9,796.2 um2),
-the start area of 16,520.9 um2 fills 62.1% of the core. The release 1.0 start
-area of 16,873.1 um2 would fill 63.4%. The macros and their halos take
-12,848.6 um2 of the core, which leaves 13,756.5 um2 for standard cells
+the start area of 16,520.9 um2 fills 62.1% of the core (floorplan report of run
+compact-place). The release 1.0 start
+area of 16,873.1 um2 would fill 63.4%. Computed from the macro table below, the
+macros and their halos take 12,848.6 um2 of the core, which leaves 13,756.5 um2 for standard cells
 (19,615.9 um2 in the standard outline). The start cells fill 48.9% of it, and
 release 1.4's final cell area of 7,488.7 um2 (run signoff-1.4) would fill
 54.4%, against 38.2% in the standard outline.
@@ -1535,8 +1536,8 @@ East         6,799.3                      4,863.2
 
 The west zone loses most, since the A macros keep their size. In the release
 1.4 layout the cells west of the first strip take 2,027.7 um2, the middle
-3,209.7 um2 and the east 2,251.3 um2 (the release 1.4 final database, counted
-without fill, decap and taps). In the compact outline the ingest and issue logic
+3,209.7 um2 and the east 2,251.3 um2 (the final database of run signoff-1.4,
+counted without fill, decap and taps). In the compact outline the ingest and issue logic
 therefore spreads across the first strip into the middle zone, and the lanes
 toward the east zone, where the rows are least full. Placement runs at the
 density of release 1.4 (0.62), which the whole core allows.
@@ -1790,8 +1791,9 @@ Layout of the compact outline
 
 The repair on the global routes stops at zero slack. In the first compact
 layout (run compact-1) it left +4.8 ps from -3.5 ps, where the standard
-outline reaches +26.8 ps from -4.0 ps, and the routed layout kept +8.3 ps on
-the flow's extraction, with 46.6 ps of clock skew against the worst lane path.
+outline reaches +26.8 ps from -4.0 ps (run outline-1), and the routed layout kept +8.3 ps on
+the flow's extraction, with 46.6 ps of clock skew against the worst lane path
+(``make timing-budget`` on the routed layout, run budget-c1).
 The compact outline therefore repairs setup to a 25 ps margin in the tree and
 routing stages (setting ``setup_repair_options``), which took the tree stage to
 +49.8 ps and the routed layout to +49.7 ps (run compact-3). The cell move of

@@ -32,8 +32,9 @@ congestion iterations (258 in the standard outline) and no failing endpoint:
       ports                                            0    60.5      0.0     7  278.4   57.8
 
 Run compact-1 routed it. The tree stage ended at +20.5 ps (standard +22.0 ps), but the repair on the global
-routes stopped at +4.8 ps (standard +26.8 ps) and the routed layout kept +8.3 ps, on a lane path whose launch
-clock came 46.6 ps after its capture clock. The repair stops at zero slack, so the compact outline repairs to a
+routes stopped at +4.8 ps (standard +26.8 ps in run outline-1) and the routed layout kept +8.3 ps, on a lane path
+whose launch clock came 46.6 ps after its capture clock (run budget-c1, ``make timing-budget`` on the routed
+DEF and SPEF: lane class +8.3 ps, scheduler +13.1 ps, ingest +40.4 ps, ports +30.4 ps, all skew-led). The repair stops at zero slack, so the compact outline repairs to a
 25 ps margin in the tree and routing stages. Run compact-2 gave +49.8 ps after the tree, +34.2 ps after the
 global-route repair and +49.7 ps routed, but its final stage applied the standard layout's cell move and left
 three M1 opens. With the moves made a setting of each outline, run compact-3 (e7fc342) ended clean.
@@ -114,7 +115,7 @@ The total misses its bound. 810 of the 2,299 cells serve paths to output ports (
   stopped on 71 slew misses at those cells (373 ps against the 320 ps limit at port_buffer4874/Y), so the change
   was taken out.
 
-The release layout is compact-10, which differs from compact-9 only by two cells moved one site (below). The timing budget of compact-9 on the final DEF (run compact-9-route) has no failing endpoint:
+The release layout is compact-10, which differs from compact-9 only by two cells moved one site (below). The timing budget of compact-9 on the final DEF (run budget-c9) has no failing endpoint:
 
 ::
 
@@ -183,3 +184,27 @@ took it out. Commit 363a2fd buffers such inputs in the final stage; run compact-
 The figures it wrote into runs/signoff.csv came from a failed run and were not kept. A whole sign-off of the
 compact-11 layout, its record and ``make release OUTLINE=compact`` on a fresh clone were not run before the end
 of the session; they are the open items of release 1.5.
+
+Run signoff-c11 is ``signoff run --only electrical,slack,placement,routing`` on the compact-11 layout at 363a2fd
+(12 jobs). The port_buffers item now passes:
+
+::
+
+    PASS  placement    4 of 4 items passed, 19 s
+    PASS  electrical   13 of 13 items passed, 138 s
+    PASS  slack        36 of 36 items passed, 138 s
+    PASS  routing      6 of 6 items passed, 224 s
+    figures: die_area_um2=28046 core_area_um2=26605 cell_area_um2=7524.5 ... setup_slack_ns=0.052148 hold_slack_ns=0.007143
+    SIGNOFF PARTIAL spgemm_engine_compact (not signed off): 4 passed
+
+DRC, LVS, power, IR, the bench, mutants, faults and the record were not run again on compact-11.
+
+Checks of the RTL
+-----------------
+
+The RTL is release 1.4's, so the four-state and macro clock gate checks do not depend on the outline. Run rtl-1.5
+ran ``make four-state macro-gate`` at 7ca3a72 (four_state: PASS, 1,883 clk and 205 ring_clk edges, 0 unknown;
+MACRO GATE PASS, 22 gates) and ``make key-distance`` on the working copy after 75be8a7, whose RTL and bench are
+those of 7ca3a72 (key_distance: PASS, drops follow the rule of distances 2 to 5). Scan shift of the compact
+netlists passed on the placed and the routed netlist of compact-10 (all 17 chains). ``make ci`` as a whole was not
+run in this session; continuous integration runs it.

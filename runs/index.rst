@@ -109,6 +109,7 @@ release-1.4    3536357    make release, PASS    +49.6 (so)  0         +10.7 (so)
 outline-1      db99b83    ECO after routing     +39.6       0         +10.9       none          0      7,464             compact.rst
 compact-place  1ca85eb    placement             +31.8       0         n/a         58 edges      n/a    n/a               compact.rst
 compact-1      1ca85eb    ECO after routing     +8.3        0         +10.5       none          n/a    n/a               compact.rst
+budget-c1      1ca85eb    timing budget         +8.3        0         n/a         n/a           n/a    n/a               compact.rst
 compact-2      working    ECO after routing     +49.7       0         +7.6        none          3      n/a               compact.rst
 compact-3      e7fc342    ECO after routing     +61.6 (so)  0         +7.6 (so)   none          0      7,482             compact.rst
 review-1.5     e7fc342    review                n/a         n/a       n/a         n/a           n/a    n/a               design_review.rst
@@ -120,6 +121,7 @@ compact-6      cefb100    ECO after routing     +30.6       0         +9.9      
 compact-7      working    routing, stopped      +28.8 grt    0         -8.0 grt    none          n/a    n/a               compact.rst
 compact-8      working    ECO route, FAIL       +30.8       0         +7.8        none          n/a    n/a               compact.rst
 compact-9      cefb100    ECO after routing     +30.6       0         +9.9        none          0      7,500             compact.rst
+budget-c9      cefb100    timing budget         +22.7       0         n/a         n/a           n/a    n/a               compact.rst
 stop19-1       75be8a7    bench and mutants     n/a         n/a       n/a         n/a           n/a    n/a               mutants.rst
 pins-fail-1    b53d243    pin check, FAIL       n/a         n/a       n/a         n/a           n/a    n/a               compact.rst
 compact-9-ly   cefb100    DRC, LVS, power, IR   n/a         n/a       n/a         none          2      n/a               compact.rst
@@ -127,6 +129,8 @@ compact-10     723d712    ECO after routing     +30.6       0         +10.0     
 signoff-std    31f89aa    sign-off, PASS        +49.6 (so)  0         +10.7 (so)  none          0      7,489             compact.rst
 signoff-1.5a   723d712    sign-off, FAIL        +52.1 (so)  0         +6.5 (so)   none          0      7,524             compact.rst
 compact-11     363a2fd    ECO after routing     +30.6       0         +10.0       none          0      n/a               compact.rst
+signoff-c11    363a2fd    slack, electrical     +52.1 (so)  0         +7.1 (so)   none          n/a    7,525             compact.rst
+rtl-1.5        7ca3a72    four-state, gates     n/a         n/a       n/a         n/a           n/a    n/a               compact.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -230,3 +234,6 @@ runs. signoff-std is ``signoff run --record`` on the standard outline after the 
 minutes), SIGNOFF PASS with 29 checks passed; it rewrote the spgemm_engine_1ghz rows of runs/signoff.csv.
 signoff-1.5a is ``signoff run --record`` on the compact-10 layout, SIGNOFF FAIL on port_buffers alone; its figures
 were not kept in runs/signoff.csv. compact-11 is the layout with the two inputs buffered, not yet signed off.
+budget-c1 and budget-c9 are ``make timing-budget`` on the routed DEF and SPEF of compact-1 and compact-9 (classes in
+runs/compact.rst). signoff-c11 is ``signoff run --only electrical,slack,placement,routing`` on compact-11. rtl-1.5
+is ``make four-state macro-gate`` and ``make key-distance`` on the release 1.5 RTL, which is release 1.4's.

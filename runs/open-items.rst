@@ -8,9 +8,10 @@ Release
 -------
 
 - Release 1.5 is not signed off: its whole sign-off (signoff-1.5a) failed port_buffers on s_axis_a_tlast and
-  s_axis_a_tvalid. The final stage now buffers such inputs (363a2fd, run compact-11), but the whole sign-off with
-  ``--record``, the compact rows of runs/signoff.csv and ``make release OUTLINE=compact`` on a fresh clone were
-  not run before the end of the session.
+  s_axis_a_tvalid. The final stage now buffers such inputs (363a2fd, run compact-11), and electrical, slack, placement
+  and routing pass on that layout (run signoff-c11), but the whole sign-off with ``--record``, the compact rows of
+  runs/signoff.csv and ``make release OUTLINE=compact`` on a fresh clone were not run before the end of the
+  session. ``make ci`` as a whole was not run in this session either.
 
 Goals
 -----

@@ -25,9 +25,11 @@ default), each with its own build folder and sign-off configuration. **Release 1
 whole sign-off, `signoff run --record` on `signoff/spgemm_engine_compact.toml` at 723d712 (run signoff-1.5a),
 ended SIGNOFF FAIL with 28 checks passed and one failed: electrical, whose port_buffers item found s_axis_a_tlast
 and s_axis_a_tvalid meeting logic without a buffer. Commit 363a2fd buffers them in the final stage (run
-compact-11); a whole sign-off of that layout and `make release OUTLINE=compact` on a fresh clone were not run
+compact-11), and `signoff run --only electrical,slack,placement,routing` on that layout passes (run signoff-c11,
+setup +52.1 ps, hold +7.1 ps); a whole sign-off of that layout and `make release OUTLINE=compact` on a fresh clone were not run
 before this session's end, so the release record is open. The standard outline on main has SIGNOFF PASS (run
-signoff-std).
+signoff-std at 31f89aa). The figures below come from the runs and commits named in each section; the
+documents were last changed at the commit that carries this README.
 
 ## Targets and results
 
@@ -62,22 +64,25 @@ specification's fixed macro power, so they are estimates.
 
 The standard outline that main builds is no longer release 1.4's layout byte for byte: the routing stage now
 ends clean, which moves 388 of its 51,949 nets (placed DEF and netlists unchanged). It has its own sign-off run,
-signoff-std (SIGNOFF PASS, 29 checks passed, setup +49.6 ps, hold +10.7 ps, power 60.84 mW, the record rewritten).
+signoff-std at 31f89aa (SIGNOFF PASS, 29 checks passed, setup +49.6 ps, hold +10.7 ps, power 60.84 mW, the record rewritten).
 
 ## Closed and open
 
-Closed in release 1.5: the outline as one setting of the flow, with the standard outline giving release 1.4's
+Closed in release 1.5, each with the runs in `runs/compact.rst`: the outline as one setting of the flow, with the standard outline giving release 1.4's
 layout at the first step (run outline-1); the floorplan plan and its review (rows C15-1 to C15-11, the three
-serious ones fixed); the compact layout at 1 GHz with the goals of setup, hold, power and area; the restitch by
+serious ones fixed); the compact layout at 1 GHz meeting the goals of setup, hold, power and area in run
+signoff-1.5a; the four-state, macro clock gate, key-distance and scan shift checks (runs rtl-1.5 and
+compact-10); the restitch by
 clock leaf as a setting, on for the compact outline (53 hold cells on scan inputs); a setup repair margin for the
 compact outline; the routing stage ending clean; spare group centres kept apart; the pin check of a derivative
 outline; the lines_wait stop in the twelve runs, so the release draw catches mutant 19.
 
 Open, each with its reason (`runs/open-items.rst` gives the detail and the runs):
 
-- Release 1.5 sign-off and release: signoff-1.5a failed port_buffers on two inputs; the fix (363a2fd, run
-  compact-11) is in, but the whole sign-off with `--record` and `make release OUTLINE=compact` on a fresh clone
-  were not run for lack of time. The compact rows of runs/signoff.csv are not written.
+- Release 1.5 sign-off and release: signoff-1.5a failed port_buffers on two inputs; the fix (363a2fd, runs
+  compact-11 and signoff-c11) is in, but the whole sign-off with `--record` and `make release OUTLINE=compact` on
+  a fresh clone were not run, because the session ended first. The compact rows of runs/signoff.csv are not
+  written, and `make ci` as a whole was not run in this session (continuous integration runs it).
 
 - Hold cells of the compact layout: 2,299 against the bound of 1,500 (53 on scan inputs, within 100). 810 serve
   paths to output ports, whose cause was not traced; three attempts are recorded (runs compact-4, compact-7,

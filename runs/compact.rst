@@ -182,8 +182,8 @@ skew 54.0 ps. The two inputs had met a repair buffer when the tree stage buffere
 took it out. Commit 363a2fd buffers such inputs in the final stage; run compact-11 buffered the two, ended with
 0 router violations, +30.6 ps and +10.0 ps on the flow's extraction, and left the standard final DEF unchanged.
 The figures it wrote into runs/signoff.csv came from a failed run and were not kept. A whole sign-off of the
-compact-11 layout, its record and ``make release OUTLINE=compact`` on a fresh clone were not run before the end
-of the session; they are the open items of release 1.5.
+compact-11 layout, its record and ``make release OUTLINE=compact`` on a fresh clone were not run in the session
+that made the fix; run signoff-1.5 below is that whole sign-off.
 
 Run signoff-c11 is ``signoff run --only electrical,slack,placement,routing`` on the compact-11 layout at 363a2fd
 (12 jobs). The port_buffers item now passes:
@@ -198,6 +198,35 @@ Run signoff-c11 is ``signoff run --only electrical,slack,placement,routing`` on 
     SIGNOFF PARTIAL spgemm_engine_compact (not signed off): 4 passed
 
 DRC, LVS, power, IR, the bench, mutants, faults and the record were not run again on compact-11.
+
+Run signoff-1.5 is ``signoff run signoff/spgemm_engine_compact.toml --record -j 14`` at 5195460 on the compact-11
+layout (final DEF SHA-256 3842c3c6f3d1aa8f..., 34 minutes). Before it, ``make eco gds views check-rules
+check-spares check-targets equiv-final scan-shift-final check-pins OUTLINE=compact THREADS=8`` passed on the same
+build (check_rules 0 violations in all, 494 spares, check_targets 10 passed, equiv PASS, 17 chains shifted,
+pin_plan PASS). It ended SIGNOFF PASS and wrote the spgemm_engine_compact rows of runs/signoff.csv:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 147 s
+    PASS  slack        36 of 36 items passed, 151 s
+    PASS  lvs          7 of 7 items passed, 201 s
+    PASS  routing      6 of 6 items passed, 576 s
+    PASS  bench        16 of 16 items passed, 730 s
+    PASS  coverage     3 of 3 items passed, 885 s
+    PASS  drc          3 of 3 items passed, 959 s
+    PASS  power        4 of 4 items passed, 1151 s
+    PASS  ir           2 of 2 items passed, 1227 s
+    PASS  mutants      2 of 2 items passed, 1296 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 721 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... die_area_um2=28046 core_area_um2=26605 cell_area_um2=7524.5 wire_length_um=4.8287e+05 power_mw=60.496 period_ns=1 setup_slack_ns=0.052148 hold_slack_ns=0.007143 ...
+    SIGNOFF PASS spgemm_engine_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+From its report: setup +52.1 ps at SS, hold +7.1 ps at FF in func and +9.6 ps in shift, power 60.50 mW on the
+workload at TT, cell area 7,524.5 um2, static drop 0.49% (3.4 mV), clock skew 54.0 ps, 0 router violations and 0
+DRC violations beyond the stock markers, coverage 96.9% of lines and 93.9% of branches, mutants 27 of 30 (90%)
+and 19 of 20 control mutants, survivors 0, 31 and 32 as in release 1.4, and the three faults caught.
 
 Checks of the RTL
 -----------------

@@ -131,6 +131,7 @@ signoff-1.5a   723d712    sign-off, FAIL        +52.1 (so)  0         +6.5 (so) 
 compact-11     363a2fd    ECO after routing     +30.6       0         +10.0       none          0      n/a               compact.rst
 signoff-c11    363a2fd    slack, electrical     +52.1 (so)  0         +7.1 (so)   none          n/a    7,525             compact.rst
 rtl-1.5        7ca3a72    four-state, gates     n/a         n/a       n/a         n/a           n/a    n/a               compact.rst
+signoff-1.5    5195460    sign-off, PASS        +52.1 (so)  0         +7.1 (so)   none          0      7,525             compact.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -233,7 +234,9 @@ compact-10 then moved away. stop19-1 is the bench, coverage and mutant run with 
 runs. signoff-std is ``signoff run --record`` on the standard outline after the routing-stage change (10 jobs, 46
 minutes), SIGNOFF PASS with 29 checks passed; it rewrote the spgemm_engine_1ghz rows of runs/signoff.csv.
 signoff-1.5a is ``signoff run --record`` on the compact-10 layout, SIGNOFF FAIL on port_buffers alone; its figures
-were not kept in runs/signoff.csv. compact-11 is the layout with the two inputs buffered, not yet signed off.
+were not kept in runs/signoff.csv. compact-11 is the layout with the two inputs buffered. signoff-1.5 is
+``signoff run --record`` on compact-11 (14 jobs, 34 minutes), SIGNOFF PASS with 29 checks passed; it wrote the
+spgemm_engine_compact rows of runs/signoff.csv.
 budget-c1 and budget-c9 are ``make timing-budget`` on the routed DEF and SPEF of compact-1 and compact-9 (classes in
 runs/compact.rst). signoff-c11 is ``signoff run --only electrical,slack,placement,routing`` on compact-11. rtl-1.5
 is ``make four-state macro-gate`` and ``make key-distance`` on the release 1.5 RTL, which is release 1.4's.

@@ -33,6 +33,23 @@ spgemm_engine_1ghz,sustained_fraction_of_peak,0.983125
 spgemm_engine_1ghz,synth_cells,40966
 spgemm_engine_1ghz,timed_endpoints,50203
 spgemm_engine_1ghz,wire_length_um,500583
+spgemm_engine_compact,bench_lanes,8
+spgemm_engine_compact,bench_products_per_cycle,7.865
+spgemm_engine_compact,bench_rbus_latency_cycles,2
+spgemm_engine_compact,cell_area_um2,7524.53
+spgemm_engine_compact,core_area_um2,26605.1
+spgemm_engine_compact,die_area_um2,28045.9
+spgemm_engine_compact,excepted_endpoints,4317
+spgemm_engine_compact,exceptions,20
+spgemm_engine_compact,hold_slack_ns,0.007143
+spgemm_engine_compact,max_delays_ns,6
+spgemm_engine_compact,period_ns,1
+spgemm_engine_compact,power_mw,60.4963
+spgemm_engine_compact,setup_slack_ns,0.052148
+spgemm_engine_compact,sustained_fraction_of_peak,0.983125
+spgemm_engine_compact,synth_cells,40966
+spgemm_engine_compact,timed_endpoints,50203
+spgemm_engine_compact,wire_length_um,482872
 spgemm_engine_eco,bench_lanes,8
 spgemm_engine_eco,bench_products_per_cycle,7.865
 spgemm_engine_eco,bench_rbus_latency_cycles,2

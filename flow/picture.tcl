@@ -91,6 +91,13 @@ proc add_halo_label {x y text pixel} {
   add_label -position [list $x $y] -color white -size 12 $text
 }
 
+# Label a row of macros of one role at the centre between its first and last macro
+proc add_row_label {row pixel} {
+  lassign [lindex $row 0] role y first_x
+  set last_x [lindex [lindex $row end] 2]
+  add_halo_label [expr {($first_x + $last_x) / 2}] $y $role $pixel
+}
+
 # Fill and label each macro by its role
 # The role comes from the wrapper's instance name, so a macro that matches no pattern stops the picture. The
 # last column is the highlight group, which sets the fill colour.
@@ -103,6 +110,7 @@ set macro_roles {
 }
 if {$stage in {layout supply}} {
   set macro_count 0
+  set labels {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -124,12 +132,28 @@ if {$stage in {layout supply}} {
     if {$stage eq "layout"} {
       gui::highlight_inst $name $group
     }
-    add_halo_label $x $y $role $pixel
+    lappend labels [list $role $y $x]
     incr macro_count
   }
   if {$macro_count == 0} {
     error "picture: no macro in $def_file"
   }
+  # Macros of one role side by side at one height, closer than their label is wide, share one label at the centre
+  # of the row, so that labels do not overlap. The width allows 7 pixels a character of the 12-point font.
+  set row {}
+  foreach label [lsort -index 0 [lsort -index 1 -real [lsort -index 2 -real $labels]]] {
+    lassign $label role y x
+    set width [expr {7 * [string length $role] * $pixel}]
+    if {[llength $row] > 0} {
+      lassign [lindex $row end] last_role last_y last_x
+      if {$role ne $last_role || abs($y - $last_y) > $pixel || $x - $last_x > $width} {
+        add_row_label $row $pixel
+        set row {}
+      }
+    }
+    lappend row $label
+  }
+  add_row_label $row $pixel
   puts "picture: $macro_count macros labelled"
 }
 

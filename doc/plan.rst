@@ -1865,10 +1865,16 @@ Hold cells
 
 The restitch meets the bound on scan inputs (53 against 100), but the total
 of 2,299 misses the bound of 1,500. Of these, 810 serve paths to output ports
-(m_axis_c outputs, 30 rbus_out and 8 scan_out), which ``make hold-report``
-could not time ("untimed, port"), 710 the inputs of the A and B SRAMs, 387 the
-register files and 335 paths between registers. The same flow on the earlier
-placement of run compact-4 needed 1,224, so most of the rise comes with the
-new placement of the spare groups and the clock tree built on it. The cause
-of the output-port cells was not traced. The goal stays open with its best
-releasable figure.
+(802 to m_axis_c and rbus_out in func mode, 8 to scan_out in shift mode),
+710 the inputs of the A and B SRAMs, 387 the register files and 335 paths
+between registers. The same flow on the earlier placement of run compact-4
+needed 1,224, so most of the rise comes with the new placement of the spare
+groups and the clock tree built on it. The output-port cells come from clock
+skew against the port budget's reference (run porthold-1): the C output
+registers and the second bus stage are clocked about 117 to 122 ps after the
+clock pin at FF, while the register nearest the mean arrival, from which the
+port budgets count, is clocked at 180 ps (standard layout: 134 to 140 ps
+against 156 ps). Delaying those registers' clocks would move most of the
+cells onto their inputs, whose hold slack is +28 ps at the median for the C
+registers, and would leave the total above the bound. The goal stays open
+with its best releasable figure.

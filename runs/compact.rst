@@ -115,6 +115,52 @@ The total misses its bound. 810 of the 2,299 cells serve paths to output ports (
   stopped on 71 slew misses at those cells (373 ps against the 320 ps limit at port_buffer4874/Y), so the change
   was taken out.
 
+Run porthold-1 traced the output-port cells on the release layout (compact-11) and on main's standard layout, in
+the timer on the final database and its SPEF at the fast corner in func mode, and then in ``make hold-report``,
+which now times the paths to output ports as well (commit after 832c197; before, it listed them as "untimed,
+port"). The port budgets count from the mean clock arrival at the registers, so the hold check at an output
+port compares the launching register's early clock arrival with the late arrival at the register whose arrival
+is nearest the mean (the reference pin), with the output's minimum delay of 0. In the compact layout the output
+registers are clocked early and the reference late:
+
+::
+
+    Layout    Ports              Launch clock, median   Reference clock   Ports with hold cells   Hold cells
+    compact   m_axis_c (291)     117.2 ps               180.3 ps          257                     438
+    compact   rbus_out (512)     121.6 ps               180.3 ps          308                     364
+    standard  m_axis_c (291)     134.3 ps               156.3 ps          0                       0
+    standard  rbus_out (512)     140.0 ps               156.3 ps          0                       0
+
+    u_drain.m_axis_c_tdata[122] (compact): clock at 109.6 ps through clkbuf_leaf_4_clk, the output gate and one
+    leaf buffer; reference u_window_dp.g_lane[3].u_lane.history_old[0] at 180.3 ps; 36 ps of hold cells on the
+    path; slack +33.0 ps. Standard: 133.9 ps through two more buffers, reference at 156.3 ps, slack +41.4 ps
+    without hold cells.
+
+``make hold-report OUTLINE=compact`` with the port ends timed (same 2,299 cells, now classed):
+
+::
+
+    Class                                       Cells  Area um2   Ends  Skew median ps       p10 to p90
+    register to output port (functional mode)     802      49.0    565            57.3    52.0 to  60.2
+    fakeram_256x128 inputs                        710      43.3    523             9.0     2.3 to  13.2
+    fakeregfile_128x64 inputs                     387      25.3    231            42.6    18.1 to  56.5
+    register to register (functional mode)        335      20.5    249            39.7    26.3 to  63.9
+    scan input of a flop (functional mode)         53       3.1     43            27.1    19.1 to  37.5
+    register to output port (shift mode)            8       0.5      8            49.1    43.1 to  53.0
+
+The cause: the output registers are clocked 17 to 18 ps earlier than in the standard layout (the C register of
+the example hangs off the tree's first level: the root buffer, one leaf buffer, the output gate and one more leaf
+buffer), while the reference is clocked 24 ps later. The spread of 57 ps at the median (with the reconvergence
+credit) plus the 8 ps hold uncertainty is about as long as the path from the register's clock pin through its
+port buffer (about 70 ps in the example), so the repair adds one or two delay cells on most output paths. Why
+the reference arrives later in the compact tree was not traced further. Delaying the clocks of those registers would trade the port cells for cells on
+their inputs: the same timer session found the hold slack at the D pins of the 291 C output registers at a
+median of +28.0 ps (290 under +45 ps) and at the 512 second-stage bus registers at a median of +58.0 ps (33
+under +45 ps). A clock delay of about 40 ps would thus remove most of the 802 port cells and add about 300 to
+400 on the C register inputs and the bus, which still leaves the total above 1,500 with the SRAM-input class
+(710, against 272 in the standard layout) unchanged. That change was not run, and the goal stays open with its
+best figure.
+
 The release layout is compact-10, which differs from compact-9 only by two cells moved one site (below). The timing budget of compact-9 on the final DEF (run budget-c9) has no failing endpoint:
 
 ::
@@ -227,6 +273,9 @@ From its report: setup +52.1 ps at SS, hold +7.1 ps at FF in func and +9.6 ps in
 workload at TT, cell area 7,524.5 um2, static drop 0.49% (3.4 mV), clock skew 54.0 ps, 0 router violations and 0
 DRC violations beyond the stock markers, coverage 96.9% of lines and 93.9% of branches, mutants 27 of 30 (90%)
 and 19 of 20 control mutants, survivors 0, 31 and 32 as in release 1.4, and the three faults caught.
+``make hold-report OUTLINE=compact`` on the same build counts 2,299 hold cells, 53 of them on scan inputs, as on
+compact-10 (``hold_classes: FAIL 2299 hold cells, at most 1500``; ``PASS 53 hold cells on scan inputs, at most
+100``).
 
 Checks of the RTL
 -----------------

@@ -100,15 +100,42 @@ foreach inst $hold_insts {
 }
 
 # Take the worst hold path of each end at the fast corner in both modes
-# The skew is the capture clock arrival less the launch arrival. A path's slack comes in the libraries' unit
+# Output ports are ends too: their hold check counts from the clock arrival that the port budget refers to. The skew is the capture clock arrival less the launch arrival. A path's slack comes in the libraries' unit
 # (ps), while its skew method gives seconds.
+# An end is a port when it is named port:NAME or has no instance part.
+proc end_port {end} {
+  if {[string match port:* $end]} {
+    return [string range $end 5 end]
+  }
+  if {[string first / $end] < 0} {
+    return $end
+  }
+  return ""
+}
 set end_pins {}
 dict for {pin ends} $pin_ends {
   foreach end $ends {
-    if {![string match port:* $end]} {
+    set port [end_port [string map {\\ {}} $end]]
+    if {$port ne ""} {
+      lappend end_pins [get_ports $port]
+    } else {
       lappend end_pins [get_pins $end]
     }
   }
+}
+# The skew of a path to an output port: the late clock arrival at the pin that the port budget refers to, with the
+# reconvergence credit, less the early arrival at the launching register's clock pin (both in ps), since the timer
+# gives such a path no skew of its own
+proc port_skew {path start} {
+  if {[get_property $start is_port]} {
+    return -
+  }
+  set launch [get_pins -quiet "[get_full_name [get_property $start instance]]/CLK"]
+  if {![llength $launch]} {
+    return -
+  }
+  set capture [expr {([$path target_clk_delay] + [$path crpr]) * 1e12}]
+  return [expr {$capture - [get_property $launch arrival_min_rise]}]
 }
 set end_paths [dict create]
 foreach scene {fast_func fast_shift} {
@@ -128,8 +155,11 @@ foreach scene {fast_func fast_shift} {
     } elseif {[get_property [get_property $start instance] is_macro]} {
       set start_kind macro
     }
-    dict set end_paths $end [list $scene $slack [get_full_name $start] $start_kind \
-      [expr {-[$path clk_skew] * 1e12}]]
+    set skew [expr {-[$path clk_skew] * 1e12}]
+    if {[get_property [get_property $path endpoint] is_port]} {
+      set skew [port_skew $path $start]
+    }
+    dict set end_paths $end [list $scene $slack [get_full_name $start] $start_kind $skew]
   }
 }
 
@@ -149,8 +179,12 @@ dict for {name record} $cell_pins {
     foreach end [dict get $pin_ends $pin] {
       set end [string map {\\ {}} $end]
       set timing {- - - - -}
-      if {[dict exists $end_paths $end]} {
-        set timing [dict get $end_paths $end]
+      set key $end
+      if {[end_port $end] ne ""} {
+        set key [end_port $end]
+      }
+      if {[dict exists $end_paths $key]} {
+        set timing [dict get $end_paths $key]
       }
       # An end without an instance part is a port of the block
       set end_master port

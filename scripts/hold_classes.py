@@ -27,6 +27,8 @@ def classify(row):
     if start_kind == "-":
         return "untimed, " + row["end_master"]
     mode = "functional" if row["scene"] == "fast_func" else "shift"
+    if row["end_master"] == "port":
+        return f"register to output port ({mode} mode)"
     if row["end"].endswith("/SI"):
         return f"scan input of a flop ({mode} mode)"
     if start_kind == "macro":

@@ -574,7 +574,7 @@ part of the review.
        layout repairs setup to a 25 ps margin in the tree and routing
        stages, and is judged at sign-off's slack check. The hold-cell
        result is in the plan, section Compact derivative.
-     - runs compact-6 and compact-10 (hold cells and setup), signoff-1.5a (whole sign-off, failed on port_buffers only)
+     - runs compact-6 and compact-10 (hold cells and setup), signoff-1.5a (whole sign-off, failed on port_buffers only), signoff-1.5 (whole sign-off of compact-11, SIGNOFF PASS)
    * - C15-4
      - The bus does not run straight. 27 bits sit on M6 tracks with riser
        vias every 2.56 um, 221 of the 512 rbus_in delay cells stand in the
@@ -615,7 +615,7 @@ part of the review.
        VSS M9 straps.
      - note
      - The plan gives the density argument and the counts.
-     - signoff-1.5a, ir check (0.49%)
+     - signoff-1.5a and signoff-1.5, ir check (0.49%)
    * - C15-8
      - Utilization by zone in the first compact layout: west 56%, strip 1
        54%, middle 55%, strip 2 64%, east 52%. The ingest logic spreads as

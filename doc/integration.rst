@@ -17,7 +17,7 @@ standard outline. For the top level it changes the following.
 
 * The outline and every pin position. The pins keep their edges, layers and release 1.0 order, and every signal
   pin keeps its 0.5 um stub and shape size (``make check-pins OUTLINE=compact``). The positions follow the same
-  spreading rule at the new width and height (pin order of the views of run compact-10):
+  spreading rule at the new width and height (pin order of the views of runs compact-10 and compact-11):
 
   ==================  ==================================================  =====  ==========================  =========
   Edge                Ports                                               Layer  Extent (um)                 Pitch (um)
@@ -45,14 +45,13 @@ standard outline. For the top level it changes the following.
   ======================================  ======================  ======================
   Power on the workload at TT             60.84 mW                60.50 mW
   Static drop, worst rail                 0.80%                   0.49%
-  Setup at SS, hold at FF                 +49.6 ps, +10.7 ps      +52.1 ps, +6.5 ps
+  Setup at SS, hold at FF                 +49.6 ps, +10.7 ps      +52.1 ps, +7.1 ps
   Clock insertion delay at SS, FF         289.0, 177.3 ps         280.6, 180.3 ps
   Clock skew at SS, FF                    37.7, 29.8 ps           53.8, 45.5 ps
   ======================================  ======================  ======================
 
-  The release 1.5 figures are from run signoff-1.5a and ``make check-targets`` on its layout; that sign-off
-  failed only on two unbuffered inputs, which the final stage now buffers (run compact-11), and the whole
-  sign-off of the fixed layout has not been run. The port budgets are those of release 1.4, and the timing models of release 1.5 are written from its own
+  The release 1.5 figures are from run signoff-1.5 (SIGNOFF PASS on the release layout, compact-11) and, for the
+  clock tree, ``make check-targets`` on that layout. The port budgets are those of release 1.4, and the timing models of release 1.5 are written from its own
   layout, so your top must read the 1.5 models at compact sites. The scan chains are stitched again by clock
   leaf after the tree, so their order differs from release 1.4, and patterns must come from the chain table of
   the compact build (``build/compact/flow/scan_chains.tsv``).
@@ -149,8 +148,11 @@ Hand-off views
 --------------
 
 Release 1.0 is the set of views below, all made from the routed database of one run. ``make views`` writes them
-into ``build/views/`` and checks them. ``make release`` builds everything from a clean checkout, runs the
-project's checks and the sign-off with its release bars, and then writes ``build/release/manifest.csv``. The
+into the views folder of the outline's build, ``build/standard/views/`` or ``build/compact/views/`` since release
+1.5 (``build/views/`` at the commits of releases 1.0 to 1.4), and checks them. ``make release`` builds everything
+from a clean checkout, runs the project's checks and the sign-off with its release bars, and then writes the
+manifest, ``build/compact/release/manifest.csv`` for release 1.5 (run release-1.5; ``build/release/manifest.csv``
+at the earlier release commits). The
 manifest gives the size and SHA-256 of every file with the commit it was built from and whether the tree had
 local changes. It is written only when the release run has passed and the DEF and netlist that it judged are
 still those of the build.

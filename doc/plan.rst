@@ -1847,11 +1847,11 @@ Hold cells
      - 1,224
      - 21
      - final hold -1.1 ps at FF, one trunk wire left below M6
-   * - compact-6, compact-10
+   * - compact-6, compact-10, compact-11
      - restitch, routing fix, spare spacing
      - 2,299
      - 53
-     - the release layout
+     - the release layout (compact-11)
    * - compact-7
      - stitch after global placement on that placement
      - n/a

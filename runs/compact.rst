@@ -161,7 +161,7 @@ under +45 ps). A clock delay of about 40 ps would thus remove most of the 802 po
 (710, against 272 in the standard layout) unchanged. That change was not run, and the goal stays open with its
 best figure.
 
-The release layout is compact-10, which differs from compact-9 only by two cells moved one site (below). The timing budget of compact-9 on the final DEF (run budget-c9) has no failing endpoint:
+Layout compact-10 differs from compact-9 only by two cells moved one site (below), and the release layout, compact-11, comes from compact-10 with the final stage's buffers on two inputs (commit 363a2fd). The timing budget of compact-9 on the final DEF (run budget-c9) has no failing endpoint:
 
 ::
 

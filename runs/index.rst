@@ -133,6 +133,7 @@ signoff-c11    363a2fd    slack, electrical     +52.1 (so)  0         +7.1 (so) 
 rtl-1.5        7ca3a72    four-state, gates     n/a         n/a       n/a         n/a           n/a    n/a               compact.rst
 signoff-1.5    5195460    sign-off, PASS        +52.1 (so)  0         +7.1 (so)   none          0      7,525             compact.rst
 porthold-1     832c197    hold cells at ports   n/a         n/a       n/a         n/a           n/a    n/a               compact.rst
+release-1.5    9151bf9    make release, PASS    +52.1 (so)  0         +7.1 (so)   none          0      7,525             release-1.5.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -237,7 +238,8 @@ minutes), SIGNOFF PASS with 29 checks passed; it rewrote the spgemm_engine_1ghz 
 signoff-1.5a is ``signoff run --record`` on the compact-10 layout, SIGNOFF FAIL on port_buffers alone; its figures
 were not kept in runs/signoff.csv. compact-11 is the layout with the two inputs buffered. signoff-1.5 is
 ``signoff run --record`` on compact-11 (14 jobs, 34 minutes), SIGNOFF PASS with 29 checks passed; it wrote the
-spgemm_engine_compact rows of runs/signoff.csv. porthold-1 traced the hold cells on output-port paths of compact-11 in the timer and
+spgemm_engine_compact rows of runs/signoff.csv. release-1.5 is ``make release OUTLINE=compact`` on a fresh clone of 9151bf9,
+whose placed and final DEF equal signoff-1.5's. porthold-1 traced the hold cells on output-port paths of compact-11 in the timer and
 with ``make hold-report``, which times those paths since that run.
 budget-c1 and budget-c9 are ``make timing-budget`` on the routed DEF and SPEF of compact-1 and compact-9 (classes in
 runs/compact.rst). signoff-c11 is ``signoff run --only electrical,slack,placement,routing`` on compact-11. rtl-1.5

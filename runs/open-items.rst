@@ -7,21 +7,23 @@ builds it, each with what was seen and why it stays. The README lists them in on
 Release
 -------
 
-- Release 1.5 is not signed off: its whole sign-off (signoff-1.5a) failed port_buffers on s_axis_a_tlast and
-  s_axis_a_tvalid. The final stage now buffers such inputs (363a2fd, run compact-11), and electrical, slack, placement
-  and routing pass on that layout (run signoff-c11), but the whole sign-off with ``--record``, the compact rows of
-  runs/signoff.csv and ``make release OUTLINE=compact`` on a fresh clone were not run before the end of the
-  session. ``make ci`` as a whole was not run in this session either.
+- None. Release 1.5 has SIGNOFF PASS with ``--record`` (run signoff-1.5) and under ``--release`` on a fresh clone
+  (run release-1.5, runs/release-1.5.rst). Its first whole sign-off (signoff-1.5a) had failed port_buffers on
+  s_axis_a_tlast and s_axis_a_tvalid, which the final stage now buffers (363a2fd, run compact-11).
 
 Goals
 -----
 
 - Release 1.5 (compact): the hold cells total 2,299 against the bound of 1,500, 53 of them on scan inputs (bound
-  100, met), on the release layout (run compact-10). 810 of them serve paths to output ports, which the hold
-  report could not time, and their cause was not traced. Three attempts: the restitch on the first placement
+  100, met), on the release layout (runs compact-10 and compact-11). 810 of them serve paths to output ports;
+  run porthold-1 traced them to clock skew against the port budget's reference: the C output registers and the
+  second bus stage are clocked about 57 ps before the register nearest the mean arrival (22 and 16 ps in the
+  standard layout), and a clock delay for them would move most cells onto their inputs (hold slack +28 ps at the
+  median on the C registers) and leave the total above 1,500. Three attempts: the restitch on the first placement
   (compact-4, 1,224 and 21, but hold -1.1 ps at FF and a trunk wire below M6), the stitch after global placement
   on the release placement (compact-7, routing stage stopped at hold -8.0 ps), and delay cells at the C and scan
-  output ports (compact-8, 71 slew misses). Best releasable figure: 2,299 and 53. Record: Compact derivative
+  output ports (compact-8, 71 slew misses). Best releasable figure: 2,299 and 53, the same on the release layout
+  (compact-11, ``make hold-report OUTLINE=compact``, which fails on the total). Record: Compact derivative
   layouts.
 - Standard outline: hold cells on scan inputs miss the bound of 100, with 197 on the release 1.4 layout (run
   speed-7, total 1,180 within the bound of 1,500). The restitch by clock leaf met both bounds (970 and 29,

@@ -12,7 +12,7 @@ compact one (release 1.5).
 | Release 1.5, compact outline | Release 1.4, standard outline |
 |---|---|
 | ![Final layout of release 1.5](doc/images/layout_compact.png) | ![Final layout of release 1.4](doc/images/layout.png) |
-| 190.944 x 146.880 um, run `compact-10`, drawn by `make layout-picture OUTLINE=compact` | 210.816 x 162.000 um, run `signoff-1.4`, drawn by `make layout-picture` |
+| 190.944 x 146.880 um, run `compact-11` (the release layout), drawn by `make layout-picture OUTLINE=compact` at 832c197 | 210.816 x 162.000 um, run `signoff-1.4`, drawn by `make layout-picture` |
 
 *Signal wires on M2 to M7, the 14 macros labelled by role, the standard cells in the rows between them. In the
 compact outline the eight accumulator register files stand in two tiers of facing pairs, with the lanes between
@@ -21,20 +21,19 @@ the tiers.*
 **Status.** Release 1.5 is the compact derivative: the release 1.4 engine, same RTL and function at 1 GHz, laid
 out again in an outline 18% smaller for the chip's next member. The standard outline of release 1.4 still
 builds from main; both outlines come from the same scripts (`OUTLINE=compact` or `OUTLINE=standard`, the
-default), each with its own build folder and sign-off configuration. **Release 1.5 is not signed off yet.** Its
-whole sign-off, `signoff run --record` on `signoff/spgemm_engine_compact.toml` at 723d712 (run signoff-1.5a),
-ended SIGNOFF FAIL with 28 checks passed and one failed: electrical, whose port_buffers item found s_axis_a_tlast
-and s_axis_a_tvalid meeting logic without a buffer. Commit 363a2fd buffers them in the final stage (run
-compact-11), and `signoff run --only electrical,slack,placement,routing` on that layout passes (run signoff-c11,
-setup +52.1 ps, hold +7.1 ps); a whole sign-off of that layout and `make release OUTLINE=compact` on a fresh clone were not run
-before this session's end, so the release record is open. The standard outline on main has SIGNOFF PASS (run
-signoff-std at 31f89aa). The figures below come from the runs and commits named in each section; the
+default), each with its own build folder and sign-off configuration. Release 1.5 is signed off: `signoff run
+--record` on `signoff/spgemm_engine_compact.toml` gave SIGNOFF PASS with 29 checks passed (run signoff-1.5, on the
+build of 5195460; commit 9151bf9 adds only its records), and `make release OUTLINE=compact` on a fresh clone of 9151bf9 gave
+SIGNOFF PASS under `--release` (run release-1.5, `runs/release-1.5.rst`). An earlier whole sign-off (run
+signoff-1.5a, 723d712) had failed on two inputs left without a buffer, which the final stage now buffers (commit
+363a2fd). The standard outline on main has SIGNOFF PASS (run signoff-std at 31f89aa). The figures below come from the runs and commits named in each section; the
 documents were last changed at the commit that carries this README.
 
 ## Targets and results
 
-Release 1.5 figures are from run `signoff-1.5a` (723d712, SIGNOFF FAIL on port_buffers only) and the project's own checks of the same layout
-(run `compact-10`: `make check-targets`, `check-pins`, `check-spares`, `check-rules`, `hold-report OUTLINE=compact`).
+Release 1.5 figures are from run `signoff-1.5` (SIGNOFF PASS on the compact-11 layout) and the project's own checks of the same layout
+(run `compact-11`: `make check-targets`, `check-pins`, `check-spares`, `check-rules`, `hold-report OUTLINE=compact`);
+run `release-1.5` gave the same layout and figures on a fresh clone.
 Release 1.4 figures are from runs `signoff-1.4` and `release-1.4`.
 
 | Target | Specification | Release 1.5 (compact) | Release 1.4 (standard) |
@@ -43,9 +42,9 @@ Release 1.4 figures are from runs `signoff-1.4` and `release-1.4`.
 | Pins, pin order | 1.5: release 1.0's order, edges, layers, shapes; positions by the plan | pass (`make check-pins OUTLINE=compact`) | equal to 1.0 |
 | Core clock at SS, 33 ps uncertainty, 5% OCV | 1,000 ps | 1,000 ps | 1,000 ps |
 | Setup at SS | no negative slack; goal at least +30 ps | +52.1 ps | +49.6 ps |
-| Hold at FF, func / shift | no negative slack; goal at least +5 ps | +6.5 / +9.6 ps | +10.7 / +10.7 ps |
+| Hold at FF, func / shift | no negative slack; goal at least +5 ps | +7.1 / +9.6 ps | +10.7 / +10.7 ps |
 | Power on the workload at TT | goal at most 70 mW | 60.50 mW | 60.84 mW |
-| Cell area, spare cells included | goal at most 7,836 um2 | 7,524.3 um2 | 7,488.7 um2 |
+| Cell area, spare cells included | goal at most 7,836 um2 | 7,524.5 um2 | 7,488.7 um2 |
 | Hold cells, of them on scan inputs | at most 1,500 and 100 | 2,299 and 53: total missed | 1,180 and 197: scan bound missed |
 | Core-clock skew, SS / FF | 80 ps | 53.8 / 45.5 ps | 37.7 / 29.8 ps |
 | Insertion delay, SS / FF | 350 ps | 280.6 / 180.3 ps | 289.0 / 177.3 ps |
@@ -70,23 +69,19 @@ signoff-std at 31f89aa (SIGNOFF PASS, 29 checks passed, setup +49.6 ps, hold +10
 
 Closed in release 1.5, each with the runs in `runs/compact.rst`: the outline as one setting of the flow, with the standard outline giving release 1.4's
 layout at the first step (run outline-1); the floorplan plan and its review (rows C15-1 to C15-11, the three
-serious ones fixed); the compact layout at 1 GHz meeting the goals of setup, hold, power and area in run
-signoff-1.5a; the four-state, macro clock gate, key-distance and scan shift checks (runs rtl-1.5 and
-compact-10); the restitch by
+serious ones fixed); the compact layout at 1 GHz meeting the goals of setup, hold, power and area, with SIGNOFF PASS recorded
+(signoff-1.5) and under the release bars on a fresh clone (release-1.5); the four-state, macro clock gate,
+key-distance and scan shift checks (runs rtl-1.5, compact-10 and compact-11); the restitch by
 clock leaf as a setting, on for the compact outline (53 hold cells on scan inputs); a setup repair margin for the
 compact outline; the routing stage ending clean; spare group centres kept apart; the pin check of a derivative
 outline; the lines_wait stop in the twelve runs, so the release draw catches mutant 19.
 
 Open, each with its reason (`runs/open-items.rst` gives the detail and the runs):
 
-- Release 1.5 sign-off and release: signoff-1.5a failed port_buffers on two inputs; the fix (363a2fd, runs
-  compact-11 and signoff-c11) is in, but the whole sign-off with `--record` and `make release OUTLINE=compact` on
-  a fresh clone were not run, because the session ended first. The compact rows of runs/signoff.csv are not
-  written, and `make ci` as a whole was not run in this session (continuous integration runs it).
-
 - Hold cells of the compact layout: 2,299 against the bound of 1,500 (53 on scan inputs, within 100). 810 serve
-  paths to output ports, whose cause was not traced; three attempts are recorded (runs compact-4, compact-7,
-  compact-8).
+  paths to output ports: the output registers are clocked about 57 ps before the register that the port budgets
+  refer to (run porthold-1), and a clock delay for them would move most cells onto their inputs. Three attempts
+  are recorded (runs compact-4, compact-7, compact-8).
 - Hold cells on scan inputs of the standard outline: 197 against 100, as in release 1.4, since the restitch
   there cost setup below the goal.
 - The kill of mutant 19 rests on where one stop lands; three old mutant survivors are argued unreachable but
@@ -133,7 +128,7 @@ and `make eco-layout` at 1ca4515) still rebuild them. The standard outline is al
 | 1.3 | 1ca4515 | `make gds views eco-layout eco-views` | `runs/release-1.3.rst` |
 | 1.4 | 3536357 | `make gds views` | `runs/release-1.4.rst` |
 | standard outline on main | main | `make release` | `runs/compact.rst` (run signoff-std) |
-| 1.5 (not released) | main | `make release OUTLINE=compact` | `runs/compact.rst` |
+| 1.5 | 9151bf9 | `make release OUTLINE=compact` | `runs/release-1.5.rst` |
 
 The plan, the interface specification, the design review and the integration notes are in `doc/`, and the
 records of the runs in `runs/`, with `runs/index.rst` as the table of runs.

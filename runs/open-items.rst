@@ -19,7 +19,9 @@ Goals
   run porthold-1 traced them to clock skew against the port budget's reference: the C output registers and the
   second bus stage are clocked about 57 ps before the register nearest the mean arrival (22 and 16 ps in the
   standard layout), and a clock delay for them would move most cells onto their inputs (hold slack +28 ps at the
-  median on the C registers) and leave the total above 1,500. Three attempts: the restitch on the first placement
+  median on the C registers) and leave the total above 1,500. Why the compact tree's reference register is
+  clocked 24 ps later than the standard one's, and why the SRAM-input class rises to 710 cells (272 in the
+  standard layout), were not traced. Three attempts: the restitch on the first placement
   (compact-4, 1,224 and 21, but hold -1.1 ps at FF and a trunk wire below M6), the stitch after global placement
   on the release placement (compact-7, routing stage stopped at hold -8.0 ps), and delay cells at the C and scan
   output ports (compact-8, 71 slew misses). Best releasable figure: 2,299 and 53, the same on the release layout

@@ -117,8 +117,9 @@ The total misses its bound. 810 of the 2,299 cells serve paths to output ports (
 
 Run porthold-1 traced the output-port cells on the release layout (compact-11) and on main's standard layout, in
 the timer on the final database and its SPEF at the fast corner in func mode, and then in ``make hold-report``,
-which now times the paths to output ports as well (commit after 832c197; before, it listed them as "untimed,
-port"). The port budgets count from the mean clock arrival at the registers, so the hold check at an output
+which now times the paths to output ports as well (scripts of commit 76a09f8; before, it listed them as
+"untimed, port"). On the standard layout the new report keeps its totals, 1,180 cells and 197 on scan inputs,
+with no cell on an output path. The port budgets count from the mean clock arrival at the registers, so the hold check at an output
 port compares the launching register's early clock arrival with the late arrival at the register whose arrival
 is nearest the mean (the reference pin), with the output's minimum delay of 0. In the compact layout the output
 registers are clocked early and the reference late:
@@ -248,8 +249,19 @@ DRC, LVS, power, IR, the bench, mutants, faults and the record were not run agai
 Run signoff-1.5 is ``signoff run signoff/spgemm_engine_compact.toml --record -j 14`` at 5195460 on the compact-11
 layout (final DEF SHA-256 3842c3c6f3d1aa8f..., 34 minutes). Before it, ``make eco gds views check-rules
 check-spares check-targets equiv-final scan-shift-final check-pins OUTLINE=compact THREADS=8`` passed on the same
-build (check_rules 0 violations in all, 494 spares, check_targets 10 passed, equiv PASS, 17 chains shifted,
-pin_plan PASS). It ended SIGNOFF PASS and wrote the spgemm_engine_compact rows of runs/signoff.csv:
+build:
+
+::
+
+    check_abstract: PASS
+    check_rules: 0 violations in all
+    spare: PASS, 494 spare cells as placed, tied and open
+    check_targets: 10 passed, 0 failed
+    equiv: PASS, compact_final equals the RTL
+    scan_shift: all 17 chains passed
+    pin_plan: PASS
+
+It ended SIGNOFF PASS and wrote the spgemm_engine_compact rows of runs/signoff.csv:
 
 ::
 

@@ -132,7 +132,7 @@ compact-11     363a2fd    ECO after routing     +30.6       0         +10.0     
 signoff-c11    363a2fd    slack, electrical     +52.1 (so)  0         +7.1 (so)   none          n/a    7,525             compact.rst
 rtl-1.5        7ca3a72    four-state, gates     n/a         n/a       n/a         n/a           n/a    n/a               compact.rst
 signoff-1.5    5195460    sign-off, PASS        +52.1 (so)  0         +7.1 (so)   none          0      7,525             compact.rst
-porthold-1     832c197    hold cells at ports   n/a         n/a       n/a         n/a           n/a    n/a               compact.rst
+porthold-1     76a09f8    hold cells at ports   n/a         n/a       n/a         n/a           n/a    n/a               compact.rst
 release-1.5    9151bf9    make release, PASS    +52.1 (so)  0         +7.1 (so)   none          0      7,525             release-1.5.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 

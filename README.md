@@ -31,10 +31,10 @@ documents were last changed at the commit that carries this README.
 
 ## Targets and results
 
-Release 1.5 figures are from run `signoff-1.5` (SIGNOFF PASS on the compact-11 layout) and the project's own checks of the same layout
+Release 1.5 figures are from run `signoff-1.5` (SIGNOFF PASS on the compact-11 layout, built at 5195460) and the project's own checks of the same layout
 (run `compact-11`: `make check-targets`, `check-pins`, `check-spares`, `check-rules`, `hold-report OUTLINE=compact`);
-run `release-1.5` gave the same layout and figures on a fresh clone.
-Release 1.4 figures are from runs `signoff-1.4` and `release-1.4`.
+run `release-1.5` (9151bf9) gave the same layout and figures on a fresh clone.
+Release 1.4 figures are from runs `signoff-1.4` and `release-1.4` (3536357), its hold-cell counts from `make hold-report` on run `speed-7`, the release layout.
 
 | Target | Specification | Release 1.5 (compact) | Release 1.4 (standard) |
 |---|---|---|---|
@@ -81,16 +81,24 @@ Open, each with its reason (`runs/open-items.rst` gives the detail and the runs)
 - Hold cells of the compact layout: 2,299 against the bound of 1,500 (53 on scan inputs, within 100). 810 serve
   paths to output ports: the output registers are clocked about 57 ps before the register that the port budgets
   refer to (run porthold-1), and a clock delay for them would move most cells onto their inputs. Three attempts
-  are recorded (runs compact-4, compact-7, compact-8).
+  are recorded (runs compact-4, compact-7, compact-8); why the compact tree's reference register is clocked
+  24 ps later than the standard one's, and why the SRAM-input cells rise to 710 (272 in the standard layout),
+  were not traced, because no change found so far would bring the total under the bound.
 - Hold cells on scan inputs of the standard outline: 197 against 100, as in release 1.4, since the restitch
   there cost setup below the goal.
-- The kill of mutant 19 rests on where one stop lands; three old mutant survivors are argued unreachable but
-  not proved.
-- The ID still reads 0x53470208, so software cannot tell releases 1.2 to 1.5 apart by a register.
+- The kill of mutant 19 rests on where one stop lands (10 of the 12 runs catch it); three old mutant survivors
+  are argued unreachable but not proved, because the proofs gave no answer in their time limit (run mutant-1.4).
+- The ID still reads 0x53470208, because the locked bench checks it, so software cannot tell releases 1.2 to
+  1.5 apart by a register.
 - Why the router saw four north-edge pins as walled in, and why a threshold swap broke the router in release
-  1.4's trials, were not traced; the compact spare groups cannot reach the pair channels.
-- No ATPG, no top-level route of the abstract, DRC on sign-off's sample of windows, macro figures from
-  typical-only views.
+  1.4's trials, were not traced: the routing stage now ends clean and the compact layout needed no swap, so
+  neither stands in a release. The compact spare groups cannot stand in the pair channels, because a group there
+  would take the rows of the registers that face the macro pins (review row C15-1; 46.1 um at worst).
+- The compact reduction bus leaves its pin's M6 track in most segments, because the pin rule of release 1.0
+  keeps each pin at the height of its row (review row C15-4); timing is met.
+- No ATPG (the flow has no ATPG step), no top-level route of the abstract (the repository holds no top), DRC
+  on sign-off's sample of windows (as sign-off draws them), macro figures from typical-only views (the kit's
+  only macro views).
 
 ## Building
 

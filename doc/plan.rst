@@ -1878,3 +1878,153 @@ against 156 ps). Delaying those registers' clocks would move most of the
 cells onto their inputs, whose hold slack is +28 ps at the median for the C
 registers, and would leave the total above the bound. The goal stays open
 with its best releasable figure.
+
+13-macro derivative
+-------------------
+
+Release 1.6 is the compact engine of release 1.5 with two memories changed, so
+that a chip whose memory test puts one collar on every macro instance needs
+fewer of them. The A values move from two fakeram_256x128 into one
+fakeram7_256x256, and the tile pointers from the fakeram7_256x34 into the
+fakeram7_256x32, which holds the 24 bits that are used. Function, cycle
+behaviour, clocks, modes, corners, port budgets, outline and every pin are
+those of release 1.5, so the chip's compact slot takes either release.
+
+Memories
+~~~~~~~~
+
+============== ============================ ==================== =============== ========== =========
+Role           Instance                     Master               Size (um)       Area (um2) Count
+============== ============================ ==================== =============== ========== =========
+A values       u_aval_ram                   fakeram7_256x256     33.25 x 84.0    2,793.0    1
+A bitmaps      u_abmp_ram                   fakeram7_64x256      33.25 x 46.8    1,556.1    1
+Tile pointers  u_tptr_ram                   fakeram7_256x32      8.36 x 42.0     351.1      1
+Dense B        u_bden_ram_0, u_bden_ram_1   fakeram_256x128      16.72 x 84.0    1,404.5    2
+Accumulators   u_acc_ctrl.u_acc_rf_N_M      fakeregfile_128x64   8.36 x 33.6     280.9      8
+============== ============================ ==================== =============== ========== =========
+
+The 13 macros take 9,756.3 um2 against 9,796.2 um2 in release 1.5. The
+kit's views give the two new masters the timing of the others: 218 ps from
+clock to read data, and 50 ps of setup and hold on every input.
+
+The derivative is the build setting ``OUTLINE=13macro``. Its design file,
+``design_13macro.json``, is written from ``design.json`` by
+``scripts/derivative_design.py`` and differs in three entries: the file list
+reads ``rtl/mem13/sram_tptr.sv`` instead of ``rtl/sram_tptr.sv`` and adds
+``rtl/mem13/sram_aval.sv``, the define ``SPGEMM_AVAL_ONE_MACRO`` selects the
+single A value wrapper in the top level, and the macro list names the new
+masters. The wrapper ``sram_aval`` registers the request and gates the macro
+clock as ``sram_256x128`` does, for the whole 256-bit line. The tile pointer
+wrapper keeps its ports, stores bits 31:0 and returns 0 in bits 33:32, which
+ingest A never sets (bits 33:24 are 0 in every pointer it writes). The
+14-macro build reads neither file nor the define, so releases 1.4 and 1.5
+synthesize as before. The project's models of the new masters,
+``macros/fakeram7_256x256.sv`` and ``macros/fakeram7_256x32.sv``, keep the
+rules of the other four: a write overwrites the word, the memory is unknown
+at start, the read data holds between reads, and a write cycle leaves the
+read data unchanged.
+
+Macro positions
+~~~~~~~~~~~~~~~
+
+Every macro but the A value one keeps its release 1.5 position. The
+floorplan script finds the A value macros by instance name, so one macro or a
+pair is placed by the same stage.
+
+The fakeram7_256x256 stands at the north end of the west zone, against the
+core's west edge, turned MY so that its pins face east. Ingest A writes it
+from the A pins above it, and the issue stage reads it into two 256-bit line
+buffers that feed the lanes in the middle zone, so both its writer and its
+reader lie east of the pin edge. Its 523 signal pins sit every 0.144 um
+(every third M4 track) along 83.7 um of one edge, twice the density of a
+fakeram_256x128 edge (0.288 um). In release 1.5 the pair's 532 signal pins
+faced each other across a channel of 19.4 um of rows. The derivative turns
+its 522 to one edge, and the rows east of its halo run 21.8 um
+to the zone's edge and on into the first strip, because the second macro's
+halo is gone. That gives about 400 um2 more rows beside the A values, where
+the 256 write-data registers and the 512 line-buffer registers stand.
+
+Each pin is left along its own M4 track through the 2.16 um halo to an M5
+track, and M4 carries no other wire there, so one M4 track in three carries a
+pin. The reserved M6 and M7 tracks lie above the escapes and do not cut them.
+The registers at the edge are padded one site on each side like every cell
+with five or more signal pins, so their pins stay reachable from M2 and M3.
+
+The fakeram7_256x32 keeps the place of the fakeram7_256x34 at the east end of
+the pointer channel, pins turned west towards the A bitmaps and the
+scheduler, and it is 0.57 um narrower. The floorplan check holds each
+derivative's macro masters, count, halos, orientation and pin grid.
+
+Counted the plan's way on the derivative's synthesized netlist with scan, the
+start area is given with the floorplan run below, against 62.1% for release
+1.5's netlist in the same core.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.5's. Its M5 strap pairs every 2.56 um cross the
+33.25 um macro about 13 times, as many as crossed the two 16.72 um macros
+together, and the macro's M4 rails join each of them. The locked limits give
+the fakeram7_256x256 8 mW, the sum of the two macros that it replaces, drawn
+at nearly the same place (its centre lies about 12 um west of the pair's).
+The load on the M8 and M9 straps is therefore unchanged, and the drop inside
+the macro's rails is that of a 256x128 per unit width. Sign-off measured 0.49%
+static drop in release 1.5 (run signoff-1.5), and the derivative is expected
+within a few hundredths of a point of it, against the limit of 3%.
+
+Macro clock schedule
+~~~~~~~~~~~~~~~~~~~~
+
+Every macro input comes straight from a register and must hold 50 ps. A
+register clocked with the macro gives about 35 to 45 ps from clock to output
+at FF, so with the 8 ps uncertainty a macro clocked with its input registers
+misses hold by about 15 ps on most inputs, and each input takes a delay cell.
+In release 1.5 the 256x128 macro clock pins arrive 9 ps after their input
+registers at the median, which cost 710 delay cells, and the register files
+43 ps after theirs, which cost 387.
+
+The derivative clocks each macro ahead of its input registers. The input
+setup allows it, since every macro input has over 700 ps of setup slack at SS,
+and the read path gains what the macro clock gains, since the read data
+launches earlier. The limit is the skew target of 80 ps over every clock
+sink, macro clock pins included (53.8 ps in release 1.5). The clock tree
+stage hangs each macro clock gate a number of tree levels above the leaf
+beside its macro (setting ``macro_gate_levels``, 2 in releases 1.4 and 1.5).
+A level is worth about 20 to 30 ps at FF, so the derivative starts from 4
+levels, aiming at 30 ps ahead of the input registers, and is judged at the
+tree stage by the hold report's classes before routing.
+
+The port budgets count from the register nearest the mean clock arrival. In
+release 1.5 the C output registers and the second bus stage were clocked 58 to
+63 ps ahead of it, and their paths to the output ports took 810 delay cells
+(run porthold-1). Delaying those registers alone moves the cells to their
+inputs, so the derivative aims at a tree with less spread, which brings the
+early registers towards the mean. Why the reference and the SRAM-input class
+moved between the standard and compact layouts is traced in run trace-1.6
+before that change.
+
+Expected timing and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The A value write path (write-data register to macro pin) and read path
+(macro to line buffer) keep their logic. The read path's wire grows by up to
+10 um where the line buffers spread along one edge, about 2 ps, against a
+macro access class over 100 ps in release 1.5. Ingest, which lost 25 ps at
+the compact placement, gains the wider channel. Other classes are expected
+within 5 ps of release 1.5 (+52.1 ps at sign-off).
+
+===================================== ===================== ================================
+Hold class                            Release 1.5           Expected in the derivative
+===================================== ===================== ================================
+Register to output port               810                   810, fewer with less tree spread
+SRAM inputs (A, B, tile pointers)     714                   under 100 with the macro clocks
+                                                            ahead
+Register file inputs                  387                   under 100 with the macro clocks
+                                                            ahead
+Register to register                  335                   about 335
+Scan inputs                           53                    about 50
+Total                                 2,299                 about 1,300, bound 1,500
+===================================== ===================== ================================
+
+A goal that three well-founded attempts miss stays listed with its best
+figure and its cause.

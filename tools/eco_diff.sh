@@ -12,6 +12,11 @@ cp "$golden" "$work/in/golden.v"
 cp "$candidate" "$work/in/candidate.v"
 echo "eco_diff: $golden against $candidate in $work"
 
+# DESIGN_JSON names the design file of a derivative, whose macros the netlists hold
+design=${DESIGN_JSON:-design.json}
+[[ $design = /* ]] || design=$root/$design
+macros=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$design") || exit 3
+
 # Collect the libraries at SS, standard cells first
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=()
@@ -22,7 +27,7 @@ for vt in LVT RVT SLVT; do
     libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
     libs+=("$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz")
 done
-for macro in fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeregfile_128x64; do
+for macro in $macros; do
     libs+=("$lib_dir/$macro.lib")
 done
 

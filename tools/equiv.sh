@@ -3,10 +3,35 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=$(realpath "${1:-$root/build/synth/spgemm_engine.v}")
+
+# DESIGN_JSON names the design file of a derivative and SYNTH_DIR its synthesis folder, both from the root
+design=${DESIGN_JSON:-design.json}
+[[ $design = /* ]] || design=$root/$design
+synth_dir=${SYNTH_DIR:-build/synth}
+[[ $synth_dir = /* ]] || synth_dir=$root/$synth_dir
+netlist=$(realpath "${1:-$synth_dir/spgemm_engine.v}")
 name=${2:-$(basename "$netlist" .v)}
-stages=$(realpath -m "${EQUIV_STAGES:-$root/build/synth/stages}")
+stages=$(realpath -m "${EQUIV_STAGES:-$synth_dir/stages}")
 top=spgemm_engine
+
+# List one key of the design file, a name a line
+design_list() {
+    python3 - "$design" "$1" <<'EOF'
+import json
+import sys
+
+path, key = sys.argv[1], sys.argv[2]
+values = json.load(open(path)).get(key) or []
+if not isinstance(values, list) or not all(isinstance(value, str) for value in values):
+    sys.exit(f"equiv: FAIL, \"{key}\" of {path} is not a list of names")
+if key in ("files", "macros") and not values:
+    sys.exit(f"equiv: FAIL, {path} has no \"{key}\"")
+print("\n".join(values))
+EOF
+}
+macros=$(design_list macros) || exit 3
+files=$(design_list files) || exit 3
+defines=$(design_list defines) || exit 3
 
 # Work in the real folder, since the checker refuses a path through a link
 build=$(realpath "$root/build")
@@ -14,6 +39,7 @@ work=$build/equiv/$name
 rm -rf "$work"
 mkdir -p "$work/in"
 echo "equiv: $netlist in $work"
+echo "equiv: design file $design"
 
 # Collect the libraries at SS, standard cells first
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -25,7 +51,7 @@ for vt in LVT RVT SLVT; do
     libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
     libs+=("$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz")
 done
-for macro in fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeregfile_128x64; do
+for macro in $macros; do
     libs+=("$lib_dir/$macro.lib")
 done
 lib_flags=()
@@ -96,13 +122,17 @@ EOF
     : > "$work/in/reference.v.boxes"
     echo "none" > "$work/in/reference.findings"
 else
-    sources=("$root/rtl/spgemm_pkg.sv")
-    for file in "$root"/rtl/*.sv; do
-        [ "$file" = "$root/rtl/spgemm_pkg.sv" ] || sources+=("$file")
+    sources=()
+    for file in $files; do
+        sources+=("$root/$file")
     done
-    echo "equiv: reference from ${#sources[@]} RTL files"
-    gatesyn ref --top "$top" "${lib_flags[@]}" "${remove[@]}" --findings "$work/in/reference.findings" \
-        -o "$work/in/reference.v" "${sources[@]}"
+    define_flags=()
+    for define in $defines; do
+        define_flags+=(-D "$define")
+    done
+    echo "equiv: reference from ${#sources[@]} RTL files in the design file's order, defines: $(echo ${defines:-none})"
+    gatesyn ref --top "$top" "${lib_flags[@]}" "${define_flags[@]}" "${remove[@]}" \
+        --findings "$work/in/reference.findings" -o "$work/in/reference.v" "${sources[@]}"
 fi
 
 # Stop where the reference holds an unknown

@@ -5,8 +5,10 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-# RTL_DIR points the run at another copy of the RTL and TB_DIR at its bench, PLUSARGS picks the bench run
+# RTL_DIR points the run at another copy of the RTL and TB_DIR at its bench, PLUSARGS picks the bench run, and
+# DESIGN_JSON names the design file of a derivative
 rtl_dir=${RTL_DIR:-rtl}
+design=${DESIGN_JSON:-design.json}
 tb_dir=${TB_DIR:-tb}
 plusargs=${PLUSARGS:-+test=workload}
 threads=${THREADS:-4}
@@ -16,14 +18,20 @@ kit_cells=${FLOW_HOME:?FLOW_HOME must name the flow scripts folder}/platforms/as
 kit_simple=${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 mkdir -p "$out"
 
-# List the sources in the order of design.json, and take the run's clock period
-python3 - "$rtl_dir" > "$out/files.f" <<'EOF'
+# List the macro models, the defines and the sources in the order of the design file, and take the run's clock
+# period
+python3 - "$design" "$rtl_dir" > "$out/files.f" <<'EOF'
 import json, sys
-for name in json.load(open("design.json"))["files"]:
-    print(name.replace("rtl/", sys.argv[1] + "/", 1))
+design = json.load(open(sys.argv[1]))
+for name in design["macros"]:
+    print(f"macros/{name}.sv")
+for define in design.get("defines") or []:
+    print(f"+define+{define}")
+for name in design["files"]:
+    print(name.replace("rtl/", sys.argv[2] + "/", 1))
 EOF
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-for file in "$kit_cells" "$kit_simple" macros/*.sv $(cat "$out/files.f") "$tb_dir/spgemm_tb.sv" "$tb_dir/key_distance_monitor.sv"; do
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+for file in "$kit_cells" "$kit_simple" $(grep -v '^+define+' "$out/files.f") "$tb_dir/spgemm_tb.sv" "$tb_dir/key_distance_monitor.sv"; do
   test -f "$file" || { echo "key_distance: missing $file"; echo "key_distance: FAIL"; exit 1; }
 done
 
@@ -31,11 +39,11 @@ done
 # Start registers at 0, as the sign-off bench's two-state simulator does. From an unknown start the release 1.2
 # bench fails, because its ring reset monitor reads ring_out_first one edge before the reset reaches it (Design
 # review, R12-10).
-echo "key_distance: $rtl_dir, $plusargs +period_ns=$period"
+echo "key_distance: $rtl_dir of $design, $plusargs +period_ns=$period"
 status=0
 poppy sim -nospecify --top spgemm_tb --timescale 1ns/1ps --seed 1 --x-initial 0 \
   --threads "$threads" --build-threads "$threads" \
-  "$kit_cells" "$kit_simple" macros/*.sv $(cat "$out/files.f") "$tb_dir/spgemm_tb.sv" "$tb_dir/key_distance_monitor.sv" \
+  "$kit_cells" "$kit_simple" $(cat "$out/files.f") "$tb_dir/spgemm_tb.sv" "$tb_dir/key_distance_monitor.sv" \
   $plusargs +period_ns="$period" > "$out/sim.log" 2>&1 || status=$?
 grep -E "^key_distance:|^BENCH|ERROR" "$out/sim.log" | head -40 || true
 

@@ -15,6 +15,31 @@ reset=${MUTANT_RESET:-rst: 1}
 reset_cycles=${MUTANT_RESET_CYCLES:-2}
 threads=${MUTANT_THREADS:-4}
 
+# DESIGN_JSON names the design file of a derivative, whose files, defines and macros are read
+design=${DESIGN_JSON:-design.json}
+[[ $design = /* ]] || design=$root/$design
+design_list() {
+    python3 - "$design" "$1" <<'EOF'
+import json
+import sys
+
+path, key = sys.argv[1], sys.argv[2]
+values = json.load(open(path)).get(key) or []
+if not isinstance(values, list) or not all(isinstance(value, str) for value in values):
+    sys.exit(f"mutant_proof: FAIL, \"{key}\" of {path} is not a list of names")
+if key in ("files", "macros") and not values:
+    sys.exit(f"mutant_proof: FAIL, {path} has no \"{key}\"")
+print("\n".join(values))
+EOF
+}
+macros=$(design_list macros) || exit 4
+files=$(design_list files) || exit 4
+defines=$(design_list defines) || exit 4
+define_flags=()
+for define in $defines; do
+    define_flags+=(-D "$define")
+done
+
 # Work in the real folder, since the checker refuses a path through a link
 build=$(realpath "$root/build")
 work=$build/mutants/$name
@@ -45,7 +70,7 @@ libs=(
     "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
     "$lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz"
 )
-for macro in fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeregfile_128x64; do
+for macro in $macros; do
     libs+=("$lib_dir/$macro.lib")
 done
 lib_flags=()
@@ -53,14 +78,14 @@ for lib in "${libs[@]}"; do
     lib_flags+=(--lib "$lib")
 done
 
-# Write a reference and a netlist of each copy, package first
+# Write a reference and a netlist of each copy, in the order of the design file
 for side in original mutant; do
-    sources=("$work/$side/rtl/spgemm_pkg.sv")
-    for file in "$work/$side"/rtl/*.sv; do
-        [ "$file" = "$work/$side/rtl/spgemm_pkg.sv" ] || sources+=("$file")
+    sources=()
+    for file in $files; do
+        sources+=("$work/$side/$file")
     done
     echo "mutant_proof: reference and netlist of the $side $module"
-    gatesyn ref --top "$module" "${lib_flags[@]}" --findings "$work/$side/reference.findings" \
+    gatesyn ref --top "$module" "${lib_flags[@]}" "${define_flags[@]}" --findings "$work/$side/reference.findings" \
         -o "$work/$side/reference.v" "${sources[@]}" > "$work/$side/reference.log" 2>&1
     unknowns=$(grep -E '^(x|z|undriven|full_case|parallel_case) ' "$work/$side/reference.findings" || true)
     if [ -n "$unknowns" ]; then
@@ -68,8 +93,8 @@ for side in original mutant; do
         echo "$unknowns" | sed 's/^/mutant_proof:   /'
         exit 3
     fi
-    gatesyn --top "$module" "${lib_flags[@]}" --threads "$threads" --same-polarity -o "$work/$side/netlist.v" \
-        "${sources[@]}" > "$work/$side/netlist.log" 2>&1
+    gatesyn --top "$module" "${lib_flags[@]}" "${define_flags[@]}" --threads "$threads" --same-polarity \
+        -o "$work/$side/netlist.v" "${sources[@]}" > "$work/$side/netlist.log" 2>&1
 
     # Stop unless synthesis proved its own netlist equal to the RTL as read
     if ! grep -q 'PROOF-001.*self-check: proved' "$work/$side/netlist.log"; then

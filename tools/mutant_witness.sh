@@ -13,6 +13,21 @@ bench=$(realpath "$3")
 name=${4:-$(basename "$bench" .sv)}
 top=$(basename "$bench" .sv)
 
+# DESIGN_JSON names the design file of a derivative, whose files and defines are read
+design=${DESIGN_JSON:-design.json}
+[[ $design = /* ]] || design=$root/$design
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 4
+defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' "$design") \
+    || exit 4
+module_file=""
+for file in $files; do
+    [ "$(basename "$file")" != "$module.sv" ] || module_file=$file
+done
+if [ -z "$module_file" ]; then
+    echo "mutant_witness: FAIL, no file $module.sv in $design"
+    exit 4
+fi
+
 build=$(realpath "$root/build")
 work=$build/mutants/$name
 rm -rf "$work"
@@ -22,8 +37,8 @@ echo "mutant_witness: $module with $patch_file under $bench in $work"
 # Plant the mutant in a copy and rename its module
 # The bench instantiates the original as MODULE and the mutant as MODULE_mutant, so the patch may touch only the
 # module's own file.
-if grep -E '^\+\+\+ ' "$patch_file" | grep -vq "/rtl/$module.sv\$"; then
-    echo "mutant_witness: FAIL, the patch touches more than rtl/$module.sv"
+if grep -E '^\+\+\+ ' "$patch_file" | grep -vq "/$module_file\$"; then
+    echo "mutant_witness: FAIL, the patch touches more than $module_file"
     exit 4
 fi
 cp -r "$root/rtl" "$work/mutant/rtl"
@@ -31,16 +46,18 @@ if ! patch -p1 -d "$work/mutant" < "$patch_file" > "$work/patch.log" 2>&1; then
     echo "mutant_witness: FAIL, the patch does not apply (see $work/patch.log)"
     exit 4
 fi
-sed -i "s/^module $module\b/module ${module}_mutant/" "$work/mutant/rtl/$module.sv"
+sed -i "s/^module $module\b/module ${module}_mutant/" "$work/mutant/$module_file"
 
-# List the sources, package and the kit's sequential cells first
+# List the defines, the kit's sequential cells and the sources in the order of the design file
 {
-    echo "$root/rtl/spgemm_pkg.sv"
-    echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-    for file in "$root"/rtl/*.sv; do
-        [ "$file" = "$root/rtl/spgemm_pkg.sv" ] || echo "$file"
+    for define in $defines; do
+        echo "+define+$define"
     done
-    echo "$work/mutant/rtl/$module.sv"
+    echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    for file in $files; do
+        echo "$root/$file"
+    done
+    echo "$work/mutant/$module_file"
     echo "$bench"
 } > "$work/files.f"
 

@@ -11,7 +11,12 @@ work=$(cd "$work" && pwd)
 seed=${SCAN_SEED:-1}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 
-for input in "$netlist" "$table" "$root/tb/scan_shift_tb.sv"; do
+# DESIGN_JSON names the design file of a derivative, whose macros the netlist holds
+design=${DESIGN_JSON:-design.json}
+[[ $design = /* ]] || design=$root/$design
+macros=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$design") || exit 2
+
+for input in "$netlist" "$table" "$root/tb/scan_shift_tb.sv" $(printf "$root/macros/%s.sv " $macros); do
   if [[ ! -s $input ]]; then
     echo "scan_shift: missing $input" >&2
     exit 2
@@ -32,8 +37,8 @@ sed -E 's/_ASAP7_75t_(SL|L)([ (])/_ASAP7_75t_R\2/g' "$netlist" > "$work/netlist.
 {
   echo "$root/tb/scan_shift_tb.sv"
   echo "$work/netlist.v"
-  for model in "$root"/macros/*.sv; do
-    echo "$model"
+  for macro in $macros; do
+    echo "$root/macros/$macro.sv"
   done
   for library in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
     echo "-v $library"

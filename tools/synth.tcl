@@ -1,9 +1,78 @@
 # Synthesis of spgemm_engine
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set out_dir [file join $root build synth]
-file mkdir $out_dir
-puts "synth: sources in $root/rtl, results in $out_dir"
+
+# Parse JSON into dicts and lists
+# The interpreter loads no packages and runs no programs, so the design file is read here.
+proc json_read {tokens index_name} {
+    upvar $index_name index
+    set token [lindex $tokens $index]
+    incr index
+    switch -- $token {
+        "\{" {
+            set value [dict create]
+            while {[lindex $tokens $index] ne "\}"} {
+                set key [json_read $tokens index]
+                incr index
+                dict set value $key [json_read $tokens index]
+                if {[lindex $tokens $index] eq ","} {
+                    incr index
+                }
+            }
+            incr index
+            return $value
+        }
+        "\[" {
+            set value {}
+            while {[lindex $tokens $index] ne "\]"} {
+                lappend value [json_read $tokens index]
+                if {[lindex $tokens $index] eq ","} {
+                    incr index
+                }
+            }
+            incr index
+            return $value
+        }
+        null {
+            return {}
+        }
+        default {
+            if {[string index $token 0] eq "\""} {
+                return [subst -nocommands -novariables [string range $token 1 end-1]]
+            }
+            return $token
+        }
+    }
+}
+
+# Take a derivative from the design file in SYNTH_DESIGN, with its results in SYNTH_OUT
+# Without SYNTH_DESIGN the script reads every file of rtl/ and the four macros of the 14-macro build.
+set derivative [expr {[info exists ::env(SYNTH_DESIGN)] && $::env(SYNTH_DESIGN) ne ""}]
+if {$derivative} {
+    if {![info exists ::env(SYNTH_OUT)] || $::env(SYNTH_OUT) eq ""} {
+        puts "synth: SYNTH_DESIGN needs SYNTH_OUT, so that build/synth is left alone"
+        exit 1
+    }
+    set design_file [file join $root $::env(SYNTH_DESIGN)]
+    set stream [open $design_file]
+    set tokens [regexp -all -inline {"(?:[^"\\]|\\.)*"|[-0-9.eE+]+|true|false|null|[][{}:,]} [read $stream]]
+    close $stream
+    set index 0
+    set design [json_read $tokens index]
+    foreach key {files macros} {
+        if {![dict exists $design $key] || [llength [dict get $design $key]] == 0} {
+            puts "synth: $design_file has no \"$key\""
+            exit 1
+        }
+    }
+    set out_dir [file join $root $::env(SYNTH_OUT)]
+    file mkdir $out_dir
+    puts "synth: sources from $design_file, results in $out_dir"
+} else {
+    set out_dir [file join $root build synth]
+    file mkdir $out_dir
+    puts "synth: sources in $root/rtl, results in $out_dir"
+}
 
 set_thread_count 4
 
@@ -17,8 +86,12 @@ foreach vt {LVT RVT SLVT} {
     lappend cell_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     lappend cell_libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
+set macros {fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeregfile_128x64}
+if {$derivative} {
+    set macros [dict get $design macros]
+}
 set macro_libs {}
-foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeregfile_128x64} {
+foreach macro $macros {
     lappend macro_libs $lib_dir/$macro.lib
 }
 read_liberty {*}$cell_libs
@@ -47,11 +120,31 @@ foreach gate $inverting_gates {
 unset_dont_use $freed_cells
 
 # Read the RTL, package first
-set rtl_files [lsort [glob $root/rtl/*.sv]]
-set package [file join $root rtl spgemm_pkg.sv]
-set rtl_files [linsert [lsearch -all -inline -not -exact $rtl_files $package] 0 $package]
-puts "synth: [llength $rtl_files] RTL files"
-read_rtl -top spgemm_engine {*}$rtl_files
+if {$derivative} {
+    set rtl_files {}
+    foreach file [dict get $design files] {
+        lappend rtl_files [file join $root $file]
+    }
+    set rtl_options {}
+    if {[dict exists $design inc]} {
+        foreach folder [dict get $design inc] {
+            lappend rtl_options -include [file join $root $folder]
+        }
+    }
+    if {[dict exists $design defines]} {
+        foreach define [dict get $design defines] {
+            lappend rtl_options -define $define
+        }
+    }
+    puts "synth: [llength $rtl_files] RTL files in the design file's order, options $rtl_options"
+    read_rtl -top spgemm_engine {*}$rtl_options {*}$rtl_files
+} else {
+    set rtl_files [lsort [glob $root/rtl/*.sv]]
+    set package [file join $root rtl spgemm_pkg.sv]
+    set rtl_files [linsert [lsearch -all -inline -not -exact $rtl_files $package] 0 $package]
+    puts "synth: [llength $rtl_files] RTL files"
+    read_rtl -top spgemm_engine {*}$rtl_files
+}
 
 # Keep registers as written
 # Registers stay one for one with the RTL, with their polarity, so that the equivalence check and the sign-off

@@ -5,7 +5,7 @@ THREADS ?= 4
 # Synthesis
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN = $(SYNTH) --run-record build/synth/run.json $(SYNTH_SCRIPT)
+SYNTH_RUN = $(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 
 # Place and route
 PNR := laypnr

@@ -404,6 +404,21 @@ module spgemm_engine (
   );
 
   // Front memories
+  // SPGEMM_AVAL_ONE_MACRO keeps the A values in one 256-bit macro, as the 13-macro derivative does. Without it
+  // they take two 128-bit macros, bits 127:0 and 255:128.
+`ifdef SPGEMM_AVAL_ONE_MACRO
+  sram_aval u_aval_ram (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .rd_en(aval_rd_en),
+    .rd_addr(aval_rd_addr),
+    .wr_en(aval_wr_en),
+    .wr_addr(aval_wr_addr),
+    .wr_data(aval_wr_data),
+    .rd_data(aval_rd_data)
+  );
+`else
   sram_256x128 u_aval_ram_0 (
     .clk(clk),
     .rst(rst),
@@ -427,6 +442,7 @@ module spgemm_engine (
     .wr_data(aval_wr_data[255:128]),
     .rd_data(aval_rd_data[255:128])
   );
+`endif
 
   sram_abmp u_abmp_ram (
     .clk(clk),

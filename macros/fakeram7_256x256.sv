@@ -1,0 +1,24 @@
+// fakeram7_256x256 behavioural model
+module fakeram7_256x256 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [7:0]     addr_in,
+  input  logic [255:0]   wd_in,
+  output logic [255:0]   rd_out
+);
+
+  logic [255:0] mem [256];
+
+  // Write overwrites and leaves rd_out as it was, a read updates rd_out
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule

@@ -11,29 +11,45 @@ export TMPDIR := /tmp
 
 TOP := spgemm_engine
 
-# Outline
-# OUTLINE picks the layout's outline, with its own settings, build folder and sign-off configuration. Synthesis,
-# the bench and the checks of the RTL are shared.
+# Outline and derivative
+# OUTLINE picks the layout: the standard and compact outlines of releases 1.4 and 1.5, or the 13-macro derivative
+# in the compact outline. Each has its own settings, build folder and sign-off configuration. The standard and
+# compact layouts share one synthesis and the checks of its RTL. The 13-macro derivative has a design file of its
+# own, written from design.json by scripts/derivative_design.py, and its own synthesis.
 OUTLINE ?= standard
-OUTLINES := standard compact
+OUTLINES := standard compact 13macro
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE is $(OUTLINE), and must be one of $(OUTLINES))
 endif
 export FLOW_OUTLINE := $(OUTLINE)
 CONFIG_standard := signoff/$(TOP)_1ghz.toml
 CONFIG_compact := signoff/$(TOP)_compact.toml
+CONFIG_13macro := signoff/$(TOP)_13macro.toml
 CONFIG := $(CONFIG_$(OUTLINE))
 CONFIG_NAME := $(basename $(notdir $(CONFIG)))
 LAYOUT_DIR := build/$(OUTLINE)
 FLOW_DIR := $(LAYOUT_DIR)/flow
-FLOW_SETTINGS := flow/config.tcl flow/outline_$(OUTLINE).tcl
+FLOW_SETTINGS := flow/config.tcl flow/outline_$(OUTLINE).tcl $(if $(filter 13macro,$(OUTLINE)),flow/outline_compact.tcl)
 PICTURE_SUFFIX := $(if $(filter-out standard,$(OUTLINE)),_$(OUTLINE))
 PACKAGE := rtl/spgemm_pkg.sv
-RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 STAMPS := build/stamps
 
-SYNTH_NETLIST := build/synth/$(TOP).v
+# Design file, RTL and synthesis of each build
+DESIGN_13macro := design_13macro.json
+DESIGN := $(or $(DESIGN_$(OUTLINE)),design.json)
+SYNTH_NAME := $(if $(DESIGN_$(OUTLINE)),synth_$(OUTLINE),synth)
+ifeq ($(DESIGN),design.json)
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+SYNTH_ENV :=
+else
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+SYNTH_ENV := SYNTH_DESIGN=$(DESIGN) SYNTH_OUT=build/$(SYNTH_NAME)
+endif
+export DESIGN_JSON := $(DESIGN)
+export SYNTH_DIR := build/$(SYNTH_NAME)
+
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB := $(FLOW_DIR)/floorplan.odb
 GRID_DB := $(FLOW_DIR)/pdn.odb
 PLACE_DB := $(FLOW_DIR)/place.odb
@@ -80,7 +96,7 @@ lint:
 
 # Testbench on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench$(PICTURE_SUFFIX)
 
 # Surviving mutant against the original module
 # MUTANT_PATCH plants one mutant of the sign-off draw in a copy of MUTANT_RTL. mutant-proof compares it with the original
@@ -101,9 +117,9 @@ mutant-witness:
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call stamp,synth,$(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk) | $(RTL)
-	mkdir -p build/synth
-	$(SYNTH_RUN) 2>&1 | tee build/synth/synth.log
+$(SYNTH_NETLIST): $(call stamp,$(SYNTH_NAME),$(RTL) $(if $(SYNTH_ENV),$(DESIGN)) constraints/func.sdc tools/synth.tcl tools/tools.mk) | $(RTL)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_ENV) $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	test -s $@ && touch $@
 
 # Floorplan
@@ -285,18 +301,21 @@ check-abstract: $(VIEW_ABSTRACT)
 		(grep 'check_abstract:' $(VIEW_WORK)/check_abstract.log || tail -20 $(VIEW_WORK)/check_abstract.log; exit 1)
 	grep 'check_abstract:' $(VIEW_WORK)/check_abstract.log
 
-# Pins and pin order against release 1.0
-# The standard outline keeps release 1.0's pins exactly. A derivative outline keeps their order, edges, layers and
-# shape sizes, and its positions are checked against the pin groups of its plan.
+# Pins and pin order against release 1.0 or 1.5
+# The standard outline keeps release 1.0's pins exactly, and the 13-macro derivative release 1.5's. The compact
+# outline keeps release 1.0's order, edges, layers and shape sizes, and its positions are checked against the pin
+# groups of its plan.
+PIN_REFERENCE_standard := reference/release-1.0
+PIN_REFERENCE_13macro := reference/release-1.5
 PIN_REFERENCE := reference/release-1.0
 PIN_GROUPS := doc/pin_groups_$(OUTLINE).csv
 DIE_compact := 190.944 146.880
 .PHONY: check-pins
 check-pins: $(VIEW_ABSTRACT)
-ifeq ($(OUTLINE),standard)
-	cmp $(PIN_REFERENCE)/pin_order.csv $(VIEW_DIR)/pin_order.csv
-	echo "check-pins: pin order equal to release 1.0"
-	python3 scripts/lef_pins.py $(VIEW_DIR)/$(TOP).lef --compare $(PIN_REFERENCE)/lef_pins.csv
+ifneq ($(PIN_REFERENCE_$(OUTLINE)),)
+	cmp $(PIN_REFERENCE_$(OUTLINE))/pin_order.csv $(VIEW_DIR)/pin_order.csv
+	echo "check-pins: pin order equal to $(PIN_REFERENCE_$(OUTLINE))"
+	python3 scripts/lef_pins.py $(VIEW_DIR)/$(TOP).lef --compare $(PIN_REFERENCE_$(OUTLINE))/lef_pins.csv
 else
 	python3 scripts/pin_plan.py --lef $(VIEW_DIR)/$(TOP).lef --order $(VIEW_DIR)/pin_order.csv \
 		--reference-order $(PIN_REFERENCE)/pin_order.csv --reference-shapes $(PIN_REFERENCE)/lef_pins.csv \
@@ -312,19 +331,28 @@ equiv: $(PLACE_NETLIST)
 	$(EQUIV_RUN) $(PLACE_NETLIST) $(OUTLINE)_place
 
 equiv-synth: $(SYNTH_NETLIST)
-	$(EQUIV_RUN) $(SYNTH_NETLIST) synth
+	$(EQUIV_RUN) $(SYNTH_NETLIST) $(SYNTH_NAME)
 
 # Constraints and taps on the placed design
 early: $(PLACE_DEF)
 	signoff run $(CONFIG) --early $(PLACE_DEF) --out build/signoff/early_$(OUTLINE)
 
 # Continuous integration
-# The checks of the placed layout run for every outline.
-.PHONY: ci-layout
-ci: model-test bench four-state macro-gate
+# The checks of the placed layout run for every outline, and the derivative's design file, bench and RTL checks
+# for the 13-macro derivative. Its mutants run in its sign-off.
+.PHONY: ci-layout ci-derivative design-files
+ci: model-test design-files bench four-state macro-gate
+	$(MAKE) --no-print-directory OUTLINE=13macro ci-derivative
 	$(foreach outline,$(OUTLINES),$(MAKE) --no-print-directory OUTLINE=$(outline) ci-layout &&) true
 
 ci-layout: place check-floorplan scan-shift equiv early
+
+ci-derivative: four-state macro-gate
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench_$(OUTLINE)
+
+# Design files of the derivatives, against design.json
+design-files:
+	python3 scripts/derivative_design.py --check
 
 # Equivalence of the routed netlist
 equiv-final: $(FINAL_NETLIST)
@@ -332,11 +360,14 @@ equiv-final: $(FINAL_NETLIST)
 
 # Four-state reset check on the RTL
 four-state:
-	$(FOUR_STATE_RUN)
+	OUT_DIR=build/four_state$(PICTURE_SUFFIX) $(FOUR_STATE_RUN)
 
 # Macro clock gates on the workload
+# The 13-macro derivative has its own list of gated macro clock pins beside the bench of releases 1.0 to 1.5.
+MACRO_GATE_BENCH_13macro := tests/macro_gate_13macro_tb.sv
 macro-gate:
-	THREADS=$(THREADS) $(MACRO_GATE_RUN)
+	THREADS=$(THREADS) $(if $(MACRO_GATE_BENCH_$(OUTLINE)),MACRO_GATE_BENCH=$(MACRO_GATE_BENCH_$(OUTLINE))) \
+		OUT_DIR=build/macro_gate$(PICTURE_SUFFIX) $(MACRO_GATE_RUN)
 
 # Same-key accumulator write distances in one bench run
 KEY_DISTANCE_RTL ?= rtl
@@ -345,6 +376,7 @@ KEY_DISTANCE_ARGS ?= +test=workload
 
 key-distance:
 	RTL_DIR=$(KEY_DISTANCE_RTL) TB_DIR=$(KEY_DISTANCE_BENCH) PLUSARGS="$(KEY_DISTANCE_ARGS)" THREADS=$(THREADS) \
+		OUT_DIR=build/key_distance$(PICTURE_SUFFIX) \
 		$(KEY_DISTANCE_RUN)
 
 # Shift through every scan chain of the placed netlist
@@ -624,4 +656,4 @@ versions:
 	$(TOOL_VERSIONS)
 
 clean:
-	rm -rf build/synth $(LAYOUT_DIR) build/equiv build/signoff build/sdc $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) build/equiv build/signoff build/sdc $(STAMPS)

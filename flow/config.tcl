@@ -40,10 +40,6 @@ foreach vt $vt_tags {
   lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeregfile_128x64}
-set macro_lefs {}
-foreach master $macro_masters {
-  lappend macro_lefs $lef_dir/$master.lef
-}
 
 # Liberty by corner
 set corner_code(slow) SS
@@ -94,8 +90,27 @@ set strip_clearance 2.16
 # Options of the setup repairs of the tree and routing stages
 set setup_repair_options {}
 
+# Skew limit of the clock tree, in ps
+set clock_max_skew 50
+
+# Tree levels from the leaf buffer up to the net that clocks each macro clock gate, by macro master
+set macro_gate_levels {default 2}
+
+# Clock buffer between the tree and each macro clock gate, by macro master, where the gate's net is too early
+set macro_gate_buffers {}
+
+# Pick the port budgets' reference register again once the stage has wires
+# The reference is the register nearest the mean clock arrival, which the SDC picks as it is read. A stage read
+# from its database reads the SDC before the wires are estimated, so the pick then rests on no wires at all.
+set port_reference_on_wires 0
+
 # Outline, macro arrangement and grid pitches
+# A derivative with other memories names its own netlist and macro masters there.
 source $outline_file
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $lef_dir/$master.lef
+}
 
 # Manufacturability rules
 set reserved_layers {M6 M7}

@@ -73,7 +73,6 @@ set clock_buffers {}
 foreach size {4 8 12 16f 24} {
   lappend clock_buffers BUFx${size}_ASAP7_75t_L
 }
-set clock_max_skew 50
 set clock_max_slew 40
 set cluster_size 24
 set cluster_diameter 25
@@ -194,6 +193,7 @@ foreach iterm $macro_clock_pins {
     lappend macro_clock_insts $inst
   }
 }
+set macro_clock_buffers {}
 set report [open $report_dir/cts_macro_clocks.rpt w]
 foreach inst $macro_clock_insts {
   set pins {}
@@ -233,7 +233,7 @@ foreach inst $macro_clock_insts {
     }
   }
 
-  # Join the gates two levels above the leaf
+  # Join the gates two levels above the leaf, or as many as the outline sets for the macro's master
   # The macros hold their inputs 50 ps and have over 700 ps of setup slack on both sides at the slow corner. Hung
   # on the leaf buffer's input net, with their own buffer and its wire, they were clocked 22 to 50 ps after the
   # registers that feed them at the fast corner, and their inputs took 3,300 hold buffers. One level further up
@@ -241,12 +241,30 @@ foreach inst $macro_clock_insts {
   # the slow corner through the wire added to the upper nets, against 4 ps for one level.
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set upper_driver [$parent getFirstOutput]
-  if {$upper_driver ne "NULL" && [string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
-    set upper [[[$upper_driver getInst] findITerm A] getNet]
-    if {![llength [$upper getBTerms]]} {
-      set parent $upper
+  set master_name [[$inst getMaster] getName]
+  set levels [dict get $macro_gate_levels default]
+  if {[dict exists $macro_gate_levels $master_name]} {
+    set levels [dict get $macro_gate_levels $master_name]
+  }
+  for {set level 1} {$level < $levels} {incr level} {
+    set upper_driver [$parent getFirstOutput]
+    if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
+      break
     }
+    set upper [[[$upper_driver getInst] findITerm A] getNet]
+    if {[llength [$upper getBTerms]]} {
+      break
+    }
+
+    # Stay below the root buffer's net, whose branches reach every sink unbuffered
+    set root_driver [$upper getFirstOutput]
+    if {$root_driver ne "NULL"} {
+      set root_input [[$root_driver getInst] findITerm A]
+      if {$root_input ne "NULL" && [$root_input getNet] ne "NULL" && [llength [[$root_input getNet] getBTerms]]} {
+        break
+      }
+    }
+    set parent $upper
   }
 
   # Size each gate and place it beside its pin
@@ -256,13 +274,29 @@ foreach inst $macro_clock_insts {
   foreach iterm $pins {
     set gate [lindex $macro_gates [lsearch -exact $macro_clock_pins $iterm]]
     $gate swapMaster $macro_gate_master
-    [$gate findITerm CLK] connect $parent
     lassign [$iterm getAvgXY] ok gate_pin_x gate_pin_y
     set gate_x [expr {round($gate_pin_x + $macro_gate_offset * 1e3)}]
     if {$gate_pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
       set gate_x [expr {round($gate_pin_x - $macro_gate_offset * 1e3) - [$macro_gate_master getWidth]}]
     }
     set gate_y [expr {round($gate_pin_y) + $row * [$macro_gate_master getHeight]}]
+
+    # Clock the gate through a buffer where the outline delays the macro's clock
+    set gate_clock $parent
+    if {[dict exists $macro_gate_buffers $master_name]} {
+      set buffer_master [[ord::get_db] findMaster [dict get $macro_gate_buffers $master_name]]
+      set buffer_name macro_clock_buffer_[llength $macro_clock_buffers]
+      set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+      set gate_clock [odb::dbNet_create $block ${buffer_name}_net]
+      $gate_clock setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $gate_clock
+      $buffer setLocation $gate_x [expr {$gate_y + [$macro_gate_master getHeight]}]
+      $buffer setPlacementStatus PLACED
+      set_dont_touch [get_cells $buffer_name]
+      lappend macro_clock_buffers $buffer
+    }
+    [$gate findITerm CLK] connect $gate_clock
     $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
     set_dont_touch [get_cells [$gate getName]]
@@ -356,6 +390,9 @@ detailed_placement
 # Read the constraints again behind the tree
 # The port budgets count from the mean clock arrival at the registers, which the SDC finds once the tree is built.
 set ::clock_tree_built 1
+if {$port_reference_on_wires} {
+  estimate_parasitics -placement
+}
 read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc_file
 estimate_parasitics -placement

@@ -46,6 +46,7 @@ proc report_eco {stage} {
 # Repair the limits and save the placed cells
 if {$eco_step eq "repair"} {
   read_spef $build_dir/route.spef
+  pick_port_reference
   report_eco "routed"
 
   # Record the cells before repair
@@ -192,6 +193,7 @@ puts "eco: wrote $build_dir/final.def and final.v"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+pick_port_reference
 report_eco "extracted"
 set channel [open $report_dir/eco_timing.rpt w]
 close $channel

@@ -119,6 +119,17 @@ proc find_macro {instance_name} {
   return [lindex $found 0]
 }
 
+# Count the macros of an instance name
+proc macro_count {instance_name} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${instance_name}(\[./\]|$)" [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # First track and pitch of a layer's grid in one direction, in database units
 proc track_origin_pitch {layer_name axis} {
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -202,16 +213,24 @@ set middle_zone [list [expr {$strip_x(1) + $keep}] [expr {$strip_x(2) - $keep}]]
 set east_zone [list [expr {$strip_x(2) + $keep}] $core_x1]
 
 # Place the A macros in the west zone
-# Pins are on the left edge, so MY turns them east. Each pair faces a channel between its two macros.
-lassign [macro_size u_aval_ram_0] aval_width aval_height
-place_macro_at u_aval_ram_0 [lindex $west_zone 0] [expr {$core_y1 - $aval_height}] MY
-place_macro_at u_aval_ram_1 [expr {[lindex $west_zone 1] - $aval_width}] [expr {$core_y1 - $aval_height}] R0
+# Pins are on the left edge, so MY turns them east. Each pair faces a channel between its two macros. Where one
+# macro holds the whole A value line, it stands at the west edge with its pins turned east, towards ingest A, the
+# issue stage and the lanes.
+if {[macro_count u_aval_ram]} {
+  lassign [macro_size u_aval_ram] aval_width aval_height
+  place_macro_at u_aval_ram [lindex $west_zone 0] [expr {$core_y1 - $aval_height}] MY
+  set ingest_channel [expr {[lindex $west_zone 1] - [lindex $west_zone 0] - $aval_width}]
+} else {
+  lassign [macro_size u_aval_ram_0] aval_width aval_height
+  place_macro_at u_aval_ram_0 [lindex $west_zone 0] [expr {$core_y1 - $aval_height}] MY
+  place_macro_at u_aval_ram_1 [expr {[lindex $west_zone 1] - $aval_width}] [expr {$core_y1 - $aval_height}] R0
+  set ingest_channel [expr {[lindex $west_zone 1] - [lindex $west_zone 0] - 2 * $aval_width}]
+}
 lassign [macro_size u_abmp_ram] abmp_width abmp_height
 lassign [macro_size u_tptr_ram] tptr_width tptr_height
 place_macro_at u_abmp_ram [lindex $west_zone 0] $core_y0 MY
 place_macro_at u_tptr_ram [expr {[lindex $west_zone 1] - $tptr_width}] $core_y0 R0
-puts [format "floorplan: ingest channel %.1f um, pointer channel %.1f um" \
-  [expr {[lindex $west_zone 1] - [lindex $west_zone 0] - 2 * $aval_width}] \
+puts [format "floorplan: ingest channel %.1f um, pointer channel %.1f um" $ingest_channel \
   [expr {[lindex $west_zone 1] - [lindex $west_zone 0] - $abmp_width - $tptr_width}]]
 if {$aval_height + $abmp_height + 2 * $macro_halo > $core_height} {
   error "floorplan: core height $core_height um leaves no room between the A macros"

@@ -14,7 +14,25 @@ design_name = "spgemm_engine"
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_dir = os.path.join(platform_dir, "lef")
 vt_tags = ["R", "L", "SL"]
-macro_masters = ["fakeram_256x128", "fakeram7_64x256", "fakeram7_256x34", "fakeregfile_128x64"]
+
+# Find the macros among the DEF's components
+# A master that is no standard cell and has an abstract of its own in the kit is a macro.
+macro_masters = []
+if os.path.isfile(def_file):
+    with open(def_file) as stream:
+        in_components = False
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("- "):
+                master = line.split()[2]
+                if "_ASAP7_" not in master and master not in macro_masters and \
+                        os.path.isfile(os.path.join(lef_dir, f"{master}.lef")):
+                    macro_masters.append(master)
+macro_masters.sort()
+print(f"gds: macros {', '.join(macro_masters) or 'none'}", flush=True)
 lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
 lef_files += [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vt_tags]
 lef_files += [os.path.join(lef_dir, f"{master}.lef") for master in macro_masters]

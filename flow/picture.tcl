@@ -102,7 +102,7 @@ proc add_row_label {row pixel} {
 # The role comes from the wrapper's instance name, so a macro that matches no pattern stops the picture. The
 # last column is the highlight group, which sets the fill colour.
 set macro_roles {
-  u_aval_ram_*.u_macro           "A values"      2
+  u_aval_ram*.u_macro            "A values"      2
   u_abmp_ram.u_macro             "A bitmaps"     1
   u_tptr_ram.u_macro             "Tile pointers" 4
   u_bden_ram_*.u_macro           "Dense B"       0

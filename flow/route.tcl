@@ -37,6 +37,7 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
 }
 puts "route: global route took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
+pick_port_reference
 report_corners "global route" $report_dir/route_grt_timing.rpt
 
 # Repair on the global routes
@@ -91,6 +92,7 @@ set routed_hold_margin 5
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route_eco.spef
 read_spef $build_dir/route_eco.spef
+pick_port_reference
 report_corners "detailed route" $report_dir/route_eco_timing.rpt
 set start [clock seconds]
 global_route -start_incremental
@@ -136,6 +138,7 @@ puts "route: wrote $build_dir/route.v"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
+pick_port_reference
 report_corners "extracted" $report_dir/route_timing.rpt
 report_checks -path_delay max -scene slow_func -group_path_count 5 -format full_clock_expanded -digits 1 \
   >> $report_dir/route_timing.rpt

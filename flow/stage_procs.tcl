@@ -25,6 +25,17 @@ proc read_stage_scenes {db_file} {
   }
 }
 
+# Read the constraints again on the wires of the stage, where the outline asks for it
+proc pick_port_reference {} {
+  global port_reference_on_wires sdc_file project_dir
+  if {!$port_reference_on_wires} {
+    return
+  }
+  read_sdc -mode func $sdc_file
+  read_sdc -mode shift $project_dir/constraints/shift.sdc
+  puts "port reference picked again on the stage's wires"
+}
+
 # Print setup and hold slack of a scene
 proc timing_summary {scene} {
   return [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold worst %.1f ps, TNS %.1f ps" $scene \

@@ -63,6 +63,50 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+# Find a macro by its instance name
+proc macro_named {name} {
+  global macros
+  foreach inst $macros {
+    if {[regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Expect a macro for every role
+# The A values are held by one macro facing east or by a pair facing each other. Every other role keeps its
+# partner across a pin channel.
+set partners {
+  u_abmp_ram u_tptr_ram u_bden_ram_0 u_bden_ram_1
+  u_acc_rf_0_0 u_acc_rf_1_0 u_acc_rf_0_1 u_acc_rf_1_1 u_acc_rf_0_2 u_acc_rf_1_2 u_acc_rf_0_3 u_acc_rf_1_3
+}
+set east_facing {}
+if {[macro_named u_aval_ram] ne ""} {
+  lappend east_facing u_aval_ram
+} else {
+  set partners [concat {u_aval_ram_0 u_aval_ram_1} $partners]
+}
+set expected_macros [expr {[llength $partners] + [llength $east_facing]}]
+
+# Check the macro masters against the settings
+set master_misses {}
+set used_masters {}
+foreach macro $macros {
+  set name [[$macro getMaster] getName]
+  lappend used_masters $name
+  if {[lsearch -exact $macro_masters $name] < 0} {
+    lappend master_misses "[$macro getName] is a $name"
+  }
+}
+foreach name $macro_masters {
+  if {[lsearch -exact $used_masters $name] < 0} {
+    lappend master_misses "no $name"
+  }
+}
+verdict macro_masters [expr {[llength $macros] == $expected_macros && [llength $master_misses] == 0}] \
+  "[llength $macros] macros of $expected_macros expected, masters [lsort -unique $used_masters][expr {[llength $master_misses] ? "; [join $master_misses {; }]" : ""}]"
+
 proc area_of {inst} {
   set master [$inst getMaster]
   return [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
@@ -132,27 +176,18 @@ foreach first $macros {
     }
   }
 }
-verdict macro_halos [expr {[llength $macros] == 14 && $intruders == 0 && $overlaps == 0}] \
+verdict macro_halos [expr {[llength $macros] == $expected_macros && $intruders == 0 && $overlaps == 0}] \
   "[llength $macros] macros, $intruders cells inside a $macro_halo um halo, $overlaps overlaps"
-
-# Find a macro by its instance name
-proc macro_named {name} {
-  global macros
-  foreach inst $macros {
-    if {[regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} {
-      return $inst
-    }
-  }
-  return ""
-}
 
 # Check that each macro turns its pins to the channel it shares with its partner
 # The pins lie on the left edge of every macro master, so R0 faces west and MY faces east.
-set partners {
-  u_aval_ram_0 u_aval_ram_1 u_abmp_ram u_tptr_ram u_bden_ram_0 u_bden_ram_1
-  u_acc_rf_0_0 u_acc_rf_1_0 u_acc_rf_0_1 u_acc_rf_1_1 u_acc_rf_0_2 u_acc_rf_1_2 u_acc_rf_0_3 u_acc_rf_1_3
-}
 set facing_misses {}
+foreach name $east_facing {
+  set macro [macro_named $name]
+  if {[$macro getOrient] ne "MY"} {
+    lappend facing_misses "$name is [$macro getOrient], pins not east"
+  }
+}
 foreach {west_name east_name} $partners {
   set west [macro_named $west_name]
   set east [macro_named $east_name]
@@ -171,7 +206,7 @@ foreach {west_name east_name} $partners {
   }
 }
 verdict macro_orientation [expr {[llength $facing_misses] == 0}] \
-  [expr {[llength $facing_misses] ? [join $facing_misses "; "] : "every pair faces its channel"}]
+  [expr {[llength $facing_misses] ? [join $facing_misses "; "] : "every pair faces its channel[expr {[llength $east_facing] ? ", $east_facing faces east" : ""}]"}]
 
 # Check that every macro pin sits on the routing grid
 # A signal pin must be centred on an M4 track and halfway between two M5 tracks, so that no M5 track crosses it.
@@ -213,7 +248,7 @@ foreach macro $macros {
     lappend grid_misses "[$macro getName] has $off_pins pins off the grid ($example)"
   }
 }
-verdict macro_pin_grid [expr {[llength $macros] == 14 && $grid_pins > 0 && [llength $grid_misses] == 0}] \
+verdict macro_pin_grid [expr {[llength $macros] == $expected_macros && $grid_pins > 0 && [llength $grid_misses] == 0}] \
   [expr {[llength $grid_misses] ? "[llength $grid_misses] macros off the grid: [join [lrange $grid_misses 0 3] {; }]" : "$grid_pins signal pins of [llength $macros] macros centred on M4 tracks and halfway between M5 tracks"}]
 
 # Pin position of a port

@@ -281,16 +281,34 @@ set_flow_rc
 read_spef $routed_spef
 
 # Check skew and insertion delay of the core clock
-# Each register's latency is taken midway between its early and late arrival. Macros and clock gates are no
-# sinks of the tree and are left out.
+# Each sink's latency is taken midway between its early and late arrival. The sinks are the registers and the
+# macro clock pins behind their gates. The clock gates themselves are tree cells and are left out.
 set clock_pins {}
 foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set master_name [get_property $cell ref_name]
-  if {[string match ICG* $master_name] || [string match fake* $master_name]} {
+  if {[string match ICG* $master_name] || [[[ord::get_db] findMaster $master_name] isBlock]} {
     continue
   }
   lappend clock_pins $pin
+}
+
+# Add every clock pin of every macro, since a register file has a write and a read clock
+# The macros' abstracts mark their clock pins as signals, so the pins are found by name.
+set macro_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+      lappend clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      incr macro_pins
+    }
+  }
+}
+if {$macro_pins == 0} {
+  verdict macro_clock_pins 0 "no macro clock pin among the sinks of clk"
 }
 foreach corner {slow fast} {
   set earliest ""
@@ -318,9 +336,10 @@ foreach corner {slow fast} {
   }
   set skew [expr {$latest - $earliest}]
   verdict clock_skew_$corner [expr {$skew <= $skew_limit}] \
-    [format "%.1f ps over %d registers (at most %.0f ps), latency %.1f to %.1f ps" $skew $timed $skew_limit $earliest $latest]
+    [format "%.1f ps over %d clock sinks, %d of them macro clock pins (at most %.0f ps), latency %.1f to %.1f ps" \
+      $skew $timed $macro_pins $skew_limit $earliest $latest]
   verdict insertion_delay_$corner [expr {$insertion <= $insertion_limit}] \
-    [format "%.1f ps at the latest register (at most %.0f ps)" $insertion $insertion_limit]
+    [format "%.1f ps at the latest sink (at most %.0f ps)" $insertion $insertion_limit]
 }
 
 finish

@@ -16,7 +16,10 @@ set out_file $report_dir/hold_cells.tsv
 if {[info exists ::env(HOLD_OUT)]} {
   set out_file [file normalize $::env(HOLD_OUT)]
 }
-foreach required [list $db_file $spef_file] {
+# Estimate the wires of a stage before routing
+# HOLD_SPEF=placement times a tree or global-route stage on wires estimated from placement.
+set estimate [expr {$spef_file eq [file normalize placement]}]
+foreach required [expr {$estimate ? [list $db_file] : [list $db_file $spef_file]}] {
   if {![file exists $required]} {
     puts "hold_cells: FAIL $required is missing"
     exit 1
@@ -24,7 +27,13 @@ foreach required [list $db_file $spef_file] {
 }
 read_stage_scenes $db_file
 set_flow_rc
-read_spef $spef_file
+if {$estimate} {
+  estimate_parasitics -placement
+  puts "hold_cells: wires estimated from placement"
+} else {
+  read_spef $spef_file
+}
+pick_port_reference
 set block [ord::get_db_block]
 
 # Find the cells of hold repair

@@ -644,3 +644,186 @@ part of the review.
      - note
      - The plan gives the measured budget by class.
      - run compact-place
+
+Review of the 13-macro derivative
+---------------------------------
+
+The plan's section 13-macro derivative was reviewed before its layout against
+the requirements, the Interface specification and the plan sections it builds
+on (Memories, Floorplan, Power grid, Clock, Memory clock gating and Compact
+derivative), in run review-1.6. The cases were worked through by hand and by
+counts on the kit's LEF and Liberty views of the new masters, on the release
+1.5 layout (final and power-grid DEF, clock tree and routing reports) and on
+the flow scripts, RTL and benches that the section changes. Pin access was
+counted against the track grids, the M5 straps and the via stacks of the
+release 1.5 grid. Timing was estimated from the macro views and the cell
+delays of release 1.5's routing report, and the static drop from the layer
+resistances of the sign-off model. No synthesis, layout, timing or IR run of
+the derivative was part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M16-1
+     - Pin access of the fakeram7_256x256 at x = 2.18 to 35.43 um, MY, y = 60.48 um. Its 523 pins lie on
+       every third M4 track (0.144 um), 175 of them within 48 nm of an M2 rail. The 2.16 um halo has 45 M5
+       tracks, but the strap pair at x = 36.496 (VSS) and 36.752 um (VDD) stands inside it and takes 11, which
+       leaves 34. The halo has no rows and so no supply vias, and every escape crosses it on its own M4 track.
+       The first pair in the rows (39.056 and 39.312 um) carries an M2 to M5 stack at every row boundary, whose
+       24 nm M4 pads cut the 175 tracks near a rail. Those nets must reach their register or jog on M5 within
+       the 1.4 um of rows before it (about 42 free M5 tracks), where the 512 line buffers (about 3.8 padded
+       flops a row, 5.5 um deep) and the 266 input registers stand. The reserved M6 and M7 tracks do not touch
+       M4 or M5, so the plan's claim is right. The A bitmap macro of release 1.5 has the same width, x
+       position, orientation and strap positions, 521 pins on every M4 track and 768 flops on its nets, and it
+       routed with no violations.
+     - note
+     - The plan cites the A bitmap macro as the proven case and gives the
+       34 free M5 tracks of the halo.
+     - routing stage of run 13macro-1 (no router violation)
+   * - M16-2
+     - A value paths at SS. Write path: a write-data register gives about 97 ps from clock to QN (SDFHx1 in
+       the release 1.5 routing report), the macro needs 50 ps of setup and the register stands within about
+       8 um of its pin, so the slack is about 1,000 - 33 - 50 - 97 - 5 = 815 ps, or about 750 ps with the
+       macro clock 50 to 65 ps ahead at SS. Read path: 218 ps from the macro clock and 68 ps of setup at the
+       line buffer, with 2 to 8 um of wire to the two flops of each bit (about 9 fF, 11 ps of output slew in
+       the macro view, under 5 ps of wire delay), about 670 ps plus the lead. The longest wire of the class is
+       the read address from issue (x = 41 to 47 um, y = 57.5 um in release 1.5) to the address register
+       beside the address pins at y = 140 um, about 85 um or 15 to 20 ps. Nothing comes within 600 ps of the
+       30 ps goal.
+     - note
+     - The plan gives the class as over 600 ps, from the typical-only
+       macro views, and the read address as its longest wire.
+     - run 13macro-1 and sign-off setup at SS (signoff-1.6)
+   * - M16-3
+     - Four levels above the leaf is the clock root for every macro. All nine leaves chosen for the macro
+       gates in release 1.5 lie five buffers below the clk port, and the gates hang on level-3 nets
+       (clknet_2_0__f_clk and clknet_leaf_7, 10, 11 and 16). Two levels more is clknet_0_clk, the net of the
+       root BUFx24 at (107.0, 26.7) um, so all 21 gates would hang on the net that clocks every sink through
+       unbuffered branches of up to 190 um (72 um from the nearest tap for the fakeram7_256x256's gate near
+       (38, 144) um). The tree stage records that raising five register-file gates by one net cost 13 ps of
+       setup at SS and added about as many hold cells on scan and register paths as it removed, and that going
+       up until every macro met hold cost 17 ps. The worst path of release 1.5 (rbus_in[498] into the first
+       bus stage, +30.6 ps on the flow's extraction) is captured through clkbuf_2_0__f_clk, the net that the A
+       value and north-tier gates would leave. The north-tier register files are 42.4 to 47.8 ps late because
+       their gates at y = 142 um hang on nets driven 70 to 85 um away, which more levels do not cure.
+       "Other classes within 5 ps" and "about 1,300" hold cells are therefore not supported.
+     - serious
+     - The climb stops below the root buffer's net, and the levels are a
+       setting by macro master: three for the A value and dense B
+       macros, two for the others. Judged at the routing stage against
+       two levels on the same placement (runs hold16-1 to hold16-6): the
+       root net gave 2,181 hold cells, three levels below it 1,926, and
+       with the tree's skew bound at 25 ps 858 to 868. Setup at SS stayed
+       over +44 ps on the routed wires.
+     - runs hold16-1 to hold16-6, 13macro-1
+   * - M16-4
+     - The plan bounds the lead by the 80 ps skew target "over every clock sink, macro clock pins included
+       (53.8 ps in release 1.5)". Sign-off's skew check counts registers only (53.8 ps over 11,558 registers at
+       SS, latency 201.9 to 255.6 ps), while the tree has 11,808 sinks. Counted the plan's way, the macro pins
+       are already the earliest sinks (the A bitmap clock pin at 187.7 ps at SS on the routed tree), and a lead
+       of 30 to 40 ps at FF, about 50 to 60 ps at SS, would give about 100 ps. The stated limit is either not
+       the checked one or failed by the schedule.
+     - minor
+     - The project's skew check now counts the macro clock pins (21 in
+       the derivative, 22 in release 1.5, where the figure stays 53.8 ps
+       at SS). The A value pin came 42 ps before the earliest register at
+       SS with its gate one level higher (87.2 ps in all, run hold16-3),
+       so that gate is clocked through a BUFx12f (75.1 ps, run hold16-6).
+     - make check-targets on hold16-3, hold16-6 and 13macro-1
+   * - M16-5
+     - The starting offsets and the margin do not support "under 100" per class. The tree stage report of
+       release 1.5 gives the macro clock pins after their input registers at FF by +3.5 and +3.6 ps (A values),
+       +10.0 and +11.1 ps (dense B), -4.7 ps (A bitmaps), -2.7 ps (pointers) and 4.2 to 47.8 ps for the
+       register files (north tier 42.4 to 47.8, south tier 4.2 to 18.5), not 9 and 43 ps, and each figure is a
+       median over the macro's inputs. The hold goal of +5 ps at FF on a 50 ps macro hold needs the macro
+       clock 50 + 8 + 5 - (35 to 45) = 18 to 28 ps ahead of each input register, so a median lead of 30 ps
+       leaves 2 to 12 ps for the spread of the input leaves. The 266 inputs of the fakeram7_256x256 come from
+       at least 12 leaves at the tree stage's cluster size of 24.
+     - minor
+     - The plan takes the offsets of run trace-1.6 and gives the expected
+       classes as counts on release 1.5's layout, judged by the hold
+       report before routing in detail.
+     - make hold-report by class (runs hold16-1 to hold16-6, 13macro-1)
+   * - M16-6
+     - Clock gate enable and read data with the macro clock ahead. For a gate clocked 50 to 100 ps (FF)
+       ahead of its ce_q register, the enable setup at the ICG keeps over 650 ps at SS and its hold gains the
+       lead. ce_q changes 97 ps (SS) after its own edge, 150 to 250 ps after the early gate clock rose, while
+       the gate's latch is closed, so no glitch passes. The read data leaves the macro 218 ps after its clock
+       in the view used at every corner, so hold at the line buffers is about 218 - 60 - 8 - 7 = +143 ps at FF.
+       The line buffers and accumulator registers keep their clocks, so no downstream path loses hold, and the
+       register files' read data is in the same position.
+     - note
+     - None. The figures rest on the typical-only macro views and are estimates.
+     - sign-off hold at FF, tree stage timing report
+   * - M16-7
+     - The IR estimate holds, but for another reason at the worst place. Per unit area the macro load is the
+       same (8 mW over 2,793 um2 against 4 mW over 1,404.5 um2), 13 M5 strap pairs cross the macro as crossed
+       the pair (7 and 6), and each of its 109 VDD rails of 0.096 um carries about 105 uA, fed every 2.56 um,
+       for about 13 uV along the rail. Each net has about 440 single-cut risers over the macro (13 straps by 34
+       M8 straps), about 26 uA and 0.7 mV each at 28.2 ohm, and the M5 segments add about 0.1 mV, so the macro
+       sees about 1 mV (0.14%) against release 1.5's 3.4 mV (0.49%) at the stream input registers. The
+       section leaves out that 4,864 cells of release 1.5 stand where the new macro and its halo go (2,039 of
+       ingest A, 814 of issue, 511 of the two wrappers and about 600 delay cells), among them 512 write-data
+       flops clocked in every cycle, and move about 16 um east beside those stream input registers.
+     - note
+     - The plan names the worst place, shows the macro's own drop, and expects a rise of up to about a tenth
+       of a point there, well inside 3%. The macro power comes from the locked limits and the cell power from
+       typical-only views, so the figures are estimates.
+     - sign-off IR check
+   * - M16-8
+     - The section does not cover the reduction bus, the worst path of release 1.5. All 303 rbus_in bits
+       whose rows cross the A value band have their port delay cell (HB4xp67, 178.9 ps at SS on bit 498) at
+       x = 2.3 to 22.6 um, 242 of them in the ingest channel. With the new macro and its halo over x = 0 to
+       37.59 um, each of these cells moves east of 37.64 um into the rows of the line buffers and input
+       registers, and the port drives about 37.6 um of M6 instead of about 21 um. The bus path had +30.6 ps on
+       the flow's extraction against a goal of 30 ps at sign-off. About 100 A pins above the macro also reach
+       their first registers over up to 35 um instead of up to 19 um.
+     - minor
+     - Give the bus and port classes for the derivative at placement, and count rows for the 303 delay cells
+       beside the halo.
+     - run 13macro-1 and sign-off setup at SS (signoff-1.6)
+   * - M16-9
+     - The macro clock gate check cannot check the derivative. Its locked bench binds the monitor to
+       sram_256x128, sram_abmp, sram_tptr and rf_acc and expects exactly 22 named pins, among them
+       u_aval_ram_0.u_macro.clk and u_aval_ram_1.u_macro.clk. In the 13-macro design sram_aval has no
+       monitor, two expected pins are missing and 21 are watched, so the check fails, while its CI run reads
+       rtl/ only and leaves the new wrapper's gate unchecked. The section does not mention the check.
+     - serious
+     - The derivative has its own bench of 21 gated pins beside the locked
+       one (``make macro-gate OUTLINE=13macro``), seen failing on a
+       wrapper whose gate is held open.
+     - run rtl-1.6 (MACRO GATE PASS, 21 gates)
+   * - M16-10
+     - The selection is described for the design file only, which the flow does not read. Synthesis and the
+       equivalence check take every file in rtl/ with no define and write build/synth, while the derivative's
+       sign-off configuration expects build/synth_13macro. The Makefile accepts only the standard and compact
+       outlines. The layout flow takes its macro masters from a fixed list of the four release 1.5 types, which
+       selects the LEF, the Liberty and the power grid's macro connection, so the new masters would not link.
+       The compact settings also carry two final-stage cell moves named after cells of release 1.5's netlist.
+     - minor
+     - ``OUTLINE=13macro`` selects the design file, synthesis folder,
+       netlist, macro masters, sign-off configuration and pin reference,
+       and its settings drop the compact cell moves.
+     - CI (derivative design file, bench, placed-layout checks), run 13macro-1
+   * - M16-11
+     - The tile pointer wrapper is right. Ingest A writes {10'd0, 1, bitmap slot, first line, count}, so bits
+       33:24 are 0 in every pointer, and issue reads bits 23:0 only. Returning 0 in bits 33:32 changes only
+       what a never-written address returns (0 instead of unknown), which issue does not use. A mutant of that
+       constant cannot be seen by any test.
+     - note
+     - None. A surviving mutant on those bits is equivalent and can be recorded as such.
+     - bench and equivalence check of the derivative
+   * - M16-12
+     - The section gives the start area "with the floorplan run below", and no figure follows. From the
+       release 1.5 netlist (16,520.9 um2, 62.1%) less 39.9 um2 of macros and about 4 um2 for ten fewer wrapper
+       flops, the start is about 16,477 um2, 61.9% of the compact core, 1.5 points under the 63.4% that the
+       checks hold within 2 points.
+     - note
+     - The plan gives the measured start area, 61.9%.
+     - floorplan of run 13macro-1, check-floorplan

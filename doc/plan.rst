@@ -1946,18 +1946,30 @@ the 256 write-data registers and the 512 line-buffer registers stand.
 
 Each pin is left along its own M4 track through the 2.16 um halo to an M5
 track, and M4 carries no other wire there, so one M4 track in three carries a
-pin. The reserved M6 and M7 tracks lie above the escapes and do not cut them.
-The registers at the edge are padded one site on each side like every cell
-with five or more signal pins, so their pins stay reachable from M2 and M3.
+pin. The halo holds 34 free M5 tracks beside an M5 strap pair, and the first
+strap pair in the rows cuts 175 of the escape tracks with its via stacks, so
+those nets turn onto M5 within 1.4 um (review row M16-1). The reserved M6 and
+M7 tracks lie above the escapes and do not cut them. The registers at the
+edge are padded one site on each side like every cell with five or more
+signal pins, so their pins stay reachable from M2 and M3. The A bitmap macro
+of release 1.5 already has the same width, position, orientation and strap
+positions with 521 pins on every M4 track, and it routed with no violation.
 
 The fakeram7_256x32 keeps the place of the fakeram7_256x34 at the east end of
 the pointer channel, pins turned west towards the A bitmaps and the
 scheduler, and it is 0.57 um narrower. The floorplan check holds each
 derivative's macro masters, count, halos, orientation and pin grid.
 
-Counted the plan's way on the derivative's synthesized netlist with scan, the
-start area is given with the floorplan run below, against 62.1% for release
-1.5's netlist in the same core.
+Counted the plan's way on the derivative's synthesized netlist with scan
+(standard cells 5,840.5 um2, scan flops 859.8 um2 more, macros 9,756.3 um2),
+the start area of 16,456.7 um2 fills 61.9% of the core, against 62.1% for
+release 1.5's netlist and the window of 61.4 to 65.4% that the checks hold.
+
+The reduction-bus inputs whose rows cross the A value band had their port
+delay cells in release 1.5 where the fakeram7_256x256 and its halo now stand,
+303 of them. These cells move east of the halo, so those ports drive about
+37.6 um of M6 instead of about 21 um, and the bus input class is read at
+placement with the port class (review row M16-8).
 
 Power grid
 ~~~~~~~~~~
@@ -1968,63 +1980,82 @@ together, and the macro's M4 rails join each of them. The locked limits give
 the fakeram7_256x256 8 mW, the sum of the two macros that it replaces, drawn
 at nearly the same place (its centre lies about 12 um west of the pair's).
 The load on the M8 and M9 straps is therefore unchanged, and the drop inside
-the macro's rails is that of a 256x128 per unit width. Sign-off measured 0.49%
-static drop in release 1.5 (run signoff-1.5), and the derivative is expected
-within a few hundredths of a point of it, against the limit of 3%.
+the macro's rails is that of a 256x128 per unit width, about 1 mV (0.14%) at
+the macro (review row M16-7). Sign-off measured 0.49% static drop in release
+1.5 (run signoff-1.5), at the stream input registers. About 4,900 cells that
+stood where the new macro goes, among them 512 write-data registers clocked
+in every cycle, move about 16 um east beside those registers, which may raise
+the worst drop by up to about a tenth of a point, well inside the limit of 3%.
 
 Macro clock schedule
 ~~~~~~~~~~~~~~~~~~~~
 
 Every macro input comes straight from a register and must hold 50 ps. A
-register clocked with the macro gives about 35 to 45 ps from clock to output
-at FF, so with the 8 ps uncertainty a macro clocked with its input registers
-misses hold by about 15 ps on most inputs, and each input takes a delay cell.
-In release 1.5 the 256x128 macro clock pins arrive 9 ps after their input
-registers at the median, which cost 710 delay cells, and the register files
-43 ps after theirs, which cost 387.
+register gives about 35 to 45 ps from clock to output at FF, so with the 8 ps
+uncertainty a macro clocked with its input registers misses hold by about
+15 ps on most inputs, and each such input takes a delay cell. The input setup
+allows the macro clock to come early, since every macro input has over 600 ps
+of setup slack at SS, and the read path gains what the macro clock gains. The
+limit is the skew target of 80 ps over every clock sink, macro clock pins
+included (53.8 ps at SS in release 1.5, counted over the registers and the 22
+macro clock pins).
 
-The derivative clocks each macro ahead of its input registers. The input
-setup allows it, since every macro input has over 700 ps of setup slack at SS,
-and the read path gains what the macro clock gains, since the read data
-launches earlier. The limit is the skew target of 80 ps over every clock
-sink, macro clock pins included (53.8 ps in release 1.5). The clock tree
-stage hangs each macro clock gate a number of tree levels above the leaf
-beside its macro (setting ``macro_gate_levels``, 2 in releases 1.4 and 1.5).
-A level is worth about 20 to 30 ps at FF, so the derivative starts from 4
-levels, aiming at 30 ps ahead of the input registers, and is judged at the
-tree stage by the hold report's classes before routing.
+Release 1.5's hold cells were traced on its layout against the standard one
+(run trace-1.6). Every macro clock gate hangs two tree levels above its leaf
+in both, and the leaf is the right one. In the compact outline the SRAM gates
+share their nets with the gates of the north-tier register files, which the
+tiers put beside them. Those nets carry 11 to 13 loads over about 57 x 45 um
+instead of 4 or 5, and the gate's clock comes 14 to 20 ps later than in the
+standard layout. The SRAM clock pins end 9 to 20 ps after their input
+registers at the median, and 497 of 552 SRAM input ends fail without a delay
+cell. One level higher, the four SRAM pins come 11 to 23 ps ahead of their
+input registers on the same layout, every SRAM input meets hold without a
+cell, and setup at SS gains 7 ps on the flow's estimate. Two levels higher is
+the root net, which lost 9 ps of setup and broke hold elsewhere, and a level
+count alone cannot reach the north-tier register files, whose gates are late
+through 70 to 85 um of wire (review row M16-3). The derivative therefore hangs
+the A value and dense B gates three levels above the leaf and keeps two for
+the others (setting ``macro_gate_levels``, by master).
 
-The port budgets count from the register nearest the mean clock arrival. In
-release 1.5 the C output registers and the second bus stage were clocked 58 to
-63 ps ahead of it, and their paths to the output ports took 810 delay cells
-(run porthold-1). Delaying those registers alone moves the cells to their
-inputs, so the derivative aims at a tree with less spread, which brings the
-early registers towards the mean. Why the reference and the SRAM-input class
-moved between the standard and compact layouts is traced in run trace-1.6
-before that change.
+The port budgets count from the register nearest the mean clock arrival,
+which the SDC picks as it is read. The routing and final stages read the SDC
+from their database before any wire is estimated, so in release 1.5 the pick
+rested on no wires. It fell on a lane register behind a weak clock gate, 26 ps
+after the mean on the real wires, and the 802 delay cells on the paths to the
+C and reduction-bus output ports came from that pick (run trace-1.6). Picked
+on the final wires, the reference is clocked 30.6 ps after the C registers
+and 26.6 ps after the second bus stage, and every output port meets hold
+without a delay cell. The derivative reads the SDC again once each stage has
+its wires (setting ``port_reference_on_wires``). Releases 1.4 and 1.5 keep
+their layouts, so the setting is off for them.
 
 Expected timing and hold cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The A value write path (write-data register to macro pin) and read path
-(macro to line buffer) keep their logic. The read path's wire grows by up to
-10 um where the line buffers spread along one edge, about 2 ps, against a
-macro access class over 100 ps in release 1.5. Ingest, which lost 25 ps at
+(macro to line buffer) keep their logic and have over 600 ps of slack at SS
+(review row M16-2, from the kit's typical-only macro views). The longest wire
+of the class is the read address, about 85 um or 15 to 20 ps. Ingest, which lost 25 ps at
 the compact placement, gains the wider channel. Other classes are expected
 within 5 ps of release 1.5 (+52.1 ps at sign-off).
 
 ===================================== ===================== ================================
 Hold class                            Release 1.5           Expected in the derivative
 ===================================== ===================== ================================
-Register to output port               810                   810, fewer with less tree spread
-SRAM inputs (A, B, tile pointers)     714                   under 100 with the macro clocks
-                                                            ahead
-Register file inputs                  387                   under 100 with the macro clocks
-                                                            ahead
+Register to output port               810                   under 50, reference on wires
+SRAM inputs (A, B, tile pointers)     714                   under 50, gates one level higher
+Register file inputs                  387                   about 387
 Register to register                  335                   about 335
 Scan inputs                           53                    about 50
-Total                                 2,299                 about 1,300, bound 1,500
+Total                                 2,299                 about 800, bound 1,500
 ===================================== ===================== ================================
+
+These are counts on release 1.5's layout with a 0 ps margin, while the routing
+stage repairs hold to +5 ps, so the derivative is judged by the hold report
+at the tree stage and at global route before it is routed in detail. Picked on
+the wires, the reference also moves the port budgets by about 28 ps, which
+trades setup on the paths to the output ports (+28.5 ps on the flow's
+estimate) for setup on the paths from the input ports.
 
 A goal that three well-founded attempts miss stays listed with its best
 figure and its cause.

@@ -99,6 +99,10 @@ set macro_gate_levels {default 2}
 # Clock buffer between the tree and each macro clock gate, by macro master, where the gate's net is too early
 set macro_gate_buffers {}
 
+# Cells that the final stage moves after the first moves are routed, by outline
+set last_fix_moves {}
+set last_fix_moves_late {}
+
 # Pick the port budgets' reference register again once the stage has wires
 # The reference is the register nearest the mean clock arrival, which the SDC picks as it is read. A stage read
 # from its database reads the SDC before the wires are estimated, so the pick then rests on no wires at all.

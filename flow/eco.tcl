@@ -177,6 +177,44 @@ foreach net [clock_trunk_nets] {
 }
 clear_trunk_detours $trunk_nets 5 $report_dir/eco_drc.rpt eco
 
+# Move the cells of the second round and route their nets
+# Where two moves routed together leave the trunk pass with violations that each alone does not, the outline
+# lists the second in last_fix_moves_late, and it is routed on the finished routes of the first.
+if {[llength $last_fix_moves_late]} {
+  global_route -start_incremental
+  set late_nets [dict create]
+  foreach move $last_fix_moves_late {
+    lassign $move name dx dy
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "eco: FAIL, no cell $name to move"
+      exit 1
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    puts "eco: moved $name by $dx $dy in the second round"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set late_nets [$net getName] $net
+      }
+    }
+  }
+  check_placement -verbose
+  dict for {name net} $late_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $late_nets] nets to route again in the second round"
+  if {[catch {global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt} message]} {
+    puts "eco: global route of the second round failed: $message"
+    exit 1
+  }
+  route_full_range $report_dir/eco_drc.rpt
+  clear_trunk_detours $trunk_nets 5 $report_dir/eco_drc.rpt eco
+}
+
 # Fill every row
 fill_rows $filler_masters
 global_connect

@@ -10,8 +10,17 @@ set netlist_file $project_dir/build/synth_13macro/spgemm_engine.v
 set macro_masters {fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram7_256x32 fakeregfile_128x64}
 
 # Cells moved by the final stage
-# The moves of release 1.5 name cells of its own layout.
-set last_fix_moves {}
+# Sign-off's DRC found V0.M1.AUX.3 at (37.18, 53.87) and (45.77, 36.58) um (run signoff-1.6a), where the router's
+# M1 joins a pin of these cells off the width of the cell's V0, as in releases 1.4 and 1.5. The site to the west
+# of each is fill, so each cell moves one site west and its nets are routed again from new access points. Moved
+# together, at any of ten pairs of offsets, the two left the trunk pass with 6 violations in the lanes, and each
+# alone left none, so the second moves once the first is routed (runs lastfix-1 to lastfix-4).
+set last_fix_moves {
+  {u_nz_issue._07311_ -54 0}
+}
+set last_fix_moves_late {
+  {u_nz_issue._07378_ -54 0}
+}
 
 # Bound the tree's skew more tightly
 # The compact tree's root stands beside the clock pin, so the C output registers on the south edge are clocked

@@ -2,10 +2,61 @@ Integration notes
 =================
 
 The SpGEMM engine is a flat hard block of 210.816 x 162.000 um on ASAP7 (190.944 x 146.880 um in the compact
-release 1.5), placed at each of the 64 engine sites of the sparse-tensor accelerator. It holds 14 memory macros and about 48,000 placed cells. From release 1.4 the core
+releases 1.5 and 1.6), placed at each of the 64 engine sites of the sparse-tensor accelerator. It holds 14 memory
+macros (13 in release 1.6) and about 48,000 placed cells. From release 1.4 the core
 clock clk runs at 1,000 ps in functional mode (func), against 1,111 ps in releases 1.0 to 1.3, and at 10 ns in
 scan shift mode (shift), and the ring clock ring_clk runs at 10 ns in both. This page tells you what the top level must provide and what it receives. The ports, packet
 formats, register map and reset rules are in the Interface specification.
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 is the 13-macro derivative of release 1.5. The A values sit in one fakeram7_256x256 and the tile
+pointers in one fakeram7_256x32, and the function, cycle behaviour, clocks, modes, corners and port budgets are
+those of release 1.5. It fits the compact engine site in place of release 1.5. For the top level it changes the
+following.
+
+* Nothing at the pins. The outline, every pin (name, direction, edge, layer, shape and position), the pin order,
+  the supply straps and the reserved tracks are release 1.5's. ``make check-pins OUTLINE=13macro`` compares the
+  pin order byte for byte and all 2,047 pin shapes with the abstract of release 1.5 in the release run.
+* The macro instances, for the chip's memory test, which puts one collar on each:
+
+  ===================================  ===================  ===============  ====================================
+  Instance                             Master               Size (um)        Contents
+  ===================================  ===================  ===============  ====================================
+  u_aval_ram.u_macro                   fakeram7_256x256     33.25 x 84.0     A values, 256 lines of 256 bits
+  u_abmp_ram.u_macro                   fakeram7_64x256      33.25 x 46.8     A bitmaps
+  u_tptr_ram.u_macro                   fakeram7_256x32      8.36 x 42.0      tile pointers, bits 23:0 used
+  u_bden_ram_0.u_macro, u_bden_ram_1   fakeram_256x128      16.72 x 84.0     dense B rows, one per column half
+  u_acc_ctrl.u_acc_rf_B_M.u_macro      fakeregfile_128x64   8.36 x 33.6      accumulators, banks B 0 and 1,
+                                                                             M 0 to 3
+  ===================================  ===================  ===============  ====================================
+
+  Thirteen macros take 9,756.3 um2 (release 1.5: 14 macros, 9,796.2 um2). Each is clocked through its own clock
+  gate inside the block, opened only in cycles with an access and by scan_en, as in earlier releases.
+* Power, timing and the clock tree, beside release 1.5:
+
+  ======================================  ======================  ======================
+  Figure                                  Release 1.5             Release 1.6
+  ======================================  ======================  ======================
+  Power on the workload at TT             60.50 mW                61.25 mW
+  Static drop, worst rail                 0.49%                   0.47%
+  Setup at SS, hold at FF                 +52.1 ps, +7.1 ps       +89.7 ps, +6.9 ps
+  Clock insertion delay at SS, FF         280.6, 180.3 ps         329.9, 202.6 ps
+  Clock skew at SS, FF, all sinks         53.8, 45.5 ps           75.1, 50.9 ps
+  Hold delay cells, on scan inputs        2,299, 53               868, 46
+  ======================================  ======================  ======================
+
+  The release 1.6 figures are from run signoff-1.6 (SIGNOFF PASS on the release layout, 13macro-1) and ``make
+  check-targets`` and ``make hold-report`` on that layout. The tree is bounded more tightly (25 ps against 50 ps)
+  and the A value and dense B macros are clocked ahead of their input registers, so the insertion delay is about
+  50 ps longer at SS. Your top must read the 1.6 timing models at sites that hold release 1.6. The scan chains
+  are stitched by clock leaf as in release 1.5, and patterns must come from the chain table of the 13-macro build
+  (``build/13macro/flow/scan_chains.tsv``).
+* The ID register reads 0x53470208, as in releases 1.1 to 1.5, so software cannot tell release 1.6 from 1.5 by a
+  register. They behave the same at every port.
+* The hand-off set is the same list of views in ``build/13macro/views/``, with the manifest in
+  ``build/13macro/release/manifest.csv``.
 
 Changes in release 1.5
 ----------------------

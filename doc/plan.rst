@@ -2059,3 +2059,31 @@ estimate) for setup on the paths from the input ports.
 
 A goal that three well-founded attempts miss stays listed with its best
 figure and its cause.
+
+Layout of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six tree and routing trials on one placement decided the settings (runs hold16-1 to hold16-6). With the SRAM
+gates one level higher and the reference on the wires, the SRAM and output-port classes emptied, but the input
+ports then took 1,038 cells, because the compact tree clocks the stream input registers on the north edge late
+and the C registers on the south edge early. A skew bound of 25 ps instead of 50 ps pulled both towards the mean
+and brought the total to 858. The A value clock pin then came 42 ps before the earliest register at SS, and the
+skew over all sinks reached 87.2 ps, so its gate is clocked through a BUFx12f, which keeps it about 11 ps ahead of its
+input registers at FF and the skew at 75.1 ps. The tighter tree is about 50 ps longer (329.9 ps at SS against the
+limit of 350 ps).
+
+=========================== ============ ================================
+Hold class                  Release 1.5  Release 1.6 (run 13macro-3)
+=========================== ============ ================================
+Register to output port     810          0
+SRAM inputs                 714          73
+Register file inputs        387          473
+Register to register        335          179
+Input ports                 n/a          97
+Scan inputs                 53           46
+Total                       2,299        868
+=========================== ============ ================================
+
+The register files keep their late clocks, since a level more cannot reach their gates (review row M16-3). The
+final stage moves two cells one site west for the V0.M1.AUX.3 rule, as in releases 1.4 and 1.5, the second in a
+round of its own after the first is routed (runs lastfix-1 to lastfix-4).

@@ -134,6 +134,29 @@ rtl-1.5        7ca3a72    four-state, gates     n/a         n/a       n/a       
 signoff-1.5    5195460    sign-off, PASS        +52.1 (so)  0         +7.1 (so)   none          0      7,525             compact.rst
 porthold-1     76a09f8    hold cells at ports   n/a         n/a       n/a         n/a           n/a    n/a               compact.rst
 release-1.5    9151bf9    make release, PASS    +52.1 (so)  0         +7.1 (so)   none          0      7,525             release-1.5.rst
+trace-1.6      76a09f8    hold trace, 1.5       n/a         n/a       n/a         n/a           n/a    n/a               derivative-13macro.rst
+review-1.6     6342e27    plan review           n/a         n/a       n/a         n/a           n/a    n/a               derivative-13macro.rst
+rtl-1.6        working    bench and mutants     n/a         n/a       n/a         n/a           n/a    n/a               derivative-13macro.rst
+hold16-1       working    routing               +43.7       0         +5.8        none          0      n/a               derivative-13macro.rst
+hold16-2       working    routing               +78.9       0         +3.7        none          0      n/a               derivative-13macro.rst
+hold16-3       working    ECO after routing     +44.4       0         +2.9        none          0      7,461             derivative-13macro.rst
+hold16-4       working    routing, stopped      +45.9 dr    0         -5.3 dr     none          2,255  n/a               derivative-13macro.rst
+hold16-5       working    routing               +75.3       0         +7.8        none          0      n/a               derivative-13macro.rst
+hold16-6       working    ECO after routing     +74.7       0         +7.3        none          0      7,520             derivative-13macro.rst
+regress-1.6    4e9dcc6    ECO after routing     +30.6       0         +10.0       none          0      n/a               derivative-13macro.rst
+13macro-1      4e9dcc6    ECO after routing     +74.7       0         +7.3        none          0      7,520             derivative-13macro.rst
+pins-fail-2    working    pin check, FAIL       n/a         n/a       n/a         n/a           n/a    n/a               derivative-13macro.rst
+fplan-fail-1   4e9dcc6    floorplan, FAIL       n/a         n/a       n/a         n/a           n/a    n/a               derivative-13macro.rst
+signoff-1.6a   1de6085    sign-off, FAIL        +89.6 (so)  0         +6.9 (so)   none          2      7,545             derivative-13macro.rst
+13macro-2      1de6085    ECO after routing     +74.7       0         +7.3        none          6      n/a               derivative-13macro.rst
+drc16b         1de6085    DRC, routing, LVS     n/a         n/a       n/a         n/a           6      n/a               derivative-13macro.rst
+lastfix-1      working    ECO after routing     n/a         n/a       n/a         none          6      n/a               derivative-13macro.rst
+lastfix-2      working    ECO after routing     n/a         n/a       n/a         none          0      n/a               derivative-13macro.rst
+lastfix-3      working    ECO after routing     n/a         n/a       n/a         none          6      n/a               derivative-13macro.rst
+lastfix-4      working    ECO after routing     n/a         n/a       n/a         none          0      n/a               derivative-13macro.rst
+13macro-3      93354a9    ECO after routing     +74.7       0         +7.3        none          0      7,520             derivative-13macro.rst
+drc16c         93354a9    DRC, routing, LVS     n/a         n/a       n/a         n/a           0      n/a               derivative-13macro.rst
+signoff-1.6    93354a9    sign-off, PASS        +89.7 (so)  0         +6.9 (so)   none          0      7,545             derivative-13macro.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -244,3 +267,19 @@ with ``make hold-report``, which times those paths since that run.
 budget-c1 and budget-c9 are ``make timing-budget`` on the routed DEF and SPEF of compact-1 and compact-9 (classes in
 runs/compact.rst). signoff-c11 is ``signoff run --only electrical,slack,placement,routing`` on compact-11. rtl-1.5
 is ``make four-state macro-gate`` and ``make key-distance`` on the release 1.5 RTL, which is release 1.4's.
+trace-1.6 traced release 1.5's SRAM-input and output-port hold cells on the final databases of compact-11 and
+signoff-std, with the scripts of 76a09f8. review-1.6 is the independent review of the plan's section 13-macro
+derivative. rtl-1.6 is the bench, coverage and mutant runs of both builds and the RTL checks of the derivative,
+run in a working copy with the content of af5c5ef. hold16-1 to hold16-6 are the tree and routing stages of the
+derivative on one placement with the settings tried for its hold cells, "dr" marking figures after detailed
+routing where the routing stage was stopped. regress-1.6 rebuilt the compact and standard layouts with the common
+scripts of 4e9dcc6 (the compact figures shown, both placed and final DEF equal to those signed off). 13macro-1 is
+the derivative's layout. pins-fail-2 and fplan-fail-1 show the pin check and the floorplan check failing on a
+moved pin and a turned macro.
+signoff-1.6a is ``signoff run --record`` on 13macro-1, SIGNOFF FAIL on two V0.M1.AUX.3 markers alone; it wrote
+rows of runs/signoff.csv that signoff-1.6 wrote again. 13macro-2 moved both cells in one final-stage round and
+left 6 router violations, which drc16b (``signoff run --only drc,routing,lvs``) confirmed. lastfix-1 to lastfix-4
+are final-stage trials on copies of that routing stage (DRC column: router violations left). 13macro-3 is the
+release layout with the second move in a round of its own, and drc16c its DRC, routing and LVS check.
+signoff-1.6 is ``signoff run --record`` on 13macro-3 (14 jobs, 36 minutes), SIGNOFF PASS with 29 checks passed;
+it wrote the spgemm_engine_13macro rows of runs/signoff.csv.

@@ -1,8 +1,9 @@
 Open items
 ==========
 
-These items are open in release 1.5 (the compact outline) and in the standard outline of release 1.4 as main now
-builds it, each with what was seen and why it stays. The README lists them in one line each.
+These items are open in release 1.6 (the 13-macro derivative), release 1.5 (the compact outline) and the standard
+outline of release 1.4 as main now builds it, each with what was seen and why it stays. The README lists them in
+one line each.
 
 Release
 -------
@@ -14,14 +15,21 @@ Release
 Goals
 -----
 
+- Release 1.6 meets every goal of its configuration and of the project's checks, the hold cells included (868,
+  46 on scan inputs). Its clock skew over all sinks, macro clock pins included, is 75.1 ps at SS against 80 ps,
+  a margin of 4.9 ps set by the dense B clock pins, which come 30 ps before the earliest register. Its insertion
+  delay is 329.9 ps at SS against 350 ps, since the tree's skew bound of 25 ps made the tree about 50 ps longer.
+  Record: 13-macro derivative layouts.
 - Release 1.5 (compact): the hold cells total 2,299 against the bound of 1,500, 53 of them on scan inputs (bound
   100, met), on the release layout (runs compact-10 and compact-11). 810 of them serve paths to output ports;
   run porthold-1 traced them to clock skew against the port budget's reference: the C output registers and the
   second bus stage are clocked about 57 ps before the register nearest the mean arrival (22 and 16 ps in the
   standard layout), and a clock delay for them would move most cells onto their inputs (hold slack +28 ps at the
-  median on the C registers) and leave the total above 1,500. Why the compact tree's reference register is
-  clocked 24 ps later than the standard one's, and why the SRAM-input class rises to 710 cells (272 in the
-  standard layout), were not traced. Three attempts: the restitch on the first placement
+  median on the C registers) and leave the total above 1,500. Run trace-1.6 has since found both causes: the
+  SRAM clock gates share their nets with the north-tier register-file gates (710 cells against 272), and the
+  reference register is picked before the stage has wires, which fell on a register clocked 26 ps after the mean
+  (802 of the port cells). Release 1.6 applies both fixes, and release 1.5 keeps its signed-off layout. Three
+  attempts in release 1.5: the restitch on the first placement
   (compact-4, 1,224 and 21, but hold -1.1 ps at FF and a trunk wire below M6), the stitch after global placement
   on the release placement (compact-7, routing stage stopped at hold -8.0 ps), and delay cells at the C and scan
   output ports (compact-8, 71 slew misses). Best releasable figure: 2,299 and 53, the same on the release layout
@@ -58,6 +66,14 @@ Function and bench
 Layout
 ------
 
+- In the 13-macro layout the two final-stage moves routed together left the trunk pass with 6 violations in the
+  lanes, far from both cells, at every pair of offsets tried, while each move alone left none. The final stage
+  routes the second move after the first (setting last_fix_moves_late). Why the pair fails was not traced.
+- The port budgets' reference register is picked on the stage's wires only in the 13-macro layout. Releases 1.4
+  and 1.5 keep the pick made before any wire exists, and the 802 delay cells on release 1.5's output-port paths
+  come from it (run trace-1.6). Changing it there would change those layouts, which are signed off as they are.
+- Why the compact tree builder put its root beside the clock pin, about 10 ps earlier than the standard tree, was
+  not found (run trace-1.6).
 - The routing stage now ends clean (run routeclean-1), but why the router reported four s_axis_b input pins on
   the north edge as walled in during the call that left the violations was not found.
 - The spare groups of the compact outline cannot stand in the pair channels beside the register files, so the

@@ -16,6 +16,23 @@ spgemm_engine,sustained_fraction_of_peak,0.983125
 spgemm_engine,synth_cells,40128
 spgemm_engine,timed_endpoints,50199
 spgemm_engine,wire_length_um,501053
+spgemm_engine_13macro,bench_lanes,8
+spgemm_engine_13macro,bench_products_per_cycle,7.865
+spgemm_engine_13macro,bench_rbus_latency_cycles,2
+spgemm_engine_13macro,cell_area_um2,7544.9
+spgemm_engine_13macro,core_area_um2,26605.1
+spgemm_engine_13macro,die_area_um2,28045.9
+spgemm_engine_13macro,excepted_endpoints,4313
+spgemm_engine_13macro,exceptions,20
+spgemm_engine_13macro,hold_slack_ns,0.006862
+spgemm_engine_13macro,max_delays_ns,6
+spgemm_engine_13macro,period_ns,1
+spgemm_engine_13macro,power_mw,61.2486
+spgemm_engine_13macro,setup_slack_ns,0.089651
+spgemm_engine_13macro,sustained_fraction_of_peak,0.983125
+spgemm_engine_13macro,synth_cells,40772
+spgemm_engine_13macro,timed_endpoints,50125
+spgemm_engine_13macro,wire_length_um,484340
 spgemm_engine_1ghz,bench_lanes,8
 spgemm_engine_1ghz,bench_products_per_cycle,7.865
 spgemm_engine_1ghz,bench_rbus_latency_cycles,2

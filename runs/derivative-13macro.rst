@@ -27,8 +27,10 @@ final DEF                    3842c3c6f3d1aa8f... equal  191d48dd4fcb3219... equa
 final netlist                7d823198e105f79a... equal  not compared
 ============================ ========================== ==========================
 
-The settings that move the derivative (gate levels and buffers by master, the tree's skew bound, the port
-reference on wires) keep release 1.5's values by default, so neither earlier layout needed a sign-off run of its
+After the final stage's second round of moves (93354a9) both were rebuilt once more, at 4 threads (4 min 15 s
+and 3 min 9 s), and gave the same placed and final DEF again (compact: routed DEF and final netlist too). The settings that
+move the derivative (gate levels and buffers by master, the tree's skew bound, the port reference on wires, the
+second round of moves) keep release 1.5's values by default, so neither earlier layout needed a sign-off run of its
 own. The skew check of ``make check-targets`` now counts the macro clock pins too. On release 1.5's layout it
 gives the same 53.8 ps at SS and 45.5 ps at FF over 11,580 sinks, 22 of them macro clock pins.
 

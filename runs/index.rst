@@ -157,6 +157,7 @@ lastfix-4      working    ECO after routing     n/a         n/a       n/a       
 13macro-3      93354a9    ECO after routing     +74.7       0         +7.3        none          0      7,520             derivative-13macro.rst
 drc16c         93354a9    DRC, routing, LVS     n/a         n/a       n/a         n/a           0      n/a               derivative-13macro.rst
 signoff-1.6    93354a9    sign-off, PASS        +89.7 (so)  0         +6.9 (so)   none          0      7,545             derivative-13macro.rst
+release-1.6    56305cd    make release, PASS    +89.7 (so)  0         +6.9 (so)   none          0      7,545             release-1.6.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -283,3 +284,5 @@ are final-stage trials on copies of that routing stage (DRC column: router viola
 release layout with the second move in a round of its own, and drc16c its DRC, routing and LVS check.
 signoff-1.6 is ``signoff run --record`` on 13macro-3 (14 jobs, 36 minutes), SIGNOFF PASS with 29 checks passed;
 it wrote the spgemm_engine_13macro rows of runs/signoff.csv.
+release-1.6 is ``make release OUTLINE=13macro`` on a fresh clone of 56305cd, whose placed and final DEF equal
+signoff-1.6's.

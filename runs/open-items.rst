@@ -8,9 +8,10 @@ one line each.
 Release
 -------
 
-- None. Release 1.5 has SIGNOFF PASS with ``--record`` (run signoff-1.5) and under ``--release`` on a fresh clone
-  (run release-1.5, runs/release-1.5.rst). Its first whole sign-off (signoff-1.5a) had failed port_buffers on
-  s_axis_a_tlast and s_axis_a_tvalid, which the final stage now buffers (363a2fd, run compact-11).
+- None. Release 1.6 has SIGNOFF PASS with ``--record`` (run signoff-1.6) and under ``--release`` on a fresh clone
+  (run release-1.6, runs/release-1.6.rst). Its first whole sign-off (signoff-1.6a) had failed DRC on two
+  V0.M1.AUX.3 markers, which the final stage now clears. Release 1.5 keeps its SIGNOFF PASS runs (signoff-1.5,
+  release-1.5) and builds from main byte for byte (run regress-1.6).
 
 Goals
 -----
@@ -44,6 +45,10 @@ Goals
 Function and bench
 ------------------
 
+- The project's own simulator stops the twelfth bench run of design.json (config_cut with the lines_wait_traffic
+  cases) on case files missing under ``fp_align/``, for the 13-macro and the 14-macro build alike (run rtl-1.6),
+  while the sign-off bench passes all twelve runs. The project's checks that use the simulator run the workload or
+  benches of their own, so none depends on it. The cause was not traced.
 - The ID register keeps 0x53470208 of releases 1.1 to 1.3, because the locked bench checks it, so software cannot
   tell release 1.4 from 1.3, or either from 1.2, by a register. Releases 1.3 and 1.4 behave the same at every
   port, and the Integration notes (Changes in release 1.4) say how a driver tells 1.2 from the later releases.

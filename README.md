@@ -12,8 +12,8 @@ timed at 1 GHz at SS 0.63 V 100 C from release 1.4 on (900 MHz in releases 1.0 t
 <img src="doc/images/layout_13macro.png" alt="Final layout of release 1.6" width="480">
 
 *Release 1.6, the 13-macro derivative in the compact outline of 190.944 x 146.880 um: signal wires on M2 to M7,
-the 13 macros labelled by role (run 13macro-1, the release layout, drawn by `make layout-picture OUTLINE=13macro`
-at 4e9dcc6). The layouts of [release 1.5](doc/images/layout_compact.png) (run compact-11) and
+the 13 macros labelled by role (run 13macro-3, the release layout, drawn by the command of `make layout-picture
+OUTLINE=13macro` at 93354a9). The layouts of [release 1.5](doc/images/layout_compact.png) (run compact-11) and
 [release 1.4](doc/images/layout.png) (run signoff-1.4) are in `doc/images/`.*
 
 **Status.** Release 1.6 is the 13-macro derivative of release 1.5: the A values sit in one fakeram7_256x256
@@ -22,10 +22,10 @@ that a chip whose memory test puts one collar on each macro instance needs 13 pe
 behaviour, clocks, modes, corners, port budgets, outline and every pin are release 1.5's. Release 1.5 and the
 standard outline as signed off in run signoff-std still build from main byte for byte (run regress-1.6), from the
 same scripts (`OUTLINE=standard`, the default, `OUTLINE=compact` or `OUTLINE=13macro`), each with its own build
-folder and sign-off configuration.
-Release 1.6 is signed off: `signoff run --record` on `signoff/spgemm_engine_13macro.toml` gave SIGNOFF PASS with
+folder and sign-off configuration. Release 1.6 is signed off: `signoff run --record` on `signoff/spgemm_engine_13macro.toml` gave SIGNOFF PASS with
 29 checks passed (run signoff-1.6, on the build of 93354a9), after a first run (signoff-1.6a) had failed on two
-DRC markers that the final stage now clears.
+DRC markers that the final stage now clears. `make release OUTLINE=13macro` on a fresh clone of 56305cd gave
+SIGNOFF PASS under `--release` with 30 checks passed and the same layout (run release-1.6, `runs/release-1.6.rst`).
 The figures below come from the runs and commits named in each section; the documents were last changed at the
 commit that carries this README.
 
@@ -33,7 +33,8 @@ commit that carries this README.
 
 Release 1.6 figures are from run `signoff-1.6` (SIGNOFF PASS with `--record` on the 13macro-3 layout, built at
 93354a9) and the project's own checks of the same layout (`make check-targets check-pins check-spares check-rules
-hold-report OUTLINE=13macro`). Release 1.5 figures are from run
+hold-report OUTLINE=13macro`); run `release-1.6` (56305cd) gave the same layout and figures on a fresh clone.
+Release 1.5 figures are from run
 `signoff-1.5` (SIGNOFF PASS on the compact-11 layout, built at 5195460) and the checks of that layout, with
 `release-1.5` (9151bf9) giving the same layout on a fresh clone; its skew now counts the 22 macro clock pins and
 reads the same. Release 1.4 figures are from runs `signoff-1.4` and `release-1.4` (3536357), its hold-cell counts
@@ -82,7 +83,7 @@ shift, key-distance and macro clock gate checks (its own list of 21 pins) passin
 every pin equal to release 1.5's, with the pin check seen failing on a moved pin (pins-fail-2) and the floorplan
 check on a turned macro (fplan-fail-1); the trace of release 1.5's hold cells (trace-1.6) and the hold-cell
 bounds met (868 and 46) through macro clock gates one level higher for the SRAMs, a tighter tree and the port
-reference picked on wires (runs hold16-1 to hold16-6); every goal met; SIGNOFF PASS recorded (signoff-1.6) after
+reference picked on wires (runs hold16-1 to hold16-6); every goal met; SIGNOFF PASS recorded (signoff-1.6) and under the release bars on a fresh clone (release-1.6) after
 a first run failed on two DRC markers (signoff-1.6a), cleared by the final stage (runs lastfix-1 to lastfix-4).
 
 Open, each with its reason (`runs/open-items.rst` gives the detail and the runs):
@@ -99,6 +100,9 @@ Open, each with its reason (`runs/open-items.rst` gives the detail and the runs)
   are argued unreachable but not proved, because the proofs gave no answer in their time limit (run mutant-1.4).
 - The ID still reads 0x53470208, because the locked bench checks it, so software cannot tell releases 1.2 to
   1.6 apart by a register.
+- The project's own simulator stops the twelfth bench run on missing case files under `fp_align/`, for both
+  builds, while the sign-off bench passes all twelve; the project's simulator checks run the workload or benches
+  of their own, and the cause was not traced.
 - Why the router saw four north-edge pins as walled in, why a threshold swap broke the router in release 1.4's
   trials, and why the compact tree's root stands beside the clock pin were not traced, because none stands in a
   release. The compact spare groups cannot stand in the pair channels, because a group there would take the rows
@@ -151,7 +155,7 @@ their layout targets (`make gds views`, `make eco-layout` at 1ca4515, and `make 
 | standard outline on main | main | `make release` | `runs/compact.rst` (run signoff-std) |
 | 1.5 | 9151bf9 | `make gds views OUTLINE=compact` (the lock fails there now) | `runs/release-1.5.rst` |
 | 1.5 on main | main | `make release OUTLINE=compact` | `runs/derivative-13macro.rst` (run regress-1.6) |
-| 1.6 | main | `make release OUTLINE=13macro` | `runs/derivative-13macro.rst` (run signoff-1.6) |
+| 1.6 | 56305cd | `make release OUTLINE=13macro` | `runs/release-1.6.rst` |
 
 The plan, the interface specification, the design review and the integration notes are in `doc/`, and the
 records of the runs in `runs/`, with `runs/index.rst` as the table of runs.

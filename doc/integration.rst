@@ -18,7 +18,8 @@ following.
 
 * Nothing at the pins. The outline, every pin (name, direction, edge, layer, shape and position), the pin order,
   the supply straps and the reserved tracks are release 1.5's. ``make check-pins OUTLINE=13macro`` compares the
-  pin order byte for byte and all 2,047 pin shapes with the abstract of release 1.5 in the release run.
+  pin order byte for byte and all 2,047 pin shapes with the abstract of release 1.5 in the release run
+  (release-1.6).
 * The macro instances, for the chip's memory test, which puts one collar on each:
 
   ===================================  ===================  ===============  ====================================
@@ -47,8 +48,10 @@ following.
   Hold delay cells, on scan inputs        2,299, 53               868, 46
   ======================================  ======================  ======================
 
-  The release 1.6 figures are from run signoff-1.6 (SIGNOFF PASS on the release layout, 13macro-1) and ``make
-  check-targets`` and ``make hold-report`` on that layout. The tree is bounded more tightly (25 ps against 50 ps)
+  The release 1.6 figures are from run signoff-1.6 (SIGNOFF PASS on the release layout, 13macro-3) and ``make
+  check-targets`` and ``make hold-report`` on that layout, the release 1.5 figures from run signoff-1.5 and the
+  same checks on its layout (compact-11, the skew counted over its 22 macro clock pins as well in run
+  targets-1.5c). The tree is bounded more tightly (25 ps against 50 ps)
   and the A value and dense B macros are clocked ahead of their input registers, so the insertion delay is about
   50 ps longer at SS. Your top must read the 1.6 timing models at sites that hold release 1.6. The scan chains
   are stitched by clock leaf as in release 1.5, and patterns must come from the chain table of the 13-macro build

@@ -1953,7 +1953,8 @@ M7 tracks lie above the escapes and do not cut them. The registers at the
 edge are padded one site on each side like every cell with five or more
 signal pins, so their pins stay reachable from M2 and M3. The A bitmap macro
 of release 1.5 already has the same width, position, orientation and strap
-positions with 521 pins on every M4 track, and it routed with no violation.
+positions with 521 pins on every M4 track, and it routed with no violation
+(run compact-11, review row M16-1).
 
 The fakeram7_256x32 keeps the place of the fakeram7_256x34 at the east end of
 the pointer channel, pins turned west towards the A bitmaps and the
@@ -1962,12 +1963,14 @@ derivative's macro masters, count, halos, orientation and pin grid.
 
 Counted the plan's way on the derivative's synthesized netlist with scan
 (standard cells 5,840.5 um2, scan flops 859.8 um2 more, macros 9,756.3 um2),
-the start area of 16,456.7 um2 fills 61.9% of the core, against 62.1% for
-release 1.5's netlist and the window of 61.4 to 65.4% that the checks hold.
+the start area of 16,456.7 um2 fills 61.9% of the core (floorplan report of
+run 13macro-1), against 62.1% for release 1.5's netlist (run compact-place)
+and the window of 61.4 to 65.4% that the checks hold.
 
 The reduction-bus inputs whose rows cross the A value band had their port
 delay cells in release 1.5 where the fakeram7_256x256 and its halo now stand,
-303 of them. These cells move east of the halo, so those ports drive about
+303 of them (review row M16-8, counted on run compact-11). These cells move
+east of the halo, so those ports drive about
 37.6 um of M6 instead of about 21 um, and the bus input class is read at
 placement with the port class (review row M16-8).
 
@@ -1998,7 +2001,7 @@ allows the macro clock to come early, since every macro input has over 600 ps
 of setup slack at SS, and the read path gains what the macro clock gains. The
 limit is the skew target of 80 ps over every clock sink, macro clock pins
 included (53.8 ps at SS in release 1.5, counted over the registers and the 22
-macro clock pins).
+macro clock pins in run targets-1.5c).
 
 Release 1.5's hold cells were traced on its layout against the standard one
 (run trace-1.6). Every macro clock gate hangs two tree levels above its leaf
@@ -2036,8 +2039,8 @@ The A value write path (write-data register to macro pin) and read path
 (macro to line buffer) keep their logic and have over 600 ps of slack at SS
 (review row M16-2, from the kit's typical-only macro views). The longest wire
 of the class is the read address, about 85 um or 15 to 20 ps. Ingest, which lost 25 ps at
-the compact placement, gains the wider channel. Other classes are expected
-within 5 ps of release 1.5 (+52.1 ps at sign-off).
+the compact placement (run compact-place), gains the wider channel. Other classes are expected
+within 5 ps of release 1.5 (+52.1 ps at sign-off, run signoff-1.5).
 
 ===================================== ===================== ================================
 Hold class                            Release 1.5           Expected in the derivative
@@ -2050,12 +2053,13 @@ Scan inputs                           53                    about 50
 Total                                 2,299                 about 800, bound 1,500
 ===================================== ===================== ================================
 
-These are counts on release 1.5's layout with a 0 ps margin, while the routing
+The release 1.5 column is the hold report of run compact-11, and the expected
+figures are counts of run trace-1.6 on that layout with a 0 ps margin, while the routing
 stage repairs hold to +5 ps, so the derivative is judged by the hold report
 at the tree stage and at global route before it is routed in detail. Picked on
 the wires, the reference also moves the port budgets by about 28 ps, which
 trades setup on the paths to the output ports (+28.5 ps on the flow's
-estimate) for setup on the paths from the input ports.
+estimate, run trace-1.6) for setup on the paths from the input ports.
 
 A goal that three well-founded attempts miss stays listed with its best
 figure and its cause.
@@ -2069,8 +2073,9 @@ ports then took 1,038 cells, because the compact tree clocks the stream input re
 and the C registers on the south edge early. A skew bound of 25 ps instead of 50 ps pulled both towards the mean
 and brought the total to 858. The A value clock pin then came 42 ps before the earliest register at SS, and the
 skew over all sinks reached 87.2 ps, so its gate is clocked through a BUFx12f, which keeps it about 11 ps ahead of its
-input registers at FF and the skew at 75.1 ps. The tighter tree is about 50 ps longer (329.9 ps at SS against the
-limit of 350 ps).
+input registers at FF and the skew at 75.1 ps (run hold16-6, and the same in run 13macro-3). The tighter tree is
+about 50 ps longer (329.9 ps at SS against the limit of 350 ps, ``make check-targets`` on run 13macro-3). The release 1.5 column below is the hold report of
+run compact-11.
 
 =========================== ============ ================================
 Hold class                  Release 1.5  Release 1.6 (run 13macro-3)

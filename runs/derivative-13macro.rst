@@ -31,8 +31,9 @@ After the final stage's second round of moves (93354a9) both were rebuilt once m
 and 3 min 9 s), and gave the same placed and final DEF again (compact: routed DEF and final netlist too). The settings that
 move the derivative (gate levels and buffers by master, the tree's skew bound, the port reference on wires, the
 second round of moves) keep release 1.5's values by default, so neither earlier layout needed a sign-off run of its
-own. The skew check of ``make check-targets`` now counts the macro clock pins too. On release 1.5's layout it
-gives the same 53.8 ps at SS and 45.5 ps at FF over 11,580 sinks, 22 of them macro clock pins.
+own. The skew check of ``make check-targets`` now counts the macro clock pins too. On release 1.5's layout (run
+targets-1.5c, ``make check-targets OUTLINE=compact`` on the regress-1.6 build) it gives the same 53.8 ps at SS and
+45.5 ps at FF over 11,580 sinks, 22 of them macro clock pins.
 
 RTL and its checks
 ------------------
@@ -111,8 +112,8 @@ hold16-6   BUFx12f before the A value gate only                         868    4
                                                                                        75.1 / 50.9 ps, routing clean
 ========== ============================================================ ====== ====== ==================================
 
-A skew bound of 20 ps built the same tree as 25 ps (12.6 ps on the estimate), so that run was stopped after the
-tree stage. Run hold16-6's settings are the derivative's, and its final DEF at 4 threads equals that of run
+A skew bound of 20 ps built the same tree as 25 ps (12.6 ps on the estimate), so that run (hold16-7) was stopped
+after the tree stage. Run hold16-6's settings are the derivative's, and its final DEF at 4 threads equals that of run
 13macro-1 at 8 threads.
 
 Layout
@@ -124,7 +125,8 @@ layout that sign-off first judged (run signoff-1.6a below). Its placed DEF is 4f
 check-rules check-spares check-targets equiv-final scan-shift-final check-pins hold-report OUTLINE=13macro
 THREADS=8``, 7 min 19 s) is the same layout with the two cells moved by the final stage, and every figure below
 holds for both: placed DEF and final netlist unchanged, final DEF f3e2a1d5fc63e646..., the final stage's router
-ending with no violation. It is the release layout. At placement (``make timing-budget OUTLINE=13macro BUDGET_SLACK_MAX=100``) the
+ending with no violation. It is the release layout. At placement (run budget-16, ``make timing-budget
+OUTLINE=13macro BUDGET_SLACK_MAX=100`` and the same with ``OUTLINE=compact``) the
 classes within 100 ps were the lanes at +64.8 ps and ingest at +31.9 ps, with the ports and the reduction bus
 over +100 ps (release 1.5's placement on the same scripts: lanes +51.9, ingest +85.4, ports +68.5, bus +73.6 ps).
 
@@ -162,6 +164,13 @@ both stages.
     PASS insertion_delay_slow: 329.9 ps at the latest sink (at most 350 ps)
     PASS clock_skew_fast: 50.9 ps over 11565 clock sinks, 21 of them macro clock pins (at most 80 ps), latency 135.4 to 186.3 ps
     PASS insertion_delay_fast: 202.6 ps at the latest sink (at most 350 ps)
+
+``make check-rules OUTLINE=13macro`` on run 13macro-3 (report paths shortened)::
+
+    check_rules: reserved_tracks: 0 violations, 51147 nets and 1900 pins checked against every fourth track of M6 and M7
+    check_rules: clock_trunks: 0 violations, 186 trunk nets with 7229.5 um on M6-M7, 292.6 um below it in jogs up to 1.0 um or within 3.0 um of their pins
+    check_rules: cell_padding: 0 violations, 24783 cells with 5 or more signal pins need 1 free site on each side
+    spare: PASS, 494 spare cells as placed, tied and open
 
 The other checks of the routed layout passed: ``check-rules`` (0 violations in all three reports), ``check-spares``
 (494 spare cells as placed, tied and open, 0.082% of the leakage), ``check-floorplan`` (27 passed: 13 macros of 13

@@ -143,8 +143,11 @@ hold16-3       working    ECO after routing     +44.4       0         +2.9      
 hold16-4       working    routing, stopped      +45.9 dr    0         -5.3 dr     none          2,255  n/a               derivative-13macro.rst
 hold16-5       working    routing               +75.3       0         +7.8        none          0      n/a               derivative-13macro.rst
 hold16-6       working    ECO after routing     +74.7       0         +7.3        none          0      7,520             derivative-13macro.rst
+hold16-7       working    tree, stopped         n/a         n/a       n/a         n/a           n/a    n/a               derivative-13macro.rst
 regress-1.6    4e9dcc6    ECO after routing     +30.6       0         +10.0       none          0      n/a               derivative-13macro.rst
+targets-1.5c   4e9dcc6    target checks         n/a         n/a       n/a         n/a           n/a    n/a               derivative-13macro.rst
 13macro-1      4e9dcc6    ECO after routing     +74.7       0         +7.3        none          0      7,520             derivative-13macro.rst
+budget-16      4e9dcc6    timing budget         +31.9       0         n/a         n/a           n/a    n/a               derivative-13macro.rst
 pins-fail-2    working    pin check, FAIL       n/a         n/a       n/a         n/a           n/a    n/a               derivative-13macro.rst
 fplan-fail-1   4e9dcc6    floorplan, FAIL       n/a         n/a       n/a         n/a           n/a    n/a               derivative-13macro.rst
 signoff-1.6a   1de6085    sign-off, FAIL        +89.6 (so)  0         +6.9 (so)   none          2      7,545             derivative-13macro.rst
@@ -286,3 +289,7 @@ signoff-1.6 is ``signoff run --record`` on 13macro-3 (14 jobs, 36 minutes), SIGN
 it wrote the spgemm_engine_13macro rows of runs/signoff.csv.
 release-1.6 is ``make release OUTLINE=13macro`` on a fresh clone of 56305cd, whose placed and final DEF equal
 signoff-1.6's.
+hold16-7 is the tree stage with a skew bound of 20 ps, which built the tree of hold16-3 and was stopped.
+targets-1.5c is ``make check-targets OUTLINE=compact`` with the macro clock pins counted, on release 1.5's layout.
+budget-16 is ``make timing-budget BUDGET_SLACK_MAX=100`` on the placements of 13macro-1 and of the compact layout
+(the 13-macro figure shown).

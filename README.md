@@ -33,7 +33,9 @@ commit that carries this README.
 
 Release 1.6 figures are from run `signoff-1.6` (SIGNOFF PASS with `--record` on the 13macro-3 layout, built at
 93354a9) and the project's own checks of the same layout (`make check-targets check-pins check-spares check-rules
-hold-report OUTLINE=13macro`); run `release-1.6` (56305cd) gave the same layout and figures on a fresh clone.
+hold-report OUTLINE=13macro`, run 13macro-3); run `release-1.6` (56305cd) gave the same layout and figures on a
+fresh clone. The commits after 93354a9 change only documents, records and the layout picture, so main builds
+the same layouts.
 Release 1.5 figures are from run
 `signoff-1.5` (SIGNOFF PASS on the compact-11 layout, built at 5195460) and the checks of that layout, with
 `release-1.5` (9151bf9) giving the same layout on a fresh clone; its skew now counts the 22 macro clock pins and
@@ -76,8 +78,8 @@ rewritten), and main at 93354a9 still builds that layout byte for byte (run regr
 Closed in release 1.6, each with the runs in `runs/derivative-13macro.rst`: the plan's section 13-macro
 derivative before any layout, and its independent review (rows M16-1 to M16-12, the two serious ones fixed); the
 derivative as one setting of the same scripts (`OUTLINE=13macro`) with its design file written from `design.json`,
-its own synthesis, build folder and sign-off configuration, and releases 1.5 and 1.4 still building byte for byte
-(run regress-1.6); the RTL change limited to the two wrappers and their selection, with the locked bench passing
+its own synthesis, build folder and sign-off configuration, and release 1.5 and the standard outline of run
+signoff-std still building byte for byte (run regress-1.6); the RTL change limited to the two wrappers and their selection, with the locked bench passing
 unchanged, mutants 27 of 30 and 19 of 20, equivalence of every netlist with its RTL, and the four-state, scan
 shift, key-distance and macro clock gate checks (its own list of 21 pins) passing (runs rtl-1.6 and 13macro-3);
 every pin equal to release 1.5's, with the pin check seen failing on a moved pin (pins-fail-2) and the floorplan
@@ -88,12 +90,14 @@ a first run failed on two DRC markers (signoff-1.6a), cleared by the final stage
 
 Open, each with its reason (`runs/open-items.rst` gives the detail and the runs):
 
-- Release 1.6 meets the skew target with 4.9 ps to spare (75.1 ps at SS), set by the dense B macro clock pins
-  that come ahead of their input registers to spare their hold cells. Why two final-stage moves routed together
-  leave the trunk pass with violations, when each alone does not, was not traced; the final stage routes the
-  second after the first.
+- Release 1.6 meets the skew target with 4.9 ps to spare (75.1 ps at SS) and the insertion target with 20 ps
+  (329.9 ps), because the dense B clock pins come ahead of their input registers to spare their hold cells and
+  the tighter tree is longer; a later change that moves the tree can break either.
+- Why two final-stage moves routed together leave the trunk pass with 6 violations, when each alone leaves none,
+  was not traced, because routing the second move after the first clears them (runs lastfix-1 to lastfix-4).
 - Release 1.5 keeps 2,299 hold cells against the bound of 1,500. Their causes are now traced (run trace-1.6) and
-  fixed in release 1.6, and release 1.5 keeps its signed-off layout.
+  fixed in release 1.6 by settings that are off for release 1.5, because turning them on would change its
+  signed-off layout.
 - Hold cells on scan inputs of the standard outline: 197 against 100, as in release 1.4, since the restitch
   there cost setup below the goal.
 - The kill of mutant 19 rests on where one stop lands (10 of the 12 runs catch it); three old mutant survivors

@@ -73,12 +73,14 @@ Layout
 
 - In the 13-macro layout the two final-stage moves routed together left the trunk pass with 6 violations in the
   lanes, far from both cells, at every pair of offsets tried, while each move alone left none. The final stage
-  routes the second move after the first (setting last_fix_moves_late). Why the pair fails was not traced.
+  routes the second move after the first (setting last_fix_moves_late). Why the pair fails was not traced,
+  because that second round clears the violations (run lastfix-4).
 - The port budgets' reference register is picked on the stage's wires only in the 13-macro layout. Releases 1.4
   and 1.5 keep the pick made before any wire exists, and the 802 delay cells on release 1.5's output-port paths
   come from it (run trace-1.6). Changing it there would change those layouts, which are signed off as they are.
 - Why the compact tree builder put its root beside the clock pin, about 10 ps earlier than the standard tree, was
-  not found (run trace-1.6).
+  not found (run trace-1.6); the 13-macro tree meets its targets with the tighter skew bound, so it was not
+  pursued.
 - The routing stage now ends clean (run routeclean-1), but why the router reported four s_axis_b input pins on
   the north edge as walled in during the call that left the violations was not found.
 - The spare groups of the compact outline cannot stand in the pair channels beside the register files, so the

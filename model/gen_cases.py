@@ -700,17 +700,21 @@ CASES = [
     ("capacity_marker", 16, case_capacity_marker),
 ]
 
-# The stops in traffic play their cases by name, and with +stops=1 only the last of them, key_distance, takes a
-# stop. Folder lines_wait therefore holds the lines-wait case under that name, next to copies of the other cases
-# that the stops play, for a run with +cases=tests/cases/lines_wait. The pool case that the bench draws has been
-# slot_reuse in every run of the sign-off simulator, so it is the only one copied.
+# The stops in traffic play their cases by name: stream_stop and pointer_race, one case that the bench draws from
+# a pool of six, and key_distance last. The draw takes its number from the bench's random stream after every earlier
+# use of it, so each simulator may draw a different pool case, and a case folder for these runs holds all six.
+STOP_POOL = ["slot_reuse", "revisit", "dense", "empty", "fp_align", "fp_special"]
+POOL_CASES = [(name, seed, build) for name, seed, build in CASES if name in STOP_POOL]
+
+# With +stops=1 only the last play, key_distance, takes a stop. Folder lines_wait therefore holds the lines-wait
+# case under that name, next to copies of the other cases that the stops play, for a run with
+# +cases=tests/cases/lines_wait.
 LINES_WAIT_FOLDER = "lines_wait"
 LINES_WAIT_CASES = [
     ("stream_stop", 13, case_stream_stop),
     ("pointer_race", 14, case_pointer_race),
-    ("slot_reuse", 6, case_slot_reuse),
     ("key_distance", 17, case_lines_wait),
-]
+] + POOL_CASES
 
 
 # Cases played one after another as one case
@@ -733,12 +737,10 @@ def case_lines_wait_key_distance(seeds):
 # and two still fall in the rows of key_distance. The plays before it keep their stops.
 LINES_WAIT_TRAFFIC_FOLDER = "lines_wait_traffic"
 LINES_WAIT_TRAFFIC_CASES = [
-    ("fp_special", 4, case_fp_special),
     ("stream_stop", 13, case_stream_stop),
     ("pointer_race", 14, case_pointer_race),
-    ("slot_reuse", 6, case_slot_reuse),
     ("key_distance", (17, 15), case_lines_wait_key_distance),
-]
+] + POOL_CASES
 
 
 # Case files

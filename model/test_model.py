@@ -257,3 +257,46 @@ def test_marker_on_value_beats_ignored():
     assert reference.errors == 1 and reference.products == 256 * 16
     assert [beat.data for beat in result.c_beats] == [beat.data for beat in reference.c_beats]
     assert result.errors == 1 and result.products == reference.products
+
+
+# Case folders of the bench runs
+# The stops in traffic play their cases by name from the run's case folder, one of them drawn from a pool, so every
+# run's folder must hold every case that the bench's play list can name, whichever the simulator draws.
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_FILES = ("a.hex", "b.hex", "c.hex", "meta.hex")
+
+
+def stop_traffic_names(bench_text):
+    import re
+    task = bench_text[bench_text.index("task automatic test_stop_traffic();"):]
+    task = task[:task.index("endtask")]
+    pool = re.search(r"pool = '\{([^}]*)\};", task)
+    names = re.search(r"names = '\{(.*?)\};", task, re.S)
+    assert pool and names, "the play list of the stops in traffic was not found in the bench"
+    pool_names = re.findall(r'"(\w+)"', pool.group(1))
+    play_names = re.findall(r'"(\w+)"', names.group(1))
+    assert "pool[" in names.group(1) and len(pool_names) == 6 and play_names
+    return pool_names + play_names
+
+
+def case_folders_missing(design_path, bench_text, root=ROOT):
+    import json
+    design = json.load(open(os.path.join(root, design_path)))
+    names = stop_traffic_names(bench_text)
+    missing = []
+    for arguments in design["bench"]["plusargs"]:
+        folder = "tests/cases"
+        for argument in arguments.split():
+            if argument.startswith("+cases="):
+                folder = argument[len("+cases="):]
+        for name in names:
+            for file_name in CASE_FILES:
+                if not os.path.isfile(os.path.join(root, folder, name, file_name)):
+                    missing.append("%s: %s/%s/%s" % (arguments.split()[0], folder, name, file_name))
+    return missing
+
+
+@pytest.mark.parametrize("design_path", ["design.json", "design_13macro.json"])
+def test_stop_traffic_case_folders(design_path):
+    bench_text = open(os.path.join(ROOT, "tb", "spgemm_tb.sv")).read()
+    assert case_folders_missing(design_path, bench_text) == []

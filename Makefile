@@ -73,7 +73,7 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: gds layout-picture supply-picture check-rules check-spares check-targets hold-report power-breakdown ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state macro-gate key-distance scan-shift ci signoff release versions clean
+.PHONY: gds layout-picture supply-picture check-rules check-rules-faults check-spares check-targets hold-report power-breakdown ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state macro-gate key-distance scan-shift ci signoff release versions clean
 
 # Test cases
 cases:
@@ -190,6 +190,28 @@ supply-picture: $(FINAL_DEF)
 # Manufacturability rule reports on the routed layout
 check-rules: $(FINAL_DEF)
 	$(PNR_RUN) scripts/check_rules.tcl
+
+# The rule check on two broken copies of the routed layout
+# One copy has a trunk net that carries a macro clock gate moved below M6, the other a padded cell moved against a
+# tap. The check must fail on each and name the net or the cell pair in its report.
+RULE_FAULT_DIR := $(LAYOUT_DIR)/rule_faults
+
+check-rules-faults: $(FINAL_DEF)
+	RULE_FAULT_DIR=$(RULE_FAULT_DIR) $(PNR_RUN) scripts/rule_faults.tcl > $(RULE_FAULT_DIR).log 2>&1 || \
+		(tail -20 $(RULE_FAULT_DIR).log; exit 1)
+	grep 'rule_faults:' $(RULE_FAULT_DIR).log
+	for fault in trunk padding; do \
+		if CHECK_DEF=$(RULE_FAULT_DIR)/$$fault.def CHECK_REPORT_DIR=$(RULE_FAULT_DIR)/$$fault $(PNR_RUN) scripts/check_rules.tcl \
+			> $(RULE_FAULT_DIR)/$$fault.log 2>&1; then echo "rule faults: the check passed $$fault.def"; exit 1; fi; \
+		grep 'check_rules: .*violations' $(RULE_FAULT_DIR)/$$fault.log; \
+	done
+	net=$$(awk '$$1 == "trunk" {print $$2}' $(RULE_FAULT_DIR)/faults.txt) && \
+		grep -F "net $$net has " $(RULE_FAULT_DIR)/trunk/rule_clock_trunks.rpt | grep -q ' on M[45] ' && \
+		grep -q 'clock_trunks: [1-9]' $(RULE_FAULT_DIR)/trunk.log && grep -q 'cell_padding: 0 ' $(RULE_FAULT_DIR)/trunk.log
+	read -r kind tap cell < <(grep '^padding' $(RULE_FAULT_DIR)/faults.txt) && \
+		grep -qF "$$tap and $$cell are 0.000 um apart" $(RULE_FAULT_DIR)/padding/rule_cell_padding.rpt && \
+		grep -q 'clock_trunks: 0 ' $(RULE_FAULT_DIR)/padding.log
+	@echo "rule faults: PASS, the check failed on both broken copies and named the fault"
 
 # Spare cells on the routed layout, against the table of the placement stage
 check-spares: $(FINAL_DEF)

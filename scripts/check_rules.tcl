@@ -192,10 +192,34 @@ foreach bterm [$block getBTerms] {
 rule_result reserved_tracks [llength $track_hits] $track_hits \
   "$net_count nets and [llength [$block getBTerms]] pins checked against every fourth track of [join $reserved_layers { and }]"
 
+# Clock gates that drive a macro clock pin
+# The clock-tree stage finds the macro clock gates the same way, as the drivers of the macro clock pins, and
+# counts them as tree cells.
+proc macro_clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        lappend gates [[$driver getInst] getName]
+      }
+    }
+  }
+  return $gates
+}
+
 # Walk a clock network from its port
-# A net that only tree buffers load is a trunk net, from the root to the leaf buffers. The walk passes clock
-# gates so that the trunks behind them count too.
-proc trunk_nets {port_name} {
+# A trunk net is one that only tree cells load, from the root to the leaf buffers, by the definition of the
+# clock-tree stage that gives the trunks their rule: the tree cells are the buffers and the macro clock gates. Any
+# other load, a register, a macro or another clock gate, makes the net a leaf. The walk passes every clock gate,
+# so that the trunks behind the gates count too.
+proc trunk_nets {port_name tree_gates} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -218,11 +242,15 @@ proc trunk_nets {port_name} {
             lappend queue [$output getNet]
           }
         }
-      } else {
-        set trunk 0
-        if {[string match ICG* $master_name] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+      } elseif {[string match ICG* $master_name]} {
+        if {[lsearch -exact $tree_gates [$inst getName]] < 0} {
+          set trunk 0
+        }
+        if {[[$inst findITerm GCLK] getNet] ne "NULL"} {
           lappend queue [[$inst findITerm GCLK] getNet]
         }
+      } else {
+        set trunk 0
       }
     }
     if {$trunk} {
@@ -275,9 +303,22 @@ set trunk_misses {}
 set trunk_count 0
 set trunk_length 0
 set access_length 0
+set tree_gates [macro_clock_gates]
+set gate_trunk_count 0
+set gates_on_trunks 0
+set checked_nets {}
 foreach port {clk ring_clk} {
-  foreach net [trunk_nets $port] {
+  foreach net [trunk_nets $port $tree_gates] {
     incr trunk_count
+    lappend checked_nets $net
+    set carries_gate 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [lsearch -exact $tree_gates [[$iterm getInst] getName]] >= 0} {
+        incr gates_on_trunks
+        set carries_gate 1
+      }
+    }
+    incr gate_trunk_count $carries_gate
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [$rule getName] ne $clock_trunk_ndr} {
       lappend trunk_misses "net [$net getName] lacks the rule $clock_trunk_ndr"
@@ -311,22 +352,43 @@ foreach port {clk ring_clk} {
 if {$trunk_count == 0} {
   lappend trunk_misses "no clock trunk found"
 }
+if {[llength $tree_gates] == 0} {
+  lappend trunk_misses "no macro clock gate found"
+}
+
+# The routing stages route the nets on the trunk rule as trunks, so each of them must be a trunk of the walk
+set rule_count 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne $clock_trunk_ndr} {
+    continue
+  }
+  incr rule_count
+  if {[lsearch -exact $checked_nets $net] < 0} {
+    lappend trunk_misses "net [$net getName] has the rule $clock_trunk_ndr but is not a clock trunk"
+  }
+}
 rule_result clock_trunks [llength $trunk_misses] $trunk_misses [format \
-  "%d trunk nets with %.1f um on %s, %.1f um below it in jogs up to %.1f um or within %.1f um of their pins" \
-  $trunk_count [expr {$trunk_length / double($dbu)}] $clock_trunk_layers [expr {$access_length / double($dbu)}] \
-  $jog_length $pin_access_reach]
+  "%d trunk nets (%d of them carry %d of the %d macro clock gates; %d nets on the rule %s) with %.1f um on %s, %.1f um below it in jogs up to %.1f um or within %.1f um of their pins" \
+  $trunk_count $gate_trunk_count $gates_on_trunks [llength $tree_gates] $rule_count $clock_trunk_ndr [expr {$trunk_length / double($dbu)}] \
+  $clock_trunk_layers [expr {$access_length / double($dbu)}] $jog_length $pin_access_reach]
 
 # Rule 3: one free site beside every cell with five or more signal pins
-# Filler and decap cells do not count as neighbours, because they only fill the free sites.
+# Every cell in the rows is a neighbour, the taps and end caps too. Filler and decap cells do not count, because
+# they only fill the free sites.
 puts "check_rules: checking the padding"
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set by_row [dict create]
 set padded_count 0
+set neighbour_types {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [lsearch $filler_masters [$master getName]] >= 0} {
+  set type [$master getType]
+  if {!([string match CORE* $type] || [string match ENDCAP* $type]) || $type eq "CORE_SPACER" ||
+      [lsearch $filler_masters [$master getName]] >= 0} {
     continue
   }
+  dict incr neighbour_types $type
   set pins [signal_pin_count $master]
   if {$pins >= $padding_min_signal_pins} {
     incr padded_count
@@ -350,8 +412,12 @@ dict for {row_y members} $by_row {
     set previous $member
   }
 }
+set type_counts [join [lmap {type count} $neighbour_types {format "%d %s" $count $type}] ", "]
+if {![dict exists $neighbour_types CORE_WELLTAP]} {
+  lappend padding_misses "no tap or end cap found"
+}
 rule_result cell_padding [llength $padding_misses] $padding_misses \
-  "$padded_count cells with $padding_min_signal_pins or more signal pins need $padding_sites free site on each side"
+  "$padded_count cells with $padding_min_signal_pins or more signal pins need $padding_sites free site on each side, among neighbours of type $type_counts"
 
 # Sum up
 puts "check_rules: $total_violations violations in all"

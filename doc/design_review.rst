@@ -302,7 +302,8 @@ their own test and both resets, with one stop scenario each (+stop=NAME).
        the edges that metastable synchronizer stages add.
      - minor
      - It counts from the edge that sends the first byte of the write done,
-       at least six ring_clk edges after the write executes.
+       and the landing and snapshot bounds that it rests on include the
+       edges that metastable synchronizer stages add.
      - every stop run, which reads STATUS 22 ring_clk periods after the
        write done
    * - S10

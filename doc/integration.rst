@@ -346,7 +346,9 @@ After a core reset, and after power-up, each input stream discards beats until o
 as a header. Your A and B sources must set tuser on the first packet that each sends after the reset, and restart
 at a row boundary, because the first A row after the reset pairs with the first B column after it. The stream
 inputs stay closed until the configuration has come over from the ring side, which takes 3 to 6 ring_clk periods
-after the core leaves reset. The Interface specification, Resets, gives the full behaviour of each reset.
+after the core leaves reset, or at most 14 when a handshake was open through the reset or the ring side loads a
+dirty value without the core's request as that request reaches it, with the edges that metastable synchronizer
+stages add. The Interface specification, Resets, gives the full behaviour of each reset.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~

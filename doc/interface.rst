@@ -224,7 +224,8 @@ falls behind it whenever the next beat follows at once.
 
 The engine takes the header of a B column only once the whole A row that the
 column pairs with has arrived, and it takes the header of an A row with J > 0
-only while fewer than four such rows are resident. Rows retire as their B
+only while fewer than four such rows are resident. An A row has arrived once
+the engine has taken its last beat. Rows retire as their B
 columns are processed. You must therefore drive the two inputs independently,
 because a source that waits for one input to accept a beat before it offers
 beats on the other can stop both. Any gaps are allowed.
@@ -297,9 +298,10 @@ Products and throughput
 One compute beat is one A nonzero against one half (eight columns) of its
 dense B row, so every A nonzero of a matching pair gives two beats and 16
 products. The engine counts eight products per compute beat (LANES = 8),
-including products with absent B elements. On the workload case (10% element
-density inside nonempty tiles, 40% of tiles nonempty) the engine sustains at
-least 6.4 products per cycle, measured from the first accepted input beat to
+including products with absent B elements. On the workload case (5 A rows with J = 8 over
+64 k-tiles, each A and B tile present with probability 0.4 and never empty,
+and each element of a present tile present with probability 0.1) the engine
+sustains at least 6.4 products per cycle, measured from the first accepted input beat to
 the last C beat. Latency through the engine is not specified.
 
 Arithmetic
@@ -404,7 +406,8 @@ closed. Counted at the ports from the restart marker after the last core
 reset, the B input has then accepted exactly the B columns that the accepted
 A rows ask for (the sum of their J), so both streams stop at the same row
 boundary. A closed input stays closed until STREAM_EN = 1 lands, and tready
-can rise again in the cycle after that, as for any opening.
+rises in the cycle after that whenever the engine has room (see
+`Handshake`_).
 
 The STATUS register shows A_CLOSED from the cycle after the A input is
 closed, and B_CLOSED from the cycle in which the B input is closed, so
@@ -415,11 +418,13 @@ the rows that have arrived, and 0x3 once the stop is complete. Both bits are
 configuration with STREAM_EN = 1 lands. STATUS comes from the latest
 snapshot (see `Configuration and counters`_), so count 22 ring_clk periods
 from the edge that sends the first byte of the write done of CONTROL before
-you trust a read of STATUS: 10 for the value to land and 12 for a snapshot to
-follow. The node sends that byte at least six ring_clk edges after it
-executed the write, which covers the edges that metastable synchronizer
-stages add. Because a closed input stays closed, a later read cannot show a
-stop that has not happened.
+you trust a read of STATUS. That edge comes at least one ring_clk edge after
+the node executed the write, so the value lands at most 9 ring_clk periods
+and four clk periods after it, and a read returns values at most 12 ring_clk
+periods and one clk period old, both with the edges that metastable
+synchronizer stages add: 21.5 ring_clk periods in all at the functional
+clocks. Because a closed input stays closed, a later read cannot show a stop
+that has not happened.
 
 A stop completes wherever in either stream the value lands, as long as the
 sources keep offering their ordinary streams (the A rows in order, and the B
@@ -548,7 +553,7 @@ done). Every node stores a whole message and then sends it on.
 
 * A request with hop not 0 goes on with hop - 1.
 * A request with hop = 0 is executed by this node and goes on as a done
-  message (op 2 or 3) with hop 0. A read done carries the register value in
+  message (op 2 or 3) with hop 0 and its address byte unchanged. A read done carries the register value in
   bytes 2 to 5, a write done carries the data as sent.
 * A done message goes on unchanged.
 
@@ -583,7 +588,7 @@ done.
      - 0x53470208
      - Identification. Bits 31:16 are 0x5347, bits 15:8 the revision and
        bits 7:0 the number of lanes (8). Revision 0x01 is release 1.0, which
-       closes the inputs at once, and revision 0x02 is releases 1.1 to 1.3,
+       closes the inputs at once, and revision 0x02 is releases 1.1 to 1.6,
        which stop them at packet boundaries.
    * - 0x01
      - CONTROL
@@ -612,7 +617,8 @@ done.
      - PRODUCTS
      - RO
      - 0
-     - Products counted, eight per compute beat, wraps at 2^32
+     - Products counted, eight per compute beat as each compute beat
+       issues, wraps at 2^32
    * - 0x11
      - C_TILES
      - RO
@@ -628,7 +634,9 @@ done.
      - ERRORS
      - RO
      - 0
-     - Malformed or oversized packets, one per packet
+     - Malformed or oversized packets, one per packet, counted when the row
+       or column ends in ingest, before the first C tile that carries its
+       error leaves
 
 The counters start at 0 on a core reset and wrap. CONFIG_ACTIVE and the four
 counters come from the latest snapshot, as does STATUS, so they read 0 after a ring reset
@@ -651,9 +659,16 @@ reset.
   request. A value held in the handshake through the core reset is
   acknowledged and dropped. The stream inputs stay closed until the
   configuration has landed, which takes 3 to 6 ring_clk periods after the core
-  leaves reset, or about 10 if a handshake was open through the reset.
-* A write takes effect in the core within 10 ring_clk periods after the node
-  executes it. CONFIG_ACTIVE shows it once a snapshot has followed.
+  leaves reset, or at most 14 when a handshake was open through the reset or
+  the ring side loads a dirty value without the core's request as that request
+  reaches it, so that the answer needs a second whole handshake. The 14
+  include the edges that metastable synchronizer stages add.
+* A write takes effect in the core at most 10 ring_clk periods and four clk
+  periods after the node executes it (8 periods and three clk periods when no
+  synchronizer stage resolves late): a write executed in the ring cycle in
+  which the previous value is loaded waits for that whole handshake before
+  its own value is loaded. CONFIG_ACTIVE shows it once a snapshot has
+  followed.
 
 The counters and the core's configuration travel the other way as one
 132-bit snapshot {STATUS[1:0], CONFIG_ACTIVE[1:0], PRODUCTS, C_TILES, A_ROWS,
@@ -662,8 +677,10 @@ refreshed continuously by the same kind of handshake. CONFIG_ACTIVE crosses as
 its two defined bits, as does STATUS, and their other bits read 0. The core loads the snapshot
 register only while its request and the synchronized acknowledge are both low,
 and never during a core reset. All six values of one snapshot come from the
-same clk cycle. A ring read returns values that the core held at most 12
-ring_clk periods earlier, so you should wait that long after the last event
+same clk cycle. Outside a core reset, a ring read returns values that the
+core held at most 12 ring_clk periods and one clk period earlier, with the
+edges that metastable synchronizer stages add (9 periods and one clk period
+when none resolves late), so you should wait that long after the last event
 before you read the final counts. Two reads can return values from different
 snapshots.
 
@@ -763,7 +780,8 @@ Ring reset alone
   ring_rst_n falls (fourth with a metastable first stage). A message held by the node is dropped.
 * CONTROL and SCRATCH return to their reset values. The master copy is dirty
   after the reset, so the core receives CONTROL = 0x3 again and takes it
-  without a core reset. A stream closed by STREAM_EN = 0 therefore reopens.
+  without a core reset, at most 10 ring_clk periods and four clk periods
+  after the node leaves reset, as for a write. A stream closed by STREAM_EN = 0 therefore reopens.
 * CONFIG_ACTIVE, STATUS and the counters read 0 until the first snapshot after the
   reset arrives. They then show the core's counters, which a ring reset does
   not clear.

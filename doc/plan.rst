@@ -289,7 +289,13 @@ four types in macros/. A write overwrites, contents are unknown at start, the
 read data holds when not read, a single-port write cycle leaves the read data
 unchanged, and a read of the address written in the same cycle of a 1R1W macro
 returns X. Every macro input comes straight from a register and every output
-goes straight into one.
+goes straight into one. A wrapper's read data is the macro output, valid after
+the second clk edge from the request and held until the next read. A request
+with rd_en and wr_en both high reads and drops the write. rst clears only the
+request registers, and the contents are kept. These rules hold for
+sram_256x128, sram_abmp and sram_tptr, which register the request. rf_acc
+has no request registers and no reset, and its two ports take their enables
+straight from registers of acc_ctrl.
 
 The capacity limits are 256 A value lines and 64 A bitmaps for all resident
 rows together, 16 dense B tile slots and 8 C slots. A row that needs more than
@@ -299,16 +305,16 @@ capacity, states.
 Clocks, resets and modes
 ------------------------
 
-========== =============================== =========================================
+========== =============================== =============================================================
 Name       Kind                            Value
-========== =============================== =========================================
-clk        core clock                      1.111 ns in func, 10 ns in shift
+========== =============================== =============================================================
+clk        core clock                      1.000 ns in func (1.111 ns up to release 1.3), 10 ns in shift
 ring_clk   ring clock, asynchronous to clk 10 ns in both modes
 rst_n      core reset, active low          synchronized assertion and release
 ring_rst_n ring reset, active low          synchronized assertion and release
 func       mode                            scan_en = 0, test_mode = 0
 shift      mode                            scan_en = 1, test_mode = 1
-========== =============================== =========================================
+========== =============================== =============================================================
 
 Each reset pin passes a two-flop synchronizer for assertion and release, and
 one more flop delays the domain's reset behind the synchronizer output. The

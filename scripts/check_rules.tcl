@@ -369,8 +369,8 @@ foreach net [$block getNets] {
   }
 }
 rule_result clock_trunks [llength $trunk_misses] $trunk_misses [format \
-  "%d trunk nets (%d of them carry %d of the %d macro clock gates; %d nets on the rule %s) with %.1f um on %s, %.1f um below it in jogs up to %.1f um or within %.1f um of their pins" \
-  $trunk_count $gate_trunk_count $gates_on_trunks [llength $tree_gates] $rule_count $clock_trunk_ndr [expr {$trunk_length / double($dbu)}] \
+  "%d trunk nets (%d of the %d macro clock gates hang on %d of them; %d nets on the rule %s) with %.1f um on %s, %.1f um below it in jogs up to %.1f um or within %.1f um of their pins" \
+  $trunk_count $gates_on_trunks [llength $tree_gates] $gate_trunk_count $rule_count $clock_trunk_ndr [expr {$trunk_length / double($dbu)}] \
   $clock_trunk_layers [expr {$access_length / double($dbu)}] $jog_length $pin_access_reach]
 
 # Rule 3: one free site beside every cell with five or more signal pins

@@ -797,10 +797,11 @@ files, so a reseeded run checks the same answers. All runs together stay under
    * - +test=config_cut +seed=8
      - CONTROL writes cut by a core reset in each half ring cycle of the
        configuration handshake, and writes during a handshake. From release
-       1.5 its stops in traffic play case folder lines_wait_traffic, whose
-       last case begins with a row that fills every value line ahead of a
-       one-tile row, and one more stop lands there with the A input waiting
-       for lines.
+       1.5 its stops in traffic play case folder lines_wait_traffic, which
+       holds every case that they can play, the six cases of the pool that
+       the bench draws from included. Its last case begins with a row that
+       fills every value line ahead of a one-tile row, and one more stop
+       lands there with the A input waiting for lines.
 
 A four-state run of the simulator checks that no control output is unknown
 after reset, m_axis_c_tlast and m_axis_c_tuser included. A scan shift

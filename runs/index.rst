@@ -161,6 +161,11 @@ lastfix-4      working    ECO after routing     n/a         n/a       n/a       
 drc16c         93354a9    DRC, routing, LVS     n/a         n/a       n/a         n/a           0      n/a               derivative-13macro.rst
 signoff-1.6    93354a9    sign-off, PASS        +89.7 (so)  0         +6.9 (so)   none          0      7,545             derivative-13macro.rst
 release-1.6    56305cd    make release, PASS    +89.7 (so)  0         +6.9 (so)   none          0      7,545             release-1.6.rst
+twelfth-1      af44046    bench run, PASS       n/a         n/a       n/a         n/a           n/a    n/a               checks-1.6b.rst
+cases-fail-1   working    model test, FAIL      n/a         n/a       n/a         n/a           n/a    n/a               checks-1.6b.rst
+rules-1.6b     e960dbb    rule check, PASS      n/a         n/a       n/a         n/a           0      n/a               checks-1.6b.rst
+rulefaults-1   5c4bfac    rule check, FAIL      n/a         n/a       n/a         n/a           n/a    n/a               checks-1.6b.rst
+signoff-1.6b   e960dbb    sign-off, PASS        +89.7 (so)  0         +6.9 (so)   none          0      7,545             checks-1.6b.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -293,3 +298,10 @@ hold16-7 is the tree stage with a skew bound of 20 ps, which built the tree of h
 targets-1.5c is ``make check-targets OUTLINE=compact`` with the macro clock pins counted, on release 1.5's layout.
 budget-16 is ``make timing-budget BUDGET_SLACK_MAX=100`` on the placements of 13macro-1 and of the compact layout
 (the 13-macro figure shown).
+twelfth-1 is the twelfth bench run of design.json in the project's simulator (``make key-distance`` with its
+arguments): at a2dd7ba it stopped on a missing case, at af44046 it passed for both builds, and with mutant 19
+planted it failed. cases-fail-1 is the case folder model test run on the folders of a2dd7ba, where it failed.
+rules-1.6b is the mended rule check on the 13-macro, compact and standard layouts that main builds (DRC column:
+rule violations), and rulefaults-1 is ``make check-rules-faults OUTLINE=13macro``, where the check failed on both
+broken copies as it should. signoff-1.6b is ``signoff run --record`` on the release 1.6 layout with the mended rule
+reports in its views (14 jobs, 39 minutes), SIGNOFF PASS with 29 checks passed and runs/signoff.csv unchanged.

@@ -45,20 +45,18 @@ Goals
 Function and bench
 ------------------
 
-- The project's own simulator stops the twelfth bench run of design.json (config_cut with the lines_wait_traffic
-  cases) on case files missing under ``fp_align/``, for the 13-macro and the 14-macro build alike (run rtl-1.6),
-  while the sign-off bench passes all twelve runs. The project's checks that use the simulator run the workload or
-  benches of their own, so none depends on it. The cause was not traced.
-- The ID register keeps 0x53470208 of releases 1.1 to 1.3, because the locked bench checks it, so software cannot
-  tell release 1.4 from 1.3, or either from 1.2, by a register. Releases 1.3 and 1.4 behave the same at every
-  port, and the Integration notes (Changes in release 1.4) say how a driver tells 1.2 from the later releases.
+- The ID register keeps 0x53470208 of releases 1.1 to 1.6, because the locked bench checks it, so software cannot
+  tell releases 1.2 to 1.6 apart by a register. Releases 1.3 to 1.6 behave the same at every port, and the
+  Integration notes (Changes in release 1.4) say how a driver tells 1.2 from the later releases.
 - Three mutants of the sign-off draw survive as in earlier releases (fp32_add.sv:192, ingest_b.sv slot_room,
   isect_sched.sv:159), each argued unreachable or without effect in runs/mutants.rst. The top-level proofs of
   slot_room and isect_sched (run mutant-1.4, 4 threads and 1,800 s a direction) and the earlier ones of
   fp32_add gave no answer, so none of the three is proved. No test can reach them, so none was added.
 - Survivor 19 is caught by the config_cut run of design.json from release 1.5 (run stop19-1), but the kill rests
   on where one stop lands: 10 of the 12 runs catch it with the same extension, and a change of bench, seeds or
-  RTL that moves that stop could lose it.
+  RTL that moves that stop could lose it. It no longer rests on which pool case a simulator draws: the run's case
+  folder holds all six, and the project's simulator, which draws fp_align, catches the mutant in the same run
+  (run twelfth-1).
 - The stop bench checks full rate inside a packet after the landing exactly only while the source waits,
   because room is not visible at the ports.
 - The bench checks forwarding only through the results, since it may not reach inside the design; the same-key

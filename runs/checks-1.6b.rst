@@ -1,0 +1,145 @@
+Rule check and stop-case folders
+================================
+
+Three checks that the release rested on checked less than their rules or passed on a random draw: the clock-trunk
+report left out the trunk nets that carry a macro clock gate, the padding report never took a tap or end cap as a
+neighbour, and the twelfth bench run of ``design.json`` played a case that its folder might lack. This record
+holds the runs that mended and judged them and the second hand-off of release 1.6 with the mended rule reports.
+The layouts are unchanged: main builds the release 1.6, release 1.5 and signoff-std layouts byte for byte.
+
+Twelfth bench run in the project's simulator (twelfth-1)
+---------------------------------------------------------
+
+The config_cut run's stops in traffic play stream_stop, pointer_race, one case drawn from the pool {slot_reuse,
+revisit, dense, empty, fp_align, fp_special} and key_distance. The draw takes its number from the bench's random
+stream after every earlier use, so each simulator draws its own case, and folder ``lines_wait_traffic`` held only
+fp_special and slot_reuse of the pool (``lines_wait``, the folder of the survivor-19 witness run, only
+slot_reuse). The run was made with ``make key-distance`` and the run's arguments, ``KEY_DISTANCE_ARGS="+test=config_cut
++seed=8 +ring_ns=7.9 +ring_vary +cases=tests/cases/lines_wait_traffic +stops=25"``, at 4 threads.
+
+At a2dd7ba, 14-macro build (the log's path shortened)::
+
+  41496.500 ns ERROR case files missing in tests/cases/lines_wait_traffic/fp_align/
+  BENCH FAIL
+  key_distance: FAIL (simulator exit 0, log .../sim.log)
+
+At af44046, where ``model/gen_cases.py`` writes all six pool cases into both folders from the seeds of the
+top-level cases (the new files are byte-identical to those; no other case file changed), the 14-macro build::
+
+  41496.500 ns stop_traffic: loaded case fp_align: 9 A, 477 B, 288 C beats, 9216 products, 1 A rows, 0 malformed packets
+  60120.500 ns stop_traffic: case fp_align starts with 4 stops in its traffic
+  62086.500 ns stop_traffic: case fp_align: 288 C beats compared
+  79531.500 ns stop_traffic: case key_distance starts with 3 stops in its traffic
+  106235.092 ns stop_traffic: stops in traffic: 0 errors
+  BENCH PASS
+  key_distance: drops follow the rule of distances 2 to 5
+  key_distance: PASS
+
+and the 13-macro build (``OUTLINE=13macro``, design file ``design_13macro.json``): BENCH PASS, key_distance: PASS,
+33,558 beats with the same distance table.
+
+Mutant 19 (``scripts/mutants/spgemm_engine_326.patch``) planted in a copy of the RTL at af44046
+(``KEY_DISTANCE_RTL`` set to the copy), 14-macro build::
+
+  84441.000 ns ERROR stop 17: B took 98 columns (98 begun) while the accepted A rows ask for 99
+  BENCH FAIL
+
+Stop 17 falls in the fifth play (stream_stop), not in the lines-wait rows where the sign-off simulator catches the
+mutant, so in the project's simulator the kill does not rest on that one stop. In the sign-off simulator the draw
+is unchanged and so is the figure (27 of 30, run signoff-1.6b).
+
+Case folder test (cases-fail-1)
+-------------------------------------
+
+``model/test_model.py`` gained ``test_stop_traffic_case_folders``: it reads the pool and the play list of the
+stops in traffic from ``tb/spgemm_tb.sv`` and fails where the case folder of any run of ``design.json`` or
+``design_13macro.json`` lacks one of their four files. Run on the folders of a2dd7ba, before the generator was
+run, it failed for both design files with 16 missing files each, the first
+``+test=config_cut: tests/cases/lines_wait_traffic/revisit/a.hex``. After the folders were completed all 55 model
+tests passed (``make model-test``).
+
+Mended rule check (rules-1.6b)
+------------------------------
+
+``scripts/check_rules.tcl`` at 5c4bfac and e960dbb: the trunk walk finds the macro clock gates as the drivers of
+the macro clock pins and counts them as tree cells, as the clock-tree stage that gives the trunk rule does, and it
+fails on a net that carries the trunk rule but is not a trunk of its walk; the padding check counts every cell in
+the rows but spacers, fillers and decaps, the taps and end caps included. ``make check-rules`` on the layouts that
+main builds (final DEF SHA-256 in brackets; each equal to that of the run named), report paths shortened::
+
+  13-macro, release 1.6 (f3e2a1d5fc63e646..., signoff-1.6 and release-1.6)
+  check_rules: reserved_tracks: 0 violations, 51147 nets and 1900 pins checked against every fourth track of M6 and M7
+  check_rules: clock_trunks: 0 violations, 191 trunk nets (19 of the 21 macro clock gates hang on 5 of them; 191 nets
+    on the rule clock_trunk) with 7600.6 um on M6-M7, 305.1 um below it in jogs up to 1.0 um or within 3.0 um of their pins
+  check_rules: cell_padding: 0 violations, 24783 cells with 5 or more signal pins need 1 free site on each side,
+    among neighbours of type 4392 CORE_WELLTAP, 47786 CORE, 50 CORE_TIELOW, 513 CORE_TIEHIGH
+
+  compact, release 1.5 (3842c3c6f3d1aa8f..., signoff-1.5 and release-1.5)
+  check_rules: reserved_tracks: 0 violations, 52790 nets and 1900 pins checked against every fourth track of M6 and M7
+  check_rules: clock_trunks: 0 violations, 140 trunk nets (6 of the 22 macro clock gates hang on 1 of them; 140 nets
+    on the rule clock_trunk) with 6230.1 um on M6-M7, 241.0 um below it in jogs up to 1.0 um or within 3.0 um of their pins
+  check_rules: cell_padding: 0 violations, 24774 cells with 5 or more signal pins need 1 free site on each side,
+    among neighbours of type 4870 CORE_WELLTAP, 49440 CORE, 52 CORE_TIELOW, 513 CORE_TIEHIGH
+
+  standard (191d48dd4fcb3219..., signoff-std)
+  check_rules: reserved_tracks: 0 violations, 51951 nets and 1900 pins checked against every fourth track of M6 and M7
+  check_rules: clock_trunks: 0 violations, 122 trunk nets (8 of the 22 macro clock gates hang on 4 of them; 122 nets
+    on the rule clock_trunk) with 6231.7 um on M6-M7, 242.4 um below it in jogs up to 1.0 um or within 3.0 um of their pins
+  check_rules: cell_padding: 0 violations, 24774 cells with 5 or more signal pins need 1 free site on each side,
+    among neighbours of type 5970 CORE_WELLTAP, 48601 CORE, 52 CORE_TIELOW, 513 CORE_TIEHIGH
+
+The check before the change reported 186 trunk nets with 7,229.5 um on M6 and M7 on the 13-macro layout. The five
+more nets are the four upper nets that carry macro clock gates next to buffers (clknet_5_0__f_clk,
+clknet_4_1_0_clk, clknet_4_3__f_clk and clknet_5_20_0_clk, with 4, 4, 6 and 4 gates) and the net from
+macro_clock_buffer_0 to the A value gate. The two gates of the dense B memories hang on clknet_leaf_19_clk, which also clocks register clock gates,
+so that net is a leaf by both definitions. Every net on the trunk rule is a trunk of the walk in all three
+layouts. The standard layout of signoff-std differs from release 1.4's in 388 routed nets; release 1.4's own
+layout was not rebuilt for the mended check.
+
+Broken copies (rulefaults-1)
+----------------------------
+
+``make check-rules-faults OUTLINE=13macro`` runs ``scripts/rule_faults.tcl`` on the release layout, which writes
+two copies: in one the 38 M6 and M7 wires of clknet_4_1_0_clk, which carries four macro clock gates and four
+buffers, are moved to M4 and M5; in the other the register ``u_event_counters.errors[24]``, a cell with five or more signal pins, is moved 4.860 um west,
+against the tap on its left. The target passes only when the check fails on each copy and names the net or the
+pair::
+
+  rule_faults: trunk.def has 38 M6 and M7 wires of net clknet_4_1_0_clk moved to M4 and M5
+  rule_faults: padding.def has cell u_event_counters.errors\[24\]$_SDFFE_PP0P_ moved 4.860 um west against tap TAP_TAPCELL_ROW_0_3_4149
+  check_rules: clock_trunks: 18 violations, 191 trunk nets ...                         (trunk.def)
+  net clknet_4_1_0_clk has 10.776 um on M5 at 66.628 131.204 66.652 141.980, 12.928 um from its nearest pin
+  check_rules: cell_padding: 1 violations, 24783 cells ...                             (padding.def)
+  TAP_TAPCELL_ROW_0_3_4149 and u_event_counters.errors\[24\]$_SDFFE_PP0P_ are 0.000 um apart in the row at y 2.160
+  rule faults: PASS, the check failed on both broken copies and named the fault
+
+The check of a2dd7ba, run on the same two copies, passed both with 0 violations in all three reports (186 trunk
+nets), which is the gap that the change closes.
+
+Sign-off and hand-off
+---------------------
+
+Before sign-off, ``make gds views check-rules check-spares check-targets equiv-final scan-shift-final check-pins
+OUTLINE=13macro THREADS=4`` at e960dbb rebuilt nothing of the layout (final DEF f3e2a1d5fc63e646...) and wrote the
+three rule reports of the views again with the mended check; every check passed (spares 494, targets 10 of 10
+with skew 75.1 / 50.9 ps and insertion 329.9 / 202.6 ps, equivalence and scan shift of the routed netlist, 2,047
+pin shapes equal to release 1.5's).
+
+signoff-1.6b is ``signoff run signoff/spgemm_engine_13macro.toml --record -j 14`` on that build at e960dbb (39
+minutes, 17:32 to 18:11 UTC on 2026-12-25)::
+
+  PASS  slack        36 of 36 items passed, 130 s
+  PASS  bench        16 of 16 items passed, 710 s
+  PASS  coverage     3 of 3 items passed, 817 s
+  PASS  ir           2 of 2 items passed, 909 s
+  PASS  drc          3 of 3 items passed, 926 s
+  PASS  mutants      2 of 2 items passed, 1258 s
+  PASS  faults       3 of 3 items passed, 724 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS spgemm_engine_13macro: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup +89.7 ps at SS, hold +6.9 ps at FF, power 61.25 mW, cell area 7,544.9 um2, static drop 0.47%, lines 96.9%
+and branches 93.9%, mutants 27 of 30 and 19 of 20, the three stream-stop faults caught. The 17 figures that it
+wrote to runs/signoff.csv equal those of signoff-1.6, so the file did not change. The sign-off simulator drew
+slot_reuse for the config_cut run's pool play, as before, and caught mutant 19 in that run (mutants.csv row 19,
+"caught", run config_cut).

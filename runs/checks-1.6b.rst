@@ -143,3 +143,55 @@ and branches 93.9%, mutants 27 of 30 and 19 of 20, the three stream-stop faults 
 wrote to runs/signoff.csv equal those of signoff-1.6, so the file did not change. The sign-off simulator drew
 slot_reuse for the config_cut run's pool play, as before, and caught mutant 19 in that run (mutants.csv row 19,
 "caught", run config_cut).
+
+release-1.6b is ``make release OUTLINE=13macro THREADS=8 SIGNOFF_JOBS=14`` on a fresh clone of df6f076 with an
+empty build folder (66 minutes, 3,970 s, 18:13 to 19:19 UTC on 2026-12-25, exit 0). It ran what release-1.6 ran
+(``runs/release-1.6.rst``), the model tests now 55, and ended::
+
+  check_rules: clock_trunks: 0 violations, 191 trunk nets (19 of the 21 macro clock gates hang on 5 of them; ...)
+  check_rules: cell_padding: 0 violations, 24783 cells ... among neighbours of type 4392 CORE_WELLTAP, ...
+  check_rules: 0 violations in all
+  check_targets: 10 passed, 0 failed
+  equiv: PASS, 13macro_final equals the RTL
+  scan_shift: all 17 chains passed
+  lef_pins: PASS 2047 pin shapes equal to reference/release-1.5/lef_pins.csv, in the same order
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS spgemm_engine_13macro: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  manifest: build/13macro/release/manifest.csv written, 18 files
+
+The placed and final DEF and the final netlist equal release-1.6's (f3e2a1d5fc63e646..., 4fa8273f98d10408...,
+c12a7eb13a947d9c...). Of the 18 files of the manifest, the LEF, netlist, pin order, SPEF, SDC and Liberty files
+carry the same SHA-256 as in release-1.6. The three rule reports are new (the mended check's summaries, and the
+clone's path in their first line). The GDS differs from release-1.6's and from main's build only in the date
+fields: a record-by-record comparison with main's build found 8,779,163 records in each and differences only in
+the library header and the 319 structure headers, which carry the date of writing. The release report differs
+with its run. The manifest (commit df6f076, tree clean)::
+
+  file,bytes,sha256 (first 16 digits)
+  build/13macro/views/spgemm_engine.gds,84871370,985357a652a41657
+  build/13macro/views/spgemm_engine.lef,431788,cf1b29c516604539
+  build/13macro/views/spgemm_engine.v,10211447,c12a7eb13a947d9c
+  build/13macro/views/pin_order.csv,85926,675d95bbaad5ee08
+  build/13macro/views/spgemm_engine_ss.spef,68271768,cb3c3fffb5ee5575
+  build/13macro/views/spgemm_engine_tt.spef,68271768,cb3c3fffb5ee5575
+  build/13macro/views/spgemm_engine_ff.spef,68271768,cb3c3fffb5ee5575
+  build/13macro/views/spgemm_engine_func.sdc,914872,44474f6964cbf517
+  build/13macro/views/spgemm_engine_shift.sdc,996378,67c8c677fcf1aa76
+  build/13macro/views/spgemm_engine_func_ss.lib,5272471,b9a6cce9978ecc06
+  build/13macro/views/spgemm_engine_func_tt.lib,5231420,85238da8f8749a46
+  build/13macro/views/spgemm_engine_func_ff.lib,5157972,3609370bff25824a
+  build/13macro/views/spgemm_engine_shift_ss.lib,2793378,8725edba7ea52335
+  build/13macro/views/spgemm_engine_shift_ff.lib,2715203,aa044e08ead142a3
+  build/13macro/views/rule_reserved_tracks.rpt,153,5e9b44b972af13d2
+  build/13macro/views/rule_clock_trunks.rpt,272,7ee6de70171c3fee
+  build/13macro/views/rule_cell_padding.rpt,236,6c09bcaaf410149b
+  build/13macro/release/signoff/report.json,67743,cc5d3ac173461bf9
+
+Not run
+-------
+
+Release 1.4's layout was not rebuilt for the mended rule check; the standard layout that main builds (signoff-std)
+differs from it in 388 routed nets. Release 1.5's layout passes the mended check, but ``make release
+OUTLINE=compact`` was not run again, so release 1.5's hand-off keeps the rule reports of the older check. The
+bounds that the Interface specification now gives for the configuration landing and the snapshot age come from a
+count through the RTL of both crossings; no simulation injects late synchronizer stages.

@@ -166,6 +166,7 @@ cases-fail-1   working    model test, FAIL      n/a         n/a       n/a       
 rules-1.6b     e960dbb    rule check, PASS      n/a         n/a       n/a         n/a           0      n/a               checks-1.6b.rst
 rulefaults-1   5c4bfac    rule check, FAIL      n/a         n/a       n/a         n/a           n/a    n/a               checks-1.6b.rst
 signoff-1.6b   e960dbb    sign-off, PASS        +89.7 (so)  0         +6.9 (so)   none          0      7,545             checks-1.6b.rst
+release-1.6b   df6f076    make release, PASS    +89.7 (so)  0         +6.9 (so)   none          0      7,545             checks-1.6b.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
 
 "working" marks a run on files that were still being edited, which cannot be rebuilt from a commit.
@@ -305,3 +306,5 @@ rules-1.6b is the mended rule check on the 13-macro, compact and standard layout
 rule violations), and rulefaults-1 is ``make check-rules-faults OUTLINE=13macro``, where the check failed on both
 broken copies as it should. signoff-1.6b is ``signoff run --record`` on the release 1.6 layout with the mended rule
 reports in its views (14 jobs, 39 minutes), SIGNOFF PASS with 29 checks passed and runs/signoff.csv unchanged.
+release-1.6b is ``make release OUTLINE=13macro`` on a fresh clone of df6f076, whose placed and final DEF and
+netlist equal release-1.6's; its manifest differs in the three rule reports, the GDS date fields and the report.

@@ -26,6 +26,12 @@ folder and sign-off configuration. Release 1.6 is signed off: `signoff run --rec
 29 checks passed (run signoff-1.6, on the build of 93354a9), after a first run (signoff-1.6a) had failed on two
 DRC markers that the final stage now clears. `make release OUTLINE=13macro` on a fresh clone of 56305cd gave
 SIGNOFF PASS under `--release` with 30 checks passed and the same layout (run release-1.6, `runs/release-1.6.rst`).
+The rule check now takes the clock trunks by the clock-tree stage's own definition, the nets that carry a macro
+clock gate included, and counts taps and end caps as padding neighbours; it finds no violation in the release
+1.6 layout (run rules-1.6b). Release 1.6 was signed off again with the rule reports of the mended check in its
+views (run signoff-1.6b, SIGNOFF PASS, the same figures) and handed off again from a fresh clone of df6f076 (run
+release-1.6b, `runs/checks-1.6b.rst`, SIGNOFF PASS under `--release`, 30 checks passed): the same layout,
+netlist and views, with the new rule reports; the GDS differs only in the dates of its headers.
 The figures below come from the runs and commits named in each section; the documents were last changed at the
 commit that carries this README.
 
@@ -34,8 +40,11 @@ commit that carries this README.
 Release 1.6 figures are from run `signoff-1.6` (SIGNOFF PASS with `--record` on the 13macro-3 layout, built at
 93354a9) and the project's own checks of the same layout (`make check-targets check-pins check-spares check-rules
 hold-report OUTLINE=13macro`, run 13macro-3); run `release-1.6` (56305cd) gave the same layout and figures on a
-fresh clone. The commits after 93354a9 change only documents, records and the layout picture, so main builds
-the same layouts.
+fresh clone, and run `signoff-1.6b` (e960dbb) the same sign-off figures again. The rule reports of all three
+columns are from the mended check (run `rules-1.6b`, e960dbb), except where the row says otherwise. The layouts
+that it judged were built at af44046, and the layout scripts and settings have not changed since: the release 1.6
+and 1.5 layouts and the standard layout of signoff-std, byte for byte (final DEF f3e2a1d5..., 3842c3c6... and
+191d48dd...); run release-1.6b built the release 1.6 layout again at df6f076.
 Release 1.5 figures are from run
 `signoff-1.5` (SIGNOFF PASS on the compact-11 layout, built at 5195460) and the checks of that layout, with
 `release-1.5` (9151bf9) giving the same layout on a fresh clone; its skew now counts the 22 macro clock pins and
@@ -61,9 +70,9 @@ from `make hold-report` on run `speed-7`, the release layout.
 | Sustained throughput on the workload | at least 7.80 products per cycle | 7.865 | 7.865 | 7.865 |
 | Reduction-bus latency | exactly 2 cycles | 2 cycles | 2 cycles | 2 cycles |
 | Static IR drop | 3% per rail | 0.47% | 0.49% | 0.80% |
-| Rule reports (reserved tracks, clock trunks, padding) | no violation | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 |
+| Rule reports (reserved tracks, clock trunks, padding) | no violation | 0 / 0 / 0 (191 trunk nets, 19 macro clock gates on them) | 0 / 0 / 0 (140 trunk nets) | 0 / 0 / 0 by release 1.4's check; the mended check was not run on its layout (signoff-std layout: 0 / 0 / 0) |
 | DRC, LVS, routing | no class beyond a stock block's | pass | pass, 0 router violations in both layout stages | pass |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 96.9%, 93.9%; 27 of 30, 19 of 20 | 96.9%, 93.9%; 27 of 30 by the twelve runs, 19 of 20 | 96.9%, 93.9%; 26 of 30, 19 of 20 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 96.9%, 93.9%; 27 of 30, 19 of 20 (signoff-1.6b) | 96.9%, 93.9%; 27 of 30 by the twelve runs, 19 of 20 | 96.9%, 93.9%; 26 of 30, 19 of 20 |
 
 Power, IR and every timing figure on a macro path rest on the typical-only Liberty of the memory macros plus the
 specification's fixed macro power, so they are estimates.
@@ -88,6 +97,15 @@ bounds met (868 and 46) through macro clock gates one level higher for the SRAMs
 reference picked on wires (runs hold16-1 to hold16-6); every goal met; SIGNOFF PASS recorded (signoff-1.6) and under the release bars on a fresh clone (release-1.6) after
 a first run failed on two DRC markers (signoff-1.6a), cleared by the final stage (runs lastfix-1 to lastfix-4).
 
+Closed since, each with its runs in `runs/checks-1.6b.rst`: the rule check's trunk walk and padding neighbours
+mended, seen failing on two broken copies of the release layout where the older check passed (run rulefaults-1),
+and 0 violations on the release 1.6 and 1.5 layouts and the standard layout of signoff-std (run rules-1.6b); the
+twelfth bench run's case folder holding every case that its stops can play, checked by a model test seen failing
+on the old folder (cases-fail-1), so that the run passes in the project's simulator too, for both builds (run
+twelfth-1); release 1.6 signed off (signoff-1.6b) and handed off (release-1.6b) again with the new rule reports.
+The interface specification's bounds on the configuration landing and the snapshot age now count the edges that
+metastable synchronizer stages add, and the 22-period rule for reading STATUS rests on them.
+
 Open, each with its reason (`runs/open-items.rst` gives the detail and the runs):
 
 - Release 1.6 meets the skew target with 4.9 ps to spare (75.1 ps at SS) and the insertion target with 20 ps
@@ -100,13 +118,17 @@ Open, each with its reason (`runs/open-items.rst` gives the detail and the runs)
   signed-off layout.
 - Hold cells on scan inputs of the standard outline: 197 against 100, as in release 1.4, since the restitch
   there cost setup below the goal.
-- The kill of mutant 19 rests on where one stop lands (10 of the 12 runs catch it); three old mutant survivors
-  are argued unreachable but not proved, because the proofs gave no answer in their time limit (run mutant-1.4).
+- In sign-off the kill of mutant 19 rests on where one stop lands (10 of the 12 runs catch it), because the locked
+  bench and its seeds fix the stops; it no longer rests on the pool case that a simulator draws, since the twelfth
+  run's case folder holds all six, and the project's simulator, which draws fp_align, catches it at another stop
+  of the same run (run twelfth-1). Three old mutant survivors are argued unreachable but not proved, because the
+  proofs gave no answer in their time limit (run mutant-1.4).
 - The ID still reads 0x53470208, because the locked bench checks it, so software cannot tell releases 1.2 to
   1.6 apart by a register.
-- The project's own simulator stops the twelfth bench run on missing case files under `fp_align/`, for both
-  builds, while the sign-off bench passes all twelve; the project's simulator checks run the workload or benches
-  of their own, and the cause was not traced.
+- Release 1.4's own layout was not rebuilt for the mended rule check, because main no longer builds it (its
+  routing stage moved 388 nets since); its hand-off keeps the reports of the older check. Release 1.5's layout
+  passes the mended check, but its hand-off was not issued again, so its rule reports also come from the older
+  check.
 - Why the router saw four north-edge pins as walled in, why a threshold swap broke the router in release 1.4's
   trials, and why the compact tree's root stands beside the clock pin were not traced, because none stands in a
   release. The compact spare groups cannot stand in the pair channels, because a group there would take the rows
@@ -129,6 +151,7 @@ kit is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make ci` | the test command: model tests, the derivative's design file, bench with coverage and mutants, four-state and macro clock gate checks, the 13-macro derivative's bench and RTL checks, synthesis, and for each outline floorplan, placement with scan, floorplan check, scan shift, equivalence and early sign-off |
 | `make gds views` | clock tree, routing, repair, the merged GDS and the hand-off set |
 | `make check-rules check-spares check-targets hold-report` | the project's own checks of the routed layout |
+| `make check-rules-faults` | the rule check on two broken copies of the routed layout, where it must fail and name the fault |
 | `make timing-budget` | failing endpoints, slack histogram and worst path of each class of a stage |
 | `make eco-layout` | a later ECO on the release layout, with its patches in `eco/patches/` and its configuration (none on main) |
 | `make key-distance macro-gate` | same-key write distances of one bench run, and the macro clock gates on the workload |
@@ -160,6 +183,7 @@ their layout targets (`make gds views`, `make eco-layout` at 1ca4515, and `make 
 | 1.5 | 9151bf9 | `make gds views OUTLINE=compact` (the lock fails there now) | `runs/release-1.5.rst` |
 | 1.5 on main | main | `make release OUTLINE=compact` | `runs/derivative-13macro.rst` (run regress-1.6) |
 | 1.6 | 56305cd | `make release OUTLINE=13macro` | `runs/release-1.6.rst` |
+| 1.6, mended rule reports | df6f076 | `make release OUTLINE=13macro` | `runs/checks-1.6b.rst` (run release-1.6b) |
 
 The plan, the interface specification, the design review and the integration notes are in `doc/`, and the
 records of the runs in `runs/`, with `runs/index.rst` as the table of runs.

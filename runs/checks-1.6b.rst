@@ -93,8 +93,18 @@ more nets are the four upper nets that carry macro clock gates next to buffers (
 clknet_4_1_0_clk, clknet_4_3__f_clk and clknet_5_20_0_clk, with 4, 4, 6 and 4 gates) and the net from
 macro_clock_buffer_0 to the A value gate. The two gates of the dense B memories hang on clknet_leaf_19_clk, which also clocks register clock gates,
 so that net is a leaf by both definitions. Every net on the trunk rule is a trunk of the walk in all three
-layouts. The standard layout of signoff-std differs from release 1.4's in 388 routed nets; release 1.4's own
-layout was not rebuilt for the mended check.
+layouts.
+
+The standard layout of signoff-std differs from release 1.4's in 388 routed nets, so release 1.4 was rebuilt from
+its own commit (rules-1.4b: ``make gds THREADS=8`` on a fresh clone of 3536357, final DEF 975451926b41a694... and
+netlist d6540932c2deab21..., equal to those of signoff-1.4 and release-1.4), and the check of e960dbb, copied
+into that clone beside its own, was run on it::
+
+  check_rules: reserved_tracks: 0 violations, 51951 nets and 1900 pins checked against every fourth track of M6 and M7
+  check_rules: clock_trunks: 0 violations, 122 trunk nets (8 of the 22 macro clock gates hang on 4 of them; 122 nets
+    on the rule clock_trunk) with 6231.7 um on M6-M7, 242.4 um below it in jogs up to 1.0 um or within 3.0 um of their pins
+  check_rules: cell_padding: 0 violations, 24774 cells with 5 or more signal pins need 1 free site on each side,
+    among neighbours of type 5970 CORE_WELLTAP, 48601 CORE, 52 CORE_TIELOW, 513 CORE_TIEHIGH
 
 Broken copies (rulefaults-1)
 ----------------------------
@@ -190,8 +200,7 @@ with its run. The manifest (commit df6f076, tree clean)::
 Not run
 -------
 
-Release 1.4's layout was not rebuilt for the mended rule check; the standard layout that main builds (signoff-std)
-differs from it in 388 routed nets. Release 1.5's layout passes the mended check, but ``make release
-OUTLINE=compact`` was not run again, so release 1.5's hand-off keeps the rule reports of the older check. The
+The layouts of releases 1.5 and 1.4 pass the mended check (rules-1.6b, rules-1.4b), but neither release was
+handed off again, so their hand-off sets keep the rule reports of the older check. The
 bounds that the Interface specification now gives for the configuration landing and the snapshot age come from a
 count through the RTL of both crossings; no simulation injects late synchronizer stages.

@@ -41,7 +41,7 @@ Release 1.6 figures are from run `signoff-1.6` (SIGNOFF PASS with `--record` on 
 93354a9) and the project's own checks of the same layout (`make check-targets check-pins check-spares check-rules
 hold-report OUTLINE=13macro`, run 13macro-3); run `release-1.6` (56305cd) gave the same layout and figures on a
 fresh clone, and run `signoff-1.6b` (e960dbb) the same sign-off figures again. The rule reports of all three
-columns are from the mended check (run `rules-1.6b`, e960dbb), except where the row says otherwise. The layouts
+columns are from the mended check of e960dbb (run `rules-1.6b`, and `rules-1.4b` for release 1.4). The layouts
 that it judged were built at af44046, and the layout scripts and settings have not changed since: the release 1.6
 and 1.5 layouts and the standard layout of signoff-std, byte for byte (final DEF f3e2a1d5..., 3842c3c6... and
 191d48dd...); run release-1.6b built the release 1.6 layout again at df6f076.
@@ -70,7 +70,7 @@ from `make hold-report` on run `speed-7`, the release layout.
 | Sustained throughput on the workload | at least 7.80 products per cycle | 7.865 | 7.865 | 7.865 |
 | Reduction-bus latency | exactly 2 cycles | 2 cycles | 2 cycles | 2 cycles |
 | Static IR drop | 3% per rail | 0.47% | 0.49% | 0.80% |
-| Rule reports (reserved tracks, clock trunks, padding) | no violation | 0 / 0 / 0 (191 trunk nets, 19 macro clock gates on them) | 0 / 0 / 0 (140 trunk nets) | 0 / 0 / 0 by release 1.4's check; the mended check was not run on its layout (signoff-std layout: 0 / 0 / 0) |
+| Rule reports (reserved tracks, clock trunks, padding) | no violation | 0 / 0 / 0 (191 trunk nets, 19 macro clock gates on them) | 0 / 0 / 0 (140 trunk nets) | 0 / 0 / 0 (122 trunk nets; release 1.4 rebuilt from its commit, run rules-1.4b) |
 | DRC, LVS, routing | no class beyond a stock block's | pass | pass, 0 router violations in both layout stages | pass |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 96.9%, 93.9%; 27 of 30, 19 of 20 (signoff-1.6b) | 96.9%, 93.9%; 27 of 30 by the twelve runs, 19 of 20 | 96.9%, 93.9%; 26 of 30, 19 of 20 |
 
@@ -99,10 +99,11 @@ a first run failed on two DRC markers (signoff-1.6a), cleared by the final stage
 
 Closed since, each with its runs in `runs/checks-1.6b.rst`: the rule check's trunk walk and padding neighbours
 mended, seen failing on two broken copies of the release layout where the older check passed (run rulefaults-1),
-and 0 violations on the release 1.6 and 1.5 layouts and the standard layout of signoff-std (run rules-1.6b); the
-twelfth bench run's case folder holding every case that its stops can play, checked by a model test seen failing
-on the old folder (cases-fail-1), so that the run passes in the project's simulator too, for both builds (run
-twelfth-1); release 1.6 signed off (signoff-1.6b) and handed off (release-1.6b) again with the new rule reports.
+and 0 violations on the layouts of releases 1.6, 1.5 and 1.4 and the standard layout of signoff-std (runs
+rules-1.6b and rules-1.4b); the twelfth bench run's case folder holding every case that its stops can play,
+checked by a model test seen failing on the old folder (cases-fail-1), so that the run passes in the project's
+simulator too, for both builds (run twelfth-1); release 1.6 signed off (signoff-1.6b) and handed off
+(release-1.6b) again with the new rule reports.
 The interface specification's bounds on the configuration landing and the snapshot age now count the edges that
 metastable synchronizer stages add, and the 22-period rule for reading STATUS rests on them.
 
@@ -125,10 +126,9 @@ Open, each with its reason (`runs/open-items.rst` gives the detail and the runs)
   proofs gave no answer in their time limit (run mutant-1.4).
 - The ID still reads 0x53470208, because the locked bench checks it, so software cannot tell releases 1.2 to
   1.6 apart by a register.
-- Release 1.4's own layout was not rebuilt for the mended rule check, because main no longer builds it (its
-  routing stage moved 388 nets since); its hand-off keeps the reports of the older check. Release 1.5's layout
-  passes the mended check, but its hand-off was not issued again, so its rule reports also come from the older
-  check.
+- The layouts of releases 1.5 and 1.4 pass the mended rule check (runs rules-1.6b and rules-1.4b, release 1.4
+  rebuilt from its own commit), but neither release was handed off again, because their layouts and every other
+  view are unchanged; their hand-off sets keep the rule reports of the older check.
 - Why the router saw four north-edge pins as walled in, why a threshold swap broke the router in release 1.4's
   trials, and why the compact tree's root stands beside the clock pin were not traced, because none stands in a
   release. The compact spare groups cannot stand in the pair channels, because a group there would take the rows

@@ -513,7 +513,11 @@ by editing it.
   padding on each side.
 
 A script reports each rule on the routed database, and each report must show
-zero violations. The hand-off LEF leaves the reserved tracks open in its M6
+zero violations. It takes as trunks the nets that only buffers and macro clock
+gates load, as the clock-tree stage does when it gives them their layer range,
+and it counts taps and end caps as neighbours for the padding; fillers and
+decaps are not neighbours. ``make check-rules-faults`` shows it failing on a
+copy with a trunk moved below M6 and on one with a padded cell against a tap. The hand-off LEF leaves the reserved tracks open in its M6
 and M7 obstructions.
 
 Power grid

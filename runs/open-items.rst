@@ -106,3 +106,7 @@ Layout and hand-off
   specification's fixed macro estimate.
 - The spare groups were fixed after global placement, not before it, because two builds with them fixed before
   global placement could not clear the clock trunks in the ingest channel (SpGEMM engine plan, Spare cells).
+- The rule reports in the hand-off sets of releases 1.5 and 1.4 come from the rule check before it took the
+  macro-gate trunk nets and the taps into account. Both layouts pass the mended check (runs rules-1.6b and
+  rules-1.4b, runs/checks-1.6b.rst), but neither release was handed off again, because the layouts and every
+  other view are unchanged. Release 1.6 was handed off again with the mended reports (run release-1.6b).

@@ -59,7 +59,11 @@ following.
 * The ID register reads 0x53470208, as in releases 1.1 to 1.5, so software cannot tell release 1.6 from 1.5 by a
   register. They behave the same at every port.
 * The hand-off set is the same list of views in ``build/13macro/views/``, with the manifest in
-  ``build/13macro/release/manifest.csv``.
+  ``build/13macro/release/manifest.csv``. The set to use is that of run release-1.6b (commit df6f076), whose rule
+  reports come from the rule check that takes the clock trunks as the clock-tree stage does, the nets that carry
+  a macro clock gate included, and counts taps and end caps as padding neighbours; each shows zero violations.
+  It differs from the set of run release-1.6 only in those three reports, the date fields of the GDS headers and
+  the release report, and was signed off again in run signoff-1.6b with the same figures.
 
 Changes in release 1.5
 ----------------------
@@ -205,8 +209,9 @@ Release 1.0 is the set of views below, all made from the routed database of one 
 into the views folder of the outline's build, ``build/standard/views/`` or ``build/compact/views/`` since release
 1.5 (``build/views/`` at the commits of releases 1.0 to 1.4), and checks them. ``make release`` builds everything
 from a clean checkout, runs the project's checks and the sign-off with its release bars, and then writes the
-manifest, ``build/compact/release/manifest.csv`` for release 1.5 (run release-1.5; ``build/release/manifest.csv``
-at the earlier release commits). The
+manifest, ``build/compact/release/manifest.csv`` for release 1.5 (run release-1.5) and
+``build/13macro/release/manifest.csv`` for release 1.6 (run release-1.6b; ``build/release/manifest.csv`` at the
+earlier release commits). The
 manifest gives the size and SHA-256 of every file with the commit it was built from and whether the tree had
 local changes. It is written only when the release run has passed and the DEF and netlist that it judged are
 still those of the build.

@@ -126,6 +126,36 @@ pair::
 The check of a2dd7ba, run on the same two copies, passed both with 0 violations in all three reports (186 trunk
 nets), which is the gap that the change closes.
 
+Configuration and snapshot bounds (bounds-1.6b)
+-----------------------------------------------
+
+The Interface specification's bounds on the configuration landing and the snapshot age (commit 81847f2) come
+from a count of clock edges through ``rtl/config_crossing.sv`` and ``rtl/snapshot_crossing.sv``, not from a
+simulation. R is the ring_clk period, c the clk period, and the count assumes 4c < R (1.000 ns against 10 ns). A
+two-flop crossing into ring_clk acts at most 3R after its input changes (first sampling edge within R, then the
+second flop and the acting edge), and 4R when the first stage resolves a stage late; into clk, 3c and 4c.
+
+- Write landing. Worst case: the write executes (CONTROL takes the value, edge X) at the edge at which the ring
+  side loads the previous value, so dirty stays set. Request at X+R; core takes the old value, acknowledge by
+  R+3c; ring sees it at X+3R, drops the request at X+4R; core drops the acknowledge by 4R+3c; ring sees that at
+  X+6R, loads the new value at X+7R, raises the request at X+8R; the core takes it by X+8R+3c. Late stages: +R for
+  each of the two ring-side acknowledge crossings and +c for the last core-side request crossing, so 10R+4c.
+- Snapshot age. The core loads the snapshot at clk edge e0 and raises its request; the ring takes it at T1 <= e0+3R
+  (4R late); the core drops its request by T1+3c, the ring drops its acknowledge at T1+3R (4R late), the core
+  loads the next snapshot by T1+3R+3c, and the ring takes it at T2 = T1+6R (8R with both crossings late). A read
+  executed before T2 returns the values of e0, so the age is at most 9R (12R late); the specification states
+  12R plus one clk period.
+- STATUS rule. The first byte of the write done leaves at least one edge after X, so from that edge the landing
+  is at most 9R+4c and a read then returns values at most 12R+c old: 21R+5c, 21.5 periods at the functional clocks,
+  within the 22 that the specification keeps.
+- Core reset. The ring side can load a dirty value without the core's request at the edge at which that request
+  reaches its synchronizer output, at most c+2R after the core leaves reset (3R late); that transfer is
+  acknowledged and dropped and a second handshake brings the answer, 8R+3c later: 10.4 periods, 13.5 with the
+  three crossings on that path late, stated as at most 14.
+
+No simulation injects late synchronizer stages, and the locked bench runs without them, so these bounds rest on
+the count alone.
+
 Sign-off and hand-off
 ---------------------
 

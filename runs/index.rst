@@ -166,6 +166,7 @@ cases-fail-1   working    model test, FAIL      n/a         n/a       n/a       
 rules-1.6b     e960dbb    rule check, PASS      n/a         n/a       n/a         n/a           0      n/a               checks-1.6b.rst
 rules-1.4b     3536357    rule check, PASS      n/a         n/a       n/a         n/a           0      n/a               checks-1.6b.rst
 rulefaults-1   5c4bfac    rule check, FAIL      n/a         n/a       n/a         n/a           n/a    n/a               checks-1.6b.rst
+bounds-1.6b    81847f2    RTL count             n/a         n/a       n/a         n/a           n/a    n/a               checks-1.6b.rst
 signoff-1.6b   e960dbb    sign-off, PASS        +89.7 (so)  0         +6.9 (so)   none          0      7,545             checks-1.6b.rst
 release-1.6b   df6f076    make release, PASS    +89.7 (so)  0         +6.9 (so)   none          0      7,545             checks-1.6b.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
@@ -311,3 +312,5 @@ release-1.6b is ``make release OUTLINE=13macro`` on a fresh clone of df6f076, wh
 netlist equal release-1.6's; its manifest differs in the three rule reports, the GDS date fields and the report.
 rules-1.4b is release 1.4 rebuilt on a fresh clone of 3536357 (the same DEF and netlist as signoff-1.4), judged
 by the rule check of e960dbb.
+bounds-1.6b is the count of clock edges through the two crossings behind the Interface specification's bounds on
+the configuration landing and the snapshot age; it is a count of the RTL, not a simulation.

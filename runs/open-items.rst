@@ -106,6 +106,11 @@ Layout and hand-off
   specification's fixed macro estimate.
 - The spare groups were fixed after global placement, not before it, because two builds with them fixed before
   global placement could not clear the clock trunks in the ingest channel (SpGEMM engine plan, Spare cells).
+- ``make check-rules-faults``, which shows the rule check failing on two broken copies of the routed layout, needs
+  a routed layout, so CI does not run it; it was run on the release 1.6 layout only (run rulefaults-1).
+- The Interface specification's bounds on the configuration landing and the snapshot age, metastable synchronizer
+  stages included, come from a count of the RTL (run bounds-1.6b). No simulation injects late synchronizer stages,
+  and the locked bench runs without them, so no test checks those bounds in their late cases.
 - The rule reports in the hand-off sets of releases 1.5 and 1.4 come from the rule check before it took the
   macro-gate trunk nets and the taps into account. Both layouts pass the mended check (runs rules-1.6b and
   rules-1.4b, runs/checks-1.6b.rst), but neither release was handed off again, because the layouts and every

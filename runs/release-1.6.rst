@@ -106,3 +106,6 @@ Not run in the release
 The release run builds only the 13-macro layout to GDS. Releases 1.5 and 1.4 were rebuilt on main (run
 regress-1.6), not in this run. The bench, coverage and mutants of the 14-macro RTL ran in run rtl-1.6 and run in
 ``make ci``, not here.
+
+The set was handed off again in run release-1.6b (commit df6f076, ``runs/checks-1.6b.rst``) with the rule reports
+of the mended rule check; the layout, netlist and other views are the same.

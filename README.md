@@ -105,7 +105,10 @@ checked by a model test seen failing on the old folder (cases-fail-1), so that t
 simulator too, for both builds (run twelfth-1); release 1.6 signed off (signoff-1.6b) and handed off
 (release-1.6b) again with the new rule reports.
 The interface specification's bounds on the configuration landing and the snapshot age now count the edges that
-metastable synchronizer stages add, and the 22-period rule for reading STATUS rests on them.
+metastable synchronizer stages add (run bounds-1.6b), and the 22-period rule for reading STATUS rests on them; its
+ID revision covers releases 1.1 to 1.6, and it states when PRODUCTS and ERRORS count, when a row has arrived, when
+tready rises after a stop, the workload case, and the address byte of a done message. The plan gives clk at
+1.000 ns and the SRAM wrappers' read latency, read-over-write and reset rules.
 
 Open, each with its reason (`runs/open-items.rst` gives the detail and the runs):
 
@@ -126,6 +129,11 @@ Open, each with its reason (`runs/open-items.rst` gives the detail and the runs)
   proofs gave no answer in their time limit (run mutant-1.4).
 - The ID still reads 0x53470208, because the locked bench checks it, so software cannot tell releases 1.2 to
   1.6 apart by a register.
+- `make check-rules-faults` is not in CI, because it needs a routed layout; it was run on the release 1.6 layout
+  only (run rulefaults-1).
+- The specification's bounds on the configuration landing and the snapshot age, late synchronizer stages
+  included, rest on a count of the RTL (run bounds-1.6b), because no simulation injects late stages and the
+  locked bench runs without them.
 - The layouts of releases 1.5 and 1.4 pass the mended rule check (runs rules-1.6b and rules-1.4b, release 1.4
   rebuilt from its own commit), but neither release was handed off again, because their layouts and every other
   view are unchanged; their hand-off sets keep the rule reports of the older check.

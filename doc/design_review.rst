@@ -301,11 +301,16 @@ their own test and both resets, with one stop scenario each (+stop=NAME).
      - The 22-period wait for STATUS named no reference point and left out
        the edges that metastable synchronizer stages add.
      - minor
-     - It counts from the edge that sends the first byte of the write done,
-       and the landing and snapshot bounds that it rests on include the
-       edges that metastable synchronizer stages add.
-     - every stop run, which reads STATUS 22 ring_clk periods after the
-       write done
+     - The wait is 23 ring_clk periods, counted from the edge that sends
+       the first byte of the write done, and the landing and snapshot
+       bounds that it rests on include the edges that metastable
+       synchronizer stages add and the second handshake that a write
+       executed after a core reset, before the configuration has landed,
+       can need.
+     - every stop run, which reads STATUS from 22 ring_clk periods after
+       the write done; the 23rd period is needed only by a write executed
+       after a core reset before the configuration has landed, and STATUS
+       then reads 0x3 both before and after STREAM_EN = 0 lands
    * - S10
      - The ID's lane field was a literal rather than LANES, and a driver
        that compares the whole ID rejects release 1.1. A stop also needs a C

@@ -416,15 +416,16 @@ A input may still take packets, 0x1 while the B input takes the columns of
 the rows that have arrived, and 0x3 once the stop is complete. Both bits are
 0 while STREAM_EN = 1 is in force, and both are 1 from a core reset until a
 configuration with STREAM_EN = 1 lands. STATUS comes from the latest
-snapshot (see `Configuration and counters`_), so count 22 ring_clk periods
+snapshot (see `Configuration and counters`_), so count 23 ring_clk periods
 from the edge that sends the first byte of the write done of CONTROL before
 you trust a read of STATUS. That edge comes at least one ring_clk edge after
-the node executed the write, so the value lands at most 9 ring_clk periods
-and four clk periods after it, and a read returns values at most 12 ring_clk
-periods and one clk period old, both with the edges that metastable
-synchronizer stages add: 21.5 ring_clk periods in all at the functional
-clocks. Because a closed input stays closed, a later read cannot show a stop
-that has not happened.
+the node executed the write, so the value lands at most 10 ring_clk periods
+and four clk periods after it (for a write executed after a core reset
+before the configuration has landed; 9 periods and four clk periods for any
+other write), and a read returns values at most 12 ring_clk periods and one
+clk period old, both with the edges that metastable synchronizer stages add:
+22.5 ring_clk periods in all at the functional clocks. Because a closed
+input stays closed, a later read cannot show a stop that has not happened.
 
 A stop completes wherever in either stream the value lands, as long as the
 sources keep offering their ordinary streams (the A rows in order, and the B
@@ -664,11 +665,18 @@ reset.
   reaches it, so that the answer needs a second whole handshake. The 14
   include the edges that metastable synchronizer stages add.
 * A write takes effect in the core at most 10 ring_clk periods and four clk
-  periods after the node executes it (8 periods and three clk periods when no
-  synchronizer stage resolves late): a write executed in the ring cycle in
-  which the previous value is loaded waits for that whole handshake before
-  its own value is loaded. CONFIG_ACTIVE shows it once a snapshot has
-  followed.
+  periods after the node executes it (8 periods and three clk periods when
+  no synchronizer stage resolves late): a write executed in the ring cycle
+  in which the previous value is loaded waits for that whole handshake
+  before its own value is loaded. A write executed after a core reset,
+  before the configuration has landed, takes at most 11 ring_clk periods and
+  four clk periods (9 and three when none resolves late): the ring side can
+  load it just before the core's request reaches it, and the core then
+  acknowledges and drops it, so it is sent again in a second whole
+  handshake. A write executed during a core reset, or overtaken by one
+  before it lands, lands with the configuration that the core asks for after
+  the reset (bullet above). CONFIG_ACTIVE shows the value once a snapshot
+  has followed.
 
 The counters and the core's configuration travel the other way as one
 132-bit snapshot {STATUS[1:0], CONFIG_ACTIVE[1:0], PRODUCTS, C_TILES, A_ROWS,
@@ -780,8 +788,9 @@ Ring reset alone
   ring_rst_n falls (fourth with a metastable first stage). A message held by the node is dropped.
 * CONTROL and SCRATCH return to their reset values. The master copy is dirty
   after the reset, so the core receives CONTROL = 0x3 again and takes it
-  without a core reset, at most 10 ring_clk periods and four clk periods
-  after the node leaves reset, as for a write. A stream closed by STREAM_EN = 0 therefore reopens.
+  without a core reset, within the bound that `Configuration and counters`_
+  gives for a write, counted from the edge at which the node leaves reset. A
+  stream closed by STREAM_EN = 0 therefore reopens.
 * CONFIG_ACTIVE, STATUS and the counters read 0 until the first snapshot after the
   reset arrives. They then show the core's counters, which a ring reset does
   not clear.

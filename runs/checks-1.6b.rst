@@ -154,7 +154,64 @@ second flop and the acting edge), and 4R when the first stage resolves a stage l
   three crossings on that path late, stated as at most 14.
 
 No simulation injects late synchronizer stages, and the locked bench runs without them, so these bounds rest on
-the count alone.
+the count alone. The write count missed one case, a write executed after a core reset before the configuration
+has landed, which can need a second whole handshake; bounds-1.6c below counts it.
+
+Configuration bounds after a core reset (bounds-1.6c)
+-----------------------------------------------------
+
+The write count of bounds-1.6b took a write that waits for at most one whole handshake. It missed a write
+executed after a core reset, before the configuration has landed, that the ring side loads in the ring cycle
+before the core's request for the configuration reaches its synchronizer output (``core_need_sync``). That load
+carries no answer flag (``ring_answer_q`` = 0), so the core acknowledges the transfer and drops it, as it must
+for a value not loaded in answer to its request (``core_land`` needs ``ring_answer_q``), and the value lands only
+after a second whole handshake. The count through ``rtl/config_crossing.sv``, with R, c and the crossing rules
+of bounds-1.6b:
+
+- Write after a core reset. After the core leaves reset the ring side is idle or holds a handshake open through
+  the reset; the load that follows an open handshake answers the request, because the core raises its
+  acknowledge and its request at the same clk edge. So the write executes (edge X) with the ring side idle, and
+  the ring side loads it at X+R without the answer flag when the request reaches the ring side at or after X+R
+  (at most c+2R after the core leaves reset, 3R late). Request at X+2R; the core drops the transfer and
+  acknowledges by X+2R+3c; the ring sees the acknowledge at X+4R and drops the request at X+5R; the acknowledge
+  falls by X+5R+3c, the ring sees that at X+7R, loads the value again at X+8R, now in answer, and raises the
+  request at X+9R; the core lands the value by X+9R+3c. Late stages: +R for each of the two ring-side
+  acknowledge crossings and +c for the last core-side request crossing, so 11R+4c. Every other write keeps the
+  bound of bounds-1.6b, 10R+4c (8R+3c with no late stage). The window of write times that gives the second
+  handshake is about one ring_clk period wide.
+- STATUS rule. From the edge that sends the first byte of the write done, at least X+R, the landing is at most
+  10R+4c and a read returns values at most 12R+c old: 22R+5c, 22.5 periods at the functional clocks, so the
+  specification's wait is now 23 ring_clk periods. For every other write the sum stays 21R+5c (21.5 periods).
+- Ring reset alone. The node leaves reset with the master copy dirty and the ring side idle, which is a write
+  executed at that edge, so the write bound holds from it.
+- The locked bench's stop runs read STATUS from 22 periods after the write done. The only write that needs the
+  23rd period is one executed after a core reset before any configuration has landed. STATUS then reads 0x3 from
+  the reset on (``a_final_q`` is set in reset and the core's copy of CONTROL is 0), and a landing of
+  STREAM_EN = 0 keeps both inputs closed, so a read from 22 periods shows 0x3 either way and the bench's rule
+  that the bits only rise during a stop is not affected. This is a reading of the RTL, not a run.
+
+A probe simulation, run in the project's simulator and not part of the repository, put ``rtl/config_crossing.sv``
+and ``rtl/sync_2ff.sv`` of c834258 (the RTL that the count reads; no RTL changed since) in a bench of its own at
+clk 1.000 ns and ring_clk 10 ns, at ten clk phases 0.1 ns apart. With 0x2 in force in the core it reset the core
+for 64 clk periods, released it at delays 1 ns apart, and had the node execute a write of 0x3 from three ring
+edges before to five after the core left reset; without a reset it wrote 0x3 0 to 16 ring edges after a write of
+0x1. Landing times, from the edge at which the node executed the write::
+
+  no late stage (20 release delays per phase):
+    write after the core reset  at most 93.0 ns (9R+3c); the second handshake came for one write time in each
+                                release delay (a window one ring edge wide), and every other write after the
+                                reset landed within 8R+3c
+    write during the core reset at most 92.0 ns after the core left reset
+    other writes                at most 82.9 ns (8R+3c)
+  late stages drawn at random (each input change of a synchronizer one edge later with probability 1/2):
+    write after the core reset  at most 114.0 ns (11R+4c), 200 release delays per phase
+    write during the core reset at most 113.0 ns after the core left reset (bound 14 periods)
+    other writes                at most 104.0 ns (10R+4c), 400 writes at five phases
+    ring reset alone            at most 24.0 ns after the node left reset (ring logic reset for 7 ring edges,
+                                0 to 16 edges after a write; 400 resets at three phases)
+
+The probe's late model delays the synchronizer's output by one edge; it does not model metastability itself.
+The snapshot crossing was not probed, and no test in the repository checks the late cases.
 
 Sign-off and hand-off
 ---------------------
@@ -233,4 +290,5 @@ Not run
 The layouts of releases 1.5 and 1.4 pass the mended check (rules-1.6b, rules-1.4b), but neither release was
 handed off again, so their hand-off sets keep the rule reports of the older check. The
 bounds that the Interface specification now gives for the configuration landing and the snapshot age come from a
-count through the RTL of both crossings; no simulation injects late synchronizer stages.
+count through the RTL of both crossings (bounds-1.6b, bounds-1.6c); only the probe of bounds-1.6c, which is not
+part of the repository, injected late synchronizer stages, and only into the configuration crossing.

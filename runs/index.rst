@@ -167,6 +167,7 @@ rules-1.6b     e960dbb    rule check, PASS      n/a         n/a       n/a       
 rules-1.4b     3536357    rule check, PASS      n/a         n/a       n/a         n/a           0      n/a               checks-1.6b.rst
 rulefaults-1   5c4bfac    rule check, FAIL      n/a         n/a       n/a         n/a           n/a    n/a               checks-1.6b.rst
 bounds-1.6b    81847f2    RTL count             n/a         n/a       n/a         n/a           n/a    n/a               checks-1.6b.rst
+bounds-1.6c    d826955    RTL count, probe      n/a         n/a       n/a         n/a           n/a    n/a               checks-1.6b.rst
 signoff-1.6b   e960dbb    sign-off, PASS        +89.7 (so)  0         +6.9 (so)   none          0      7,545             checks-1.6b.rst
 release-1.6b   df6f076    make release, PASS    +89.7 (so)  0         +6.9 (so)   none          0      7,545             checks-1.6b.rst
 =============  =========  ====================  ==========  ========  ==========  ============  =====  ================  ===========================
@@ -314,3 +315,7 @@ rules-1.4b is release 1.4 rebuilt on a fresh clone of 3536357 (the same DEF and 
 by the rule check of e960dbb.
 bounds-1.6b is the count of clock edges through the two crossings behind the Interface specification's bounds on
 the configuration landing and the snapshot age; it is a count of the RTL, not a simulation.
+bounds-1.6c is the count of the second handshake that a write executed after a core reset, before the
+configuration has landed, can need (one case that bounds-1.6b missed), behind the Interface specification's
+bounds of d826955, with a probe simulation of the configuration crossing at c834258's RTL that is not part of
+the repository.

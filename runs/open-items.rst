@@ -109,8 +109,15 @@ Layout and hand-off
 - ``make check-rules-faults``, which shows the rule check failing on two broken copies of the routed layout, needs
   a routed layout, so CI does not run it; it was run on the release 1.6 layout only (run rulefaults-1).
 - The Interface specification's bounds on the configuration landing and the snapshot age, metastable synchronizer
-  stages included, come from a count of the RTL (run bounds-1.6b). No simulation injects late synchronizer stages,
-  and the locked bench runs without them, so no test checks those bounds in their late cases.
+  stages included, come from a count of the RTL (runs bounds-1.6b and bounds-1.6c). No test injects late
+  synchronizer stages, and the locked bench runs without them, so no test checks those bounds in their late
+  cases. A probe simulation of the configuration crossing, not part of the repository, reached its bounds with
+  late stages drawn at random (bounds-1.6c); the snapshot crossing was not probed.
+- The locked bench reads STATUS from 22 ring_clk periods after the write done, while the Interface specification
+  now counts 23, because a write executed after a core reset before the configuration has landed can need a
+  second handshake. In that case STATUS reads 0x3 before and after a STREAM_EN = 0 value lands, so the bench's
+  stop checks are not affected; this rests on a reading of the RTL (bounds-1.6c), and the locked bench was not
+  changed.
 - The rule reports in the hand-off sets of releases 1.5 and 1.4 come from the rule check before it took the
   macro-gate trunk nets and the taps into account. Both layouts pass the mended check (runs rules-1.6b and
   rules-1.4b, runs/checks-1.6b.rst), but neither release was handed off again, because the layouts and every

@@ -105,7 +105,11 @@ checked by a model test seen failing on the old folder (cases-fail-1), so that t
 simulator too, for both builds (run twelfth-1); release 1.6 signed off (signoff-1.6b) and handed off
 (release-1.6b) again with the new rule reports.
 The interface specification's bounds on the configuration landing and the snapshot age now count the edges that
-metastable synchronizer stages add (run bounds-1.6b), and the 22-period rule for reading STATUS rests on them; its
+metastable synchronizer stages add (run bounds-1.6b) and the second handshake that a write executed after a core
+reset, before the configuration has landed, can need, which lengthens the wait for STATUS by one ring_clk period
+(Interface specification, Configuration and counters and Stopping the inputs; run bounds-1.6c,
+`runs/checks-1.6b.rst`, with a probe simulation of the configuration crossing, late stages included, that is not
+part of the repository); its
 ID revision covers releases 1.1 to 1.6, and it states when PRODUCTS and ERRORS count, when a row has arrived, when
 tready rises after a stop, the workload case, and the address byte of a done message. The plan gives clk at
 1.000 ns and the SRAM wrappers' read latency, read-over-write and reset rules.
@@ -132,8 +136,14 @@ Open, each with its reason (`runs/open-items.rst` gives the detail and the runs)
 - `make check-rules-faults` is not in CI, because it needs a routed layout; it was run on the release 1.6 layout
   only (run rulefaults-1).
 - The specification's bounds on the configuration landing and the snapshot age, late synchronizer stages
-  included, rest on a count of the RTL (run bounds-1.6b), because no simulation injects late stages and the
-  locked bench runs without them.
+  included, rest on a count of the RTL (runs bounds-1.6b and bounds-1.6c), because no test injects late stages
+  and the locked bench runs without them. A probe simulation outside the repository reached the configuration
+  crossing's bounds to within 0.1 ns, with late stages drawn at random (bounds-1.6c); the snapshot crossing was not
+  probed.
+- The locked bench reads STATUS from 22 ring_clk periods after the write done, one period less than the
+  specification now asks. The one write that needs the 23rd period, after a core reset before the configuration
+  has landed, leaves STATUS at 0x3 before and after STREAM_EN = 0 lands, so the bench's stop checks are not
+  affected (a reading of the RTL, bounds-1.6c); the bench is locked and was not changed.
 - The layouts of releases 1.5 and 1.4 pass the mended rule check (runs rules-1.6b and rules-1.4b, release 1.4
   rebuilt from its own commit), but neither release was handed off again, because their layouts and every other
   view are unchanged; their hand-off sets keep the rule reports of the older check.

@@ -306,7 +306,7 @@ their own test and both resets, with one stop scenario each (+stop=NAME).
        bounds that it rests on include the edges that metastable
        synchronizer stages add and the second handshake that a write
        executed after a core reset, before the configuration has landed,
-       can need.
+       can need (run bounds-1.6c).
      - every stop run, which reads STATUS from 22 ring_clk periods after
        the write done; the 23rd period is needed only by a write executed
        after a core reset before the configuration has landed, and STATUS

@@ -353,7 +353,7 @@ at a row boundary, because the first A row after the reset pairs with the first 
 inputs stay closed until the configuration has come over from the ring side, which takes 3 to 6 ring_clk periods
 after the core leaves reset, or at most 14 when a handshake was open through the reset or the ring side loads a
 dirty value without the core's request as that request reaches it, with the edges that metastable synchronizer
-stages add. The Interface specification, Resets, gives the full behaviour of each reset.
+stages add (counted in runs bounds-1.6b and bounds-1.6c). The Interface specification, Resets, gives the full behaviour of each reset.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~

@@ -424,8 +424,9 @@ and four clk periods after it (for a write executed after a core reset
 before the configuration has landed; 9 periods and four clk periods for any
 other write), and a read returns values at most 12 ring_clk periods and one
 clk period old, both with the edges that metastable synchronizer stages add:
-22.5 ring_clk periods in all at the functional clocks. Because a closed
-input stays closed, a later read cannot show a stop that has not happened.
+22.5 ring_clk periods in all at the functional clocks (run bounds-1.6c).
+Because a closed input stays closed, a later read cannot show a stop that
+has not happened.
 
 A stop completes wherever in either stream the value lands, as long as the
 sources keep offering their ordinary streams (the A rows in order, and the B
@@ -677,6 +678,9 @@ reset.
   before it lands, lands with the configuration that the core asks for after
   the reset (bullet above). CONFIG_ACTIVE shows the value once a snapshot
   has followed.
+* The landing bounds above and the snapshot age below are counted through
+  the RTL of both crossings, clock edge by clock edge (runs bounds-1.6b and
+  bounds-1.6c in the project's run records).
 
 The counters and the core's configuration travel the other way as one
 132-bit snapshot {STATUS[1:0], CONFIG_ACTIVE[1:0], PRODUCTS, C_TILES, A_ROWS,

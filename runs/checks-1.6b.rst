@@ -182,6 +182,9 @@ of bounds-1.6b:
 - STATUS rule. From the edge that sends the first byte of the write done, at least X+R, the landing is at most
   10R+4c and a read returns values at most 12R+c old: 22R+5c, 22.5 periods at the functional clocks, so the
   specification's wait is now 23 ring_clk periods. For every other write the sum stays 21R+5c (21.5 periods).
+- Core reset with no write. The core raises its request at its first edge out of reset; the ring side sees it
+  within 2R (3R late), loads in answer at the next edge, raises the request one edge later, and the core lands
+  the value 2c to 3c after that (4c late): from about 3.2R to 5.4R, stated as 3 to 6 periods.
 - Ring reset alone. The node leaves reset with the master copy dirty and the ring side idle, which is a write
   executed at that edge, so the write bound holds from it.
 - The locked bench's stop runs read STATUS from 22 periods after the write done. The only write that needs the
@@ -194,8 +197,8 @@ A probe simulation, run in the project's simulator and not part of the repositor
 and ``rtl/sync_2ff.sv`` of c834258 (the RTL that the count reads; no RTL changed since) in a bench of its own at
 clk 1.000 ns and ring_clk 10 ns, at ten clk phases 0.1 ns apart. With 0x2 in force in the core it reset the core
 for 64 clk periods, released it at delays 1 ns apart, and had the node execute a write of 0x3 from three ring
-edges before to five after the core left reset; without a reset it wrote 0x3 0 to 16 ring edges after a write of
-0x1. Landing times, from the edge at which the node executed the write::
+edges before to five after the core left reset; it reset the core with no write; without a core reset it wrote
+0x3 0 to 16 ring edges after a write of 0x1, and reset the ring side alone 0 to 16 edges after a write of 0x1. Landing times, from the edge at which the node executed the write::
 
   no late stage (20 release delays per phase):
     write after the core reset  at most 93.0 ns (9R+3c); the second handshake came for one write time in each
@@ -209,6 +212,21 @@ edges before to five after the core left reset; without a reset it wrote 0x3 0 t
     other writes                at most 104.0 ns (10R+4c), 400 writes at five phases
     ring reset alone            at most 24.0 ns after the node left reset (ring logic reset for 7 ring edges,
                                 0 to 16 edges after a write; 400 resets at three phases)
+  core reset with no write (200 resets at each of three phases, release delays 1 ns apart):
+    no late stage               33.0 to 42.0 ns after the core left reset
+    late stages at random       33.0 to 53.0 ns after the core left reset (specification: 3 to 6 periods)
+
+Excerpts of the probe's logs (clk phase 0.45 ns; worst_post is the worst landing of a write executed after the
+core left reset, worst_normal that of the case named by the run, worst_exit the time from the core leaving reset
+to the landing of a write made after it too, so it is no bound of the specification)::
+
+  no late stage      SUMMARY offset=0.45 worst_post=93.0 worst_exit=112.0 worst_normal=82.9 post=130 over85=20
+                     post d=0 k=-1 exit=1903.0 write=1905.0 land=1998.0 after write 93.0
+  late, after reset  SUMMARY offset=0.45 worst_post=114.0 worst_exit=143.0 worst_normal=83.9 post=1298 over85=535
+                     post d=2 k=-1 exit=12675.0 write=12675.0 land=12789.0 after write 114.0
+  late, other writes SUMMARY offset=0.45 worst_post=0.0 worst_exit=0.0 worst_normal=104.0 post=0 over85=0
+  late, ring reset   SUMMARY offset=0.45 worst_post=0.0 worst_exit=0.0 worst_normal=24.0 post=0 over85=0
+  no late, no write  plainreset n=0 land after exit 36.0
 
 The probe's late model delays the synchronizer's output by one edge; it does not model metastability itself.
 The snapshot crossing was not probed, and no test in the repository checks the late cases.

@@ -317,5 +317,5 @@ bounds-1.6b is the count of clock edges through the two crossings behind the Int
 the configuration landing and the snapshot age; it is a count of the RTL, not a simulation.
 bounds-1.6c is the count of the second handshake that a write executed after a core reset, before the
 configuration has landed, can need (one case that bounds-1.6b missed), behind the Interface specification's
-bounds of d826955, with a probe simulation of the configuration crossing at c834258's RTL that is not part of
-the repository.
+bounds of d826955 and of the landing after a core reset with no write, with a probe simulation of the
+configuration crossing at c834258's RTL that is not part of the repository.

@@ -107,8 +107,8 @@ simulator too, for both builds (run twelfth-1); release 1.6 signed off (signoff-
 The interface specification's bounds on the configuration landing and the snapshot age now count the edges that
 metastable synchronizer stages add (run bounds-1.6b) and the second handshake that a write executed after a core
 reset, before the configuration has landed, can need, which lengthens the wait for STATUS by one ring_clk period
-(Interface specification, Configuration and counters and Stopping the inputs; run bounds-1.6c,
-`runs/checks-1.6b.rst`, with a probe simulation of the configuration crossing, late stages included, that is not
+(Interface specification, Configuration and counters and Stopping the inputs, changed at d826955; run
+bounds-1.6c on the RTL of c834258, which has not changed since, `runs/checks-1.6b.rst`, with a probe simulation of the configuration crossing, late stages included, that is not
 part of the repository); its
 ID revision covers releases 1.1 to 1.6, and it states when PRODUCTS and ERRORS count, when a row has arrived, when
 tready rises after a stop, the workload case, and the address byte of a done message. The plan gives clk at

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Test case generator
 
+import math
 import os
 import random
 import struct
@@ -473,6 +474,96 @@ def case_fp_align(seed):
     return a_beats, b_beats
 
 
+# Cancellation near the bottom of the exponent range
+# A sum that loses two leading bits or more is normalized exactly, and is flushed to a signed zero when its exponent
+# falls below 2**-126. Each scenario ends in one such cancellation, with the exact result at a chosen biased exponent
+# from -1 to 34, so that results just below, at and above the flush threshold leave the engine, up to the binade of
+# 2**-93. The addends are given relative to a result of 1: two addends that cancel by 2 to 8 bits, or three,
+# where the first two build a sum of up to 24 bits and the third takes its top off and leaves up to 21 leading zeros.
+# A pair takes the last two k tiles, so that its cancellation is the last add of the element; a sum with the
+# exponent field 0 and a fraction that is not flushed is then not hidden by the addition of a zero product.
+
+CANCEL_PAIRS = [
+    [1.25, -1.0],
+    [1.0, -0.875],
+    [1.1015625, -1.015625],
+    [1.5, -1.46875],
+    [1.0 + 2.0 ** -7, -1.0],
+    [1.0, -(1.0 - 2.0 ** -8)],
+    [1.9921875, -1.8046875],
+    [1.3984375, -1.0],
+]
+
+CANCEL_TRIPLES = [
+    [1.0, 2.0 ** -4, -1.0],
+    [1.5, 1.25 * 2.0 ** -8, -1.5],
+    [1.0, 1.75 * 2.0 ** -11, -1.0],
+    [1.9921875, 2.0 ** -13, -1.9921875],
+    [1.0, 1.0078125 * 2.0 ** -16, -1.0],
+    [1.0, 2.0 ** -18, -1.0],
+    [1.25, 2.0 ** -21, -1.25],
+    [1.0, 2.0 ** -23, -1.0],
+]
+
+CANCEL_PAIR_EXPONENTS = range(-1, 35)
+CANCEL_TRIPLE_EXPONENTS = range(1, 35)
+
+
+def cancel_scenarios():
+    scenarios = [(exponent, addends) for exponent in CANCEL_PAIR_EXPONENTS for addends in CANCEL_PAIRS]
+    scenarios += [(exponent, addends) for exponent in CANCEL_TRIPLE_EXPONENTS for addends in CANCEL_TRIPLES]
+    return scenarios
+
+
+def cancel_addends(exponent, addends, sign):
+    """Scale the addends so that their exact sum has the given biased exponent."""
+    total = sum(addends)
+    top = math.floor(math.log2(abs(total)))
+    scale = 2.0 ** (exponent - 127 - top)
+    values = [sign * value * scale for value in addends]
+
+    # Every addend is a normal BF16 number, so no product is flushed
+    for value in values:
+        bf16(value)
+        if abs(value) < 2.0 ** -126:
+            raise ValueError("addend %r is below 2**-126" % value)
+
+    # The sum before the last addend is exact in FP32, and the last add loses two leading bits or more
+    partial = sum(values[:-1])
+    if (partial * 2.0 ** (23 - math.floor(math.log2(abs(partial))))) % 1:
+        raise ValueError("partial sum %r is not exact in FP32" % partial)
+    larger = max(abs(partial), abs(values[-1]))
+    if abs(sum(values)) >= 2.0 ** (math.floor(math.log2(larger)) - 1):
+        raise ValueError("addends %r cancel by less than two bits" % values)
+    return values
+
+
+def case_fp_cancel(seed):
+    rng = random.Random(seed)
+    scenarios = cancel_scenarios()
+    columns = len(scenarios) // model.TILE
+    assert columns * model.TILE == len(scenarios)
+    a_beats = []
+    b_beats = []
+
+    # Every column, and so every lane, meets every scenario once over the C tiles of the row
+    for j in range(columns):
+        grid = [[None] * model.TILE for _ in range(model.TILE)]
+        for row in range(model.TILE):
+            for column in range(model.TILE):
+                exponent, addends = scenarios[j * model.TILE + (row + column) % model.TILE]
+                sign = -1.0 if rng.getrandbits(1) else 1.0
+                values = cancel_addends(exponent, addends, sign)
+                grid[row][column] = [None] * (len(CANCEL_TRIPLES[0]) - len(values)) + values
+        a_tiles, b_tiles = addend_tiles(grid, [-60, -40, -70])
+        if j == 0:
+            a_beats += model.build_a_packet(0, columns, a_tiles)
+        b_beats += model.build_b_packet(j, b_tiles)
+    mark_restart(a_beats)
+    mark_restart(b_beats)
+    return a_beats, b_beats
+
+
 # Rounding at the top of the exponent range
 
 def overflow_scenarios():
@@ -698,6 +789,7 @@ CASES = [
     ("pointer_race", 14, case_pointer_race),
     ("key_distance", 15, case_key_distance),
     ("capacity_marker", 16, case_capacity_marker),
+    ("fp_cancel", 18, case_fp_cancel),
 ]
 
 # The stops in traffic play their cases by name: stream_stop and pointer_race, one case that the bench draws from

@@ -300,3 +300,22 @@ def case_folders_missing(design_path, bench_text, root=ROOT):
 def test_stop_traffic_case_folders(design_path):
     bench_text = open(os.path.join(ROOT, "tb", "spgemm_tb.sv")).read()
     assert case_folders_missing(design_path, bench_text) == []
+
+
+# Case files of the runs beyond the sign-off's twelve, against their generator
+
+def case_files_differ(name, scratch, root=ROOT):
+    import gen_cases
+    seed, build = [(seed, build) for case, seed, build in gen_cases.CASES if case == name][0]
+    a_beats, b_beats = build(seed)
+    gen_cases.write_case(name, seed, a_beats, b_beats, model.run_engine(a_beats, b_beats), str(scratch))
+    differ = []
+    for file_name in CASE_FILES:
+        committed = os.path.join(root, "tests", "cases", name, file_name)
+        if not os.path.isfile(committed) or open(committed).read() != open(scratch / name / file_name).read():
+            differ.append("%s/%s" % (name, file_name))
+    return differ
+
+
+def test_fp_cancel_case_is_current(tmp_path):
+    assert case_files_differ("fp_cancel", tmp_path) == []

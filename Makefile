@@ -73,7 +73,7 @@ stamp = $(shell mkdir -p $(STAMPS) && hash=$$(sha256sum $(sort $(2)) | sha256sum
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(STAMPS)/$(1); fi && \
 	echo $(STAMPS)/$(1))
 
-.PHONY: gds layout-picture supply-picture check-rules check-rules-faults check-spares check-targets hold-report power-breakdown ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state macro-gate key-distance scan-shift ci signoff release versions clean
+.PHONY: gds layout-picture supply-picture check-rules check-rules-faults check-spares check-targets hold-report power-breakdown ir-map scan-shift-final model-test cases lint bench synth floorplan place route eco check-floorplan equiv equiv-synth equiv-final early four-state macro-gate key-distance bench-extra bench-extra-faults scan-shift ci signoff release versions clean
 
 # Test cases
 cases:
@@ -363,13 +363,13 @@ early: $(PLACE_DEF)
 # The checks of the placed layout run for every outline, and the derivative's design file, bench and RTL checks
 # for the 13-macro derivative. Its mutants run in its sign-off.
 .PHONY: ci-layout ci-derivative design-files
-ci: model-test design-files bench four-state macro-gate
+ci: model-test design-files bench bench-extra-faults four-state macro-gate
 	$(MAKE) --no-print-directory OUTLINE=13macro ci-derivative
 	$(foreach outline,$(OUTLINES),$(MAKE) --no-print-directory OUTLINE=$(outline) ci-layout &&) true
 
 ci-layout: place check-floorplan scan-shift equiv early
 
-ci-derivative: four-state macro-gate
+ci-derivative: four-state macro-gate bench-extra-faults
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench_$(OUTLINE)
 
 # Design files of the derivatives, against design.json
@@ -400,6 +400,34 @@ key-distance:
 	RTL_DIR=$(KEY_DISTANCE_RTL) TB_DIR=$(KEY_DISTANCE_BENCH) PLUSARGS="$(KEY_DISTANCE_ARGS)" THREADS=$(THREADS) \
 		OUT_DIR=build/key_distance$(PICTURE_SUFFIX) \
 		$(KEY_DISTANCE_RUN)
+
+# Bench runs beyond the sign-off's twelve
+# Sign-off takes twelve runs of the bench at most, and all twelve are in use. These runs play the locked bench on
+# cases that none of the twelve plays, in the project's simulator, on the outline's design file: fp_cancel holds
+# sums that cancel by two bits or more, with results from 2**-128 up to the binade of 2**-93, across the flush
+# threshold.
+BENCH_EXTRA_RUNS := '+test=backpressure +seed=19 +case=fp_cancel'
+
+bench-extra:
+	THREADS=$(THREADS) OUT_DIR=build/bench_extra$(PICTURE_SUFFIX) $(BENCH_RUNS_RUN) $(BENCH_EXTRA_RUNS)
+
+# The same runs on copies of the RTL with one fault planted each
+# Each fault must end a run in the bench's BENCH FAIL; a crash, a missing file or a run without a verdict stops
+# the target as an error.
+BENCH_EXTRA_FAULTS := scripts/mutants/fp32_add_210.patch
+BENCH_EXTRA_FAULT_DIR := build/bench_extra_faults$(PICTURE_SUFFIX)
+
+bench-extra-faults: bench-extra
+	for fault in $(BENCH_EXTRA_FAULTS); do \
+		work=$(BENCH_EXTRA_FAULT_DIR)/$$(basename $$fault .patch); \
+		rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/rtl || exit 1; \
+		patch -p1 -d $$work < $$fault > $$work/patch.log 2>&1 || \
+			{ echo "bench-extra-faults: $$fault does not apply"; cat $$work/patch.log; exit 1; }; \
+		status=0; \
+		THREADS=$(THREADS) RTL_DIR=$$work/rtl OUT_DIR=$$work/runs $(BENCH_RUNS_RUN) $(BENCH_EXTRA_RUNS) || status=$$?; \
+		if [ $$status -ne 1 ]; then echo "bench-extra-faults: $$fault not caught (exit $$status)"; exit 1; fi; \
+		echo "bench-extra-faults: $$fault caught"; \
+	done
 
 # Shift through every scan chain of the placed netlist
 scan-shift: $(PLACE_NETLIST) $(PLACE_SCAN_TABLE)

@@ -747,7 +747,8 @@ values, compare sums and products in the normal range with IEEE single
 precision in numpy, compare the whole engine on a random job with a float32
 loop in issue order, and cover the restart marker, J = 0, early and missing
 tlast and the capacity boundary. ``python3 model/gen_cases.py`` writes every
-case from a fixed seed.
+case from a fixed seed, and a model test checks that the committed files of
+case fp_cancel equal its output.
 
 The self-checking testbench drives the A and B beats of a case, compares every
 C beat bit for bit and measures throughput. Handshake gaps, reset timing and
@@ -806,6 +807,19 @@ files, so a reseeded run checks the same answers. All runs together stay under
        the bench draws from included. Its last case begins with a row that
        fills every value line ahead of a one-tile row, and one more stop
        lands there with the A input waiting for lines.
+
+Sign-off takes twelve runs of the bench at most, and all twelve are in use.
+``make bench-extra`` plays one more run of the same bench,
++test=backpressure +seed=19 +case=fp_cancel, in the project's simulator, and
+CI runs it for both design files. Case fp_cancel ends each C element in a sum
+that cancels by two bits or more, with the exact result at each biased
+exponent from -1 to 34 (results from 2^-128 up to the binade of 2^-93, across
+the flush threshold): pairs that cancel by 2 to 8 bits, and triples whose
+last add leaves up to 21 leading zeros, each scenario in every lane. ``make
+bench-extra-faults`` plants a fault of the FP32 add's flush compare (the
+leading-zero count 32 too large) in a copy of the RTL and needs the run to end
+in BENCH FAIL (run cancel-1); the twelve runs pass with that fault (run
+cancel-2). Sign-off's coverage and mutant checks do not count this run.
 
 A four-state run of the simulator checks that no control output is unknown
 after reset, m_axis_c_tlast and m_axis_c_tuser included. A scan shift

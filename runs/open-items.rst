@@ -65,6 +65,12 @@ Function and bench
 - The bound of a stop was used up to 94.3% in the review's benches, in a case of long runs of rows with J = 0
   made of empty present tiles (Design review, S13-5). A change that lengthens the A occupancy count would break
   it, and the bench's own cases come less close.
+- The fp_cancel run (+test=backpressure +seed=19 +case=fp_cancel), which catches a fault of the FP32 add's flush
+  compare that the twelve runs pass, is not one of sign-off's bench runs: sign-off takes twelve at most and all
+  twelve are in use, and the locked bench's directed runs play a fixed list of case names. Sign-off's coverage
+  and mutant checks therefore do not count it, and the release run does not play it. ``make bench-extra-faults``
+  plays it in CI in the project's simulator, with the fault planted, for both design files (run cancel-1), and
+  run cancel-3 played it once in sign-off's simulator on copies. Record: Cancellation near the flush threshold.
 
 Layout
 ------

@@ -113,6 +113,12 @@ part of the repository); its
 ID revision covers releases 1.1 to 1.6, and it states when PRODUCTS and ERRORS count, when a row has arrived, when
 tready rises after a stop, the workload case, and the address byte of a done message. The plan gives clk at
 1.000 ns and the SRAM wrappers' read latency, read-over-write and reset rules.
+A fault of the FP32 add that flushes sums cancelling by two bits or more at result exponents 1 to 32 (the
+leading-zero count 32 too large in its flush compare) passed every CI test; case fp_cancel now holds such sums at
+every exponent from -1 to 34 in every lane, `make bench-extra` plays it in the project's simulator, since sign-off's
+twelve bench runs are all in use, and `make bench-extra-faults`, in CI for both design files, sees that run fail on
+the fault (`scripts/mutants/fp32_add_210.patch`) while the twelve runs pass with it (runs cancel-1 to cancel-5,
+`runs/fp-cancel.rst`, at d09708f; no RTL change).
 
 Open, each with its reason (`runs/open-items.rst` gives the detail and the runs):
 
@@ -133,6 +139,10 @@ Open, each with its reason (`runs/open-items.rst` gives the detail and the runs)
   proofs gave no answer in their time limit (run mutant-1.4).
 - The ID still reads 0x53470208, because the locked bench checks it, so software cannot tell releases 1.2 to
   1.6 apart by a register.
+- The fp_cancel run is not one of sign-off's bench runs, because sign-off takes twelve at most and all twelve are
+  in use, and the locked bench's directed runs play a fixed list of cases; so sign-off's coverage and mutant
+  checks do not count it and the release run does not play it. CI plays it in the project's simulator, and it
+  was played once in sign-off's simulator on copies (run cancel-3).
 - `make check-rules-faults` is not in CI, because it needs a routed layout; it was run on the release 1.6 layout
   only (run rulefaults-1).
 - The specification's bounds on the configuration landing and the snapshot age, late synchronizer stages
@@ -166,12 +176,13 @@ kit is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the derivative's design file, bench with coverage and mutants, four-state and macro clock gate checks, the 13-macro derivative's bench and RTL checks, synthesis, and for each outline floorplan, placement with scan, floorplan check, scan shift, equivalence and early sign-off |
+| `make ci` | the test command: model tests, the derivative's design file, bench with coverage and mutants, the bench run beyond sign-off's twelve with its planted fault, four-state and macro clock gate checks, the 13-macro derivative's bench and RTL checks, synthesis, and for each outline floorplan, placement with scan, floorplan check, scan shift, equivalence and early sign-off |
 | `make gds views` | clock tree, routing, repair, the merged GDS and the hand-off set |
 | `make check-rules check-spares check-targets hold-report` | the project's own checks of the routed layout |
 | `make check-rules-faults` | the rule check on two broken copies of the routed layout, where it must fail and name the fault |
 | `make timing-budget` | failing endpoints, slack histogram and worst path of each class of a stage |
 | `make eco-layout` | a later ECO on the release layout, with its patches in `eco/patches/` and its configuration (none on main) |
+| `make bench-extra bench-extra-faults` | the bench runs that sign-off's twelve cannot hold (case fp_cancel), in the simulator, then the same on RTL copies with a planted fault, where they must fail |
 | `make key-distance macro-gate` | same-key write distances of one bench run, and the macro clock gates on the workload |
 | `make power-breakdown` | power by group and cells by class from a sign-off power run |
 | `make signoff` | everything from a clean checkout, then `signoff run` on `signoff/spgemm_engine_1ghz.toml` (`OUTLINE=compact`: `signoff/spgemm_engine_compact.toml`, `OUTLINE=13macro`: `signoff/spgemm_engine_13macro.toml`) |

@@ -100,5 +100,9 @@ What is not covered
 - The fp_cancel run is not one of sign-off's bench runs, so sign-off's coverage and mutant checks do not count it
   and its release run does not play it; CI plays it in the project's simulator, and run cancel-3 played it once
   in sign-off's simulator on copies.
-- The case covers the flush of a cancellation, not the rounding path's underflow (a sum that loses at most one
-  bit), whose results at the threshold come from the workload and fp_special as before.
+- The case covers the flush of a cancellation, not the rounding path's flush (a sum that loses one bit, flushed
+  when the larger operand's exponent is at most 1). cancel-6, a probe outside the repository, counted in the
+  reference model the adds of every case in gen_cases.py's list that lose one bit with the larger operand at
+  exponent 1 or 2: fp_special holds 8 at exponent 1, which the RTL flushes, and no case holds one at exponent 2,
+  so a fault that moved that bound up by one would show in no case. No such fault was planted, and no case was
+  added for it.

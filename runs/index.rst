@@ -173,6 +173,7 @@ cancel-2       working    12 runs with fault    n/a         n/a       n/a       
 cancel-3       working    sign-off bench, copy  n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 cancel-4       working    bench run, faults     n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 cancel-5       d09708f    model probe           n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
+cancel-6       d09708f    model probe           n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 cases-fail-2   working    model test, FAIL      n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 signoff-1.6b   e960dbb    sign-off, PASS        +89.7 (so)  0         +6.9 (so)   none          0      7,545             checks-1.6b.rst
 release-1.6b   df6f076    make release, PASS    +89.7 (so)  0         +6.9 (so)   none          0      7,545             checks-1.6b.rst
@@ -325,9 +326,10 @@ bounds-1.6c is the count of the second handshake that a write executed after a c
 configuration has landed, can need (one case that bounds-1.6b missed), behind the Interface specification's
 bounds of d826955 and of the landing after a core reset with no write, with a probe simulation of the
 configuration crossing at c834258's RTL that is not part of the repository.
-cancel-1 to cancel-5 and cases-fail-2 are the runs behind case fp_cancel and ``make bench-extra-faults``: the run
+cancel-1 to cancel-6 and cases-fail-2 are the runs behind case fp_cancel and ``make bench-extra-faults``: the run
 that plays the case, failing on the fault of the FP32 add's flush compare for both design files (cancel-1); the
 twelve runs of design.json passing with that fault in both simulators (cancel-2); the case in sign-off's simulator
 on copies whose design.json plays it instead of run +test=ring (cancel-3); three more faults of the same line,
-which the first version of the case missed twice (cancel-4); a model of the fault on every case (cancel-5); and
-the case-file model test on a changed copy (cases-fail-2).
+which the first version of the case missed twice (cancel-4); a model of the fault on every case (cancel-5); a count
+of the one-bit losses at the bottom exponents in every case (cancel-6); and the case-file model test on a changed
+copy (cases-fail-2).

@@ -71,6 +71,10 @@ Function and bench
   and mutant checks therefore do not count it, and the release run does not play it. ``make bench-extra-faults``
   plays it in CI in the project's simulator, with the fault planted, for both design files (run cancel-1), and
   run cancel-3 played it once in sign-off's simulator on copies. Record: Cancellation near the flush threshold.
+- No case holds a sum that loses one bit with the larger operand at exponent 2, just above the rounding path's
+  flush bound (exponent at most 1, which fp_special reaches in 8 adds), so a fault that moved that bound up by one
+  would show in no case (run cancel-6, a count in the reference model). Reason: the work on the flush compare of
+  a cancellation added no case for the rounding path, and no such fault was planted.
 
 Layout
 ------

@@ -142,7 +142,9 @@ Open, each with its reason (`runs/open-items.rst` gives the detail and the runs)
 - The fp_cancel run is not one of sign-off's bench runs, because sign-off takes twelve at most and all twelve are
   in use, and the locked bench's directed runs play a fixed list of cases; so sign-off's coverage and mutant
   checks do not count it and the release run does not play it. CI plays it in the project's simulator, and it
-  was played once in sign-off's simulator on copies (run cancel-3).
+  was played once in sign-off's simulator on copies (run cancel-3). No case holds a one-bit loss just above the
+  rounding path's flush bound, so a fault moving that bound by one exponent would show in no case (run cancel-6,
+  a count in the reference model); no case was added for it.
 - `make check-rules-faults` is not in CI, because it needs a routed layout; it was run on the release 1.6 layout
   only (run rulefaults-1).
 - The specification's bounds on the configuration landing and the snapshot age, late synchronizer stages

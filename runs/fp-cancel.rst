@@ -94,6 +94,11 @@ and at exponent 1 to 32, run on every case that gen_cases.py writes (the folders
 included). Only fp_cancel changes, in 1,024 of its 1,120 C beats, the beats that the RTL with the fault mismatched;
 no other case changes in any C beat.
 
+ci-cancel-1, ``.ci/run`` on a fresh clone of d09708f with an empty HOME on this machine (78 min 30 s): every step
+of ``make ci`` passed, ``bench-extra-faults`` for both design files included (the fault caught each time), and the
+bench, coverage and mutant checks of sign-off passed as before (16 of 16, 3 of 3, 2 of 2). The commits after
+d09708f change only documents and records.
+
 What is not covered
 -------------------
 

@@ -174,6 +174,7 @@ cancel-3       working    sign-off bench, copy  n/a         n/a       n/a       
 cancel-4       working    bench run, faults     n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 cancel-5       d09708f    model probe           n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 cancel-6       d09708f    model probe           n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
+ci-cancel-1    d09708f    make ci, PASS         n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 cases-fail-2   working    model test, FAIL      n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 signoff-1.6b   e960dbb    sign-off, PASS        +89.7 (so)  0         +6.9 (so)   none          0      7,545             checks-1.6b.rst
 release-1.6b   df6f076    make release, PASS    +89.7 (so)  0         +6.9 (so)   none          0      7,545             checks-1.6b.rst
@@ -332,4 +333,4 @@ twelve runs of design.json passing with that fault in both simulators (cancel-2)
 on copies whose design.json plays it instead of run +test=ring (cancel-3); three more faults of the same line,
 which the first version of the case missed twice (cancel-4); a model of the fault on every case (cancel-5); a count
 of the one-bit losses at the bottom exponents in every case (cancel-6); and the case-file model test on a changed
-copy (cases-fail-2).
+copy (cases-fail-2). ci-cancel-1 is ``.ci/run`` on a fresh clone of d09708f.

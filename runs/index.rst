@@ -174,6 +174,8 @@ cancel-3       working    sign-off bench, copy  n/a         n/a       n/a       
 cancel-4       working    bench run, faults     n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 cancel-5       d09708f    model probe           n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 cancel-6       d09708f    model probe           n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
+xbench-1       working    sign-off bench        n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
+cancel-err-1   working    checks, error paths   n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 ci-cancel-1    d09708f    make ci, PASS         n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 cases-fail-2   working    model test, FAIL      n/a         n/a       n/a         n/a           n/a    n/a               fp-cancel.rst
 signoff-1.6b   e960dbb    sign-off, PASS        +89.7 (so)  0         +6.9 (so)   none          0      7,545             checks-1.6b.rst
@@ -333,4 +335,6 @@ twelve runs of design.json passing with that fault in both simulators (cancel-2)
 on copies whose design.json plays it instead of run +test=ring (cancel-3); three more faults of the same line,
 which the first version of the case missed twice (cancel-4); a model of the fault on every case (cancel-5); a count
 of the one-bit losses at the bottom exponents in every case (cancel-6); and the case-file model test on a changed
-copy (cases-fail-2). ci-cancel-1 is ``.ci/run`` on a fresh clone of d09708f.
+copy (cases-fail-2). xbench-1 is the sign-off bench with the run as an ``[[extra_bench]]``, which the bench check
+did not play; cancel-err-1 shows ``make bench-extra-faults`` stopping as an error on a broken and on a stray patch,
+and the case generator refusing bad scenarios. ci-cancel-1 is ``.ci/run`` on a fresh clone of d09708f.

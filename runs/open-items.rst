@@ -70,7 +70,10 @@ Function and bench
   twelve are in use, and the locked bench's directed runs play a fixed list of case names. Sign-off's coverage
   and mutant checks therefore do not count it, and the release run does not play it. ``make bench-extra-faults``
   plays it in CI in the project's simulator, with the fault planted, for both design files (run cancel-1), and
-  run cancel-3 played it once in sign-off's simulator on copies. Record: Cancellation near the flush threshold.
+  run cancel-3 played it once in sign-off's simulator on copies. An ``[[extra_bench]]`` entry would count it for
+  coverage and mutants outside a release only, and sign-off's bench check does not play an extra bench (run
+  xbench-1), so none was added and the signed-off configurations stay as they are. Record: Cancellation near the
+  flush threshold.
 - No case holds a sum that loses one bit with the larger operand at exponent 2, just above the rounding path's
   flush bound (exponent at most 1, which fp_special reaches in 8 adds), so a fault that moved that bound up by one
   would show in no case (run cancel-6, a count in the reference model). Reason: the work on the flush compare of

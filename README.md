@@ -118,7 +118,8 @@ leading-zero count 32 too large in its flush compare) passed every CI test; case
 every exponent from -1 to 34 in every lane, `make bench-extra` plays it in the project's simulator, since sign-off's
 twelve bench runs are all in use, and `make bench-extra-faults`, in CI for both design files, sees that run fail on
 the fault (`scripts/mutants/fp32_add_210.patch`) while the twelve runs pass with it (runs cancel-1 to cancel-5,
-`runs/fp-cancel.rst`, at d09708f; no RTL change).
+at d09708f; the checks' error paths in cancel-err-1; `runs/fp-cancel.rst`; no RTL change). `.ci/run` passed on a
+fresh clone of d09708f (run ci-cancel-1); the later commits change only documents and records.
 
 Open, each with its reason (`runs/open-items.rst` gives the detail and the runs):
 
@@ -142,7 +143,9 @@ Open, each with its reason (`runs/open-items.rst` gives the detail and the runs)
 - The fp_cancel run is not one of sign-off's bench runs, because sign-off takes twelve at most and all twelve are
   in use, and the locked bench's directed runs play a fixed list of cases; so sign-off's coverage and mutant
   checks do not count it and the release run does not play it. CI plays it in the project's simulator, and it
-  was played once in sign-off's simulator on copies (run cancel-3). No case holds a one-bit loss just above the
+  was played once in sign-off's simulator on copies (run cancel-3). An `[[extra_bench]]` entry would count it
+  for coverage and mutants outside a release only, and the bench check does not play it (run xbench-1), so it
+  was not added and the signed-off configurations stay as they are. No case holds a one-bit loss just above the
   rounding path's flush bound, so a fault moving that bound by one exponent would show in no case (run cancel-6,
   a count in the reference model); no case was added for it.
 - `make check-rules-faults` is not in CI, because it needs a routed layout; it was run on the release 1.6 layout
